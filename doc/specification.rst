@@ -1,0 +1,451 @@
+Reggio-DESYNC specification
+===========================
+
+Reggio-DESYNC takes the OPU4 payload of one 100G line port, demaps its ten
+ODU2 and their eighty ODU0, and hands the ODU0 to the client side as ten
+32-bit lanes. A composite loop per ODU0 turns the justification counts of
+both multiplexing levels into a frequency word for the client clock
+synthesizers. The chip carries four instances, one per line port. The block
+is hardened as one flat level ``desync`` on ASAP7.
+
+This document is the specification that the RTL, the reference model and
+the testbench are written from. Port and register details are in the
+interface document (``doc/interface.rst``), the floorplan and its sizes in
+the physical plan (``doc/physical.rst``).
+
+Sizing
+------
+
+The top parameter ``GROUPS`` (4 to 10, default 10) sets the number of ODU2
+groups. Group ``g`` carries ODU2 ``g`` with its eight ODU0, one output lane
+and one half of a pair engine. Channel ``c = 8*g + k`` is ODU0 ``k`` of
+ODU2 ``g``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - pin, south-west corner
+     - 709 ps
+     - ODU4 input stage, divider, reset distribution
+   * - ``clk_d2``
+     - clock gate, every second ``clk`` pulse
+     - 1,418 ps
+     - pair engines and ODU2 buffers
+   * - ``clk_d4``
+     - clock gate, every fourth ``clk`` pulse
+     - 2,836 ps
+     - loop engines, lanes, ODU0 buffers, context memories, frequency bus,
+       line side of the register crossings
+   * - ``pclk``
+     - pin, control fabric
+     - 10 ns
+     - APB registers, asynchronous to the line clocks
+
+``clk_d2`` and ``clk_d4`` rise with ``clk`` and their high phase is one
+``clk`` high phase. ``clk`` itself also passes a clock gate of the same
+cell, whose enable is held high, so that the three trees start alike. In
+mode ``shift`` (``test_mode`` = 1) all three gates pass every ``clk`` pulse.
+
+Divider phase
+~~~~~~~~~~~~~
+
+The integration drives ``rst_n`` synchronously to ``clk``. Let edge ``A``
+be the first rising edge of ``clk`` at which ``rst_n`` is sampled high.
+From then on:
+
+- ``clk_d2`` rises exactly at the ``clk`` edges ``A+5+2n`` and ``clk_d4``
+  exactly at ``A+7+4n`` (``n`` >= 0), so both rise together at ``A+7``.
+- While reset is asserted the divider keeps counting, so ``clk_d2`` and
+  ``clk_d4`` run at their own periods during reset. The count is loaded
+  once, when the synchronized release arrives. Between ``A`` and ``A+7``
+  one shortened divided period can occur. Every unit in a divided clock is
+  held in reset through that period.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n`` (low)
+     - 32 ``clk`` cycles
+     - all line logic in ``clk``, ``clk_d2`` and ``clk_d4``, including the
+       line side of the register crossings
+   * - ``presetn`` (low)
+     - 4 ``pclk`` cycles
+     - the APB registers and the ``pclk`` side of the crossings
+
+Flip-flops have synchronous resets. Only the two reset synchronizers use
+asynchronous-reset cells. ``rst_n`` is synchronized to ``clk`` and then
+reaches every unit through pipelined reset registers in the unit's own
+clock. The divided domains leave reset only after the divider load, so they
+never see the shortened period outside reset.
+
+- The ODU4 input is accepted from the word sampled at ``clk`` edge
+  ``A+32``. Words sampled earlier are ignored, as is every word while
+  ``rst_n`` is low.
+- Outputs ``lane_valid`` and ``freq_valid`` are low while the line is in
+  reset and until the first valid data or word after it.
+- ``rst_n`` alone clears the line side. The APB registers keep their
+  values, and the configuration is copied across again by the next
+  handshake once the line side leaves reset.
+- ``presetn`` alone returns the APB registers to their defaults. The line
+  side keeps running on its last configuration copy until the handshake
+  brings the defaults across (within 1 us after ``presetn`` rises).
+- While the ``pclk`` side is in reset, including two ``pclk`` cycles after
+  ``presetn`` rises, ``pready`` is low and no transfer completes.
+
+Data path
+---------
+
+ODU4 input format
+~~~~~~~~~~~~~~~~~
+
+The framer delivers columns 15 to 3824 of every ODU4 row as 381 words of
+ten bytes (3,810 bytes) on ``odu4_data`` with ``odu4_valid``. Byte lane
+``b`` (0 to 9) is ``odu4_data[79-8*b -: 8]``, so lane 0 is the first byte
+in time. ``odu4_sof`` is high with the first word of row 1. An ODU4 frame
+is 4 x 381 = 1,524 valid words. Word ``w`` of a row carries column
+``15 + 10*w + b`` in lane ``b``.
+
+- Word 0, lanes 0 and 1 (columns 15 and 16) hold OPU4 overhead.
+- Word 380, lanes 2 to 9 (columns 3817 to 3824) are fixed stuff.
+- Every other byte is a tributary-slot byte. Column ``17 + i`` belongs to
+  tributary slot ``(i mod 80) + 1``. ODU2 ``g`` occupies slots ``g+1``,
+  ``g+11`` up to ``g+71``, which always fall on byte lane ``(g+2) mod 10``.
+  Each lane therefore carries exactly 380 bytes of its ODU2 per row, in
+  order, and no byte steering is needed.
+
+OPU4 overhead per frame (column 15 is lane 0, column 16 is lane 1 of word 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Column 15
+     - Column 16
+   * - 1
+     - JC4
+     - JC1
+   * - 2
+     - JC5
+     - JC2
+   * - 3
+     - JC6
+     - JC3
+   * - 4
+     - unused (ignored)
+     - OMFI, 0 to 79
+
+ODU4 frame and multiframe
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is good when its ``odu4_sof`` comes exactly 1,524 valid words after
+the previous one and its OMFI is the previous OMFI plus one, modulo 80. The
+stage is in multiframe lock after two consecutive good frames. A bad frame
+(``odu4_sof`` early or missing at word 1,524, or a wrong OMFI) drops lock
+at once and counts one ODU4 loss of multiframe. Without lock no ODU2 byte
+is extracted and every tributary forgets its Cm, so extraction restarts
+only after a new valid JC. The OPU4 multiframe starts with the frame whose
+OMFI is 0.
+
+GMP of ODU2 into ODU4
+~~~~~~~~~~~~~~~~~~~~~
+
+The JC bytes of ODU2 ``g`` travel in the frame with OMFI ``70 + g`` (the
+overhead of its last tributary slot). In other frames they are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - JC1
+     - ``{2'b00, Cm[13:8]}``
+   * - JC2
+     - ``Cm[7:0]``
+   * - JC3
+     - CRC-8 over JC1 and JC2
+   * - JC4
+     - ``{5'b00000, CnD[2:0]}``
+   * - JC5
+     - ``8'h00``
+   * - JC6
+     - CRC-8 over JC4 and JC5
+
+Both CRCs use the polynomial x^8 + x^3 + x^2 + 1, most significant bit
+first, initial value zero, no final inversion. A Cm is valid when JC3
+matches and 14,500 <= Cm <= 14,800. A CnD is valid when JC6 matches.
+
+- A valid Cm received in OPU4 multiframe ``i`` controls the ODU2 bytes of
+  multiframe ``i+1``. A CRC error counts a JC CRC error and a Cm out of
+  range counts a Cm range error; in both cases the previous Cm stays in
+  use. A tributary that holds no valid Cm extracts nothing.
+- Within one multiframe the lane of ODU2 ``g`` carries 380 x 4 x 80 =
+  121,600 bytes, which form 15,200 entities of eight bytes in order. Entity
+  ``j`` (1 to 15,200) carries ODU2 data when ``(j * Cm) mod 15200 < Cm``,
+  and stuff otherwise.
+- The data bytes of each ODU2 are packed in order into 64-bit words, the
+  first byte in bits 63 to 56.
+- The ODU2 residue of group ``g`` is the last valid CnD (0 to 7, reset 0).
+- The ODU4 residue is the number of ``clk`` cycles that the last complete
+  OPU4 multiframe took (from one OMFI-0 ``odu4_sof`` to the next, in lock
+  throughout) minus 131,720, saturated to a 12-bit signed value (reset 0).
+
+ODU2 framing and GMP of ODU0 into ODU2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ODU2 frame is 4 rows of 3,824 bytes (15,296 bytes, 1,912 words). It may
+start at any byte of the packed words, and the offset changes when the far
+end reframes.
+
+- Frame alignment looks for the frame alignment signal ``F6 F6 F6 28 28 28``
+  (columns 1 to 6 of row 1) at all eight byte offsets. The engine is in
+  frame after two signals found 15,296 bytes apart, and out of frame after
+  five consecutive frames whose signal is wrong at the expected place; each
+  such loss counts one ODU2 loss of frame. Out of frame, it searches again
+  at all offsets.
+- MFAS is column 7 of row 1. Multiframe lock follows two consecutive frames
+  in frame whose MFAS is the previous plus one, modulo 256. A wrong MFAS in
+  frame drops multiframe lock. The ODU2 multiframe is eight frames, starting
+  with ``MFAS[2:0] = 0``.
+- Once aligned, every row is 478 words: two overhead words (columns 1 to 16)
+  and 476 payload words (columns 17 to 3824). Payload column ``17 + i``
+  belongs to tributary slot ``(i mod 8) + 1``, so each payload word holds
+  exactly one byte of each ODU0, ODU0 ``k`` in byte ``k`` (bits
+  ``63-8*k -: 8``).
+- The JC of ODU0 ``k`` travels in the frame with ``MFAS[2:0] = k``, in
+  column 16 of rows 1 to 3: JC1 = ``{2'b00, Cm[13:8]}``, JC2 =
+  ``Cm[7:0]``, JC3 = CRC-8 over JC1 and JC2 (same polynomial). Column 15 of
+  rows 1 to 3 and all of row 4's OPU2 overhead are ignored. A Cm is valid
+  when JC3 matches and 15,100 <= Cm <= 15,232.
+- A valid Cm received in ODU2 multiframe ``i`` controls ODU0 ``k``'s bytes
+  of multiframe ``i+1``. Errors keep the previous Cm, as at the ODU4 level,
+  and count an ODU2 JC CRC error or an ODU2 Cm range error. An ODU0 that
+  holds no valid Cm extracts nothing.
+- Within one ODU2 multiframe ODU0 ``k`` has 476 x 4 x 8 = 15,232 byte
+  positions. Byte ``j`` (1 to 15,232) is data when
+  ``(j * Cm) mod 15232 < Cm``.
+- Every valid Cm is also the ODU0's count, sent to its loop engine. It
+  arrives once per ODU2 multiframe (about 97.5 us) for every ODU0.
+- Without frame or multiframe lock the group extracts nothing and forgets
+  its ODU0 Cm values.
+- The data bytes of each ODU0 are packed in order into 64-bit words, first
+  byte in bits 63 to 56, and sent to the group's lane.
+
+Count fusion and composite loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each count update of channel ``c`` takes its Cm, the ODU2 residue ``r2`` of
+its group and the ODU4 residue ``r4``. Both residues are latched beside the
+count when the count is captured into the loop engine's clock, and the
+update uses only those copies. A residue that changes at the same
+``clk_d4`` edge as the capture is not applied to that count; it applies to
+later counts. The settings ``kp`` (0 to 7), ``ki`` (0 to 15), ``w2`` and
+``w4`` (8-bit signed) come from register LOOP_CFG.
+
+The context of a channel holds ``p`` (28-bit signed, bits 27 to 0) and
+``i`` (36-bit signed, bits 63 to 28). All shifts of signed values are
+arithmetic. ``sat(N, v)`` limits ``v`` to the N-bit signed range.
+
+::
+
+    x     = (Cm << 8) + w2 * (r2 - 4) + w4 * r4
+    yprev = (i >>> 8) + (p >>> kp)
+    p'    = sat(28, p + x - yprev)
+    i'    = sat(36, i + ((p' << 8) >>> ki))
+    y     = (i' >>> 8) + (p' >>> kp)
+    f     = F0 + (y - Y0) * KF, limited to 0 .. 2^32-1
+
+with the constants ``Y0 = 15168 * 256`` (the nominal ODU0 count in 1/256
+byte), ``F0`` and ``KF`` as the reference model states them (``F0`` is the
+nominal NCO increment of one ODU0, ``KF`` its gain per 1/256 byte).
+Intermediate values are wide enough that nothing wraps before ``sat``.
+
+- The first update of a channel after reset, after the channel is enabled,
+  or after it is disabled and enabled again, starts from ``p = 0`` and
+  ``i = Y0 << 8``, whatever the context memory holds.
+- Every update writes ``{i', p'}`` back and sends the word ``f`` with
+  channel number ``c`` on the frequency bus and to the channel's NCO.
+- Counts of a disabled channel are dropped.
+- The reference model (``model/``) is the arithmetic's definition, bit for
+  bit, and shows that the loop's jitter-transfer peaking stays under
+  0.1 dB with the default settings.
+
+Loop engines
+~~~~~~~~~~~~
+
+Engine 0 serves groups ``0 .. ceil(GROUPS/2)-1`` and engine 1 the rest, five
+groups each at the planned size. An engine visits its groups in a fixed
+five-slot rotation, one slot per ``clk_d4`` cycle, and slot ``s`` serves the
+engine's ``s``-th group. Each group has a holding register for one count,
+filled at crossing capture. A count waits at most four cycles for its slot
+and then takes five pipeline stages (context read, read data and residue
+select, fusion sum, loop filter, context write). Context word ``8*s + k``
+belongs to ODU0 ``k`` of slot ``s``. From crossing capture to context write
+a count therefore takes at most nine ``clk_d4`` cycles. The same channel
+cannot enter the pipeline twice within one pass, since its counts come a
+multiframe apart. The RTL asserts both facts.
+
+Memory port table of a context memory, for a count of slot ``s`` captured
+at cycle ``t0`` and taken at ``t1 <= t0 + 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Read port
+     - Write port
+   * - ``t1``
+     - address ``8*s+k``, enabled
+     - free
+   * - ``t1+1 .. t1+3``
+     - data returned at ``t1+1``
+     - free
+   * - ``t1+4``
+     - free
+     - address ``8*s+k``, data ``{i', p'}``
+
+Each port serves at most one update a cycle. A read and a write of one
+address in the same cycle return the old word. The design relies on that
+nowhere, because the same channel never sits in two stages at once.
+
+Frequency bus
+~~~~~~~~~~~~~
+
+``freq_mux`` puts both engines' words on ``freq_valid``, ``freq_chan`` and
+``freq_word`` (registered, one word per ``clk_d4`` cycle). When both engines
+finish in the same cycle, engine 0's word is sent first and engine 1's waits
+in an eight-entry FIFO. The worst burst is five words from each engine in
+five cycles (every group of both engines holding a count), which leaves at
+most five words in the FIFO. The RTL asserts that the FIFO never overflows.
+Words of one channel leave in the order of their updates.
+
+Lanes
+~~~~~
+
+Lane ``g`` carries the eight ODU0 of group ``g``. Each ODU0 has a 16-word
+buffer of 64-bit words in the lane's memory (address ``16*k + index``), a
+32-bit NCO, and a fill level counted in 32-bit half-words (buffer words
+times two plus a half-word waiting in the gearbox).
+
+- A word from the pair engine for a disabled channel, or for a full buffer,
+  is dropped. A dropped word of an enabled channel counts one overflow.
+- Every ``clk_d4`` cycle each NCO adds its increment to its 32-bit
+  accumulator, and a carry makes the channel due for one 32-bit half-word.
+  The increment is the channel's last frequency word plus
+  ``(fill - TARGET) << SHIFT`` (signed, TARGET and SHIFT from LANE_CFG). The
+  frequency word is ``F0`` until the channel's first update.
+- A channel starts sending when its fill reaches START (LANE_CFG). A due
+  channel that has no half-word ready counts one underflow and waits for
+  START again.
+- Each cycle the lane sends at most one half-word, from the due channels
+  with data, in round-robin order. ``lane_data`` carries four ODU0 bytes
+  (first byte in bits 31 to 24), ``lane_chan`` the ODU0 number ``k`` and
+  ``lane_valid`` is high. The upper half of each 64-bit word goes first.
+- Disabling a channel empties its buffer, stops its NCO and clears its
+  context-valid flag in the loop engine.
+
+Every byte that leaves a lane is the next byte of that ODU0's stream, except
+after a dropped word, after which the stream resumes at a later word.
+
+Registers
+---------
+
+APB (``pclk``) holds the configuration and shows status. Configuration
+crosses to ``clk_d4`` as a shadow copy under a four-phase request and
+acknowledge, which repeats continuously, so a write takes effect in the
+line logic within 1 us. Status and counters come back the same way as one
+snapshot, so a read returns line state that is at most 1 us old. Counts
+above their width saturate.
+
+Every transfer takes two ``pclk`` cycles (setup and access phase) with no
+wait state, and ``prdata``, ``pready`` and ``pslverr`` come straight from
+registers. ``paddr[1:0]`` is ignored. An address outside the map, a group
+or channel index of ``GROUPS`` or above, or a write to a read-only register
+sets ``pslverr`` in the access phase; such a write changes nothing and such
+a read returns zero. Bits not listed read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset)
+   * - ``0x000``
+     - ID
+     - RO
+     - ``0x44530001``
+   * - ``0x004``
+     - PARAM
+     - RO
+     - [3:0] GROUPS
+   * - ``0x010``, ``0x014``, ``0x018``
+     - CHAN_EN0 to CHAN_EN2
+     - RW
+     - one enable bit per channel, channels 0 to 31, 32 to 63 and 64 to 79
+       (0); bits of absent channels read zero
+   * - ``0x020``
+     - LOOP_CFG
+     - RW
+     - [2:0] kp (3), [7:4] ki (13), [15:8] w2 (32), [23:16] w4 (-4)
+   * - ``0x024``
+     - LANE_CFG
+     - RW
+     - [5:0] TARGET (16), [12:8] SHIFT (16), [21:16] START (16)
+   * - ``0x030``
+     - LINE_STATUS
+     - RO
+     - [0] line side out of reset, [1] ODU4 multiframe lock, [31:16] ODU4
+       losses of multiframe
+   * - ``0x034``
+     - RESIDUE
+     - RO
+     - [11:0] ODU4 residue
+   * - ``0x038``
+     - ODU2_LOCK
+     - RO
+     - [9:0] frame lock per group, [25:16] multiframe lock per group
+   * - ``0x040 + 4*g``
+     - ODU4_ERR[g]
+     - RO
+     - [7:0] ODU4-level JC CRC errors, [15:8] ODU4-level Cm range errors,
+       [18:16] ODU2 residue of group ``g``
+   * - ``0x080 + 4*g``
+     - ODU2_ERR[g]
+     - RO
+     - [7:0] ODU2 losses of frame, [15:8] ODU2 JC CRC errors, [23:16] ODU2
+       Cm range errors
+   * - ``0x0C0 + 4*g``
+     - LANE_ERR[g]
+     - RO
+     - [15:0] overflows, [31:16] underflows of lane ``g``
+   * - ``0x100 + 4*c``
+     - COUNT[c]
+     - RO
+     - [13:0] last valid Cm of channel ``c``, [31] a Cm has been received
+
+Status reads zero while the line side is in reset and until its first
+snapshot after it. The counts of the status registers are cleared by the
+line reset only.
+
+Scan
+----
+
+Scan flops replace plain ones after the floorplan. Chains keep to one clock
+tree, ``pclk`` flops have chains of their own, and no chain ends on the
+first stage of a synchronizer. ``scan_in`` and ``scan_out`` (16 chains) are
+declared in the RTL with the outputs tied low until the chains are
+stitched.
