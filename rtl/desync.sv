@@ -34,9 +34,8 @@ module desync #(
   output logic [15:0]           scan_out
 );
 
-  localparam int PAIRS = (GROUPS + 1) / 2;     // also the groups of loop engine 0
-  localparam int SLOTS_1 = GROUPS - PAIRS;     // groups of loop engine 1
-  localparam int PADDED = 2 * PAIRS;           // groups seen by the pair engines
+  localparam int PAIRS = (GROUPS + 1) / 2;  // also the groups of loop engine 0
+  localparam int SLOTS_1 = GROUPS - PAIRS;  // groups of loop engine 1
 
   // SCAN
   // The chains are stitched after the floorplan, which drives scan_out.
@@ -92,52 +91,8 @@ module desync #(
   );
 
   // PAIR ENGINES
-  // With an odd GROUPS the last engine serves one group. Its second group's
-  // inputs are tied low and its outputs are left unread.
-  logic [64*PADDED-1:0]  pair_odu2_word;
-  logic [PADDED-1:0]     pair_odu2_toggle;
-  logic [64*PADDED-1:0]  pair_odu0_word;
-  logic [3*PADDED-1:0]   pair_odu0_chan;
-  logic [PADDED-1:0]     pair_odu0_toggle;
-  logic [14*PADDED-1:0]  pair_count_cm;
-  logic [3*PADDED-1:0]   pair_count_chan;
-  logic [PADDED-1:0]     pair_count_toggle;
-  logic [PADDED-1:0]     pair_frame_lock;
-  logic [PADDED-1:0]     pair_mframe_lock;
-  logic [8*PADDED-1:0]   pair_lof_count;
-  logic [8*PADDED-1:0]   pair_crc_count;
-  logic [8*PADDED-1:0]   pair_range_count;
-  logic [112*PADDED-1:0] pair_last_cm;
-  logic [8*PADDED-1:0]   pair_cm_seen;
-
-  assign pair_odu2_word = (64*PADDED)'(odu2_word);
-  assign pair_odu2_toggle = PADDED'(odu2_toggle);
-
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    pair_engine #(
-      .PAIR (p),
-      .TWO  ((2 * p + 1 < GROUPS) ? 1 : 0)
-    ) u_pair_engine (
-      .clk              (clk_d2),
-      .rst              (rst_d2),
-      .odu2_word        (pair_odu2_word[128*p +: 128]),
-      .odu2_toggle      (pair_odu2_toggle[2*p +: 2]),
-      .odu0_word        (pair_odu0_word[128*p +: 128]),
-      .odu0_chan        (pair_odu0_chan[6*p +: 6]),
-      .odu0_toggle      (pair_odu0_toggle[2*p +: 2]),
-      .count_cm         (pair_count_cm[28*p +: 28]),
-      .count_chan       (pair_count_chan[6*p +: 6]),
-      .count_toggle     (pair_count_toggle[2*p +: 2]),
-      .odu2_frame_lock  (pair_frame_lock[2*p +: 2]),
-      .odu2_mframe_lock (pair_mframe_lock[2*p +: 2]),
-      .odu2_lof_count   (pair_lof_count[16*p +: 16]),
-      .odu2_crc_count   (pair_crc_count[16*p +: 16]),
-      .odu2_range_count (pair_range_count[16*p +: 16]),
-      .last_cm          (pair_last_cm[224*p +: 224]),
-      .cm_seen          (pair_cm_seen[16*p +: 16])
-    );
-  end
-
+  // With an odd GROUPS the last engine serves one group and has ports for
+  // that group alone.
   logic [64*GROUPS-1:0]  odu0_word;
   logic [3*GROUPS-1:0]   odu0_chan;
   logic [GROUPS-1:0]     odu0_toggle;
@@ -152,38 +107,32 @@ module desync #(
   logic [112*GROUPS-1:0] last_cm;
   logic [8*GROUPS-1:0]   cm_seen;
 
-  assign odu0_word = pair_odu0_word[64*GROUPS-1:0];
-  assign odu0_chan = pair_odu0_chan[3*GROUPS-1:0];
-  assign odu0_toggle = pair_odu0_toggle[GROUPS-1:0];
-  assign count_cm = pair_count_cm[14*GROUPS-1:0];
-  assign count_chan = pair_count_chan[3*GROUPS-1:0];
-  assign count_toggle = pair_count_toggle[GROUPS-1:0];
-  assign odu2_frame_lock = pair_frame_lock[GROUPS-1:0];
-  assign odu2_mframe_lock = pair_mframe_lock[GROUPS-1:0];
-  assign odu2_lof_count = pair_lof_count[8*GROUPS-1:0];
-  assign odu2_crc_count = pair_crc_count[8*GROUPS-1:0];
-  assign odu2_range_count = pair_range_count[8*GROUPS-1:0];
-  assign last_cm = pair_last_cm[112*GROUPS-1:0];
-  assign cm_seen = pair_cm_seen[8*GROUPS-1:0];
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    localparam int TWO = (2 * p + 1 < GROUPS) ? 1 : 0;
+    localparam int SERVED = TWO + 1;
 
-  if (PADDED > GROUPS) begin : g_odd
-    logic [231:0] unused_second_group;
-
-    assign unused_second_group = {
-      pair_odu0_word[64*PADDED-1 -: 64],
-      pair_odu0_chan[3*PADDED-1 -: 3],
-      pair_odu0_toggle[PADDED-1],
-      pair_count_cm[14*PADDED-1 -: 14],
-      pair_count_chan[3*PADDED-1 -: 3],
-      pair_count_toggle[PADDED-1],
-      pair_frame_lock[PADDED-1],
-      pair_mframe_lock[PADDED-1],
-      pair_lof_count[8*PADDED-1 -: 8],
-      pair_crc_count[8*PADDED-1 -: 8],
-      pair_range_count[8*PADDED-1 -: 8],
-      pair_last_cm[112*PADDED-1 -: 112],
-      pair_cm_seen[8*PADDED-1 -: 8]
-    };
+    pair_engine #(
+      .PAIR (p),
+      .TWO  (TWO)
+    ) u_pair_engine (
+      .clk              (clk_d2),
+      .rst              (rst_d2),
+      .odu2_word        (odu2_word[128*p +: 64*SERVED]),
+      .odu2_toggle      (odu2_toggle[2*p +: SERVED]),
+      .odu0_word        (odu0_word[128*p +: 64*SERVED]),
+      .odu0_chan        (odu0_chan[6*p +: 3*SERVED]),
+      .odu0_toggle      (odu0_toggle[2*p +: SERVED]),
+      .count_cm         (count_cm[28*p +: 14*SERVED]),
+      .count_chan       (count_chan[6*p +: 3*SERVED]),
+      .count_toggle     (count_toggle[2*p +: SERVED]),
+      .odu2_frame_lock  (odu2_frame_lock[2*p +: SERVED]),
+      .odu2_mframe_lock (odu2_mframe_lock[2*p +: SERVED]),
+      .odu2_lof_count   (odu2_lof_count[16*p +: 8*SERVED]),
+      .odu2_crc_count   (odu2_crc_count[16*p +: 8*SERVED]),
+      .odu2_range_count (odu2_range_count[16*p +: 8*SERVED]),
+      .last_cm          (last_cm[224*p +: 112*SERVED]),
+      .cm_seen          (cm_seen[16*p +: 8*SERVED])
+    );
   end
 
   // REGISTERS
