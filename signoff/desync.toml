@@ -1,0 +1,20 @@
+include = "signoff/desync.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/desync.v"
+def = "build/layout/desync_final.def"
+gds = "build/layout/desync.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/desync_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/desync_shift.sdc"]
