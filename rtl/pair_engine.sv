@@ -1,0 +1,463 @@
+// Pair engine: demaps the ODU0 of two ODU2 streams on one time-shared datapath.
+module pair_engine
+  import desync_pkg::*;
+#(
+  parameter int unsigned PAIR = 0,
+  parameter int unsigned TWO = 1
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+
+  // ODU2 words from the clk domain
+  input  logic [64*(TWO+1)-1:0]       odu2_word,
+  input  logic [TWO:0]                odu2_toggle,
+
+  // ODU0 words to the lanes
+  output logic [64*(TWO+1)-1:0]       odu0_word,
+  output logic [3*(TWO+1)-1:0]        odu0_chan,
+  output logic [TWO:0]                odu0_toggle,
+
+  // counts to the loop engines
+  output logic [14*(TWO+1)-1:0]       count_cm,
+  output logic [3*(TWO+1)-1:0]        count_chan,
+  output logic [TWO:0]                count_toggle,
+
+  // status
+  output logic [TWO:0]                odu2_frame_lock,
+  output logic [TWO:0]                odu2_mframe_lock,
+  output logic [8*(TWO+1)-1:0]        odu2_lof_count,
+  output logic [8*(TWO+1)-1:0]        odu2_crc_count,
+  output logic [8*(TWO+1)-1:0]        odu2_range_count,
+  output logic [14*8*(TWO+1)-1:0]     last_cm,
+  output logic [8*(TWO+1)-1:0]        cm_seen
+);
+
+  localparam int unsigned STREAMS = TWO + 1;
+  localparam logic [14:0] POSITIONS = 15'(ODU2_POSITIONS);
+
+  initial begin
+    assert (PAIR < 5 && TWO < 2);
+  end
+
+  // RESET
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // SLOT
+  // Stream 0 owns the even cycles and stream 1 the odd ones, for the buffer
+  // ports and for the output queue alike.
+  logic slot;
+  logic stream;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      slot <= 1'b0;
+    end else begin
+      slot <= ~slot;
+    end
+  end
+
+  assign stream = TWO != 0 ? slot : 1'b0;
+
+  // CROSSING CAPTURE
+  logic [63:0]        capture_word [STREAMS];
+  logic [STREAMS-1:0] capture_toggle;
+  logic [STREAMS-1:0] seen_toggle;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      capture_word[s] <= odu2_word[64*s +: 64];
+    end
+    capture_toggle <= odu2_toggle;
+  end
+
+  // ODU2 BUFFER
+  logic [5:0]  write_pointer [STREAMS];
+  logic [5:0]  read_pointer [STREAMS];
+  logic        slot_owned;
+  logic        write_enable;
+  logic        read_enable;
+  logic [63:0] read_data;
+
+  assign slot_owned = TWO != 0 || !slot;
+  assign write_enable = slot_owned && !rst_q && (capture_toggle[stream] != seen_toggle[stream]);
+  assign read_enable = slot_owned && !rst_q && (read_pointer[stream] != write_pointer[stream]);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      seen_toggle <= capture_toggle;
+      for (int s = 0; s < STREAMS; s++) begin
+        write_pointer[s] <= 6'd0;
+        read_pointer[s] <= 6'd0;
+      end
+    end else begin
+      if (write_enable) begin
+        seen_toggle[stream] <= capture_toggle[stream];
+        write_pointer[stream] <= write_pointer[stream] + 6'd1;
+      end
+      if (read_enable) begin
+        read_pointer[stream] <= read_pointer[stream] + 6'd1;
+      end
+    end
+  end
+
+  sram_128x64 u_buffer (
+    .clk   (clk),
+    .ren   (read_enable),
+    .raddr ({stream, read_pointer[stream]}),
+    .rdata (read_data),
+    .wen   (write_enable),
+    .waddr ({stream, write_pointer[stream]}),
+    .wdata (capture_word[stream]),
+    .wmask ({64{1'b1}})
+  );
+
+  // Reads drain each half twice as fast as the clk side can fill it.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      assert (!(write_enable && write_pointer[stream] + 6'd1 == read_pointer[stream]));
+    end
+  end
+
+  // BYTE ALIGNERS
+  logic               read_valid;
+  logic               read_stream;
+  logic [STREAMS-1:0] aligned_valid;
+  logic [63:0]        aligned_word [STREAMS];
+  logic [STREAMS-1:0] aligned_lock;
+  logic [STREAMS-1:0] aligned_start;
+  logic [1:0]         aligned_row [STREAMS];
+  logic [8:0]         aligned_column [STREAMS];
+  logic [STREAMS-1:0] aligned_loss;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stream <= stream;
+  end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_aligner
+    byte_aligner u_aligner (
+      .clk         (clk),
+      .rst         (rst_q),
+      .in_valid    (read_valid && read_stream == 1'(s)),
+      .in_word     (read_data),
+      .out_valid   (aligned_valid[s]),
+      .out_word    (aligned_word[s]),
+      .frame_lock  (aligned_lock[s]),
+      .frame_start (aligned_start[s]),
+      .row         (aligned_row[s]),
+      .column      (aligned_column[s]),
+      .frame_loss  (aligned_loss[s])
+    );
+  end
+
+  // SHARED WORD
+  logic        word_valid;
+  logic        word_stream;
+  logic [63:0] word;
+  logic        word_lock;
+  logic        word_start;
+  logic [1:0]  word_row;
+  logic [8:0]  word_column;
+  logic [7:0]  word_mfas;
+
+  assign word_stream = TWO != 0 ? aligned_valid[STREAMS-1] : 1'b0;
+  assign word_valid = |aligned_valid;
+  assign word = aligned_word[word_stream];
+  assign word_lock = aligned_lock[word_stream];
+  assign word_start = aligned_start[word_stream];
+  assign word_row = aligned_row[word_stream];
+  assign word_column = aligned_column[word_stream];
+  assign word_mfas = word[15:8];
+
+  // MULTIFRAME ALIGNMENT
+  logic [7:0]         mfas_previous [STREAMS];
+  logic [2:0]         mfas_current [STREAMS];
+  logic [STREAMS-1:0] mfas_good;
+  logic [STREAMS-1:0] mframe_lock;
+  logic               start_good;
+  logic               locked;
+  logic               multiframe_start;
+  logic               payload;
+
+  assign start_good = word_lock && word_mfas == mfas_previous[word_stream] + 8'd1;
+
+  always_comb begin
+    if (word_start) begin
+      locked = start_good && mfas_good[word_stream];
+    end else begin
+      locked = word_lock && mframe_lock[word_stream];
+    end
+  end
+
+  assign multiframe_start = word_valid && word_start && locked && word_mfas[2:0] == 3'd0;
+  assign payload = word_valid && locked && word_column >= 9'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      mfas_good <= '0;
+      mframe_lock <= '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        mfas_previous[s] <= 8'd0;
+        mfas_current[s] <= 3'd0;
+      end
+    end else if (word_valid) begin
+      mframe_lock[word_stream] <= locked;
+      if (word_start) begin
+        mfas_good[word_stream] <= start_good;
+        mfas_previous[word_stream] <= word_mfas;
+        mfas_current[word_stream] <= word_mfas[2:0];
+      end else if (!word_lock) begin
+        mfas_good[word_stream] <= 1'b0;
+      end
+    end
+  end
+
+  // JUSTIFICATION CONTROL
+  // Column 16 of rows 1 to 3 is byte 7 of word 1, and the frame's MFAS names
+  // the ODU0 that it belongs to.
+  logic [7:0]  jc1 [STREAMS];
+  logic [7:0]  jc2 [STREAMS];
+  logic [7:0]  jc_crc;
+  logic        jc_valid;
+  logic        jc_stream;
+  logic [2:0]  jc_channel;
+  logic [13:0] jc_cm;
+  logic        jc_crc_good;
+
+  byte_crc8 u_jc_crc (
+    .data ({jc1[word_stream], jc2[word_stream]}),
+    .crc  (jc_crc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (word_valid && locked && word_column == 9'd1) begin
+      if (word_row == 2'd0) begin
+        jc1[word_stream] <= word[7:0];
+      end
+      if (word_row == 2'd1) begin
+        jc2[word_stream] <= word[7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      jc_valid <= 1'b0;
+    end else begin
+      jc_valid <= word_valid && locked && word_column == 9'd1 && word_row == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    jc_stream <= word_stream;
+    jc_channel <= mfas_current[word_stream];
+    jc_cm <= {jc1[word_stream][5:0], jc2[word_stream]};
+    jc_crc_good <= jc_crc == word[7:0];
+  end
+
+  logic jc_in_range;
+  logic jc_accept;
+
+  assign jc_in_range = jc_cm >= 14'(ODU2_CM_MIN) && jc_cm <= 14'(ODU2_CM_MAX);
+  assign jc_accept = jc_valid && jc_crc_good && jc_in_range;
+
+  // COUNTS AND ERRORS
+  logic [7:0] lof_count [STREAMS];
+  logic [7:0] crc_count [STREAMS];
+  logic [7:0] range_count [STREAMS];
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      count_toggle <= '0;
+      cm_seen <= '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        count_cm[14*s +: 14] <= 14'd0;
+        count_chan[3*s +: 3] <= 3'd0;
+        lof_count[s] <= 8'd0;
+        crc_count[s] <= 8'd0;
+        range_count[s] <= 8'd0;
+      end
+    end else begin
+      if (jc_accept) begin
+        count_cm[14*jc_stream +: 14] <= jc_cm;
+        count_chan[3*jc_stream +: 3] <= jc_channel;
+        count_toggle[jc_stream] <= ~count_toggle[jc_stream];
+        cm_seen[8*jc_stream + 32'(jc_channel)] <= 1'b1;
+      end
+      if (jc_valid && !jc_crc_good && crc_count[jc_stream] != 8'hFF) begin
+        crc_count[jc_stream] <= crc_count[jc_stream] + 8'd1;
+      end
+      if (jc_valid && jc_crc_good && !jc_in_range && range_count[jc_stream] != 8'hFF) begin
+        range_count[jc_stream] <= range_count[jc_stream] + 8'd1;
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        if (aligned_loss[s] && lof_count[s] != 8'hFF) begin
+          lof_count[s] <= lof_count[s] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // ODU0 DEMAPPING
+  logic [13:0]        cm_last [STREAMS][8];
+  logic [7:0]         cm_last_valid [STREAMS];
+  logic [13:0]        cm_current [STREAMS][8];
+  logic [7:0]         cm_current_valid [STREAMS];
+  logic [13:0]        accumulator [STREAMS][8];
+  logic [2:0]         fill [STREAMS][8];
+  logic [55:0]        assembly [STREAMS][8];
+  logic [63:0]        hold [STREAMS][8];
+  logic [7:0]         hold_full [STREAMS];
+  logic [7:0]         data_byte;
+  logic [7:0]         complete;
+  logic [14:0]        sum [8];
+  logic [15:0]        wrapped [8];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      sum[k] = {1'b0, accumulator[word_stream][k]} + {1'b0, cm_current[word_stream][k]};
+      wrapped[k] = {1'b0, sum[k]} - {1'b0, POSITIONS};
+      data_byte[k] = payload && cm_current_valid[word_stream][k] && !wrapped[k][15];
+      complete[k] = data_byte[k] && fill[word_stream][k] == 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        cm_last_valid[s] <= 8'd0;
+        cm_current_valid[s] <= 8'd0;
+        for (int k = 0; k < 8; k++) begin
+          cm_last[s][k] <= 14'd0;
+          fill[s][k] <= 3'd0;
+        end
+      end
+    end else begin
+      if (word_valid && !locked) begin
+        cm_last_valid[word_stream] <= 8'd0;
+        cm_current_valid[word_stream] <= 8'd0;
+        for (int k = 0; k < 8; k++) begin
+          fill[word_stream][k] <= 3'd0;
+        end
+      end else begin
+        if (multiframe_start) begin
+          cm_current_valid[word_stream] <= cm_last_valid[word_stream];
+        end
+        for (int k = 0; k < 8; k++) begin
+          if (data_byte[k]) begin
+            fill[word_stream][k] <= fill[word_stream][k] + 3'd1;
+          end
+        end
+      end
+      if (jc_accept) begin
+        cm_last[jc_stream][jc_channel] <= jc_cm;
+        cm_last_valid[jc_stream][jc_channel] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (multiframe_start) begin
+      for (int k = 0; k < 8; k++) begin
+        cm_current[word_stream][k] <= cm_last[word_stream][k];
+        accumulator[word_stream][k] <= 14'd0;
+      end
+    end else if (payload) begin
+      for (int k = 0; k < 8; k++) begin
+        if (!wrapped[k][15]) begin
+          accumulator[word_stream][k] <= wrapped[k][13:0];
+        end else begin
+          accumulator[word_stream][k] <= sum[k][13:0];
+        end
+      end
+    end
+  end
+
+  // ODU0 PACKING
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (data_byte[k]) begin
+        assembly[word_stream][k] <= {assembly[word_stream][k][47:0], word[63-8*k -: 8]};
+      end
+      if (complete[k]) begin
+        hold[word_stream][k] <= {assembly[word_stream][k], word[63-8*k -: 8]};
+      end
+    end
+  end
+
+  // OUTPUT QUEUE
+  // Each stream sends from its own slot, so a word stays two cycles on the
+  // port and clk_d4 takes it exactly once.
+  logic       send;
+  logic [2:0] send_channel;
+
+  always_comb begin
+    send = 1'b0;
+    send_channel = 3'd0;
+    for (int k = 7; k >= 0; k--) begin
+      if (hold_full[stream][k]) begin
+        send = slot_owned;
+        send_channel = 3'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      odu0_toggle <= '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        hold_full[s] <= 8'd0;
+        odu0_chan[3*s +: 3] <= 3'd0;
+        odu0_word[64*s +: 64] <= 64'd0;
+      end
+    end else begin
+      if (send) begin
+        hold_full[stream][send_channel] <= 1'b0;
+        odu0_word[64*stream +: 64] <= hold[stream][send_channel];
+        odu0_chan[3*stream +: 3] <= send_channel;
+        odu0_toggle[stream] <= ~odu0_toggle[stream];
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (complete[k]) begin
+          hold_full[word_stream][k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // An ODU0 completes a word at most every eighth payload word, and the
+  // queue sends all eight within sixteen cycles, so no hold is overwritten.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      for (int k = 0; k < 8; k++) begin
+        assert (!(complete[k] && hold_full[word_stream][k] && !(send && stream == word_stream && send_channel == 3'(k))));
+      end
+    end
+  end
+
+  // STATUS
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      odu2_frame_lock[s] = aligned_lock[s];
+      odu2_mframe_lock[s] = mframe_lock[s];
+      odu2_lof_count[8*s +: 8] = lof_count[s];
+      odu2_crc_count[8*s +: 8] = crc_count[s];
+      odu2_range_count[8*s +: 8] = range_count[s];
+      for (int k = 0; k < 8; k++) begin
+        last_cm[14*(8*s+k) +: 14] = cm_last[s][k];
+      end
+    end
+  end
+
+endmodule
