@@ -177,6 +177,30 @@ module apb_regs
   logic    status_valid; // a snapshot since the line side left reset
 
   // READ MUX
+  // Indexed fields are widened to every index that the address can hold, so
+  // that no read runs past a field whatever GROUPS is.
+  logic [127:0]  odu4_crc_read;
+  logic [127:0]  odu4_range_read;
+  logic [47:0]   r2_read;
+  logic [127:0]  lof_read;
+  logic [127:0]  odu2_crc_read;
+  logic [127:0]  odu2_range_read;
+  logic [255:0]  overflow_read;
+  logic [255:0]  underflow_read;
+  logic [1791:0] last_cm_read;
+  logic [127:0]  cm_seen_read;
+
+  assign odu4_crc_read = 128'(status_copy.odu4_crc_count);
+  assign odu4_range_read = 128'(status_copy.odu4_range_count);
+  assign r2_read = 48'(status_copy.r2);
+  assign lof_read = 128'(status_copy.odu2_lof_count);
+  assign odu2_crc_read = 128'(status_copy.odu2_crc_count);
+  assign odu2_range_read = 128'(status_copy.odu2_range_count);
+  assign overflow_read = 256'(status_copy.overflow_count);
+  assign underflow_read = 256'(status_copy.underflow_count);
+  assign last_cm_read = 1792'(status_copy.last_cm);
+  assign cm_seen_read = 128'(status_copy.cm_seen);
+
   always_comb begin
     is_readable = 1'b1;
     read_value = '0;
@@ -197,27 +221,27 @@ module apb_regs
     // per group
     if (word[9:4] == 6'd1 && group < 4'(GROUPS)) begin
       is_readable = 1'b1;
-      read_value[7:0] = status_copy.odu4_crc_count[8*group +: 8];
-      read_value[15:8] = status_copy.odu4_range_count[8*group +: 8];
-      read_value[18:16] = status_copy.r2[3*group +: 3];
+      read_value[7:0] = odu4_crc_read[8*group +: 8];
+      read_value[15:8] = odu4_range_read[8*group +: 8];
+      read_value[18:16] = r2_read[3*group +: 3];
     end
     if (word[9:4] == 6'd2 && group < 4'(GROUPS)) begin
       is_readable = 1'b1;
-      read_value[7:0] = status_copy.odu2_lof_count[8*group +: 8];
-      read_value[15:8] = status_copy.odu2_crc_count[8*group +: 8];
-      read_value[23:16] = status_copy.odu2_range_count[8*group +: 8];
+      read_value[7:0] = lof_read[8*group +: 8];
+      read_value[15:8] = odu2_crc_read[8*group +: 8];
+      read_value[23:16] = odu2_range_read[8*group +: 8];
     end
     if (word[9:4] == 6'd3 && group < 4'(GROUPS)) begin
       is_readable = 1'b1;
-      read_value[15:0] = status_copy.overflow_count[16*group +: 16];
-      read_value[31:16] = status_copy.underflow_count[16*group +: 16];
+      read_value[15:0] = overflow_read[16*group +: 16];
+      read_value[31:16] = underflow_read[16*group +: 16];
     end
 
     // per channel
     if (word >= 10'd64 && word < 10'(64 + CHANNELS)) begin
       is_readable = 1'b1;
-      read_value[13:0] = status_copy.last_cm[14*channel +: 14];
-      read_value[31] = 1'(status_copy.cm_seen >> channel);
+      read_value[13:0] = last_cm_read[14*channel +: 14];
+      read_value[31] = cm_seen_read[channel];
     end
 
     // Status reads zero until the first snapshot after a line reset.
