@@ -154,7 +154,7 @@ module loop_engine #(
   logic [2:0]         select_slot;
   logic [2:0]         select_index;
   logic [13:0]        select_cm;
-  logic signed [3:0]  select_r2;    // r2 - 4
+  logic [2:0]         select_r2;
   logic signed [11:0] select_r4;
   logic signed [27:0] select_p;
   logic signed [35:0] select_i;
@@ -173,19 +173,21 @@ module loop_engine #(
     select_slot <= read_slot;
     select_index <= read_index;
     select_cm <= read_cm;
-    select_r2 <= signed'({1'b0, read_r2} - 4'd4);
+    select_r2 <= read_r2;
     select_r4 <= signed'(read_r4);
     select_p <= known ? signed'(read_data[27:0]) : '0;
     select_i <= known ? signed'(read_data[63:28]) : I_START;
   end
 
   // FUSION SUM
+  logic signed [3:0]  r2_offset;
   logic signed [11:0] r2_term;
   logic signed [19:0] r4_term;
   logic signed [23:0] x;
   logic signed [28:0] yprev;
 
-  assign r2_term = signed'(w2) * select_r2;
+  assign r2_offset = signed'({1'b0, select_r2} - 4'd4);
+  assign r2_term = signed'(w2) * r2_offset;
   assign r4_term = signed'(w4) * select_r4;
   assign x = signed'({2'b00, select_cm, 8'h00}) + 24'(r2_term) + 24'(r4_term);
   assign yprev = 29'(select_i >>> 8) + 29'(select_p >>> kp);
