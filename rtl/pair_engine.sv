@@ -33,7 +33,7 @@ module pair_engine
 );
 
   localparam int unsigned STREAMS = TWO + 1;
-  localparam logic [14:0] POSITIONS = 15'(ODU2_POSITIONS);
+  localparam logic [13:0] POSITIONS = 14'(ODU2_POSITIONS);
 
   initial begin
     assert (PAIR < 5 && TWO < 2);
@@ -125,13 +125,13 @@ module pair_engine
   // BYTE ALIGNERS
   logic               read_valid;
   logic               read_stream;
-  logic [STREAMS-1:0] aligned_valid;
   logic [63:0]        aligned_word [STREAMS];
   logic [STREAMS-1:0] aligned_lock;
   logic [STREAMS-1:0] aligned_start;
   logic [1:0]         aligned_row [STREAMS];
   logic [8:0]         aligned_column [STREAMS];
   logic [STREAMS-1:0] aligned_loss;
+  logic [STREAMS-1:0] frame_lock;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -147,21 +147,21 @@ module pair_engine
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_aligner
     byte_aligner u_aligner (
-      .clk         (clk),
-      .rst         (rst_q),
-      .in_valid    (read_valid && read_stream == 1'(s)),
-      .in_word     (read_data),
-      .out_valid   (aligned_valid[s]),
-      .out_word    (aligned_word[s]),
-      .frame_lock  (aligned_lock[s]),
-      .frame_start (aligned_start[s]),
-      .row         (aligned_row[s]),
-      .column      (aligned_column[s]),
-      .frame_loss  (aligned_loss[s])
+      .clk        (clk),
+      .rst        (rst_q),
+      .in_valid   (read_valid && read_stream == 1'(s)),
+      .in_word    (read_data),
+      .out_word   (aligned_word[s]),
+      .out_lock   (aligned_lock[s]),
+      .out_start  (aligned_start[s]),
+      .out_row    (aligned_row[s]),
+      .out_column (aligned_column[s]),
+      .out_loss   (aligned_loss[s]),
+      .frame_lock (frame_lock[s])
     );
   end
 
-  // SHARED WORD
+  // ALIGNED WORD
   logic        word_valid;
   logic        word_stream;
   logic [63:0] word;
@@ -169,15 +169,28 @@ module pair_engine
   logic        word_start;
   logic [1:0]  word_row;
   logic [8:0]  word_column;
+  logic        word_loss;
   logic [7:0]  word_mfas;
 
-  assign word_stream = TWO != 0 ? aligned_valid[STREAMS-1] : 1'b0;
-  assign word_valid = |aligned_valid;
-  assign word = aligned_word[word_stream];
-  assign word_lock = aligned_lock[word_stream];
-  assign word_start = aligned_start[word_stream];
-  assign word_row = aligned_row[word_stream];
-  assign word_column = aligned_column[word_stream];
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      word_valid <= 1'b0;
+      word_loss <= 1'b0;
+    end else begin
+      word_valid <= read_valid;
+      word_loss <= read_valid && aligned_loss[read_stream];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_stream <= read_stream;
+    word <= aligned_word[read_stream];
+    word_lock <= aligned_lock[read_stream];
+    word_start <= aligned_start[read_stream];
+    word_row <= aligned_row[read_stream];
+    word_column <= aligned_column[read_stream];
+  end
+
   assign word_mfas = word[15:8];
 
   // MULTIFRAME ALIGNMENT
@@ -301,35 +314,31 @@ module pair_engine
       if (jc_valid && jc_crc_good && !jc_in_range && range_count[jc_stream] != 8'hFF) begin
         range_count[jc_stream] <= range_count[jc_stream] + 8'd1;
       end
-      for (int s = 0; s < STREAMS; s++) begin
-        if (aligned_loss[s] && lof_count[s] != 8'hFF) begin
-          lof_count[s] <= lof_count[s] + 8'd1;
-        end
+      if (word_loss && lof_count[word_stream] != 8'hFF) begin
+        lof_count[word_stream] <= lof_count[word_stream] + 8'd1;
       end
     end
   end
 
   // ODU0 DEMAPPING
-  logic [13:0]        cm_last [STREAMS][8];
-  logic [7:0]         cm_last_valid [STREAMS];
-  logic [13:0]        cm_current [STREAMS][8];
-  logic [7:0]         cm_current_valid [STREAMS];
-  logic [13:0]        accumulator [STREAMS][8];
-  logic [2:0]         fill [STREAMS][8];
-  logic [55:0]        assembly [STREAMS][8];
-  logic [63:0]        hold [STREAMS][8];
-  logic [7:0]         hold_full [STREAMS];
-  logic [7:0]         data_byte;
-  logic [7:0]         complete;
-  logic [14:0]        sum [8];
-  logic [15:0]        wrapped [8];
+  // Each ODU0 keeps its gap 15232 - Cm (0 to 132) in place of Cm. Position j
+  // is data when the accumulator (j - 1) * Cm mod 15232 is at least the gap.
+  logic [13:0] cm_last [STREAMS][8];
+  logic [7:0]  cm_last_valid [STREAMS];
+  logic [7:0]  gap [STREAMS][8];
+  logic [7:0]  gap_valid [STREAMS];
+  logic [13:0] accumulator [STREAMS][8];
+  logic [7:0]  data_position;
+  logic [13:0] next_accumulator [8];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      sum[k] = {1'b0, accumulator[word_stream][k]} + {1'b0, cm_current[word_stream][k]};
-      wrapped[k] = {1'b0, sum[k]} - {1'b0, POSITIONS};
-      data_byte[k] = payload && cm_current_valid[word_stream][k] && !wrapped[k][15];
-      complete[k] = data_byte[k] && fill[word_stream][k] == 3'd7;
+      data_position[k] = gap_valid[word_stream][k] && accumulator[word_stream][k] >= {6'd0, gap[word_stream][k]};
+      if (accumulator[word_stream][k] >= {6'd0, gap[word_stream][k]}) begin
+        next_accumulator[k] = accumulator[word_stream][k] - {6'd0, gap[word_stream][k]};
+      end else begin
+        next_accumulator[k] = POSITIONS - {6'd0, gap[word_stream][k] - accumulator[word_stream][k][7:0]};
+      end
     end
   end
 
@@ -337,28 +346,17 @@ module pair_engine
     if (rst_q) begin
       for (int s = 0; s < STREAMS; s++) begin
         cm_last_valid[s] <= 8'd0;
-        cm_current_valid[s] <= 8'd0;
+        gap_valid[s] <= 8'd0;
         for (int k = 0; k < 8; k++) begin
           cm_last[s][k] <= 14'd0;
-          fill[s][k] <= 3'd0;
         end
       end
     end else begin
       if (word_valid && !locked) begin
         cm_last_valid[word_stream] <= 8'd0;
-        cm_current_valid[word_stream] <= 8'd0;
-        for (int k = 0; k < 8; k++) begin
-          fill[word_stream][k] <= 3'd0;
-        end
-      end else begin
-        if (multiframe_start) begin
-          cm_current_valid[word_stream] <= cm_last_valid[word_stream];
-        end
-        for (int k = 0; k < 8; k++) begin
-          if (data_byte[k]) begin
-            fill[word_stream][k] <= fill[word_stream][k] + 3'd1;
-          end
-        end
+        gap_valid[word_stream] <= 8'd0;
+      end else if (multiframe_start) begin
+        gap_valid[word_stream] <= cm_last_valid[word_stream];
       end
       if (jc_accept) begin
         cm_last[jc_stream][jc_channel] <= jc_cm;
@@ -370,28 +368,72 @@ module pair_engine
   always_ff @(posedge clk) begin
     if (multiframe_start) begin
       for (int k = 0; k < 8; k++) begin
-        cm_current[word_stream][k] <= cm_last[word_stream][k];
+        gap[word_stream][k] <= 8'(POSITIONS - cm_last[word_stream][k]);
         accumulator[word_stream][k] <= 14'd0;
       end
     end else if (payload) begin
       for (int k = 0; k < 8; k++) begin
-        if (!wrapped[k][15]) begin
-          accumulator[word_stream][k] <= wrapped[k][13:0];
-        end else begin
-          accumulator[word_stream][k] <= sum[k][13:0];
-        end
+        accumulator[word_stream][k] <= next_accumulator[k];
       end
     end
   end
 
   // ODU0 PACKING
+  logic        pack_valid;
+  logic        pack_forget;
+  logic        pack_stream;
+  logic [63:0] pack_word;
+  logic [7:0]  pack_data;
+  logic [2:0]  fill [STREAMS][8];
+  logic [55:0] assembly [STREAMS][8];
+  logic [63:0] hold [STREAMS][8];
+  logic [7:0]  hold_full [STREAMS];
+  logic [7:0]  complete;
+
   always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pack_valid <= 1'b0;
+      pack_forget <= 1'b0;
+    end else begin
+      pack_valid <= payload;
+      pack_forget <= word_valid && !locked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pack_stream <= word_stream;
+    pack_word <= word;
+    pack_data <= data_position;
+  end
+
+  always_comb begin
     for (int k = 0; k < 8; k++) begin
-      if (data_byte[k]) begin
-        assembly[word_stream][k] <= {assembly[word_stream][k][47:0], word[63-8*k -: 8]};
+      complete[k] = pack_valid && pack_data[k] && fill[pack_stream][k] == 3'd7;
+    end
+  end
+
+  // A stream that loses its Cm restarts on a word boundary.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (rst_q || (pack_forget && pack_stream == 1'(s))) begin
+          fill[s][k] <= 3'd0;
+        end else if (pack_valid && pack_stream == 1'(s) && pack_data[k]) begin
+          fill[s][k] <= fill[s][k] + 3'd1;
+        end
       end
-      if (complete[k]) begin
-        hold[word_stream][k] <= {assembly[word_stream][k], word[63-8*k -: 8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (pack_valid && pack_stream == 1'(s) && pack_data[k]) begin
+          assembly[s][k] <= {assembly[s][k][47:0], pack_word[63-8*k -: 8]};
+        end
+        if (complete[k] && pack_stream == 1'(s)) begin
+          hold[s][k] <= {assembly[s][k], pack_word[63-8*k -: 8]};
+        end
       end
     end
   end
@@ -430,7 +472,7 @@ module pair_engine
       end
       for (int k = 0; k < 8; k++) begin
         if (complete[k]) begin
-          hold_full[word_stream][k] <= 1'b1;
+          hold_full[pack_stream][k] <= 1'b1;
         end
       end
     end
@@ -441,7 +483,7 @@ module pair_engine
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       for (int k = 0; k < 8; k++) begin
-        assert (!(complete[k] && hold_full[word_stream][k] && !(send && stream == word_stream && send_channel == 3'(k))));
+        assert (!(complete[k] && hold_full[pack_stream][k] && !(send && stream == pack_stream && send_channel == 3'(k))));
       end
     end
   end
@@ -449,7 +491,7 @@ module pair_engine
   // STATUS
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      odu2_frame_lock[s] = aligned_lock[s];
+      odu2_frame_lock[s] = frame_lock[s];
       odu2_mframe_lock[s] = mframe_lock[s];
       odu2_lof_count[8*s +: 8] = lof_count[s];
       odu2_crc_count[8*s +: 8] = crc_count[s];
