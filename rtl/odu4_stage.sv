@@ -26,7 +26,7 @@ module odu4_stage
 );
 
   localparam logic [8:0] LAST_COLUMN = 9'(ODU4_ROW_WORDS - 1);
-  localparam logic [14:0] ENTITIES = 15'(ODU4_ENTITIES);
+  localparam logic [13:0] ENTITIES = 14'(ODU4_ENTITIES);
   localparam logic signed [18:0] MF_START_COUNT = 19'(1 - int'(ODU4_MF_CYCLES));
   localparam logic [6:0] FIRST_JC_OMFI = 7'd70;
 
@@ -110,7 +110,7 @@ module odu4_stage
   // WORD FLAGS
   logic        lock;
   logic [6:0]  omfi_expected;
-  logic [79:0] word;
+  logic [15:0] word_head;       // byte lanes 0 and 1
   logic        present_low;     // byte lanes 2 to 9, groups 0 to 7
   logic        present_high;    // byte lanes 0 and 1, groups 8 and 9
   logic        overhead;
@@ -121,7 +121,7 @@ module odu4_stage
   logic        multiframe_start;
 
   always_ff @(posedge clk) begin
-    word <= in_data;
+    word_head <= in_data[79:64];
     overhead_row <= word_row;
   end
 
@@ -157,7 +157,7 @@ module odu4_stage
   logic       extract;
 
   assign omfi_word = overhead && overhead_row == 2'd3;
-  assign omfi = word[71:64];
+  assign omfi = word_head[7:0];
   assign frame_good = frame_timed && previous_seen && omfi == {1'b0, omfi_expected};
 
   always_comb begin
@@ -213,14 +213,15 @@ module odu4_stage
   logic        cm_crc_good;
   logic        cnd_crc_good;
   logic [13:0] jc_cm;
+  logic [9:0]  jc_gap;
   logic        jc_cm_in_range;
   logic        jc_apply;
   logic [3:0]  jc_group;
 
   always_ff @(posedge clk) begin
     if (overhead && overhead_row != 2'd3) begin
-      jc_low[overhead_row] <= word[79:72];
-      jc_high[overhead_row] <= word[71:64];
+      jc_low[overhead_row] <= word_head[15:8];
+      jc_high[overhead_row] <= word_head[7:0];
     end
   end
 
@@ -238,6 +239,7 @@ module odu4_stage
     cm_crc_good <= cm_crc == jc_high[2];
     cnd_crc_good <= cnd_crc == jc_low[2];
     jc_cm <= {jc_high[0][5:0], jc_high[1]};
+    jc_gap <= 10'(ENTITIES - jc_cm);
     jc_cm_in_range <= jc_cm >= 14'(ODU4_CM_MIN) && jc_cm <= 14'(ODU4_CM_MAX);
     jc_group <= 4'(omfi[6:0] - FIRST_JC_OMFI);
   end
@@ -319,6 +321,9 @@ module odu4_stage
   end
 
   // TRIBUTARY SLICES
+  // Each tributary keeps its gap 15200 - Cm (400 to 700) in place of Cm.
+  // Entity j is data when the accumulator (j - 1) * Cm mod 15200 is at least
+  // the gap, which is the wrap of a + Cm past 15200.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int unsigned LANE = (g + 2) % 10;
 
@@ -327,41 +332,47 @@ module odu4_stage
     logic [2:0]  index;
     logic        entity_end;
     logic        take;
-    logic [13:0] cm_last;
-    logic        cm_last_valid;
-    logic [13:0] cm_current;
-    logic        cm_current_valid;
+    logic        selected;
+    logic [9:0]  gap_last;
+    logic        gap_last_valid;
+    logic [9:0]  gap;
+    logic        gap_valid;
     logic [13:0] accumulator;
-    logic [14:0] sum;
-    logic [13:0] next_accumulator;
     logic        next_data;
+    logic [13:0] next_accumulator;
     logic        data_current;
     logic [55:0] assembly;
     logic [7:0]  crc_count;
     logic [7:0]  range_count;
-    logic        selected;
 
-    assign data_byte = word[79 - 8*LANE -: 8];
+    if (LANE < 2) begin : g_head
+      assign data_byte = word_head[15 - 8*LANE -: 8];
+    end else begin : g_lane
+      always_ff @(posedge clk) begin
+        data_byte <= in_data[79 - 8*LANE -: 8];
+      end
+    end
+
     assign present = g < 8 ? present_low : present_high;
     assign index = g < 8 ? index_low : index_high;
     assign entity_end = present && index == 3'd7;
-    assign take = present && extract && cm_current_valid && data_current && !multiframe_start;
+    assign take = present && extract && gap_valid && data_current && !multiframe_start;
     assign selected = jc_apply && jc_group == 4'(g);
 
     // Justification control of this tributary
     always_ff @(posedge clk) begin
       if (rst_q) begin
-        cm_last <= 14'd0;
-        cm_last_valid <= 1'b0;
+        gap_last <= 10'd0;
+        gap_last_valid <= 1'b0;
         crc_count <= 8'd0;
         range_count <= 8'd0;
         r2[3*g +: 3] <= 3'd0;
       end else begin
         if (!lock) begin
-          cm_last_valid <= 1'b0;
+          gap_last_valid <= 1'b0;
         end else if (selected && cm_crc_good && jc_cm_in_range) begin
-          cm_last <= jc_cm;
-          cm_last_valid <= 1'b1;
+          gap_last <= jc_gap;
+          gap_last_valid <= 1'b1;
         end
         if (selected && !cm_crc_good && crc_count != 8'hFF) begin
           crc_count <= crc_count + 8'd1;
@@ -375,23 +386,27 @@ module odu4_stage
       end
     end
 
-    // Sigma-delta, one entity ahead
-    always_ff @(posedge clk) begin
-      sum <= {1'b0, accumulator} + {1'b0, cm_current};
-      next_data <= sum >= ENTITIES;
-      next_accumulator <= sum >= ENTITIES ? 14'(sum - ENTITIES) : sum[13:0];
+    // Sigma-delta
+    assign next_data = accumulator >= {4'd0, gap};
+
+    always_comb begin
+      if (next_data) begin
+        next_accumulator = accumulator - {4'd0, gap};
+      end else begin
+        next_accumulator = ENTITIES - {4'd0, gap - accumulator[9:0]};
+      end
     end
 
-    // Entity 1 is always stuff, since no Cm reaches 15200.
+    // Entity 1 is always stuff and leaves Cm in the accumulator.
     always_ff @(posedge clk) begin
       if (rst_q) begin
-        cm_current_valid <= 1'b0;
+        gap_valid <= 1'b0;
         data_current <= 1'b0;
       end else begin
         if (!lock) begin
-          cm_current_valid <= 1'b0;
+          gap_valid <= 1'b0;
         end else if (multiframe_start) begin
-          cm_current_valid <= cm_last_valid;
+          gap_valid <= gap_last_valid;
         end
         if (multiframe_start) begin
           data_current <= 1'b0;
@@ -403,8 +418,8 @@ module odu4_stage
 
     always_ff @(posedge clk) begin
       if (multiframe_start) begin
-        cm_current <= cm_last;
-        accumulator <= cm_last;
+        gap <= gap_last;
+        accumulator <= ENTITIES - {4'd0, gap_last};
       end else if (entity_end) begin
         accumulator <= next_accumulator;
       end
