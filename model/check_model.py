@@ -114,16 +114,19 @@ def settle(kp, ki, w2, w4, cm, r2, r4):
 def check_steps(kp, ki, w2, w4):
     worst = 0
     moves = []
+    settled = True
     for cm, r2, r4 in STEPS:
         x = model.fuse(cm, r2, r4, w2, w4)
         moves.append(x - model.Y0)
         y, word, last_change = settle(kp, ki, w2, w4, cm, r2, r4)
         worst = max(worst, last_change)
         if last_change >= STEP_UPDATES - STEP_HOLD:
-            report(False, f"step of {x - model.Y0} in x: state still changes at update {last_change}")
+            print(f"      step of {x - model.Y0} in x: state still changes at update {last_change}")
+            settled = False
         elif y != x or word != model.frequency_word(x):
-            report(False, f"step of {x - model.Y0} in x: settled at y {y}, f {word}")
-    report(worst < STEP_UPDATES - STEP_HOLD,
+            print(f"      step of {x - model.Y0} in x: settled at y {y}, f {word}")
+            settled = False
+    report(settled,
            f"{len(STEPS)} count steps ({min(moves)} .. {max(moves)} in x) settle to y = x "
            f"with no limit cycle, last state change at update {worst} of {STEP_UPDATES}")
 
