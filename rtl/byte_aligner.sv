@@ -26,6 +26,7 @@ module byte_aligner
 
   // SEARCH AT ALL OFFSETS
   logic [63:0]  previous;
+  logic         primed;         // previous holds a word of this stream
   logic [127:0] window;
   logic [7:0]   hit;
   logic         found;
@@ -43,7 +44,7 @@ module byte_aligner
     found = 1'b0;
     first_offset = 3'd0;
     for (int offset = 7; offset >= 0; offset--) begin
-      if (hit[offset]) begin
+      if (primed && hit[offset]) begin
         found = 1'b1;
         first_offset = 3'(offset);
       end
@@ -139,6 +140,14 @@ module byte_aligner
   always_ff @(posedge clk) begin
     if (in_valid) begin
       previous <= in_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      primed <= 1'b0;
+    end else if (in_valid) begin
+      primed <= 1'b1;
     end
   end
 
