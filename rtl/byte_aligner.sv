@@ -18,11 +18,16 @@ module byte_aligner
   localparam logic [47:0] FAS = 48'hF6F6F6_282828;
   localparam logic [8:0] LAST_COLUMN = 9'(ODU2_ROW_WORDS - 1);
 
+  // Bit 1 alone marks LOCKED, so frame_lock leaves straight from a flop.
   typedef enum logic [1:0] {
     HUNT = 2'd0,
     CANDIDATE = 2'd1,
     LOCKED = 2'd2
   } state_t;
+
+  initial begin
+    assert (ODU2_FRAME_WORDS == 4 * ODU2_ROW_WORDS);
+  end
 
   // SEARCH AT ALL OFFSETS
   logic [63:0]  previous;
@@ -151,6 +156,6 @@ module byte_aligner
     end
   end
 
-  assign frame_lock = state == LOCKED;
+  assign frame_lock = state[1];
 
 endmodule

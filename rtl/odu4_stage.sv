@@ -32,6 +32,7 @@ module odu4_stage
 
   initial begin
     assert (GROUPS >= 4 && GROUPS <= 10);
+    assert (ODU4_FRAME_WORDS == 4 * ODU4_ROW_WORDS);
   end
 
   // RESET
