@@ -1,6 +1,6 @@
 // ODU4 to ODU0 demapper and cascaded desynchronizer of one line port.
 module desync #(
-  parameter int GROUPS = 10
+  parameter int GROUPS = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
