@@ -126,12 +126,11 @@ set_max_delay -ignore_clock_latency 4500 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # CROSSINGS AMONG THE LINE CLOCKS
-# Every line crossing is timed in one clk period. Between clk_d2 and clk_d4
-# the timer would allow one clk_d2 period (1,418 ps), so these are held to
-# 709 ps to keep the same margin on all crossings.
+# Every line crossing is timed in one clk period. From clk_d2 to clk_d4 the
+# timer would allow one clk_d2 period (1,418 ps), so these paths are held to
+# 709 ps like all the others. No path runs from clk_d4 back to clk_d2, and one
+# that is added needs the same bound.
 set_max_delay 709 -from [get_clocks clk_d2] -to [get_clocks clk_d4]
-# Same bound in the other direction.
-set_max_delay 709 -from [get_clocks clk_d4] -to [get_clocks clk_d2]
 
 # CROSSINGS BETWEEN PCLK AND THE LINE
 # Configuration shadow and request. The data is held through the four-phase
