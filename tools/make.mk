@@ -1,0 +1,57 @@
+# VERSIONS
+# Each stage's stamp carries the version of the tool that runs it.
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# SYNTHESIS
+define synthesize
+	SYNTH_LIB_DIR=$(LIB_DIR) SYNTH_FLAVOURS="$(FLAVOURS)" SYNTH_TOP=$(DESIGN) \
+	  SYNTH_GROUPS=$(GROUPS) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_OUT=$(SYNTH_DIR) \
+	  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/log.txt 2>&1
+	grep 'FLOW-040' $(SYNTH_DIR)/log.txt
+endef
+
+# LAYOUT
+# run_layout,STAGE runs flow/STAGE.tcl.
+run_layout = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
+	laypnr -threads $(THREADS) -no_splash -log $(BUILD)/$(1)/log.txt -exit flow/$(1).tcl > /dev/null
+
+# SIMULATION
+# run_bench,ARGS runs the bench once with these plusargs, and passes on a
+# last line of BENCH PASS.
+run_bench = poppy sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed 1 $(1) +period_ns=$(PERIOD_NS)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below.
+define check_equivalence
+	rm -rf $(EQUIV_DIR)/in
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	gatesyn ref --top $(DESIGN) -G GROUPS=$(GROUPS) $(addprefix --lib ,$(LIBS)) \
+	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
+	  > $(EQUIV_DIR)/reference.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS),'$(realpath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
+	cd $(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > log.txt 2>&1
+endef
+
+space := $(subst ,, )
+comma := ,
