@@ -1,0 +1,148 @@
+DESIGN := desync
+GROUPS ?= 6
+THREADS := 4
+BUILD := build/$(DESIGN)
+PYTHON ?= python3
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PERIOD_NS := 0.709
+
+.PHONY: all synth place route bench model-check equiv signoff-early clean FORCE
+all: synth
+
+# DESIGN DESCRIPTION
+design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))$(1); print(*value) if isinstance(value, list) else print(value)')
+RTL_FILES := $(call design_field,["files"])
+BENCH_TOP := $(call design_field,["bench"]["top"])
+BENCH_FILES := $(call design_field,["bench"]["files"])
+BENCH_DATA := $(call design_field,["bench"]["data"])
+SIM_MODELS := $(wildcard sim/*.sv)
+
+include tools/make.mk
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs and settings changes. The stamp
+# is written only then, so its date follows the content and not the dates of
+# the inputs. Upstream results are order-only prerequisites of the stamp, so
+# they are brought up to date before it is hashed.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# LIBRARIES
+# Slow-corner Liberty of the three flavours, unpacked at build time. The
+# first file sets the units, and the register file comes last.
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAVOURS := RVT LVT SLVT
+LIB_DIR := $(BUILD)/lib
+KIT_LIBS := $(foreach flavour,$(FLAVOURS),$(foreach group,SIMPLE INVBUF AO OA SEQ,\
+	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+	$(KIT_LIB)/fakeregfile_128x64.lib
+LIBS := $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(KIT_LIBS))))
+
+$(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(LIBS)
+	$(synthesize)
+
+$(SYNTH_DIR)/%.sdc: constraints/%.sdc FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+synth: $(NETLIST) $(SYNTH_DIR)/$(DESIGN)_func.sdc $(SYNTH_DIR)/$(DESIGN)_shift.sdc
+
+# LAYOUT
+# flow/STAGE.tcl opens the database of the stage before it and saves its own
+# as $(BUILD)/STAGE/$(DESIGN).odb. layout_stage,STAGE,UPSTREAM makes the rules.
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(FUNC_SDC)
+
+define layout_stage
+$(BUILD)/$(1)/inputs.sha256: FORCE | $(2)
+	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(2),$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
+	$$(call run_layout,$(1)) || { tail -n 20 $(BUILD)/$(1)/log.txt; exit 1; }
+	test -e $$@
+endef
+
+stage_db = $(BUILD)/$(1)/$(DESIGN).odb
+
+$(eval $(call layout_stage,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,pdn,$(call stage_db,floorplan)))
+$(eval $(call layout_stage,scan_swap,$(call stage_db,pdn)))
+$(eval $(call layout_stage,place,$(call stage_db,scan_swap)))
+
+place: $(call stage_db,place)
+
+# BENCH
+BENCH_DIR := $(BUILD)/bench
+BENCH_RUNS := $(BENCH_DIR)/runs.txt
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_DATA),$(SIM_VERSION))
+
+# One line of plusargs for each run of the design description.
+$(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
+	rm -f $@
+	$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(BENCH_RUNS)
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	run=0; while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
+	  $(call run_bench,$$plusargs) > $$log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "$$plusargs: pass"; \
+	  else \
+	    echo "$$plusargs: FAIL, see $$log"; touch $(BENCH_DIR)/failed; \
+	  fi; \
+	done < $(BENCH_RUNS)
+	test ! -e $(BENCH_DIR)/failed || { rm $(BENCH_DIR)/failed; exit 1; }
+	touch $@
+
+bench: $(BENCH_DIR)/passed
+
+# REFERENCE MODEL
+model-check:
+	$(MAKE) -C model check
+
+# EQUIVALENCE
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_NETLIST ?= $(NETLIST)
+
+$(EQUIV_DIR)/inputs.sha256: FORCE | $(EQUIV_NETLIST)
+	$(call stamp,design.json $(RTL_FILES) $(EQUIV_NETLIST),$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 | $(LIBS)
+	rm -f $@
+	$(check_equivalence)
+	touch $@
+
+equiv: $(EQUIV_DIR)/passed
+
+# SIGN-OFF
+# Constraints and taps on the synthesized netlist, before any layout.
+signoff-early: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST)
+
+clean:
+	rm -rf $(BUILD)
