@@ -11,9 +11,8 @@ SHELL := /bin/bash
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-PERIOD_NS := 0.709
 
-.PHONY: all synth place route bench model-check equiv signoff-early clean FORCE
+.PHONY: all synth place bench model-check equiv signoff-early clean FORCE
 all: synth
 
 # DESIGN DESCRIPTION
@@ -22,6 +21,7 @@ RTL_FILES := $(call design_field,["files"])
 BENCH_TOP := $(call design_field,["bench"]["top"])
 BENCH_FILES := $(call design_field,["bench"]["files"])
 BENCH_DATA := $(call design_field,["bench"]["data"])
+PERIOD_NS := $(call design_field,["clocks"][0]["period_ns"])
 SIM_MODELS := $(wildcard sim/*.sv)
 
 include tools/make.mk
