@@ -42,6 +42,7 @@ synthesize -stages $out/stages
 
 # REPORTS
 report_results > $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 4 > $out/paths.txt
 foreach clock {clk clk_d2 clk_d4 pclk} {
