@@ -69,8 +69,8 @@ set_input_delay {*}$line -min 0 $odu4_ports
 if {[catch {mean_clock_arrival clk_d4} d4_arrival]} {
   set d4_arrival {}
   foreach scene [sta::scenes] {
-    if {[llength [info commands $scene]]} {
-      set scene [$scene name]
+    if {![catch {$scene name} name]} {
+      set scene $name
     }
     lappend d4_arrival [mean_clock_arrival clk_d4 $scene]
   }
