@@ -15,9 +15,10 @@ define synthesize
 endef
 
 # LAYOUT
-# run_layout,STAGE runs flow/STAGE.tcl.
+# run_layout,SCRIPT,STAGE runs flow/SCRIPT.tcl with its log in the stage's
+# folder.
 run_layout = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
-	laypnr -threads $(THREADS) -no_splash -log $(BUILD)/$(1)/log.txt -exit flow/$(1).tcl > /dev/null
+	laypnr -threads $(THREADS) -no_splash -log $(BUILD)/$(2)/log.txt -exit flow/$(1).tcl > /dev/null
 
 # SIMULATION
 # run_bench,ARGS runs the bench once with these plusargs, and passes on a
