@@ -73,25 +73,28 @@ $(SYNTH_DIR)/%.sdc: constraints/%.sdc FORCE
 synth: $(NETLIST) $(SYNTH_DIR)/$(DESIGN)_func.sdc $(SYNTH_DIR)/$(DESIGN)_shift.sdc
 
 # LAYOUT
-# flow/STAGE.tcl opens the database of the stage before it and saves its own
-# as $(BUILD)/STAGE/$(DESIGN).odb. layout_stage,STAGE,UPSTREAM makes the rules.
+# flow/SCRIPT.tcl opens the database of the stage before it and saves its
+# own as $(BUILD)/STAGE/$(DESIGN).odb. layout_stage,SCRIPT,STAGE,UPSTREAM
+# makes the rules of one stage.
 FLOW_COMMON := flow/config.tcl flow/common.tcl $(FUNC_SDC)
 
 define layout_stage
-$(BUILD)/$(1)/inputs.sha256: FORCE | $(2)
-	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(2),$(LAYOUT_VERSION))
+$(BUILD)/$(2)/inputs.sha256: FORCE | $(3)
+	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(3),$(LAYOUT_VERSION))
 
-$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
-	$$(call run_layout,$(1)) || { tail -n 20 $(BUILD)/$(1)/log.txt; exit 1; }
+$(BUILD)/$(2)/$(DESIGN).odb: $(BUILD)/$(2)/inputs.sha256
+	$$(call run_layout,$(1),$(2)) || { tail -n 20 $(BUILD)/$(2)/log.txt; exit 1; }
 	test -e $$@
 endef
 
 stage_db = $(BUILD)/$(1)/$(DESIGN).odb
 
-$(eval $(call layout_stage,floorplan,$(NETLIST)))
-$(eval $(call layout_stage,pdn,$(call stage_db,floorplan)))
-$(eval $(call layout_stage,scan_swap,$(call stage_db,pdn)))
-$(eval $(call layout_stage,place,$(call stage_db,scan_swap)))
+$(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,pdn,pdn,$(call stage_db,floorplan)))
+$(eval $(call layout_stage,scan_swap,scan_swap,$(call stage_db,pdn)))
+$(eval $(call layout_stage,place,global_place,$(call stage_db,scan_swap)))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(call stage_db,global_place)))
+$(eval $(call layout_stage,detail_place,place,$(call stage_db,scan_stitch)))
 
 place: $(call stage_db,place)
 
