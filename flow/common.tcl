@@ -1,0 +1,228 @@
+source [file join [file dirname [info script]] config.tcl]
+
+set_thread_count $thread_count
+
+proc stage_db {stage} {
+  return "$::build_dir/$stage/$::design.odb"
+}
+
+proc read_timing_libs {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  read_liberty $::macro_lib
+}
+
+# Constraints, derates and wire values that every stage times with
+proc read_constraints {} {
+  read_sdc $::sdc_func
+  set_timing_derate -early [expr {1.0 - $::ocv_derate}]
+  set_timing_derate -late [expr {1.0 + $::ocv_derate}]
+
+  # The macro has a typical view only, so its own delays get the wider derate.
+  set macro_cells [get_lib_cells */$::macro_master]
+  set_timing_derate -cell_delay -early [expr {1.0 - $::typical_only_derate}] $macro_cells
+  set_timing_derate -cell_delay -late [expr {1.0 + $::typical_only_derate}] $macro_cells
+
+  source $::rc_script
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use_cells
+}
+
+proc open_stage {stage} {
+  read_db [stage_db $stage]
+  read_timing_libs
+  read_constraints
+}
+
+proc save_stage {stage {netlist 0}} {
+  file mkdir "$::build_dir/$stage"
+  write_db [stage_db $stage]
+  if {$netlist} {
+    write_verilog "$::build_dir/$stage/$::design.v"
+  }
+}
+
+proc report_file {stage name} {
+  file mkdir "$::build_dir/$stage/reports"
+  return "$::build_dir/$stage/reports/$name"
+}
+
+# Worst setup slack and total negative slack of each capturing clock, in ps
+proc report_slack_by_clock {file} {
+  set worst [dict create]
+  set total [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max 1e9] {
+    set clock [$path endpoint_clock]
+    set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+    set slack [expr {[$path slack] * 1e12}]
+    if {![dict exists $worst $name]} {
+      dict set worst $name $slack
+      dict set total $name 0.0
+    }
+    if {$slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
+    if {$slack < 0} {
+      dict set total $name [expr {[dict get $total $name] + $slack}]
+    }
+  }
+  set out [open $file w]
+  puts $out [format "%-10s %12s %12s" clock worst_ps tns_ps]
+  foreach name [lsort [dict keys $worst]] {
+    set line [format "%-10s %12.1f %12.1f" $name [dict get $worst $name] [dict get $total $name]]
+    puts $out $line
+    puts $line
+  }
+  close $out
+}
+
+proc report_stage_timing {stage} {
+  report_slack_by_clock [report_file $stage slack_by_clock.txt]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > [report_file $stage worst_paths.txt]
+  report_design_area > [report_file $stage area.txt]
+  report_design_area
+}
+
+# CLOCK TREES
+proc is_inverter {inst} {
+  return [string match {*INV*} [[$inst getMaster] getName]]
+}
+
+proc is_transparent {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {BUF*} $master] || [string match {HB*} $master] || [is_inverter $inst]}]
+}
+
+# A register's tree is the gate or port that its clock pin hangs on,
+# looking back through buffers and inverters.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return "port:[[lindex $bterms 0] getName]"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "none"
+    }
+    set inst [$driver getInst]
+    if {![is_transparent $inst]} {
+      return "inst:[$inst getName]"
+    }
+    set net ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return "none"
+}
+
+# Clock names by tree, from the sources of the constraints' clocks
+proc clock_names_by_root {} {
+  set names [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      if {[string first / $name] < 0} {
+        dict set names "port:$name" [get_name $clock]
+      } else {
+        dict set names "inst:[string range $name 0 [string last / $name]-1]" [get_name $clock]
+      }
+    }
+  }
+  return $names
+}
+
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_name {names clock_iterm} {
+  set root [clock_root $clock_iterm]
+  if {[dict exists $names $root]} {
+    return [dict get $names $root]
+  }
+  return $root
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan_in port through buffers and inverters,
+# so that the list follows whatever repair has put between the flops.
+proc next_scan_stage {net out_port} {
+  set found {}
+  set pending [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net inverters
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $out_port} {
+        lappend found [list port $bterm $inverters]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $inverters]
+      } elseif {[is_transparent $inst]} {
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverters + [is_inverter $inst]}]]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    return [list none NULL 0]
+  }
+  return [lindex $found 0]
+}
+
+proc write_scan_chains {file} {
+  set block [ord::get_db_block]
+  set names [clock_names_by_root]
+  set out [open $file w]
+  puts $out "# chain scan_in scan_out clock length, then each stage with the inverters"
+  puts $out "# ahead of it, not counting the QN of the flop before"
+  for {set index 0} {$index < $::scan_chain_count} {incr index} {
+    set in_name "$::scan_in_port\[$index\]"
+    set net [[$block findBTerm $in_name] getNet]
+    set stages {}
+    set clocks {}
+    set out_name "$::scan_out_port\[$index\]"
+    while {1} {
+      lassign [next_scan_stage $net $out_name] kind stage inverters
+      if {$kind eq "none"} {
+        error "chain $index breaks after [llength $stages] flops"
+      }
+      if {$kind eq "port"} {
+        lappend stages [list $inverters $out_name]
+        break
+      }
+      lappend stages [list $inverters [string map {\\ {}} [$stage getName]]]
+      dict set clocks [clock_name $names [clock_pin $stage]] 1
+      set net [[$stage findITerm QN] getNet]
+    }
+    puts $out "chain $index $in_name $out_name [join [dict keys $clocks] ,] [expr {[llength $stages] - 1}]"
+    foreach stage $stages {
+      puts $out "  [lindex $stage 0] [lindex $stage 1]"
+    }
+  }
+  close $out
+}

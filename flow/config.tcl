@@ -1,0 +1,110 @@
+# DESIGN
+set design desync
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/desync"}]
+set netlist_in [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/desync.v"}]
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/desync_func.sdc"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# KIT
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours {R L SL}
+set cell_lefs {}
+set slow_libs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set macro_master fakeregfile_128x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $platform_dir/lib/NLDM/$macro_master.lib ;# typical view only
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Cells that repair may not pick. DFFHQx4 has no scan twin, and the SLVT
+# flavour is held back for the closing stages because of its share limit.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# TIMING
+set ocv_derate 0.05
+set typical_only_derate 0.10
+set clock_wire_layer M5
+
+# FLOORPLAN
+set target_utilization 0.63
+set utilization_tolerance 0.005
+set placed_utilization_max 0.75  ;# room for the tree, hold buffers and repair
+set aspect_ratio 1.5            ;# core width over height
+set core_margin 2.16            ;# die to core, a multiple of the row and M4 track pitches
+set core_step_y 2.16            ;# keeps the core top on a row and an M4 track
+set macro_channel 20.0          ;# least gap between facing pin edges
+set macro_halo 1.08             ;# rows kept clear of macro edges
+set tap_distance 25             ;# tap pitch in a row, inside the kit's 30 um rule
+set tap_rule 30.0
+set min_tapped_row 14.0         ;# shorter row pieces beside a macro get no tap
+
+# Macro kinds in west to east order of the data flow. A macro joins the
+# first kind whose instance pattern it matches, and the first number in its
+# name orders it within the kind.
+set macro_kinds {
+  odu2_buffer    {*pair_engine*}
+  loop_context   {*loop_engine*}
+  odu0_buffer    {*lane*}
+}
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_span 12.0        ;# clk and rst_n stay within this of the south-west corner
+set pin_sides {
+  west_corner {clk rst_n}
+  west        {odu4_*}
+  east        {lane_* freq_*}
+  north       {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr}
+  south       {test_mode scan_en scan_in* scan_out*}
+}
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m8 {width 1.6 spacing 3.8 pitch 10.8 offset 3.24}  ;# between M6 pairs, clear of the M6 feed stacks
+set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 1.0}
+set cut_pitch_m8_m9 0.114
+set feed_pitch 21.6             ;# where the chip grid lands on each top strap
+set top_rc {M8 {8.4e-3} M9 {8.9e-3}}
+
+# SCAN
+set scan_chain_count 16
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4  SDFHx4
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+  DFFLQx4  SDFLx4
+}
+set scan_inverter INVx1         ;# restores Q where a swapped flop has only QN
+set scan_unscanned_clocks {clk}     ;# divider registers on the ungated root belong to the clock network
+set scan_apart_clocks {pclk}        ;# asynchronous to the line clocks
+set scan_enable_buffer BUFx4f
+set scan_enable_fanout 32
+set synchronizer_pattern {*meta*}   ;# first stages, also found by their clocks
+
+# PLACEMENT
+set place_density 0.72
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_seed 1

@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose
+# M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $strap_m8 M9 $strap_m9] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
+    -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 both run east-west, so M6 takes its feed from the M9 straps
+# through stacked vias at each crossing. Default via arrays on V6 to V8
+# break the cut spacing rules, so the cut pitch is set by hand.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m8_m9
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# MACRO GRID
+# The macros' supply pins are M4 bars across their width, which the core
+# M5 straps cross.
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen -failed_via_report [report_file pdn failed_vias.txt]
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file [report_file pdn grid_$net.txt]
+}
+
+# FEED POINTS
+# One source on every M9 strap of a net at each feed pitch, for the drop
+# analysis after placement.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net_name {VDD VSS} {
+  set out [open "$build_dir/pdn/feed_$net_name.csv" w]
+  set voltage [expr {$net_name eq "VDD" ? 0.63 : 0.0}]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
+      set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+      set y_min [expr {double([$box yMin]) / $dbu}]
+      set y_max [expr {double([$box yMax]) / $dbu}]
+      for {set y [expr {$y_min + 0.5 * $feed_pitch}]} {$y < $y_max} {set y [expr {$y + $feed_pitch}]} {
+        puts $out [format "%.3f,%.3f,%.3f,%.3f" $x $y $width $voltage]
+      }
+    }
+  }
+  close $out
+}
+
+save_stage pdn
