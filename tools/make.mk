@@ -27,13 +27,15 @@ run_bench = poppy sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed 1 $(1) +
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real folder with its inputs one level below.
+# it runs in the real folder with its inputs one level below. Scan is held
+# off, and scan_out, which the chains drive only in the layout, is taken off
+# both designs.
 define check_equivalence
 	rm -rf $(EQUIV_DIR)/in
 	mkdir -p $(EQUIV_DIR)/in
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	$(PYTHON) -c "$$without_scan_out" $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	gatesyn ref --top $(DESIGN) -G GROUPS=$(GROUPS) $(addprefix --lib ,$(LIBS)) \
+	gatesyn ref --top $(DESIGN) -G GROUPS=$(GROUPS) $(addprefix --lib ,$(LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
 	  > $(EQUIV_DIR)/reference.log 2>&1
 	{ echo "input_paths:"; \
@@ -47,12 +49,25 @@ define check_equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
 	cd $(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > log.txt 2>&1
 endef
+
+# A copy of the netlist in which scan_out is an inner wire.
+define without_scan_out
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(");", 1)
+module, ports = head.split("(", 1)
+ports = [port.strip() for port in ports.split(",") if port.strip() != "scan_out"]
+body = re.sub(r"\boutput (\[[^]]*\] )?scan_out;", r"wire \1scan_out;", body, count=1)
+sys.stdout.write(module + "(" + ",\n    ".join(ports) + ");" + body)
+endef
+export without_scan_out
 
 space := $(subst ,, )
 comma := ,
