@@ -12,7 +12,7 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all synth place bench model-check equiv signoff-early clean FORCE
+.PHONY: all synth place floorplan-check bench model-check equiv signoff-early ci clean FORCE
 all: synth
 
 # DESIGN DESCRIPTION
@@ -98,6 +98,11 @@ $(eval $(call layout_stage,detail_place,place,$(call stage_db,scan_stitch)))
 
 place: $(call stage_db,place)
 
+# Utilization, keep-outs, pin sides, macro orientation, chains and layers of
+# the placed layout against the flow's settings.
+floorplan-check: place
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
+
 # BENCH
 BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := $(BENCH_DIR)/runs.txt
@@ -129,8 +134,9 @@ model-check:
 	$(MAKE) -C model check
 
 # EQUIVALENCE
+# The last netlist of the flow against the RTL.
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 
 $(EQUIV_DIR)/inputs.sha256: FORCE | $(EQUIV_NETLIST)
 	$(call stamp,design.json $(RTL_FILES) $(EQUIV_NETLIST),$(EQUIV_VERSION))
@@ -143,9 +149,19 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 | $(LIBS)
 equiv: $(EQUIV_DIR)/passed
 
 # SIGN-OFF
-# Constraints and taps on the synthesized netlist, before any layout.
-signoff-early: synth
-	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST)
+# Constraints and taps of the placed layout, before routing.
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
+
+# CONTINUOUS INTEGRATION
+# Sign-off's lock, design and bench checks, then the flow as far as it goes
+# with its floorplan rules, early sign-off and equivalence.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) floorplan-check
+	$(MAKE) signoff-early
+	$(MAKE) equiv
 
 clean:
 	rm -rf $(BUILD)
