@@ -35,7 +35,7 @@ define check_equivalence
 	mkdir -p $(EQUIV_DIR)/in
 	$(PYTHON) -c "$$without_scan_out" $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	gatesyn ref --top $(DESIGN) -G GROUPS=$(GROUPS) $(addprefix --lib ,$(LIBS)) --remove-port scan_out \
+	gatesyn ref --top $(DESIGN) $(if $(GROUPS),-G GROUPS=$(GROUPS)) $(addprefix --lib ,$(LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
 	  > $(EQUIV_DIR)/reference.log 2>&1
 	{ echo "input_paths:"; \

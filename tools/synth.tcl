@@ -19,7 +19,12 @@ set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_*}
 set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 
 # SOURCES
-read_rtl -top $::env(SYNTH_TOP) -parameter GROUPS=$::env(SYNTH_GROUPS) $::env(SYNTH_SOURCES)
+# GROUPS keeps the RTL's default unless the build names another size.
+set parameters {}
+if {$::env(SYNTH_GROUPS) ne ""} {
+  lappend parameters -parameter GROUPS=$::env(SYNTH_GROUPS)
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters $::env(SYNTH_SOURCES)
 
 # SETTINGS
 # Registers keep their names and polarity, and none is removed for being
