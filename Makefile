@@ -1,5 +1,6 @@
 DESIGN := desync
-GROUPS ?= 6
+# The RTL's default size unless GROUPS names another
+GROUPS ?=
 THREADS := 4
 BUILD := build/$(DESIGN)
 PYTHON ?= python3
