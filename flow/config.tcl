@@ -58,6 +58,7 @@ set macro_kinds {
   loop_context   {*loop_engine*}
   odu0_buffer    {*lane*}
 }
+set centre_kind loop_context    ;# each row is centred on this kind
 
 # PINS
 set pin_layer_horizontal M4

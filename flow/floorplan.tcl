@@ -85,8 +85,9 @@ dict for {kind members} $kind_members {
 }
 
 # Facing pairs (MY then R0) share one pin channel and abut back to back. A
-# lone macro at the east end faces east, with its channel against the core
-# edge. Macro slots are rounded up to whole sites, so backs stand 10 nm apart.
+# lone macro at the east end faces east. The row stands as one block whose
+# context memory is centred on the core, within the core. Macro slots are
+# rounded up to whole sites, so backs stand 10 nm apart.
 set macro_master_db [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
@@ -98,21 +99,32 @@ set core_ux [expr {$core_margin + $core_width}]
 set core_uy [expr {$core_margin + $core_height}]
 
 proc place_macro_row {row y} {
-  set count [llength $row]
-  set pairs [expr {$count / 2}]
-  set row_width [expr {$pairs * (2 * $::macro_slot + $::channel_slot) + ($count % 2) * ($::macro_slot + $::channel_slot)}]
-  set x [expr {$::core_lx + [snap_down [expr {$::core_width - $row_width}] $::site_width]}]
+  set offsets {}
+  set offset 0.0
   set index 0
   foreach inst $row {
-    if {$index % 2 == 0} {
-      set orient MY
-      set location [list $x $y]
-      set x [expr {$x + $::macro_slot + $::channel_slot}]
-    } else {
-      set orient R0
-      set location [list $x $y]
-      set x [expr {$x + $::macro_slot}]
+    lappend offsets $offset
+    set step [expr {$index % 2 == 0 ? $::macro_slot + $::channel_slot : $::macro_slot}]
+    set offset [expr {$offset + $step}]
+    incr index
+  }
+  set row_width $offset
+
+  set centre_offset [expr {0.5 * $row_width}]
+  foreach inst $row offset $offsets {
+    if {[string match [dict get $::macro_kinds $::centre_kind] [$inst getName]]} {
+      set centre_offset [expr {$offset + 0.5 * $::macro_width}]
     }
+  }
+  set x [expr {0.5 * ($::core_lx + $::core_ux) - $centre_offset}]
+  set x [expr {min($x, $::core_ux - $row_width)}]
+  set x [expr {max($x, $::core_lx)}]
+  set x [expr {$::core_lx + [snap_down [expr {$x - $::core_lx}] $::site_width]}]
+
+  set index 0
+  foreach inst $row offset $offsets {
+    set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    set location [list [expr {$x + $offset}] $y]
     place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "macro %-50s %s at %.3f %.3f" [$inst getName] $orient {*}$location]
