@@ -81,7 +81,9 @@ module freq_mux (
   end
 
   // ASSERTIONS
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst_q)
+  // Checks stay off while the reset is asserted or unknown, because the
+  // start state is unknown in four-state simulation.
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
     !(push && !pop && level == 4'd8));
 
 endmodule

@@ -292,11 +292,13 @@ module loop_engine #(
   end
 
   // ASSERTIONS
+  // Checks stay off while the reset is asserted or unknown, because the
+  // start state is unknown in four-state simulation.
   for (genvar s = 0; s < SLOTS; s++) begin : g_check
     // From crossing capture to context write in at most nine cycles. The
     // check looks back from the deadline. A reset lasts at least eight cycles,
     // so one that flushed the count is still seen one cycle before it.
-    a_count_bound: assert property (@(posedge clk) disable iff (rst_q)
+    a_count_bound: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
       $past(!rst_q && !pending[s] && count_toggle[s] != hold_toggle[s], 9) && !$past(rst_q, 1)
       |-> (filter_valid && filter_slot == 3'(s))
           || $past(filter_valid && filter_slot == 3'(s), 1)
@@ -306,11 +308,11 @@ module loop_engine #(
 
     // A new count while the slot still holds one would wait in the pair
     // engine's register and could miss the bound, so it is an error.
-    a_no_overwrite: assert property (@(posedge clk) disable iff (rst_q)
+    a_no_overwrite: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
       !pending[s] || count_toggle[s] == hold_toggle[s]);
   end
 
-  a_one_pass: assert property (@(posedge clk) disable iff (rst_q)
+  a_one_pass: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
     !take
     || ((!read_valid || {read_slot, read_index} != {turn, take_index})
         && (!select_valid || {select_slot, select_index} != {turn, take_index})
