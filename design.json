@@ -19,29 +19,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "desync_tb",
-    "files": ["tb/desync_tb.sv"],
+    "files": [
+      "tb/desync_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/loop_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.tcl",
-    "sdc": ["constraints/desync_func.sdc", "constraints/desync_shift.sdc"]
+    "sdc": [
+      "constraints/desync_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_lane_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_lane_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -2,9 +2,9 @@ include = "signoff/desync.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/desync.v"
-def = "build/layout/desync_final.def"
-gds = "build/layout/desync.gds"
+synth = "build/desync/synth/desync.v"
+def = "build/desync/final/desync.def"
+gds = "build/desync/final/desync.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
