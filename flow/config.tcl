@@ -60,6 +60,9 @@ set macro_kinds {
 }
 set centre_kind loop_context    ;# each row is centred on this kind
 
+set clock_gen_pattern {u_clock_gen.*}
+set clock_gen_box {16.2 10.8}   ;# width and height from the south-west core corner
+
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -76,11 +79,15 @@ set pin_sides {
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_macro_m5 {width 0.12 spacing 0.96 pitch 2.16 offset 0.3}
 set strap_m8 {width 1.6 spacing 3.8 pitch 10.8 offset 3.24}  ;# between M6 pairs, clear of the M6 feed stacks
 set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 1.0}
 set cut_pitch_m8_m9 0.114
 set feed_pitch 21.6             ;# where the chip grid lands on each top strap
-set top_rc {M8 {8.4e-3} M9 {8.9e-3}}
+set top_rc {M8 8.4e-3 M9 8.9e-3}
+set supply_voltage 0.63         ;# SS
+set macro_extra_power 2.5e-3    ;# W per macro, on top of its Liberty figure
+set ir_input_activity 0.2
 
 # SCAN
 set scan_chain_count 16

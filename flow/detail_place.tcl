@@ -7,7 +7,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement

@@ -135,6 +135,23 @@ proc place_macro_row {row y} {
 place_macro_row $north [expr {$core_uy - $macro_height}]
 place_macro_row $south $core_ly
 
+# CLOCK GENERATOR
+# The divider, its gates and the reset synchronizer stay beside the clk pin
+# at the south-west corner, so that the three trees start there.
+set region [odb::dbRegion_create $block clock_gen]
+$region setRegionType INCLUSIVE
+lassign $clock_gen_box width height
+odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+  [expr {round(($core_lx + $width) * $dbu)}] [expr {round(($core_ly + $height) * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match $clock_gen_pattern [$inst getName]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts "clock generator: $members cells kept in the south-west corner"
+
 # TAPS AND ENDCAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -30,11 +30,16 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m8_m9
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACRO GRID
-# The macros' supply pins are M4 bars across their width, which the core
-# M5 straps cross.
+# The macros' supply pins are M4 bars across their width. At the core strap
+# pitch only one or two M5 straps of a net would cross a macro, which left
+# it the worst drop of the block, so each macro gets M5 straps of its own.
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width [dict get $strap_macro_m5 width] \
+  -spacing [dict get $strap_macro_m5 spacing] -pitch [dict get $strap_macro_m5 pitch] \
+  -offset [dict get $strap_macro_m5 offset]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen -failed_via_report [report_file pdn failed_vias.txt]
 
@@ -49,7 +54,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach net_name {VDD VSS} {
   set out [open "$build_dir/pdn/feed_$net_name.csv" w]
-  set voltage [expr {$net_name eq "VDD" ? 0.63 : 0.0}]
+  set voltage [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
