@@ -46,7 +46,7 @@ set core_margin 2.16            ;# die to core, a multiple of the row and M4 tra
 set core_step_y 2.16            ;# keeps the core top on a row and an M4 track
 set macro_channel 20.0          ;# least gap between facing pin edges
 set macro_halo 1.08             ;# rows kept clear of macro edges
-set tap_distance 25             ;# tap pitch in a row, inside the kit's 30 um rule
+set tap_distance 25             ;# each well sees a tap this often, inside the 30 um rule
 set tap_rule 30.0
 set min_tapped_row 14.0         ;# shorter row pieces beside a macro get no tap
 

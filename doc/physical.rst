@@ -1,0 +1,421 @@
+Physical plan
+=============
+
+The block is one flat level, ``desync``, on ASAP7 with the 7.5-track cells.
+Data enters on the west edge and leaves on the east edge, and the macros
+stand in two rows along the north and south core edges, so the band between
+them carries the west-east data flow. The layout stages, their scripts and
+their settings are in ``flow/``. Sizes below are those of the current
+netlist (``GROUPS`` = 6, 11 macros). The scripts find every object by
+query, so the same rules hold from 4 to 10 groups.
+
+.. image:: layout_placed.png
+
+Outline and core
+----------------
+
+We size the core from the synthesized netlist, so that cells and macros
+fill 63% of it, with a 3:2 core whose long side runs east-west.
+
+- Cells 13,007 um2 and macros 11 x 8.36 x 33.6 = 3,090 um2 give
+  16,097 um2, so the core needs 25,550 um2.
+- The height is sqrt(25,550 / 1.5) = 130.5 um, rounded to 129.6 um, a
+  multiple of 2.16 um. That step is the least common multiple of the row
+  height (0.27 um) and the M4 track pitch (0.048 um). With it the top row
+  ends on a row boundary and a macro flush with the top edge has its M4 pins
+  on tracks.
+- The width is 25,550 / 129.6 = 197.15 um, rounded to whole sites
+  (197.154 um, 3,651 sites). Utilization is then 63.00%.
+- The die adds 2.16 um on each side for the pins: 201.474 x 133.920 um.
+
+At the planned 10 groups (about 15,000 um2 of cells and 17 macros) the same
+rules give a core of about 217 x 145 um.
+
+Macro rows
+----------
+
+The register files are placed upright only (R0 or MY), because their pins
+are M4 stripes along the west edge of the unturned macro. Each row runs west
+to east as ODU2 buffers, context memory, ODU0 buffers, with the extra macro
+of an odd kind in the north row. The row is cut into facing pairs, MY then
+R0, so that both pin edges of a pair face one channel, and the backs of
+neighbouring pairs abut. A macro left over at the east end of a row is MY
+and keeps its channel on the east side. Each row is one block, placed so that
+its context memory is centred on the core, and shifted only if it would
+leave the core.
+
+- A macro takes 155 sites (8.37 um). Backs of neighbours therefore stand
+  10 nm apart, the remainder of the macro width on the site pitch.
+- A channel takes 371 sites, so facing pin edges stand 20.044 um apart.
+- Rows are kept 1.08 um clear of every macro edge. The row pieces in a
+  channel are then 20.044 - 2 x 1.08 = 17.9 um long, which is above the
+  14 um below which the tap step places no tap.
+- A pair is 36.77 um wide and a lone macro with its channel 28.40 um. At 10
+  groups the north row holds four pairs and a lone macro (175.5 um), which
+  fits the 217 um core.
+
+.. list-table:: Macro placement at 6 groups
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``g_pair[0].u_pair_engine.u_buffer.u_macro``
+     - MY
+     - 59.778
+     - 98.160
+   * - ``g_pair[1].u_pair_engine.u_buffer.u_macro``
+     - R0
+     - 88.182
+     - 98.160
+   * - ``u_loop_engine_0.u_context.u_macro``
+     - MY
+     - 96.552
+     - 98.160
+   * - ``g_lane[0].u_lane.u_buffer.u_macro``
+     - R0
+     - 124.956
+     - 98.160
+   * - ``g_lane[1].u_lane.u_buffer.u_macro``
+     - MY
+     - 133.326
+     - 98.160
+   * - ``g_lane[2].u_lane.u_buffer.u_macro``
+     - R0
+     - 161.730
+     - 98.160
+   * - ``g_pair[2].u_pair_engine.u_buffer.u_macro``
+     - MY
+     - 68.148
+     - 2.160
+   * - ``u_loop_engine_1.u_context.u_macro``
+     - R0
+     - 96.552
+     - 2.160
+   * - ``g_lane[3].u_lane.u_buffer.u_macro``
+     - MY
+     - 104.922
+     - 2.160
+   * - ``g_lane[4].u_lane.u_buffer.u_macro``
+     - R0
+     - 133.326
+     - 2.160
+   * - ``g_lane[5].u_lane.u_buffer.u_macro``
+     - MY
+     - 141.696
+     - 2.160
+
+A macro joins its kind by its instance path (``*pair_engine*``,
+``*loop_engine*``, ``*lane*``), and the first number in the path orders it
+within the kind. A macro that matches no kind stops the floorplan.
+
+Where a pair joins two kinds (``g_pair[1]`` with the context memory, for
+example) the two units share one channel, and each keeps its own macro
+registers at its own pin edge.
+
+Clock generator
+---------------
+
+``clock_gen`` is held in a 16.2 x 10.8 um region at the south-west core
+corner, beside the ``clk`` pin, so that the three line trees start there.
+Without it placement drew the divider 80 um east along the south edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west, within 12 um of the south-west corner
+     - ``clk``, ``rst_n``
+     - M4
+   * - west
+     - ``odu4_*``
+     - M4
+   * - east
+     - ``lane_*``, ``freq_*``
+     - M4
+   * - north
+     - ``pclk``, ``presetn``, APB
+     - M5
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+
+Pins keep 2.16 um off the die corners. East and west pins keep off the
+stretch of edge where a macro backs onto the core edge, since the macro
+blocks M4 there. Within its edge each pin is placed for least wire to its
+cells.
+
+Taps and keep-outs
+------------------
+
+Tap cells (``TAPCELL_ASAP7_75t_R``, also used as end caps) stand every
+50 um along a row, shifted by 25 um from one row to the next. Neighbouring
+rows share a well, so each well sees a tap every 25 um, and every cell lies
+within the kit's 30 um of a tap along both of its wells. The 1.08 um row clearance
+around each macro is the macro halo, and no cell may stand in it.
+
+Signal and clock routing is held to M2 to M7, and M8 and M9 carry only the
+supply mesh.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows, M5 and M6 carry straps, and a mesh on M8
+and M9 feeds them. The M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Gap VDD-VSS (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - along rows
+     - 0.018
+     - 0.27
+     - 0.54
+     -
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.300
+   * - M5 over macros
+     - vertical
+     - 0.12
+     - 0.96
+     - 2.16
+     - 0.300
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M8
+     - horizontal
+     - 1.6
+     - 3.8
+     - 10.8
+     - 3.24
+   * - M9 (pins)
+     - vertical
+     - 1.6
+     - 3.8
+     - 10.8
+     - 1.0
+
+- M6 and M8 both run east-west, so M6 is fed from M9 by stacked vias where
+  an M9 strap crosses it. The M8 straps sit between M6 strap pairs, at
+  least 2 um clear of the pair below, because the stacks could not be
+  built through M8 where its straps came closer (2.5 to 2.8 um offsets
+  failed, 3.0 to 3.5 um passed).
+- Vias from M6 to M9 and from M8 to M9 use a cut pitch of 0.114 um, since
+  the default arrays break the V6 to V8 spacing rules.
+- The macros' supply pins are M4 bars across their width. At the core pitch
+  only one or two M5 straps of a net cross a macro, so each macro gets its
+  own M5 straps at 2.16 um, joined to its M4 bars and to M6.
+
+Feed points
+~~~~~~~~~~~
+
+The chip's grid lands on each M9 strap of the block every 21.6 um, so each
+net is fed on a lattice of 10.8 x 21.6 um. The power grid stage writes these
+points (``feed_VDD.csv``, ``feed_VSS.csv``) for the drop analysis. The
+block is never fed along the whole length of its straps, which would hide
+the drop.
+
+We chose the pitch from a drop estimate on the placed design
+(``flow/ir_estimate.tcl``): vectorless power at an input activity of 0.2,
+2.5 mW added to each macro's Liberty figure, 44.6 mW in all, before the
+clock tree. The figure is the worst VDD drop outside the clock generator
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed pitch (um)
+     - Worst drop (mV)
+     - Share of 0.63 V
+   * - 10.8
+     - 4.4
+     - 0.7%
+   * - 21.6
+     - 5.0
+     - 0.8%
+   * - 43.2
+     - 7.5
+     - 1.2%
+   * - 86.4
+     - 13.5
+     - 2.1%
+
+The worst points are macros. Before the macro straps were added the worst
+macro read 12.4 mV at the 21.6 um pitch. The clock generator corner reads
+16.3 mV (2.6%) in this estimate, because before the tree the three clock
+gates drive every clock pin alone. That figure has to be read again after
+the tree is built. These figures rest on the macro's typical-only view and
+on vectorless activity, so they are estimates. Sign-off measures the drop
+with the workload's activity.
+
+Scan
+----
+
+After the floorplan every plain flop becomes a scan flop of the same drive
+and flavour (``DFFHQNx*`` to ``SDFHx*``), keeping its name and nets, with
+``SE`` on ``scan_en``. These stay plain:
+
+- the four asynchronous-reset flops of the two reset synchronizers, since no
+  ASAP7 scan flop has an asynchronous reset;
+- the ten divider and enable registers on the ungated ``clk`` root, which
+  belong to the clock network.
+
+After global placement the flops are stitched into 16 chains by location.
+
+- A flop's tree is the clock gate or port that its clock pin reaches
+  through buffers and inverters. Every chain keeps to one tree, so no
+  lockup latch is needed.
+- ``pclk`` flops form one chain of their own on ``scan_in[15]`` and
+  ``scan_out[15]``, as the constraints expect. The line trees share the
+  other 15 chains by flop count, at least one a tree.
+- Each chain takes a vertical stripe of its tree's flops, runs north along
+  the stripe's west half and back south along its east half, so both ends
+  lie near the south edge. Line chains take ports 0 to 14 in west to east
+  order.
+- A first stage of a synchronizer is a flop that samples a flop of the
+  other clock group (``pclk`` against the line clocks) through buffers at
+  most, or whose name matches ``*meta*``. It may sit inside a chain but
+  never at its end, since the last flop drives ``scan_out``.
+- ``SDFHx*`` has only ``QN``, so the shifted value inverts at every flop.
+- ``scan_out`` was tied low in the RTL. Stitching connects the port to the
+  last flop and removes the tie's buffer.
+- Repair buffers that placement put on ``scan_en`` are removed, and the
+  net is rebuilt as a tree by location: clusters of at most 32 loads, each
+  with a ``BUFx4f`` at its centre, level by level (1,024 and then 32
+  buffers at 21,934 flops). The tree is marked so that repair keeps it.
+
+.. list-table:: Chains at 6 groups
+   :header-rows: 1
+
+   * - Ports
+     - Tree
+     - Flops per chain
+   * - 0, 1, 2, 4, 10, 11, 14
+     - ``clk_d2``
+     - 1,452 to 1,453
+   * - 3, 5, 6, 7, 8, 9, 12
+     - ``clk_d4``
+     - 1,280 to 1,281
+   * - 13
+     - ``clk`` behind its gate
+     - 1,371
+   * - 15
+     - ``pclk``
+     - 1,431
+
+The chain list ``build/desync/scan_chains.txt`` is written from the
+database after stitching and again after detailed placement, by tracing
+each chain from its ``scan_in`` port. It gives, for each chain, its ports,
+tree and length, then each stage from ``scan_in`` to ``scan_out`` with the
+number of inverters ahead of it, not counting the ``QN`` of the flop before.
+The scan shift simulation reads it.
+
+Placement
+---------
+
+Placement times mode ``func`` at SS with its constraints, 5% derates on
+cells and nets (10% on the macros, which have a typical view only), the
+constraints' uncertainty and ideal clocks. Global placement is timing
+driven at a target density of 0.72. Detailed placement then repairs slew
+and load, repairs setup without rebuilding logic (so the netlist stays
+close to synthesis for the equivalence proof), legalizes and improves the
+placement. SLVT cells are held back from repair because of their share
+limit.
+
+Each stage saves its own database under ``build/desync``: ``floorplan``,
+``pdn``, ``scan_swap``, ``global_place``, ``scan_stitch`` and ``place``,
+with a netlist after each stage that changes it, and ``place/desync.def``
+for the early sign-off run.
+
+.. list-table:: Placed results (``make place``, 8 threads, 32 s)
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Worst setup slack (ps)
+     - Total negative slack (ps)
+   * - ``clk``
+     - 709
+     - 49.5
+     - 0
+   * - ``clk_d2``
+     - 1,418
+     - 334.3
+     - 0
+   * - ``clk_d4``
+     - 2,836
+     - 297.3
+     - 0
+   * - ``vclk_d4``
+     - 2,836
+     - 1,202.9
+     - 0
+   * - ``pclk``
+     - 10,000
+     - 2,560.5
+     - 0
+
+- Utilization: 63.00% at the floorplan, 70.95% placed (71.4% with taps).
+  The scan flops, the scan enable tree and repair added 2,030 um2.
+- Global placement ended at an overflow of 0.099. The routability check
+  found the design routable, with its tightest gcell at 128% of easy
+  capacity and no part of the die over 100%.
+- The early sign-off run on ``place/desync.def`` passed lock, placement
+  (taps), exceptions, constrained and sdc.
+
+The thinnest paths are all in ``odu4_stage`` on ``clk``: the saturating
+error counters of each group (``crc_count``, 49.5 ps, and ``range_count``,
+57.6 ps) and the GMP accumulator (``accumulator``, 62.6 ps). They have
+to keep their margin through the clock tree and extraction, so they are
+the first for the RTL to shorten, by registering the count enable ahead of
+the increment, if routed timing falls short.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds the placed design and the flow's
+settings to this plan. It reads the floorplan and placed DEF, the chain
+list, ``flow/config.tcl`` and the locked limits, and fails on:
+
+- a floorplan utilization more than 0.5 points off 63%, or a placed one
+  above 75%, which leaves room for the tree, hold buffers and repair;
+- a macro that is not R0 or MY, not fixed, not flush with the north or
+  south core edge, off the manufacturing or site grid, or out of kind order;
+- a pin channel under 20 um, a pin edge facing a macro's back, or backs of
+  a pair's neighbours that do not abut;
+- a cell in a macro halo, or farther than 30 um from a tap along one of its
+  wells;
+- a pin that is unplaced, on the wrong edge or layer, or ``clk`` and
+  ``rst_n`` more than 12 um up the west edge;
+- a routing layer setting, pin or signal wire above the top layer of the
+  limits (M7);
+- a chain that breaks or forks, mixes clock trees, mixes ``pclk`` and line
+  flops, or ends on a synchronizer first stage, a scan flop in no chain, a
+  chain list that differs from the layout, and a ``scan_en`` net with more
+  than 32 loads or a scan flop that it misses.
+
+It traces clocks and chains from the DEF's connections alone. Its
+``--self-test`` spoils copies of its inputs (one macro turned by 90
+degrees, ``clk`` moved to the east edge, the taps removed, signal layers up
+to M8) and passes only if the real design passes and every spoiled copy
+fails.
