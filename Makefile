@@ -152,15 +152,18 @@ equiv: $(EQUIV_DIR)/passed
 # SIGN-OFF
 # Constraints and taps of the placed layout, before routing.
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff_early
 
 # CONTINUOUS INTEGRATION
 # Sign-off's lock, design and bench checks, then the flow as far as it goes
 # with its floorplan rules, early sign-off and equivalence.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) model-check
+	$(MAKE) -C tests/divider_phase check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 	$(MAKE) place
 	$(MAKE) floorplan-check
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --self-test
 	$(MAKE) signoff-early
 	$(MAKE) equiv
 
