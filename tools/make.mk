@@ -71,3 +71,23 @@ export without_scan_out
 
 space := $(subst ,, )
 comma := ,
+
+# NETLIST AND FOUR-STATE SIMULATION
+# run_netlist_sim,FILES,TOP,ARGS runs a netlist with the kit's cell models
+# (file list $(CELL_MODELS)/cells.f) from an unknown state, without timing.
+run_netlist_sim = poppy sim -nospecify --threads $(THREADS) -f $(CELL_MODELS)/cells.f $(1) --top $(2) $(3)
+
+# run_random_start,FILES,TOP,SEED,ARGS does the same from a random state of
+# every flop and latch.
+run_random_start = poppy sim -nospecify --threads $(THREADS) -initreg random:$(3) -f $(CELL_MODELS)/cells.f \
+	$(1) --top $(2) --seed $(3) $(4)
+
+# run_four_state,FILES,TOP,ARGS runs RTL in four states, so that a register
+# without reset starts unknown.
+run_four_state = poppy sim --threads $(THREADS) $(1) --top $(2) $(3)
+
+# LAYOUT VIEWS FOR THE CHECKS
+# write_stage_def,DATABASE,DEF writes a stage's database as DEF, which the
+# open timer reads.
+write_stage_def = CHECK_DB=$(1) CHECK_DEF=$(2) laypnr -threads $(THREADS) -no_splash -exit scripts/write_def.tcl \
+	> $(2).log 2>&1
