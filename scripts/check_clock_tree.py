@@ -24,7 +24,8 @@ def self_test():
         ("late capture", ["--netlist", str(CASE_DIR / "late_capture.v"), "--sdc", str(CASE_DIR / "clock_case.sdc"),
                           "--out", str(out / "late_capture")] + common, False, ["clk_d2 skew"]),
         ("slew limit", ["--netlist", str(CASE_DIR / "balanced.v"), "--sdc", str(CASE_DIR / "clock_case_slew.sdc"),
-                        "--out", str(out / "slew_limit")] + common, False, ["over the clock-path slew limit"]),
+                        "--out", str(out / "slew_limit")] + common, False,
+         ["over the clock-path slew limit in mode func", "over the clock-path slew limit in mode shift"]),
         ("long insertion", ["--netlist", str(CASE_DIR / "balanced.v"), "--sdc", str(CASE_DIR / "clock_case.sdc"),
                             "--out", str(out / "balanced"), "--insertion", "clk_d2=20"] + common, False,
          ["clk_d2 insertion"]),
@@ -100,17 +101,24 @@ def main():
                       f"{earliest['late_ps']:.1f} to {latest['late_ps']:.1f} ps")
 
         # CLOCK-PATH SLEW
-        # Read in every mode at both corners, where the constraints limit it.
+        # Read in every mode at both corners where the constraints limit it.
+        # A mode whose own constraints set no limit takes the strictest one
+        # of the others for all its clocks, since the trees are the same.
         sessions = {("func", corner): folder for corner, folder in func.items()}
-        if "set_max_transition" in Path(args.shift_sdc).read_text():
+        if any("set_max_transition" in Path(sdc).read_text() for sdc in [args.sdc, args.shift_sdc]):
             for corner in measure.CORNERS:
                 sessions[("shift", corner)] = measure.measure(args, design, corner, "shift", args.shift_sdc)
+        own_limits = {key: {row["clock"]: row["limit_ps"] for row in measure.slew_limits(folder)}
+                      for key, folder in sessions.items()}
+        strictest = min((value for limits in own_limits.values() for value in limits.values()), default=None)
         print()
         limited = False
         worst_slew = None
         for (mode, corner), folder in sessions.items():
-            limits = {row["clock"]: row["limit_ps"] for row in measure.slew_limits(folder)}
+            limits = own_limits[(mode, corner)]
             pins = measure.tree(folder)
+            if not limits and strictest is not None:
+                limits = {clock: strictest for row in pins for clock in row["clocks"].split(",")}
             if not pins:
                 failures.append(f"no clock tree pins in mode {mode} at {corner}")
                 continue

@@ -92,13 +92,45 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     }
   }
   if {$routed} {
+    # The extractor keeps its results to itself, so they go through a SPEF.
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/extracted.spef
+    read_spef $out_dir/extracted.spef
+    file delete $out_dir/extracted.spef
     set parasitics extracted
   } else {
     source $rc_script
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
     set parasitics estimated
+  }
+}
+
+# Every net that drives a load must carry parasitics. Outputs left open (the
+# spare outputs of adders) have none and need none.
+if {$parasitics ne "none" && $parasitics ne "estimated"} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set missing {}
+  foreach line [split $annotation \n] {
+    set name [lindex $line 0]
+    if {[llength $line] == 0 || [string match Found* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "clock_arrivals: cannot read '$line' of the parasitic annotation"
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "clock_arrivals: [llength $missing] loaded nets have no parasitics, [lindex $missing 0] first"
   }
 }
 report_worst_slack -max
@@ -108,12 +140,13 @@ proc ps {seconds} {
 }
 
 # Late and early arrival of the rising edge of clock at pin, and the pins of
-# the late path back to the clock's source, in seconds.
-proc rise_arrival {pin clock} {
+# the late path back to the clock's source, in seconds. The falling edge can
+# be asked for instead.
+proc rise_arrival {pin clock {pin_edge rise}} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
   foreach side {max min} {
-    set paths [$vertex path_iterator rise $side]
+    set paths [$vertex path_iterator $pin_edge $side]
     while {[$paths has_next]} {
       set path [$paths next]
       if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name edge] || $name ne $clock} {
@@ -153,16 +186,23 @@ foreach launch $crossing_clocks {
     foreach end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
                    -group_path_count 10000000 -endpoint_path_count 1 -slack_max 1e30] {
       if {![[$end pin] is_top_level_port]} {
-        lappend data_pins [get_full_name [$end pin]]
+        set clock_path [$end target_clk_path]
+        lappend data_pins [list [get_full_name [$end pin]] \
+                             [expr {$clock_path eq "NULL" ? "" : [get_full_name [$clock_path pin]]}]]
       }
     }
-    foreach data_name $data_pins {
+    foreach item $data_pins {
+      lassign $item data_name target_pin
       set data_pin [get_pins $data_name]
       set capture_pins {}
       foreach pin [get_pins -of_objects [$data_pin instance] -filter "direction == input"] {
         if {[sta::is_clock $pin] && $capture in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
           lappend capture_pins [get_full_name $pin]
         }
+      }
+      # A macro has a clock pin for each port, and the path names the one.
+      if {[llength $capture_pins] > 1 && $target_pin in $capture_pins} {
+        set capture_pins [list $target_pin]
       }
       if {[llength $capture_pins] != 1} {
         error "clock_arrivals: [get_full_name $data_pin] has [llength $capture_pins] clock pins of $capture"
@@ -239,6 +279,7 @@ if {[llength $falling] > 0} {
   error "clock_arrivals: falling-edge registers are not measured ([get_full_name [lindex $falling 0]] and [expr {[llength $falling] - 1}] more)"
 }
 set sinks {}
+set falling_only 0
 set sink_clock [dict create]
 set gated_clocks [dict create]
 set sink_pins [all_registers -clock_pins]
@@ -264,6 +305,19 @@ foreach pin [lsort -unique $sink_pins] {
   foreach clock [get_property $pin clocks] {
     set name [get_name $clock]
     set arrival [rise_arrival $pin $name]
+    if {$arrival eq "" && $mode ne "func"} {
+      # The timer passes no rising edge through a clock gate that its test
+      # enable holds open, so in the test modes only the falling edge shows
+      # the tree. Arrivals are judged in mode func alone.
+      set arrival [rise_arrival $pin $name fall]
+      if {$arrival ne ""} {
+        foreach tree_pin [lindex $arrival 2] {
+          dict set tree_pins [get_full_name $tree_pin] $tree_pin
+        }
+        incr falling_only
+        continue
+      }
+    }
     if {$arrival eq ""} {
       error "clock_arrivals: no $name arrival at [get_full_name $pin]"
     }
@@ -296,6 +350,9 @@ foreach sink $sinks {
 }
 close $sink_file
 puts "clock_arrivals: [llength $sinks] sinks at $corner in mode $mode, parasitics $parasitics"
+if {$falling_only > 0} {
+  puts "clock_arrivals: $falling_only sinks with a falling edge only, read for the tree's pins"
+}
 
 # TREE SLEW
 # Every pin on a clock path, from the port through buffers and gates to the

@@ -104,7 +104,12 @@ def describe(design, folder):
         pass
     parasitics = header(folder / "sinks.tsv").split("parasitics ")[-1]
     if parasitics.startswith("spef "):
-        parasitics = "SPEF " + parasitics[5:]
+        spef = Path(parasitics[5:])
+        try:
+            spef = spef.relative_to(ROOT)
+        except ValueError:
+            pass
+        parasitics = f"SPEF {spef}"
     return f"{layout} with parasitics {parasitics}"
 
 
