@@ -13,7 +13,7 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all synth place floorplan-check bench model-check equiv signoff-early ci clean FORCE
+.PHONY: all synth place cts route final gds views picture floorplan-check bench model-check equiv signoff-early ci clean FORCE
 all: synth
 
 # DESIGN DESCRIPTION
@@ -98,6 +98,56 @@ $(eval $(call layout_stage,scan_stitch,scan_stitch,$(call stage_db,global_place)
 $(eval $(call layout_stage,detail_place,place,$(call stage_db,scan_stitch)))
 
 place: $(call stage_db,place)
+
+$(eval $(call layout_stage,cts,cts,$(call stage_db,place) flow/trees.tcl))
+
+cts: $(call stage_db,cts)
+
+$(eval $(call layout_stage,route,route,$(call stage_db,cts) flow/trees.tcl))
+
+route: $(call stage_db,route)
+
+$(eval $(call layout_stage,finish,final,$(call stage_db,route) flow/trees.tcl))
+
+final: $(call stage_db,final)
+
+# HAND-OFF VIEWS
+# Liberty for each corner in a session of its own, and from the slow
+# corner's session the abstract, netlist and resolved constraints.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+FINAL_DIR := $(BUILD)/final
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_view,$*) || { tail -n 20 $(VIEW_DIR)/log_$*.txt; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_DIR)/$(DESIGN)_SS.lib
+
+$(FINAL_DIR)/$(DESIGN).spef: $(call stage_db,final)
+
+# The register file has no layout of its own and keeps its LEF pins.
+$(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+	  $(foreach vt,R L SL,--gds $(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fakeregfile_.*' --out $@
+
+# The routed picture is cut to 32 colours to keep it small.
+doc/layout_routed.png: $(call stage_db,final) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(FINAL_DIR)/picture.png \
+	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	convert $(FINAL_DIR)/picture.png -colors 32 PNG8:$@
+
+gds: $(FINAL_DIR)/$(DESIGN).gds
+views: gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+  $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc $(FINAL_DIR)/$(DESIGN).spef
+picture: doc/layout_routed.png
 
 # Utilization, keep-outs, pin sides, macro orientation, chains and layers of
 # the placed layout against the flow's settings.

@@ -116,3 +116,25 @@ set place_density 0.72
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_seed 1
+
+# CLOCK TREE
+set corners {SS FF}             ;# setup at the first, hold at both
+set tree_clocks {clk clk_d2 clk_d4 pclk}
+set macro_clock_pins {wclk rclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_skew 30             ;# ps, half the 60 ps limit, the rest left to routing and corners
+set cts_max_sink_slew 55        ;# ps at SS, so the clock pins stay within 60 ps at TT
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+set hold_margin 10              ;# ps on top of the 8 ps hold uncertainty
+
+# ROUTING
+set route_adjustment 0.25       ;# global route capacity held back on every signal layer
+set route_gate_wns -20          ;# ps of setup at global route below which detailed routing is not started
+set rcx_rules $platform_dir/rcx_patterns.rules
+set macro_pin_keepout 0.048     ;# M5 kept this far beyond the register file pin squares
+
+# FINISH
+set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}  ;# one set per threshold implant
