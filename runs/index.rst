@@ -25,3 +25,39 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - n/a
      - 16,034
      - 001_first_synthesis.rst
+   * - cts
+     - clock tree
+     - +50.2 (clk)
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 15,466
+     - 002_clock_trees.rst
+   * - route-1
+     - detailed route
+     - +60.5 (clk)
+     - 0
+     - +9.8
+     - 0
+     - 321
+     - 15,583
+     - 003_first_route.rst
+   * - route-2
+     - final
+     - +63.0 (clk)
+     - 0
+     - +6.6
+     - 0
+     - 12
+     - 15,583
+     - 003_first_route.rst
+   * - route-slot156
+     - detailed route
+     - +60.7 (clk)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 15,651
+     - 003_first_route.rst
