@@ -13,7 +13,8 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all synth place cts route final gds views picture floorplan-check bench model-check equiv signoff-early ci clean FORCE
+.PHONY: all synth place cts route final gds views picture floorplan-check bench model-check equiv signoff-early signoff ci clean FORCE \
+  crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist checks-self-test checks
 all: synth
 
 # DESIGN DESCRIPTION
@@ -199,10 +200,48 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 | $(LIBS)
 
 equiv: $(EQUIV_DIR)/passed
 
+# OWN CHECKS
+# Targets that sign-off does not measure, on the database of one stage.
+CHECK_STAGE ?= final
+CHECKS := build/checks/$(CHECK_STAGE)
+CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(DESIGN).def)
+
+$(CHECKS)/$(DESIGN).def: $(call stage_db,$(CHECK_STAGE))
+	$(call write_stage_def,$<,$@)
+
+crossing-skew: $(CHECK_DEF)
+	$(PYTHON) scripts/check_crossing_skew.py --def $(CHECK_DEF)
+
+clock-tree: $(CHECK_DEF)
+	$(PYTHON) scripts/check_clock_tree.py --def $(CHECK_DEF)
+
+cell-share: $(CHECK_DEF)
+	$(PYTHON) scripts/check_cells.py --netlist $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
+	$(PYTHON) scripts/check_cells.py --def $(CHECK_DEF)
+
+scan-shift:
+	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE)
+
+xcheck:
+	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE)
+
+divider-phase-netlist:
+	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)"
+
+checks-self-test:
+	for check in crossing_skew clock_tree cells; do $(PYTHON) scripts/check_$$check.py --self-test; done
+
+checks: crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist checks-self-test
+
 # SIGN-OFF
 # Constraints and taps of the placed layout, before routing.
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff_early
+
+# The whole sign-off on the final layout, then the project's own checks.
+signoff: final gds
+	signoff run $(SIGNOFF_CONFIG) -j 4
+	$(MAKE) checks
 
 # CONTINUOUS INTEGRATION
 # Sign-off's lock, design and bench checks, then the flow as far as it goes
