@@ -1,0 +1,2558 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of the ODU4-to-ODU0 demapper and desynchronizer.
+package desync_tb_pkg;
+
+  // LOOP ARITHMETIC
+  localparam longint Y0 = 15168 * 256;
+  localparam longint KF = 122;
+  localparam longint F0 = 473726976;
+  localparam longint WORD_MAX = 64'h0000_0000_FFFF_FFFF;
+
+  typedef struct {
+    longint p;
+    longint i;
+  } loop_state_t;
+
+  typedef struct {
+    int kp;
+    int ki;
+    int w2;
+    int w4;
+  } loop_settings_t;
+
+  function automatic longint saturate(int bits, longint value);
+    longint high;
+    longint low;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    low = -(longint'(1) <<< (bits - 1));
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  function automatic loop_state_t initial_state();
+    loop_state_t state;
+    state.p = 0;
+    state.i = Y0 <<< 8;
+    return state;
+  endfunction
+
+  function automatic longint loop_update(inout loop_state_t state, input int cm, input int r2, input int r4,
+                                         input loop_settings_t settings);
+    longint x;
+    longint previous_output;
+    longint p_next;
+    longint i_next;
+    longint y;
+    longint word;
+    x = (longint'(cm) <<< 8) + longint'(settings.w2) * (longint'(r2) - 4) + longint'(settings.w4) * longint'(r4);
+    previous_output = (state.i >>> 8) + (state.p >>> settings.kp);
+    p_next = saturate(28, state.p + x - previous_output);
+    i_next = saturate(36, state.i + ((p_next <<< 8) >>> settings.ki));
+    y = (i_next >>> 8) + (p_next >>> settings.kp);
+    word = F0 + (y - Y0) * KF;
+    if (word < 0) word = 0;
+    if (word > WORD_MAX) word = WORD_MAX;
+    state.p = p_next;
+    state.i = i_next;
+    return word;
+  endfunction
+
+  function automatic loop_settings_t decode_loop(logic [31:0] value);
+    loop_settings_t settings;
+    settings.kp = int'(value[2:0]);
+    settings.ki = int'(value[7:4]);
+    settings.w2 = int'($signed(value[15:8]));
+    settings.w4 = int'($signed(value[23:16]));
+    return settings;
+  endfunction
+
+  function automatic logic [31:0] encode_loop(loop_settings_t settings);
+    logic [7:0] w2;
+    logic [7:0] w4;
+    w2 = settings.w2[7:0];
+    w4 = settings.w4[7:0];
+    return {8'h00, w4, w2, settings.ki[3:0], 1'b0, settings.kp[2:0]};
+  endfunction
+
+  function automatic bit same_settings(loop_settings_t a, loop_settings_t b);
+    return a.kp == b.kp && a.ki == b.ki && a.w2 == b.w2 && a.w4 == b.w4;
+  endfunction
+
+  // JUSTIFICATION CONTROL
+  function automatic logic [7:0] crc8(logic [7:0] first, logic [7:0] second);
+    logic [7:0] crc;
+    logic [15:0] data;
+    logic feedback;
+    crc = 8'h00;
+    data = {first, second};
+    for (int b = 15; b >= 0; b--) begin
+      feedback = crc[7] ^ data[b];
+      crc = {crc[6:0], 1'b0};
+      if (feedback) crc = crc ^ 8'h0D;
+    end
+    return crc;
+  endfunction
+
+  // ODU0 BYTE STREAMS
+  // Every four bytes of a channel's stream come from one hash of the channel and
+  // the word index, so any four consecutive bytes give away their position.
+  function automatic int unsigned stream_word(int channel, int unsigned index);
+    int unsigned h;
+    h = index * 32'h9E3779B1 + int'(channel) * 32'h7F4A7C15 + 32'h2545F491;
+    h = h ^ (h >> 16);
+    h = h * 32'h85EBCA6B;
+    h = h ^ (h >> 13);
+    h = h * 32'hC2B2AE35;
+    h = h ^ (h >> 16);
+    return h;
+  endfunction
+
+  function automatic logic [7:0] stream_byte(int channel, int unsigned position);
+    int unsigned word;
+    word = stream_word(channel, position >> 2);
+    case (position & 3)
+      0: return word[31:24];
+      1: return word[23:16];
+      2: return word[15:8];
+      default: return word[7:0];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] stream_half(int channel, int unsigned position);
+    if ((position & 3) == 0) return stream_word(channel, position >> 2);
+    return {stream_byte(channel, position), stream_byte(channel, position + 1),
+            stream_byte(channel, position + 2), stream_byte(channel, position + 3)};
+  endfunction
+
+
+  // BENCH CONSTANTS
+
+  localparam int MAX_GROUPS = 10;
+  localparam int MAX_CHANNELS = 8 * MAX_GROUPS;
+  localparam int ODU2_COLUMNS = 3824;
+  localparam int ODU2_FRAME = 15296;
+  localparam int ODU4_ENTITIES = 15200;
+  localparam int ODU2_POSITIONS = 15232;
+  localparam int MF_CYCLES = 131720;
+  localparam int MF_VALID_WORDS = 121920;
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam int FAILURE_LIMIT = 8;
+
+  // REGISTER MODEL
+  localparam logic [31:0] ID_VALUE = 32'h4453_0001;
+  localparam logic [31:0] LOOP_RESET = 32'h00FC_20D3;
+  localparam logic [31:0] LANE_RESET = 32'h0010_1010;
+  localparam logic [31:0] LOOP_MASK = 32'h00FF_FFF7;
+  localparam logic [31:0] LANE_MASK = 32'h003F_1F3F;
+  localparam int R_INVALID = 0;
+  localparam int R_ID = 1;
+  localparam int R_PARAM = 2;
+  localparam int R_CHAN_EN = 3;
+  localparam int R_LOOP = 4;
+  localparam int R_LANE = 5;
+  localparam int R_LINE_STATUS = 6;
+  localparam int R_RESIDUE = 7;
+  localparam int R_ODU2_LOCK = 8;
+  localparam int R_ODU4_ERR = 9;
+  localparam int R_ODU2_ERR = 10;
+  localparam int R_LANE_ERR = 11;
+  localparam int R_COUNT = 12;
+  typedef struct {
+    longint stamp;
+    loop_settings_t settings;
+  } settings_change_t;
+
+  // RESIDUE MODEL
+  typedef struct {
+    longint stamp;
+    int value;
+  } change_t;
+
+  // STATUS MODEL
+  localparam int F_OUT_OF_RESET = 0;
+  localparam int F_ODU4_LOCK = 1;
+  localparam int F_LOM = 2;
+  localparam int F_R4 = 3;
+  localparam int F_FRAME_LOCK = 4;
+  localparam int F_MF_LOCK = F_FRAME_LOCK + MAX_GROUPS;
+  localparam int F_ODU4_CRC = F_MF_LOCK + MAX_GROUPS;
+  localparam int F_ODU4_RANGE = F_ODU4_CRC + MAX_GROUPS;
+  localparam int F_R2 = F_ODU4_RANGE + MAX_GROUPS;
+  localparam int F_LOF = F_R2 + MAX_GROUPS;
+  localparam int F_ODU2_CRC = F_LOF + MAX_GROUPS;
+  localparam int F_ODU2_RANGE = F_ODU2_CRC + MAX_GROUPS;
+  localparam int F_OVERFLOW = F_ODU2_RANGE + MAX_GROUPS;
+  localparam int F_UNDERFLOW = F_OVERFLOW + MAX_GROUPS;
+  localparam int F_COUNT_CM = F_UNDERFLOW + MAX_GROUPS;
+  localparam int F_COUNT_SEEN = F_COUNT_CM + MAX_CHANNELS;
+  localparam int FIELDS = F_COUNT_SEEN + MAX_CHANNELS;
+  localparam int UNKNOWN = 32'h7FFF_FFFF;
+  typedef struct {
+    longint stamp;
+    int low;
+    int high;
+  } field_entry_t;
+
+  // FREQUENCY CHECKER
+  typedef struct {
+    int cm;
+    longint sent;
+    bit optional;
+    int trace;
+  } count_entry_t;
+
+  // LANE CHECKER
+  localparam int LANE_RESTART = 0;  // next word is the first byte of a multiframe
+  localparam int LANE_SYNCED = 1;
+  localparam int LANE_DROPS = 2;    // a later word may follow
+  localparam int LANE_ANY = 3;      // position unknown
+  typedef struct {
+    int unsigned position;
+    longint sent;
+    longint delivered;
+  } multiframe_start_t;
+
+  // TRACE
+  typedef struct {
+    int channel;
+    int index;
+    int cm;
+    int r2;
+    int r4;
+    loop_settings_t settings;
+    longint p;
+    longint i;
+    longint f;
+    int file;
+  } trace_row_t;
+
+  // the model of everything the bench sends and expects
+  class desync_bench;
+
+    int groups = MAX_GROUPS;       // from PARAM
+    int channels = MAX_CHANNELS;
+
+
+    // RUN CONTROL
+    string test_name = "workload";
+    string trace_folder = "tests/cases";
+    int unsigned seed = 1;
+    real clk_period_ns = 0.709;
+    longint cycles_per_us = 1410;
+    longint status_age = 2400;      // snapshot age of 1 us plus the line's own latency
+    longint enable_window = 2200;   // configuration crossing of 1 us plus pipeline margin
+    longint count_latency = 4000;   // last JC byte sent to its frequency word
+    longint residue_lead = 2000;    // residue changes this early may still miss a count
+    int failures = 0;
+    bit run_finished = 1'b0;
+
+    function void finish_run();
+      if (run_finished) return;
+      run_finished = 1'b1;
+      report_totals();
+      if (failures == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+      $finish;
+    endfunction
+
+    function void fail(string message);
+      failures++;
+      if (failures <= FAILURE_LIMIT) $display("FAIL %0.3f us: %s", $realtime / 1000.0, message);
+      if (failures == FAILURE_LIMIT) begin
+        $display("stopping after %0d failures", FAILURE_LIMIT);
+        finish_run();
+      end
+    endfunction
+
+    function void note(string message);
+      $display("%s", message);
+    endfunction
+
+    // RANDOM NUMBERS
+    int unsigned random_state = 32'h1F2E3D4C;
+    int unsigned junk_state = 32'h5A17C3E9;
+
+    function int unsigned random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      return random_state;
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random32() % $unsigned(high - low + 1));
+    endfunction
+
+    function logic [7:0] junk8();
+      junk_state = junk_state ^ (junk_state << 13);
+      junk_state = junk_state ^ (junk_state >> 17);
+      junk_state = junk_state ^ (junk_state << 5);
+      return junk_state[7:0];
+    endfunction
+
+    function logic [31:0] junk32();
+      junk_state = junk_state ^ (junk_state << 13);
+      junk_state = junk_state ^ (junk_state >> 17);
+      junk_state = junk_state ^ (junk_state << 5);
+      return junk_state;
+    endfunction
+
+    function real edge_us(longint moment);
+      return real'(moment) * clk_period_ns / 1000.0;
+    endfunction
+
+    // LINE RESET SCHEDULE
+    longint reset_start = 1;        // first edge that samples rst_n low
+    int reset_length = 32;
+    longint line_a = 33;            // first edge that samples rst_n high
+    longint accept_edge = 65;       // first ODU4 word that the line takes
+
+    // ODU4 FRAMER
+    bit framer_on = 1'b0;
+    bit framer_first = 1'b0;
+    longint framer_start_edge = 65;
+    int framer_start_omfi = 67;
+    int frame_omfi;
+    int frame_row;
+    int frame_word;
+    int frames_begun;
+    int pace_accumulator;
+    int idle_owed;
+    int valid_owed;
+    int extra_remaining;
+    int extra_sign;
+    int extra_interval;
+    int extra_countdown;
+    int extra_cycles [16];          // r4 offset of each OPU4 multiframe, by multiframe number
+    int multiframes_begun;          // OMFI-0 frames begun in lock since the last line reset
+    longint multiframe_edges [16];
+    bit inject_omfi_error;
+    int inject_early_sof;           // cut the frame after this many words, 0 for none
+    logic [7:0] odu4_jc [MAX_GROUPS][3][2];
+    int jc4_cm [MAX_GROUPS];
+    int jc4_cnd [MAX_GROUPS];
+    int jc4_error_now [MAX_GROUPS];
+    int jc4_error [MAX_GROUPS];         // next JC: 1 JC3 CRC, 2 Cm above range, 3 Cm below range, 4 JC6 CRC
+    int jc4_cnd_force [MAX_GROUPS];     // CnD sent instead of the sigma-delta's, -1 for none
+    int group_target [MAX_GROUPS];      // ODU2 bytes per OPU4 multiframe
+    int group_remainder [MAX_GROUPS];
+    int cm4_current [MAX_GROUPS];
+    int cm4_pending [MAX_GROUPS];
+    bit cm4_pending_valid [MAX_GROUPS];
+    bit cm4_held [MAX_GROUPS];
+    bit extracting [MAX_GROUPS];
+    int lane_byte [MAX_GROUPS];
+    bit entity_data [MAX_GROUPS];
+
+    // line's view of the ODU4 frame, as the specification defines it
+    bit lock4;
+    bit seen_sof;
+    int words_since_sof;
+    bit spacing_ok;
+    bit seen_omfi;
+    int last_omfi;
+    int good_frames;
+    bit multiframe_clean;
+    longint multiframe_edge;
+    longint lock4_edge;
+    longint omfi_edges [$];
+    int lom_count;
+
+    // ODU2 SOURCES
+    bit source_on [MAX_GROUPS];
+    int source_junk [MAX_GROUPS];
+    int source_junk_index [MAX_GROUPS];
+    int source_guard [MAX_GROUPS];
+    int source_row [MAX_GROUPS];
+    int source_column [MAX_GROUPS];
+    int source_mfas [MAX_GROUPS];
+    int source_frame [MAX_GROUPS];
+    int source_reframe [MAX_GROUPS];    // junk bytes ahead of the next frame, 0 for none
+    int reframe_frame [MAX_GROUPS];
+    int possible_from [MAX_GROUPS];     // first frame whose JC the line may take
+    int certain_from [MAX_GROUPS];      // first frame whose JC the line must take
+    logic [7:0] source_jc [MAX_GROUPS][3];
+    int source_jc_channel [MAX_GROUPS];
+    int source_jc_cm [MAX_GROUPS];
+    int source_jc_error [MAX_GROUPS];
+    int source_jc_trace [MAX_GROUPS];
+    bit payload_data [MAX_GROUPS][8];
+    longint source_start_edge [MAX_GROUPS];
+    longint frame_edges [MAX_GROUPS][$];
+    longint jc_edges [MAX_GROUPS][$];
+    int plan_prefix [MAX_GROUPS];
+    int plan_mfas [MAX_GROUPS];
+    int unsigned stream_position [MAX_CHANNELS];
+    int cm_current [MAX_CHANNELS];
+    int cm_next [MAX_CHANNELS];
+    bit cm_next_valid [MAX_CHANNELS];
+    int sigma_accumulator [MAX_CHANNELS];
+    int jc_error [MAX_CHANNELS];        // next JC: 1 CRC, 2 Cm above range, 3 Cm below range
+    bit trace_replay = 1'b0;        // JCs ahead of the certain frame are sent with a CRC error
+    logic [MAX_CHANNELS-1:0] model_chan_en = '0;
+    logic [31:0] model_loop = LOOP_RESET;
+    logic [31:0] model_lane = LANE_RESET;
+    longint register_accesses = 0;
+    longint preset_fall_pedge = 0;    // first pclk edge that samples presetn low
+    longint preset_rise_pedge = 5;    // first pclk edge that samples presetn high
+    longint status_zero_until = 0;    // status may read all zero up to this clk edge
+
+    // LINE CONFIGURATION MODEL
+    bit en_value [MAX_CHANNELS];
+    bit en_previous [MAX_CHANNELS];
+    longint en_changed [MAX_CHANNELS];
+    int unsigned disable_position [MAX_CHANNELS];
+    settings_change_t settings_changes [$];
+    change_t r2_changes [MAX_GROUPS][$];
+    change_t r4_changes [$];
+    field_entry_t field_history [FIELDS][$];
+    longint status_barrier = 0;     // reads from here on ignore values set ahead of the last line reset
+    longint status_reset_edge = 1;
+    count_entry_t pending_counts [MAX_CHANNELS][$];
+    loop_state_t loop_states [MAX_CHANNELS];
+    bit loop_valid [MAX_CHANNELS];
+    longint frequency_words [MAX_CHANNELS];
+    longint frequency_total = 0;
+    longint frequency_ambiguous = 0;
+    longint frequency_initial = 0;
+    longint burst_edges [$];
+    int burst_largest = 0;
+    multiframe_start_t multiframe_starts [MAX_CHANNELS][$];
+    int lane_state [MAX_CHANNELS];
+    longint lane_restart_edge [MAX_CHANNELS];
+    longint lane_drop_until [MAX_CHANNELS];
+    int unsigned lane_next [MAX_CHANNELS];
+    int unsigned lane_base [MAX_CHANNELS];
+    int unsigned lane_minimum [MAX_CHANNELS];
+    longint lane_words [MAX_CHANNELS];
+    longint lane_resyncs [MAX_GROUPS];
+    longint lane_total = 0;
+    longint quiet_from = NEVER;
+    longint quiet_until = NEVER;
+    longint lane_window_from = NEVER;
+    longint lane_window_until = NEVER;
+    longint lane_window_words = 0;
+    trace_row_t trace_rows [$];
+    int trace_queue [MAX_CHANNELS][$];     // rows still to be sent, per channel
+    longint trace_compared = 0;
+    longint trace_skipped = 0;
+
+    // ---------------------------------------------------------------------
+    // STATUS FIELDS
+    // ---------------------------------------------------------------------
+
+    function void set_field(int id, int low, int high, longint stamp);
+      field_entry_t entry;
+      if (field_history[id].size() > 0) begin
+        entry = field_history[id][$];
+        if (entry.low == low && entry.high == high) return;
+      end
+      entry.stamp = stamp;
+      entry.low = low;
+      entry.high = high;
+      field_history[id].push_back(entry);
+      if (field_history[id].size() > 12) void'(field_history[id].pop_front());
+    endfunction
+
+    function void set_exact(int id, int value, longint stamp);
+      set_field(id, value, value, stamp);
+    endfunction
+
+    function void add_field(int id, int amount, int extra, longint stamp);
+      field_entry_t entry;
+      entry = field_history[id][$];
+      if (entry.high == UNKNOWN) set_field(id, entry.low + amount, UNKNOWN, stamp);
+      else set_field(id, entry.low + amount, entry.high + amount + extra, stamp);
+    endfunction
+
+    function void reset_fields(longint stamp);
+      for (int id = 0; id < FIELDS; id++) begin
+        set_exact(id, 0, stamp);
+      end
+
+      // whether a channel that has not yet reached START can underflow is
+      // left open, so only growth after every channel sends is checked
+      for (int g = 0; g < MAX_GROUPS; g++) set_field(F_UNDERFLOW + g, 0, UNKNOWN, stamp);
+    endfunction
+
+    function bit field_accepts(int id, int value, int maximum, longint now);
+      field_entry_t entry;
+      int low;
+      int high;
+      for (int index = field_history[id].size() - 1; index >= 0; index--) begin
+        entry = field_history[id][index];
+        if (now >= status_barrier && entry.stamp < status_reset_edge) break;
+        low = entry.low > maximum ? maximum : entry.low;
+        high = entry.high > maximum ? maximum : entry.high;
+        if (value >= low && value <= high) return 1'b1;
+        if (entry.stamp <= now - status_age) break;
+      end
+      return 1'b0;
+    endfunction
+
+    function string field_text(int id);
+      field_entry_t entry;
+      entry = field_history[id][$];
+      if (entry.low == entry.high) return $sformatf("%0d", entry.low);
+      if (entry.high == UNKNOWN) return $sformatf("%0d or more", entry.low);
+      return $sformatf("%0d to %0d", entry.low, entry.high);
+    endfunction
+
+    function void check_field(string name, int id, int value, int maximum, longint now);
+      if (!field_accepts(id, value, maximum, now)) fail($sformatf("%s reads %0d, expected %s", name, value, field_text(id)));
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // LINE CONFIGURATION
+    // ---------------------------------------------------------------------
+
+    function void enable_change(int c, bit value, longint stamp);
+      if (en_value[c] == value) return;
+      en_previous[c] = en_value[c];
+      en_value[c] = value;
+      en_changed[c] = stamp;
+      if (!value) begin
+        foreach (pending_counts[c][index]) pending_counts[c][index].optional = 1'b1;
+        disable_position[c] = stream_position[c];
+        if (lane_state[c] == LANE_SYNCED || lane_state[c] == LANE_DROPS) begin
+          lane_state[c] = LANE_DROPS;
+          lane_drop_until[c] = NEVER;
+        end
+      end else begin
+        loop_valid[c] = 1'b0;
+        if (lane_state[c] == LANE_DROPS) lane_drop_until[c] = stamp + enable_window;
+        else if (lane_state[c] == LANE_RESTART && en_changed[c] > 0 && lane_words[c] > 0) lane_state[c] = LANE_ANY;
+        lane_minimum[c] = disable_position[c] > 600 ? disable_position[c] - 600 : 0;
+      end
+    endfunction
+
+    // 0 disabled, 1 enabled, 2 either
+    function int enable_state(int c, longint stamp);
+      if (stamp - en_changed[c] >= enable_window || en_previous[c] == en_value[c]) return en_value[c] ? 1 : 0;
+      return 2;
+    endfunction
+
+    function void settings_change(loop_settings_t settings, longint stamp);
+      settings_change_t change;
+      change.stamp = stamp;
+      change.settings = settings;
+      settings_changes.push_back(change);
+      if (settings_changes.size() > 8) void'(settings_changes.pop_front());
+    endfunction
+
+    function void residue_change(int g, int value, longint stamp);
+      change_t change;
+      change.stamp = stamp;
+      change.value = value;
+      if (g < 0) begin
+        r4_changes.push_back(change);
+        if (r4_changes.size() > 8) void'(r4_changes.pop_front());
+      end else begin
+        r2_changes[g].push_back(change);
+        if (r2_changes[g].size() > 8) void'(r2_changes[g].pop_front());
+      end
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // LINE RESET
+    // ---------------------------------------------------------------------
+
+    function void line_reset_begin(longint moment);
+      framer_on = 1'b0;
+      lock4 = 1'b0;
+      seen_sof = 1'b0;
+      seen_omfi = 1'b0;
+      good_frames = 0;
+      words_since_sof = 0;
+      multiframe_clean = 1'b0;
+      multiframe_edge = -1;
+      multiframes_begun = 0;
+      lock4_edge = NEVER;
+      lom_count = 0;
+      omfi_edges.delete();
+      inject_omfi_error = 1'b0;
+      inject_early_sof = 0;
+      idle_owed = 0;
+      valid_owed = 0;
+      extra_remaining = 0;
+      for (int g = 0; g < groups; g++) begin
+        cm4_held[g] = 1'b0;
+        cm4_pending_valid[g] = 1'b0;
+        extracting[g] = 1'b0;
+        source_on[g] = 1'b0;
+        source_reframe[g] = 0;
+        frame_edges[g].delete();
+        jc_edges[g].delete();
+        r2_changes[g].delete();
+        residue_change(g, 0, moment);
+      end
+      r4_changes.delete();
+      residue_change(-1, 0, moment);
+      for (int c = 0; c < channels; c++) begin
+        pending_counts[c].delete();
+        loop_valid[c] = 1'b0;
+        lane_state[c] = LANE_RESTART;
+        lane_restart_edge[c] = moment;
+        multiframe_starts[c].delete();
+        cm_next_valid[c] = 1'b0;
+      end
+      reset_fields(moment);
+      status_reset_edge = moment;
+      status_barrier = moment + 5 * longint'(10.0 / clk_period_ns) + 40;
+    endfunction
+
+    function void line_reset_end(longint moment);
+      line_a = moment;
+      accept_edge = moment + 32;
+      set_exact(F_OUT_OF_RESET, 1, moment);
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // ODU2 SOURCES
+    // ---------------------------------------------------------------------
+
+    function void record_multiframe_start(int c, longint moment);
+      multiframe_start_t start;
+      start.position = stream_position[c];
+      start.sent = moment;
+      start.delivered = -1;
+      multiframe_starts[c].push_back(start);
+      if (multiframe_starts[c].size() > 24) void'(multiframe_starts[c].pop_front());
+    endfunction
+
+    function void source_start(int g, longint moment);
+      source_on[g] = 1'b1;
+      source_junk[g] = plan_prefix[g];
+      source_junk_index[g] = 0;
+      source_guard[g] = -1;
+      source_row[g] = 0;
+      source_column[g] = 0;
+      source_mfas[g] = plan_mfas[g];
+      source_frame[g] = 0;
+      reframe_frame[g] = -100;
+      possible_from[g] = 1;
+      certain_from[g] = 3;
+      source_start_edge[g] = moment;
+      for (int k = 0; k < 8; k++) begin
+        cm_current[8 * g + k] = 15168;
+        cm_next_valid[8 * g + k] = 1'b0;
+      end
+    endfunction
+
+    function int next_odu0_cm(int c, bit certain, output int trace);
+      int k;
+      int cm;
+      trace = -1;
+      if (trace_replay && certain && trace_queue[c].size() > 0) begin
+        trace = trace_queue[c].pop_front();
+        return trace_rows[trace].cm;
+      end
+      k = c % 8;
+      sigma_accumulator[c] += 15168 * 16 + 2 * k - 7;
+      cm = sigma_accumulator[c] / 16;
+      sigma_accumulator[c] -= cm * 16;
+      return cm;
+    endfunction
+
+    function void source_frame_begin(int g, longint moment);
+      int k;
+      int c;
+      int frame;
+      int cm;
+      int error;
+      int trace;
+      logic [7:0] jc1;
+      logic [7:0] jc2;
+      k = source_mfas[g] & 7;
+      c = 8 * g + k;
+      frame = source_frame[g];
+      frame_edges[g].push_back(moment);
+      if (k == 0) begin
+        for (int m = 0; m < 8; m++) begin
+          if (cm_next_valid[8 * g + m]) cm_current[8 * g + m] = cm_next[8 * g + m];
+          cm_next_valid[8 * g + m] = 1'b0;
+          record_multiframe_start(8 * g + m, moment);
+        end
+      end
+
+      // JC of this frame's ODU0
+      cm = next_odu0_cm(c, frame >= certain_from[g], trace);
+      error = jc_error[c];
+      jc_error[c] = 0;
+      if (trace_replay && frame < certain_from[g]) error = 1;
+      if (error == 2) cm = 15233;
+      if (error == 3) cm = 15099;
+      jc1 = {2'b00, 6'(cm >> 8)};
+      jc2 = cm[7:0];
+      source_jc[g][0] = jc1;
+      source_jc[g][1] = jc2;
+      source_jc[g][2] = crc8(jc1, jc2) ^ (error == 1 ? 8'h01 : 8'h00);
+      source_jc_channel[g] = c;
+      source_jc_cm[g] = cm;
+      source_jc_error[g] = error;
+      source_jc_trace[g] = trace;
+
+      // alignment status of the line
+      if (frame == 1) set_exact(F_FRAME_LOCK + g, 1, moment);
+      if (frame == 1) set_field(F_MF_LOCK + g, 0, 1, moment);
+      if (frame == 4) set_exact(F_MF_LOCK + g, 1, moment);
+      if (reframe_frame[g] >= 0) begin
+        if (frame == reframe_frame[g] + 1) set_exact(F_MF_LOCK + g, 0, moment);
+        if (frame == reframe_frame[g] + 3) begin
+          set_field(F_FRAME_LOCK + g, 0, 1, moment);
+          add_field(F_LOF + g, 0, 1, moment);
+        end
+        if (frame == reframe_frame[g] + 5) begin
+          add_field(F_LOF + g, 1, -1, moment);
+          set_field(F_MF_LOCK + g, 0, 1, moment);
+        end
+        if (frame == reframe_frame[g] + 7) set_exact(F_FRAME_LOCK + g, 1, moment);
+        if (frame == reframe_frame[g] + 9) set_exact(F_MF_LOCK + g, 1, moment);
+      end
+    endfunction
+
+    function void source_count_event(int g, longint moment);
+      int c;
+      int k;
+      bit possible;
+      bit certain;
+      int state;
+      count_entry_t entry;
+      c = source_jc_channel[g];
+      k = c % 8;
+      jc_edges[g].push_back(moment);
+      possible = source_frame[g] >= possible_from[g];
+      certain = source_frame[g] >= certain_from[g];
+      if (!possible) return;
+      if (source_jc_error[g] == 0) begin
+        cm_next[c] = source_jc_cm[g];
+        cm_next_valid[c] = 1'b1;
+        if (certain) begin
+          set_exact(F_COUNT_CM + c, source_jc_cm[g], moment);
+          set_exact(F_COUNT_SEEN + c, 1, moment);
+        end else begin
+          set_field(F_COUNT_CM + c, 0, 16383, moment);
+          set_field(F_COUNT_SEEN + c, 0, 1, moment);
+        end
+        state = enable_state(c, moment);
+        if (state != 0) begin
+          entry.cm = source_jc_cm[g];
+          entry.sent = moment;
+          entry.optional = !certain || state == 2;
+          entry.trace = source_jc_trace[g];
+          pending_counts[c].push_back(entry);
+        end
+      end else begin
+        if (source_jc_error[g] == 1) add_field(F_ODU2_CRC + g, certain ? 1 : 0, certain ? 0 : 1, moment);
+        else add_field(F_ODU2_RANGE + g, certain ? 1 : 0, certain ? 0 : 1, moment);
+      end
+    endfunction
+
+    function logic [7:0] source_byte(int g, longint moment);
+      logic [7:0] value;
+      int row;
+      int column;
+      int index;
+      int k;
+      int c;
+      int unsigned position;
+      if (source_junk[g] == 0 && source_row[g] == 0 && source_column[g] == 0 && source_reframe[g] > 0) begin
+        source_junk[g] = source_reframe[g];
+        source_junk_index[g] = 0;
+        source_guard[g] = source_mfas[g];
+        source_reframe[g] = 0;
+        reframe_frame[g] = source_frame[g];
+        possible_from[g] = source_frame[g] + 5;
+        certain_from[g] = source_frame[g] + 8;
+        set_field(F_MF_LOCK + g, 0, 1, moment);
+        for (int m = 0; m < 8; m++) begin
+          lane_state[8 * g + m] = LANE_RESTART;
+          lane_restart_edge[8 * g + m] = moment;
+          foreach (pending_counts[8 * g + m][entry]) begin
+            if (pending_counts[8 * g + m][entry].sent > moment - 200) pending_counts[8 * g + m][entry].optional = 1'b1;
+          end
+          set_field(F_COUNT_CM + 8 * g + m, 0, 16383, moment);
+          set_field(F_COUNT_SEEN + 8 * g + m, 0, 1, moment);
+        end
+      end
+      if (source_junk[g] > 0) begin
+        value = junk8();
+        if (source_junk_index[g] == 6 && value == source_guard[g][7:0]) value = ~value;
+        source_junk[g]--;
+        source_junk_index[g]++;
+        return value;
+      end
+
+      row = source_row[g];
+      column = source_column[g];
+      if (row == 0 && column == 0) source_frame_begin(g, moment);
+      if (column < 16) begin
+        if (row == 0 && column < 3) value = 8'hF6;
+        else if (row == 0 && column < 6) value = 8'h28;
+        else if (row == 0 && column == 6) value = source_mfas[g][7:0];
+        else if (column == 15 && row < 3) begin
+          value = source_jc[g][row];
+          if (row == 2) source_count_event(g, moment);
+        end
+        else value = junk8();
+      end else begin
+        index = column - 16;
+        k = index & 7;
+        if (k == 0) begin
+          position = ((source_mfas[g] & 7) * 4 + row) * 476 + (index >> 3) + 1;
+          for (int m = 0; m < 8; m++) begin
+            payload_data[g][m] = ((position * $unsigned(cm_current[8 * g + m])) % ODU2_POSITIONS) < cm_current[8 * g + m];
+          end
+        end
+        if (payload_data[g][k]) begin
+          c = 8 * g + k;
+          value = stream_byte(c, stream_position[c]);
+          stream_position[c]++;
+        end else begin
+          value = junk8();
+        end
+      end
+
+      column++;
+      if (column == ODU2_COLUMNS) begin
+        column = 0;
+        row++;
+        if (row == 4) begin
+          row = 0;
+          source_mfas[g] = (source_mfas[g] + 1) & 255;
+          source_frame[g]++;
+        end
+      end
+      source_row[g] = row;
+      source_column[g] = column;
+      return value;
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // ODU4 FRAMER
+    // ---------------------------------------------------------------------
+
+    function void framer_begin();
+      framer_on = 1'b1;
+      framer_first = 1'b1;
+      frame_omfi = framer_start_omfi;
+      frame_row = 0;
+      frame_word = 0;
+      frames_begun = 0;
+      pace_accumulator = 0;
+      for (int g = 0; g < groups; g++) begin
+        lane_byte[g] = 0;
+        cm4_current[g] = 14651;
+        group_remainder[g] = 0;
+      end
+    endfunction
+
+    function bit pace_next();
+      if (idle_owed > 0) begin
+        idle_owed--;
+        return 1'b0;
+      end
+      while (1) begin
+        pace_accumulator += 3048;
+        if (pace_accumulator >= 3293) begin
+          pace_accumulator -= 3293;
+          return 1'b1;
+        end
+        if (valid_owed > 0) begin
+          valid_owed--;
+          continue;
+        end
+        return 1'b0;
+      end
+      return 1'b0;
+    endfunction
+
+    function void lose_lock(longint moment);
+      if (!lock4) return;
+      lock4 = 1'b0;
+      lom_count++;
+      multiframe_clean = 1'b0;
+      set_exact(F_ODU4_LOCK, 0, moment);
+      add_field(F_LOM, 1, 0, moment);
+      for (int g = 0; g < groups; g++) begin
+        cm4_held[g] = 1'b0;
+        cm4_pending_valid[g] = 1'b0;
+        extracting[g] = 1'b0;
+      end
+    endfunction
+
+    function void odu4_frame_begin(longint moment, bit accepted);
+      int predicted;
+      int g;
+      int total;
+      int cm;
+      int cnd;
+      int error;
+      logic [7:0] jc1;
+      logic [7:0] jc2;
+      logic [7:0] jc4;
+      frames_begun++;
+
+      // JC of the tributary that this frame carries
+      g = frame_omfi - 70;
+      if (g >= 0 && g < groups) begin
+        error = jc4_error[g];
+        jc4_error[g] = 0;
+        total = group_remainder[g] + group_target[g];
+        cm = total / 8;
+        cnd = total % 8;
+        if (error == 0) group_remainder[g] = cnd;
+        if (jc4_cnd_force[g] >= 0) cnd = jc4_cnd_force[g];
+        if (error == 2) cm = 14801;
+        if (error == 3) cm = 14499;
+        jc1 = {2'b00, 6'(cm >> 8)};
+        jc2 = cm[7:0];
+        jc4 = {5'b00000, 3'(cnd)};
+        odu4_jc[g][0][0] = jc4;
+        odu4_jc[g][0][1] = jc1;
+        odu4_jc[g][1][0] = 8'h00;
+        odu4_jc[g][1][1] = jc2;
+        odu4_jc[g][2][0] = crc8(jc4, 8'h00) ^ (error == 4 ? 8'h04 : 8'h00);
+        odu4_jc[g][2][1] = crc8(jc1, jc2) ^ (error == 1 ? 8'h10 : 8'h00);
+        jc4_cm[g] = cm;
+        jc4_cnd[g] = cnd;
+        jc4_error_now[g] = error;
+      end
+
+      if (!accepted) return;
+
+      // frame spacing
+      if (seen_sof) begin
+        spacing_ok = words_since_sof == 1524;
+        if (words_since_sof < 1524) begin
+          good_frames = 0;
+          lose_lock(moment);
+        end
+      end else begin
+        spacing_ok = 1'b0;
+      end
+      seen_sof = 1'b1;
+      words_since_sof = 0;
+
+      // multiframe start
+      predicted = seen_omfi ? (last_omfi + 1) % 80 : -1;
+      if (lock4 && predicted == 0) begin
+        if (multiframe_edge >= 0 && multiframe_clean) begin
+          residue_change(-1, int'(saturate(12, moment - multiframe_edge - MF_CYCLES)), moment);
+          set_exact(F_R4, int'(saturate(12, moment - multiframe_edge - MF_CYCLES)), moment);
+        end
+        multiframe_edge = moment;
+        multiframe_clean = 1'b1;
+        if (multiframes_begun < 16) multiframe_edges[multiframes_begun] = moment;
+        if (multiframes_begun < 16 && extra_cycles[multiframes_begun] != 0) begin
+          extra_sign = extra_cycles[multiframes_begun] > 0 ? 1 : -1;
+          extra_remaining = extra_sign * extra_cycles[multiframes_begun];
+          extra_interval = MF_VALID_WORDS / (extra_remaining + 1);
+          extra_countdown = extra_interval;
+        end
+        multiframes_begun++;
+        for (int group = 0; group < groups; group++) begin
+          if (cm4_pending_valid[group]) begin
+            cm4_current[group] = cm4_pending[group];
+            cm4_held[group] = 1'b1;
+          end
+          cm4_pending_valid[group] = 1'b0;
+          extracting[group] = cm4_held[group];
+          if (extracting[group] && !source_on[group]) source_start(group, moment);
+        end
+      end
+      if (predicted == 0) begin
+        for (int group = 0; group < groups; group++) lane_byte[group] = 0;
+      end
+    endfunction
+
+    function void odu4_jc_event(longint moment);
+      int g;
+      int predicted;
+      predicted = seen_omfi ? (last_omfi + 1) % 80 : -1;
+      g = predicted - 70;
+      if (!lock4 || g < 0 || g >= groups) return;
+      if (jc4_error_now[g] == 1) add_field(F_ODU4_CRC + g, 1, 0, moment);
+      else if (jc4_error_now[g] == 2 || jc4_error_now[g] == 3) add_field(F_ODU4_RANGE + g, 1, 0, moment);
+      else begin
+        cm4_pending[g] = jc4_cm[g];
+        cm4_pending_valid[g] = 1'b1;
+      end
+      if (jc4_error_now[g] == 4) begin
+        add_field(F_ODU4_CRC + g, 0, 1, moment);
+      end else begin
+        residue_change(g, jc4_cnd[g], moment);
+        set_exact(F_R2 + g, jc4_cnd[g], moment);
+      end
+    endfunction
+
+    function void odu4_omfi_event(longint moment, int value);
+      bit good;
+      omfi_edges.push_back(moment);
+      good = spacing_ok && seen_omfi && value == (last_omfi + 1) % 80;
+      if (good) begin
+        good_frames++;
+        if (good_frames >= 2 && !lock4) begin
+          lock4 = 1'b1;
+          lock4_edge = moment;
+          set_exact(F_ODU4_LOCK, 1, moment);
+        end
+      end else begin
+        good_frames = 0;
+        lose_lock(moment);
+      end
+      last_omfi = value;
+      seen_omfi = 1'b1;
+    endfunction
+
+    function logic [7:0] group_byte(int g, longint moment);
+      if ((lane_byte[g] & 7) == 0) begin
+        entity_data[g] = (((lane_byte[g] / 8 + 1) * cm4_current[g]) % ODU4_ENTITIES) < cm4_current[g];
+      end
+      lane_byte[g]++;
+      if (entity_data[g] && extracting[g] && source_on[g]) return source_byte(g, moment);
+      return junk8();
+    endfunction
+
+    function void drive_odu4(longint moment, output logic [79:0] odu4_data, output logic odu4_valid, output logic odu4_sof);
+      logic [79:0] data;
+      bit valid;
+      bit sof;
+      bit accepted;
+      int omfi_value;
+      logic [7:0] value;
+      if (!framer_on && moment == framer_start_edge) framer_begin();
+      if (!framer_on) begin
+        odu4_valid = 1'b0;
+        odu4_sof = 1'b0;
+        odu4_data = {junk32(), junk32(), junk32()};
+        return;
+      end
+      valid = framer_first ? 1'b1 : pace_next();
+      framer_first = 1'b0;
+      if (!valid) begin
+        odu4_valid = 1'b0;
+        odu4_sof = 1'b0;
+        odu4_data = {junk32(), junk32(), junk32()};
+        return;
+      end
+      if (extra_remaining > 0) begin
+        extra_countdown--;
+        if (extra_countdown <= 0) begin
+          extra_countdown = extra_interval;
+          extra_remaining--;
+          if (extra_sign > 0) idle_owed++;
+          else valid_owed++;
+        end
+      end
+
+      accepted = moment >= accept_edge;
+      sof = frame_row == 0 && frame_word == 0;
+      if (sof) odu4_frame_begin(moment, accepted);
+      if (accepted && !sof) words_since_sof++;
+      if (accepted && sof) words_since_sof = 1;
+      omfi_value = frame_omfi;
+      if (frame_row == 3 && frame_word == 0 && inject_omfi_error) begin
+        omfi_value = (frame_omfi + 5) % 80;
+        inject_omfi_error = 1'b0;
+      end
+      if (accepted && frame_row == 2 && frame_word == 0) odu4_jc_event(moment);
+      if (accepted && frame_row == 3 && frame_word == 0) odu4_omfi_event(moment, omfi_value);
+
+      for (int b = 0; b < 10; b++) begin
+        if (frame_word == 0 && b < 2) begin
+          if (frame_row == 3) value = b == 1 ? 8'(omfi_value) : junk8();
+          else if (frame_omfi >= 70 && frame_omfi - 70 < groups) value = odu4_jc[frame_omfi - 70][frame_row][b];
+          else value = junk8();
+        end else if (frame_word == 380 && b >= 2) begin
+          value = junk8();
+        end else begin
+          value = group_byte((b + 8) % 10, moment);
+        end
+        data[79 - 8 * b -: 8] = value;
+      end
+      odu4_valid = 1'b1;
+      odu4_sof = sof;
+      odu4_data = data;
+
+      frame_word++;
+      if (frame_word == 381) begin
+        frame_word = 0;
+        frame_row++;
+        if (frame_row == 4) begin
+          frame_row = 0;
+          frame_omfi = (frame_omfi + 1) % 80;
+        end
+      end
+      if (inject_early_sof > 0 && frame_row * 381 + frame_word == inject_early_sof) begin
+        inject_early_sof = 0;
+        frame_row = 0;
+        frame_word = 0;
+        frame_omfi = (frame_omfi + 1) % 80;
+      end
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // FREQUENCY CHECKER
+    // ---------------------------------------------------------------------
+
+    function void residue_candidates(int g, longint earliest, longint latest, ref int values [$]);
+      change_t change;
+      bit seen;
+      values.delete();
+      if (g < 0) begin
+        for (int index = r4_changes.size() - 1; index >= 0; index--) begin
+          change = r4_changes[index];
+          if (change.stamp <= latest) begin
+            seen = 0;
+            foreach (values[v]) if (values[v] == change.value) seen = 1;
+            if (!seen) values.push_back(change.value);
+          end
+          if (change.stamp <= earliest) break;
+        end
+      end else begin
+        for (int index = r2_changes[g].size() - 1; index >= 0; index--) begin
+          change = r2_changes[g][index];
+          if (change.stamp <= latest) begin
+            seen = 0;
+            foreach (values[v]) if (values[v] == change.value) seen = 1;
+            if (!seen) values.push_back(change.value);
+          end
+          if (change.stamp <= earliest) break;
+        end
+      end
+      if (values.size() == 0) values.push_back(0);
+    endfunction
+
+    function void settings_candidates(longint earliest, longint latest, ref loop_settings_t values [$]);
+      values.delete();
+      for (int index = settings_changes.size() - 1; index >= 0; index--) begin
+        if (settings_changes[index].stamp <= latest) values.push_back(settings_changes[index].settings);
+        if (settings_changes[index].stamp <= earliest) break;
+      end
+      if (values.size() == 0) values.push_back(decode_loop(LOOP_RESET));
+    endfunction
+
+    function bit match_count(int c, count_entry_t entry, longint word, longint moment);
+      int r2_values [$];
+      int r4_values [$];
+      loop_settings_t setting_values [$];
+      loop_state_t start;
+      loop_state_t state;
+      longint result;
+      longint first_result;
+      bit matched;
+      bit differ;
+      trace_row_t row;
+      residue_candidates(c / 8, entry.sent - residue_lead, moment, r2_values);
+      residue_candidates(-1, entry.sent - residue_lead, moment, r4_values);
+      settings_candidates(entry.sent - enable_window, moment, setting_values);
+      start = loop_valid[c] ? loop_states[c] : initial_state();
+      matched = 0;
+      differ = 0;
+      first_result = -1;
+      foreach (setting_values[s]) begin
+        foreach (r2_values[a]) begin
+          foreach (r4_values[b]) begin
+            state = start;
+            result = loop_update(state, entry.cm, r2_values[a], r4_values[b], setting_values[s]);
+            if (first_result < 0) first_result = result;
+            else if (result != first_result) differ = 1;
+            if (!matched && result == word) begin
+              matched = 1;
+              if (!loop_valid[c]) frequency_initial++;
+              loop_states[c] = state;
+              loop_valid[c] = 1'b1;
+              if (entry.trace >= 0) begin
+                row = trace_rows[entry.trace];
+                if (row.r2 == r2_values[a] && row.r4 == r4_values[b] && same_settings(row.settings, setting_values[s])) begin
+                  trace_compared++;
+                  if (row.f != word) fail($sformatf("channel %0d update %0d: frequency word %0d, trace gives %0d", c, row.index, word, row.f));
+                end else begin
+                  trace_skipped++;
+                end
+              end
+            end
+          end
+        end
+      end
+      if (matched && differ) frequency_ambiguous++;
+      return matched;
+    endfunction
+
+    function void report_mismatch(int c, count_entry_t entry, longint word, longint moment);
+      int r2_values [$];
+      int r4_values [$];
+      loop_settings_t setting_values [$];
+      loop_state_t state;
+      longint expected;
+      residue_candidates(c / 8, entry.sent - residue_lead, moment, r2_values);
+      residue_candidates(-1, entry.sent - residue_lead, moment, r4_values);
+      settings_candidates(entry.sent - enable_window, moment, setting_values);
+      state = loop_valid[c] ? loop_states[c] : initial_state();
+      expected = loop_update(state, entry.cm, r2_values[0], r4_values[0], setting_values[0]);
+      fail($sformatf("channel %0d frequency word %0d, expected %0d (Cm %0d, r2 %0d, r4 %0d, %0s state)",
+                     c, word, expected, entry.cm, r2_values[0], r4_values[0], loop_valid[c] ? "running" : "initial"));
+    endfunction
+
+    function void check_frequency(int c, longint word, longint moment);
+      count_entry_t entry;
+      frequency_total++;
+      burst_edges.push_back(moment);
+      while (burst_edges.size() > 0 && burst_edges[0] < moment - 80) void'(burst_edges.pop_front());
+      if (burst_edges.size() > burst_largest) burst_largest = burst_edges.size();
+      if (c >= channels) begin
+        fail($sformatf("frequency word for channel %0d, which does not exist", c));
+        return;
+      end
+      frequency_words[c]++;
+      while (pending_counts[c].size() > 0) begin
+        entry = pending_counts[c][0];
+        if (moment - entry.sent > count_latency) begin
+          if (!entry.optional) fail($sformatf("no frequency word for channel %0d's count %0d sent at %0.3f us", c, entry.cm, edge_us(entry.sent)));
+          void'(pending_counts[c].pop_front());
+          continue;
+        end
+        if (moment < entry.sent) break;
+        if (match_count(c, entry, word, moment)) begin
+          void'(pending_counts[c].pop_front());
+          return;
+        end
+        if (entry.optional) begin
+          void'(pending_counts[c].pop_front());
+          continue;
+        end
+        report_mismatch(c, entry, word, moment);
+        void'(pending_counts[c].pop_front());
+        loop_valid[c] = 1'b0;
+        return;
+      end
+      fail($sformatf("frequency word %0d for channel %0d without a count", word, c));
+    endfunction
+
+    function void sweep_counts(longint moment);
+      for (int c = 0; c < channels; c++) begin
+        while (pending_counts[c].size() > 0 && moment - pending_counts[c][0].sent > count_latency) begin
+          if (!pending_counts[c][0].optional)
+            fail($sformatf("no frequency word for channel %0d's count %0d sent at %0.3f us", c, pending_counts[c][0].cm, edge_us(pending_counts[c][0].sent)));
+          void'(pending_counts[c].pop_front());
+        end
+      end
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // LANE CHECKER
+    // ---------------------------------------------------------------------
+
+    function void lane_accept(int c, int unsigned position, longint moment);
+      for (int index = 0; index < multiframe_starts[c].size(); index++) begin
+        if (multiframe_starts[c][index].delivered < 0 && multiframe_starts[c][index].position >= position
+            && multiframe_starts[c][index].position < position + 4) multiframe_starts[c][index].delivered = moment;
+      end
+      lane_next[c] = position + 4;
+      lane_words[c]++;
+      if (lane_state[c] == LANE_DROPS && moment > lane_drop_until[c]) lane_state[c] = LANE_SYNCED;
+    endfunction
+
+    function void check_lane_word(int g, int k, logic [31:0] data, longint moment);
+      int c;
+      int unsigned position;
+      int unsigned last;
+      c = 8 * g + k;
+      lane_total++;
+      if (moment >= lane_window_from && moment <= lane_window_until) lane_window_words++;
+      if (!en_value[c] && moment - en_changed[c] > enable_window) begin
+        fail($sformatf("lane %0d sent channel %0d, which is disabled", g, c));
+        return;
+      end
+      if (lane_state[c] == LANE_SYNCED || lane_state[c] == LANE_DROPS) begin
+        if (data == stream_half(c, lane_next[c])) begin
+          lane_accept(c, lane_next[c], moment);
+          return;
+        end
+        if (lane_state[c] == LANE_DROPS) begin
+          position = lane_next[c] + ((lane_base[c] - lane_next[c]) & 7);
+          if (position < lane_minimum[c]) position = position + ((lane_minimum[c] - position + 7) & ~32'd7);
+          while (position + 4 <= stream_position[c]) begin
+            if (data == stream_half(c, position)) begin
+              lane_resyncs[g]++;
+              lane_accept(c, position, moment);
+              return;
+            end
+            position += 8;
+          end
+        end
+        fail($sformatf("lane %0d channel %0d sent %08h, expected %08h at byte %0d", g, c, data, stream_half(c, lane_next[c]), lane_next[c]));
+        lane_state[c] = LANE_ANY;
+        return;
+      end
+      if (lane_state[c] == LANE_RESTART) begin
+        for (int index = 0; index < multiframe_starts[c].size(); index++) begin
+          if (multiframe_starts[c][index].sent >= lane_restart_edge[c] && multiframe_starts[c][index].delivered < 0
+              && data == stream_half(c, multiframe_starts[c][index].position)) begin
+            lane_base[c] = multiframe_starts[c][index].position;
+            lane_state[c] = LANE_SYNCED;
+            lane_accept(c, lane_base[c], moment);
+            return;
+          end
+        end
+        fail($sformatf("lane %0d channel %0d: first word %08h is not the first byte of a multiframe", g, c, data));
+        lane_state[c] = LANE_ANY;
+        return;
+      end
+      // position unknown: search back through what the source has sent
+      last = stream_position[c] > 40000 ? stream_position[c] - 40000 : 0;
+      for (position = stream_position[c] >= 4 ? stream_position[c] - 4 : 0; position >= last && position > 0; position--) begin
+        if (data == stream_half(c, position)) begin
+          if (position < lane_minimum[c]) fail($sformatf("lane %0d channel %0d resumed at byte %0d, older than its disable", g, c, position));
+          lane_base[c] = position;
+          lane_state[c] = LANE_SYNCED;
+          lane_accept(c, position, moment);
+          return;
+        end
+      end
+      fail($sformatf("lane %0d channel %0d sent %08h, which is nowhere in its stream", g, c, data));
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // LINE OUTPUTS
+    // ---------------------------------------------------------------------
+
+    logic [32*MAX_GROUPS-1:0] previous_lane_data;
+    logic [3*MAX_GROUPS-1:0] previous_lane_chan;
+    logic [MAX_GROUPS-1:0] previous_lane_valid;
+    logic [6:0] previous_freq_chan;
+    logic [31:0] previous_freq_word;
+    logic previous_freq_valid;
+
+    function void sample_outputs(longint moment, logic [32*MAX_GROUPS-1:0] lane_data, logic [3*MAX_GROUPS-1:0] lane_chan,
+                                 logic [MAX_GROUPS-1:0] lane_valid, logic [6:0] freq_chan, logic [31:0] freq_word, logic freq_valid);
+      bit changed;
+      bit reset_window;
+      bit clk_d4_edge;
+      for (int g = groups; g < MAX_GROUPS; g++) begin
+        lane_valid[g] = 1'b0;
+        lane_data[32 * g +: 32] = '0;
+        lane_chan[3 * g +: 3] = '0;
+      end
+      changed = lane_data !== previous_lane_data || lane_chan !== previous_lane_chan || lane_valid !== previous_lane_valid
+                || freq_chan !== previous_freq_chan || freq_word !== previous_freq_word || freq_valid !== previous_freq_valid;
+      previous_lane_data = lane_data;
+      previous_lane_chan = lane_chan;
+      previous_lane_valid = lane_valid;
+      previous_freq_chan = freq_chan;
+      previous_freq_word = freq_word;
+      previous_freq_valid = freq_valid;
+      reset_window = moment >= reset_start && moment < reset_start + reset_length + 8;
+      if (reset_window) begin
+        if (moment >= reset_start + 13 && (lane_valid !== '0 || freq_valid !== 1'b0))
+          fail($sformatf("lane_valid %b freq_valid %b at %0d clk cycles into the line reset", lane_valid, freq_valid, moment - reset_start));
+        return;
+      end
+      if (moment < line_a + 8) return;
+      clk_d4_edge = ((moment - line_a - 7) % 4) == 0;
+      if (changed && !clk_d4_edge) fail($sformatf("east outputs changed after clk edge A+%0d, not on a clk_d4 edge", moment - line_a));
+      if (!clk_d4_edge) return;
+      if ($isunknown(lane_valid) || $isunknown(freq_valid)) begin
+        fail("lane_valid or freq_valid unknown after reset");
+        return;
+      end
+      if (moment >= quiet_from && moment <= quiet_until && (lane_valid != '0 || freq_valid)) begin
+        fail($sformatf("output word %0.3f us after the line lost its input", edge_us(moment - quiet_from)));
+      end
+      for (int g = 0; g < groups; g++) begin
+        if (lane_valid[g]) check_lane_word(g, int'(lane_chan[3 * g +: 3]), lane_data[32 * g +: 32], moment);
+        else if (lane_data[32 * g +: 32] != '0 || lane_chan[3 * g +: 3] != '0) fail($sformatf("lane %0d data or channel not zero while not valid", g));
+      end
+      if (freq_valid) check_frequency(int'(freq_chan), longint'(freq_word), moment);
+      else if (freq_chan != '0 || freq_word != '0) fail("freq_chan or freq_word not zero while not valid");
+    endfunction
+
+    function int register_kind(logic [11:0] address, output int index);
+      int word;
+      word = int'(address) & 12'hFFC;
+      index = 0;
+      case (word)
+        12'h000: return R_ID;
+        12'h004: return R_PARAM;
+        12'h010, 12'h014, 12'h018: begin
+          index = (word - 12'h010) / 4;
+          return R_CHAN_EN;
+        end
+        12'h020: return R_LOOP;
+        12'h024: return R_LANE;
+        12'h030: return R_LINE_STATUS;
+        12'h034: return R_RESIDUE;
+        12'h038: return R_ODU2_LOCK;
+        default: ;
+      endcase
+      if (word >= 12'h040 && word < 12'h080) begin
+        index = (word - 12'h040) / 4;
+        return index < groups ? R_ODU4_ERR : R_INVALID;
+      end
+      if (word >= 12'h080 && word < 12'h0C0) begin
+        index = (word - 12'h080) / 4;
+        return index < groups ? R_ODU2_ERR : R_INVALID;
+      end
+      if (word >= 12'h0C0 && word < 12'h100) begin
+        index = (word - 12'h0C0) / 4;
+        return index < groups ? R_LANE_ERR : R_INVALID;
+      end
+      if (word >= 12'h100 && word < 12'h300) begin
+        index = (word - 12'h100) / 4;
+        return index < channels ? R_COUNT : R_INVALID;
+      end
+      return R_INVALID;
+    endfunction
+
+    function logic [31:0] chan_en_word(int index);
+      logic [31:0] value;
+      value = '0;
+      for (int b = 0; b < 32; b++) begin
+        if (32 * index + b < channels) value[b] = model_chan_en[32 * index + b];
+      end
+      return value;
+    endfunction
+
+    function void check_status_word(int kind, int index, logic [31:0] data, longint now);
+      if (data == 0 && now <= status_zero_until) return;
+      case (kind)
+        R_LINE_STATUS: begin
+          if (data[15:2] != 0) fail($sformatf("LINE_STATUS reserved bits %08h", data));
+          check_field("LINE_STATUS out of reset", F_OUT_OF_RESET, int'(data[0]), 1, now);
+          check_field("LINE_STATUS ODU4 lock", F_ODU4_LOCK, int'(data[1]), 1, now);
+          check_field("LINE_STATUS losses of multiframe", F_LOM, int'(data[31:16]), 65535, now);
+        end
+        R_RESIDUE: begin
+          if (data[31:12] != 0) fail($sformatf("RESIDUE reserved bits %08h", data));
+          check_field("RESIDUE", F_R4, int'($signed(data[11:0])), 4095, now);
+        end
+        R_ODU2_LOCK: begin
+          if (data[15:10] != 0 || data[31:26] != 0) fail($sformatf("ODU2_LOCK reserved bits %08h", data));
+          for (int g = 0; g < groups; g++) begin
+            check_field($sformatf("ODU2_LOCK frame lock %0d", g), F_FRAME_LOCK + g, int'(data[g]), 1, now);
+            check_field($sformatf("ODU2_LOCK multiframe lock %0d", g), F_MF_LOCK + g, int'(data[16 + g]), 1, now);
+          end
+        end
+        R_ODU4_ERR: begin
+          if (data[31:19] != 0) fail($sformatf("ODU4_ERR[%0d] reserved bits %08h", index, data));
+          check_field($sformatf("ODU4_ERR[%0d] CRC errors", index), F_ODU4_CRC + index, int'(data[7:0]), 255, now);
+          check_field($sformatf("ODU4_ERR[%0d] range errors", index), F_ODU4_RANGE + index, int'(data[15:8]), 255, now);
+          check_field($sformatf("ODU4_ERR[%0d] ODU2 residue", index), F_R2 + index, int'(data[18:16]), 7, now);
+        end
+        R_ODU2_ERR: begin
+          if (data[31:24] != 0) fail($sformatf("ODU2_ERR[%0d] reserved bits %08h", index, data));
+          check_field($sformatf("ODU2_ERR[%0d] losses of frame", index), F_LOF + index, int'(data[7:0]), 255, now);
+          check_field($sformatf("ODU2_ERR[%0d] CRC errors", index), F_ODU2_CRC + index, int'(data[15:8]), 255, now);
+          check_field($sformatf("ODU2_ERR[%0d] range errors", index), F_ODU2_RANGE + index, int'(data[23:16]), 255, now);
+        end
+        R_LANE_ERR: begin
+          check_field($sformatf("LANE_ERR[%0d] overflows", index), F_OVERFLOW + index, int'(data[15:0]), 65535, now);
+          check_field($sformatf("LANE_ERR[%0d] underflows", index), F_UNDERFLOW + index, int'(data[31:16]), 65535, now);
+        end
+        R_COUNT: begin
+          if (data[30:14] != 0) fail($sformatf("COUNT[%0d] reserved bits %08h", index, data));
+          check_field($sformatf("COUNT[%0d] Cm", index), F_COUNT_CM + index, int'(data[13:0]), 16383, now);
+          check_field($sformatf("COUNT[%0d] seen", index), F_COUNT_SEEN + index, int'(data[31]), 1, now);
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function int slowest_frame(int first, int last);
+      int lowest;
+      lowest = 1000000;
+      for (int g = first; g <= last; g++) begin
+        if (!source_on[g]) return -1;
+        if (source_frame[g] < lowest) lowest = source_frame[g];
+      end
+      return lowest;
+    endfunction
+
+    function longint frame_edge(int g, int frame);
+      if (frame < frame_edges[g].size()) return frame_edges[g][frame];
+      return NEVER;
+    endfunction
+
+    // the ODU2 MFAS of frame F0, so that frame F3 carries this MFAS[2:0]
+    function int mfas_for(int phase);
+      return 64 + 8 * random_range(0, 12) + ((phase + 5) & 7);
+    endfunction
+
+    function void report_totals();
+      longint channels_with_data;
+      longint channels_with_words;
+      channels_with_data = 0;
+      channels_with_words = 0;
+      for (int c = 0; c < channels; c++) begin
+        if (lane_words[c] > 0) channels_with_data++;
+        if (frequency_words[c] > 0) channels_with_words++;
+      end
+      note($sformatf("CHECK totals: %0d lane words on %0d channels, %0d frequency words on %0d channels (%0d from the initial state, %0d with two residue candidates), %0d register accesses",
+                     lane_total, channels_with_data, frequency_total, channels_with_words, frequency_initial, frequency_ambiguous, register_accesses));
+    endfunction
+
+    function void final_sweep(longint cyc);
+      for (int c = 0; c < channels; c++) begin
+        foreach (pending_counts[c][index]) begin
+          if (!pending_counts[c][index].optional && cyc - pending_counts[c][index].sent > count_latency)
+            fail($sformatf("no frequency word for channel %0d's count sent at %0.3f us", c, edge_us(pending_counts[c][index].sent)));
+        end
+      end
+    endfunction
+
+    // the lowest lane rate over whole ODU2 multiframes, in Gb/s
+    function real lane_gbps(output bit complete);
+      real lowest;
+      real lane_rate;
+      multiframe_start_t first;
+      multiframe_start_t second;
+      bit found;
+      lowest = 1.0e9;
+      complete = 1'b1;
+      for (int g = 0; g < groups; g++) begin
+        lane_rate = 0.0;
+        for (int k = 0; k < 8; k++) begin
+          found = 1'b0;
+          for (int index = multiframe_starts[8 * g + k].size() - 1; index > 0 && !found; index--) begin
+            first = multiframe_starts[8 * g + k][index - 1];
+            second = multiframe_starts[8 * g + k][index];
+            if (first.delivered >= 0 && second.delivered > first.delivered) found = 1'b1;
+          end
+          if (!found) complete = 1'b0;
+          else lane_rate += real'(second.position - first.position) * 8.0 / (real'(second.delivered - first.delivered) * clk_period_ns);
+        end
+        if (lane_rate < lowest) lowest = lane_rate;
+      end
+      return lowest;
+    endfunction
+
+    // JC3 of a group's frame set near a residue change, by the group's prefix
+    function int prefix_for(int byte_index);
+      int value;
+      value = byte_index - 2 * ODU2_COLUMNS - 15;
+      while (value >= ODU2_FRAME) value -= ODU2_FRAME;
+      return value;
+    endfunction
+
+    function bit read_trace(string path, int file);
+      int fd;
+      string line;
+      int fields;
+      int count;
+      trace_row_t row;
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("cannot open %s", path));
+        return 0;
+      end
+      count = 0;
+      while (!$feof(fd)) begin
+        line = "";
+        if ($fgets(line, fd) == 0) break;
+        for (int n = 0; n < line.len(); n++) begin
+          if (line[n] == "#") begin
+            line = line.substr(0, n - 1);
+            break;
+          end
+        end
+        fields = $sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %d", row.channel, row.index, row.cm, row.r2, row.r4,
+                         row.settings.kp, row.settings.ki, row.settings.w2, row.settings.w4, row.p, row.i, row.f);
+        if (fields <= 0) continue;
+        if (fields != 12) begin
+          fail($sformatf("%s: malformed line '%s'", path, line));
+          continue;
+        end
+        row.file = file;
+        trace_rows.push_back(row);
+        count++;
+      end
+      $fclose(fd);
+      if (count == 0) fail($sformatf("%s holds no update", path));
+      return count > 0;
+    endfunction
+
+    // the bench's own loop model against every row of the traces
+    function void check_trace_model();
+      loop_state_t state [MAX_CHANNELS][2];
+      bit started [MAX_CHANNELS][2];
+      trace_row_t row;
+      longint word;
+      int earlier_failures;
+      earlier_failures = failures;
+      foreach (trace_rows[index]) begin
+        row = trace_rows[index];
+        if (row.channel < 0 || row.channel >= channels) begin
+          fail($sformatf("trace row %0d: channel %0d", index, row.channel));
+          continue;
+        end
+        if (!started[row.channel][row.file]) state[row.channel][row.file] = initial_state();
+        started[row.channel][row.file] = 1'b1;
+        word = loop_update(state[row.channel][row.file], row.cm, row.r2, row.r4, row.settings);
+        if (word != row.f || state[row.channel][row.file].p != row.p || state[row.channel][row.file].i != row.i)
+          fail($sformatf("loop model differs from trace row %0d (channel %0d update %0d): f %0d p %0d i %0d", index, row.channel,
+                         row.index, word, state[row.channel][row.file].p, state[row.channel][row.file].i));
+      end
+      note($sformatf("CHECK loop model: %0d trace rows %0s", trace_rows.size(), failures == earlier_failures ? "match" : "differ"));
+    endfunction
+
+    function void register_access(logic [11:0] address, bit write, logic [31:0] data, logic [31:0] read_data, bit error, longint now);
+      int kind;
+      int index;
+      logic [MAX_CHANNELS-1:0] enables;
+      register_accesses++;
+      kind = register_kind(address, index);
+      if (write) begin
+        if (error != (kind != R_CHAN_EN && kind != R_LOOP && kind != R_LANE)) fail($sformatf("write to %03h: pslverr %0d", address, error));
+        if (error) return;
+        case (kind)
+          R_CHAN_EN: begin
+            enables = model_chan_en;
+            for (int b = 0; b < 32; b++) if (32 * index + b < channels) enables[32 * index + b] = data[b];
+            model_chan_en = enables;
+            for (int c = 0; c < channels; c++) enable_change(c, enables[c], now);
+          end
+          R_LOOP: begin
+            model_loop = data & LOOP_MASK;
+            settings_change(decode_loop(model_loop), now);
+          end
+          R_LANE: model_lane = data & LANE_MASK;
+          default: ;
+        endcase
+        return;
+      end
+      if (error != (kind == R_INVALID)) fail($sformatf("read of %03h: pslverr %0d", address, error));
+      case (kind)
+        R_INVALID: if (read_data != 0) fail($sformatf("refused read of %03h returned %08h", address, read_data));
+        R_ID: if (read_data != ID_VALUE) fail($sformatf("ID reads %08h", read_data));
+        R_PARAM: if (read_data != 32'(groups)) fail($sformatf("PARAM reads %08h", read_data));
+        R_CHAN_EN: if (read_data != chan_en_word(index)) fail($sformatf("CHAN_EN%0d reads %08h, expected %08h", index, read_data, chan_en_word(index)));
+        R_LOOP: if (read_data != model_loop) fail($sformatf("LOOP_CFG reads %08h, expected %08h", read_data, model_loop));
+        R_LANE: if (read_data != model_lane) fail($sformatf("LANE_CFG reads %08h, expected %08h", read_data, model_lane));
+        default: check_status_word(kind, index, read_data, now);
+      endcase
+    endfunction
+
+    function void apb_reset_begin(longint fall_pedge);
+      preset_fall_pedge = fall_pedge;
+      preset_rise_pedge = NEVER;
+      model_chan_en = '0;
+      model_loop = LOOP_RESET;
+      model_lane = LANE_RESET;
+    endfunction
+
+    // the defaults reach the line within 1 us of presetn rising
+    function void apb_reset_end(longint rise_pedge, longint now);
+      preset_rise_pedge = rise_pedge;
+      for (int c = 0; c < channels; c++) enable_change(c, 1'b0, now);
+      settings_change(decode_loop(LOOP_RESET), now);
+      status_zero_until = now + status_age + 2 * longint'(10.0 / clk_period_ns);
+    endfunction
+
+  endclass
+
+endpackage
+
+module desync_tb;
+  import desync_tb_pkg::*;
+
+  desync_bench bench = new();
+
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [79:0] odu4_data = '0;
+  logic odu4_valid = 1'b0;
+  logic odu4_sof = 1'b0;
+  wire [32*MAX_GROUPS-1:0] lane_data;
+  wire [3*MAX_GROUPS-1:0] lane_chan;
+  wire [MAX_GROUPS-1:0] lane_valid;
+  wire [6:0] freq_chan;
+  wire [31:0] freq_word;
+  wire freq_valid;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  desync dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .odu4_data(odu4_data),
+    .odu4_valid(odu4_valid),
+    .odu4_sof(odu4_sof),
+    .lane_data(lane_data),
+    .lane_chan(lane_chan),
+    .lane_valid(lane_valid),
+    .freq_chan(freq_chan),
+    .freq_word(freq_word),
+    .freq_valid(freq_valid),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCKS
+  longint cyc = 0;    // rising clk edges so far
+  longint pcyc = 0;   // rising pclk edges so far
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", bench.clk_period_ns)) bench.clk_period_ns = 0.709;
+    period_ps = int'(bench.clk_period_ns * 1000.0);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    bench.cycles_per_us = longint'(1000.0 / bench.clk_period_ns);
+    bench.status_age = bench.cycles_per_us + 1000;
+    bench.enable_window = bench.cycles_per_us + 800;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  always @(posedge clk) cyc <= cyc + 1;
+  always @(posedge pclk) pcyc <= pcyc + 1;
+
+  always @(negedge clk) begin
+    longint next;
+    if (!bench.run_finished) begin
+      next = cyc + 1;
+      bench.sample_outputs(cyc, lane_data, lane_chan, lane_valid, freq_chan, freq_word, freq_valid);
+      if (next == bench.reset_start && next > 1) bench.line_reset_begin(next);
+      rst_n = !(next >= bench.reset_start && next < bench.reset_start + bench.reset_length);
+      if (next == bench.reset_start + bench.reset_length) bench.line_reset_end(next);
+      bench.drive_odu4(next, odu4_data, odu4_valid, odu4_sof);
+      if ((cyc & 1023) == 0) bench.sweep_counts(cyc);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // APB
+  // ---------------------------------------------------------------------
+
+  longint apb_sample_edge;    // clk edge at which the last transfer's response was taken
+  logic [31:0] last_read_data = '0;
+  bit last_setup_read;
+
+  // prdata changes only when a read's setup phase loads it, or in reset
+  always @(negedge pclk) begin
+    if (presetn && pcyc > bench.preset_rise_pedge + 1 && prdata !== last_read_data && !last_setup_read)
+      bench.fail("prdata changed without a read");
+    last_read_data = prdata;
+    last_setup_read = psel && !penable && !pwrite;
+    if (pcyc >= bench.preset_fall_pedge && pcyc <= bench.preset_rise_pedge + 1 && pcyc > 0)
+      if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0) bench.fail("pready, pslverr or prdata not low during the APB reset");
+  end
+
+  // one APB master serves every transfer, so the transfer and its checks
+  // are compiled once
+  logic [11:0] request_address;
+  bit request_write;
+  logic [31:0] request_data;
+  bit request_check;
+  bit request_pending = 1'b0;
+  logic [31:0] response_data;
+  bit response_error;
+
+  initial begin
+    int waits;
+    forever begin
+      wait (request_pending);
+      @(negedge pclk);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = request_write;
+      paddr = request_address;
+      pwdata = request_write ? request_data : bench.junk32();
+      @(negedge pclk);
+      penable = 1'b1;
+      waits = 0;
+      while (pready !== 1'b1 && waits <= 6) begin
+        waits++;
+        @(negedge pclk);
+      end
+      if (waits > 6) bench.fail($sformatf("APB transfer to %03h got no pready", request_address));
+      else if (waits > 0) bench.fail($sformatf("APB transfer to %03h took %0d wait states", request_address, waits));
+      response_data = prdata;
+      response_error = pslverr;
+      apb_sample_edge = cyc;
+      if (request_check) bench.register_access(request_address, request_write, request_data, response_data, response_error, cyc);
+      @(posedge pclk);
+      #1.0;
+      psel = 1'b0;
+      penable = 1'b0;
+      request_pending = 1'b0;
+    end
+  end
+
+  task automatic apb_transfer(input logic [11:0] address, input bit write, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, input bit check = 1'b0);
+    request_address = address;
+    request_write = write;
+    request_data = data;
+    request_check = check;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    read_data = response_data;
+    error = response_error;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    apb_transfer(address, 1'b1, data, read_data, error, 1'b1);
+  endtask
+
+  // reads a register and checks every field the bench can predict
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_transfer(address, 1'b0, 32'h0, data, error, 1'b1);
+  endtask
+
+
+  // reads a register and checks every field the bench can predict
+
+  task automatic check_registers(string label);
+    logic [31:0] data;
+    int earlier_failures;
+    earlier_failures = bench.failures;
+    reg_read(12'h000, data);
+    reg_read(12'h004, data);
+    for (int index = 0; index < 3; index++) reg_read(12'h010 + 12'(4 * index), data);
+    reg_read(12'h020, data);
+    reg_read(12'h024, data);
+    reg_read(12'h030, data);
+    reg_read(12'h034, data);
+    reg_read(12'h038, data);
+    for (int g = 0; g < bench.groups; g++) begin
+      reg_read(12'h040 + 12'(4 * g), data);
+      reg_read(12'h080 + 12'(4 * g), data);
+      reg_read(12'h0C0 + 12'(4 * g), data);
+    end
+    for (int c = 0; c < bench.channels; c++) reg_read(12'h100 + 12'(4 * c), data);
+    bench.note($sformatf("CHECK registers %s: %0s", label, bench.failures == earlier_failures ? "as modelled" : "mismatch"));
+  endtask
+
+  // presetn low for this many pclk edges, then the first transfer at P+2
+  // presetn low for this many pclk edges; the next transfer's setup is at P+2
+  task automatic apb_reset(int edges);
+    @(negedge pclk);
+    presetn = 1'b0;
+    bench.apb_reset_begin(pcyc + 1);
+    repeat (edges) @(negedge pclk);
+    presetn = 1'b1;
+    bench.apb_reset_end(pcyc + 1, cyc);
+    @(negedge pclk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // TEST STEPS
+  // ---------------------------------------------------------------------
+
+  task automatic wait_edges(longint count);
+    longint target;
+    target = cyc + count;
+    if (count > 16) #(real'(count - 8) * bench.clk_period_ns);
+    while (cyc < target) @(posedge clk);
+  endtask
+
+  task automatic wait_us(real us);
+    wait_edges(longint'(us * real'(bench.cycles_per_us)));
+  endtask
+
+  task automatic wait_until(longint moment);
+    if (moment > cyc) wait_edges(moment - cyc);
+  endtask
+
+  // waits until every source of the groups has begun the frame
+  task automatic wait_frame(int frame, int first = 0, int last = -1);
+    if (last < 0) last = bench.groups - 1;
+    while (bench.slowest_frame(first, last) < frame) #(200.0);
+  endtask
+
+  task automatic plan_groups(int phase, bit random_prefix);
+    for (int g = 0; g < bench.groups; g++) begin
+      bench.plan_mfas[g] = bench.mfas_for(phase);
+      bench.plan_prefix[g] = random_prefix ? bench.random_range(0, 63) : 0;
+    end
+  endtask
+
+  // releases presetn after the power-up reset and learns the group count
+  task automatic start_apb();
+    logic [31:0] data;
+    bit error;
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    bench.preset_rise_pedge = pcyc + 1;
+    @(negedge pclk);
+    reg_read(12'h000, data);
+    apb_transfer(12'h004, 1'b0, 32'h0, data, error);
+    if (error || data[31:4] != 0 || data[3:0] < 4 || data[3:0] > MAX_GROUPS) bench.fail($sformatf("PARAM reads %08h", data));
+    else begin
+      bench.groups = int'(data[3:0]);
+      bench.channels = 8 * bench.groups;
+    end
+  endtask
+
+  task automatic write_enables(logic [MAX_CHANNELS-1:0] enables);
+    reg_write(12'h010, enables[31:0]);
+    reg_write(12'h014, enables[63:32]);
+    reg_write(12'h018, {16'h0000, enables[79:64]});
+  endtask
+
+  task automatic configure(logic [MAX_CHANNELS-1:0] enables, logic [31:0] loop_value = LOOP_RESET);
+    write_enables(enables);
+    if (loop_value != LOOP_RESET) reg_write(12'h020, loop_value);
+  endtask
+
+  // schedules rst_n low for the given edges and the framer's restart
+  task automatic line_reset(longint start, int length, int framer_delay);
+    bench.reset_start = start;
+    bench.reset_length = length;
+    bench.framer_start_edge = start + length + framer_delay;
+    bench.framer_start_omfi = 67;
+    wait_until(start + length + 1);
+  endtask
+
+  // polls LINE_STATUS around the first frames after a line reset and checks
+  // the lock against the frame that the line must take first
+  task automatic check_lock_timing(string label, longint lock_edge);
+    logic [31:0] data;
+    longint read_edge;
+    bit seen_lock;
+    int earlier_failures;
+    earlier_failures = bench.failures;
+    seen_lock = 0;
+    while (cyc < lock_edge + 2 * bench.cycles_per_us) begin
+      reg_read(12'h030, data);
+      read_edge = apb_sample_edge;
+      if (read_edge < bench.status_barrier) continue;
+      if (read_edge < lock_edge && data[1]) bench.fail($sformatf("%s: ODU4 lock shown %0d clk cycles before the frame that gives it", label, lock_edge - read_edge));
+      if (read_edge > lock_edge + bench.cycles_per_us + 70 && !data[1]) bench.fail($sformatf("%s: no ODU4 lock %0d clk cycles after the frame that gives it", label, read_edge - lock_edge));
+      if (data[1]) seen_lock = 1;
+      if (bench.failures != earlier_failures) break;
+    end
+    if (!seen_lock) bench.fail($sformatf("%s: ODU4 lock never shown", label));
+    bench.note($sformatf("CHECK %s: ODU4 lock follows the frame at %0.3f us", label, bench.edge_us(lock_edge)));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // TESTS
+  // ---------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [31:0] data;
+    bit error;
+    logic [15:0] underflows [MAX_GROUPS];
+    bit complete;
+    real rate;
+    int earlier_failures;
+    plan_groups(0, 1'b1);
+    configure('1);
+
+    // underflow counts may not grow once every channel sends
+    wait_frame(13);
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      underflows[g] = data[31:16];
+    end
+    wait_frame(19);
+    earlier_failures = bench.failures;
+    repeat (40) begin
+      rate = bench.lane_gbps(complete);
+      if (complete) break;
+      wait_us(1.0);
+    end
+    if (!complete) bench.fail("lanes did not deliver a whole ODU2 multiframe on every channel");
+    check_registers("after the workload");
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      if (data[31:16] != underflows[g]) bench.fail($sformatf("lane %0d underflows grew from %0d to %0d while every channel sent", g, underflows[g], data[31:16]));
+    end
+    bench.final_sweep(cyc);
+    for (int c = 0; c < bench.channels; c++) begin
+      if (bench.lane_words[c] == 0) bench.fail($sformatf("channel %0d delivered no data", c));
+      if (bench.frequency_words[c] == 0) bench.fail($sformatf("channel %0d had no frequency word", c));
+    end
+    bench.note($sformatf("CHECK burst: up to %0d frequency words within 20 clk_d4 cycles", bench.burst_largest));
+    bench.note($sformatf("CHECK workload: every byte and frequency word of %0d channels, lowest lane %0.4f Gb/s", bench.channels, rate));
+    if (complete && rate < 9.95) bench.fail($sformatf("lowest lane delivers %0.4f Gb/s, below 9.95", rate));
+    $display("FIGURE lane_gbps %0.4f", rate);
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    logic [11:0] address;
+    int earlier_failures;
+    logic [11:0] refused [$];
+    logic [11:0] read_only [$];
+    logic [31:0] patterns [5];
+    plan_groups(7, 1'b1);
+    configure('0);
+    earlier_failures = bench.failures;
+
+    // defaults and the whole map
+    check_registers("after reset");
+
+    // read-write registers
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0123_4567};
+    foreach (patterns[n]) begin
+      value = patterns[n];
+      reg_write(12'h010, value);
+      reg_write(12'h014, ~value);
+      reg_write(12'h018, value);
+      reg_write(12'h020, value);
+      reg_write(12'h024, ~value);
+      reg_read(12'h010, data);
+      reg_read(12'h014, data);
+      reg_read(12'h018, data);
+      reg_read(12'h020, data);
+      reg_read(12'h024, data);
+    end
+
+    // address bits 1 and 0 are ignored
+    reg_write(12'h023, 32'h0012_3456);
+    reg_read(12'h021, data);
+    reg_write(12'h016, 32'h8000_0001);
+    reg_read(12'h017, data);
+
+    // refused transfers change nothing and read zero
+    refused = '{12'h008, 12'h00C, 12'h01C, 12'h028, 12'h02C, 12'h03C, 12'h040 + 12'(4 * bench.groups), 12'h07C,
+                12'h080 + 12'(4 * bench.groups), 12'h0BC, 12'h0C0 + 12'(4 * bench.groups), 12'h0FC, 12'h100 + 12'(4 * bench.channels),
+                12'h2FC, 12'h300, 12'h7FC, 12'hFFC};
+    read_only = '{12'h000, 12'h004, 12'h030, 12'h034, 12'h038, 12'h040, 12'h064, 12'h080, 12'h0A4, 12'h0C0,
+                  12'h0E4, 12'h100, 12'h23C};
+    foreach (refused[index]) begin
+      reg_read(refused[index], data);
+      reg_write(refused[index], 32'hFFFF_FFFF);
+    end
+    foreach (read_only[index]) reg_write(read_only[index], 32'hFFFF_FFFF);
+    check_registers("after refused writes");
+
+    // random accesses over the whole address space
+    repeat (300) begin
+      address = 12'(bench.random32());
+      if (bench.random_range(0, 3) == 0) address = 12'h010 + 12'(4 * bench.random_range(0, 5));
+      if (bench.random_range(0, 1) == 0) reg_write(address, bench.random32());
+      else reg_read(address, data);
+    end
+
+    // back to the defaults and status with no traffic
+    reg_write(12'h020, LOOP_RESET);
+    reg_write(12'h024, LANE_RESET);
+    check_registers("after random accesses");
+    bench.note($sformatf("CHECK apb: map, defaults, masks, refused transfers: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  task automatic test_reset_line();
+    logic [31:0] data;
+    longint start;
+    int earlier_failures;
+    loop_settings_t settings;
+    plan_groups(7, 1'b1);
+    settings.kp = 2;
+    settings.ki = 12;
+    settings.w2 = 20;
+    settings.w4 = -6;
+    configure('1, encode_loop(settings));
+    reg_write(12'h024, 32'h0012_0F12);
+    bench.jc_error[1 * 8 + 1] = 1;
+    bench.jc_error[2 * 8 + 2] = 2;
+    wait_frame(7);
+    check_registers("before the line reset");
+
+    // rst_n alone, words from A+31: the frame at A+31 must be ignored
+    earlier_failures = bench.failures;
+    start = cyc + 50;
+    line_reset(start, 32, 31);
+    reg_read(12'h010, data);
+    reg_read(12'h020, data);
+    reg_read(12'h024, data);
+    wait_until(bench.framer_start_edge + 6000);
+    check_lock_timing("word at A+31 ignored", bench.lock4_edge);
+    if (bench.omfi_edges.size() < 4 || bench.lock4_edge != bench.omfi_edges[3]) bench.fail("bench: the lock frame after A+31 is not the fourth");
+
+    // rst_n alone again, a frame from A+32
+    start = cyc + 50;
+    line_reset(start, 32, 32);
+    wait_until(bench.framer_start_edge + 4000);
+    check_lock_timing("word at A+32 taken", bench.lock4_edge);
+    if (bench.omfi_edges.size() < 3 || bench.lock4_edge != bench.omfi_edges[2]) bench.fail("bench: the lock frame after A+32 is not the third");
+    check_registers("after the line reset");
+
+    // traffic again from the initial loop state, with the held settings
+    wait_frame(5);
+    wait_us(4.0);
+    check_registers("after traffic resumed");
+    bench.final_sweep(cyc);
+    bench.note($sformatf("CHECK reset_line: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    longint fall_edge;
+    longint rise_edge;
+    longint words_before;
+    int earlier_failures;
+    loop_settings_t settings;
+    plan_groups(7, 1'b1);
+    settings.kp = 4;
+    settings.ki = 10;
+    settings.w2 = 40;
+    settings.w4 = -2;
+    configure('1, encode_loop(settings));
+    wait_frame(5);
+    wait_us(3.0);
+    earlier_failures = bench.failures;
+
+    // presetn alone, mid-traffic, first transfer at P+2
+    bench.lane_window_from = cyc;
+    bench.lane_window_words = 0;
+    fall_edge = cyc;
+    apb_reset(4);
+    rise_edge = cyc;
+    reg_read(12'h010, data);
+    bench.lane_window_until = rise_edge + 20;
+    if (bench.lane_window_words == 0) bench.fail("lanes stopped during the APB reset");
+    reg_read(12'h020, data);
+    reg_read(12'h024, data);
+    reg_read(12'h000, data);
+    bench.quiet_from = rise_edge + bench.enable_window;
+    wait_us(3.0);
+    bench.quiet_until = cyc;
+    check_registers("after the APB reset");
+
+    // enabled again: data resumes at a later word, loop from the initial state
+    reg_write(12'h010, 32'hFFFF_FFFF);
+    reg_write(12'h014, 32'hFFFF_FFFF);
+    reg_write(12'h018, 32'h0000_FFFF);
+    reg_write(12'h020, encode_loop(settings));
+    wait_frame(8);
+    wait_us(4.0);
+    check_registers("after enabling again");
+    bench.final_sweep(cyc);
+    bench.note($sformatf("CHECK reset_apb: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    bit error;
+    longint start;
+    int phase;
+    int earlier_failures;
+    real delay [8];
+    loop_settings_t settings;
+    delay = '{0.05, 0.17, 0.29, 0.41, 0.53, 0.67, 0.79, 0.91};
+    plan_groups(7, 1'b1);
+    configure('1);
+    earlier_failures = bench.failures;
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      settings.kp = pulse % 8;
+      settings.ki = 4 + pulse;
+      settings.w2 = 10 * pulse - 30;
+      settings.w4 = 3 - pulse;
+      reg_write(12'h020, encode_loop(settings));
+      reg_write(12'h014, 32'h0F0F_0000 | 32'(pulse));
+      wait_us(delay[pulse]);
+
+      // both resets at their minimum, starting on each phase of clk_d4
+      phase = pulse % 4;
+      start = cyc + 40;
+      while (((start - bench.line_a - 7) % 4 + 4) % 4 != phase) start++;
+      bench.reset_start = start;
+      bench.reset_length = 32;
+      bench.framer_start_edge = start + 32 + 32;
+      bench.framer_start_omfi = 67;
+      wait_until(start - 8);
+      apb_reset(4);
+      reg_read(12'h020, data);
+      reg_read(12'h014, data);
+      wait_us(1.6);
+      reg_read(12'h030, data);
+      reg_read(12'h010, data);
+    end
+    bench.note($sformatf("CHECK reset_both pulses: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+
+    // traffic after the last pulse with settings written after it
+    settings.kp = 1;
+    settings.ki = 9;
+    settings.w2 = 56;
+    settings.w4 = -12;
+    reg_write(12'h020, encode_loop(settings));
+    reg_write(12'h010, 32'hFFFF_FFFF);
+    reg_write(12'h014, 32'hFFFF_FFFF);
+    reg_write(12'h018, 32'h0000_FFFF);
+    wait_frame(5);
+    wait_us(4.0);
+    check_registers("after traffic");
+    bench.final_sweep(cyc);
+    bench.note($sformatf("CHECK reset_both: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] data;
+    longint lom_edge;
+    int earlier_failures;
+    plan_groups(7, 1'b1);
+    configure('1);
+    earlier_failures = bench.failures;
+
+    // ODU2 level: CRC and both range errors in the first ODU2 multiframe
+    bench.jc_error[1 * 8 + 2] = 1;
+    bench.jc_error[2 * 8 + 3] = 2;
+    bench.jc_error[3 * 8 + 4] = 3;
+
+    // ODU4 level, in the second OPU4 multiframe
+    while (bench.multiframes_begun < 1) #(200.0);
+    bench.jc4_error[bench.groups - 4] = 1;
+    bench.jc4_error[bench.groups - 3] = 2;
+    bench.jc4_error[bench.groups - 2] = 3;
+    bench.jc4_error[bench.groups - 1] = 4;
+
+    // buffer overflow: a fill target that can't be reached slows every NCO
+    wait_frame(5);
+    wait_us(2.0);
+    for (int c = 0; c < bench.channels; c++) begin
+      if (bench.lane_state[c] == LANE_SYNCED) begin
+        bench.lane_state[c] = LANE_DROPS;
+        bench.lane_drop_until[c] = NEVER;
+      end
+    end
+    for (int g = 0; g < bench.groups; g++) bench.set_field(F_OVERFLOW + g, 0, UNKNOWN, cyc);
+    reg_write(12'h024, 32'h0010_143F);
+    wait_us(14.0);
+    for (int g = 0; g < bench.groups; g++) begin
+      bench.set_field(F_OVERFLOW + g, 1, UNKNOWN, cyc);
+      bench.set_field(F_UNDERFLOW + g, 0, UNKNOWN, cyc);
+    end
+    for (int g = 0; g < bench.groups; g++) reg_read(12'h0C0 + 12'(4 * g), data);
+    for (int g = 0; g < bench.groups; g++) if (bench.lane_resyncs[g] == 0) bench.fail($sformatf("lane %0d skipped no word in overflow", g));
+
+    // buffer underflow: a fill target of zero speeds every NCO up
+    reg_write(12'h024, 32'h0010_1800);
+    for (int c = 0; c < bench.channels; c++) if (bench.lane_state[c] == LANE_DROPS) bench.lane_drop_until[c] = cyc + bench.enable_window;
+    wait_us(10.0);
+    for (int g = 0; g < bench.groups; g++) bench.set_field(F_UNDERFLOW + g, 1, UNKNOWN, cyc);
+    for (int g = 0; g < bench.groups; g++) reg_read(12'h0C0 + 12'(4 * g), data);
+    reg_write(12'h024, LANE_RESET);
+    bench.note($sformatf("CHECK lane overflow and underflow: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+
+    // JC errors at both levels in the registers
+    while (bench.multiframes_begun < 2) #(500.0);
+    wait_us(3.0);
+    check_registers("after JC errors");
+    bench.note($sformatf("CHECK JC CRC and range errors: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+
+    // loss of ODU4 multiframe by a wrong OMFI, then by an early frame start
+    bench.inject_omfi_error = 1'b1;
+    while (bench.inject_omfi_error) #(100.0);
+    lom_edge = cyc;
+    bench.quiet_from = lom_edge + 4 * bench.cycles_per_us;
+    bench.quiet_until = NEVER;
+    for (int g = 0; g < bench.groups; g++) bench.set_field(F_UNDERFLOW + g, 0, UNKNOWN, cyc);
+    wait_us(1.5);
+    reg_read(12'h030, data);
+    while (!bench.lock4) #(200.0);
+    wait_us(1.5);
+    reg_read(12'h030, data);
+    bench.inject_early_sof = 1300;
+    while (bench.inject_early_sof != 0) #(100.0);
+    wait_us(1.5);
+    reg_read(12'h030, data);
+    wait_until(lom_edge + 8 * bench.cycles_per_us);
+    check_registers("after losses of multiframe");
+    if (bench.lom_count != 2) bench.fail($sformatf("bench: %0d losses of multiframe instead of two", bench.lom_count));
+    bench.final_sweep(cyc);
+    bench.note($sformatf("CHECK errors: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  task automatic test_enables();
+    logic [MAX_CHANNELS-1:0] enables;
+    int earlier_failures;
+    plan_groups(7, 1'b1);
+    configure('1);
+    earlier_failures = bench.failures;
+    enables = '1;
+
+    // channel 17 off across its first count
+    wait_frame(2);
+    enables[17] = 1'b0;
+    reg_write(12'h010, enables[31:0]);
+    wait_frame(5);
+    wait_us(4.0);
+    enables[17] = 1'b1;
+    reg_write(12'h010, enables[31:0]);
+
+    // mid-traffic: off after their first updates and data
+    wait_us(2.0);
+    enables[7] = 1'b0;
+    enables[8] = 1'b0;
+    enables[15] = 1'b0;
+    enables[23] = 1'b0;
+    for (int c = bench.channels - 8; c < bench.channels; c++) enables[c] = 1'b0;
+    write_enables(enables);
+    wait_us(10.0);
+    enables[7] = 1'b1;
+    enables[8] = 1'b1;
+    for (int c = bench.channels - 8; c < bench.channels; c++) enables[c] = 1'b1;
+    write_enables(enables);
+
+    // next counts start from the initial state, channels 15 and 23 stay silent
+    wait_frame(12);
+    wait_us(4.0);
+    check_registers("after enables");
+    bench.final_sweep(cyc);
+    if (bench.frequency_words[17] != 0) bench.fail("channel 17 sent a frequency word for a count taken while disabled");
+    bench.note($sformatf("CHECK enables: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  task automatic test_residue();
+    int delta [MAX_GROUPS];
+    int half;
+    longint change_edge;
+    longint nearest;
+    longint lane_offset;
+    int data_bytes;
+    int earlier_failures;
+    logic [31:0] data;
+    delta = '{-300, -100, -20, 0, 40, -200, -40, 0, 20, 100};
+    half = (bench.groups + 1) / 2;
+    plan_groups(7, 1'b0);
+    for (int g = 0; g < bench.groups; g++) bench.group_target[g] = 117208;
+    for (int g = 0; g < bench.groups; g++) bench.jc4_cnd_force[g] = 1;
+    bench.extra_cycles[0] = 2500;
+
+    // a count near the r4 change at the second multiframe, on the first half
+    for (int g = 0; g < half; g++) bench.plan_prefix[g] = bench.prefix_for(8 * 14651 + delta[g]);
+
+    // a count near the group's own r2 change in the first multiframe, on the rest
+    for (int g = half; g < bench.groups; g++) begin
+      lane_offset = (70 + g) * 1520 + 760;
+      data_bytes = 8 * int'((lane_offset / 8) * 14651 / ODU4_ENTITIES);
+      bench.plan_prefix[g] = bench.prefix_for(data_bytes + delta[g + MAX_GROUPS - bench.groups]);
+    end
+    configure('1);
+    earlier_failures = bench.failures;
+    while (bench.multiframes_begun < 1) #(200.0);
+    for (int g = 0; g < bench.groups; g++) bench.jc4_cnd_force[g] = 6;
+    while (bench.multiframes_begun < 2) #(200.0);
+    wait_us(6.0);
+    for (int g = 0; g < bench.groups; g++) begin
+      change_edge = bench.multiframe_edges[1];
+      if (g >= half) begin
+        foreach (bench.r2_changes[g][index]) if (bench.r2_changes[g][index].value == 6) change_edge = bench.r2_changes[g][index].stamp;
+      end
+      nearest = NEVER;
+      foreach (bench.jc_edges[g][index]) begin
+        if ((bench.jc_edges[g][index] - change_edge) * (bench.jc_edges[g][index] - change_edge) < nearest * nearest)
+          nearest = bench.jc_edges[g][index] - change_edge;
+      end
+      bench.note($sformatf("CHECK residue: group %0d sends a count %0d clk cycles after its %0s change", g, nearest, g < half ? "r4" : "r2"));
+    end
+    reg_read(12'h034, data);
+    if (data[11:0] != 12'h7FF) bench.fail($sformatf("RESIDUE reads %03h, expected the saturated 7FF", data[11:0]));
+    check_registers("after residue changes");
+    bench.final_sweep(cyc);
+    bench.note($sformatf("CHECK residue: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  // the reframed groups take their first count in frame 3, lose it at
+  // frame 4 and must take frame 12 again, whose JC is ODU0 7's
+  task automatic test_offsets();
+    int earlier_failures;
+    int last;
+    plan_groups(7, 1'b1);
+    last = bench.groups - 1;
+    bench.plan_mfas[1] = bench.mfas_for(6);
+    bench.plan_mfas[last] = bench.mfas_for(6);
+    configure('1);
+    earlier_failures = bench.failures;
+    wait_frame(4, 1, 1);
+    bench.source_reframe[1] = 3;
+    wait_frame(4, last, last);
+    bench.source_reframe[last] = 2501;
+    wait_frame(6, 1, 1);
+    wait_us(2.0);
+    check_registers("during the reframe");
+    wait_frame(10);
+    wait_us(2.0);
+    check_registers("after the reframe");
+    wait_frame(14, 1, 1);
+    wait_frame(14, last, last);
+    wait_us(3.0);
+    if (bench.lane_words[8 * 1 + 7] == 0 || bench.lane_words[8 * last + 7] == 0) bench.fail("no data after the reframe");
+    bench.final_sweep(cyc);
+    bench.note($sformatf("CHECK offsets: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  // first updates of the first file on groups 0 to 4, of the second file on
+  // groups 5 to 9, each in an OPU4 multiframe with the file's r4
+  task automatic test_loop_trace();
+    int first_row [MAX_CHANNELS][2];
+    int r4_value [2];
+    int r2_value [MAX_GROUPS];
+    longint target;
+    int earlier_failures;
+    int file;
+    int data_bytes;
+    for (int c = 0; c < bench.channels; c++) begin
+      first_row[c][0] = -1;
+      first_row[c][1] = -1;
+    end
+    void'(bench.read_trace({bench.trace_folder, "/loop_trace.txt"}, 0));
+    void'(bench.read_trace({bench.trace_folder, "/loop_trace_settings.txt"}, 1));
+    bench.check_trace_model();
+    foreach (bench.trace_rows[index]) begin
+      if (bench.trace_rows[index].index == 0 && first_row[bench.trace_rows[index].channel][bench.trace_rows[index].file] < 0)
+        first_row[bench.trace_rows[index].channel][bench.trace_rows[index].file] = index;
+    end
+
+    // residues of each file's first round
+    r4_value = '{0, 0};
+    for (int g = 0; g < bench.groups; g++) begin
+      file = g < bench.groups / 2 ? 0 : 1;
+      r2_value[g] = 4;
+      for (int k = 0; k < 8; k++) begin
+        if (first_row[8 * g + k][file] >= 0) begin
+          r2_value[g] = bench.trace_rows[first_row[8 * g + k][file]].r2;
+          r4_value[file] = bench.trace_rows[first_row[8 * g + k][file]].r4;
+          bench.trace_queue[8 * g + k].push_back(first_row[8 * g + k][file]);
+        end
+      end
+      bench.jc4_cnd_force[g] = r2_value[g];
+      bench.group_target[g] = 8 * 14800;
+    end
+    bench.extra_cycles[0] = r4_value[0];
+    bench.extra_cycles[1] = r4_value[1];
+    bench.extra_cycles[2] = r4_value[1];
+    bench.trace_replay = 1'b1;
+
+    // aligned groups: frame 3 just after the multiframe that brings the r4
+    for (int g = 0; g < bench.groups; g++) begin
+      bench.plan_mfas[g] = bench.mfas_for(0);
+      target = g < bench.groups / 2 ? 1 : 2;
+      data_bytes = int'((target * MF_CYCLES + 2500) * 8 * 14800 / MF_CYCLES);
+      bench.plan_prefix[g] = data_bytes - 3 * ODU2_FRAME - 2 * ODU2_COLUMNS - 15;
+    end
+    configure('1);
+    earlier_failures = bench.failures;
+    wait_frame(11, 0, bench.groups / 2 - 1);
+    wait_us(4.0);
+    reg_write(12'h020, encode_loop(bench.trace_rows[first_row[8 * (bench.groups - 1)][1]].settings));
+    wait_frame(11, bench.groups / 2, bench.groups - 1);
+    wait_us(4.0);
+    check_registers("after the trace");
+    bench.final_sweep(cyc);
+    if (bench.trace_compared == 0) bench.fail("no trace update was reproduced");
+    bench.note($sformatf("CHECK burst: up to %0d frequency words within 20 clk_d4 cycles", bench.burst_largest));
+    bench.note($sformatf("CHECK loop_trace: %0d updates equal the traces, %0d sent with other residues: %0s", bench.trace_compared, bench.trace_skipped,
+                   bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // MAIN
+  // ---------------------------------------------------------------------
+
+  initial begin
+    real limit_us;
+    void'($value$plusargs("test=%s", bench.test_name));
+    void'($value$plusargs("seed=%d", bench.seed));
+    void'($value$plusargs("trace_folder=%s", bench.trace_folder));
+    bench.random_state = bench.random_state ^ (bench.seed * 32'h9E3779B9);
+    if (bench.random_state == 0) bench.random_state = 1;
+    bench.junk_state = bench.junk_state ^ (bench.seed * 32'h85EBCA6B);
+    if (bench.junk_state == 0) bench.junk_state = 1;
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      bench.group_target[g] = 117209 + g;
+      bench.jc4_cnd_force[g] = -1;
+      bench.jc4_error[g] = 0;
+      bench.plan_prefix[g] = 0;
+      bench.plan_mfas[g] = 64;
+      bench.lane_resyncs[g] = 0;
+    end
+    for (int c = 0; c < MAX_CHANNELS; c++) begin
+      bench.stream_position[c] = 0;
+      bench.sigma_accumulator[c] = 0;
+      bench.jc_error[c] = 0;
+      bench.en_value[c] = 1'b0;
+      bench.en_previous[c] = 1'b0;
+      bench.en_changed[c] = 0;
+      bench.disable_position[c] = 0;
+      bench.lane_minimum[c] = 0;
+      bench.lane_words[c] = 0;
+      bench.frequency_words[c] = 0;
+      bench.lane_drop_until[c] = NEVER;
+    end
+    for (int m = 0; m < 16; m++) bench.extra_cycles[m] = 0;
+    bench.settings_change(decode_loop(LOOP_RESET), 0);
+    bench.line_reset_begin(1);
+    bench.line_reset_end(33);
+    bench.preset_fall_pedge = 1;
+    bench.preset_rise_pedge = 5;
+    limit_us = bench.test_name == "workload" || bench.test_name == "loop_trace" ? 320.0 : 260.0;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        bench.fail($sformatf("watchdog: %s still running after %0.0f us", bench.test_name, limit_us));
+        bench.finish_run();
+      end
+    join_none
+    start_apb();
+    case (bench.test_name)
+      "workload": test_workload();
+      "apb": test_apb();
+      "reset_line": test_reset_line();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "errors": test_errors();
+      "enables": test_enables();
+      "residue": test_residue();
+      "offsets": test_offsets();
+      "loop_trace": test_loop_trace();
+      default: bench.fail($sformatf("unknown test %s", bench.test_name));
+    endcase
+    bench.finish_run();
+  end
+
+
+endmodule
