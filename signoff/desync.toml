@@ -1,6 +1,11 @@
 include = "signoff/desync.limits.toml"
 design = "design.json"
 
+# CLOCK RELATIONS
+# The divided clocks come from clock gates on clk and rise with it, and
+# vclk_d4 is clk_d4's phase at the east edge. Every path among them is timed.
+related_clocks = [["clk", "clk_d2", "clk_d4", "vclk_d4"]]
+
 [files]
 synth = "build/desync/synth/desync.v"
 def = "build/desync/final/desync.def"
@@ -18,3 +23,93 @@ sdc = ["constraints/desync_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/desync_shift.sdc"]
+
+# FEED POINTS
+# Where the chip grid lands on each M9 strap, at the feed pitch of the
+# power grid. Written by scripts/feed_points.py from the grid stage.
+[power]
+sources.VDD = [
+  ["M9", 8.560, 12.951], ["M9", 8.560, 34.551], ["M9", 8.560, 56.151], ["M9", 8.560, 77.751], ["M9", 8.560, 99.351], ["M9", 8.560, 120.951],
+  ["M9", 19.360, 12.951], ["M9", 19.360, 34.551], ["M9", 19.360, 56.151], ["M9", 19.360, 77.751], ["M9", 19.360, 99.351], ["M9", 19.360, 120.951],
+  ["M9", 30.160, 12.951], ["M9", 30.160, 34.551], ["M9", 30.160, 56.151], ["M9", 30.160, 77.751], ["M9", 30.160, 99.351], ["M9", 30.160, 120.951],
+  ["M9", 40.960, 12.951], ["M9", 40.960, 34.551], ["M9", 40.960, 56.151], ["M9", 40.960, 77.751], ["M9", 40.960, 99.351], ["M9", 40.960, 120.951],
+  ["M9", 51.760, 12.951], ["M9", 51.760, 34.551], ["M9", 51.760, 56.151], ["M9", 51.760, 77.751], ["M9", 51.760, 99.351], ["M9", 51.760, 120.951],
+  ["M9", 62.560, 12.951], ["M9", 62.560, 34.551], ["M9", 62.560, 56.151], ["M9", 62.560, 77.751], ["M9", 62.560, 99.351], ["M9", 62.560, 120.951],
+  ["M9", 73.360, 12.951], ["M9", 73.360, 34.551], ["M9", 73.360, 56.151], ["M9", 73.360, 77.751], ["M9", 73.360, 99.351], ["M9", 73.360, 120.951],
+  ["M9", 84.160, 12.951], ["M9", 84.160, 34.551], ["M9", 84.160, 56.151], ["M9", 84.160, 77.751], ["M9", 84.160, 99.351], ["M9", 84.160, 120.951],
+  ["M9", 94.960, 12.951], ["M9", 94.960, 34.551], ["M9", 94.960, 56.151], ["M9", 94.960, 77.751], ["M9", 94.960, 99.351], ["M9", 94.960, 120.951],
+  ["M9", 105.760, 12.951], ["M9", 105.760, 34.551], ["M9", 105.760, 56.151], ["M9", 105.760, 77.751], ["M9", 105.760, 99.351], ["M9", 105.760, 120.951],
+  ["M9", 116.560, 12.951], ["M9", 116.560, 34.551], ["M9", 116.560, 56.151], ["M9", 116.560, 77.751], ["M9", 116.560, 99.351], ["M9", 116.560, 120.951],
+  ["M9", 127.360, 12.951], ["M9", 127.360, 34.551], ["M9", 127.360, 56.151], ["M9", 127.360, 77.751], ["M9", 127.360, 99.351], ["M9", 127.360, 120.951],
+  ["M9", 138.160, 12.951], ["M9", 138.160, 34.551], ["M9", 138.160, 56.151], ["M9", 138.160, 77.751], ["M9", 138.160, 99.351], ["M9", 138.160, 120.951],
+  ["M9", 148.960, 12.951], ["M9", 148.960, 34.551], ["M9", 148.960, 56.151], ["M9", 148.960, 77.751], ["M9", 148.960, 99.351], ["M9", 148.960, 120.951],
+  ["M9", 159.760, 12.951], ["M9", 159.760, 34.551], ["M9", 159.760, 56.151], ["M9", 159.760, 77.751], ["M9", 159.760, 99.351], ["M9", 159.760, 120.951],
+  ["M9", 170.560, 12.951], ["M9", 170.560, 34.551], ["M9", 170.560, 56.151], ["M9", 170.560, 77.751], ["M9", 170.560, 99.351], ["M9", 170.560, 120.951],
+  ["M9", 181.360, 12.951], ["M9", 181.360, 34.551], ["M9", 181.360, 56.151], ["M9", 181.360, 77.751], ["M9", 181.360, 99.351], ["M9", 181.360, 120.951],
+  ["M9", 192.160, 12.951], ["M9", 192.160, 34.551], ["M9", 192.160, 56.151], ["M9", 192.160, 77.751], ["M9", 192.160, 99.351], ["M9", 192.160, 120.951],
+]
+sources.VSS = [
+  ["M9", 3.160, 12.951], ["M9", 3.160, 34.551], ["M9", 3.160, 56.151], ["M9", 3.160, 77.751], ["M9", 3.160, 99.351], ["M9", 3.160, 120.951],
+  ["M9", 13.960, 12.951], ["M9", 13.960, 34.551], ["M9", 13.960, 56.151], ["M9", 13.960, 77.751], ["M9", 13.960, 99.351], ["M9", 13.960, 120.951],
+  ["M9", 24.760, 12.951], ["M9", 24.760, 34.551], ["M9", 24.760, 56.151], ["M9", 24.760, 77.751], ["M9", 24.760, 99.351], ["M9", 24.760, 120.951],
+  ["M9", 35.560, 12.951], ["M9", 35.560, 34.551], ["M9", 35.560, 56.151], ["M9", 35.560, 77.751], ["M9", 35.560, 99.351], ["M9", 35.560, 120.951],
+  ["M9", 46.360, 12.951], ["M9", 46.360, 34.551], ["M9", 46.360, 56.151], ["M9", 46.360, 77.751], ["M9", 46.360, 99.351], ["M9", 46.360, 120.951],
+  ["M9", 57.160, 12.951], ["M9", 57.160, 34.551], ["M9", 57.160, 56.151], ["M9", 57.160, 77.751], ["M9", 57.160, 99.351], ["M9", 57.160, 120.951],
+  ["M9", 67.960, 12.951], ["M9", 67.960, 34.551], ["M9", 67.960, 56.151], ["M9", 67.960, 77.751], ["M9", 67.960, 99.351], ["M9", 67.960, 120.951],
+  ["M9", 78.760, 12.951], ["M9", 78.760, 34.551], ["M9", 78.760, 56.151], ["M9", 78.760, 77.751], ["M9", 78.760, 99.351], ["M9", 78.760, 120.951],
+  ["M9", 89.560, 12.951], ["M9", 89.560, 34.551], ["M9", 89.560, 56.151], ["M9", 89.560, 77.751], ["M9", 89.560, 99.351], ["M9", 89.560, 120.951],
+  ["M9", 100.360, 12.951], ["M9", 100.360, 34.551], ["M9", 100.360, 56.151], ["M9", 100.360, 77.751], ["M9", 100.360, 99.351], ["M9", 100.360, 120.951],
+  ["M9", 111.160, 12.951], ["M9", 111.160, 34.551], ["M9", 111.160, 56.151], ["M9", 111.160, 77.751], ["M9", 111.160, 99.351], ["M9", 111.160, 120.951],
+  ["M9", 121.960, 12.951], ["M9", 121.960, 34.551], ["M9", 121.960, 56.151], ["M9", 121.960, 77.751], ["M9", 121.960, 99.351], ["M9", 121.960, 120.951],
+  ["M9", 132.760, 12.951], ["M9", 132.760, 34.551], ["M9", 132.760, 56.151], ["M9", 132.760, 77.751], ["M9", 132.760, 99.351], ["M9", 132.760, 120.951],
+  ["M9", 143.560, 12.951], ["M9", 143.560, 34.551], ["M9", 143.560, 56.151], ["M9", 143.560, 77.751], ["M9", 143.560, 99.351], ["M9", 143.560, 120.951],
+  ["M9", 154.360, 12.951], ["M9", 154.360, 34.551], ["M9", 154.360, 56.151], ["M9", 154.360, 77.751], ["M9", 154.360, 99.351], ["M9", 154.360, 120.951],
+  ["M9", 165.160, 12.951], ["M9", 165.160, 34.551], ["M9", 165.160, 56.151], ["M9", 165.160, 77.751], ["M9", 165.160, 99.351], ["M9", 165.160, 120.951],
+  ["M9", 175.960, 12.951], ["M9", 175.960, 34.551], ["M9", 175.960, 56.151], ["M9", 175.960, 77.751], ["M9", 175.960, 99.351], ["M9", 175.960, 120.951],
+  ["M9", 186.760, 12.951], ["M9", 186.760, 34.551], ["M9", 186.760, 56.151], ["M9", 186.760, 77.751], ["M9", 186.760, 99.351], ["M9", 186.760, 120.951],
+  ["M9", 197.560, 12.951], ["M9", 197.560, 34.551], ["M9", 197.560, 56.151], ["M9", 197.560, 77.751], ["M9", 197.560, 99.351], ["M9", 197.560, 120.951],
+]
+
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "line reset, asserted at once and released through the two-stage reset synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asserted at once and released through the two-stage reset synchronizer in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge", "u_apb_regs.line_ready"]
+reason = "four-phase handshake between pclk and clk_d4, two flip-flops each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_hold"]
+to = ["u_apb_regs.shadow"]
+reason = "configuration held stable while the request is high, loaded in clk_d4 on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot"]
+to = ["u_apb_regs.status_copy"]
+reason = "snapshot held stable while the acknowledge is high, loaded in pclk on the synchronized acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["odu4_data"]
+reason = "with six groups the byte lanes of ODU2 6 to 9 carry no tributary that the block extracts"
