@@ -131,6 +131,13 @@ package desync_tb_pkg;
 
   localparam int MAX_GROUPS = 10;
   localparam int MAX_CHANNELS = 8 * MAX_GROUPS;
+
+  // Arrays of queues have power-of-two sizes. With any other size the
+  // simulator pushes into a bounds-checked copy of the queue and writes the
+  // copy back, which loses every entry but the new one.
+  localparam int QUEUE_GROUPS = 16;
+  localparam int QUEUE_CHANNELS = 128;
+  localparam int QUEUE_FIELDS = 512;
   localparam int ODU2_COLUMNS = 3824;
   localparam int ODU2_FRAME = 15296;
   localparam int ODU4_ENTITIES = 15200;
@@ -380,8 +387,8 @@ package desync_tb_pkg;
     int source_jc_trace [MAX_GROUPS];
     bit payload_data [MAX_GROUPS][8];
     longint source_start_edge [MAX_GROUPS];
-    longint frame_edges [MAX_GROUPS][$];
-    longint jc_edges [MAX_GROUPS][$];
+    longint frame_edges [QUEUE_GROUPS][$];
+    longint jc_edges [QUEUE_GROUPS][$];
     int plan_prefix [MAX_GROUPS];
     int plan_mfas [MAX_GROUPS];
     int unsigned stream_position [MAX_CHANNELS];
@@ -405,12 +412,12 @@ package desync_tb_pkg;
     longint en_changed [MAX_CHANNELS];
     int unsigned disable_position [MAX_CHANNELS];
     settings_change_t settings_changes [$];
-    change_t r2_changes [MAX_GROUPS][$];
+    change_t r2_changes [QUEUE_GROUPS][$];
     change_t r4_changes [$];
-    field_entry_t field_history [FIELDS][$];
+    field_entry_t field_history [QUEUE_FIELDS][$];
     longint status_barrier = 0;     // reads from here on ignore values set ahead of the last line reset
     longint status_reset_edge = 1;
-    count_entry_t pending_counts [MAX_CHANNELS][$];
+    count_entry_t pending_counts [QUEUE_CHANNELS][$];
     loop_state_t loop_states [MAX_CHANNELS];
     bit loop_valid [MAX_CHANNELS];
     longint frequency_words [MAX_CHANNELS];
@@ -419,7 +426,7 @@ package desync_tb_pkg;
     longint frequency_initial = 0;
     longint burst_edges [$];
     int burst_largest = 0;
-    multiframe_start_t multiframe_starts [MAX_CHANNELS][$];
+    multiframe_start_t multiframe_starts [QUEUE_CHANNELS][$];
     int lane_state [MAX_CHANNELS];
     longint lane_restart_edge [MAX_CHANNELS];
     longint lane_drop_until [MAX_CHANNELS];
@@ -435,7 +442,7 @@ package desync_tb_pkg;
     longint lane_window_until = NEVER;
     longint lane_window_words = 0;
     trace_row_t trace_rows [$];
-    int trace_queue [MAX_CHANNELS][$];     // rows still to be sent, per channel
+    int trace_queue [QUEUE_CHANNELS][$];     // rows still to be sent, per channel
     longint trace_compared = 0;
     longint trace_skipped = 0;
 
@@ -468,8 +475,13 @@ package desync_tb_pkg;
     endfunction
 
     function void reset_fields(longint stamp);
+      field_entry_t entry;
+      entry.stamp = stamp;
+      entry.low = 0;
+      entry.high = 0;
       for (int id = 0; id < FIELDS; id++) begin
-        set_exact(id, 0, stamp);
+        field_history[id].push_back(entry);
+        if (field_history[id].size() > 12) void'(field_history[id].pop_front());
       end
 
       // whether a channel that has not yet reached START can underflow is
@@ -563,6 +575,7 @@ package desync_tb_pkg;
       framer_on = 1'b0;
       lock4 = 1'b0;
       seen_sof = 1'b0;
+      spacing_ok = 1'b0;
       seen_omfi = 1'b0;
       good_frames = 0;
       words_since_sof = 0;
@@ -1172,6 +1185,8 @@ package desync_tb_pkg;
                   if (row.f != word) fail($sformatf("channel %0d update %0d: frequency word %0d, trace gives %0d", c, row.index, word, row.f));
                 end else begin
                   trace_skipped++;
+                  note($sformatf("trace row of channel %0d update %0d not reproduced: r2 %0d r4 %0d sent, trace has r2 %0d r4 %0d",
+                                 c, row.index, r2_values[a], r4_values[b], row.r2, row.r4));
                 end
               end
             end
@@ -1256,6 +1271,21 @@ package desync_tb_pkg;
       if (lane_state[c] == LANE_DROPS && moment > lane_drop_until[c]) lane_state[c] = LANE_SYNCED;
     endfunction
 
+    // where a wrong word sits in the channel's stream, for the failure message
+    function string stream_offset_text(int c, int unsigned position, logic [31:0] data);
+      int unsigned low;
+      low = position > 40000 ? position - 40000 : 0;
+      for (int unsigned index = low; index < position + 40000 && index + 4 <= stream_position[c]; index++) begin
+        if (stream_half(c, index) == data) return $sformatf(" (the word at byte %0d)", index);
+      end
+      for (int other = 0; other < channels; other++) begin
+        for (int unsigned index = 0; index + 4 <= stream_position[other]; index++) begin
+          if (stream_half(other, index) == data) return $sformatf(" (channel %0d's word at byte %0d)", other, index);
+        end
+      end
+      return " (in no stream)";
+    endfunction
+
     function void check_lane_word(int g, int k, logic [31:0] data, longint moment);
       int c;
       int unsigned position;
@@ -1284,7 +1314,8 @@ package desync_tb_pkg;
             position += 8;
           end
         end
-        fail($sformatf("lane %0d channel %0d sent %08h, expected %08h at byte %0d", g, c, data, stream_half(c, lane_next[c]), lane_next[c]));
+        fail($sformatf("lane %0d channel %0d sent %08h, expected %08h at byte %0d%0s", g, c, data, stream_half(c, lane_next[c]), lane_next[c],
+                       stream_offset_text(c, lane_next[c], data)));
         lane_state[c] = LANE_ANY;
         return;
       end
@@ -1521,7 +1552,13 @@ package desync_tb_pkg;
             second = multiframe_starts[8 * g + k][index];
             if (first.delivered >= 0 && second.delivered > first.delivered) found = 1'b1;
           end
-          if (!found) complete = 1'b0;
+          if (!found && complete) begin
+          note($sformatf("channel %0d has no whole multiframe delivered:", 8 * g + k));
+          foreach (multiframe_starts[8 * g + k][index])
+            note($sformatf("  multiframe at byte %0d sent %0.3f us, delivered %0.3f us", multiframe_starts[8 * g + k][index].position,
+                           edge_us(multiframe_starts[8 * g + k][index].sent), edge_us(multiframe_starts[8 * g + k][index].delivered)));
+        end
+        if (!found) complete = 1'b0;
           else lane_rate += real'(second.position - first.position) * 8.0 / (real'(second.delivered - first.delivered) * clk_period_ns);
         end
         if (lane_rate < lowest) lowest = lane_rate;
@@ -1576,15 +1613,15 @@ package desync_tb_pkg;
 
     // the bench's own loop model against every row of the traces
     function void check_trace_model();
-      loop_state_t state [MAX_CHANNELS][2];
-      bit started [MAX_CHANNELS][2];
+      loop_state_t state [QUEUE_CHANNELS][2];
+      bit started [QUEUE_CHANNELS][2];
       trace_row_t row;
       longint word;
       int earlier_failures;
       earlier_failures = failures;
       foreach (trace_rows[index]) begin
         row = trace_rows[index];
-        if (row.channel < 0 || row.channel >= channels) begin
+        if (row.channel < 0 || row.channel >= MAX_CHANNELS) begin
           fail($sformatf("trace row %0d: channel %0d", index, row.channel));
           continue;
         end
@@ -1952,26 +1989,38 @@ module desync_tb;
     wait_until(start + length + 1);
   endtask
 
-  // polls LINE_STATUS around the first frames after a line reset and checks
-  // the lock against the frame that the line must take first
-  task automatic check_lock_timing(string label, longint lock_edge);
+  // polls LINE_STATUS over the first frames after a line reset and judges
+  // every read against the OMFI word of the frame that must bring the lock
+  task automatic check_lock_timing(string label, int lock_frame);
     logic [31:0] data;
-    longint read_edge;
+    bit error;
+    longint read_edges [$];
+    bit read_locks [$];
+    longint lock_edge;
     bit seen_lock;
     int earlier_failures;
     earlier_failures = bench.failures;
+    lock_edge = NEVER;
+    while (cyc < lock_edge + 2 * bench.cycles_per_us && cyc < bench.reset_start + 10 * bench.cycles_per_us) begin
+      apb_transfer(12'h030, 1'b0, 32'h0, data, error);
+      read_edges.push_back(apb_sample_edge);
+      read_locks.push_back(data[1]);
+      if (bench.omfi_edges.size() > lock_frame) lock_edge = bench.omfi_edges[lock_frame];
+    end
+    if (lock_edge == NEVER) bench.fail($sformatf("%s: bench sent no lock frame", label));
+    if (bench.lock4_edge != lock_edge) bench.fail($sformatf("%s: bench model locks at %0.3f us, not at frame %0d", label, bench.edge_us(bench.lock4_edge), lock_frame));
     seen_lock = 0;
-    while (cyc < lock_edge + 2 * bench.cycles_per_us) begin
-      reg_read(12'h030, data);
-      read_edge = apb_sample_edge;
-      if (read_edge < bench.status_barrier) continue;
-      if (read_edge < lock_edge && data[1]) bench.fail($sformatf("%s: ODU4 lock shown %0d clk cycles before the frame that gives it", label, lock_edge - read_edge));
-      if (read_edge > lock_edge + bench.cycles_per_us + 70 && !data[1]) bench.fail($sformatf("%s: no ODU4 lock %0d clk cycles after the frame that gives it", label, read_edge - lock_edge));
-      if (data[1]) seen_lock = 1;
-      if (bench.failures != earlier_failures) break;
+    foreach (read_edges[index]) begin
+      if (read_edges[index] < bench.status_barrier) continue;
+      if (read_edges[index] < lock_edge && read_locks[index])
+        bench.fail($sformatf("%s: ODU4 lock shown %0d clk cycles before the frame that gives it", label, lock_edge - read_edges[index]));
+      if (read_edges[index] > lock_edge + bench.cycles_per_us + 70 && !read_locks[index])
+        bench.fail($sformatf("%s: no ODU4 lock %0d clk cycles after the frame that gives it", label, read_edges[index] - lock_edge));
+      if (read_locks[index]) seen_lock = 1;
     end
     if (!seen_lock) bench.fail($sformatf("%s: ODU4 lock never shown", label));
-    bench.note($sformatf("CHECK %s: ODU4 lock follows the frame at %0.3f us", label, bench.edge_us(lock_edge)));
+    bench.note($sformatf("CHECK %s: ODU4 lock follows frame %0d, %0d reads: %0s", label, lock_frame + 1, read_edges.size(),
+                         bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
   // ---------------------------------------------------------------------
@@ -2108,16 +2157,12 @@ module desync_tb;
     reg_read(12'h010, data);
     reg_read(12'h020, data);
     reg_read(12'h024, data);
-    wait_until(bench.framer_start_edge + 6000);
-    check_lock_timing("word at A+31 ignored", bench.lock4_edge);
-    if (bench.omfi_edges.size() < 4 || bench.lock4_edge != bench.omfi_edges[3]) bench.fail("bench: the lock frame after A+31 is not the fourth");
+    check_lock_timing("word at A+31 ignored", 3);
 
     // rst_n alone again, a frame from A+32
     start = cyc + 50;
     line_reset(start, 32, 32);
-    wait_until(bench.framer_start_edge + 4000);
-    check_lock_timing("word at A+32 taken", bench.lock4_edge);
-    if (bench.omfi_edges.size() < 3 || bench.lock4_edge != bench.omfi_edges[2]) bench.fail("bench: the lock frame after A+32 is not the third");
+    check_lock_timing("word at A+32 taken", 2);
     check_registers("after the line reset");
 
     // traffic again from the initial loop state, with the held settings
@@ -2314,16 +2359,18 @@ module desync_tb;
     earlier_failures = bench.failures;
     enables = '1;
 
-    // channel 17 off across its first count
+    // channel 17 off across its first count, whose JC3 leaves about 6 us
+    // into frame 5
     wait_frame(2);
     enables[17] = 1'b0;
-    reg_write(12'h010, enables[31:0]);
+    write_enables(enables);
     wait_frame(5);
-    wait_us(4.0);
+    wait_us(9.0);
     enables[17] = 1'b1;
-    reg_write(12'h010, enables[31:0]);
+    write_enables(enables);
 
-    // mid-traffic: off after their first updates and data
+    // mid-traffic: off after their first updates and with data flowing, and
+    // the last group off across its frame 6 count
     wait_us(2.0);
     enables[7] = 1'b0;
     enables[8] = 1'b0;
@@ -2331,7 +2378,8 @@ module desync_tb;
     enables[23] = 1'b0;
     for (int c = bench.channels - 8; c < bench.channels; c++) enables[c] = 1'b0;
     write_enables(enables);
-    wait_us(10.0);
+    wait_frame(6);
+    wait_us(9.0);
     enables[7] = 1'b1;
     enables[8] = 1'b1;
     for (int c = bench.channels - 8; c < bench.channels; c++) enables[c] = 1'b1;
@@ -2339,12 +2387,17 @@ module desync_tb;
 
     // next counts start from the initial state, channels 15 and 23 stay silent
     wait_frame(12);
-    wait_us(4.0);
+    wait_us(9.0);
     check_registers("after enables");
     bench.final_sweep(cyc);
     if (bench.frequency_words[17] != 0) bench.fail("channel 17 sent a frequency word for a count taken while disabled");
+    if (bench.frequency_words[8] < 2 || bench.frequency_words[7] < 2) bench.fail("no update of channels 7 and 8 after they were enabled again");
     bench.note($sformatf("CHECK enables: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
+
+  function automatic longint abs_edges(longint value);
+    return value < 0 ? -value : value;
+  endfunction
 
   task automatic test_residue();
     int delta [MAX_GROUPS];
@@ -2384,7 +2437,7 @@ module desync_tb;
       end
       nearest = NEVER;
       foreach (bench.jc_edges[g][index]) begin
-        if ((bench.jc_edges[g][index] - change_edge) * (bench.jc_edges[g][index] - change_edge) < nearest * nearest)
+        if (nearest == NEVER || abs_edges(bench.jc_edges[g][index] - change_edge) < abs_edges(nearest))
           nearest = bench.jc_edges[g][index] - change_edge;
       end
       bench.note($sformatf("CHECK residue: group %0d sends a count %0d clk cycles after its %0s change", g, nearest, g < half ? "r4" : "r2"));
@@ -2428,14 +2481,16 @@ module desync_tb;
   // first updates of the first file on groups 0 to 4, of the second file on
   // groups 5 to 9, each in an OPU4 multiframe with the file's r4
   task automatic test_loop_trace();
-    int first_row [MAX_CHANNELS][2];
+    int first_row [QUEUE_CHANNELS][2];
+    int half;
     int r4_value [2];
     int r2_value [MAX_GROUPS];
     longint target;
     int earlier_failures;
     int file;
     int data_bytes;
-    for (int c = 0; c < bench.channels; c++) begin
+    half = (bench.groups + 1) / 2;
+    for (int c = 0; c < MAX_CHANNELS; c++) begin
       first_row[c][0] = -1;
       first_row[c][1] = -1;
     end
@@ -2450,7 +2505,7 @@ module desync_tb;
     // residues of each file's first round
     r4_value = '{0, 0};
     for (int g = 0; g < bench.groups; g++) begin
-      file = g < bench.groups / 2 ? 0 : 1;
+      file = g < half ? 0 : 1;
       r2_value[g] = 4;
       for (int k = 0; k < 8; k++) begin
         if (first_row[8 * g + k][file] >= 0) begin
@@ -2460,7 +2515,6 @@ module desync_tb;
         end
       end
       bench.jc4_cnd_force[g] = r2_value[g];
-      bench.group_target[g] = 8 * 14800;
     end
     bench.extra_cycles[0] = r4_value[0];
     bench.extra_cycles[1] = r4_value[1];
@@ -2470,16 +2524,16 @@ module desync_tb;
     // aligned groups: frame 3 just after the multiframe that brings the r4
     for (int g = 0; g < bench.groups; g++) begin
       bench.plan_mfas[g] = bench.mfas_for(0);
-      target = g < bench.groups / 2 ? 1 : 2;
-      data_bytes = int'((target * MF_CYCLES + 2500) * 8 * 14800 / MF_CYCLES);
+      target = g < half ? 1 : 2;
+      data_bytes = int'((target * MF_CYCLES + (target == 1 ? 2500 : 5600)) * bench.group_target[g] / MF_CYCLES);
       bench.plan_prefix[g] = data_bytes - 3 * ODU2_FRAME - 2 * ODU2_COLUMNS - 15;
     end
     configure('1);
     earlier_failures = bench.failures;
-    wait_frame(11, 0, bench.groups / 2 - 1);
-    wait_us(4.0);
+    wait_frame(10, 0, half - 1);
+    wait_us(8.0);
     reg_write(12'h020, encode_loop(bench.trace_rows[first_row[8 * (bench.groups - 1)][1]].settings));
-    wait_frame(11, bench.groups / 2, bench.groups - 1);
+    wait_frame(11, half, bench.groups - 1);
     wait_us(4.0);
     check_registers("after the trace");
     bench.final_sweep(cyc);
