@@ -45,6 +45,7 @@ set aspect_ratio 1.5            ;# core width over height
 set core_margin 2.16            ;# die to core, a multiple of the row and M4 track pitches
 set core_step_y 2.16            ;# keeps the core top on a row and an M4 track
 set macro_channel 20.0          ;# least gap between facing pin edges
+set macro_back_spacing 0.018    ;# M1 to M3 spacing between the obstructions of abutting backs
 set macro_halo 1.08             ;# rows kept clear of macro edges
 set tap_distance 25             ;# each well sees a tap this often, inside the 30 um rule
 set tap_rule 30.0

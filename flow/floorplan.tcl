@@ -86,12 +86,14 @@ dict for {kind members} $kind_members {
 
 # Facing pairs (MY then R0) share one pin channel and abut back to back. A
 # lone macro at the east end faces east. The row stands as one block whose
-# context memory is centred on the core, within the core. Macro slots are
-# rounded up to whole sites, so backs stand 10 nm apart.
+# context memory is centred on the core, within the core. The macro slot is
+# the macro width plus the M1 to M3 spacing, rounded up to whole sites,
+# because the obstructions of abutting backs otherwise stand 10 nm apart and
+# the router marks every such pair.
 set macro_master_db [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
-set macro_slot [expr {ceil($macro_width / $site_width - 1e-9) * $site_width}]
+set macro_slot [expr {ceil(($macro_width + $macro_back_spacing) / $site_width - 1e-9) * $site_width}]
 set channel_slot [expr {ceil($macro_channel / $site_width - 1e-9) * $site_width}]
 set core_lx $core_margin
 set core_ly $core_margin

@@ -4,6 +4,7 @@ import argparse
 import bisect
 import fnmatch
 import json
+import math
 import os
 import re
 import shutil
@@ -15,7 +16,7 @@ from collections import defaultdict
 
 CONFIG_SCALARS = [
     "design", "target_utilization", "utilization_tolerance", "placed_utilization_max",
-    "core_margin", "site_width", "macro_channel", "macro_halo", "tap_rule", "tap_master",
+    "core_margin", "site_width", "macro_channel", "macro_back_spacing", "macro_halo", "tap_rule", "tap_master",
     "macro_master", "pin_layer_horizontal", "pin_layer_vertical", "pin_corner_span",
     "signal_layers", "clock_layers", "tech_lef", "macro_lef", "scan_chain_count",
     "scan_in_port", "scan_out_port", "scan_enable_port", "scan_enable_fanout",
@@ -275,6 +276,10 @@ def check_macros(config, library, layout, core, report):
     grid = round(library["grid"] * units)
     site = round(config["site_width"] * units)
     channel = config["macro_channel"] * units
+    # Backs of neighbouring pairs stand the slot's rounding apart: the macro
+    # width plus the back spacing, rounded up to whole sites.
+    width = library["macros"][config["macro_master"]]["size"][0] * units
+    back_gap = math.ceil((width + config["macro_back_spacing"] * units) / site - 1e-9) * site - width
     boxes = macro_boxes(config, library, layout)
     if not boxes:
         report.fail("macros", "no macro in the layout")
@@ -327,10 +332,11 @@ def check_macros(config, library, layout, core, report):
                 report.fail("channels", f"pin channel of {plain(macro['name'])} is {gap / units:.3f} um, "
                             f"under {config['macro_channel']:.0f} um")
             if macro["orient"] == "MY" and position > 0 and members[position - 1]["orient"] == "R0":
-                back_gap = lx - members[position - 1]["box"][2]
-                if back_gap >= site:
+                gap = lx - members[position - 1]["box"][2]
+                if abs(gap - back_gap) >= grid:
                     report.fail("channels", f"backs of {plain(members[position - 1]['name'])} and "
-                                f"{plain(macro['name'])} stand {back_gap / units:.3f} um apart")
+                                f"{plain(macro['name'])} stand {gap / units:.3f} um apart, "
+                                f"not {back_gap / units:.3f} um")
         report.note(f"{row_name} row: " + " ".join(f"{macro['orient']}" for macro in members))
     return boxes
 
@@ -663,6 +669,7 @@ def self_test(args):
         ("clk on the east edge", spoil_pin, None, False),
         ("taps removed", spoil_taps, None, False),
         ("signal layers up to M8", None, "set signal_layers M2-M8\n", False),
+        ("macro slot without the back spacing", None, "set macro_back_spacing 0\n", False),
     ]
     with tempfile.TemporaryDirectory() as scratch:
         for label, spoil_def, config_tail, should_pass in cases:
