@@ -110,6 +110,8 @@ set scan_unscanned_clocks {clk}     ;# divider registers on the ungated root bel
 set scan_apart_clocks {pclk}        ;# asynchronous to the line clocks
 set scan_enable_buffer BUFx4f
 set scan_enable_fanout 32
+set scan_enable_top_buffer BUFx12f  ;# levels above the leaf buffers, and the port
+set scan_enable_top_fanout 4        ;# keeps each upper net to part of the die
 set synchronizer_pattern {*meta*}   ;# first stages, also found by their clocks
 
 # PLACEMENT

@@ -248,8 +248,12 @@ foreach chain $chains port $ports {
 }
 
 # SCAN ENABLE TREE
-# Loads are split by location into clusters of at most the set fanout, each
-# driven by a buffer at its centre, level by level up to the port.
+# Loads are split by location into clusters, each driven by a buffer at its
+# centre, level by level. The two lower levels take the full fanout. Above
+# them clusters of a few buffers keep each net to a part of the die, until
+# one buffer near the die centre remains, and a buffer at the port drives it.
+# A port net that reached 32 buffers across the die gave them 0.94 ns of
+# input slew at SS.
 proc clusters {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -293,37 +297,49 @@ proc enable_loads {net inverted} {
   return $loads
 }
 
-set enable_net [[$block findBTerm $scan_enable_port] getNet]
-set buffer_master [$db findMaster "${scan_enable_buffer}_ASAP7_75t_R"]
+# Buffer driving the given loads from its own net, fed from the port net
+proc drive_loads {name master loads x y} {
+  set buffer [odb::dbInst_create $::block $master "${name}_buf"]
+  set net [odb::dbNet_create $::block $name]
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $::enable_net
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  lappend ::tree $buffer $net
+  return $buffer
+}
+
+set enable_bterm [$block findBTerm $scan_enable_port]
+set enable_net [$enable_bterm getNet]
+set leaf_master [$db findMaster "${scan_enable_buffer}_ASAP7_75t_R"]
+set top_master [$db findMaster "${scan_enable_top_buffer}_ASAP7_75t_R"]
 set loads {}
 foreach iterm [enable_loads $enable_net 0] {
   $iterm connect $enable_net
   lappend loads [concat [iterm_location $iterm] [list $iterm]]
 }
 puts "scan enable: [llength $loads] loads"
+
 set level 0
 set tree {}
-while {[llength $loads] > $scan_enable_fanout} {
+while {[llength $loads] > 1} {
+  set fanout [expr {$level < 2 ? $scan_enable_fanout : $scan_enable_top_fanout}]
+  set master [expr {$level < 2 ? $leaf_master : $top_master}]
   set next {}
   set index 0
-  foreach cluster [clusters $loads $scan_enable_fanout] {
-    set name "scan_enable_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master "${name}_buf"]
-    set net [odb::dbNet_create $block $name]
-    [$buffer findITerm Y] connect $net
+  foreach cluster [clusters $loads $fanout] {
     set x 0.0
     set y 0.0
     foreach load $cluster {
-      lassign $load load_x load_y iterm
-      $iterm disconnect
-      $iterm connect $net
-      set x [expr {$x + $load_x / [llength $cluster]}]
-      set y [expr {$y + $load_y / [llength $cluster]}]
+      set x [expr {$x + [lindex $load 0] / [llength $cluster]}]
+      set y [expr {$y + [lindex $load 1] / [llength $cluster]}]
     }
-    [$buffer findITerm A] connect $enable_net
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    lappend tree $buffer $net
+    set buffer [drive_loads "scan_enable_${level}_$index" $master $cluster $x $y]
     lappend next [list $x $y [$buffer findITerm A]]
     incr index
   }
@@ -331,6 +347,12 @@ while {[llength $loads] > $scan_enable_fanout} {
   set loads $next
   incr level
 }
+
+set port_box [$enable_bterm getBBox]
+set core [$block getCoreArea]
+set port_x [expr {min(max([$port_box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+set port_y [expr {min(max([$port_box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+drive_loads scan_enable_port $top_master $loads $port_x $port_y
 
 # Repair must keep the tree as built.
 foreach object $tree {
