@@ -119,6 +119,7 @@ set place_density 0.72
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_seed 1
+set port_buffer BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
 set corners {SS FF}             ;# setup at the first, hold at both

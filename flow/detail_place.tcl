@@ -2,6 +2,27 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage scan_stitch
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. buffer_ports leaves out
+# inputs under case analysis (test_mode), so an input that still drives
+# anything but one buffer gets it by hand. scan_en has its buffer at the top
+# of its tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 0 || ([llength $masters] == 1 && [string match BUF* [lindex $masters 0]])} {
+    continue
+  }
+  set name [regsub -all {\W} [get_full_name $port] _]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port
+  puts "port buffer on [get_full_name $port]"
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
@@ -20,7 +41,6 @@ write_scan_chains "$build_dir/scan_chains.txt"
 # REPORTS
 report_stage_timing place
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set tap_area 0.0
