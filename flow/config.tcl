@@ -132,7 +132,7 @@ set cts_max_skew 30             ;# ps, half the 60 ps limit, the rest left to ro
 set cts_max_sink_slew 55        ;# ps at SS, so the clock pins stay within 60 ps at TT
 set cts_cluster_size 24
 set cts_cluster_diameter 20
-set hold_margin 10              ;# ps on top of the 8 ps hold uncertainty
+set hold_margin 15              ;# ps on top of the 8 ps hold uncertainty, for extraction differences
 
 # ROUTING
 set route_adjustment 0.25       ;# global route capacity held back on every signal layer
