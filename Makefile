@@ -13,7 +13,8 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all synth place cts route final gds views picture floorplan-check bench model-check equiv signoff-early signoff ci clean FORCE \
+.PHONY: all synth place cts route final gds views picture floorplan-check flow-check feed-points bench model-check equiv \
+  signoff-early signoff ci clean FORCE \
   crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist checks-self-test checks
 all: synth
 
@@ -127,7 +128,7 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) flow/views.tcl
 
 $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_DIR)/$(DESIGN)_SS.lib
 
-$(FINAL_DIR)/$(DESIGN).spef: $(call stage_db,final)
+$(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).v: $(call stage_db,final)
 
 # The register file has no layout of its own and keeps its LEF pins.
 $(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py
@@ -154,6 +155,16 @@ picture: doc/layout_routed.png
 # the placed layout against the flow's settings.
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
+
+# Router markers, wiring faults, unrouted nets and slack of the routed and
+# final layouts, each failure either passing or listed in signoff/pending.
+flow-check: final
+	$(PYTHON) scripts/check_flow_summary.py --design $(DESIGN) --pending signoff/pending \
+	  $(BUILD)/route/summary.tsv $(BUILD)/final/summary.tsv
+
+# Sign-off's power sources against the feed points of the power grid.
+feed-points: $(call stage_db,pdn)
+	$(PYTHON) scripts/feed_points.py --build $(BUILD) --toml $(SIGNOFF_CONFIG)
 
 # BENCH
 BENCH_DIR := $(BUILD)/bench
@@ -186,9 +197,9 @@ model-check:
 	$(MAKE) -C model check
 
 # EQUIVALENCE
-# The last netlist of the flow against the RTL.
+# The final netlist of the flow against the RTL.
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+EQUIV_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 
 $(EQUIV_DIR)/inputs.sha256: FORCE | $(EQUIV_NETLIST)
 	$(call stamp,design.json $(RTL_FILES) $(EQUIV_NETLIST),$(EQUIV_VERSION))
@@ -244,8 +255,10 @@ signoff: final gds
 	$(MAKE) checks
 
 # CONTINUOUS INTEGRATION
-# Sign-off's lock, design and bench checks, then the flow as far as it goes
-# with its floorplan rules, early sign-off and equivalence.
+# Sign-off's lock, design and bench checks, then the flow at full size
+# through detailed routing and the final layout, with its floorplan rules,
+# early sign-off, router and slack summary, and equivalence of the final
+# netlist.
 ci:
 	$(MAKE) model-check
 	$(MAKE) -C tests/divider_phase check
@@ -253,7 +266,9 @@ ci:
 	$(MAKE) place
 	$(MAKE) floorplan-check
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --self-test
+	$(MAKE) feed-points
 	$(MAKE) signoff-early
+	$(MAKE) flow-check
 	$(MAKE) equiv
 
 clean:

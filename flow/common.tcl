@@ -226,3 +226,62 @@ proc write_scan_chains {file} {
   }
   close $out
 }
+
+# STAGE SUMMARY
+# summary.tsv holds one item a line (check, item, value) under the names
+# that sign-off gives them, so that one row of signoff/pending covers both.
+# Router markers and wiring faults are counts, slack is in ps.
+proc worst_slack {delay scene} {
+  set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $scene \
+    -group_path_count 1 -endpoint_path_count 1] {expr {[$path slack] * 1e12}}]
+  if {[llength $slacks] == 0} {
+    return none
+  }
+  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
+}
+
+# Signal nets with two pins or more and no wire at all
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc write_summary {stage drc_report wiring_faults} {
+  set markers [dict create]
+  set file [open $drc_report]
+  set rule ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> found]} {
+      set rule [string trim $found]
+    } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
+      dict incr markers "rules/$rule/$layer"
+    }
+  }
+  close $file
+
+  set out [open "$::build_dir/$stage/summary.tsv" w]
+  if {[dict size $markers] == 0} {
+    puts $out "routing\trules\t0"
+  }
+  dict for {item count} $markers {
+    puts $out "routing\t$item\t$count"
+  }
+  puts $out "routing\twiring\t$wiring_faults"
+  puts $out "routing\tunrouted\t[unrouted_nets]"
+  puts $out "slack\tsetup/func/[lindex $::corners 0]\t[worst_slack max [lindex $::corners 0]]"
+  foreach scene $::corners {
+    puts $out "slack\thold/func/$scene\t[worst_slack min $scene]"
+  }
+  close $out
+}

@@ -12,7 +12,7 @@ check_placement
 # CHECKS
 detailed_route -check_only -output_drc [report_file final drc.rpt]
 check_antennas -report_file [report_file final antennas.txt]
-check_wiring
+set wiring_faults [check_wiring]
 
 # FINAL DATABASE
 # The database and DEF are written before extraction, which drops the
@@ -29,3 +29,4 @@ read_spef "$build_dir/final/$design.spef"
 report_stage_timing final
 report_hold_by_scene [report_file final hold_by_scene.txt]
 report_trees final
+write_summary final [report_file final drc.rpt] $wiring_faults

@@ -73,7 +73,7 @@ if {[check_antennas -report_file [report_file global_route antennas.txt]] > 0} {
 
 # DETAILED ROUTE
 detailed_route -output_drc [report_file route drc.rpt] -verbose 1
-check_wiring
+set wiring_faults [check_wiring]
 
 save_stage route 1
 write_def "$build_dir/route/$design.def"
@@ -83,3 +83,4 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage_timing route
 report_hold_by_scene [report_file route hold_by_scene.txt]
 report_trees route
+write_summary route [report_file route drc.rpt] $wiring_faults
