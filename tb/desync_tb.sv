@@ -435,6 +435,8 @@ package desync_tb_pkg;
     int unsigned lane_minimum [MAX_CHANNELS];
     longint lane_words [MAX_CHANNELS];
     longint lane_resyncs [MAX_GROUPS];
+    bit lane_overflows [MAX_CHANNELS];    // words are dropped for a full buffer, so each is one overflow
+    int lane_dropped [MAX_GROUPS];        // 64-bit words seen missing in the overflow phase
     longint lane_total = 0;
     longint quiet_from = NEVER;
     longint quiet_until = NEVER;
@@ -526,7 +528,7 @@ package desync_tb_pkg;
       en_value[c] = value;
       en_changed[c] = stamp;
       if (!value) begin
-        foreach (pending_counts[c][index]) pending_counts[c][index].optional = 1'b1;
+        for (int index = 0; index < pending_counts[c].size(); index++) pending_counts[c][index].optional = 1'b1;
         disable_position[c] = stream_position[c];
         if (lane_state[c] == LANE_SYNCED || lane_state[c] == LANE_DROPS) begin
           lane_state[c] = LANE_DROPS;
@@ -692,8 +694,11 @@ package desync_tb_pkg;
 
       // JC of this frame's ODU0
       cm = next_odu0_cm(c, frame >= certain_from[g], trace);
-      error = jc_error[c];
-      jc_error[c] = 0;
+      error = 0;
+      if (frame >= certain_from[g]) begin
+        error = jc_error[c];
+        jc_error[c] = 0;
+      end
       if (trace_replay && frame < certain_from[g]) error = 1;
       if (error == 2) cm = 15233;
       if (error == 3) cm = 15099;
@@ -783,7 +788,7 @@ package desync_tb_pkg;
         for (int m = 0; m < 8; m++) begin
           lane_state[8 * g + m] = LANE_RESTART;
           lane_restart_edge[8 * g + m] = moment;
-          foreach (pending_counts[8 * g + m][entry]) begin
+          for (int entry = 0; entry < pending_counts[8 * g + m].size(); entry++) begin
             if (pending_counts[8 * g + m][entry].sent > moment - 200) pending_counts[8 * g + m][entry].optional = 1'b1;
           end
           set_field(F_COUNT_CM + 8 * g + m, 0, 16383, moment);
@@ -1213,7 +1218,10 @@ package desync_tb_pkg;
     endfunction
 
     function void check_frequency(int c, longint word, longint moment);
+      count_entry_t first_tried;
+      bit tried;
       count_entry_t entry;
+      tried = 1'b0;
       frequency_total++;
       burst_edges.push_back(moment);
       while (burst_edges.size() > 0 && burst_edges[0] < moment - 80) void'(burst_edges.pop_front());
@@ -1236,6 +1244,8 @@ package desync_tb_pkg;
           return;
         end
         if (entry.optional) begin
+          if (!tried) first_tried = entry;
+          tried = 1'b1;
           void'(pending_counts[c].pop_front());
           continue;
         end
@@ -1244,7 +1254,8 @@ package desync_tb_pkg;
         loop_valid[c] = 1'b0;
         return;
       end
-      fail($sformatf("frequency word %0d for channel %0d without a count", word, c));
+      if (tried) report_mismatch(c, first_tried, word, moment);
+      else fail($sformatf("frequency word %0d for channel %0d without a count", word, c));
     endfunction
 
     function void sweep_counts(longint moment);
@@ -1308,6 +1319,11 @@ package desync_tb_pkg;
           while (position + 4 <= stream_position[c]) begin
             if (data == stream_half(c, position)) begin
               lane_resyncs[g]++;
+              if (lane_overflows[c]) begin
+                if (((lane_next[c] - lane_base[c]) & 7) != 0)
+                  fail($sformatf("lane %0d channel %0d lost the second half of the word at byte %0d", g, c, lane_next[c] - 4));
+                lane_dropped[g] += (position - lane_next[c]) / 8;
+              end
               lane_accept(c, position, moment);
               return;
             end
@@ -1527,7 +1543,7 @@ package desync_tb_pkg;
 
     function void final_sweep(longint cyc);
       for (int c = 0; c < channels; c++) begin
-        foreach (pending_counts[c][index]) begin
+        for (int index = 0; index < pending_counts[c].size(); index++) begin
           if (!pending_counts[c][index].optional && cyc - pending_counts[c][index].sent > count_latency)
             fail($sformatf("no frequency word for channel %0d's count sent at %0.3f us", c, edge_us(pending_counts[c][index].sent)));
         end
@@ -1554,7 +1570,7 @@ package desync_tb_pkg;
           end
           if (!found && complete) begin
           note($sformatf("channel %0d has no whole multiframe delivered:", 8 * g + k));
-          foreach (multiframe_starts[8 * g + k][index])
+          for (int index = 0; index < multiframe_starts[8 * g + k].size(); index++)
             note($sformatf("  multiframe at byte %0d sent %0.3f us, delivered %0.3f us", multiframe_starts[8 * g + k][index].position,
                            edge_us(multiframe_starts[8 * g + k][index].sent), edge_us(multiframe_starts[8 * g + k][index].delivered)));
         end
@@ -2283,9 +2299,9 @@ module desync_tb;
     earlier_failures = bench.failures;
 
     // ODU2 level: CRC and both range errors in the first ODU2 multiframe
-    bench.jc_error[1 * 8 + 2] = 1;
-    bench.jc_error[2 * 8 + 3] = 2;
-    bench.jc_error[3 * 8 + 4] = 3;
+    bench.jc_error[1 * 8 + 0] = 1;
+    bench.jc_error[2 * 8 + 1] = 2;
+    bench.jc_error[3 * 8 + 2] = 3;
 
     // ODU4 level, in the second OPU4 multiframe
     while (bench.multiframes_begun < 1) #(200.0);
@@ -2301,6 +2317,7 @@ module desync_tb;
       if (bench.lane_state[c] == LANE_SYNCED) begin
         bench.lane_state[c] = LANE_DROPS;
         bench.lane_drop_until[c] = NEVER;
+        bench.lane_overflows[c] = 1'b1;
       end
     end
     for (int g = 0; g < bench.groups; g++) bench.set_field(F_OVERFLOW + g, 0, UNKNOWN, cyc);
@@ -2311,13 +2328,17 @@ module desync_tb;
       bench.set_field(F_UNDERFLOW + g, 0, UNKNOWN, cyc);
     end
     for (int g = 0; g < bench.groups; g++) reg_read(12'h0C0 + 12'(4 * g), data);
-    for (int g = 0; g < bench.groups; g++) if (bench.lane_resyncs[g] == 0) bench.fail($sformatf("lane %0d skipped no word in overflow", g));
 
     // buffer underflow: a fill target of zero speeds every NCO up
     reg_write(12'h024, 32'h0010_1800);
     for (int c = 0; c < bench.channels; c++) if (bench.lane_state[c] == LANE_DROPS) bench.lane_drop_until[c] = cyc + bench.enable_window;
     wait_us(10.0);
-    for (int g = 0; g < bench.groups; g++) bench.set_field(F_UNDERFLOW + g, 1, UNKNOWN, cyc);
+    for (int g = 0; g < bench.groups; g++) begin
+      bench.set_field(F_UNDERFLOW + g, 1, UNKNOWN, cyc);
+      bench.set_exact(F_OVERFLOW + g, bench.lane_dropped[g], cyc - 2 * bench.status_age);
+      if (bench.lane_dropped[g] == 0) bench.fail($sformatf("lane %0d dropped no word in overflow", g));
+    end
+    for (int c = 0; c < MAX_CHANNELS; c++) bench.lane_overflows[c] = 1'b0;
     for (int g = 0; g < bench.groups; g++) reg_read(12'h0C0 + 12'(4 * g), data);
     reg_write(12'h024, LANE_RESET);
     bench.note($sformatf("CHECK lane overflow and underflow: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
@@ -2433,10 +2454,10 @@ module desync_tb;
     for (int g = 0; g < bench.groups; g++) begin
       change_edge = bench.multiframe_edges[1];
       if (g >= half) begin
-        foreach (bench.r2_changes[g][index]) if (bench.r2_changes[g][index].value == 6) change_edge = bench.r2_changes[g][index].stamp;
+        for (int index = 0; index < bench.r2_changes[g].size(); index++) if (bench.r2_changes[g][index].value == 6) change_edge = bench.r2_changes[g][index].stamp;
       end
       nearest = NEVER;
-      foreach (bench.jc_edges[g][index]) begin
+      for (int index = 0; index < bench.jc_edges[g].size(); index++) begin
         if (nearest == NEVER || abs_edges(bench.jc_edges[g][index] - change_edge) < abs_edges(nearest))
           nearest = bench.jc_edges[g][index] - change_edge;
       end
@@ -2563,6 +2584,7 @@ module desync_tb;
       bench.plan_prefix[g] = 0;
       bench.plan_mfas[g] = 64;
       bench.lane_resyncs[g] = 0;
+      bench.lane_dropped[g] = 0;
     end
     for (int c = 0; c < MAX_CHANNELS; c++) begin
       bench.stream_position[c] = 0;
@@ -2581,7 +2603,7 @@ module desync_tb;
     bench.settings_change(decode_loop(LOOP_RESET), 0);
     bench.line_reset_begin(1);
     bench.line_reset_end(33);
-    bench.preset_fall_pedge = 1;
+    bench.preset_fall_pedge = 2;
     bench.preset_rise_pedge = 5;
     limit_us = bench.test_name == "workload" || bench.test_name == "loop_trace" ? 320.0 : 260.0;
     fork
