@@ -259,9 +259,11 @@ signoff: final gds
 # through detailed routing and the final layout, with its floorplan rules,
 # early sign-off, router and slack summary, and equivalence of the final
 # netlist.
+# The sub-makes get a folder of their own under $(BUILD), since a BUILD given
+# on the command line reaches them too.
 ci:
-	$(MAKE) model-check
-	$(MAKE) -C tests/divider_phase check
+	$(MAKE) -C model check BUILD=$(CURDIR)/$(BUILD)/model
+	$(MAKE) -C tests/divider_phase check BUILD=$(CURDIR)/$(BUILD)/divider_phase
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 	$(MAKE) place
 	$(MAKE) floorplan-check
