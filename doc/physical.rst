@@ -44,14 +44,17 @@ and keeps its channel on the east side. Each row is one block, placed so that
 its context memory is centred on the core, and shifted only if it would
 leave the core.
 
-- A macro takes 155 sites (8.37 um). Backs of neighbours therefore stand
-  10 nm apart, the remainder of the macro width on the site pitch.
-- A channel takes 371 sites, so facing pin edges stand 20.044 um apart.
+- A macro takes 156 sites (8.424 um), its width of 8.36 um and the 18 nm
+  spacing of M1 to M3 rounded up to whole sites. Backs of neighbours
+  therefore stand 64 nm apart. With the slot rounded up from the width
+  alone (155 sites) they stood 10 nm apart, and the router marked the
+  obstructions of every abutting pair on M1, M2 and M3.
+- A channel takes 371 sites, so facing pin edges stand 20.098 um apart.
 - Rows are kept 1.08 um clear of every macro edge. The row pieces in a
-  channel are then 20.044 - 2 x 1.08 = 17.9 um long, which is above the
+  channel are then 20.098 - 2 x 1.08 = 17.9 um long, which is above the
   14 um below which the tap step places no tap.
-- A pair is 36.77 um wide and a lone macro with its channel 28.40 um. At 10
-  groups the north row holds four pairs and a lone macro (175.5 um), which
+- A pair is 36.88 um wide and a lone macro with its channel 28.46 um. At 10
+  groups the north row holds four pairs and a lone macro (176.0 um), which
   fits the 217 um core.
 
 .. list-table:: Macro placement at 6 groups
@@ -63,11 +66,11 @@ leave the core.
      - y (um)
    * - ``g_pair[0].u_pair_engine.u_buffer.u_macro``
      - MY
-     - 59.778
+     - 59.670
      - 98.160
    * - ``g_pair[1].u_pair_engine.u_buffer.u_macro``
      - R0
-     - 88.182
+     - 88.128
      - 98.160
    * - ``u_loop_engine_0.u_context.u_macro``
      - MY
@@ -75,19 +78,19 @@ leave the core.
      - 98.160
    * - ``g_lane[0].u_lane.u_buffer.u_macro``
      - R0
-     - 124.956
+     - 125.010
      - 98.160
    * - ``g_lane[1].u_lane.u_buffer.u_macro``
      - MY
-     - 133.326
+     - 133.434
      - 98.160
    * - ``g_lane[2].u_lane.u_buffer.u_macro``
      - R0
-     - 161.730
+     - 161.892
      - 98.160
    * - ``g_pair[2].u_pair_engine.u_buffer.u_macro``
      - MY
-     - 68.148
+     - 68.094
      - 2.160
    * - ``u_loop_engine_1.u_context.u_macro``
      - R0
@@ -95,15 +98,15 @@ leave the core.
      - 2.160
    * - ``g_lane[3].u_lane.u_buffer.u_macro``
      - MY
-     - 104.922
+     - 104.976
      - 2.160
    * - ``g_lane[4].u_lane.u_buffer.u_macro``
      - R0
-     - 133.326
+     - 133.434
      - 2.160
    * - ``g_lane[5].u_lane.u_buffer.u_macro``
      - MY
-     - 141.696
+     - 141.858
      - 2.160
 
 A macro joins its kind by its instance path (``*pair_engine*``,
@@ -231,9 +234,12 @@ Feed points
 
 The chip's grid lands on each M9 strap of the block every 21.6 um, so each
 net is fed on a lattice of 10.8 x 21.6 um. The power grid stage writes these
-points (``feed_VDD.csv``, ``feed_VSS.csv``) for the drop analysis. The
-block is never fed along the whole length of its straps, which would hide
-the drop.
+points (``feed_VDD.csv``, ``feed_VSS.csv``) for the drop analysis, and
+``scripts/feed_points.py`` copies them into the power sources of
+``signoff/desync.toml`` (108 on ``VDD`` and 114 on ``VSS``). ``make
+feed-points`` fails when the two differ, for example after the outline has
+moved. The block is never fed along the whole length of its straps, which
+would hide the drop.
 
 We chose the pitch from a drop estimate on the placed design
 (``flow/ir_estimate.tcl``): vectorless power at an input activity of 0.2,
@@ -300,9 +306,14 @@ After global placement the flops are stitched into 16 chains by location.
 - ``scan_out`` was tied low in the RTL. Stitching connects the port to the
   last flop and removes the tie's buffer.
 - Repair buffers that placement put on ``scan_en`` are removed, and the
-  net is rebuilt as a tree by location: clusters of at most 32 loads, each
-  with a ``BUFx4f`` at its centre, level by level (1,024 and then 32
-  buffers at 21,934 flops). The tree is marked so that repair keeps it.
+  net is rebuilt as a tree by location. The two lower levels are clusters
+  of at most 32 loads, each with a ``BUFx4f`` at its centre (1,024 and then
+  32 buffers at 21,934 flops). Above them ``BUFx12f`` drive clusters of at
+  most four (8, 2 and then 1 buffer), and one more ``BUFx12f`` at the port
+  drives the top. Every flop is therefore six buffers from the port, and no
+  net of the tree spans the die. The first tree stopped at the 32 buffers,
+  which the port drove across the die with 0.94 ns of slew at SS. The tree
+  is marked so that repair keeps it.
 
 .. list-table:: Chains at 6 groups
    :header-rows: 1
@@ -336,18 +347,21 @@ Placement
 Placement times mode ``func`` at SS with its constraints, 5% derates on
 cells and nets (10% on the macros, which have a typical view only), the
 constraints' uncertainty and ideal clocks. Global placement is timing
-driven at a target density of 0.72. Detailed placement then repairs slew
-and load, repairs setup without rebuilding logic (so the netlist stays
-close to synthesis for the equivalence proof), legalizes and improves the
-placement. SLVT cells are held back from repair because of their share
-limit.
+driven at a target density of 0.72. Detailed placement first puts a
+``BUFx2`` on every input and output port that reaches logic (435 at 6
+groups). ``test_mode`` is held by case analysis in both modes, which the
+port buffering step passes over, so it gets its buffer by hand, and
+``scan_en`` has the top of its tree. Placement then repairs slew and load,
+repairs setup without rebuilding logic (so the netlist stays close to
+synthesis for the equivalence proof), legalizes and improves the placement.
+SLVT cells are held back from repair because of their share limit.
 
 Each stage saves its own database under ``build/desync``: ``floorplan``,
 ``pdn``, ``scan_swap``, ``global_place``, ``scan_stitch`` and ``place``,
 with a netlist after each stage that changes it, and ``place/desync.def``
 for the early sign-off run.
 
-.. list-table:: Placed results (``make place``, 8 threads, 32 s)
+.. list-table:: Placed results (``make place``, 8 threads, 25 s)
    :header-rows: 1
 
    * - Clock
@@ -356,36 +370,37 @@ for the early sign-off run.
      - Total negative slack (ps)
    * - ``clk``
      - 709
-     - 49.5
+     - 63.6
      - 0
    * - ``clk_d2``
      - 1,418
-     - 334.3
+     - 308.3
      - 0
    * - ``clk_d4``
      - 2,836
-     - 297.3
+     - 264.2
      - 0
    * - ``vclk_d4``
      - 2,836
-     - 1,202.9
+     - 1,190.6
      - 0
    * - ``pclk``
      - 10,000
-     - 2,560.5
+     - 2,503.2
      - 0
 
-- Utilization: 63.00% at the floorplan, 70.95% placed (71.4% with taps).
-  The scan flops, the scan enable tree and repair added 2,030 um2.
-- Global placement ended at an overflow of 0.099. The routability check
-  found the design routable, with its tightest gcell at 128% of easy
+- Utilization: 63.00% at the floorplan, 71.1% placed (71.6% with taps).
+  The scan flops, the scan enable tree, the port buffers and repair added
+  2,077 um2.
+- Global placement ended at an overflow of 0.100. The routability check
+  found the design routable, with its tightest gcell at 133% of easy
   capacity and no part of the die over 100%.
 - The early sign-off run on ``place/desync.def`` passed lock, placement
   (taps), exceptions, constrained and sdc.
 
 The thinnest paths are all in ``odu4_stage`` on ``clk``: the saturating
-error counters of each group (``crc_count``, 49.5 ps, and ``range_count``,
-57.6 ps) and the GMP accumulator (``accumulator``, 62.6 ps). They have
+error counters of each group (``crc_count``, 63.6 ps) and the GMP
+accumulator (``accumulator``, 69.4 ps). They have
 to keep their margin through the clock tree and extraction, so they are
 the first for the RTL to shorten, by registering the count enable ahead of
 the increment, if routed timing falls short.
@@ -402,7 +417,8 @@ list, ``flow/config.tcl`` and the locked limits, and fails on:
 - a macro that is not R0 or MY, not fixed, not flush with the north or
   south core edge, off the manufacturing or site grid, or out of kind order;
 - a pin channel under 20 um, a pin edge facing a macro's back, or backs of
-  a pair's neighbours that do not abut;
+  neighbouring pairs that stand other than the slot's rounding apart
+  (64 nm);
 - a cell in a macro halo, or farther than 30 um from a tap along one of its
   wells;
 - a pin that is unplaced, on the wrong edge or layer, or ``clk`` and
@@ -417,5 +433,35 @@ list, ``flow/config.tcl`` and the locked limits, and fails on:
 It traces clocks and chains from the DEF's connections alone. Its
 ``--self-test`` spoils copies of its inputs (one macro turned by 90
 degrees, ``clk`` moved to the east edge, the taps removed, signal layers up
-to M8) and passes only if the real design passes and every spoiled copy
-fails.
+to M8, a macro slot planned without the back spacing) and passes only if
+the real design passes and every spoiled copy fails.
+
+Routed layout check
+-------------------
+
+The routing and finish stages each write ``summary.tsv`` beside their
+database, one item a line under the names that sign-off uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Passes at
+   * - ``routing``
+     - ``rules`` or ``rules/RULE/LAYER`` (router markers)
+     - 0
+   * - ``routing``
+     - ``wiring`` (faults of the wiring check)
+     - 0
+   * - ``routing``
+     - ``unrouted`` (signal nets without wire)
+     - 0
+   * - ``slack``
+     - ``setup/func/SS``, ``hold/func/SS``, ``hold/func/FF`` (ps)
+     - 0 or more
+
+``make flow-check`` (``scripts/check_flow_summary.py``) fails on an item
+that misses unless a row of ``signoff/pending`` lists it, for example
+``desync:routing:rules/Metal*``. CI runs it on every landing after the
+final stage.
