@@ -435,7 +435,12 @@ package desync_tb_pkg;
     int unsigned lane_minimum [MAX_CHANNELS];
     longint lane_words [MAX_CHANNELS];
     longint lane_resyncs [MAX_GROUPS];
-    bit lane_overflows [MAX_CHANNELS];    // words are dropped for a full buffer, so each is one overflow
+    bit lane_overflows [MAX_CHANNELS];
+    bit nco_measuring = 1'b0;             // counts half-words against each channel's frequency word
+    real nco_expected [MAX_CHANNELS];
+    int nco_count [MAX_CHANNELS];
+    longint nco_word [MAX_CHANNELS];      // the word the channel's NCO runs on
+    int cm_force [MAX_CHANNELS];          // Cm sent in every JC of the channel, 0 for none    // words are dropped for a full buffer, so each is one overflow
     int lane_dropped [MAX_GROUPS];        // 64-bit words seen missing in the overflow phase
     longint lane_total = 0;
     longint quiet_from = NEVER;
@@ -528,6 +533,7 @@ package desync_tb_pkg;
       en_value[c] = value;
       en_changed[c] = stamp;
       if (!value) begin
+        nco_word[c] = F0;
         for (int index = 0; index < pending_counts[c].size(); index++) pending_counts[c][index].optional = 1'b1;
         disable_position[c] = stream_position[c];
         if (lane_state[c] == LANE_SYNCED || lane_state[c] == LANE_DROPS) begin
@@ -608,6 +614,7 @@ package desync_tb_pkg;
       for (int c = 0; c < channels; c++) begin
         pending_counts[c].delete();
         loop_valid[c] = 1'b0;
+        nco_word[c] = F0;
         lane_state[c] = LANE_RESTART;
         lane_restart_edge[c] = moment;
         multiframe_starts[c].delete();
@@ -664,6 +671,7 @@ package desync_tb_pkg;
         trace = trace_queue[c].pop_front();
         return trace_rows[trace].cm;
       end
+      if (cm_force[c] != 0) return cm_force[c];
       k = c % 8;
       sigma_accumulator[c] += 15168 * 16 + 2 * k - 7;
       cm = sigma_accumulator[c] / 16;
@@ -1182,6 +1190,7 @@ package desync_tb_pkg;
               matched = 1;
               if (!loop_valid[c]) frequency_initial++;
               loop_states[c] = state;
+              nco_word[c] = word;
               loop_valid[c] = 1'b1;
               if (entry.trace >= 0) begin
                 row = trace_rows[entry.trace];
@@ -1303,6 +1312,7 @@ package desync_tb_pkg;
       int unsigned last;
       c = 8 * g + k;
       lane_total++;
+      nco_count[c]++;
       if (moment >= lane_window_from && moment <= lane_window_until) lane_window_words++;
       if (!en_value[c] && moment - en_changed[c] > enable_window) begin
         fail($sformatf("lane %0d sent channel %0d, which is disabled", g, c));
@@ -1402,6 +1412,9 @@ package desync_tb_pkg;
       clk_d4_edge = ((moment - line_a - 7) % 4) == 0;
       if (changed && !clk_d4_edge) fail($sformatf("east outputs changed after clk edge A+%0d, not on a clk_d4 edge", moment - line_a));
       if (!clk_d4_edge) return;
+      if (nco_measuring) begin
+        for (int c = 0; c < channels; c++) nco_expected[c] += real'(nco_word[c]) / 4294967296.0;
+      end
       if ($isunknown(lane_valid) || $isunknown(freq_valid)) begin
         fail("lane_valid or freq_valid unknown after reset");
         return;
@@ -1857,17 +1870,17 @@ module desync_tb;
       @(negedge pclk);
       penable = 1'b1;
       waits = 0;
-      while (pready !== 1'b1 && waits <= 6) begin
+      while (pready !== 1'b1 && waits <= 6 && presetn) begin
         waits++;
         @(negedge pclk);
       end
-      if (waits > 6) bench.fail($sformatf("APB transfer to %03h got no pready", request_address));
-      else if (waits > 0) bench.fail($sformatf("APB transfer to %03h took %0d wait states", request_address, waits));
+      if (presetn && waits > 6) bench.fail($sformatf("APB transfer to %03h got no pready", request_address));
+      else if (presetn && waits > 0) bench.fail($sformatf("APB transfer to %03h took %0d wait states", request_address, waits));
       response_data = prdata;
       response_error = pslverr;
       apb_sample_edge = cyc;
-      if (request_check) bench.register_access(request_address, request_write, request_data, response_data, response_error, cyc);
       @(posedge pclk);
+      if (presetn && request_check) bench.register_access(request_address, request_write, request_data, response_data, response_error, apb_sample_edge);
       #1.0;
       psel = 1'b0;
       penable = 1'b0;
@@ -2242,8 +2255,10 @@ module desync_tb;
     int phase;
     int earlier_failures;
     real delay [8];
+    int omfi [8];
     loop_settings_t settings;
     delay = '{0.05, 0.17, 0.29, 0.41, 0.53, 0.67, 0.79, 0.91};
+    omfi = '{0, 1, 79, 2, 40, 78, 66, 67};
     plan_groups(7, 1'b1);
     configure('1);
     earlier_failures = bench.failures;
@@ -2263,13 +2278,26 @@ module desync_tb;
       bench.reset_start = start;
       bench.reset_length = 32;
       bench.framer_start_edge = start + 32 + 32;
-      bench.framer_start_omfi = 67;
+      bench.framer_start_omfi = omfi[pulse];
       wait_until(start - 8);
       apb_reset(4);
       reg_read(12'h020, data);
       reg_read(12'h014, data);
-      wait_us(1.6);
-      reg_read(12'h030, data);
+      check_lock_timing($sformatf("pulse %0d from OMFI %0d", pulse, omfi[pulse]), 2);
+      reg_read(12'h010, data);
+    end
+
+    // presetn falling in the setup phase, then in the access phase, of a write
+    for (int phase_of_write = 0; phase_of_write < 2; phase_of_write++) begin
+      fork
+        reg_write(12'h020, 32'h0055_0011);
+        begin
+          wait (request_pending);
+          if (phase_of_write == 1) wait (psel);
+          apb_reset(4);
+        end
+      join
+      reg_read(12'h020, data);
       reg_read(12'h010, data);
     end
     bench.note($sformatf("CHECK reset_both pulses: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
@@ -2349,9 +2377,10 @@ module desync_tb;
     check_registers("after JC errors");
     bench.note($sformatf("CHECK JC CRC and range errors: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
 
-    // loss of ODU4 multiframe by a wrong OMFI, then by an early frame start
-    bench.inject_omfi_error = 1'b1;
-    while (bench.inject_omfi_error) #(100.0);
+    // loss of ODU4 multiframe by an early frame start while every tributary
+    // extracts, then by a wrong OMFI after the lock returns
+    bench.inject_early_sof = 1300;
+    while (bench.inject_early_sof != 0) #(100.0);
     lom_edge = cyc;
     bench.quiet_from = lom_edge + 4 * bench.cycles_per_us;
     bench.quiet_until = NEVER;
@@ -2361,8 +2390,8 @@ module desync_tb;
     while (!bench.lock4) #(200.0);
     wait_us(1.5);
     reg_read(12'h030, data);
-    bench.inject_early_sof = 1300;
-    while (bench.inject_early_sof != 0) #(100.0);
+    bench.inject_omfi_error = 1'b1;
+    while (bench.inject_omfi_error) #(100.0);
     wait_us(1.5);
     reg_read(12'h030, data);
     wait_until(lom_edge + 8 * bench.cycles_per_us);
@@ -2470,25 +2499,67 @@ module desync_tb;
     bench.note($sformatf("CHECK residue: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
+  // With LANE_CFG SHIFT 0 the fill adds next to nothing, so a channel that
+  // always has data sends its frequency word / 2^32 half-words per cycle.
+  // Cm 15,232 and 15,104 with kp 0 move the word 0.42% from F0, so every lane
+  // that carries such a channel shows whether its NCOs follow the words.
+  task automatic nco_window_begin();
+    bench.nco_measuring = 1'b1;
+    for (int c = 0; c < MAX_CHANNELS; c++) begin
+      bench.nco_expected[c] = 0.0;
+      bench.nco_count[c] = 0;
+    end
+  endtask
+
+  task automatic nco_window_end();
+    int checked;
+    real deviation;
+    real largest;
+    bench.nco_measuring = 1'b0;
+    checked = 0;
+    largest = 0.0;
+    for (int c = 0; c < bench.channels; c++) begin
+      if (bench.lane_state[c] != LANE_SYNCED || bench.nco_count[c] < 1000) continue;
+      checked++;
+      deviation = real'(bench.nco_count[c]) - bench.nco_expected[c];
+      if (deviation < 0.0) deviation = -deviation;
+      if (deviation > largest) largest = deviation;
+      if (deviation > 4.0) bench.fail($sformatf("channel %0d sent %0d half-words where its frequency words give %0.1f", c, bench.nco_count[c], bench.nco_expected[c]));
+    end
+    if (checked < 2) bench.fail("NCO window: too few channels sent throughout");
+    bench.note($sformatf("CHECK NCO rate: %0d channels within %0.1f half-words of their frequency words", checked, largest));
+  endtask
+
   // the reframed groups take their first count in frame 3, lose it at
   // frame 4 and must take frame 12 again, whose JC is ODU0 7's
   task automatic test_offsets();
     int earlier_failures;
     int last;
+    loop_settings_t settings;
     plan_groups(7, 1'b1);
     last = bench.groups - 1;
     bench.plan_mfas[1] = bench.mfas_for(6);
     bench.plan_mfas[last] = bench.mfas_for(6);
-    configure('1);
+    settings = decode_loop(LOOP_RESET);
+    settings.kp = 0;
+    for (int g = 0; g < bench.groups; g++) begin
+      if (g != 1 && g != last) bench.cm_force[8 * g + 7] = g % 2 == 0 ? 15232 : 15104;
+    end
+    configure('1, encode_loop(settings));
+    reg_write(12'h024, 32'h0018_0018);
     earlier_failures = bench.failures;
     wait_frame(4, 1, 1);
     bench.source_reframe[1] = 3;
     wait_frame(4, last, last);
     bench.source_reframe[last] = 2501;
+    wait_frame(5);
+    wait_us(4.0);
+    nco_window_begin();
     wait_frame(6, 1, 1);
     wait_us(2.0);
     check_registers("during the reframe");
     wait_frame(10);
+    nco_window_end();
     wait_us(2.0);
     check_registers("after the reframe");
     wait_frame(14, 1, 1);
