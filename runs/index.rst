@@ -61,3 +61,21 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0
      - 15,651
      - 003_first_route.rst
+   * - route-3
+     - final
+     - +60.7 (clk)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 15,676
+     - 004_routed_clean.rst
+   * - route-3 sign-off
+     - final, sign-off timing
+     - +65.7
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - 15,676
+     - 004_routed_clean.rst
