@@ -1,6 +1,6 @@
+// Self-checking testbench of the ODU4-to-ODU0 demapper and desynchronizer.
 `timescale 1ns/1ps
 
-// Self-checking testbench of the ODU4-to-ODU0 demapper and desynchronizer.
 package desync_tb_pkg;
 
   // LOOP ARITHMETIC
@@ -126,7 +126,6 @@ package desync_tb_pkg;
             stream_byte(channel, position + 2), stream_byte(channel, position + 3)};
   endfunction
 
-
   // BENCH CONSTANTS
 
   localparam int MAX_GROUPS = 10;
@@ -241,7 +240,6 @@ package desync_tb_pkg;
     int groups = MAX_GROUPS;       // from PARAM
     int channels = MAX_CHANNELS;
 
-
     // RUN CONTROL
     string test_name = "workload";
     string trace_folder = "tests/cases";
@@ -353,7 +351,7 @@ package desync_tb_pkg;
     int lane_byte [MAX_GROUPS];
     bit entity_data [MAX_GROUPS];
 
-    // line's view of the ODU4 frame, as the specification defines it
+    // the line's view of the ODU4 frame
     bit lock4;
     bit seen_sof;
     int words_since_sof;
@@ -435,12 +433,12 @@ package desync_tb_pkg;
     int unsigned lane_minimum [MAX_CHANNELS];
     longint lane_words [MAX_CHANNELS];
     longint lane_resyncs [MAX_GROUPS];
-    bit lane_overflows [MAX_CHANNELS];
+    bit lane_overflows [MAX_CHANNELS];    // words are dropped for a full buffer, so each is one overflow
     bit nco_measuring = 1'b0;             // counts half-words against each channel's frequency word
     real nco_expected [MAX_CHANNELS];
     int nco_count [MAX_CHANNELS];
     longint nco_word [MAX_CHANNELS];      // the word the channel's NCO runs on
-    int cm_force [MAX_CHANNELS];          // Cm sent in every JC of the channel, 0 for none    // words are dropped for a full buffer, so each is one overflow
+    int cm_force [MAX_CHANNELS];          // Cm sent in every JC of the channel, 0 for none
     int lane_dropped [MAX_GROUPS];        // 64-bit words seen missing in the overflow phase
     longint lane_total = 0;
     longint quiet_from = NEVER;
@@ -453,9 +451,7 @@ package desync_tb_pkg;
     longint trace_compared = 0;
     longint trace_skipped = 0;
 
-    // ---------------------------------------------------------------------
     // STATUS FIELDS
-    // ---------------------------------------------------------------------
 
     function void set_field(int id, int low, int high, longint stamp);
       field_entry_t entry;
@@ -523,9 +519,7 @@ package desync_tb_pkg;
       if (!field_accepts(id, value, maximum, now)) fail($sformatf("%s reads %0d, expected %s", name, value, field_text(id)));
     endfunction
 
-    // ---------------------------------------------------------------------
     // LINE CONFIGURATION
-    // ---------------------------------------------------------------------
 
     function void enable_change(int c, bit value, longint stamp);
       if (en_value[c] == value) return;
@@ -575,9 +569,7 @@ package desync_tb_pkg;
       end
     endfunction
 
-    // ---------------------------------------------------------------------
     // LINE RESET
-    // ---------------------------------------------------------------------
 
     function void line_reset_begin(longint moment);
       framer_on = 1'b0;
@@ -631,9 +623,7 @@ package desync_tb_pkg;
       set_exact(F_OUT_OF_RESET, 1, moment);
     endfunction
 
-    // ---------------------------------------------------------------------
     // ODU2 SOURCES
-    // ---------------------------------------------------------------------
 
     function void record_multiframe_start(int c, longint moment);
       multiframe_start_t start;
@@ -856,9 +846,7 @@ package desync_tb_pkg;
       return value;
     endfunction
 
-    // ---------------------------------------------------------------------
     // ODU4 FRAMER
-    // ---------------------------------------------------------------------
 
     function void framer_begin();
       framer_on = 1'b1;
@@ -1120,9 +1108,7 @@ package desync_tb_pkg;
       end
     endfunction
 
-    // ---------------------------------------------------------------------
     // FREQUENCY CHECKER
-    // ---------------------------------------------------------------------
 
     function void residue_candidates(int g, longint earliest, longint latest, ref int values [$]);
       change_t change;
@@ -1277,9 +1263,7 @@ package desync_tb_pkg;
       end
     endfunction
 
-    // ---------------------------------------------------------------------
     // LANE CHECKER
-    // ---------------------------------------------------------------------
 
     function void lane_accept(int c, int unsigned position, longint moment);
       for (int index = 0; index < multiframe_starts[c].size(); index++) begin
@@ -1373,9 +1357,7 @@ package desync_tb_pkg;
       fail($sformatf("lane %0d channel %0d sent %08h, which is nowhere in its stream", g, c, data));
     endfunction
 
-    // ---------------------------------------------------------------------
     // LINE OUTPUTS
-    // ---------------------------------------------------------------------
 
     logic [32*MAX_GROUPS-1:0] previous_lane_data;
     logic [3*MAX_GROUPS-1:0] previous_lane_chan;
@@ -1554,10 +1536,10 @@ package desync_tb_pkg;
                      lane_total, channels_with_data, frequency_total, channels_with_words, frequency_initial, frequency_ambiguous, register_accesses));
     endfunction
 
-    function void final_sweep(longint cyc);
+    function void final_sweep(longint clk_edges);
       for (int c = 0; c < channels; c++) begin
         for (int index = 0; index < pending_counts[c].size(); index++) begin
-          if (!pending_counts[c][index].optional && cyc - pending_counts[c][index].sent > count_latency)
+          if (!pending_counts[c][index].optional && clk_edges - pending_counts[c][index].sent > count_latency)
             fail($sformatf("no frequency word for channel %0d's count sent at %0.3f us", c, edge_us(pending_counts[c][index].sent)));
         end
       end
@@ -1726,7 +1708,6 @@ module desync_tb;
 
   desync_bench bench = new();
 
-
   // PORTS
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -1783,8 +1764,8 @@ module desync_tb;
   );
 
   // CLOCKS
-  longint cyc = 0;    // rising clk edges so far
-  longint pcyc = 0;   // rising pclk edges so far
+  longint clk_edges = 0;    // rising clk edges so far
+  longint pclk_edges = 0;   // rising pclk edges so far
 
   initial begin
     real high_ns;
@@ -1813,25 +1794,23 @@ module desync_tb;
     end
   end
 
-  always @(posedge clk) cyc <= cyc + 1;
-  always @(posedge pclk) pcyc <= pcyc + 1;
+  always @(posedge clk) clk_edges <= clk_edges + 1;
+  always @(posedge pclk) pclk_edges <= pclk_edges + 1;
 
   always @(negedge clk) begin
     longint next;
     if (!bench.run_finished) begin
-      next = cyc + 1;
-      bench.sample_outputs(cyc, lane_data, lane_chan, lane_valid, freq_chan, freq_word, freq_valid);
+      next = clk_edges + 1;
+      bench.sample_outputs(clk_edges, lane_data, lane_chan, lane_valid, freq_chan, freq_word, freq_valid);
       if (next == bench.reset_start && next > 1) bench.line_reset_begin(next);
       rst_n = !(next >= bench.reset_start && next < bench.reset_start + bench.reset_length);
       if (next == bench.reset_start + bench.reset_length) bench.line_reset_end(next);
       bench.drive_odu4(next, odu4_data, odu4_valid, odu4_sof);
-      if ((cyc & 1023) == 0) bench.sweep_counts(cyc);
+      if ((clk_edges & 1023) == 0) bench.sweep_counts(clk_edges);
     end
   end
 
-  // ---------------------------------------------------------------------
   // APB
-  // ---------------------------------------------------------------------
 
   longint apb_sample_edge;    // clk edge at which the last transfer's response was taken
   logic [31:0] last_read_data = '0;
@@ -1839,11 +1818,11 @@ module desync_tb;
 
   // prdata changes only when a read's setup phase loads it, or in reset
   always @(negedge pclk) begin
-    if (presetn && pcyc > bench.preset_rise_pedge + 1 && prdata !== last_read_data && !last_setup_read)
+    if (presetn && pclk_edges > bench.preset_rise_pedge + 1 && prdata !== last_read_data && !last_setup_read)
       bench.fail("prdata changed without a read");
     last_read_data = prdata;
     last_setup_read = psel && !penable && !pwrite;
-    if (pcyc >= bench.preset_fall_pedge && pcyc <= bench.preset_rise_pedge + 1 && pcyc > 0)
+    if (pclk_edges >= bench.preset_fall_pedge && pclk_edges <= bench.preset_rise_pedge + 1 && pclk_edges > 0)
       if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0) bench.fail("pready, pslverr or prdata not low during the APB reset");
   end
 
@@ -1878,7 +1857,7 @@ module desync_tb;
       else if (presetn && waits > 0) bench.fail($sformatf("APB transfer to %03h took %0d wait states", request_address, waits));
       response_data = prdata;
       response_error = pslverr;
-      apb_sample_edge = cyc;
+      apb_sample_edge = clk_edges;
       @(posedge pclk);
       if (presetn && request_check) bench.register_access(request_address, request_write, request_data, response_data, response_error, apb_sample_edge);
       #1.0;
@@ -1912,9 +1891,6 @@ module desync_tb;
     apb_transfer(address, 1'b0, 32'h0, data, error, 1'b1);
   endtask
 
-
-  // reads a register and checks every field the bench can predict
-
   task automatic check_registers(string label);
     logic [31:0] data;
     int earlier_failures;
@@ -1936,27 +1912,24 @@ module desync_tb;
     bench.note($sformatf("CHECK registers %s: %0s", label, bench.failures == earlier_failures ? "as modelled" : "mismatch"));
   endtask
 
-  // presetn low for this many pclk edges, then the first transfer at P+2
   // presetn low for this many pclk edges; the next transfer's setup is at P+2
   task automatic apb_reset(int edges);
     @(negedge pclk);
     presetn = 1'b0;
-    bench.apb_reset_begin(pcyc + 1);
+    bench.apb_reset_begin(pclk_edges + 1);
     repeat (edges) @(negedge pclk);
     presetn = 1'b1;
-    bench.apb_reset_end(pcyc + 1, cyc);
+    bench.apb_reset_end(pclk_edges + 1, clk_edges);
     @(negedge pclk);
   endtask
 
-  // ---------------------------------------------------------------------
   // TEST STEPS
-  // ---------------------------------------------------------------------
 
   task automatic wait_edges(longint count);
     longint target;
-    target = cyc + count;
+    target = clk_edges + count;
     if (count > 16) #(real'(count - 8) * bench.clk_period_ns);
-    while (cyc < target) @(posedge clk);
+    while (clk_edges < target) @(posedge clk);
   endtask
 
   task automatic wait_us(real us);
@@ -1964,7 +1937,7 @@ module desync_tb;
   endtask
 
   task automatic wait_until(longint moment);
-    if (moment > cyc) wait_edges(moment - cyc);
+    if (moment > clk_edges) wait_edges(moment - clk_edges);
   endtask
 
   // waits until every source of the groups has begun the frame
@@ -1987,7 +1960,7 @@ module desync_tb;
     repeat (4) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
-    bench.preset_rise_pedge = pcyc + 1;
+    bench.preset_rise_pedge = pclk_edges + 1;
     @(negedge pclk);
     reg_read(12'h000, data);
     apb_transfer(12'h004, 1'b0, 32'h0, data, error);
@@ -2030,7 +2003,7 @@ module desync_tb;
     int earlier_failures;
     earlier_failures = bench.failures;
     lock_edge = NEVER;
-    while (cyc < lock_edge + 2 * bench.cycles_per_us && cyc < bench.reset_start + 10 * bench.cycles_per_us) begin
+    while (clk_edges < lock_edge + 2 * bench.cycles_per_us && clk_edges < bench.reset_start + 10 * bench.cycles_per_us) begin
       apb_transfer(12'h030, 1'b0, 32'h0, data, error);
       read_edges.push_back(apb_sample_edge);
       read_locks.push_back(data[1]);
@@ -2052,9 +2025,7 @@ module desync_tb;
                          bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
-  // ---------------------------------------------------------------------
   // TESTS
-  // ---------------------------------------------------------------------
 
   task automatic test_workload();
     logic [31:0] data;
@@ -2085,7 +2056,7 @@ module desync_tb;
       apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
       if (data[31:16] != underflows[g]) bench.fail($sformatf("lane %0d underflows grew from %0d to %0d while every channel sent", g, underflows[g], data[31:16]));
     end
-    bench.final_sweep(cyc);
+    bench.final_sweep(clk_edges);
     for (int c = 0; c < bench.channels; c++) begin
       if (bench.lane_words[c] == 0) bench.fail($sformatf("channel %0d delivered no data", c));
       if (bench.frequency_words[c] == 0) bench.fail($sformatf("channel %0d had no frequency word", c));
@@ -2181,7 +2152,7 @@ module desync_tb;
 
     // rst_n alone, words from A+31: the frame at A+31 must be ignored
     earlier_failures = bench.failures;
-    start = cyc + 50;
+    start = clk_edges + 50;
     line_reset(start, 32, 31);
     reg_read(12'h010, data);
     reg_read(12'h020, data);
@@ -2189,7 +2160,7 @@ module desync_tb;
     check_lock_timing("word at A+31 ignored", 3);
 
     // rst_n alone again, a frame from A+32
-    start = cyc + 50;
+    start = clk_edges + 50;
     line_reset(start, 32, 32);
     check_lock_timing("word at A+32 taken", 2);
     check_registers("after the line reset");
@@ -2198,7 +2169,7 @@ module desync_tb;
     wait_frame(5);
     wait_us(4.0);
     check_registers("after traffic resumed");
-    bench.final_sweep(cyc);
+    bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK reset_line: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
@@ -2220,11 +2191,11 @@ module desync_tb;
     earlier_failures = bench.failures;
 
     // presetn alone, mid-traffic, first transfer at P+2
-    bench.lane_window_from = cyc;
+    bench.lane_window_from = clk_edges;
     bench.lane_window_words = 0;
-    fall_edge = cyc;
+    fall_edge = clk_edges;
     apb_reset(4);
-    rise_edge = cyc;
+    rise_edge = clk_edges;
     reg_read(12'h010, data);
     bench.lane_window_until = rise_edge + 20;
     if (bench.lane_window_words == 0) bench.fail("lanes stopped during the APB reset");
@@ -2233,7 +2204,7 @@ module desync_tb;
     reg_read(12'h000, data);
     bench.quiet_from = rise_edge + bench.enable_window;
     wait_us(3.0);
-    bench.quiet_until = cyc;
+    bench.quiet_until = clk_edges;
     check_registers("after the APB reset");
 
     // enabled again: data resumes at a later word, loop from the initial state
@@ -2244,7 +2215,7 @@ module desync_tb;
     wait_frame(8);
     wait_us(4.0);
     check_registers("after enabling again");
-    bench.final_sweep(cyc);
+    bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK reset_apb: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
@@ -2273,7 +2244,7 @@ module desync_tb;
 
       // both resets at their minimum, starting on each phase of clk_d4
       phase = pulse % 4;
-      start = cyc + 40;
+      start = clk_edges + 40;
       while (((start - bench.line_a - 7) % 4 + 4) % 4 != phase) start++;
       bench.reset_start = start;
       bench.reset_length = 32;
@@ -2314,7 +2285,7 @@ module desync_tb;
     wait_frame(5);
     wait_us(4.0);
     check_registers("after traffic");
-    bench.final_sweep(cyc);
+    bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK reset_both: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
@@ -2348,22 +2319,22 @@ module desync_tb;
         bench.lane_overflows[c] = 1'b1;
       end
     end
-    for (int g = 0; g < bench.groups; g++) bench.set_field(F_OVERFLOW + g, 0, UNKNOWN, cyc);
+    for (int g = 0; g < bench.groups; g++) bench.set_field(F_OVERFLOW + g, 0, UNKNOWN, clk_edges);
     reg_write(12'h024, 32'h0010_143F);
     wait_us(14.0);
     for (int g = 0; g < bench.groups; g++) begin
-      bench.set_field(F_OVERFLOW + g, 1, UNKNOWN, cyc);
-      bench.set_field(F_UNDERFLOW + g, 0, UNKNOWN, cyc);
+      bench.set_field(F_OVERFLOW + g, 1, UNKNOWN, clk_edges);
+      bench.set_field(F_UNDERFLOW + g, 0, UNKNOWN, clk_edges);
     end
     for (int g = 0; g < bench.groups; g++) reg_read(12'h0C0 + 12'(4 * g), data);
 
     // buffer underflow: a fill target of zero speeds every NCO up
     reg_write(12'h024, 32'h0010_1800);
-    for (int c = 0; c < bench.channels; c++) if (bench.lane_state[c] == LANE_DROPS) bench.lane_drop_until[c] = cyc + bench.enable_window;
+    for (int c = 0; c < bench.channels; c++) if (bench.lane_state[c] == LANE_DROPS) bench.lane_drop_until[c] = clk_edges + bench.enable_window;
     wait_us(10.0);
     for (int g = 0; g < bench.groups; g++) begin
-      bench.set_field(F_UNDERFLOW + g, 1, UNKNOWN, cyc);
-      bench.set_exact(F_OVERFLOW + g, bench.lane_dropped[g], cyc - 2 * bench.status_age);
+      bench.set_field(F_UNDERFLOW + g, 1, UNKNOWN, clk_edges);
+      bench.set_exact(F_OVERFLOW + g, bench.lane_dropped[g], clk_edges - 2 * bench.status_age);
       if (bench.lane_dropped[g] == 0) bench.fail($sformatf("lane %0d dropped no word in overflow", g));
     end
     for (int c = 0; c < MAX_CHANNELS; c++) bench.lane_overflows[c] = 1'b0;
@@ -2381,10 +2352,10 @@ module desync_tb;
     // extracts, then by a wrong OMFI after the lock returns
     bench.inject_early_sof = 1300;
     while (bench.inject_early_sof != 0) #(100.0);
-    lom_edge = cyc;
+    lom_edge = clk_edges;
     bench.quiet_from = lom_edge + 4 * bench.cycles_per_us;
     bench.quiet_until = NEVER;
-    for (int g = 0; g < bench.groups; g++) bench.set_field(F_UNDERFLOW + g, 0, UNKNOWN, cyc);
+    for (int g = 0; g < bench.groups; g++) bench.set_field(F_UNDERFLOW + g, 0, UNKNOWN, clk_edges);
     wait_us(1.5);
     reg_read(12'h030, data);
     while (!bench.lock4) #(200.0);
@@ -2397,7 +2368,7 @@ module desync_tb;
     wait_until(lom_edge + 8 * bench.cycles_per_us);
     check_registers("after losses of multiframe");
     if (bench.lom_count != 2) bench.fail($sformatf("bench: %0d losses of multiframe instead of two", bench.lom_count));
-    bench.final_sweep(cyc);
+    bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK errors: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
@@ -2439,7 +2410,7 @@ module desync_tb;
     wait_frame(12);
     wait_us(9.0);
     check_registers("after enables");
-    bench.final_sweep(cyc);
+    bench.final_sweep(clk_edges);
     if (bench.frequency_words[17] != 0) bench.fail("channel 17 sent a frequency word for a count taken while disabled");
     if (bench.frequency_words[8] < 2 || bench.frequency_words[7] < 2) bench.fail("no update of channels 7 and 8 after they were enabled again");
     bench.note($sformatf("CHECK enables: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
@@ -2495,7 +2466,7 @@ module desync_tb;
     reg_read(12'h034, data);
     if (data[11:0] != 12'h7FF) bench.fail($sformatf("RESIDUE reads %03h, expected the saturated 7FF", data[11:0]));
     check_registers("after residue changes");
-    bench.final_sweep(cyc);
+    bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK residue: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
@@ -2566,12 +2537,12 @@ module desync_tb;
     wait_frame(14, last, last);
     wait_us(3.0);
     if (bench.lane_words[8 * 1 + 7] == 0 || bench.lane_words[8 * last + 7] == 0) bench.fail("no data after the reframe");
-    bench.final_sweep(cyc);
+    bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK offsets: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
-  // first updates of the first file on groups 0 to 4, of the second file on
-  // groups 5 to 9, each in an OPU4 multiframe with the file's r4
+  // first updates of the first file on loop engine 0's groups and of the
+  // second file on engine 1's, each in an OPU4 multiframe with the file's r4
   task automatic test_loop_trace();
     int first_row [QUEUE_CHANNELS][2];
     int half;
@@ -2628,16 +2599,14 @@ module desync_tb;
     wait_frame(11, half, bench.groups - 1);
     wait_us(4.0);
     check_registers("after the trace");
-    bench.final_sweep(cyc);
+    bench.final_sweep(clk_edges);
     if (bench.trace_compared == 0) bench.fail("no trace update was reproduced");
     bench.note($sformatf("CHECK burst: up to %0d frequency words within 20 clk_d4 cycles", bench.burst_largest));
     bench.note($sformatf("CHECK loop_trace: %0d updates equal the traces, %0d sent with other residues: %0s", bench.trace_compared, bench.trace_skipped,
                    bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
-  // ---------------------------------------------------------------------
   // MAIN
-  // ---------------------------------------------------------------------
 
   initial begin
     real limit_us;
@@ -2700,6 +2669,5 @@ module desync_tb;
     endcase
     bench.finish_run();
   end
-
 
 endmodule
