@@ -48,10 +48,22 @@
       "tb/desync_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/loop_trace.txt",
+      "tests/cases/loop_trace_settings.txt"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=apb",
+      "+test=reset_line",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=loop_trace",
+      "+test=errors",
+      "+test=enables",
+      "+test=residue",
+      "+test=offsets"
     ]
   },
   "spec": "doc/specification.rst",
