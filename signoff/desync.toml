@@ -4,7 +4,7 @@ design = "design.json"
 # CLOCK RELATIONS
 # The divided clocks come from clock gates on clk and rise with it, and
 # vclk_d4 is clk_d4's phase at the east edge. Every path among them is timed.
-related_clocks = [["clk", "clk_d2", "clk_d4", "vclk_d4"]]
+related_clocks = [["clk", "clk_d2"], ["clk", "clk_d4"], ["clk_d2", "clk_d4"], ["clk", "vclk_d4"], ["clk_d4", "vclk_d4"], ["clk_d2", "vclk_d4"]]
 
 [files]
 synth = "build/desync/synth/desync.v"
@@ -101,6 +101,49 @@ from = ["u_apb_regs.snapshot"]
 to = ["u_apb_regs.status_copy"]
 reason = "snapshot held stable while the acknowledge is high, loaded in pclk on the synchronized acknowledge"
 
+# The crossings below run among clk, clk_d2 and clk_d4, which share one root
+# and one phase. Each is a register to register path with at most a 2:1
+# select, timed by the constraints in one clk period (709 ps), so no
+# synchronizer belongs there. The structure search does not take clk_d4 as
+# related to clk despite related_clocks, so they are listed by name.
+[[crossing]]
+scheme = "other"
+from = ["g_pair[*].u_pair_engine.count_toggle", "g_pair[*].u_pair_engine.count_chan", "g_pair[*].u_pair_engine.count_cm"]
+reason = "ODU0 counts from clk_d2 into the loop engines' holding registers in clk_d4, held until the next count and taken on the toggle, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["g_pair[*].u_pair_engine.odu0_toggle", "g_pair[*].u_pair_engine.odu0_chan", "g_pair[*].u_pair_engine.odu0_word"]
+reason = "ODU0 words from clk_d2 into the lanes in clk_d4, each held two clk_d2 cycles so one clk_d4 edge takes it, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["u_odu4_stage.r2", "u_odu4_stage.r4"]
+reason = "residues from clk into clk_d4, changed once per OPU4 multiframe and captured every clk_d4 cycle, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_gen.rst_clk"]
+reason = "line reset pipelined from clk into clk_d4, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["g_pair[*].u_pair_engine.cm_last", "g_pair[*].u_pair_engine.cm_seen", "g_pair[*].u_pair_engine.crc_count", "g_pair[*].u_pair_engine.g_aligner[*].u_aligner.state", "g_pair[*].u_pair_engine.lof_count", "g_pair[*].u_pair_engine.mframe_lock", "g_pair[*].u_pair_engine.range_count", "u_odu4_stage.g_group[*].crc_count", "u_odu4_stage.g_group[*].range_count", "u_odu4_stage.lock", "u_odu4_stage.odu4_lom_count"]
+to = ["u_apb_regs.snapshot"]
+reason = "status from clk and clk_d2 captured straight into the clk_d4 snapshot register under the snapshot enable, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_lane.lane_valid", "g_lane[*].u_lane.lane_data", "g_lane[*].u_lane.lane_chan", "u_freq_mux.freq_valid", "u_freq_mux.freq_chan", "u_freq_mux.freq_word"]
+to = ["lane_valid", "lane_data", "lane_chan", "freq_valid", "freq_chan", "freq_word"]
+reason = "east outputs launched by clk_d4; their budget counts from the mean clk_d4 arrival, which the constraints express against clk"
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_lane.staging", "g_lane[*].u_lane.lane_chan", "g_lane[*].u_lane.in_chan", "g_lane[*].u_lane.lane_data"]
+to = ["scan_out"]
+reason = "the last flop of a clk_d4 scan chain drives its scan output; the output is used only in mode shift, where every tree runs on clk"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -111,5 +154,5 @@ reason = "scan flops replace plain ones after the floorplan and chains are stitc
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["odu4_data"]
-reason = "with six groups the byte lanes of ODU2 6 to 9 carry no tributary that the block extracts"
+names = ["odu4_data", "paddr[0]", "paddr[1]"]
+reason = "with six groups the byte lanes of ODU2 6 to 9 carry no tributary that the block extracts, and APB addresses are word aligned"
