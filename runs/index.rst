@@ -79,3 +79,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0
      - 15,676
      - 004_routed_clean.rst
+   * - signoff-1
+     - whole sign-off (FAIL)
+     - +66.5
+     - 0
+     - +8.2
+     - n/a
+     - 2,552 (deck)
+     - 15,584
+     - 006_first_signoff.rst
