@@ -130,7 +130,7 @@ $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc
 
 $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).v: $(call stage_db,final)
 
-# The register file has no layout of its own and keeps its LEF pins.
+# The register file has no layout of its own and stays an empty cell.
 $(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py
 	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) \
 	  --tech $(KIT_DIR)/KLayout/asap7.lyt \
@@ -264,7 +264,7 @@ signoff: final gds
 ci:
 	$(MAKE) -C model check BUILD=$(CURDIR)/$(BUILD)/model
 	$(MAKE) -C tests/divider_phase check BUILD=$(CURDIR)/$(BUILD)/divider_phase
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) place
 	$(MAKE) floorplan-check
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --self-test
