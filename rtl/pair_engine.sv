@@ -302,10 +302,17 @@ module pair_engine
         range_count[s] <= 8'd0;
       end
     end else begin
+      // Write each stream's ports at a constant offset. A variable offset is
+      // written out by one netlist writer as a part-select with a negative
+      // base, and simulation then reads stream 1's value as zero.
+      for (int s = 0; s < STREAMS; s++) begin
+        if (jc_accept && jc_stream == 1'(s)) begin
+          count_cm[14*s +: 14] <= jc_cm;
+          count_chan[3*s +: 3] <= jc_channel;
+          count_toggle[s] <= ~count_toggle[s];
+        end
+      end
       if (jc_accept) begin
-        count_cm[14*jc_stream +: 14] <= jc_cm;
-        count_chan[3*jc_stream +: 3] <= jc_channel;
-        count_toggle[jc_stream] <= ~count_toggle[jc_stream];
         cm_seen[8*jc_stream + 32'(jc_channel)] <= 1'b1;
       end
       if (jc_valid && !jc_crc_good && crc_count[jc_stream] != 8'hFF) begin
@@ -466,9 +473,13 @@ module pair_engine
     end else begin
       if (send) begin
         hold_full[stream][send_channel] <= 1'b0;
-        odu0_word[64*stream +: 64] <= hold[stream][send_channel];
-        odu0_chan[3*stream +: 3] <= send_channel;
-        odu0_toggle[stream] <= ~odu0_toggle[stream];
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        if (send && stream == 1'(s)) begin
+          odu0_word[64*s +: 64] <= hold[s][send_channel];
+          odu0_chan[3*s +: 3] <= send_channel;
+          odu0_toggle[s] <= ~odu0_toggle[s];
+        end
       end
       for (int k = 0; k < 8; k++) begin
         if (complete[k]) begin
