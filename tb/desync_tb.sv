@@ -1923,6 +1923,37 @@ module desync_tb;
     @(negedge pclk);
   endtask
 
+  // presetn low for four pclk edges, then a read whose setup phase is
+  // sampled at P+1. pready must stay low while the master waits, and the
+  // master gives up through a second APB reset.
+  task automatic early_setup_after_reset();
+    @(negedge pclk);
+    presetn = 1'b0;
+    bench.apb_reset_begin(pclk_edges + 1);
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    bench.apb_reset_end(pclk_edges + 1, clk_edges);
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'h024;
+    @(negedge pclk);
+    penable = 1'b1;
+    repeat (4) begin
+      if (pready !== 1'b0) bench.fail("a transfer whose setup phase was sampled at P+1 was answered");
+      @(negedge pclk);
+    end
+    presetn = 1'b0;
+    bench.apb_reset_begin(pclk_edges + 1);
+    psel = 1'b0;
+    penable = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    bench.apb_reset_end(pclk_edges + 1, clk_edges);
+    @(negedge pclk);
+  endtask
+
   // TEST STEPS
 
   task automatic wait_edges(longint count);
@@ -2067,10 +2098,27 @@ module desync_tb;
     $display("FIGURE lane_gbps %0.4f", rate);
   endtask
 
+  // Each read's snapshot is up to 1 us old, so the counts span the clk
+  // edges between the reads within 1 us either way, and each of the eight
+  // NCOs carries once or not at all at either end.
+  function automatic void check_underflow_rate(int g, int first, int last, longint edges);
+    real per_cycle;
+    real low;
+    real high;
+    per_cycle = 8.0 * real'(F0) / 4294967296.0;
+    low = real'(edges - bench.cycles_per_us) / 4.0 * per_cycle - 8.0;
+    high = real'(edges + bench.cycles_per_us) / 4.0 * per_cycle + 8.0;
+    if (real'(last - first) < low || real'(last - first) > high)
+      bench.fail($sformatf("lane %0d counted %0d underflows with empty buffers, expected %0.0f to %0.0f", g, last - first, low, high));
+    else bench.note($sformatf("CHECK lane %0d: %0d underflows with empty buffers, %0.0f to %0.0f expected", g, last - first, low, high));
+  endfunction
+
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] value;
     bit error;
+    logic [15:0] underflows [MAX_GROUPS];
+    longint first_edge;
     logic [11:0] address;
     int earlier_failures;
     logic [11:0] refused [$];
@@ -2130,6 +2178,31 @@ module desync_tb;
     reg_write(12'h020, LOOP_RESET);
     reg_write(12'h024, LANE_RESET);
     check_registers("after random accesses");
+
+    // With START 0 and no ODU0 word in the lanes yet, every due finds an
+    // empty buffer. Each lane then counts one underflow per NCO carry of its
+    // eight channels, which run on F0 with SHIFT 0.
+    reg_write(12'h024, 32'h0000_0010);
+    write_enables('1);
+    wait_us(2.0);
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      underflows[g] = data[31:16];
+    end
+    first_edge = apb_sample_edge;
+    wait_us(16.0);
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      check_underflow_rate(g, underflows[g], data[31:16], apb_sample_edge - first_edge);
+    end
+    write_enables('0);
+    reg_write(12'h024, LANE_RESET);
+
+    // a setup phase sampled at P+1, one edge early, is not answered, and
+    // the master leaves it through another APB reset
+    reg_write(12'h024, 32'h0012_0F12);
+    early_setup_after_reset();
+    check_registers("after the early setup phase");
     bench.note($sformatf("CHECK apb: map, defaults, masks, refused transfers: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
@@ -2302,12 +2375,9 @@ module desync_tb;
     bench.jc_error[2 * 8 + 1] = 2;
     bench.jc_error[3 * 8 + 2] = 3;
 
-    // ODU4 level, in the second OPU4 multiframe
+    // ODU4 level on every group, in the second OPU4 multiframe
     while (bench.multiframes_begun < 1) #(200.0);
-    bench.jc4_error[bench.groups - 4] = 1;
-    bench.jc4_error[bench.groups - 3] = 2;
-    bench.jc4_error[bench.groups - 2] = 3;
-    bench.jc4_error[bench.groups - 1] = 4;
+    for (int g = 0; g < bench.groups; g++) bench.jc4_error[g] = (bench.groups - 1 - g) % 4 + 1;
 
     // buffer overflow: a fill target that can't be reached slows every NCO
     wait_frame(5);
