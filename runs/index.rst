@@ -88,3 +88,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 2,552 (deck)
      - 15,584
      - 006_first_signoff.rst
+   * - mutants-3
+     - RTL mutant check (PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 007_mutant_check.rst
