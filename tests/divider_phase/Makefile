@@ -3,6 +3,9 @@ BUILD := $(ROOT)/build/divider_phase
 SEEDS ?= 1 2 3 4 5 6 7 8
 DESIGN_FILES ?= $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/clock_gen.sv \
                 $(ROOT)/sim/ICGx4_ASAP7_75t_R.sv
+# Verilator, because the simulator starts RTL registers unknown or at zero
+# and cannot give them a random state. Its random start reaches only the
+# sequential tables of cell models, which the netlist runs use.
 VERILATOR ?= verilator
 VERILATOR_FLAGS ?= --binary --timing -j 4 --x-initial unique --x-assign unique --timescale 1ps/1ps -Wno-fatal
 
