@@ -164,13 +164,14 @@ within the kit's 30 um of a tap along both of its wells. The 1.08 um row clearan
 around each macro is the macro halo, and no cell may stand in it.
 
 Signal and clock routing is held to M2 to M7, and M8 and M9 carry only the
-supply mesh.
+supply mesh. The grid's M7 straps take about 7% of the M7 tracks.
 
 Power grid
 ----------
 
 M1 and M2 rails follow the rows, M5 and M6 carry straps, and a mesh on M8
-and M9 feeds them. The M9 straps are the block's supply pins.
+and M9 feeds them through narrow M7 straps. The M9 straps are the block's
+supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -205,12 +206,18 @@ and M9 feeds them. The M9 straps are the block's supply pins.
      - 0.096
      - 5.4
      - 0.513
+   * - M7
+     - vertical
+     - 0.544
+     - 4.856
+     - 10.8
+     - 1.0
    * - M8
      - horizontal
      - 1.6
-     - 3.8
-     - 10.8
-     - 3.24
+     - 1.1
+     - 5.4
+     - 1.4
    * - M9 (pins)
      - vertical
      - 1.6
@@ -218,13 +225,19 @@ and M9 feeds them. The M9 straps are the block's supply pins.
      - 10.8
      - 1.0
 
-- M6 and M8 both run east-west, so M6 is fed from M9 by stacked vias where
-  an M9 strap crosses it. The M8 straps sit between M6 strap pairs, at
-  least 2 um clear of the pair below, because the stacks could not be
-  built through M8 where its straps came closer (2.5 to 2.8 um offsets
-  failed, 3.0 to 3.5 um passed).
-- Vias from M6 to M9 and from M8 to M9 use a cut pitch of 0.114 um, since
-  the default arrays break the V6 to V8 spacing rules.
+- Offsets are measured from the core edge to the centre of the first
+  strap.
+- M6 and M8 both run east-west, so an M7 strap under each M9 strap joins
+  them. The kit allows M7 at most 0.64 um wide and never an even multiple
+  of its 32 nm minimum, hence 0.544 um (17 x 32 nm). Stacked vias from M6
+  straight to M9 left M7 pads as wide as the M9 strap (1.58 um) and broke
+  that rule.
+- M8 carries no signals, so its straps stand at the M6 pitch. At 10.8 um
+  the feed from M9 ran up to 5.4 um along the M7 straps, and the estimated
+  drop at the worst macro read 6.4 mV, against 5.6 mV at 5.4 um.
+- Vias from M6 to M7 use a cut pitch of 0.078 um. The default array sets
+  the cuts 34 nm apart, against the kit's 45 nm. Vias from M8 to M9 use
+  0.114 um.
 - The macros' supply pins are M4 bars across their width. At the core pitch
   only one or two M5 straps of a net cross a macro, so each macro gets its
   own M5 straps at 2.16 um, joined to its M4 bars and to M6.
@@ -254,21 +267,21 @@ corner.
      - Worst drop (mV)
      - Share of 0.63 V
    * - 10.8
-     - 4.4
-     - 0.7%
-   * - 21.6
-     - 5.0
+     - 5.2
      - 0.8%
+   * - 21.6
+     - 5.6
+     - 0.9%
    * - 43.2
-     - 7.5
+     - 7.3
      - 1.2%
    * - 86.4
-     - 13.5
-     - 2.1%
+     - 10.8
+     - 1.7%
 
 The worst points are macros. Before the macro straps were added the worst
 macro read 12.4 mV at the 21.6 um pitch. The clock generator corner reads
-16.3 mV (2.6%) in this estimate, because before the tree the three clock
+12.2 mV (1.9%) in this estimate, because before the tree the three clock
 gates drive every clock pin alone. That figure has to be read again after
 the tree is built. These figures rest on the macro's typical-only view and
 on vectorless activity, so they are estimates. Sign-off measures the drop

@@ -81,8 +81,10 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_macro_m5 {width 0.12 spacing 0.96 pitch 2.16 offset 0.3}
-set strap_m8 {width 1.6 spacing 3.8 pitch 10.8 offset 3.24}  ;# between M6 pairs, clear of the M6 feed stacks
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}  ;# under the M9 straps
+set strap_m8 {width 1.6 spacing 1.1 pitch 5.4 offset 1.4}
 set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 1.0}
+set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set feed_pitch 21.6             ;# where the chip grid lands on each top strap
 set top_rc {M8 8.4e-3 M9 8.9e-3}

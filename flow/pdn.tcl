@@ -10,11 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose
-# M9 straps are the block's supply pins.
+# M9 straps are the block's supply pins. M6 and M8 both run east-west, so
+# M7 straps under the M9 straps join them. A via stack from M6 straight to
+# M9 would leave M7 pads as wide as M9, and the kit allows M7 0.64 um at most.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $strap_m8 M9 $strap_m9] {
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
     -offset [dict get $strap offset]
@@ -23,10 +25,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east-west, so M6 takes its feed from the M9 straps
-# through stacked vias at each crossing. Default via arrays on V6 to V8
-# break the cut spacing rules, so the cut pitch is set by hand.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m8_m9
+# The default V6 array packs its cuts 34 nm apart, against the kit's 45 nm,
+# so its cut pitch is set by hand.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACRO GRID

@@ -17,44 +17,8 @@ def parse_args():
     return parser.parse_args()
 
 
-# Layer name to (layer, datatype), from the LEF/DEF map of the technology
-def read_layer_map(path):
-    text = open(path).read()
-    found = {}
-    for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", text):
-        found[name] = (int(layer), int(datatype))
-    return found
-
-
-# Pin rectangles of a LEF macro by layer, in microns
-def lef_pin_rects(lef_paths, macro):
-    rects = []
-    for path in lef_paths:
-        inside = False
-        layer = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[:2] == ["MACRO", macro]:
-                inside = True
-            elif inside and words[:2] == ["END", macro]:
-                return rects
-            elif inside and words[0] == "OBS":
-                layer = None
-                inside = "obs"
-            elif inside is True and words[0] == "LAYER":
-                layer = words[1]
-            elif inside is True and words[0] == "RECT" and layer:
-                rects.append((layer, [float(value) for value in words[1:5]]))
-            elif inside == "obs" and words[0] == "PIN":
-                inside = True
-    return rects
-
-
 def main():
     args = parse_args()
-    layers = read_layer_map(args.tech)
 
     # READ THE DEF
     # The LEF files are given with their full paths, since the technology
@@ -76,22 +40,13 @@ def main():
         layout.read(path)
 
     # CELLS WITHOUT A LAYOUT
-    # They keep their LEF pins as drawn metal and pin shapes, so that the
-    # wires and supply vias that end on them land on metal.
+    # They stay empty, as black boxes. Drawn from their LEF pins, the
+    # register file's pin squares stood 24 nm from its own M4 supply bars and
+    # broke the M4 spacing rule along every pin edge.
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
-    missing = []
-    for cell in layout.each_cell():
-        if cell.cell_index() == top.cell_index() or not cell.is_empty():
-            continue
-        if not allowed or not allowed.fullmatch(cell.name):
-            missing.append(cell.name)
-            continue
-        for name, (x1, y1, x2, y2) in lef_pin_rects(args.lef, cell.name):
-            box = kdb.DBox(x1, y1, x2, y2)
-            for purpose in (name, name + ".PIN"):
-                if purpose in layers:
-                    number, datatype = layers[purpose]
-                    cell.shapes(layout.layer(number, datatype)).insert(box)
+    missing = [cell.name for cell in layout.each_cell()
+               if cell.cell_index() != top.cell_index() and cell.is_empty()
+               and not (allowed and allowed.fullmatch(cell.name))]
     if missing:
         sys.exit("merge_gds: no layout for " + ", ".join(sorted(missing)))
 
