@@ -250,8 +250,11 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff_early
 
 # The whole sign-off on the final layout, then the project's own checks.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS := 4
+SIGNOFF_ARGS ?=
 signoff: final gds
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) checks
 
 # CONTINUOUS INTEGRATION

@@ -140,9 +140,9 @@ reason = "east outputs launched by clk_d4; their budget counts from the mean clk
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane[*].u_lane.staging", "g_lane[*].u_lane.lane_chan", "g_lane[*].u_lane.in_chan", "g_lane[*].u_lane.lane_data"]
+from = ["*"]
 to = ["scan_out"]
-reason = "the last flop of a clk_d4 scan chain drives its scan output; the output is used only in mode shift, where every tree runs on clk"
+reason = "the last flop of a clk_d4 scan chain drives its scan output, and which flop ends a chain follows the placement; the output is used only in mode shift, where every tree runs on clk"
 
 # SCAN
 [[inserted]]
