@@ -63,7 +63,8 @@
       "+test=errors",
       "+test=enables",
       "+test=residue",
-      "+test=offsets"
+      "+test=offsets",
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -424,6 +424,9 @@ package desync_tb_pkg;
     longint frequency_initial = 0;
     longint burst_edges [$];
     int burst_largest = 0;
+    int rotation_phase [2];               // clk_d4 cycle minus slot, modulo 5, of each engine's words
+    bit bus_busy = 1'b0;                  // freq_valid at the last clk_d4 edge
+    longint rotation_words = 0;
     multiframe_start_t multiframe_starts [QUEUE_CHANNELS][$];
     int lane_state [MAX_CHANNELS];
     longint lane_restart_edge [MAX_CHANNELS];
@@ -435,6 +438,10 @@ package desync_tb_pkg;
     longint lane_resyncs [MAX_GROUPS];
     bit lane_overflows [MAX_CHANNELS];    // words are dropped for a full buffer, so each is one overflow
     bit nco_measuring = 1'b0;             // counts half-words against each channel's frequency word
+    bit drain_channel [MAX_CHANNELS];     // alone in its lane, drained without arrivals
+    bit drain_recording = 1'b0;
+    longint drain_edges [QUEUE_CHANNELS][$];   // clk_d4 edge of each half-word in the drain
+    longint drain_frequency_words [MAX_CHANNELS];
     real nco_expected [MAX_CHANNELS];
     int nco_count [MAX_CHANNELS];
     longint nco_word [MAX_CHANNELS];      // the word the channel's NCO runs on
@@ -615,6 +622,8 @@ package desync_tb_pkg;
       reset_fields(moment);
       status_reset_edge = moment;
       status_barrier = moment + 5 * longint'(10.0 / clk_period_ns) + 40;
+      rotation_phase = '{-1, -1};
+      bus_busy = 1'b0;
     endfunction
 
     function void line_reset_end(longint moment);
@@ -1263,6 +1272,36 @@ package desync_tb_pkg;
       end
     endfunction
 
+    // SLOT ROTATION
+    // Each engine takes slot s of its five-slot rotation once every five
+    // clk_d4 cycles, and a taken count always passes the same five stages, so
+    // the words of one engine leave in a fixed phase of the rotation. An
+    // engine 1 word that follows an idle bus cycle did not wait in the FIFO.
+    function void check_rotation(int c, bit valid, longint moment);
+      int half;
+      int g;
+      int engine;
+      int slot;
+      longint cycle;
+      int phase;
+      bit straight;
+      straight = !bus_busy;
+      bus_busy = valid;
+      if (!valid || c >= channels) return;
+      half = (groups + 1) / 2;
+      g = c / 8;
+      engine = g < half ? 0 : 1;
+      slot = engine == 0 ? g : g - half;
+      if (engine == 1 && !straight) return;
+      cycle = (moment - line_a - 7) / 4;
+      phase = int'(((cycle - longint'(slot)) % 5 + 5) % 5);
+      rotation_words++;
+      if (rotation_phase[engine] < 0) rotation_phase[engine] = phase;
+      else if (phase != rotation_phase[engine])
+        fail($sformatf("loop engine %0d: word of channel %0d (slot %0d) left in rotation phase %0d, earlier words in phase %0d",
+                       engine, c, slot, phase, rotation_phase[engine]));
+    endfunction
+
     // LANE CHECKER
 
     function void lane_accept(int c, int unsigned position, longint moment);
@@ -1297,6 +1336,7 @@ package desync_tb_pkg;
       c = 8 * g + k;
       lane_total++;
       nco_count[c]++;
+      if (drain_recording && drain_channel[c]) drain_edges[c].push_back((moment - line_a - 7) / 4);
       if (moment >= lane_window_from && moment <= lane_window_until) lane_window_words++;
       if (!en_value[c] && moment - en_changed[c] > enable_window) begin
         fail($sformatf("lane %0d sent channel %0d, which is disabled", g, c));
@@ -1357,6 +1397,77 @@ package desync_tb_pkg;
       fail($sformatf("lane %0d channel %0d sent %08h, which is nowhere in its stream", g, c, data));
     endfunction
 
+    // LANE DRAIN
+    // A channel alone in its lane empties its buffer while no word arrives,
+    // so the fill, and with it every NCO increment, follows from the
+    // half-words already sent. Only the accumulator's start value is unknown,
+    // so the carries are counted from zero and from full. The first
+    // half-word's due comes from a carry before the count starts, so the
+    // later ones need exactly as many carries: none may leave ahead of its
+    // carry, and no carry may stay unserved while the buffer holds data.
+    // Fills whose increment would be negative are not judged.
+    function void check_drain(int c, int target, int shift);
+      int total;
+      int lowest;
+      int last;
+      int sent;
+      int lead;
+      int lag;
+      int carries_low;
+      int carries_high;
+      longint word;
+      longint increment;
+      longint accumulator_low;
+      longint accumulator_high;
+      longint cycle;
+      total = drain_edges[c].size();
+      if (frequency_words[c] != drain_frequency_words[c]) begin
+        fail($sformatf("drain of channel %0d: a frequency word arrived during the drain, so its NCO rate is not known", c));
+        return;
+      end
+      if (total < 24) begin
+        fail($sformatf("drain of channel %0d: %0d half-words, expected a full buffer", c, total));
+        return;
+      end
+      word = nco_word[c];
+      lowest = target;
+      while (lowest > 0 && word + ((longint'(lowest - 1 - target)) <<< shift) > 0) lowest--;
+      last = total - lowest - 1;
+      accumulator_low = 0;
+      accumulator_high = WORD_MAX;
+      carries_low = 0;
+      carries_high = 0;
+      sent = 0;
+      lead = 0;
+      lag = 0;
+      for (cycle = drain_edges[c][0]; cycle <= drain_edges[c][last]; cycle++) begin
+        while (sent < total && drain_edges[c][sent] < cycle) sent++;
+        if (drain_edges[c][sent] == cycle) begin
+          if (sent - carries_high > lead) lead = sent - carries_high;
+          if (sent == last) begin
+            lag = carries_low - last;
+            break;
+          end
+        end
+        increment = (word + ((longint'(total - sent - target)) <<< shift)) & WORD_MAX;
+        accumulator_low += increment;
+        accumulator_high += increment;
+        if (accumulator_low > WORD_MAX) begin
+          carries_low++;
+          accumulator_low -= WORD_MAX + 1;
+        end
+        if (accumulator_high > WORD_MAX) begin
+          carries_high++;
+          accumulator_high -= WORD_MAX + 1;
+        end
+      end
+      if (lead > 0 || lag < -1 || lag > 1)
+        fail($sformatf("drain of channel %0d: %0d half-words after the first, down to fill %0d, against %0d to %0d carries, up to %0d ahead of them",
+                       c, last, lowest, carries_low, carries_high, lead));
+      else note($sformatf("CHECK drain of channel %0d: %0d half-words after the first, down to fill %0d, against %0d to %0d carries",
+                          c, last, lowest, carries_low, carries_high));
+    endfunction
+
     // LINE OUTPUTS
 
     logic [32*MAX_GROUPS-1:0] previous_lane_data;
@@ -1408,6 +1519,7 @@ package desync_tb_pkg;
         if (lane_valid[g]) check_lane_word(g, int'(lane_chan[3 * g +: 3]), lane_data[32 * g +: 32], moment);
         else if (lane_data[32 * g +: 32] != '0 || lane_chan[3 * g +: 3] != '0) fail($sformatf("lane %0d data or channel not zero while not valid", g));
       end
+      check_rotation(int'(freq_chan), freq_valid, moment);
       if (freq_valid) check_frequency(int'(freq_chan), longint'(freq_word), moment);
       else if (freq_chan != '0 || freq_word != '0) fail("freq_chan or freq_word not zero while not valid");
     endfunction
@@ -1534,6 +1646,7 @@ package desync_tb_pkg;
       end
       note($sformatf("CHECK totals: %0d lane words on %0d channels, %0d frequency words on %0d channels (%0d from the initial state, %0d with two residue candidates), %0d register accesses",
                      lane_total, channels_with_data, frequency_total, channels_with_words, frequency_initial, frequency_ambiguous, register_accesses));
+      note($sformatf("CHECK rotation: %0d frequency words against their engine's slot phase", rotation_words));
     endfunction
 
     function void final_sweep(longint clk_edges);
@@ -2611,6 +2724,54 @@ module desync_tb;
     bench.note($sformatf("CHECK offsets: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
+  // One ODU0 per lane, a different one in each, holds its first sixteen
+  // words behind a START above any fill. The ODU4 then loses its multiframe,
+  // so no word arrives, and START 0 lets every lane empty its buffer. TARGET 9
+  // and SHIFT 27 take the NCO from 0.83 carries per cycle at a full buffer
+  // down to 0.02 at fill 6, so dues pile up and carries meet sends.
+  task automatic test_drain();
+    logic [MAX_CHANNELS-1:0] enables;
+    int watched [$];
+    int c;
+    longint switch_edge;
+    int earlier_failures;
+    plan_groups(7, 1'b1);
+    enables = '0;
+    for (int g = 0; g < bench.groups; g++) begin
+      c = 8 * g + (5 * g + 1) % 8;
+      enables[c] = 1'b1;
+      bench.drain_channel[c] = 1'b1;
+      watched.push_back(c);
+    end
+    reg_write(12'h024, 32'h003F_1B09);
+    configure(enables);
+    bench.drain_recording = 1'b1;
+    earlier_failures = bench.failures;
+
+    // every watched buffer full, a few words after the first multiframe
+    // that the line extracts
+    wait_frame(13);
+    wait_us(3.0);
+
+    // no more arrivals
+    bench.inject_early_sof = 1300;
+    while (bench.inject_early_sof != 0) #(100.0);
+    wait_us(6.0);
+    foreach (watched[index]) bench.drain_frequency_words[watched[index]] = bench.frequency_words[watched[index]];
+    reg_write(12'h024, 32'h0000_1B09);
+    switch_edge = apb_sample_edge;
+    wait_us(5.0);
+    bench.drain_recording = 1'b0;
+    foreach (watched[index]) begin
+      c = watched[index];
+      if (bench.drain_edges[c].size() > 0 && bench.drain_edges[c][0] * 4 + bench.line_a + 7 < switch_edge)
+        bench.fail($sformatf("channel %0d sent before START was lowered", c));
+      bench.check_drain(c, 9, 27);
+    end
+    bench.final_sweep(clk_edges);
+    bench.note($sformatf("CHECK drain: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
   // first updates of the first file on loop engine 0's groups and of the
   // second file on engine 1's, each in an OPU4 multiframe with the file's r4
   task automatic test_loop_trace();
@@ -2735,6 +2896,7 @@ module desync_tb;
       "residue": test_residue();
       "offsets": test_offsets();
       "loop_trace": test_loop_trace();
+      "drain": test_drain();
       default: bench.fail($sformatf("unknown test %s", bench.test_name));
     endcase
     bench.finish_run();
