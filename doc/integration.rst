@@ -133,8 +133,8 @@ Supplies and IR drop
 The block has one domain, ``VDD`` and ``VSS``, with no switches and no
 level shifters. Its supply pins are the M9 straps, one strap of each net
 every 10.8 um, 1.6 um wide. The analysis point is the SS corner at 0.63 V
-and 100 C, with 2.5 mW added for each of the 17 SRAMs on top of their
-Liberty power.
+and 100 C, with 2.5 mW added for each of the 11 register files (six
+groups) on top of their Liberty power.
 
 The drop is computed with the supply entering only at feed points every
 21.6 um along each M9 strap, which is where the chip's grid must land. A
@@ -152,12 +152,17 @@ against the drop that the block adds.
      - ``VSS`` rise
    * - Static IR drop inside the block, SS
      - 3%, 18.9 mV
-     - to be measured
-     - to be measured
-   * - Block power at SS
+     - 1.20%, 7.59 mV
+     - 1.00%, 6.28 mV
+   * - Block power at SS, workload run
      -
-     - to be measured
+     - 77.7 mW
      -
+
+The figures come from the whole sign-off of run 008. The worst points are
+the pin edges of two ODU2 buffers in the north row. The register files'
+power rests on their typical-only view and the 2.5 mW each, and the
+activity on a run without cell delays, so both figures are estimates.
 
 Scan
 ----
