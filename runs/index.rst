@@ -88,6 +88,15 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 2,552 (deck)
      - 15,584
      - 006_first_signoff.rst
+   * - grid-m7
+     - final, sign-off drc, grid, ir, routing
+     - +63.2 (clk)
+     - 0
+     - +11.3
+     - 0
+     - 0 beyond stock
+     - 15,677
+     - 005_grid_drc.rst
    * - mutants-3
      - RTL mutant check (PASS)
      - n/a
@@ -97,3 +106,21 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 007_mutant_check.rst
+   * - signoff-2
+     - whole sign-off (FAIL: crossings, pending rows)
+     - +50.8
+     - 0
+     - +8.5
+     - 0
+     - 0 beyond stock
+     - 15,663
+     - 008_signoff_pass.rst
+   * - signoff-3
+     - whole sign-off (PASS)
+     - +50.8
+     - 0
+     - +8.5
+     - 0
+     - 0 beyond stock
+     - 15,663
+     - 008_signoff_pass.rst
