@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per run that decided something. WNS and TNS are setup figures in
+The RTL is frozen at commit 98d3abc, the RTL of the signed-off layout (run
+008). One row per run that decided something. WNS and TNS are setup figures in
 mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
 
 .. list-table::
