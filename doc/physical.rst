@@ -282,10 +282,14 @@ corner.
 The worst points are macros. Before the macro straps were added the worst
 macro read 12.4 mV at the 21.6 um pitch. The clock generator corner reads
 12.2 mV (1.9%) in this estimate, because before the tree the three clock
-gates drive every clock pin alone. That figure has to be read again after
-the tree is built. These figures rest on the macro's typical-only view and
-on vectorless activity, so they are estimates. Sign-off measures the drop
-with the workload's activity.
+gates drive every clock pin alone. These figures rest on the macro's
+typical-only view and on vectorless activity, so they are estimates.
+
+Sign-off measures the drop on the final layout with the workload's activity
+(77.7 mW). In run 008 it read 7.59 mV (1.20%) on ``VDD`` and 6.28 mV
+(1.00%) on ``VSS``, worst at the pin edges of two ODU2 buffers in the north
+row. With the tree built, the clock generator corner is no longer the worst
+point.
 
 Scan
 ----
