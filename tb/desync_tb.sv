@@ -2178,7 +2178,17 @@ module desync_tb;
     bit complete;
     real rate;
     int earlier_failures;
+    int half;
     plan_groups(0, 1'b1);
+
+    // Engine 1's groups copy the frame timing of engine 0's, so both engines
+    // take counts in the same slot and cycle and engine 1's words wait in
+    // the FIFO of the frequency bus.
+    half = (bench.groups + 1) / 2;
+    for (int g = half; g < bench.groups; g++) begin
+      bench.plan_prefix[g] = bench.plan_prefix[g - half];
+      bench.group_target[g] = bench.group_target[g - half];
+    end
     configure('1);
 
     // underflow counts may not grow once every channel sends
