@@ -125,3 +125,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 15,663
      - 008_signoff_pass.rst
+   * - signoff-4
+     - whole sign-off, new bench (PASS)
+     - +50.8
+     - 0
+     - +8.5
+     - 0
+     - 0 beyond stock
+     - 15,663
+     - 010_signoff_bench.rst

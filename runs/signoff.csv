@@ -8,7 +8,7 @@ desync,exceptions,21
 desync,hold_slack_ns,0.008533
 desync,max_delays_ns,8.504
 desync,period_ns,0.709
-desync,power_mw,77.6952
+desync,power_mw,77.7794
 desync,setup_slack_ns,0.050759
 desync,synth_cells,87830
 desync,timed_endpoints,90134
