@@ -89,3 +89,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_gbps"         # lowest lane's delivered rate; eight ODU0 at 1,244.16 Mb/s need 9.953 Gb/s
 min = 9.95
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 3:2 core at 63% starting utilization of the cells and macros frozen at RTL freeze, with the pin ring
+max = 27000
