@@ -6,7 +6,7 @@ ODU0 data and the frequency words on its east edge, and is configured over
 APB on its north edge. Its one line clock and line reset enter on the west
 edge at the south end, and the test ports sit on the south edge. Every
 output comes straight from a register. Widths follow the parameter
-``GROUPS`` (4 to 10, default 10), and channel ``c = 8*g + k`` is ODU0 ``k``
+``GROUPS`` (4 to 10, default 6), and channel ``c = 8*g + k`` is ODU0 ``k``
 of group ``g``.
 
 This note states what is seen at the ports and registers. The data formats,
@@ -135,7 +135,8 @@ Ports
      - 1
      - ``pclk``
      - north
-     - high in the access phase of every transfer
+     - high in the access phase of every transfer, and in the cycle after
+       a setup phase that has no access phase
    * - ``pslverr``
      - out
      - 1
@@ -248,6 +249,9 @@ Line reset alone
 - Status reads (addresses ``0x030`` and up) return zero from at most five
   ``pclk`` cycles after ``rst_n`` falls until the first snapshot after the
   release. The status counts restart from zero.
+- A snapshot taken before the reset stays still until the ``pclk`` side
+  has copied it, so no read returns a mix of values from before and during
+  the reset. The specification (Register crossing) gives the handshake.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -271,9 +275,23 @@ The register map, the fields and their reset values are in the
 specification (Registers). Transfers take two ``pclk`` cycles without wait
 states. ``prdata``, ``pready`` and ``pslverr`` come from registers that are
 loaded in the setup phase, so they are valid in the access phase and
-``prdata`` holds its value until the next read. A refused transfer (address
-outside the map, group or channel index at ``GROUPS`` or above, write to a
-read-only register) sets ``pslverr``, changes nothing and reads zero.
+``prdata`` holds its value until the next setup phase of a read. A refused
+transfer (address outside the map, group or channel index at ``GROUPS`` or
+above, write to a read-only register) sets ``pslverr``, changes nothing and
+reads zero.
+
+A transfer takes effect only in its access phase, as the specification
+states (Registers). A setup phase that is not followed by its access phase
+in the next ``pclk`` cycle (``psel`` drops, or a new setup phase starts
+with any address) is seen at the ports only as follows:
+
+- ``pready`` is high in the next cycle, and ``pslverr`` too if the
+  transfer would have been refused. Outside an access phase these carry no
+  meaning.
+- A read setup phase loads ``prdata`` as a completed one does.
+
+The next complete transfer behaves normally, including one whose setup
+phase is the cycle right after the abandoned one.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +361,8 @@ accept every order that the row allows.
    * - Lane channel
      - a data word and a frequency word for one channel
      - Both are applied. The NCO uses the old frequency word in that cycle
-       and the new one from the next.
+       and the new one from the next, each in the saturated increment that
+       the specification gives (Lanes).
    * - Lane output
      - several channels due at once
      - One half-word leaves per cycle, in round-robin order starting after
@@ -359,6 +378,8 @@ accept every order that the row allows.
      - A read whose setup phase is sampled at the edge that loads a new
        snapshot returns the previous one. All fields of one read come from
        one snapshot, while two reads can come from different snapshots.
+       This holds through a line or APB reset at any point of the
+       handshake.
    * - Status counter
      - an increment and the snapshot capture
      - The increment at the capture edge shows in the next snapshot.

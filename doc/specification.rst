@@ -301,6 +301,15 @@ a count therefore takes at most nine ``clk_d4`` cycles. The same channel
 cannot enter the pipeline twice within one pass, since its counts come a
 multiframe apart. The RTL asserts both facts.
 
+Both engines restart the rotation in the same ``clk_d4`` cycle after a line
+reset, so slot ``s`` of engine 0 and slot ``s`` of engine 1 always fall in
+the same cycle. ``rst_d4`` is first low after ``clk_d4`` edge ``A+31``, and
+each engine registers it once more, so slot 0 is the next cycle, one
+``clk_d4`` cycle after the end of the domain reset. Slot ``s`` is the cycle
+that begins at ``clk`` edge ``A+35+4*(s+5n)`` (``n`` >= 0). A count taken
+in that cycle leaves on the frequency bus in the cycle that begins at edge
+``A+59+4*(s+5n)``, unless an engine 1 word waits in the FIFO.
+
 Memory port table of a context memory, for a count of slot ``s`` captured
 at cycle ``t0`` and taken at ``t1 <= t0 + 4``:
 
@@ -347,9 +356,8 @@ times two plus a half-word waiting in the gearbox).
   is dropped. A dropped word of an enabled channel counts one overflow.
 - Every ``clk_d4`` cycle each NCO adds its increment to its 32-bit
   accumulator, and a carry makes the channel due for one 32-bit half-word.
-  The increment is the channel's last frequency word plus
-  ``(fill - TARGET) << SHIFT`` (signed, TARGET and SHIFT from LANE_CFG). The
-  frequency word is ``F0`` until the channel's first update.
+  The increment is given below. The frequency word is ``F0`` until the
+  channel's first update.
 - A channel starts sending when its fill reaches START (LANE_CFG). A due
   channel that has no half-word ready counts one underflow and waits for
   START again.
@@ -362,6 +370,17 @@ times two plus a half-word waiting in the gearbox).
 
 Every byte that leaves a lane is the next byte of that ODU0's stream, except
 after a dropped word, after which the stream resumes at a later word.
+
+The increment of channel ``c`` is its last frequency word ``F`` plus the
+fill term, with TARGET and SHIFT from LANE_CFG::
+
+    increment = min(max(F + ((fill - TARGET) << SHIFT), 0), 2^32 - 1)
+
+The sum is signed and wide enough not to wrap (39 bits), and is then
+saturated. A negative sum gives an increment of 0, so the channel gets no
+carries and sends nothing while it lasts. A sum above 2^32 - 1 gives
+2^32 - 1. We saturate because a wrapped sum would reverse the sign of the
+fill feedback at the ends of its range.
 
 Registers
 ---------
@@ -379,6 +398,13 @@ registers. ``paddr[1:0]`` is ignored. An address outside the map, a group
 or channel index of ``GROUPS`` or above, or a write to a read-only register
 sets ``pslverr`` in the access phase; such a write changes nothing and such
 a read returns zero. Bits not listed read zero and ignore writes.
+
+A transfer takes effect only in its access phase (``psel`` and ``penable``
+high, with ``pready``). A setup phase (``psel`` high, ``penable`` low) that
+is not followed by its access phase in the next ``pclk`` cycle, because
+``psel`` drops or the master starts a new setup phase, has no effect at
+all. No register or field changes, and no read has a side effect. The next
+complete transfer behaves normally.
 
 .. list-table::
    :header-rows: 1
@@ -443,6 +469,31 @@ a read returns zero. Bits not listed read zero and ignore writes.
 Status reads zero while the line side is in reset and until its first
 snapshot after it. The counts of the status registers are cleared by the
 line reset only.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+One handshake carries both directions:
+
+- The ``pclk`` side raises the request with the configuration held still.
+- The ``clk_d4`` side takes a snapshot when it sees the request high, its
+  acknowledge low and its own domain out of reset. At that edge it loads
+  the status snapshot and the shadow configuration and raises the
+  acknowledge.
+- The ``pclk`` side copies the snapshot at the edge at which it sees the
+  acknowledge, and drops the request in the same edge. The acknowledge
+  falls once the ``clk_d4`` side sees the request low.
+
+The snapshot changes only when it is taken, so it stays still from then
+until the ``pclk`` side has copied it and dropped its request. All fields of
+one read therefore come from one snapshot.
+
+A line reset takes no snapshot and does not drop a raised acknowledge
+before the request falls. A snapshot taken before the reset therefore stays
+still until the ``pclk`` side has copied it, during the reset or after it.
+The first snapshot after the reset is taken at ``clk`` edge ``A+39`` or
+later. An APB reset drops the request, so the acknowledge falls and the
+next snapshot is taken for the first request after the APB reset.
 
 Scan
 ----
