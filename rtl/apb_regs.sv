@@ -320,8 +320,9 @@ module apb_regs
     end
   end
 
-  // A line reset drops line_ready for longer than the acknowledge takes to
-  // fall in pclk, so no copy from before the reset can mark status valid.
+  // A line reset drops line_ready for longer than a copy of the snapshot
+  // from before the reset takes in pclk, so no such copy can mark status
+  // valid after the reset.
   always_ff @(posedge pclk) begin
     if (!presetn_sync || !line_ready_sync) begin
       status_valid <= 1'b0;
@@ -347,14 +348,19 @@ module apb_regs
     .q   (request_sync)
   );
 
-  assign capture = request_sync && !acknowledge;
+  // No snapshot is taken in reset. The acknowledge rises only with a
+  // capture and falls only after the request, through a line reset too, so
+  // the snapshot never moves while the pclk side may still copy it.
+  assign capture = request_sync && !acknowledge && !rst_q;
+
+  always_ff @(posedge clk_d4) begin
+    acknowledge <= request_sync && (acknowledge || capture);
+  end
 
   always_ff @(posedge clk_d4) begin
     if (rst_q) begin
-      acknowledge <= 1'b0;
       line_ready <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
       line_ready <= 1'b1;
     end
   end
@@ -402,5 +408,13 @@ module apb_regs
   assign cfg_target = shadow.target;
   assign cfg_shift = shadow.shift;
   assign cfg_start = shadow.start;
+
+  // ASSERTIONS
+  // The copy edge comes two pclk edges after the acknowledge was first
+  // sampled, so the snapshot must hold over those edges. The check is off
+  // while presetn is asserted or unknown, as no copy is made then.
+  a_snapshot_stable: assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
+    request && acknowledge_sync
+    |-> snapshot === $past(snapshot, 1) && snapshot === $past(snapshot, 2));
 
 endmodule
