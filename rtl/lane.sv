@@ -216,17 +216,29 @@ module lane (
   // NCOS
   // A disabled channel holds its accumulator at zero and its frequency word
   // at F0, so it starts like a channel after reset when enabled again.
-  logic [31:0] frequency [8];
-  logic [31:0] accumulator [8];
-  logic [6:0]  delta [8];
-  logic [31:0] increment [8];
-  logic [32:0] nco_sum [8];
-  logic [7:0]  carry;
+  // The fill term is added in 39 bits and the sum saturated to 0 .. 2^32-1,
+  // because a wrapped sum would turn the fill feedback round at either end.
+  logic [31:0]        frequency [8];
+  logic [31:0]        accumulator [8];
+  logic signed [6:0]  delta [8];
+  logic signed [37:0] fill_term [8];
+  logic signed [38:0] increment_sum [8];
+  logic [31:0]        increment [8];
+  logic [32:0]        nco_sum [8];
+  logic [7:0]         carry;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      delta[c] = 7'(fill[c]) - 7'(target);
-      increment[c] = frequency[c] + (32'(signed'(delta[c])) << shift);
+      delta[c] = signed'(7'(fill[c]) - 7'(target));
+      fill_term[c] = 38'(delta[c]) <<< shift;
+      increment_sum[c] = signed'({7'd0, frequency[c]}) + 39'(fill_term[c]);
+      if (increment_sum[c][38]) begin
+        increment[c] = '0;
+      end else if (increment_sum[c][37:32] != '0) begin
+        increment[c] = '1;
+      end else begin
+        increment[c] = increment_sum[c][31:0];
+      end
       nco_sum[c] = {1'b0, accumulator[c]} + {1'b0, increment[c]};
       carry[c] = nco_sum[c][32];
     end
