@@ -13,9 +13,11 @@ export PYTHONDONTWRITEBYTECODE = 1
 check:
 	$(PYTHON) check_model.py
 
-# The check must fail on settings whose peaking is known to exceed the limit.
+# The check must fail on settings whose peaking is known to exceed the limit,
+# and on an NCO increment that wraps.
 check-bad:
 	! $(PYTHON) check_model.py --kp 3 --ki 8 --no-traces
+	! $(PYTHON) check_model.py --wrap-nco --no-traces
 
 traces:
 	$(PYTHON) gen_traces.py --out $(CASES)

@@ -143,6 +143,43 @@ def check_residue_rule():
     report(seen == [0, 5, 5, 6], "a residue changing at the capture edge applies to later counts only")
 
 
+# LANE NCO
+
+# frequency, fill, target, shift and the increment, worked by hand
+NCO_CASES = [
+    (model.F0, 16, 16, 16, model.F0),
+    (model.F0, 17, 16, 16, model.F0 + 65536),
+    (model.F0, 0, 16, 16, model.F0 - 16 * 65536),
+    (5, 15, 16, 2, 1),
+    (3, 15, 16, 2, 0),
+    (0, 0, 63, 31, 0),
+    (model.F_MAX - 65535, 17, 16, 16, model.F_MAX),
+    (model.F_MAX - 10, 16, 15, 0, model.F_MAX - 9),
+    (model.F_MAX, 33, 0, 31, model.F_MAX),
+]
+
+
+def wrapping_increment(frequency, fill, target, shift):
+    return (frequency + ((fill - target) << shift)) % (1 << model.NCO_BITS)
+
+
+def check_nco_increment():
+    wrong = [case for case in NCO_CASES if model.nco_increment(*case[:4]) != case[4]]
+    report(not wrong, f"NCO increment of {len(NCO_CASES) - len(wrong)} of {len(NCO_CASES)} worked cases, "
+                      f"saturated at 0 and 2^32-1")
+
+    # More fill never gives a smaller increment, whatever the frequency word.
+    words = [0, 1, 1 << 16, model.F0, model.F_MAX - (1 << 16), model.F_MAX]
+    reversals = 0
+    for frequency in words:
+        for target in (0, 16, model.TARGET_MAX):
+            for shift in range(model.SHIFT_MAX + 1):
+                steps = [model.nco_increment(frequency, fill, target, shift) for fill in range(model.FILL_MAX + 1)]
+                reversals += sum(1 for low, high in zip(steps, steps[1:]) if high < low)
+    report(reversals == 0, f"NCO increment never falls as the fill rises ({reversals} reversals over "
+                           f"{len(words)} frequency words, 3 targets and every shift)")
+
+
 # TRACE FILES
 
 def check_traces():
@@ -179,10 +216,14 @@ def main():
     parser.add_argument("--w2", type=int, default=model.W2)
     parser.add_argument("--w4", type=int, default=model.W4)
     parser.add_argument("--no-traces", action="store_true", help="skip the trace files")
+    parser.add_argument("--wrap-nco", action="store_true",
+                        help="replace the NCO increment by a 32-bit wrapping sum, which the check must reject")
     arguments = parser.parse_args()
 
     if not (0 <= arguments.kp <= 7 and 0 <= arguments.ki <= 15):
         parser.error("kp must be 0 .. 7 and ki 0 .. 15")
+    if arguments.wrap_nco:
+        model.nco_increment = wrapping_increment
 
     check_constants()
     check_transfer(arguments.kp, arguments.ki)
@@ -190,6 +231,7 @@ def main():
     check_steps(arguments.kp, arguments.ki, arguments.w2, arguments.w4)
     check_context_word()
     check_residue_rule()
+    check_nco_increment()
     if not arguments.no_traces:
         check_traces()
 

@@ -20,6 +20,11 @@ KI = 13
 W2 = 32
 W4 = -4
 
+# LANE_CFG LIMITS
+FILL_MAX = 33
+TARGET_MAX = 63
+SHIFT_MAX = 31
+
 # FIELD WIDTHS
 CM_BITS = 14
 R2_BITS = 3
@@ -106,6 +111,26 @@ def check_inputs(cm, r2, r4, kp, ki, w2, w4):
     for name, value, low, high in limits:
         if not low <= value <= high:
             raise ValueError(f"{name} = {value} outside {low} .. {high}")
+
+
+# LANE NCO
+
+def nco_increment(frequency, fill, target, shift):
+    """Increment of a lane NCO for one clk_d4 cycle.
+
+    The frequency word plus the fill term, taken without wrapping and then
+    saturated, so the fill feedback keeps its sign at both ends of the range.
+    """
+    limits = [
+        ("frequency", frequency, 0, F_MAX),
+        ("fill", fill, 0, FILL_MAX),
+        ("target", target, 0, TARGET_MAX),
+        ("shift", shift, 0, SHIFT_MAX),
+    ]
+    for name, value, low, high in limits:
+        if not low <= value <= high:
+            raise ValueError(f"{name} = {value} outside {low} .. {high}")
+    return min(max(frequency + ((fill - target) << shift), 0), F_MAX)
 
 
 # CONTEXT WORD
