@@ -64,7 +64,8 @@
       "+test=enables",
       "+test=residue",
       "+test=offsets",
-      "+test=drain"
+      "+test=drain",
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",

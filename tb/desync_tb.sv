@@ -426,6 +426,12 @@ package desync_tb_pkg;
     int burst_largest = 0;
     int rotation_phase [2];               // clk_d4 cycle minus slot, modulo 5, of each engine's words
     bit bus_busy = 1'b0;                  // freq_valid at the last clk_d4 edge
+    bit burst_watch = 1'b0;
+    longint burst_jc [QUEUE_GROUPS][$];   // clk edge of each group's certain JC3
+    longint burst_edges_seen [2][$];      // words of each engine's burst under way
+    int burst_channels [2][$];
+    int bursts_checked [2] = '{0, 0};
+    int bursts_together [2] = '{0, 0};    // bursts within five cycles
     longint rotation_words = 0;
     multiframe_start_t multiframe_starts [QUEUE_CHANNELS][$];
     int lane_state [MAX_CHANNELS];
@@ -605,6 +611,7 @@ package desync_tb_pkg;
         source_reframe[g] = 0;
         frame_edges[g].delete();
         jc_edges[g].delete();
+        burst_jc[g].delete();
         r2_changes[g].delete();
         residue_change(g, 0, moment);
       end
@@ -751,6 +758,7 @@ package desync_tb_pkg;
       possible = source_frame[g] >= possible_from[g];
       certain = source_frame[g] >= certain_from[g];
       if (!possible) return;
+      if (burst_watch && certain && source_jc_error[g] == 0) burst_jc[g].push_back(moment);
       if (source_jc_error[g] == 0) begin
         cm_next[c] = source_jc_cm[g];
         cm_next_valid[c] = 1'b1;
@@ -1302,6 +1310,95 @@ package desync_tb_pkg;
                        engine, c, slot, phase, rotation_phase[engine]));
     endfunction
 
+    // COINCIDENT COUNTS
+    // All groups of one loop engine send their JC3 in one ODU4 word. A count
+    // captured at clk_d4 edge C is taken at the first edge of its slot after
+    // C, at most five edges on, and the context write, the engine's output
+    // register and the bus register follow in five more. With at most nine
+    // edges from capture to context write, the words of counts captured
+    // together leave between C+6 and C+10, within five cycles. A pair engine
+    // serves its two ODU2 in alternate clk_d2 cycles, so the two counts of a
+    // pair can also reach the engine one clk_d4 cycle apart, which allows a
+    // sixth cycle.
+    function void burst_sample(int c, bit valid, longint moment);
+      int engine;
+      if (!burst_watch) return;
+      if (valid && c < channels) begin
+        engine = c / 8 < (groups + 1) / 2 ? 0 : 1;
+        burst_edges_seen[engine].push_back(moment);
+        burst_channels[engine].push_back(c);
+      end
+      for (int e = 0; e < 2; e++)
+        if (burst_edges_seen[e].size() > 0 && moment - burst_edges_seen[e][0] > 400) check_burst(e);
+    endfunction
+
+    function void check_burst(int engine);
+      int half;
+      int first_group;
+      int last_group;
+      int count;
+      int g;
+      longint jc;
+      longint first_cycle;
+      longint cycle;
+      longint spread;
+      int order [$];
+      bit seen [MAX_GROUPS];
+      bit judged;
+      half = (groups + 1) / 2;
+      first_group = engine == 0 ? 0 : half;
+      last_group = engine == 0 ? half - 1 : groups - 1;
+      count = burst_edges_seen[engine].size();
+
+      // the JC3 word that this burst answers, the same for every group
+      jc = -1;
+      for (int index = burst_jc[first_group].size() - 1; index >= 0; index--) begin
+        if (burst_jc[first_group][index] < burst_edges_seen[engine][0]) begin
+          jc = burst_jc[first_group][index];
+          break;
+        end
+      end
+      judged = jc >= 0;
+      for (int group = first_group + 1; group <= last_group && judged; group++) begin
+        judged = 1'b0;
+        foreach (burst_jc[group][index]) if (burst_jc[group][index] == jc) judged = 1'b1;
+      end
+      if (!judged) begin
+        note($sformatf("burst of loop engine %0d at %0.3f us: its groups' certain JC3 were not in one ODU4 word, not judged", engine,
+                       edge_us(burst_edges_seen[engine][0])));
+        burst_edges_seen[engine].delete();
+        burst_channels[engine].delete();
+        return;
+      end
+
+      foreach (seen[group]) seen[group] = 1'b0;
+      first_cycle = (burst_edges_seen[engine][0] - line_a - 7) / 4;
+      spread = 0;
+      for (int index = 0; index < count; index++) begin
+        g = burst_channels[engine][index] / 8;
+        cycle = (burst_edges_seen[engine][index] - line_a - 7) / 4;
+        if (seen[g]) begin
+          fail($sformatf("burst of loop engine %0d at %0.3f us: second word of group %0d", engine, edge_us(burst_edges_seen[engine][0]), g));
+          continue;
+        end
+        seen[g] = 1'b1;
+        order.push_back(g - first_group);
+        if (cycle - first_cycle > spread) spread = cycle - first_cycle;
+        if (cycle - first_cycle > 5)
+          fail($sformatf("burst of loop engine %0d at %0.3f us: word of channel %0d left %0d clk_d4 cycles after the burst's first, beyond the nine-cycle bound",
+                         engine, edge_us(burst_edges_seen[engine][0]), burst_channels[engine][index], cycle - first_cycle));
+      end
+      for (int group = first_group; group <= last_group; group++)
+        if (!seen[group]) fail($sformatf("burst of loop engine %0d at %0.3f us: no word of group %0d", engine, edge_us(burst_edges_seen[engine][0]), group));
+      bursts_checked[engine]++;
+      if (spread <= 4) bursts_together[engine]++;
+      note($sformatf("CHECK burst of loop engine %0d at %0.3f us: %0d words within %0d cycles, slots %p, %0d to %0d clk cycles after the JC3 word",
+                     engine, edge_us(burst_edges_seen[engine][0]), count, spread + 1, order,
+                     burst_edges_seen[engine][0] - jc, burst_edges_seen[engine][count - 1] - jc));
+      burst_edges_seen[engine].delete();
+      burst_channels[engine].delete();
+    endfunction
+
     // LANE CHECKER
 
     function void lane_accept(int c, int unsigned position, longint moment);
@@ -1520,6 +1617,7 @@ package desync_tb_pkg;
         else if (lane_data[32 * g +: 32] != '0 || lane_chan[3 * g +: 3] != '0) fail($sformatf("lane %0d data or channel not zero while not valid", g));
       end
       check_rotation(int'(freq_chan), freq_valid, moment);
+      burst_sample(int'(freq_chan), freq_valid, moment);
       if (freq_valid) check_frequency(int'(freq_chan), longint'(freq_word), moment);
       else if (freq_chan != '0 || freq_word != '0) fail("freq_chan or freq_word not zero while not valid");
     endfunction
@@ -2782,6 +2880,37 @@ module desync_tb;
     bench.note($sformatf("CHECK drain: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
+  // The groups of each loop engine share one ODU2 prefix and one ODU4 Cm,
+  // so from the third frame on every frame brings one count to every group
+  // of the engine in one ODU4 word. Engine 1's groups run half a frame
+  // behind engine 0's, so that its words go straight to the bus too.
+  task automatic test_burst();
+    int prefix;
+    int half;
+    int earlier_failures;
+    plan_groups(7, 1'b0);
+    half = (bench.groups + 1) / 2;
+    prefix = bench.random_range(0, 63);
+    for (int g = 0; g < bench.groups; g++) begin
+      bench.plan_prefix[g] = g < half ? prefix : prefix + ODU2_FRAME / 2;
+      bench.group_target[g] = 117209;
+    end
+    configure('1);
+    bench.burst_watch = 1'b1;
+    earlier_failures = bench.failures;
+    wait_frame(9);
+    wait_us(2.0);
+    bench.burst_watch = 1'b0;
+    for (int engine = 0; engine < 2; engine++) begin
+      if (bench.bursts_checked[engine] < 5)
+        bench.fail($sformatf("loop engine %0d: only %0d bursts of coincident counts judged", engine, bench.bursts_checked[engine]));
+    end
+    check_registers("after the bursts");
+    bench.final_sweep(clk_edges);
+    bench.note($sformatf("CHECK burst: %0d and %0d bursts judged, %0d and %0d within five cycles: %0s", bench.bursts_checked[0], bench.bursts_checked[1],
+                         bench.bursts_together[0], bench.bursts_together[1], bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
   // first updates of the first file on loop engine 0's groups and of the
   // second file on engine 1's, each in an OPU4 multiframe with the file's r4
   task automatic test_loop_trace();
@@ -2907,6 +3036,7 @@ module desync_tb;
       "offsets": test_offsets();
       "loop_trace": test_loop_trace();
       "drain": test_drain();
+      "burst": test_burst();
       default: bench.fail($sformatf("unknown test %s", bench.test_name));
     endcase
     bench.finish_run();
