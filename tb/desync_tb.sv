@@ -216,6 +216,7 @@ package desync_tb_pkg;
   localparam int LANE_ANY = 3;      // position unknown
   typedef struct {
     int unsigned position;
+    int frame;
     longint sent;
     longint delivered;
   } multiframe_start_t;
@@ -440,6 +441,9 @@ package desync_tb_pkg;
     int unsigned lane_next [MAX_CHANNELS];
     int unsigned lane_base [MAX_CHANNELS];
     int unsigned lane_minimum [MAX_CHANNELS];
+    int reframe_deadline [MAX_CHANNELS];  // latest frame whose multiframe the first word after a reframe may start
+    int reframe_first [MAX_CHANNELS];     // frame of the multiframe that it did start
+    bit lane_reframed [MAX_CHANNELS];     // words from before a reframe may still drain
     longint lane_words [MAX_CHANNELS];
     longint lane_resyncs [MAX_GROUPS];
     bit lane_overflows [MAX_CHANNELS];    // words are dropped for a full buffer, so each is one overflow
@@ -623,6 +627,7 @@ package desync_tb_pkg;
         nco_word[c] = F0;
         lane_state[c] = LANE_RESTART;
         lane_restart_edge[c] = moment;
+        lane_reframed[c] = 1'b0;
         multiframe_starts[c].delete();
         cm_next_valid[c] = 1'b0;
       end
@@ -644,6 +649,7 @@ package desync_tb_pkg;
     function void record_multiframe_start(int c, longint moment);
       multiframe_start_t start;
       start.position = stream_position[c];
+      start.frame = source_frame[c / 8];
       start.sent = moment;
       start.delivered = -1;
       multiframe_starts[c].push_back(start);
@@ -783,6 +789,17 @@ package desync_tb_pkg;
       end
     endfunction
 
+    // ODU0 k's first JC that the line must take after a reframe controls the
+    // next ODU2 multiframe, whose first byte is then the first to leave
+    function int relock_frame(int g, int k);
+      int frame;
+      frame = certain_from[g];
+      while (((source_mfas[g] + frame - source_frame[g]) & 7) != k) frame++;
+      frame++;
+      while (((source_mfas[g] + frame - source_frame[g]) & 7) != 0) frame++;
+      return frame;
+    endfunction
+
     function logic [7:0] source_byte(int g, longint moment);
       logic [7:0] value;
       int row;
@@ -801,8 +818,11 @@ package desync_tb_pkg;
         certain_from[g] = source_frame[g] + 8;
         set_field(F_MF_LOCK + g, 0, 1, moment);
         for (int m = 0; m < 8; m++) begin
-          lane_state[8 * g + m] = LANE_RESTART;
+          if (lane_state[8 * g + m] == LANE_SYNCED) lane_reframed[8 * g + m] = 1'b1;
+          else lane_state[8 * g + m] = LANE_RESTART;
           lane_restart_edge[8 * g + m] = moment;
+          reframe_deadline[8 * g + m] = relock_frame(g, m);
+          reframe_first[8 * g + m] = -1;
           for (int entry = 0; entry < pending_counts[8 * g + m].size(); entry++) begin
             if (pending_counts[8 * g + m][entry].sent > moment - 200) pending_counts[8 * g + m][entry].optional = 1'b1;
           end
@@ -1426,6 +1446,27 @@ package desync_tb_pkg;
       return " (in no stream)";
     endfunction
 
+    // the first word of a multiframe sent since the line restarted the channel
+    function bit restart_match(int g, int c, logic [31:0] data, longint moment);
+      for (int index = 0; index < multiframe_starts[c].size(); index++) begin
+        if (multiframe_starts[c][index].sent >= lane_restart_edge[c] && multiframe_starts[c][index].delivered < 0
+            && data == stream_half(c, multiframe_starts[c][index].position)) begin
+          lane_base[c] = multiframe_starts[c][index].position;
+          lane_state[c] = LANE_SYNCED;
+          lane_reframed[c] = 1'b0;
+          lane_accept(c, lane_base[c], moment);
+          if (reframe_deadline[c] >= 0 && reframe_first[c] < 0) begin
+            reframe_first[c] = multiframe_starts[c][index].frame;
+            if (reframe_first[c] > reframe_deadline[c])
+              fail($sformatf("lane %0d channel %0d: first word after the reframe starts the multiframe of frame %0d, the relock allows frame %0d",
+                             g, c, reframe_first[c], reframe_deadline[c]));
+          end
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function void check_lane_word(int g, int k, logic [31:0] data, longint moment);
       int c;
       int unsigned position;
@@ -1444,6 +1485,7 @@ package desync_tb_pkg;
           lane_accept(c, lane_next[c], moment);
           return;
         end
+        if (lane_reframed[c] && restart_match(g, c, data, moment)) return;
         if (lane_state[c] == LANE_DROPS) begin
           position = lane_next[c] + ((lane_base[c] - lane_next[c]) & 7);
           if (position < lane_minimum[c]) position = position + ((lane_minimum[c] - position + 7) & ~32'd7);
@@ -1467,15 +1509,7 @@ package desync_tb_pkg;
         return;
       end
       if (lane_state[c] == LANE_RESTART) begin
-        for (int index = 0; index < multiframe_starts[c].size(); index++) begin
-          if (multiframe_starts[c][index].sent >= lane_restart_edge[c] && multiframe_starts[c][index].delivered < 0
-              && data == stream_half(c, multiframe_starts[c][index].position)) begin
-            lane_base[c] = multiframe_starts[c][index].position;
-            lane_state[c] = LANE_SYNCED;
-            lane_accept(c, lane_base[c], moment);
-            return;
-          end
-        end
+        if (restart_match(g, c, data, moment)) return;
         fail($sformatf("lane %0d channel %0d: first word %08h is not the first byte of a multiframe", g, c, data));
         lane_state[c] = LANE_ANY;
         return;
@@ -2792,15 +2826,21 @@ module desync_tb;
     bench.note($sformatf("CHECK NCO rate: %0d channels within %0.1f half-words of their frequency words", checked, largest));
   endtask
 
-  // the reframed groups take their first count in frame 3, lose it at
-  // frame 4 and must take frame 12 again, whose JC is ODU0 7's
+  // Group 1 is live, with frame and multiframe lock and ODU0 7's data
+  // flowing, when its far end reframes at a new byte offset drawn from the
+  // seed. Its ODU0 must start again at the multiframe that their first JC
+  // after the relock controls, while the other groups carry on. The last
+  // group reframes before any of its data flows.
   task automatic test_offsets();
     int earlier_failures;
     int last;
+    int junk;
+    int judged;
+    int offset;
+    longint words_before [MAX_CHANNELS];
     loop_settings_t settings;
     plan_groups(7, 1'b1);
     last = bench.groups - 1;
-    bench.plan_mfas[1] = bench.mfas_for(6);
     bench.plan_mfas[last] = bench.mfas_for(6);
     settings = decode_loop(LOOP_RESET);
     settings.kp = 0;
@@ -2810,24 +2850,55 @@ module desync_tb;
     configure('1, encode_loop(settings));
     reg_write(12'h024, 32'h0018_0018);
     earlier_failures = bench.failures;
-    wait_frame(4, 1, 1);
-    bench.source_reframe[1] = 3;
     wait_frame(4, last, last);
     bench.source_reframe[last] = 2501;
+
+    // group 1 after one frame of ODU0 7's data
+    wait_frame(4, 1, 1);
+    offset = bench.plan_prefix[1] % 8;
+    junk = 8 * bench.random_range(0, 400) + bench.random_range(1, 7);
+    bench.source_reframe[1] = junk;
+    while (bench.source_reframe[1] != 0) #(100.0);
+    for (int c = 0; c < bench.channels; c++) words_before[c] = bench.lane_words[c];
+    bench.note($sformatf("CHECK offsets: group 1 reframes at frame %0d after %0d junk bytes, byte offset %0d to %0d", bench.reframe_frame[1], junk,
+                         offset, (offset + junk) % 8));
+
     wait_frame(5);
     wait_us(4.0);
     nco_window_begin();
-    wait_frame(6, 1, 1);
+    wait_frame(7, 1, 1);
     wait_us(2.0);
     check_registers("during the reframe");
     wait_frame(10);
     nco_window_end();
     wait_us(2.0);
     check_registers("after the reframe");
-    wait_frame(14, 1, 1);
-    wait_frame(14, last, last);
-    wait_us(3.0);
-    if (bench.lane_words[8 * 1 + 7] == 0 || bench.lane_words[8 * last + 7] == 0) bench.fail("no data after the reframe");
+
+    // every ODU0 whose relock multiframe was sent at least 4 us ago
+    wait_frame(bench.reframe_deadline[8 * 1 + 7], 1, 1);
+    wait_us(4.0);
+    foreach (bench.reframe_frame[g]) begin
+      if (g != 1 && g != last) continue;
+      judged = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (bench.frame_edge(g, bench.reframe_deadline[8 * g + k]) > clk_edges - 4 * bench.cycles_per_us) continue;
+        judged++;
+        if (bench.reframe_first[8 * g + k] < 0)
+          bench.fail($sformatf("channel %0d sent nothing after the reframe, though the multiframe of frame %0d began %0.1f us ago", 8 * g + k,
+                               bench.reframe_deadline[8 * g + k], bench.edge_us(clk_edges - bench.frame_edge(g, bench.reframe_deadline[8 * g + k]))));
+      end
+      bench.note($sformatf("CHECK offsets: group %0d reframed at frame %0d, %0d of its ODU0 due again by now", g, bench.reframe_frame[g], judged));
+      if (g == 1 && judged < 4) bench.fail($sformatf("only %0d ODU0 of group 1 judged after the reframe", judged));
+    end
+
+    // the other groups kept their streams
+    for (int c = 0; c < bench.channels; c++) begin
+      if (c / 8 == 1 || c / 8 == last) continue;
+      if (bench.lane_state[c] != LANE_SYNCED || bench.lane_words[c] <= words_before[c])
+        bench.fail($sformatf("channel %0d of a group that did not reframe: %0d words since the reframe, lane state %0d", c,
+                             bench.lane_words[c] - words_before[c], bench.lane_state[c]));
+    end
+    for (int g = 0; g < bench.groups; g++) if (bench.lane_resyncs[g] != 0) bench.fail($sformatf("lane %0d resumed at a later word", g));
     bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK offsets: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
@@ -3008,6 +3079,9 @@ module desync_tb;
       bench.lane_words[c] = 0;
       bench.frequency_words[c] = 0;
       bench.lane_drop_until[c] = NEVER;
+      bench.reframe_deadline[c] = -1;
+      bench.reframe_first[c] = -1;
+      bench.lane_reframed[c] = 1'b0;
     end
     for (int m = 0; m < 16; m++) bench.extra_cycles[m] = 0;
     bench.settings_change(decode_loop(LOOP_RESET), 0);
@@ -3015,7 +3089,7 @@ module desync_tb;
     bench.line_reset_end(33);
     bench.preset_fall_pedge = 2;
     bench.preset_rise_pedge = 5;
-    limit_us = bench.test_name == "workload" || bench.test_name == "loop_trace" ? 320.0 : 260.0;
+    limit_us = bench.test_name == "workload" || bench.test_name == "loop_trace" || bench.test_name == "offsets" ? 320.0 : 260.0;
     fork
       begin
         #(limit_us * 1000.0);
