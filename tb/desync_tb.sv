@@ -145,6 +145,7 @@ package desync_tb_pkg;
   localparam int MF_VALID_WORDS = 121920;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam int FAILURE_LIMIT = 8;
+  localparam int ROTATION_PHASE = ((59 - 7) / 4) % 5;   // slot s leaves at clk edge A+59+4*(s+5n)
 
   // REGISTER MODEL
   localparam logic [31:0] ID_VALUE = 32'h4453_0001;
@@ -1303,8 +1304,10 @@ package desync_tb_pkg;
     // SLOT ROTATION
     // Each engine takes slot s of its five-slot rotation once every five
     // clk_d4 cycles, and a taken count always passes the same five stages, so
-    // the words of one engine leave in a fixed phase of the rotation. An
-    // engine 1 word that follows an idle bus cycle did not wait in the FIFO.
+    // the words of one engine leave in a fixed phase of the rotation. Both
+    // engines restart the rotation together after a line reset, and the
+    // phase follows from edge A. An engine 1 word that follows an idle bus
+    // cycle did not wait in the FIFO.
     function void check_rotation(int c, bit valid, longint moment);
       int half;
       int g;
@@ -1324,8 +1327,14 @@ package desync_tb_pkg;
       cycle = (moment - line_a - 7) / 4;
       phase = int'(((cycle - longint'(slot)) % 5 + 5) % 5);
       rotation_words++;
-      if (rotation_phase[engine] < 0) rotation_phase[engine] = phase;
-      else if (phase != rotation_phase[engine])
+      if (rotation_phase[engine] < 0) begin
+        rotation_phase[engine] = phase;
+        if (phase != ROTATION_PHASE)
+          fail($sformatf("loop engine %0d: first word since the line reset, of channel %0d (slot %0d), left at clk edge A+%0d, in rotation phase %0d instead of %0d",
+                         engine, c, slot, moment - line_a, phase, ROTATION_PHASE));
+        if (rotation_phase[1 - engine] >= 0 && rotation_phase[1 - engine] != phase)
+          fail($sformatf("loop engines 0 and 1 in rotation phases %0d and %0d since the line reset", rotation_phase[0], rotation_phase[1]));
+      end else if (phase != rotation_phase[engine])
         fail($sformatf("loop engine %0d: word of channel %0d (slot %0d) left in rotation phase %0d, earlier words in phase %0d",
                        engine, c, slot, phase, rotation_phase[engine]));
     endfunction
@@ -2464,6 +2473,12 @@ module desync_tb;
   task automatic test_reset_line();
     logic [31:0] data;
     longint start;
+    longint words_before [MAX_CHANNELS];
+    int jc_seen [MAX_GROUPS];
+    int jc_group;
+    int delay;
+    int length;
+    int restarted;
     int earlier_failures;
     loop_settings_t settings;
     plan_groups(7, 1'b1);
@@ -2493,11 +2508,35 @@ module desync_tb;
     check_lock_timing("word at A+32 taken", 2);
     check_registers("after the line reset");
 
-    // traffic again from the initial loop state, with the held settings
-    wait_frame(5);
-    wait_us(4.0);
-    check_registers("after traffic resumed");
+    // traffic again from the initial loop state, with the held settings,
+    // then rst_n alone while frame 4's counts are in the loop pipeline, held
+    // for a random length that is no whole number of rotations
+    wait_frame(4);
     bench.final_sweep(clk_edges);
+    for (int c = 0; c < bench.channels; c++) words_before[c] = bench.frequency_words[c];
+    for (int g = 0; g < bench.groups; g++) jc_seen[g] = bench.jc_edges[g].size();
+    jc_group = -1;
+    while (jc_group < 0) begin
+      @(posedge clk);
+      for (int g = 0; g < bench.groups; g++) if (bench.jc_edges[g].size() > jc_seen[g]) jc_group = g;
+    end
+    delay = bench.random_range(30, 60);
+    length = bench.random_range(33, 120);
+    if (length % 20 == 0) length++;
+    start = bench.jc_edges[jc_group][$] + delay;
+    line_reset(start, length, 32);
+    bench.note($sformatf("CHECK line reset %0d clk cycles after group %0d's JC3, %0d cycles long", delay, jc_group, length));
+    wait_frame(4);
+    wait_us(3.0);
+    check_registers("after the reset in traffic");
+    bench.final_sweep(clk_edges);
+    restarted = 0;
+    for (int c = 0; c < bench.channels; c++) if (words_before[c] > 0 && bench.frequency_words[c] > words_before[c]) restarted++;
+    if (restarted < 2) bench.fail($sformatf("only %0d channels updated both before and after the reset in traffic", restarted));
+    for (int engine = 0; engine < 2; engine++)
+      if (bench.rotation_phase[engine] < 0) bench.fail($sformatf("no word of loop engine %0d judged for its rotation after the reset in traffic", engine));
+    bench.note($sformatf("CHECK reset in traffic: %0d channels updated before it start again from the initial loop state, rotation phases %0d and %0d",
+                         restarted, bench.rotation_phase[0], bench.rotation_phase[1]));
     bench.note($sformatf("CHECK reset_line: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
@@ -3089,7 +3128,7 @@ module desync_tb;
     bench.line_reset_end(33);
     bench.preset_fall_pedge = 2;
     bench.preset_rise_pedge = 5;
-    limit_us = bench.test_name == "workload" || bench.test_name == "loop_trace" || bench.test_name == "offsets" ? 320.0 : 260.0;
+    limit_us = bench.test_name == "workload" || bench.test_name == "loop_trace" || bench.test_name == "offsets" || bench.test_name == "reset_line" ? 320.0 : 260.0;
     fork
       begin
         #(limit_us * 1000.0);
