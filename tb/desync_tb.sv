@@ -2377,6 +2377,59 @@ module desync_tb;
     else bench.note($sformatf("CHECK lane %0d: %0d underflows with empty buffers, %0.0f to %0.0f expected", g, last - first, low, high));
   endfunction
 
+  // LINE_STATUS is read back to back from before a line reset of minimum
+  // length until well after its release. A snapshot taken before the reset
+  // stays still until the pclk side has copied it, so until edge A+39, the
+  // earliest snapshot after the release, every read returns either the
+  // locked status from before the reset or zero, and zero from five pclk
+  // cycles after rst_n falls. After A+39 a read is zero or the first
+  // snapshot after the reset, out of reset with no lock and no loss counted.
+  // The handshake can't be seen at the ports, so the reset falls at a
+  // different point of the pclk cycle and of the handshake on each call.
+  task automatic status_around_line_reset(int position, ref int mixed);
+    logic [31:0] data;
+    logic [31:0] locked;
+    bit error;
+    longint start;
+    longint sampled;
+    longint edges [$];
+    logic [31:0] values [$];
+    int earlier_failures;
+    earlier_failures = bench.failures;
+    while (!bench.lock4 || clk_edges < bench.lock4_edge + bench.status_age) #(200.0);
+    locked = 32'h0000_0003;
+    @(posedge pclk);
+    start = clk_edges + 60 + 6 * position;
+    bench.reset_start = start;
+    bench.reset_length = 32;
+    bench.framer_start_edge = start + 32 + 32;
+    bench.framer_start_omfi = 67;
+    while (clk_edges < start + 32 + 39 + bench.cycles_per_us) begin
+      apb_transfer(12'h030, 1'b0, 32'h0, data, error);
+      edges.push_back(apb_sample_edge);
+      values.push_back(data);
+    end
+
+    // the setup phase was sampled half a pclk cycle before the response
+    foreach (edges[index]) begin
+      sampled = edges[index] - longint'(5.0 / bench.clk_period_ns);
+      if (sampled < start) begin
+        if (values[index] != locked) bench.fail($sformatf("LINE_STATUS reads %08h before the line reset, expected %08h", values[index], locked));
+      end else if (sampled < bench.line_a + 39) begin
+        if (values[index] != locked && values[index] != 0) begin
+          mixed++;
+          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles into the line reset, neither the snapshot from before it (%08h) nor zero",
+                               values[index], sampled - start, locked));
+        end else if (values[index] != 0 && sampled - start > 5 * longint'(10.0 / bench.clk_period_ns))
+          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles after rst_n fell, more than five pclk cycles", values[index], sampled - start));
+      end else if (values[index] != 0 && values[index] != 32'h0000_0001) begin
+        bench.fail($sformatf("LINE_STATUS reads %08h at A+%0d, expected zero or the first snapshot after the reset", values[index], sampled - bench.line_a));
+      end
+    end
+    bench.note($sformatf("CHECK status around a line reset at offset %0d: %0d reads from %0d clk cycles before to A+%0d: %0s", position, edges.size(),
+                         start - edges[0], edges[$] - bench.line_a, bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] value;
@@ -2388,6 +2441,7 @@ module desync_tb;
     logic [11:0] refused [$];
     logic [11:0] read_only [$];
     logic [31:0] patterns [5];
+    int mixed;
     plan_groups(7, 1'b1);
     configure('0);
     earlier_failures = bench.failures;
@@ -2461,6 +2515,12 @@ module desync_tb;
     end
     write_enables('0);
     reg_write(12'h024, LANE_RESET);
+
+    // status reads across line resets at twelve points of the handshake
+    mixed = 0;
+    for (int position = 0; position < 12; position++) status_around_line_reset(position, mixed);
+    if (mixed > 0) bench.fail($sformatf("%0d status reads mixed a snapshot with the line reset", mixed));
+    check_registers("after the line resets");
 
     // a setup phase sampled at P+1, one edge early, is not answered, and
     // the master leaves it through another APB reset
