@@ -2208,6 +2208,77 @@ module desync_tb;
     @(negedge pclk);
   endtask
 
+  // ABANDONED SETUP PHASES
+  // A setup phase without its access phase changes nothing and has no read
+  // side effect. pready, pslverr and prdata may still move in the cycle
+  // after it, so they are judged only in access phases.
+  task automatic setup_only(logic [11:0] address, bit write, logic [31:0] data);
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : bench.junk32();
+  endtask
+
+  // setup and access phase from the setup already on the bus
+  task automatic access_now(logic [11:0] address, bit write, logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    setup_only(address, write, data);
+    @(negedge pclk);
+    penable = 1'b1;
+    if (pready !== 1'b1) bench.fail($sformatf("transfer to %03h after an abandoned setup phase got no pready", address));
+    read_data = prdata;
+    error = pslverr;
+    @(posedge pclk);
+    bench.register_access(address, write, data, read_data, error, clk_edges);
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic idle_bus();
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic abandoned_setups();
+    logic [31:0] data;
+    logic [31:0] other_shift;
+    int earlier_failures;
+    earlier_failures = bench.failures;
+    reg_write(12'h024, 32'h0012_0F12);
+    other_shift = 32'h0012_1B12;
+
+    // psel drops after the setup phase
+    setup_only(12'h024, 1'b1, other_shift);
+    idle_bus();
+    reg_read(12'h024, data);
+
+    // a new setup phase follows at once, for a read and for writes
+    setup_only(12'h024, 1'b1, other_shift);
+    access_now(12'h020, 1'b0, 32'h0);
+    reg_read(12'h024, data);
+    setup_only(12'h010, 1'b1, 32'hFFFF_FFFF);
+    access_now(12'h020, 1'b1, 32'h0031_2A05);
+    reg_read(12'h010, data);
+    setup_only(12'h024, 1'b1, other_shift);
+    access_now(12'h024, 1'b1, 32'h0011_0C13);
+    reg_read(12'h024, data);
+
+    // refused and status reads left in their setup phase
+    setup_only(12'h7FC, 1'b1, 32'hFFFF_FFFF);
+    setup_only(12'h030, 1'b0, 32'h0);
+    setup_only(12'h100, 1'b0, 32'h0);
+    idle_bus();
+    reg_write(12'h024, LANE_RESET);
+    reg_write(12'h020, LOOP_RESET);
+    check_registers("after abandoned setup phases");
+    bench.note($sformatf("CHECK abandoned setup phases: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
   // TEST STEPS
 
   task automatic wait_edges(longint count);
@@ -2515,6 +2586,8 @@ module desync_tb;
     end
     write_enables('0);
     reg_write(12'h024, LANE_RESET);
+
+    abandoned_setups();
 
     // status reads across line resets at twelve points of the handshake
     mixed = 0;
