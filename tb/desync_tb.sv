@@ -1544,15 +1544,23 @@ package desync_tb_pkg;
     // so the carries are counted from zero and from full. The first
     // half-word's due comes from a carry before the count starts, so the
     // later ones need exactly as many carries: none may leave ahead of its
-    // carry, and no carry may stay unserved while the buffer holds data.
-    // Fills whose increment would be negative are not judged.
-    function void check_drain(int c, int target, int shift);
-      int total;
-      int lowest;
-      int last;
+    // carry, and no carry may stay unserved while the buffer holds data. The
+    // count runs on to the end of the drain, so a channel whose increment
+    // saturates at zero must send nothing more once its dues are served.
+    function longint nco_increment(longint word, int fill, int target, int shift);
+      longint sum;
+      sum = word + (longint'(fill - target) <<< shift);
+      if (sum < 0) return 0;
+      if (sum > WORD_MAX) return WORD_MAX;
+      return sum;
+    endfunction
+
+    function void check_drain(string label, int c, int target, int shift, int fill, int first, int count, longint last_cycle);
       int sent;
       int lead;
       int lag;
+      int backlog;
+      int lowest;
       int carries_low;
       int carries_high;
       longint word;
@@ -1560,36 +1568,27 @@ package desync_tb_pkg;
       longint accumulator_low;
       longint accumulator_high;
       longint cycle;
-      total = drain_edges[c].size();
       if (frequency_words[c] != drain_frequency_words[c]) begin
         fail($sformatf("drain of channel %0d: a frequency word arrived during the drain, so its NCO rate is not known", c));
         return;
       end
-      if (total < 24) begin
-        fail($sformatf("drain of channel %0d: %0d half-words, expected a full buffer", c, total));
+      if (count < 2) begin
+        fail($sformatf("%s drain of channel %0d: %0d half-words from fill %0d", label, c, count, fill));
         return;
       end
       word = nco_word[c];
-      lowest = target;
-      while (lowest > 0 && word + ((longint'(lowest - 1 - target)) <<< shift) > 0) lowest--;
-      last = total - lowest - 1;
       accumulator_low = 0;
       accumulator_high = WORD_MAX;
       carries_low = 0;
       carries_high = 0;
-      sent = 0;
+      sent = first;
       lead = 0;
-      lag = 0;
-      for (cycle = drain_edges[c][0]; cycle <= drain_edges[c][last]; cycle++) begin
-        while (sent < total && drain_edges[c][sent] < cycle) sent++;
-        if (drain_edges[c][sent] == cycle) begin
-          if (sent - carries_high > lead) lead = sent - carries_high;
-          if (sent == last) begin
-            lag = carries_low - last;
-            break;
-          end
-        end
-        increment = (word + ((longint'(total - sent - target)) <<< shift)) & WORD_MAX;
+      backlog = 0;
+      for (cycle = drain_edges[c][first]; cycle <= last_cycle; cycle++) begin
+        while (sent < first + count && drain_edges[c][sent] < cycle) sent++;
+        if (sent < first + count && drain_edges[c][sent] == cycle && sent - first - carries_high > lead) lead = sent - first - carries_high;
+        if (carries_low - (sent - first) > backlog) backlog = carries_low - (sent - first);
+        increment = nco_increment(word, fill - (sent - first), target, shift);
         accumulator_low += increment;
         accumulator_high += increment;
         if (accumulator_low > WORD_MAX) begin
@@ -1601,11 +1600,13 @@ package desync_tb_pkg;
           accumulator_high -= WORD_MAX + 1;
         end
       end
+      lag = carries_low - (count - 1);
+      lowest = fill - count + 1;
       if (lead > 0 || lag < -1 || lag > 1)
-        fail($sformatf("drain of channel %0d: %0d half-words after the first, down to fill %0d, against %0d to %0d carries, up to %0d ahead of them",
-                       c, last, lowest, carries_low, carries_high, lead));
-      else note($sformatf("CHECK drain of channel %0d: %0d half-words after the first, down to fill %0d, against %0d to %0d carries",
-                          c, last, lowest, carries_low, carries_high));
+        fail($sformatf("%s drain of channel %0d: %0d half-words after the first, from fill %0d to %0d, against %0d to %0d carries, up to %0d ahead of them",
+                       label, c, count - 1, fill, lowest, carries_low, carries_high, lead));
+      else note($sformatf("CHECK %s drain of channel %0d: %0d half-words after the first, from fill %0d to %0d, against %0d to %0d carries, backlog up to %0d, increment %0d at fill %0d",
+                          label, c, count - 1, fill, lowest, carries_low, carries_high, backlog, nco_increment(word, lowest - 1, target, shift), lowest - 1));
     endfunction
 
     // LINE OUTPUTS
@@ -3077,14 +3078,20 @@ module desync_tb;
 
   // One ODU0 per lane, a different one in each, holds its first sixteen
   // words behind a START above any fill. The ODU4 then loses its multiframe,
-  // so no word arrives, and START 0 lets every lane empty its buffer. TARGET 9
-  // and SHIFT 27 take the NCO from 0.83 carries per cycle at a full buffer
-  // down to 0.02 at fill 6, so dues pile up and carries meet sends.
+  // so no word arrives, and START 0 lets every lane empty its buffer in two
+  // steps. First TARGET 28 and SHIFT 31 saturate the NCO sum at fills 30 to
+  // 32, give 0.61 and 0.11 carries per cycle at fills 29 and 28 and a
+  // negative sum below, where the channel must stop. Then TARGET 9 and
+  // SHIFT 27 take it on from 0.61 carries per cycle down to 0.02 at fill 6,
+  // and it must stop again at fill 5. Carries pile up at both tops, so they
+  // meet sends.
   task automatic test_drain();
     logic [MAX_CHANNELS-1:0] enables;
     int watched [$];
     int c;
+    int split [MAX_CHANNELS];
     longint switch_edge;
+    longint second_edge;
     int earlier_failures;
     plan_groups(7, 1'b1);
     enables = '0;
@@ -3109,15 +3116,22 @@ module desync_tb;
     while (bench.inject_early_sof != 0) #(100.0);
     wait_us(6.0);
     foreach (watched[index]) bench.drain_frequency_words[watched[index]] = bench.frequency_words[watched[index]];
-    reg_write(12'h024, 32'h0000_1B09);
+    reg_write(12'h024, 32'h0000_1F1C);
     switch_edge = apb_sample_edge;
+    wait_us(4.0);
+    foreach (watched[index]) split[watched[index]] = bench.drain_edges[watched[index]].size();
+    reg_write(12'h024, 32'h0000_1B09);
+    second_edge = apb_sample_edge;
     wait_us(5.0);
     bench.drain_recording = 1'b0;
     foreach (watched[index]) begin
       c = watched[index];
       if (bench.drain_edges[c].size() > 0 && bench.drain_edges[c][0] * 4 + bench.line_a + 7 < switch_edge)
         bench.fail($sformatf("channel %0d sent before START was lowered", c));
-      bench.check_drain(c, 9, 27);
+      if (split[c] < bench.drain_edges[c].size() && bench.drain_edges[c][split[c]] * 4 + bench.line_a + 7 < second_edge)
+        bench.fail($sformatf("channel %0d sent between the two drains", c));
+      bench.check_drain("first", c, 28, 31, 32, 0, split[c], (second_edge - bench.line_a - 7) / 4);
+      bench.check_drain("second", c, 9, 27, 32 - split[c], split[c], bench.drain_edges[c].size() - split[c], (clk_edges - bench.line_a - 7) / 4);
     end
     bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK drain: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
