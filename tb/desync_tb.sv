@@ -3029,7 +3029,8 @@ module desync_tb;
     // group 1 after one frame of ODU0 7's data
     wait_frame(4, 1, 1);
     offset = bench.plan_prefix[1] % 8;
-    junk = 8 * bench.random_range(0, 400) + bench.random_range(1, 7);
+    junk = 8 * bench.random_range(0, 400);
+    junk += bench.random_range(1, 7);
     bench.source_reframe[1] = junk;
     while (bench.source_reframe[1] != 0) #(100.0);
     for (int c = 0; c < bench.channels; c++) words_before[c] = bench.lane_words[c];
