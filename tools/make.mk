@@ -20,10 +20,11 @@ endef
 run_layout = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
 	laypnr -threads $(THREADS) -no_splash -log $(BUILD)/$(2)/log.txt -exit flow/$(1).tcl > /dev/null
 
-# run_view,CORNER writes the timing view of one corner, and with the slow
-# corner the abstract, netlist and constraints.
-run_view = VIEW_CORNER=$(1) BUILD_DIR=$(BUILD) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
-	laypnr -threads $(THREADS) -no_splash -log $(VIEW_DIR)/log_$(1).txt -exit flow/views.tcl > /dev/null
+# run_view,CORNER,MODE writes the views of one corner and mode. Mode func,
+# the default, gives the timing view, and with the slow corner the abstract,
+# netlist and constraints; another mode gives its constraints alone.
+run_view = VIEW_CORNER=$(1) VIEW_MODE=$(or $(2),func) BUILD_DIR=$(BUILD) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
+	laypnr -threads $(THREADS) -no_splash -log $(VIEW_DIR)/log_$(1)$(if $(2),_$(2)).txt -exit flow/views.tcl > /dev/null
 
 # SIMULATION
 # run_bench,ARGS runs the bench once with these plusargs, and passes on a
