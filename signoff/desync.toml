@@ -156,3 +156,14 @@ reason = "scan flops replace plain ones after the floorplan and chains are stitc
 what = "unread_input"
 names = ["odu4_data", "paddr[0]", "paddr[1]"]
 reason = "with six groups the byte lanes of ODU2 6 to 9 carry no tributary that the block extracts, and APB addresses are word aligned"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing views against the ones that make views
+# writes from the final layout (make views-update copies them over).
+[[rebuilt]]
+committed = "views/desync.lef"
+built = "build/desync/views/desync.lef"
+
+[[rebuilt]]
+committed = "views/desync_*.lib"
+built = "build/desync/views/desync_*.lib"
