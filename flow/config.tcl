@@ -42,6 +42,11 @@ set target_utilization 0.63
 set utilization_tolerance 0.005
 set placed_utilization_max 0.75  ;# room for the tree, hold buffers and repair
 set aspect_ratio 1.5            ;# core width over height
+# The outline was fixed at RTL freeze (commit 98d3abc) from that netlist's
+# cells and macros at the target utilization. Later RTL changes are placed
+# into the same outline, so its starting utilization is reported, not set.
+set frozen_cell_area 12996.2    ;# um2
+set frozen_macro_area 3089.9    ;# um2, eleven register files
 set core_margin 2.16            ;# die to core, a multiple of the row and M4 track pitches
 set core_step_y 2.16            ;# keeps the core top on a row and an M4 track
 set macro_channel 20.0          ;# least gap between facing pin edges

@@ -35,14 +35,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_area [expr {($frozen_cell_area + $frozen_macro_area) / $target_utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $core_step_y]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%% (%.2f%% at RTL freeze)" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($frozen_cell_area + $frozen_macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

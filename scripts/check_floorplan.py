@@ -16,6 +16,7 @@ from collections import defaultdict
 
 CONFIG_SCALARS = [
     "design", "target_utilization", "utilization_tolerance", "placed_utilization_max",
+    "frozen_cell_area", "frozen_macro_area",
     "core_margin", "site_width", "macro_channel", "macro_back_spacing", "macro_halo", "tap_rule", "tap_master",
     "macro_master", "pin_layer_horizontal", "pin_layer_vertical", "pin_corner_span",
     "signal_layers", "clock_layers", "tech_lef", "macro_lef", "scan_chain_count",
@@ -247,9 +248,15 @@ def check_utilization(config, library, floorplan, placed, core, report):
         utilization = (cells + macros) / core_area
         report.note(f"{label} utilization {100 * utilization:.2f}% "
                     f"(cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2)")
-        if label == "floorplan" and abs(utilization - config["target_utilization"]) > config["utilization_tolerance"]:
-            report.fail("utilization", f"floorplan at {100 * utilization:.2f}%, target "
-                        f"{100 * config['target_utilization']:.0f}% within {100 * config['utilization_tolerance']:.1f} points")
+        if label == "floorplan":
+            # The outline follows the netlist of the RTL freeze, and the macros must not have changed since.
+            frozen = (config["frozen_cell_area"] + config["frozen_macro_area"]) / core_area
+            report.note(f"utilization at RTL freeze {100 * frozen:.2f}%")
+            if abs(frozen - config["target_utilization"]) > config["utilization_tolerance"]:
+                report.fail("utilization", f"outline at {100 * frozen:.2f}% of the cells and macros of the RTL freeze, target "
+                            f"{100 * config['target_utilization']:.0f}% within {100 * config['utilization_tolerance']:.1f} points")
+            if abs(macros - config["frozen_macro_area"]) > 0.5:
+                report.fail("utilization", f"macros cover {macros:.1f} um2, {config['frozen_macro_area']:.1f} um2 at RTL freeze")
         if label == "placed" and utilization > config["placed_utilization_max"]:
             report.fail("utilization", f"placed at {100 * utilization:.2f}%, above "
                         f"{100 * config['placed_utilization_max']:.0f}%")
@@ -670,6 +677,7 @@ def self_test(args):
         ("taps removed", spoil_taps, None, False),
         ("signal layers up to M8", None, "set signal_layers M2-M8\n", False),
         ("macro slot without the back spacing", None, "set macro_back_spacing 0\n", False),
+        ("outline from a netlist a tenth larger", None, "set frozen_cell_area [expr {$frozen_cell_area * 1.1}]\n", False),
     ]
     with tempfile.TemporaryDirectory() as scratch:
         for label, spoil_def, config_tail, should_pass in cases:
