@@ -12,6 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ["SS", "FF"]
 LIMIT_PS = 5.0
+REFERENCE_PS = 0.5
+REFERENCE = "reference"
 POSITION_NM = 0.5
 CASE_DIR = ROOT / "tests" / "cases" / "views"
 
@@ -25,8 +27,8 @@ GROUPS = [
     ("rst_n", ["rst_n"]),
 ]
 
-# The client mapper's clk/4 rises with clk at the boundary, so the view
-# counts its latency from the clk pin.
+# The client mapper's clk/4 is timed against the clk pin of the view, with
+# the latency that sign-off gives it.
 VIRTUAL_CLOCK_PIN = {"vclk_d4": "clk"}
 SIGNAL_OBSTRUCTIONS = [f"M{number}" for number in range(1, 8)]
 STRAP_OBSTRUCTIONS = ["M8"]
@@ -212,7 +214,7 @@ def signoff_constraints(folder, corner):
         elif fields[0] == "reference":
             if len(fields) != 4:
                 raise CheckError(f"{facts}:{number}: cannot read '{line}'")
-            rows["reference"][fields[1]] = float(fields[3]) * 1000
+            rows["reference"][fields[1]] = {"pin": fields[2], "mean": float(fields[3]) * 1000}
         elif fields[0] == "end":
             ended = True
     if not ended or not rows["sdc"]:
@@ -293,7 +295,7 @@ def ps(value_ns):
     return f"{float(value_ns) * 1000:.4f}"
 
 
-def write_view_sdc(rows, facts, budgets, insertions, path):
+def write_view_sdc(rows, facts, budgets, references, path):
     lines = []
     clocks = set()
     for number, fields in rows["sdc"]:
@@ -307,13 +309,12 @@ def write_view_sdc(rows, facts, budgets, insertions, path):
                 text += " -waveform {" + " ".join(ps(edge) for edge in waveform.split()) + "}"
             if source:
                 text += f" [get_ports {{{strip_kind(source)}}}]\nset_propagated_clock [get_clocks {name}]"
-            elif name in VIRTUAL_CLOCK_PIN:
-                extremes = insertions[VIRTUAL_CLOCK_PIN[name]]
-                text += f"\nset_clock_latency {(extremes['min'] + extremes['max']) / 2:.4f} [get_clocks {name}]"
-            else:
+            elif name not in VIRTUAL_CLOCK_PIN:
                 raise CheckError(f"{facts}:{number}: virtual clock {name} has no clock pin to follow")
             lines.append(text)
             clocks.add(name)
+        elif command == "set_clock_latency" and strip_kind(words[-1]) in VIRTUAL_CLOCK_PIN:
+            lines.append(f"set_clock_latency {ps(words[0])} [get_clocks {strip_kind(words[-1])}]")
         elif command == "set_clock_uncertainty" and words[-1] in clocks:
             lines.append(f"set_clock_uncertainty {words[0]} {ps(words[1])} [get_clocks {words[-1]}]")
         elif command == "set_case_analysis":
@@ -323,27 +324,27 @@ def write_view_sdc(rows, facts, budgets, insertions, path):
                 lines.append(f"set_load {words[1]} [get_ports {{{strip_kind(port)}}}]")
         elif command == "set_driving_cell":
             for port in words[-1].split(" "):
-                port = strip_kind(port)
-                if port in insertions:
-                    continue
                 lines.append(f"set_driving_cell -lib_cell {option(words, '-lib_cell')} -pin {option(words, '-pin')} "
-                             f"[get_ports {{{port}}}]")
+                             f"[get_ports {{{strip_kind(port)}}}]")
+        elif command == "set_timing_derate" and ":" not in words[-1]:
+            lines.append(f"set_timing_derate {' '.join(words)}")
 
-    # Port delays count from the clock pin. Sign-off counts a budget from the
-    # clock arrival at a register near the mean, late for a launch and early
-    # for a capture, and the view's latest and earliest clock tree paths stand
-    # in for these. The virtual clock takes their middle, as sign-off gives it
-    # the mean arrival.
+    # The chip times the block's delay arcs with its own derates, which the
+    # lines above copy from the constraints. The view's setup and hold arcs
+    # already hold the block's derates, since no derate reaches a check arc.
+
+    # A budget counts from sign-off's reference register, late for setup and
+    # early for hold, as sign-off's timer takes a reference pin.
     for port, budget in sorted(budgets.items()):
         for side in ("max", "min"):
             if side not in budget:
                 continue
+            offset = references[budget["clock"]][side] if budget["reference"] else 0.0
             if budget["direction"] == "input":
                 command = "set_input_delay"
-                offset = insertions[budget["clock"]][side] if budget["reference"] else 0.0
             else:
                 command = "set_output_delay"
-                offset = -insertions[budget["clock"]][OTHER[side]] if budget["reference"] else 0.0
+                offset = -offset
             lines.append(f"{command} -clock {budget['clock']} -{side} -add_delay "
                          f"{budget[side] + offset:.4f} [get_ports {{{port}}}]")
 
@@ -366,6 +367,25 @@ proc report_port_slack {port direction} {
     foreach path [find_timing_paths $end [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
       puts "PORT_SLACK\t$port\t$side\t[format %.4f [get_property $path slack]]"
     }
+  }
+}
+"""
+
+
+# Early and late arrival of a rising clock at a reference register
+REFERENCE_TCL = r"""
+proc report_reference {clock pin} {
+  set pins [get_pins -quiet $pin]
+  if {[llength $pins] != 1} {
+    puts "REFERENCE_MISSING\t$clock\t$pin"
+    return
+  }
+  with_output_to_variable text [list report_arrival -digits 4 $pins]
+  set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock]
+  if {[regexp $pattern $text -> early late]} {
+    puts "REFERENCE\t$clock\t$early\t$late"
+  } else {
+    puts "REFERENCE_MISSING\t$clock\t$pin"
   }
 }
 """
@@ -403,6 +423,15 @@ def port_slacks(text, log):
     # {port: {"max": ps, "min": ps}}, the worst path of each port and side
     found = {}
     for number, line in enumerate(text.splitlines(), 1):
+        if line.startswith("REFERENCE_MISSING\t"):
+            raise CheckError(f"{log}:{number}: no rising arrival at the reference register of {line.split()[1]}")
+        if line.startswith("REFERENCE\t"):
+            fields = line.split("\t")
+            try:
+                found.setdefault(REFERENCE, {})[fields[1]] = {"min": float(fields[2]), "max": float(fields[3])}
+            except (IndexError, ValueError):
+                raise CheckError(f"{log}:{number}: cannot read '{line}'") from None
+            continue
         if not line.startswith("PORT_SLACK\t"):
             continue
         fields = line.split("\t")
@@ -421,10 +450,10 @@ def port_slacks(text, log):
     return found
 
 
-def time_views(model, rows, facts, budgets, insertions, libraries, folder, threads):
+def time_views(model, rows, facts, budgets, references, libraries, folder, threads):
     folder.mkdir(parents=True, exist_ok=True)
     write_view_top(model, folder / "view_top.v")
-    write_view_sdc(rows, facts, budgets, insertions, folder / "view.sdc")
+    write_view_sdc(rows, facts, budgets, references, folder / "view.sdc")
     script = [f"read_liberty {{{library}}}" for library in libraries]
     script += [f"read_liberty {{{model['path'].resolve()}}}",
                f"read_verilog {{{folder / 'view_top.v'}}}", "link_design view_top",
@@ -433,8 +462,6 @@ def time_views(model, rows, facts, budgets, insertions, libraries, folder, threa
     return run_timer(["sta", "-no_splash", "-threads", str(threads)], folder / "run.tcl", folder,
                      f"timing of the view {model['path'].name}")
 
-
-OTHER = {"max": "min", "min": "max"}
 
 
 # LAYOUT TIMING
@@ -453,7 +480,7 @@ def signoff_session(folder, corner):
     return settings
 
 
-def time_layout(signoff, corner, budgets, folder, threads, layout_def):
+def time_layout(signoff, corner, budgets, references, folder, threads, layout_def):
     settings = signoff_session(signoff, corner)
     spef = need_file(settings["spef"].strip('"'))
     if layout_def and spef.stat().st_mtime < Path(layout_def).stat().st_mtime:
@@ -477,7 +504,9 @@ def time_layout(signoff, corner, budgets, folder, threads, layout_def):
         f"cd {{{ROOT}}}",
         f"foreach file {settings['sdc']} {{ source $file }}",
         PORT_TCL,
-    ] + port_lines(budgets)
+        REFERENCE_TCL,
+    ] + [f"report_reference {clock} {{{entry['pin']}}}" for clock, entry in sorted(references.items())] \
+      + port_lines(budgets)
     (folder / "run.tcl").write_text("\n".join(script) + "\n")
     return run_timer(["openroad", "-no_splash", "-no_init", "-threads", str(threads)], folder / "run.tcl", folder,
                      f"timing of the routed layout at {corner}")
@@ -490,18 +519,28 @@ def read_figures(path):
         if not line or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 3 or fields[1] not in ("max", "min"):
+        if fields[0] == REFERENCE and len(fields) == 4 and fields[2] in ("max", "min"):
+            key = fields[1]
+            fields = fields[1:]
+            table = found.setdefault(REFERENCE, {})
+        elif len(fields) == 3 and fields[1] in ("max", "min"):
+            key = fields[0]
+            table = found
+        else:
             raise CheckError(f"{path}:{number}: cannot read '{line}'")
         try:
-            found.setdefault(fields[0], {})[fields[1]] = float(fields[2])
+            table.setdefault(key, {})[fields[1]] = float(fields[2])
         except ValueError:
             raise CheckError(f"{path}:{number}: slack is not a number") from None
     return found
 
 
 def write_figures(found, path):
-    lines = ["# port\tside\tslack_ps"]
-    for port in sorted(found):
+    lines = ["# port\tside\tslack_ps, and the reference register's arrival in ps"]
+    for clock, sides in sorted(found.get(REFERENCE, {}).items()):
+        for side in ("max", "min"):
+            lines.append(f"{REFERENCE}\t{clock}\t{side}\t{sides[side]:.4f}")
+    for port in sorted(set(found) - {REFERENCE}):
         for side in ("max", "min"):
             if side in found[port]:
                 lines.append(f"{port}\t{side}\t{found[port][side]:.4f}")
@@ -663,6 +702,26 @@ def compare_lef(lef, layout):
     return faults
 
 
+# The reference register's early and late arrival, which must lie either
+# side of the mean that sign-off gives for it
+def reference_arrivals(rows, budgets, arrivals, facts, corner):
+    references = {}
+    for clock in sorted({budget["clock"] for budget in budgets.values() if budget["reference"]}):
+        if clock not in rows["reference"]:
+            raise CheckError(f"{facts}: no reference register for {clock}")
+        if set(arrivals.get(clock, {})) != {"min", "max"}:
+            raise CheckError(f"{corner}: no arrival at the reference register of {clock} from the layout")
+        mean = rows["reference"][clock]["mean"]
+        sides = arrivals[clock]
+        if abs((sides["min"] + sides["max"]) / 2 - mean) > REFERENCE_PS:
+            raise CheckError(f"{corner} {clock}: reference arrivals {sides['min']:.1f} and {sides['max']:.1f} ps "
+                             f"do not centre on sign-off's mean of {mean:.1f} ps")
+        print(f"{corner} {clock}: reference {rows['reference'][clock]['pin']} at {sides['min']:.1f} early and "
+              f"{sides['max']:.1f} late, mean {mean:.1f} ps in sign-off")
+        references[clock] = sides
+    return references
+
+
 # REPORT
 def group_worst(slacks, budgets):
     worst = {}
@@ -700,12 +759,8 @@ def check(args):
             if clock in VIRTUAL_CLOCK_PIN:
                 continue
             insertions[clock] = insertion(model, clock)
-            reference = rows["reference"].get(clock)
-            line = (f"{corner} {clock}: clock tree paths {insertions[clock]['min']:.1f} to "
-                    f"{insertions[clock]['max']:.1f} ps in the view")
-            if reference is not None:
-                line += f", mean register arrival {reference:.1f} ps in sign-off"
-            print(line)
+            print(f"{corner} {clock}: clock tree paths {insertions[clock]['min']:.1f} to "
+                  f"{insertions[clock]['max']:.1f} ps in the view")
             if corner == CORNERS[-1] and clock in slow_insertions and \
                     insertions[clock]["max"] >= slow_insertions[clock]["max"]:
                 faults.append(f"{corner} Liberty {clock}: clock tree path {insertions[clock]['max']:.1f} ps, "
@@ -716,11 +771,12 @@ def check(args):
         if args.layout_figures:
             layout_slacks = read_figures(Path(args.layout_figures) / f"layout_{corner}.tsv")
         else:
-            layout_slacks = time_layout(args.signoff, corner, budgets, out / f"layout_{corner}", args.threads,
-                                        args.def_file)
+            layout_slacks = time_layout(args.signoff, corner, budgets, rows["reference"], out / f"layout_{corner}",
+                                        args.threads, args.def_file)
             write_figures(layout_slacks, out / f"layout_{corner}.tsv")
+        references = reference_arrivals(rows, budgets, layout_slacks.pop(REFERENCE, {}), facts, corner)
         libraries = [] if args.layout_figures else signoff_libraries(args.signoff, corner)
-        view_slacks = time_views(model, rows, facts, budgets, insertions, libraries, out / f"views_{corner}",
+        view_slacks = time_views(model, rows, facts, budgets, references, libraries, out / f"views_{corner}",
                                  args.threads)
         write_figures(view_slacks, out / f"views_{corner}.tsv")
 
@@ -815,18 +871,33 @@ def self_test():
         ("fast view missing", out / "missing", False, ["missing"], [("desync_FF.lib", "", None)]),
         ("unreadable Liberty line", out / "unread", False, ["cannot read"],
          [("desync_SS.lib", "direction : output ;", "direction : output ; ?")]),
+        ("clock-to-output arc 20 ps later", out / "output", False,
+         ["FAULT FF lane_freq setup"],
+         [("desync_FF.lib", 'values("230.0");', 'values("250.0");')]),
+        ("reference register off sign-off's mean", out / "reference", False,
+         ["do not centre on sign-off's mean"],
+         [], [("layout_SS.tsv", "reference\tclk\tmax\t230.0", "reference\tclk\tmax\t240.0")]),
+        ("no reference arrival from the layout", out / "no_reference", False,
+         ["no arrival at the reference register of pclk"],
+         [], [("layout_FF.tsv", "reference\tpclk\tmax\t68.0\n", "")]),
     ]
     failures = 0
-    for name, folder, expect_pass, expect_text, edits in cases:
+    for name, folder, expect_pass, expect_text, edits, *layout_edits in cases:
+        arguments = list(base)
         try:
             if edits:
                 spoil(views, folder, edits)
+            if layout_edits:
+                layout = spoil(CASE_DIR / "layout", out / "layout" / folder.name, layout_edits[0])
+                arguments[arguments.index("--layout-figures") + 1] = str(layout)
         except CheckError as error:
             print(f"case {name}: NOT as expected: {error}")
             failures += 1
             continue
-        command = [sys.executable, str(Path(__file__)), "--views", str(folder), "--out", str(out / "run" / folder.name)]
-        result = subprocess.run(command + base, cwd=ROOT, capture_output=True, text=True, timeout=600)
+        if not edits:
+            folder = views
+        command = [sys.executable, str(Path(__file__)), "--views", str(folder), "--out", str(out / "run" / name.replace(" ", "_"))]
+        result = subprocess.run(command + arguments, cwd=ROOT, capture_output=True, text=True, timeout=600)
         output = result.stdout + result.stderr
         good = (result.returncode == 0) == expect_pass and all(text in output for text in expect_text)
         shown = [line for line in output.splitlines() if line.startswith("FAULT") or "VIEW CHECK" in line]
