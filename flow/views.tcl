@@ -41,6 +41,10 @@ if {$mode ne "func"} {
 }
 
 # TIMING MODEL
+# The derates of the constraints stay loaded. The model then holds them in
+# its setup and hold arcs, which no derate of the chip reaches, while its
+# clock-to-output arcs and clock tree paths are written without them. The
+# chip derates those with its own OCV, as it does its own cells.
 write_timing_model -library_name ${design}_$corner "$view_dir/${design}_$corner.lib"
 
 # NETLIST AND CONSTRAINTS
