@@ -61,6 +61,14 @@ set line [at_mean_arrival clk]
 set_input_delay {*}$line -max 250 $odu4_ports
 set_input_delay {*}$line -min 0 $odu4_ports
 
+# LINE RESET
+# The chip releases rst_n from a clk flop within the ODU4 inputs' budget, so
+# that every instance and its client mapper sample the release at the same
+# edge. Recovery and removal are then checked at the synchronizer against
+# its own clock, and hold repair pads the path to meet removal.
+set_input_delay {*}$line -max 250 [get_ports rst_n]
+set_input_delay {*}$line -min 0 [get_ports rst_n]
+
 # LANES AND FREQUENCY WORDS
 # vclk_d4 takes the mean clk_d4 arrival as its latency, so the budget at the
 # boundary counts from the phase of clk_d4 at our registers. With several
@@ -93,6 +101,12 @@ set_input_delay {*}$control -min 0 $apb_inputs
 set_output_delay {*}$control -max 5500 $apb_outputs
 set_output_delay {*}$control -min 0 $apb_outputs
 
+# APB RESET
+# presetn is released like an APB input, so that the master and the block
+# count the first transfer from the same pclk edge.
+set_input_delay {*}$control -max 5500 [get_ports presetn]
+set_input_delay {*}$control -min 0 [get_ports presetn]
+
 # SCAN PORTS
 # Chain 15 holds the pclk flops, the other chains the line flops.
 set line_chains {}
@@ -110,20 +124,6 @@ set_input_delay {*}$control -max 3000 [get_ports {scan_in[15]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$control -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[15]}]
-
-# ASYNCHRONOUS RESETS
-# rst_n reaches only the asynchronous pins of its synchronizer. It is bounded
-# by what an ODU4 input leaves inside the block (709 - 250 ps), so that the
-# integration can time its release to clk like an ODU4 input.
-set_max_delay -ignore_clock_latency 459 -from [get_ports rst_n]
-# The synchronizer resolves the release, so no hold check applies.
-set_false_path -hold -from [get_ports rst_n]
-
-# presetn reaches only its synchronizer in apb_regs. It is bounded by what an
-# APB input leaves inside the block (10,000 - 5,500 ps).
-set_max_delay -ignore_clock_latency 4500 -from [get_ports presetn]
-# The synchronizer resolves the release, so no hold check applies.
-set_false_path -hold -from [get_ports presetn]
 
 # CROSSINGS AMONG THE LINE CLOCKS
 # Every line crossing is timed in one clk period. From clk_d2 to clk_d4 the

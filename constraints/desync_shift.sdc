@@ -70,18 +70,14 @@ set_input_delay {*}$control -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$control -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[15]}]
 
-# ASYNCHRONOUS RESETS
-# rst_n reaches only the asynchronous pins of its synchronizer, with the same
-# bound as in functional mode.
-set_max_delay -ignore_clock_latency 459 -from [get_ports rst_n]
-# The synchronizer resolves the release, so no hold check applies.
-set_false_path -hold -from [get_ports rst_n]
-
-# presetn reaches only its synchronizer in apb_regs, with the same bound as in
-# functional mode.
-set_max_delay -ignore_clock_latency 4500 -from [get_ports presetn]
-# The synchronizer resolves the release, so no hold check applies.
-set_false_path -hold -from [get_ports presetn]
+# RESETS
+# Both releases are timed to their clocks as in mode func, with the shift
+# share of the period. Removal does not depend on the period, so the hold
+# padding made in mode func serves here too.
+set_input_delay {*}$line -max 3000 [get_ports rst_n]
+set_input_delay {*}$line -min 0 [get_ports rst_n]
+set_input_delay {*}$control -max 3000 [get_ports presetn]
+set_input_delay {*}$control -min 0 [get_ports presetn]
 
 # CROSSINGS BETWEEN PCLK AND THE LINE
 # The functional handshake paths stay in the netlist during shift. They keep

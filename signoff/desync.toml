@@ -24,6 +24,20 @@ sdc = ["constraints/desync_func.sdc"]
 name = "shift"
 sdc = ["constraints/desync_shift.sdc"]
 
+# RESET RELEASE
+# Both resets are released synchronously, rst_n within the ODU4 inputs'
+# budget and presetn within the APB inputs'. Mode shift needs no entry, since
+# the limits hold every port there to its share of the period.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["presetn"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
 # FEED POINTS
 # Where the chip grid lands on each M9 strap, at the feed pitch of the
 # power grid. Written by scripts/feed_points.py from the grid stage.
@@ -76,13 +90,13 @@ sources.VSS = [
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "line reset, asserted at once and released through the two-stage reset synchronizer in clk"
+reason = "line reset, asserted at once and released through the two-stage reset synchronizer in clk; the release is timed as a clk input, so recovery and removal are checked at the synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "APB reset, asserted at once and released through the two-stage reset synchronizer in pclk"
+reason = "APB reset, asserted at once and released through the two-stage reset synchronizer in pclk; the release is timed as a pclk input, so recovery and removal are checked at the synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
