@@ -150,13 +150,17 @@ reason = "status from clk and clk_d2 captured straight into the clk_d4 snapshot 
 scheme = "other"
 from = ["g_lane[*].u_lane.lane_valid", "g_lane[*].u_lane.lane_data", "g_lane[*].u_lane.lane_chan", "u_freq_mux.freq_valid", "u_freq_mux.freq_chan", "u_freq_mux.freq_word"]
 to = ["lane_valid", "lane_data", "lane_chan", "freq_valid", "freq_chan", "freq_word"]
-reason = "east outputs launched by clk_d4; their budget counts from the mean clk_d4 arrival, which the constraints express against clk"
+reason = "east outputs launched by clk_d4 and timed against the virtual clock vclk_d4 (which the crossing report lists as clk), whose latency is the mean clk_d4 arrival, so the budget counts from the phase of clk_d4 at the boundary; the client mapper divides the same clk, so no synchronizer belongs there"
 
+# The scan entry can't be narrowed by name. Which module ends a clk_d4 chain
+# follows the placement (a lane register in one layout, the APB snapshot in
+# another), and every name in an entry must take a crossing.
 [[crossing]]
 scheme = "other"
 from = ["*"]
 to = ["scan_out"]
-reason = "the last flop of a clk_d4 scan chain drives its scan output, and which flop ends a chain follows the placement; the output is used only in mode shift, where every tree runs on clk"
+modes = ["func"]
+reason = "takes the flop that ends each scan chain; only the ends of the clk_d4 chains form crossings, since the search takes clk_d2 with clk but not clk_d4, and the pclk chain's output is timed against pclk. Mode func times the line scan outputs against clk, and they are used only in mode shift, where every tree runs on clk"
 
 # SCAN
 [[inserted]]
