@@ -134,3 +134,21 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 15,663
      - 010_signoff_bench.rst
+   * - reset-before
+     - run 008 layout, sign-off slack with timed resets (FAIL: removal)
+     - +50.8
+     - 0
+     - -31.0 (removal)
+     - n/a
+     - n/a
+     - 15,663
+     - 011_reset_timing.rst
+   * - reset-timing
+     - final, sign-off timing and crossings
+     - +55.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 16,401
+     - 011_reset_timing.rst
