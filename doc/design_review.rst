@@ -3,8 +3,10 @@ Design review
 
 The block plan was reviewed before design work by readers who had only the
 requirements and the plan, and again after the plan changed its reset and
-count paths. Each row is a fault shown with a worked case. "Planned" marks
-a covering test that does not exist yet.
+count paths. The landed design was read once more after its first passing
+sign-off, which gave rows R13 to R16. Each row is a fault shown with a
+worked case. The last column names the test, assertion or run that covers
+the case now, and says where the cover is only partial.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +25,12 @@ a covering test that does not exist yet.
      - high
      - Fixed. One 64-bit word holds everything an update reads and writes,
        and the specification tabulates the memory ports cycle by cycle.
-     - RTL assertion of the 9-cycle bound on every count (in place), bench
-       runs ``test=workload`` and ``test=burst`` (planned)
+     - RTL assertion ``a_count_bound`` (nine cycles from capture to
+       context write) on every count of every bench run, and bench run
+       ``test=burst``, in which every group of each loop engine sends its
+       count in one ODU4 word. At six groups that is three coincident counts
+       per engine. Five need ten groups, which the bench does not build, so
+       the five-count case is open.
    * - R2
      - ODU0 counts and the ODU2 residue shared one holding register per
        group. They met inside the slot wait about 20 times a second per
@@ -33,7 +39,9 @@ a covering test that does not exist yet.
      - Fixed. Counts have a holding register with one producer, the
        residues have registers of their own, and the order of same-cycle
        events is specified and modelled.
-     - bench run ``test=residue`` against the model's trace (planned)
+     - bench run ``test=residue`` (a residue and a count captured in the
+       same cycle, checked against the model), model check
+       ``make model-check``
    * - R3
      - After reset, scan shift or a channel disable, the context memories
        held stale or random words, so the first frequency word of a
@@ -42,8 +50,10 @@ a covering test that does not exist yet.
      - Fixed. A context-valid flop per ODU0, cleared by reset and disable,
        starts the first update from the initial state. Buffers are empty by
        their pointers.
-     - bench runs ``test=reset_mid`` and ``test=enable`` (planned),
-       sign-off's netlist simulation from random starts
+     - bench runs ``test=reset_line`` (a line reset of random length with
+       counts in the loop pipeline, first words after it checked against
+       the model's initial state) and ``test=enables`` (channels disabled
+       and enabled again), sign-off's netlist simulation from random starts
    * - R4
      - An ODU2 frame can start at any byte of the packed words. At an
        offset of 3, ODU0 ``k`` sat in byte ``(k+3) mod 8``, and seven of
@@ -51,15 +61,17 @@ a covering test that does not exist yet.
      - high
      - Fixed. Each pair engine has a byte aligner per ODU2, counted in the
        per-group cells.
-     - bench run ``test=reframe`` with a random offset per ODU2 and a
-       reframe in traffic (planned)
+     - bench run ``test=offsets``: a different byte offset for every ODU2,
+       and a live group reframed in traffic at a new offset drawn from the
+       seed
    * - R5
      - Pin channels of 10 um between macros get no well taps, and nine
        macros with 14 um channels would fill 201 of the 215 um of a row.
      - medium
      - Fixed. Macros stand in facing pairs that share one channel of at
        least 20 um, and the backs of neighbouring pairs abut.
-     - sign-off tap rule in ``--early``, floorplan check (planned)
+     - sign-off's tap rule in ``--early`` and the floorplan check
+       ``make floorplan-check``, both in CI
    * - R6
      - The ``clk`` gate's enable was clocked behind that gate. From a random
        start or a scan load it could hold 0 and never reopen, and a
@@ -67,8 +79,9 @@ a covering test that does not exist yet.
      - medium
      - Fixed. The count and the enable registers run on the ungated root,
        and the ``clk`` gate's enable is a register kept through synthesis.
-     - divider phase check ``tests/divider_phase`` from random starts and
-       after scan shift (RTL in place, netlist planned), CI's check for
+     - ``make divider-phase-netlist`` on the synthesized and final
+       netlists from random starts and after scan shift, RTL test
+       ``tests/divider_phase``, sign-off's ``constrained`` check for
        unclocked endpoints
    * - R7
      - The timer gives ``clk_d2`` to ``clk_d4`` crossings one ``clk_d2``
@@ -84,14 +97,15 @@ a covering test that does not exist yet.
      - Fixed in part. Feed points sit at the stated landing pitch. The
        2.5 mW stays on top of the Liberty figure, which errs high, and the
        limit stays at 3% with the block's drop given to the chip.
-     - sign-off ``ir``, grid run record (planned)
+     - sign-off ``ir`` with the feed points as sources, grid run records
+       ``runs/005_grid_drc.rst`` and ``runs/008_signoff_pass.rst``
    * - R9
      - Fitting GROUPS to the planned cell count could cut the block to 64
        ODU0 although 95,000 cells still fit sign-off.
      - medium
      - None. The requirements make GROUPS the knob for the planned size,
        and the choice is recorded with its reason.
-     - first synthesis run record (planned)
+     - first synthesis run record ``runs/001_first_synthesis.rst``
    * - R10
      - A phase output launched by ``clk_d4`` and timed against clk/4 can't
        be sampled reliably by a receiver on ``clk``.
@@ -99,8 +113,8 @@ a covering test that does not exist yet.
      - Fixed. The output is dropped, the east ports are timed against
        ``vclk_d4``, and the receiver's divider is put in phase by the timed
        synchronous release of ``rst_n``.
-     - ``tests/divider_phase`` (in place), sign-off ``timing`` on the east
-       port budgets
+     - ``tests/divider_phase`` and ``make divider-phase-netlist``, sign-off
+       ``timing`` on the east port budgets against ``vclk_d4``
    * - R11
      - While the count was held during reset, ``clk_d2`` and ``clk_d4``
        pulsed at the ``clk`` rate. Live logic in the divided domains then
@@ -110,8 +124,10 @@ a covering test that does not exist yet.
      - Fixed. The count keeps dividing during reset, is loaded once at the
        synchronized release, and the divided domains stay in reset until
        after the load.
-     - ``tests/divider_phase`` (in place), bench run ``test=reset_mid``
-       (planned)
+     - ``tests/divider_phase`` and ``make divider-phase-netlist``, bench run
+       ``test=reset_line`` (``freq_valid`` and ``lane_valid`` low through a
+       line reset in traffic, and both loop engines in the specified
+       rotation phase after it)
    * - R12
      - Depending on the slot rotation, a count could wait for its slot
        while a later residue arrived, and was then fused with that later
@@ -120,5 +136,48 @@ a covering test that does not exist yet.
      - Fixed. Both residues are latched beside the count at crossing
        capture, and a residue arriving in the capture cycle applies to
        later counts only, in RTL and model alike.
-     - model check ``make -C model check`` (in place), bench run
-       ``test=residue`` (planned)
+     - model check ``make model-check``, bench run ``test=residue``
+   * - R13
+     - ``rst_n`` was bounded only by a maximum delay that ignored clock
+       latency, with its hold cut. Its synchronizer is clocked about 270 ps
+       after the mean ``clk`` arrival that the release budget counts from,
+       so a release 0 ps after an edge landed in that edge's removal window
+       and the divided clocks could start one ``clk`` early.
+     - high
+     - Fixed. ``rst_n`` is timed as a synchronous input, 0 to 250 ps after
+       the mean ``clk`` arrival, in both modes, so recovery and removal are
+       checked at the synchronizer and hold repair pads the path. The
+       Liberty views carry the same arcs.
+     - removal and recovery at both reset synchronizers in sign-off
+       ``timing``, both modes, SS and FF (removal of ``rst_n`` -54.0 ps at
+       SS before, +41.5 ps after), run record ``runs/011_reset_timing.rst``
+   * - R14
+     - The status snapshot was captured while ``request_sync`` was high and
+       the acknowledge low, and a line reset forced the acknowledge low.
+       A line reset between the snapshot and its copy in ``pclk`` reloaded
+       the snapshot from clearing sources while ``pclk`` sampled it.
+     - medium
+     - Fixed. No snapshot is taken in a line reset, and the acknowledge
+       falls only after the request, so the snapshot holds while ``pclk``
+       may copy it.
+     - RTL assertion ``a_snapshot_stable`` at every copy, bench run
+       ``test=apb`` (twelve minimum line resets at different points of the
+       status handshake, with status read back to back). On the RTL of the
+       freeze the same run fails at the APB port.
+   * - R15
+     - The east outputs' crossing entry said their budget was expressed
+       against ``clk``, which the constraints express against ``vclk_d4``,
+       and the scan outputs' entry took every start point while naming only
+       a ``clk_d4`` chain end.
+     - low
+     - Fixed in part. Each reason says what its entry does, and the scan
+       entry is limited to mode ``func``. It still takes every start point,
+       since the crossing check can name neither a clock nor chain ends that
+       move with each placement.
+     - sign-off ``crossings``
+   * - R16
+     - This table named covering runs that did not exist and marked landed
+       runs as planned.
+     - low
+     - Fixed. Each row names what covers it now, or says what is open.
+     - this table, read against ``design.json`` and ``runs/``
