@@ -260,10 +260,16 @@ xcheck:
 divider-phase-netlist:
 	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)"
 
+# The bench's burst and workload runs on the RTL at ten groups, where each
+# loop engine serves five.
+.PHONY: groups10
+groups10:
+	$(MAKE) -k -C tests/groups10 check BUILD=$(CURDIR)/$(BUILD)/groups10
+
 checks-self-test:
 	for check in crossing_skew clock_tree cells views; do $(PYTHON) scripts/check_$$check.py --self-test; done
 
-checks: crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist checks-self-test
+checks: crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist groups10 checks-self-test
 
 # Port timing of the slow and fast views and the pins of the abstract,
 # against the routed layout timed with sign-off's parasitics.
