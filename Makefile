@@ -201,8 +201,8 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
 	run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
-	  $(call run_bench,$$plusargs) > $$log 2>&1 || true; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  status=0; $(call run_bench,$$plusargs) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "$$plusargs: pass"; \
 	  else \
 	    echo "$$plusargs: FAIL, see $$log"; touch $(BENCH_DIR)/failed; \
