@@ -2,172 +2,321 @@ Integration notes
 =================
 
 The chip carries four instances of ``desync``, one per line port. Each is a
-flat hard block with one supply domain, one line clock pin near its
-south-west corner and one APB port on its north edge. The hand-off views
-(GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes) are built by
-the Makefile. What the ports carry and the reset behaviour are in the
-interface document.
+flat hard block with one supply domain, a line clock pin at its south-west
+corner, the ODU4 input on its west edge, the lanes and frequency words on
+its east edge, APB on its north edge and the test ports on its south edge.
+What the ports carry and how the resets behave are in the interface
+document. Measured figures name the run that gave them, and the next
+sign-off replaces them.
 
-Pins
-----
+Capacity at six groups
+----------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 50 24
+The block is built with ``GROUPS`` = 6. Each instance therefore demaps six
+of the ten ODU2 of its ODU4 (ODU2 0 to 5, in tributary slots 1 to 6, 11 to
+16 and so on up to 71 to 76) into 48 ODU0 on six lanes. ODU2 6 to 9 (slots
+7 to 10 of every ten) are not extracted, and their data and justification
+bytes are ignored. Four instances carry 24 of the 40 ODU2 of the line side
+(192 ODU0). The chip must either leave ODU2 6 to 9 of every line port
+unused or demap them elsewhere.
 
-   * - Edge
-     - Ports
-     - Pin layer
-   * - west, within 12 um of the south-west corner
-     - ``clk``, ``rst_n``
-     - M4
-   * - west
-     - ``odu4_data``, ``odu4_valid``, ``odu4_sof``
-     - M4
-   * - east
-     - ``lane_data``, ``lane_chan``, ``lane_valid``, ``freq_chan``,
-       ``freq_word``, ``freq_valid``
-     - M4
-   * - north
-     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``,
-       ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``
-     - M5
-   * - south
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - M5
+Software sees the same size. PARAM reads 6, the enable bits of channels 48
+to 79 read zero, and the per-group and per-channel registers of groups 6 to
+9 and channels 48 to 79 refuse every access with ``pslverr``, as the
+specification states (Registers).
 
-East and west pins keep off the stretches of edge where a macro backs onto
-it. The block routes signals on M1 to M7. M8 and M9 carry only its power
-mesh.
+Outline and placement
+---------------------
 
-The block should be placed with its west edge toward the OTU4 framer and
-its south-west corner next to the line PLL, since the ODU4 input leaves
-under 450 ps inside the block and the clock tree is built from that corner.
+=============  ======================================================
+Outline (die)  201.312 x 133.920 um, 26,960 um2
+Core           196.992 x 129.600 um, 2.16 um inside every edge
+Signal layers  M1 to M7, blocked over the whole outline
+Supply layers  M8 straps (blocked), M9 straps (supply pins)
+Orientation    R0, the only one checked (the abstract has no symmetry)
+=============  ======================================================
+
+The outline was fixed at RTL freeze from that netlist's cells and macros
+and is the size in ``views/desync.lef``. Sign-off measured the die at
+26,960 um2 in run 010.
+
+=============  =========================================  =====  =============
+Edge           Ports                                      Layer  Faces
+=============  =========================================  =====  =============
+west, corner   ``clk`` (12.3 um up), ``rst_n`` (12.8 um)  M4     line PLL
+west           ``odu4_*`` (82 pins)                       M4     OTU4 framer
+east           ``lane_*``, ``freq_*`` (256 pins)          M4     client mapper
+north          ``pclk``, ``presetn``, APB (83 pins)       M5     APB fabric
+south          ``test_mode``, ``scan_*`` (34 pins)        M5     scan access
+=============  =========================================  =====  =============
+
+Pins keep 2.16 um off the corners. East and west pins keep off the
+stretches of edge where a register file backs onto the core edge, and the
+north and south pins are spread over the whole edge.
+
+Two instances can't abut on any edge. Every edge carries pins that the chip
+must reach from outside the outline, and no chip signal can cross an
+instance below M8. The chip leaves a routing channel on all four sides of
+every instance, sized for the pins of the edge it serves. The block
+needs no further halo for its own cells, whose rows already stand 2.16 um
+inside the outline.
+
+The west edge faces the instance's own OTU4 framer, because the ODU4
+inputs get only 250 ps outside the block. The line PLL, or the end of its
+clock distribution, goes at the south-west corner, where the block's clock
+generator and all three line trees start. The client mapper stands across
+a channel from the east edge. A column of four instances, north to south,
+keeps every west edge toward the framers and every east edge toward the
+mappers, and each channel between two instances carries the APB of the
+lower one and the scan ports of the upper one.
 
 Port budgets
 ------------
 
-The budgets count from the clock edge as it arrives at the block's
-registers, which the Liberty view carries.
+Budgets count from the clock edge as it arrives at the block's registers
+(the mean register arrival), which the Liberty views carry as their clock
+tree paths. Inputs are driven by ``BUFx4``, and ``clk`` and ``pclk`` by
+``BUFx8``. The east outputs see 10 fF and the other outputs 5 fF.
+
+=======================  ===========  ==========================  =============
+Ports                    Clock        Outside, mode ``func``      Mode ``shift``
+=======================  ===========  ==========================  =============
+``odu4_*``, ``rst_n``    ``clk``      0 to 250 ps after the edge  0 to 3,000 ps
+``lane_*``, ``freq_*``   ``vclk_d4``  1,280 ps, 0 ps hold         3,000 ps, 0 ps
+APB inputs, ``presetn``  ``pclk``     0 to 5.5 ns after the edge  0 to 3 ns
+APB outputs              ``pclk``     5.5 ns, 0 ps hold           3 ns, 0 ps
+``scan_*[14:0]``         ``clk``      0 to 213 ps each way        0 to 3,000 ps
+``scan_*[15]``           ``pclk``     0 to 3,000 ps each way      0 to 3,000 ps
+``test_mode``            static       held at 0                   held at 1
+``scan_en``              static       held at 0                   held at 1
+=======================  ===========  ==========================  =============
+
+For an output the figure is the time that the receiver needs before the
+next edge. In mode ``shift`` the east outputs are timed against ``clk`` at
+100 MHz. ``test_mode`` and ``scan_en`` are set by case analysis and never
+timed, so they must settle before the clocks run in the new mode.
+
+The mean register arrival after the clock pin, from the sign-off timing of
+run 011, in ps:
+
+==========  ====  ====  ====
+Clock       SS    TT    FF
+==========  ====  ====  ====
+``clk``     242   182   147
+``clk_d4``  245   185   151
+``pclk``    126   93    76
+==========  ====  ====  ====
+
+Resets
+------
+
+The divider phase and the client mapper's phase both rest on the ``clk``
+edge that first samples ``rst_n`` high (edge ``A`` in the interface
+document). The chip must give each instance and its client mapper the same
+release edge inside the window below, so that both sample it high at the
+same edge ``A``. Assertion of either reset is asynchronous and needs no
+timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 28 28
-
-   * - Ports
-     - Clock
-     - Outside the block
-     - Drive and load
-   * - ``odu4_*``
-     - ``clk``
-     - 0 to 250 ps after the edge
-     - BUFx4 driver
-   * - ``lane_*``, ``freq_*``
-     - ``vclk_d4``
-     - 1,280 ps before the next edge, 0 ps hold
-     - 10 fF
-   * - APB inputs and outputs
-     - ``pclk``
-     - 5.5 ns each way
-     - BUFx4 driver, 5 fF
-   * - ``clk``, ``pclk``
-     -
-     -
-     - BUFx8 driver
-
-Line reset release
-------------------
-
-The divider phase and the client mapper's phase both rest on the clock edge
-that first samples ``rst_n`` high (edge ``A`` in the interface document).
-The chip must therefore release ``rst_n`` synchronously to ``clk``, so that
-every instance and its client mapper see the release at the same edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 38 34
 
    * - Item
-     - Value
-     - Checked by
+     - ``rst_n``
+     - ``presetn``
    * - Launch
      - a ``clk`` flop on the chip
-     - chip timing
-   * - Arrival at the ``rst_n`` pin, latest
-     - 250 ps after the edge
-     - chip timing, as for an ODU4 input
-   * - Arrival at the ``rst_n`` pin, earliest
-     - 0 ps after the edge
-     - chip timing (the block cuts its own hold check on ``rst_n``)
-   * - Pin to reset synchronizer inside the block
-     - at most 459 ps
-     - block sign-off
-   * - Length of the low pulse
-     - at least 32 ``clk`` cycles
-     - chip reset controller
+     - a ``pclk`` flop on the chip
+   * - Arrival at the pin after the edge at the block's registers
+     - 0 to 250 ps (0 to 3,000 ps in mode ``shift``)
+     - 0 to 5.5 ns (0 to 3 ns in mode ``shift``)
+   * - Liberty arcs (recovery and removal)
+     - ``setup_rising``, ``hold_rising`` against ``clk``
+     - the same against ``pclk``
+   * - Inside the block
+     - recovery and removal at the reset synchronizer for any arrival in
+       the window, checked by block sign-off
+     - the same
+   * - Slack, layout of run 011
+     - removal +18.1 ps at FF, recovery +284.1 ps at SS
+     - removal +53.8 ps at SS, +16.7 ps at FF
+   * - Low pulse, at least
+     - 32 ``clk`` cycles
+     - 4 ``pclk`` cycles
+   * - Other side
+     - the client mapper samples the release at edge ``A``
+     - the APB master leaves reset at edge ``P`` of the interface document
+       or later
 
-The assertion is asynchronous and needs no timing. ``presetn`` is
-synchronized on ``pclk`` and needs only its length of 4 ``pclk`` cycles,
-but the APB master must leave reset no earlier than the block, as the
-interface document states.
+Hold repair put four buffers on each reset path inside the block, so that
+removal is met for a release at 0 ps. The chip times its side of both
+releases as it times the ODU4 and APB inputs.
 
 Client mapper clock phase
 -------------------------
 
 The east outputs are timed against ``vclk_d4``, which carries the phase of
-our ``clk_d4`` at the boundary. The client mapper meets that phase when
+our ``clk_d4`` at our registers. ``clk_d4`` rises at the ``clk`` edges
+``A+7+4n``, as the specification states (Divider phase). The client mapper
+meets that phase when
 
-- its copy of the reset release is launched at the same ``clk`` edge as the
-  block's and is sampled by the mapper at edge ``A`` as well, and
+- its copy of the reset release is launched at the same ``clk`` edge as
+  ours and is sampled by the mapper at edge ``A`` as well, and
 - its clk/4 first rises a number of ``clk`` edges after its sampling edge
-  that is 3 modulo 4, so that it rises at the edges ``A+7+4n`` as
-  ``clk_d4`` does.
+  that is 3 modulo 4 (3, 7, 11 and so on), so that it rises at the edges
+  ``A+7+4n`` as ``clk_d4`` does.
 
-Static timing takes this phase as given and can't find a wrong one, so
-the chip checks it in simulation, as the block's divider phase test does
-for its own dividers.
+A mapper one ``clk`` period early keeps only 571 ps of its 1,280 ps, and
+one period late it takes the next word. Static timing takes the phase as
+given and can't find a wrong one, so the chip checks it in simulation, as
+our divider phase test does for our own dividers.
+
+Hold margin at the ports
+------------------------
+
+The budgets allow 0 ps of hold outside the block. The slack below is what
+the chip may add on top, for example as skew between its launch clock and
+our register arrival, or as hold time of the client mapper. The figures
+come from the sign-off timing of run 011 (layout rebuilt at commit
+019ac33), mode ``func``. The view check of the next sign-off reports the
+same groups, and its figures replace these.
+
+======================  =================================  =======  =======
+Ports                   Check                              FF (ps)  SS (ps)
+======================  =================================  =======  =======
+``odu4_*``              hold at the input registers        +14.3    +51.1
+``rst_n``               removal at the reset synchronizer  +18.1    +41.5
+APB inputs              hold at the APB registers          +21.3    +61.5
+``presetn``             removal at the reset synchronizer  +16.7    +53.8
+``scan_in``             hold at the first flop of a chain  +9.7     +52.8
+``lane_*``, ``freq_*``  hold against ``vclk_d4``           +47.2    +111.3
+APB outputs             hold against ``pclk``              +80.2    +175.3
+``scan_out``            hold against ``clk``               +55.7    +123.1
+======================  =================================  =======  =======
+
+The ``scan_in`` path at FF is also the worst hold path of the whole block.
+
+Scan
+----
+
+The block has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Chains 0 to 14 hold the line flops and shift on ``clk``, and chain 15
+holds the ``pclk`` flops. In mode ``shift`` the chip holds ``test_mode``
+and ``scan_en`` high and runs ``clk`` and ``pclk`` at 100 MHz. All three
+clock gates then pass every ``clk`` pulse, so the dividers are bypassed.
+
+=============  ========================  ===============
+Ports ``n``    Tree                      Flops per chain
+=============  ========================  ===============
+0, 1, 11       ``clk_d2``                1,452
+3, 4, 10, 14   ``clk_d2``                1,453
+2, 6, 8, 9     ``clk_d4``                1,281
+5, 7, 13       ``clk_d4``                1,280
+12             ``clk`` behind its gate   1,371
+15             ``pclk``                  1,431
+=============  ========================  ===============
+
+The table is the chain list of the layout of run 011, 21,934 flops on
+``scan_in[n]`` to ``scan_out[n]``. Chains are stitched by location, so the
+tree behind each port can change with the layout while the lengths stay.
+The chain list of the final layout (``scan_chains.txt`` in the build
+folder) gives every stage from ``scan_in`` to ``scan_out``. Each scan flop
+shifts through its inverting output, so the pattern generator takes each
+chain's inversion from that list. The longest chain fills in 1,453 shifts
+(14.5 us). The scan shift test ran 1,709 shifts through all 16 chains with
+no wrong bit on the layout of runs 008 and 010, and was not repeated on
+that of run 011.
+
+The four reset synchronizer flops and the ten divider registers on the
+ungated ``clk`` root are in no chain. After shift the chip therefore
+applies both resets, each at its full length, before the block is used
+again. The divider phase test passed after scan shift on the netlists of
+runs 010 and 011.
 
 Supplies and IR drop
 --------------------
 
 The block has one domain, ``VDD`` and ``VSS``, with no switches and no
-level shifters. Its supply pins are the M9 straps, one strap of each net
-every 10.8 um, 1.6 um wide. The analysis point is the SS corner at 0.63 V
-and 100 C, with 2.5 mW added for each of the 11 register files (six
-groups) on top of their Liberty power.
+level shifters. Its supply pins are the M9 straps, 1.6 um wide, which run
+from y = 2.151 to 131.769 um. The two nets alternate with 3.8 um between
+neighbouring straps, and each net repeats every 10.8 um.
+
+=================  ===================  ===================
+Item               ``VDD``              ``VSS``
+=================  ===================  ===================
+M9 straps          18                   19
+Strap centres (x)  8.56 to 192.16 um    3.16 to 197.56 um
+Feed points        108                  114
+=================  ===================  ===================
 
 The drop is computed with the supply entering only at feed points every
-21.6 um along each M9 strap, which is where the chip's grid must land. A
-chip grid with fewer landings gives more drop than the figure below. The
-limit at this level is 3% per rail, and the chip budgets its own grid
-against the drop that the block adds.
+21.6 um along each M9 strap, at y = 12.951, 34.551, 56.151, 77.751, 99.351
+and 120.951 um (the power sources of the sign-off configuration). The
+chip's grid must land on every strap at these points or more densely,
+since fewer landings give more drop than the figures below.
+
+One instance at SS (0.63 V, 100 C) on the workload run, run 010:
+
+===========================  ============  ==============  ==============
+Quantity                     Limit         ``VDD``         ``VSS``
+===========================  ============  ==============  ==============
+Static IR drop in the block  3%, 18.9 mV   1.20%, 7.59 mV  1.00%, 6.28 mV
+Power                                      77.8 mW
+Of which the register files                55.6 mW
+===========================  ============  ==============  ==============
+
+The specification's limit at this level is 3% per rail, and the chip's own
+drop up to the feed points adds to the block's. If the chip holds the sum
+to the same 3%, its grid may drop 11.3 mV on ``VDD`` and 12.6 mV on
+``VSS`` at the feed points of each instance. Four instances take 311 mW at
+SS. The worst points are the pin edges of two ODU2 buffers in the north
+row.
+
+The register files have a typical-only view, to which 2.5 mW is added for
+each of the 11, and the activity comes from a run without cell delays.
+Power and IR drop are therefore estimates. The layout rebuilt in run 011
+has not been through power or IR drop.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final layout, and ``make
+views-update`` copies the abstract and the Liberty views to ``views/``.
+Sign-off fails when the committed views differ from the ones it builds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 66
 
-   * - Quantity
-     - Limit
-     - ``VDD`` drop
-     - ``VSS`` rise
-   * - Static IR drop inside the block, SS
-     - 3%, 18.9 mV
-     - 1.20%, 7.59 mV
-     - 1.00%, 6.28 mV
-   * - Block power at SS, workload run
-     -
-     - 77.7 mW
-     -
+   * - File
+     - Contents and use
+   * - ``views/desync.lef``
+     - Abstract for chip placement and routing: 457 signal pins, the M9
+       supply pins, obstructions on M1 to M7 over the whole outline and on
+       the M8 straps as drawn.
+   * - ``views/desync_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model in mode ``func`` at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C): setup and hold arcs of every input,
+       clock-to-output arcs, and the clock tree paths of ``clk`` and
+       ``pclk``.
+   * - ``desync.v``, ``desync_func.sdc``, ``desync_shift.sdc`` in the
+       build folder ``views``
+     - Netlist of the final layout and the constraints of both modes,
+       resolved to its registers, for flat timing of the chip.
+   * - ``desync.spef``, ``desync.gds`` in the build folder ``final``
+     - Parasitics of the final layout, and its layout. The register files
+       are empty cells in it, because the kit's register file has no layout
+       of its own.
 
-The figures come from the whole sign-off of run 008. The worst points are
-the pin edges of two ODU2 buffers in the north row. The register files'
-power rests on their typical-only view and the 2.5 mW each, and the
-activity on a run without cell delays, so both figures are estimates.
+The timing model keeps the block's OCV derates (0.95 and 1.05, and 0.90
+and 1.10 on the register files) inside its setup and hold arcs, where no
+derate of the chip reaches them. Its clock-to-output arcs and clock tree
+paths are written without derates, so the chip derates those delay arcs
+with its own OCV, as it does its own cells. ``make view-check`` times the
+slow and fast views with the port budgets and holds each port group's
+worst setup and hold within 5 ps of the routed layout.
 
-Scan
-----
-
-In mode ``shift`` the chip holds ``test_mode`` and ``scan_en`` high and
-runs ``clk`` and ``pclk`` at 100 MHz. Chains 0 to 14 run on ``clk`` and
-chain 15 on ``pclk``. After shift both resets are applied before the block
-is used again.
+Every path that touches a register file rests on the register file's
+typical-only view, with twice the block's derate. Those paths in the
+Liberty views and the netlist timing are estimates, as are power and IR
+drop.
