@@ -2021,6 +2021,7 @@ module desync_tb;
   // CLOCKS
   longint clk_edges = 0;    // rising clk edges so far
   longint pclk_edges = 0;   // rising pclk edges so far
+  real drive_lead_ns = 0.177;
 
   initial begin
     real high_ns;
@@ -2030,6 +2031,7 @@ module desync_tb;
     period_ps = int'(bench.clk_period_ns * 1000.0);
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    drive_lead_ns = real'((period_ps - period_ps / 2) / 2) / 1000.0;
     bench.cycles_per_us = longint'(1000.0 / bench.clk_period_ns);
     bench.status_age = bench.cycles_per_us + 1000;
     bench.enable_window = bench.cycles_per_us + 800;
@@ -2052,11 +2054,14 @@ module desync_tb;
   always @(posedge clk) clk_edges <= clk_edges + 1;
   always @(posedge pclk) pclk_edges <= pclk_edges + 1;
 
+  // Inputs change midway between the falling and the rising edge, so that
+  // none changes at an edge of clk.
   always @(negedge clk) begin
     longint next;
     if (!bench.run_finished) begin
       next = clk_edges + 1;
       bench.sample_outputs(clk_edges, lane_data, lane_chan, lane_valid, freq_chan, freq_word, freq_valid);
+      #(drive_lead_ns);
       if (next == bench.reset_start && next > 1) bench.line_reset_begin(next);
       rst_n = !(next >= bench.reset_start && next < bench.reset_start + bench.reset_length);
       if (next == bench.reset_start + bench.reset_length) bench.line_reset_end(next);
