@@ -3148,6 +3148,7 @@ module desync_tb;
   // of the engine in one ODU4 word. Engine 1's groups run half a frame
   // behind engine 0's, so that its words go straight to the bus too.
   task automatic test_burst();
+    loop_settings_t settings;
     int prefix;
     int half;
     int earlier_failures;
@@ -3158,10 +3159,21 @@ module desync_tb;
       bench.plan_prefix[g] = g < half ? prefix : prefix + ODU2_FRAME / 2;
       bench.group_target[g] = 117209;
     end
-    configure('1);
+
+    // NCO rates on lanes 1 and 3
+    bench.cm_force[8 * 1 + 7] = 15232;
+    bench.cm_force[8 * 3 + 7] = 15232;
+    settings = decode_loop(LOOP_RESET);
+    settings.kp = 0;
+    configure('1, encode_loop(settings));
+    reg_write(12'h024, 32'h0018_0018);
     bench.burst_watch = 1'b1;
     earlier_failures = bench.failures;
+    wait_frame(5);
+    wait_us(4.0);
+    nco_window_begin();
     wait_frame(9);
+    nco_window_end();
     wait_us(2.0);
     bench.burst_watch = 1'b0;
     for (int engine = 0; engine < 2; engine++) begin
