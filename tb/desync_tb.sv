@@ -3025,6 +3025,11 @@ module desync_tb;
     for (int g = 0; g < bench.groups; g++) begin
       if (g != 1 && g != last) bench.cm_force[8 * g + 7] = g % 2 == 0 ? 15232 : 15104;
     end
+
+    // ODU0 3 and 4 carry data from frame 12: the largest gap on group 0, and
+    // on group 3 a rate that overflows START 24 within 50 us at F0
+    bench.cm_force[3] = 15100;
+    bench.cm_force[8 * 3 + 4] = 15232;
     configure('1, encode_loop(settings));
     reg_write(12'h024, 32'h0018_0018);
     earlier_failures = bench.failures;
