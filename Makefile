@@ -171,7 +171,7 @@ doc/layout_routed.png: $(call stage_db,final) flow/picture.tcl
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 views: gds $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(VIEW_DIR)/$(DESIGN).v \
-  $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc $(FINAL_DIR)/$(DESIGN).spef
+  $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc $(VIEW_DIR)/$(DESIGN).spef
 
 # The committed abstract and timing views, which sign-off holds equal to the
 # ones just built.
