@@ -378,6 +378,8 @@ package desync_tb_pkg;
     int source_frame [MAX_GROUPS];
     int source_reframe [MAX_GROUPS];    // junk bytes ahead of the next frame, 0 for none
     int reframe_frame [MAX_GROUPS];
+    bit mfas_error_next [MAX_GROUPS];   // the next frame carries a wrong MFAS
+    int mfas_error_frame [MAX_GROUPS];
     int possible_from [MAX_GROUPS];     // first frame whose JC the line may take
     int certain_from [MAX_GROUPS];      // first frame whose JC the line must take
     logic [7:0] source_jc [MAX_GROUPS][3];
@@ -667,6 +669,7 @@ package desync_tb_pkg;
       source_mfas[g] = plan_mfas[g];
       source_frame[g] = 0;
       reframe_frame[g] = -100;
+      mfas_error_frame[g] = -100;
       possible_from[g] = 1;
       certain_from[g] = 3;
       source_start_edge[g] = moment;
@@ -705,6 +708,17 @@ package desync_tb_pkg;
       c = 8 * g + k;
       frame = source_frame[g];
       frame_edges[g].push_back(moment);
+
+      // A wrong MFAS drops multiframe lock for this frame and the next two,
+      // so their JCs are not taken and every ODU0 restarts after a new one.
+      if (mfas_error_next[g]) begin
+        mfas_error_next[g] = 1'b0;
+        mfas_error_frame[g] = frame;
+        possible_from[g] = frame + 3;
+        certain_from[g] = frame + 3;
+        set_field(F_MF_LOCK + g, 0, 1, moment);
+        restart_channels(g, moment);
+      end
       if (k == 0) begin
         for (int m = 0; m < 8; m++) begin
           if (cm_next_valid[8 * g + m]) cm_current[8 * g + m] = cm_next[8 * g + m];
@@ -750,6 +764,9 @@ package desync_tb_pkg;
         if (frame == reframe_frame[g] + 7) set_exact(F_FRAME_LOCK + g, 1, moment);
         if (frame == reframe_frame[g] + 9) set_exact(F_MF_LOCK + g, 1, moment);
       end
+      if (frame == mfas_error_frame[g] + 1) set_exact(F_MF_LOCK + g, 0, moment);
+      if (frame == mfas_error_frame[g] + 3) set_field(F_MF_LOCK + g, 0, 1, moment);
+      if (frame == mfas_error_frame[g] + 4) set_exact(F_MF_LOCK + g, 1, moment);
     endfunction
 
     function void source_count_event(int g, longint moment);
@@ -801,6 +818,17 @@ package desync_tb_pkg;
       return frame;
     endfunction
 
+    // every ODU0 of the group starts again at a multiframe after the relock
+    function void restart_channels(int g, longint moment);
+      for (int m = 0; m < 8; m++) begin
+        if (lane_state[8 * g + m] == LANE_SYNCED) lane_reframed[8 * g + m] = 1'b1;
+        else lane_state[8 * g + m] = LANE_RESTART;
+        lane_restart_edge[8 * g + m] = moment;
+        reframe_deadline[8 * g + m] = relock_frame(g, m);
+        reframe_first[8 * g + m] = -1;
+      end
+    endfunction
+
     function logic [7:0] source_byte(int g, longint moment);
       logic [7:0] value;
       int row;
@@ -818,12 +846,8 @@ package desync_tb_pkg;
         possible_from[g] = source_frame[g] + 5;
         certain_from[g] = source_frame[g] + 8;
         set_field(F_MF_LOCK + g, 0, 1, moment);
+        restart_channels(g, moment);
         for (int m = 0; m < 8; m++) begin
-          if (lane_state[8 * g + m] == LANE_SYNCED) lane_reframed[8 * g + m] = 1'b1;
-          else lane_state[8 * g + m] = LANE_RESTART;
-          lane_restart_edge[8 * g + m] = moment;
-          reframe_deadline[8 * g + m] = relock_frame(g, m);
-          reframe_first[8 * g + m] = -1;
           for (int entry = 0; entry < pending_counts[8 * g + m].size(); entry++) begin
             if (pending_counts[8 * g + m][entry].sent > moment - 200) pending_counts[8 * g + m][entry].optional = 1'b1;
           end
@@ -845,7 +869,7 @@ package desync_tb_pkg;
       if (column < 16) begin
         if (row == 0 && column < 3) value = 8'hF6;
         else if (row == 0 && column < 6) value = 8'h28;
-        else if (row == 0 && column == 6) value = source_mfas[g][7:0];
+        else if (row == 0 && column == 6) value = source_mfas[g][7:0] ^ (source_frame[g] == mfas_error_frame[g] ? 8'h80 : 8'h00);
         else if (column == 15 && row < 3) begin
           value = source_jc[g][row];
           if (row == 2) source_count_event(g, moment);
@@ -2877,6 +2901,7 @@ module desync_tb;
 
   task automatic test_enables();
     logic [MAX_CHANNELS-1:0] enables;
+    int judged;
     int earlier_failures;
     plan_groups(7, 1'b1);
     configure('1);
@@ -2902,6 +2927,9 @@ module desync_tb;
     enables[23] = 1'b0;
     for (int c = bench.channels - 8; c < bench.channels; c++) enables[c] = 1'b0;
     write_enables(enables);
+
+    // a wrong MFAS on group 3 while its ODU0 7 flows
+    bench.mfas_error_next[3] = 1'b1;
     wait_frame(6);
     wait_us(9.0);
     enables[7] = 1'b1;
@@ -2916,6 +2944,13 @@ module desync_tb;
     bench.final_sweep(clk_edges);
     if (bench.frequency_words[17] != 0) bench.fail("channel 17 sent a frequency word for a count taken while disabled");
     if (bench.frequency_words[8] < 2 || bench.frequency_words[7] < 2) bench.fail("no update of channels 7 and 8 after they were enabled again");
+    judged = 0;
+    for (int c = 24; c < 32; c++) begin
+      if (bench.frame_edge(3, bench.reframe_deadline[c]) > clk_edges - 4 * bench.cycles_per_us) continue;
+      judged++;
+      if (bench.reframe_first[c] < 0) bench.fail($sformatf("channel %0d sent nothing after the multiframe relock", c));
+    end
+    bench.note($sformatf("CHECK enables: wrong MFAS on group 3 at frame %0d, %0d of its ODU0 due again by now", bench.mfas_error_frame[3], judged));
     bench.note($sformatf("CHECK enables: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
