@@ -14,19 +14,25 @@ query, so the same rules hold from 4 to 10 groups.
 Outline and core
 ----------------
 
-We size the core from the synthesized netlist, so that cells and macros
-fill 63% of it, with a 3:2 core whose long side runs east-west.
+We size the core from the netlist of the RTL freeze (commit 98d3abc), so
+that its cells and macros fill 63% of it, with a 3:2 core whose long side
+runs east-west. The outline then stays fixed through later RTL changes.
 
-- Cells 13,007 um2 and macros 11 x 8.36 x 33.6 = 3,090 um2 give
-  16,097 um2, so the core needs 25,550 um2.
-- The height is sqrt(25,550 / 1.5) = 130.5 um, rounded to 129.6 um, a
+- Cells 12,996 um2 and macros 11 x 8.36 x 33.6 = 3,090 um2 give
+  16,086 um2, so the core needs 25,534 um2.
+- The height is sqrt(25,534 / 1.5) = 130.5 um, rounded to 129.6 um, a
   multiple of 2.16 um. That step is the least common multiple of the row
   height (0.27 um) and the M4 track pitch (0.048 um). With it the top row
   ends on a row boundary and a macro flush with the top edge has its M4 pins
   on tracks.
-- The width is 25,550 / 129.6 = 197.15 um, rounded to whole sites
-  (197.154 um, 3,651 sites). Utilization is then 63.00%.
-- The die adds 2.16 um on each side for the pins: 201.474 x 133.920 um.
+- The width is 25,534 / 129.6 = 197.02 um, rounded to whole sites
+  (196.992 um, 3,648 sites). Utilization is then 63.01%.
+- The die adds 2.16 um on each side for the pins: 201.312 x 133.920 um,
+  or 26,960 um2.
+
+The saturated NCO sum and the register crossing fix added 769 um2 of cells
+after the freeze. That netlist (13,765 um2 of cells) starts at 66.0% in the
+same outline.
 
 At the planned 10 groups (about 15,000 um2 of cells and 17 macros) the same
 rules give a core of about 217 x 145 um.
@@ -429,8 +435,10 @@ Floorplan check
 settings to this plan. It reads the floorplan and placed DEF, the chain
 list, ``flow/config.tcl`` and the locked limits, and fails on:
 
-- a floorplan utilization more than 0.5 points off 63%, or a placed one
-  above 75%, which leaves room for the tree, hold buffers and repair;
+- an outline whose utilization by the cells and macros of the RTL freeze
+  lies more than 0.5 points off 63%, macros whose area differs from the
+  freeze's, or a placed utilization above 75%, which leaves room for the
+  tree, hold buffers and repair;
 - a macro that is not R0 or MY, not fixed, not flush with the north or
   south core edge, off the manufacturing or site grid, or out of kind order;
 - a pin channel under 20 um, a pin edge facing a macro's back, or backs of
