@@ -20,7 +20,9 @@ The top parameter ``GROUPS`` (4 to 10) sets the number of ODU2 groups. The
 plan's ten groups synthesize to 145,600 cells, well above the planned
 82,000, and six groups to 88,200, the nearest (five give 72,400). The
 default is therefore 6, with 48 ODU0, three pair engines, six lanes and
-11 memories (the first synthesis run record in runs/ has the figures). Group ``g`` carries ODU2 ``g`` with its eight ODU0, one output lane
+11 memories (the first synthesis run record in runs/ has the figures). The
+saturated NCO increment later brought six groups to 98,765 cells.
+Group ``g`` carries ODU2 ``g`` with its eight ODU0, one output lane
 and one half of a pair engine. Channel ``c = 8*g + k`` is ODU0 ``k`` of
 ODU2 ``g``.
 
