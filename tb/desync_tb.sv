@@ -3084,6 +3084,7 @@ module desync_tb;
 
     wait_frame(5);
     wait_us(4.0);
+    bench.jc4_error[1] = 3;
     nco_window_begin();
     wait_frame(7, 1, 1);
     wait_us(2.0);
