@@ -379,6 +379,8 @@ package desync_tb_pkg;
     int source_reframe [MAX_GROUPS];    // junk bytes ahead of the next frame, 0 for none
     int reframe_frame [MAX_GROUPS];
     bit mfas_error_next [MAX_GROUPS];   // the next frame carries a wrong MFAS
+    int fas_error_frames [MAX_GROUPS];  // next frames with a wrong frame alignment signal
+    bit fas_wrong [MAX_GROUPS];
     int mfas_error_frame [MAX_GROUPS];
     int possible_from [MAX_GROUPS];     // first frame whose JC the line may take
     int certain_from [MAX_GROUPS];      // first frame whose JC the line must take
@@ -708,6 +710,8 @@ package desync_tb_pkg;
       c = 8 * g + k;
       frame = source_frame[g];
       frame_edges[g].push_back(moment);
+      fas_wrong[g] = fas_error_frames[g] > 0;
+      if (fas_wrong[g]) fas_error_frames[g]--;
 
       // A wrong MFAS drops multiframe lock for this frame and the next two,
       // so their JCs are not taken and every ODU0 restarts after a new one.
@@ -867,7 +871,7 @@ package desync_tb_pkg;
       column = source_column[g];
       if (row == 0 && column == 0) source_frame_begin(g, moment);
       if (column < 16) begin
-        if (row == 0 && column < 3) value = 8'hF6;
+        if (row == 0 && column < 3) value = column == 0 && fas_wrong[g] ? 8'hF7 : 8'hF6;
         else if (row == 0 && column < 6) value = 8'h28;
         else if (row == 0 && column == 6) value = source_mfas[g][7:0] ^ (source_frame[g] == mfas_error_frame[g] ? 8'h80 : 8'h00);
         else if (column == 15 && row < 3) begin
@@ -2909,8 +2913,10 @@ module desync_tb;
     enables = '1;
 
     // channel 17 off across its first count, whose JC3 leaves about 6 us
-    // into frame 5
+    // into frame 5, and four frames with a wrong FAS on group 0, one fewer
+    // than the loss of frame takes
     wait_frame(2);
+    bench.fas_error_frames[0] = 4;
     enables[17] = 1'b0;
     write_enables(enables);
     wait_frame(5);
