@@ -3092,6 +3092,12 @@ module desync_tb;
     wait_us(4.0);
     bench.jc4_error[1] = 3;
     nco_window_begin();
+
+    // START above any fill for 10 us: only ODU0 7 has data yet, and every
+    // channel that runs must go on sending
+    reg_write(12'h024, 32'h003F_0018);
+    wait_us(10.0);
+    reg_write(12'h024, 32'h0018_0018);
     wait_frame(7, 1, 1);
     wait_us(2.0);
     check_registers("during the reframe");
