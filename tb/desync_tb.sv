@@ -3071,6 +3071,10 @@ module desync_tb;
     // on group 3 a rate that overflows START 24 within 50 us at F0
     bench.cm_force[3] = 15100;
     bench.cm_force[8 * 3 + 4] = 15232;
+
+    // a JC CRC error on group 4's ODU0 4 keeps it idle, though enabled, for
+    // a multiframe while ODU0 0 of the lane already sends
+    bench.jc_error[8 * 4 + 4] = 1;
     configure('1, encode_loop(settings));
     reg_write(12'h024, 32'h0018_0018);
     earlier_failures = bench.failures;
