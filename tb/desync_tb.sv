@@ -1407,7 +1407,9 @@ package desync_tb_pkg;
       last_group = engine == 0 ? half - 1 : groups - 1;
       count = burst_edges_seen[engine].size();
 
-      // the JC3 word that this burst answers, the same for every group
+      // the JC3 word that this burst answers. Groups whose byte columns carry
+      // overhead in the first word of a row get their JC3 up to two clk edges
+      // later, so every group's JC3 must fall within one clk_d4 period of it.
       jc = -1;
       for (int index = burst_jc[first_group].size() - 1; index >= 0; index--) begin
         if (burst_jc[first_group][index] < burst_edges_seen[engine][0]) begin
@@ -1418,10 +1420,10 @@ package desync_tb_pkg;
       judged = jc >= 0;
       for (int group = first_group + 1; group <= last_group && judged; group++) begin
         judged = 1'b0;
-        foreach (burst_jc[group][index]) if (burst_jc[group][index] == jc) judged = 1'b1;
+        foreach (burst_jc[group][index]) if (burst_jc[group][index] >= jc && burst_jc[group][index] < jc + 4) judged = 1'b1;
       end
       if (!judged) begin
-        note($sformatf("burst of loop engine %0d at %0.3f us: its groups' certain JC3 were not in one ODU4 word, not judged", engine,
+        note($sformatf("burst of loop engine %0d at %0.3f us: its groups' certain JC3 were not within one clk_d4 period, not judged", engine,
                        edge_us(burst_edges_seen[engine][0])));
         burst_edges_seen[engine].delete();
         burst_channels[engine].delete();
