@@ -28,9 +28,10 @@ the case now, and says where the cover is only partial.
      - RTL assertion ``a_count_bound`` (nine cycles from capture to
        context write) on every count of every bench run, and bench run
        ``test=burst``, in which every group of each loop engine sends its
-       count in one ODU4 word. At six groups that is three coincident counts
-       per engine. Five need ten groups, which the bench does not build, so
-       the five-count case is open.
+       count in the same clk_d4 period. At six groups that is three
+       coincident counts per engine. ``make groups10`` runs the same bench
+       at ten groups, where each engine's five counts leave within five
+       cycles.
    * - R2
      - ODU0 counts and the ODU2 residue shared one holding register per
        group. They met inside the slot wait about 20 times a second per
