@@ -78,6 +78,56 @@ export without_scan_out
 space := $(subst ,, )
 comma := ,
 
+# MUTANT PROOFS
+# A proof folder holds a copy of the RTL under its own rtl/ and the job in
+# job/. mutant_synthesis,DIR synthesizes that copy as the flow does, with
+# the stages that guide the checker.
+mutant_synthesis = mkdir -p $(1)/synth && \
+	SYNTH_LIB_DIR=$(LIB_DIR) SYNTH_FLAVOURS="$(FLAVOURS)" SYNTH_TOP=$(DESIGN) SYNTH_GROUPS=$(GROUPS) \
+	  SYNTH_SOURCES="$(addprefix $(1)/,$(RTL_FILES))" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(1)/synth \
+	  gatesyn tools/synth.tcl > $(1)/synth/log.txt 2>&1
+
+# mutant_reference,DIR writes the copy of the RTL flat for the checker.
+mutant_reference = mkdir -p $(1)/job/in && \
+	gatesyn ref --top $(DESIGN) $(if $(GROUPS),-G GROUPS=$(GROUPS)) $(addprefix --lib ,$(LIBS)) \
+	  -o $(1)/job/in/reference.v --findings $(1)/job/in/findings.txt $(addprefix $(1)/,$(RTL_FILES)) \
+	  > $(1)/job/reference.log 2>&1
+
+# check_mutant,DIR,BASE proves the RTL of DIR against the netlist of BASE
+# from the line and APB resets on (mode reset, registers free), and writes
+# the checker's exit code to DIR/job/exit: 0 equivalent, 1 not, 2 no
+# answer. The netlist is linked in, since the checker takes no symbolic
+# link.
+# The checker applies both resets at once, as the clears of the reset
+# synchronizers, and counts no clock tick whatever reset_cycles says. The
+# block's own release sequence is therefore compared as well.
+MUTANT_PROOF_SECONDS ?= 900
+
+define check_mutant
+	rm -rf $(1)/job/in/netlist.v $(1)/job/in/stages $(1)/job/exit
+	cp -l $(2)/synth/$(DESIGN).v $(1)/job/in/netlist.v
+	cp -rl $(2)/synth/stages $(1)/job/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS),'$(realpath $(lib))'))]"; \
+	  echo "mode: reset"; \
+	  echo "reset: {rst_n: 0, presetn: 0}"; \
+	  echo "reset_cycles: 1"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(MUTANT_PROOF_SECONDS)"; \
+	  echo "report_json: 'report.json'"; } > $(1)/job/job.yaml
+	status=0; cd $(realpath $(1)/job) && eqcheck --config job.yaml > log.txt 2>&1 || status=$$?; \
+	  echo $$status > $(realpath $(1)/job)/exit
+endef
+
 # NETLIST AND FOUR-STATE SIMULATION
 # run_netlist_sim,FILES,TOP,ARGS runs a netlist with the kit's cell models
 # (file list $(CELL_MODELS)/cells.f) from an unknown state, without timing.
