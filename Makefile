@@ -240,6 +240,19 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 | $(LIBS)
 
 equiv: $(EQUIV_DIR)/passed
 
+# Mutant survivors under tests/mutants, each proved equal to the RTL from
+# reset, through the RTL's own netlist. tests/mutants/killed holds one that
+# the bench catches, which must fail here.
+MUTANT_DIR := $(BUILD)/mutants
+MUTANT_PATCHES ?= $(wildcard tests/mutants/*.patch)
+
+.PHONY: mutant-proofs mutant-step
+mutant-proofs: | $(LIBS)
+	MUTANT_RTL="$(RTL_FILES)" tests/mutants/prove.sh $(MUTANT_DIR) $(MUTANT_PATCHES)
+
+mutant-step: | $(LIBS)
+	$(call $(MUTANT_STEP),$(MUTANT_WORK),$(MUTANT_BASE))
+
 # OWN CHECKS
 # Targets that sign-off does not measure, on the database of one stage.
 CHECK_STAGE ?= final
