@@ -152,3 +152,21 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0
      - 16,401
      - 011_reset_timing.rst
+   * - mutant-proofs
+     - equivalence proofs of three survivors (undecided)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 012_mutant_proofs.rst
+   * - mutant-draws
+     - mutants of the default seed and seeds 2 and 3 (each PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 013_mutant_draws.rst
