@@ -23,7 +23,9 @@ run_layout = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) THREADS=
 # run_view,CORNER,MODE writes the views of one corner and mode. Mode func,
 # the default, gives the timing view, and with the slow corner the abstract,
 # netlist and constraints; another mode gives its constraints alone.
+# tools/views.tcl holds the router's own timer settings for the views.
 run_view = VIEW_CORNER=$(1) VIEW_MODE=$(or $(2),func) BUILD_DIR=$(BUILD) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
+	VIEW_SETTINGS=tools/views.tcl \
 	laypnr -threads $(THREADS) -no_splash -log $(VIEW_DIR)/log_$(1)$(if $(2),_$(2)).txt -exit flow/views.tcl > /dev/null
 
 # SIMULATION
