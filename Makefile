@@ -139,7 +139,7 @@ $(VIEW_DIR)/$(DESIGN).spef: $(call stage_db,final) flow/views.tcl
 	VIEW_MODE=parasitics BUILD_DIR=$(BUILD) THREADS=$(THREADS) openroad -threads $(THREADS) -no_splash \
 	  -log $(VIEW_DIR)/log_parasitics.txt -exit flow/views.tcl > /dev/null || { tail -n 20 $(VIEW_DIR)/log_parasitics.txt; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).spef flow/views.tcl $(FUNC_SDC)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).spef flow/views.tcl tools/views.tcl $(FUNC_SDC)
 	@mkdir -p $(@D)
 	$(call run_view,$*) || { tail -n 20 $(VIEW_DIR)/log_$*.txt; exit 1; }
 	$(call view_note,$@,/*,*/)
@@ -147,7 +147,7 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).spef f
 
 $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_DIR)/$(DESIGN)_SS.lib
 
-$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).spef flow/views.tcl $(SHIFT_SDC)
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).spef flow/views.tcl tools/views.tcl $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	$(call run_view,SS,shift) || { tail -n 20 $(VIEW_DIR)/log_SS_shift.txt; exit 1; }
 

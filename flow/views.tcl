@@ -46,6 +46,15 @@ foreach lib $slow_libs {
 }
 read_liberty $macro_lib
 
+# TIMER SETTINGS
+# The router's own settings that keep its timing of the views to sign-off's
+# come from the tool's folder. Gates whose inputs share a net are the case
+# met so far: the model must not time those inputs as switching together.
+if {![info exists ::env(VIEW_SETTINGS)]} {
+  error "views: VIEW_SETTINGS names no file of timer settings"
+}
+source $::env(VIEW_SETTINGS)
+
 # CONSTRAINTS
 # The driving cells of the ports are left out. The timing model would count
 # the clock port's driver into every arc, and the top level gives its own.
