@@ -170,3 +170,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 013_mutant_draws.rst
+   * - release-1.0
+     - whole sign-off with the release bars, clean rebuild (PASS)
+     - +55.7
+     - 0
+     - +9.7
+     - 0
+     - 0 beyond stock
+     - 16,401
+     - 014_release.rst
