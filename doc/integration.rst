@@ -38,7 +38,7 @@ Orientation    R0, the only one checked (the abstract has no symmetry)
 
 The outline was fixed at RTL freeze from that netlist's cells and macros
 and is the size in ``views/desync.lef``. Sign-off measured the die at
-26,960 um2 in run 010.
+26,960 um2 in the release run (run 014).
 
 =============  =========================================  =====  =============
 Edge           Ports                                      Layer  Faces
@@ -97,7 +97,7 @@ next edge. In mode ``shift`` the east outputs are timed against ``clk`` at
 timed, so they must settle before the clocks run in the new mode.
 
 The mean register arrival after the clock pin, from the sign-off timing of
-run 011, in ps:
+the release run (run 014, the same layout as run 011), in ps:
 
 ==========  ====  ====  ====
 Clock       SS    TT    FF
@@ -137,7 +137,7 @@ timing.
      - recovery and removal at the reset synchronizer for any arrival in
        the window, checked by block sign-off
      - the same
-   * - Slack, layout of run 011
+   * - Slack, release layout (run 014)
      - removal +18.1 ps at FF, recovery +284.1 ps at SS
      - removal +53.8 ps at SS, +16.7 ps at FF
    * - Low pulse, at least
@@ -177,9 +177,9 @@ Hold margin at the ports
 The budgets allow 0 ps of hold outside the block. The slack below is what
 the chip may add on top, for example as skew between its launch clock and
 our register arrival, or as hold time of the client mapper. The figures
-come from the sign-off timing of run 011 (layout rebuilt at commit
-019ac33), mode ``func``. The view check of the next sign-off reports the
-same groups, and its figures replace these.
+come from the sign-off timing of the release run (run 014), mode
+``func``, port by port. The view check of that run finds the same figures
+for each group through the Liberty views, within 1.7 ps.
 
 ======================  =================================  =======  =======
 Ports                   Check                              FF (ps)  SS (ps)
@@ -216,7 +216,7 @@ Ports ``n``    Tree                      Flops per chain
 15             ``pclk``                  1,431
 =============  ========================  ===============
 
-The table is the chain list of the layout of run 011, 21,934 flops on
+The table is the chain list of the release layout (run 014), 21,934 flops on
 ``scan_in[n]`` to ``scan_out[n]``. Chains are stitched by location, so the
 tree behind each port can change with the layout while the lengths stay.
 The chain list of the final layout (``scan_chains.txt`` in the build
@@ -224,8 +224,7 @@ folder) gives every stage from ``scan_in`` to ``scan_out``. Each scan flop
 shifts through its inverting output, so the pattern generator takes each
 chain's inversion from that list. The longest chain fills in 1,453 shifts
 (14.5 us). The scan shift test ran 1,709 shifts through all 16 chains with
-no wrong bit on the layout of runs 008 and 010, and was not repeated on
-that of run 011.
+no wrong bit on the release layout (run 014).
 
 The four reset synchronizer flops and the ten divider registers on the
 ungated ``clk`` root are in no chain. After shift the chip therefore
@@ -255,13 +254,13 @@ and 120.951 um (the power sources of the sign-off configuration). The
 chip's grid must land on every strap at these points or more densely,
 since fewer landings give more drop than the figures below.
 
-One instance at SS (0.63 V, 100 C) on the workload run, run 010:
+One instance at SS (0.63 V, 100 C) on the workload run, run 014:
 
 ===========================  ============  ==============  ==============
 Quantity                     Limit         ``VDD``         ``VSS``
 ===========================  ============  ==============  ==============
-Static IR drop in the block  3%, 18.9 mV   1.20%, 7.59 mV  1.00%, 6.28 mV
-Power                                      77.8 mW
+Static IR drop in the block  3%, 18.9 mV   1.21%, 7.62 mV  1.00%, 6.29 mV
+Power                                      77.7 mW
 Of which the register files                55.6 mW
 ===========================  ============  ==============  ==============
 
@@ -274,8 +273,7 @@ row.
 
 The register files have a typical-only view, to which 2.5 mW is added for
 each of the 11, and the activity comes from a run without cell delays.
-Power and IR drop are therefore estimates. The layout rebuilt in run 011
-has not been through power or IR drop.
+Power and IR drop are therefore estimates.
 
 Hand-off views
 --------------
