@@ -1,8 +1,9 @@
 Runs
 ====
 
-The RTL is frozen at commit 98d3abc, the RTL of the signed-off layout (run
-008). One row per run that decided something. WNS and TNS are setup figures in
+The RTL was frozen at commit 98d3abc, the RTL of the first signed-off layout
+(run 008), and changed twice since, for review row R14 and for the saturated
+NCO increment. Release 1.0 is run 014. One row per run that decided something. WNS and TNS are setup figures in
 mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
 
 .. list-table::
