@@ -44,9 +44,9 @@ description. ``make mutant-proofs`` takes every such patch (or those in
 
 The checker accepts word-level cells only in the golden design, and refuses
 a flat RTL as candidate. The mutated RTL is therefore proved through the
-netlist of the RTL, and both proofs must pass. Both run in mode ``reset``
-with free registers, ``rst_n`` and ``presetn`` low at the start, and
-``budget_wall_s`` 900. The checker takes the resets as the clears of the
+netlist of the RTL, and both proofs must pass. Both start from reset with
+free registers, ``rst_n`` and ``presetn`` low, and a wall-clock budget of
+900 s. The checker takes the resets as the clears of the
 reset synchronizers and counts no clock tick, so the release sequence is
 compared as well and no output is left out. Its exit code gives the verdict
 (0 equivalent, 1 not equivalent, 2 undecided). The tool's keys and messages
@@ -88,18 +88,8 @@ All proofs ran on the RTL of commit 4557564 with four threads. Step 1 took
      - not equivalent
      - 178 s
 
-The checker's lines were (the three survivors in one run of ``make
-mutant-proofs``, 45 minutes)::
-
-  default_105: undecided in 903 s
-    INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
-  default_19: undecided in 902 s
-    INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
-  default_7: undecided in 903 s
-    INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
-  default_5: not equivalent in 178 s
-    NOT-EQUIVALENT (exit 1)
-  [info] [eqcheck] Found difference for PO: pslverr (index 0)
+The three survivors ran in one run of ``make mutant-proofs`` (45 minutes),
+and the checker's own lines for it are in ``tools/log_excerpts.rst``.
 
 None of the three survivors is proved, so all three stay survivors under
 this round's rule, and each needs a test or a proof that the checker can
@@ -114,9 +104,9 @@ for induction to a given depth. For survivor 19 the needed relation is an
 implication and not an equality. ``mf_count`` differs only until the first
 multiframe start after a reset, while ``mf_marked`` is low, and ``pending``
 differs only while ``pending_valid`` is low. The search found no such
-relation, and said so for the ODU4 stage alone as well::
-
-  INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 554 s; no-proof no relation between the registers was found; with registers paired by name or by a guess, mf_count[1] differs whatever value an x takes, in a state that the candidate can come to, with mf_count[1] = 1, rst_q = 1, multiframe_start = 1
+relation, and said so for the ODU4 stage alone as well. It named
+``mf_count[1]`` as a register that differs in a state the mutated design can
+reach (the line is in ``tools/log_excerpts.rst``).
 
 Survivors 7 and 105 need relations of the same kind, across the
 configuration shadow and the aligners. We also tried these settings on
@@ -131,17 +121,17 @@ survivor 19, all undecided:
    * - ODU4 stage alone, mutated netlist against the RTL
      - undecided
      - 554 s
-   * - ODU4 stage alone, ``unset_registers: coupled``
+   * - ODU4 stage alone, registers without reset paired between the designs
      - undecided
      - 274 s
-   * - whole block, ``unset_registers: chosen_after_reset``
+   * - whole block, registers without reset chosen after the reset
      - undecided
      - 786 s
 
 The last setting lets the checker pick the values of registers without a
 reset after the reset, which weakens the claim, and would not have counted.
-``eqcheck open`` asks for "map or inv lines" in the hints, which could state
-the missing relation, but the pages that describe the hint files are not
+The checker's help asks for relation lines in its hint files, which could
+state the missing relation, but the pages that describe the hint files are not
 installed on the machine.
 
 The checker also gave no answer for mutant 1 of the draw (``last_word``
