@@ -256,7 +256,9 @@ mutant-step: | $(LIBS)
 # OWN CHECKS
 # Targets that sign-off does not measure, on the database of one stage.
 CHECK_STAGE ?= final
-CHECKS := build/checks/$(CHECK_STAGE)
+CHECK_ROOT ?= build/checks
+CHECKS := $(CHECK_ROOT)/$(CHECK_STAGE)
+CHECK_PATHS = DESIGN_BUILD=$(CURDIR)/$(BUILD) CHECK_ROOT=$(CURDIR)/$(CHECK_ROOT)
 CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(DESIGN).def)
 
 $(CHECKS)/$(DESIGN).def: $(call stage_db,$(CHECK_STAGE))
@@ -273,13 +275,13 @@ cell-share: $(CHECK_DEF)
 	$(PYTHON) scripts/check_cells.py --def $(CHECK_DEF)
 
 scan-shift:
-	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE)
+	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) $(CHECK_PATHS)
 
 xcheck:
-	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE)
+	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) $(CHECK_PATHS)
 
 divider-phase-netlist:
-	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)"
+	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)" $(CHECK_PATHS)
 
 # The bench's burst and workload runs on the RTL at ten groups, where each
 # loop engine serves five.
@@ -322,7 +324,7 @@ signoff: final gds views
 # on the command line reaches them too.
 ci:
 	$(MAKE) -C model check BUILD=$(CURDIR)/$(BUILD)/model
-	$(MAKE) -C tests/divider_phase check BUILD=$(CURDIR)/$(BUILD)/divider_phase
+	$(MAKE) -C tests/divider_phase check WORK=$(CURDIR)/$(BUILD)/divider_phase
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) place
 	$(MAKE) floorplan-check

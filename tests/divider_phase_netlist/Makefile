@@ -1,7 +1,9 @@
 ROOT := $(abspath ../..)
 SEEDS ?= 1 2 3 4 5 6 7 8
 STAGES ?= synth place
-CELL_MODELS := $(ROOT)/build/checks/cells
+DESIGN_BUILD ?= $(ROOT)/build/desync
+CHECK_ROOT ?= $(ROOT)/build/checks
+CELL_MODELS := $(CHECK_ROOT)/cells
 THREADS ?= 4
 PYTHON ?= python3
 MODELS := $(ROOT)/sim/fakeregfile_128x64.sv
@@ -9,8 +11,8 @@ BENCH := $(ROOT)/tests/divider_phase_netlist/clock_gen_netlist.sv $(ROOT)/tests/
 
 include $(ROOT)/tools/make.mk
 
-netlist = $(ROOT)/build/desync/$(1)/desync.v
-log_dir = $(ROOT)/build/checks/$(1)/divider_phase
+netlist = $(DESIGN_BUILD)/$(1)/desync.v
+log_dir = $(CHECK_ROOT)/$(1)/divider_phase
 
 .PHONY: check check-netlists check-fails $(addprefix check-,$(STAGES))
 

@@ -1,8 +1,10 @@
 ROOT := $(abspath ../..)
 STAGE ?= place
-NETLIST ?= $(ROOT)/build/desync/$(STAGE)/desync.v
-BUILD := $(ROOT)/build/checks/xcheck
-CELL_MODELS := $(ROOT)/build/checks/cells
+DESIGN_BUILD ?= $(ROOT)/build/desync
+CHECK_ROOT ?= $(ROOT)/build/checks
+NETLIST ?= $(DESIGN_BUILD)/$(STAGE)/desync.v
+WORK := $(CHECK_ROOT)/xcheck
+CELL_MODELS := $(CHECK_ROOT)/cells
 THREADS ?= 4
 PYTHON ?= python3
 SEED ?= 1
@@ -23,27 +25,27 @@ $(CELL_MODELS)/cells.f: $(ROOT)/scripts/cell_models.py
 	$(PYTHON) $< --out $(CELL_MODELS)
 
 check-rtl:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(WORK)
 	@cd $(ROOT) && $(call run_four_state,$(RTL_MODELS) $(RTL_FILES) $(BENCH),xcheck_tb,-G GROUPS=$(RTL_GROUPS) --seed $(SEED) +seed=$(SEED)) \
-	  > $(BUILD)/rtl.log 2>&1 || { tail -n 20 $(BUILD)/rtl.log; exit 1; }
-	@tail -n 2 $(BUILD)/rtl.log
+	  > $(WORK)/rtl.log 2>&1 || { tail -n 20 $(WORK)/rtl.log; exit 1; }
+	@tail -n 2 $(WORK)/rtl.log
 
 # The same run on a netlist, from unknown flops, takes about half a minute.
 check-netlist: $(CELL_MODELS)/cells.f
-	@mkdir -p $(BUILD)
+	@mkdir -p $(WORK)
 	@cd $(ROOT) && $(call run_netlist_sim,$(ROOT)/sim/fakeregfile_128x64.sv $(NETLIST) $(BENCH),xcheck_tb,-G GROUPS=$(NETLIST_GROUPS) --seed $(SEED) +seed=$(SEED)) \
-	  > $(BUILD)/$(STAGE).log 2>&1 || { tail -n 20 $(BUILD)/$(STAGE).log; exit 1; }
-	@tail -n 2 $(BUILD)/$(STAGE).log
+	  > $(WORK)/$(STAGE).log 2>&1 || { tail -n 20 $(WORK)/$(STAGE).log; exit 1; }
+	@tail -n 2 $(WORK)/$(STAGE).log
 
 # Copies of the RTL with one output register spoiled must each fail.
 check-fails:
-	@mkdir -p $(BUILD)/spoiled
-	@$(PYTHON) spoil.py $(ROOT) $(BUILD)/spoiled > $(BUILD)/spoiled/units.txt
-	@set -e; cd $(ROOT); for unit in $$(cat $(BUILD)/spoiled/units.txt); do \
-	  files=$$(echo $(RTL_FILES) | sed "s|rtl/$$unit.sv|$(BUILD)/spoiled/$$unit.sv|"); \
+	@mkdir -p $(WORK)/spoiled
+	@$(PYTHON) spoil.py $(ROOT) $(WORK)/spoiled > $(WORK)/spoiled/units.txt
+	@set -e; cd $(ROOT); for unit in $$(cat $(WORK)/spoiled/units.txt); do \
+	  files=$$(echo $(RTL_FILES) | sed "s|rtl/$$unit.sv|$(WORK)/spoiled/$$unit.sv|"); \
 	  if $(call run_four_state,$(RTL_MODELS) $$files $(BENCH),xcheck_tb,-G GROUPS=$(RTL_GROUPS) --seed $(SEED)) \
-	       > $(BUILD)/spoiled/$$unit.log 2>&1; then \
+	       > $(WORK)/spoiled/$$unit.log 2>&1; then \
 	    echo "four-state run passed with $$unit spoiled"; exit 1; \
 	  fi; \
-	  echo "fails as expected with $$unit spoiled: $$(grep -m 1 '^UNKNOWN' $(BUILD)/spoiled/$$unit.log)"; \
+	  echo "fails as expected with $$unit spoiled: $$(grep -m 1 '^UNKNOWN' $(WORK)/spoiled/$$unit.log)"; \
 	done
