@@ -360,6 +360,10 @@ times two plus a half-word waiting in the gearbox).
   accumulator, and a carry makes the channel due for one 32-bit half-word.
   The increment is given below. The frequency word is ``F0`` until the
   channel's first update.
+- The accumulator is zero after reset and stays zero while the channel is
+  disabled. An enabled channel therefore carries first in the ``n``-th
+  cycle from its enable on, where ``n`` is the smallest number of its
+  increments whose sum reaches 2^32.
 - A channel starts sending when its fill reaches START (LANE_CFG). A due
   channel that has no half-word ready counts one underflow and waits for
   START again.

@@ -2484,6 +2484,52 @@ module desync_tb;
     else bench.note($sformatf("CHECK lane %0d: %0d underflows with empty buffers, %0.0f to %0.0f expected", g, last - first, low, high));
   endfunction
 
+  // An NCO starts from zero when its channel is enabled. TARGET 56 and
+  // SHIFT 23 give a channel with fill 0 on F0 an increment of 3,964,928, so
+  // with START 0 its first carry, and with it the first underflow, comes
+  // 1,084 clk_d4 cycles after the enable. Every window on that setting is
+  // shorter, framed by increment 0 (TARGET 63, SHIFT 31) and a new enable,
+  // so no lane may count an underflow. An accumulator that kept its value
+  // across the disables would carry within a few windows.
+  task automatic nco_start_windows();
+    logic [31:0] data;
+    bit error;
+    logic [15:0] underflows [MAX_GROUPS];
+    longint window_start;
+    longint longest;
+    int earlier_failures;
+    earlier_failures = bench.failures;
+    longest = 0;
+    reg_write(12'h024, 32'h0000_1F3F);
+    wait_edges(bench.enable_window + bench.status_age);
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      underflows[g] = data[31:16];
+    end
+
+    repeat (8) begin
+      write_enables('1);
+      reg_write(12'h024, 32'h0000_1738);
+      window_start = apb_sample_edge;
+      wait_until(window_start + 1700);
+      reg_write(12'h024, 32'h0000_1F3F);
+      if (apb_sample_edge - window_start > longest) longest = apb_sample_edge - window_start;
+      write_enables('0);
+      wait_edges(bench.enable_window);
+    end
+    if ((longest + bench.enable_window) / 4 >= 1084) bench.fail($sformatf("bench: NCO start window of %0d clk cycles reaches the first carry", longest));
+
+    wait_edges(bench.status_age);
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      if (data[31:16] != underflows[g])
+        bench.fail($sformatf("lane %0d counted %0d underflows in enable windows shorter than the first carry", g, data[31:16] - underflows[g]));
+    end
+    reg_write(12'h024, LANE_RESET);
+    bench.note($sformatf("CHECK NCO start: eight enable windows of at most %0d clk_d4 cycles on increment 3964928: %0s",
+                         (longest + bench.enable_window) / 4, bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
   // LINE_STATUS is read back to back from before a line reset of minimum
   // length until well after its release. A snapshot taken before the reset
   // stays still until the pclk side has copied it, so until edge A+39, the
@@ -2622,6 +2668,7 @@ module desync_tb;
     end
     write_enables('0);
     reg_write(12'h024, LANE_RESET);
+    nco_start_windows();
 
     abandoned_setups();
 
