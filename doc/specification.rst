@@ -371,6 +371,15 @@ times two plus a half-word waiting in the gearbox).
   with data, in round-robin order. ``lane_data`` carries four ODU0 bytes
   (first byte in bits 31 to 24), ``lane_chan`` the ODU0 number ``k`` and
   ``lane_valid`` is high. The upper half of each 64-bit word goes first.
+- The round robin starts after the channel that sent last, however many
+  idle cycles lie between, and at channel 0 after a line reset.
+- A channel has data when its next half-word waits in its staging register.
+  The buffer fills one staging register per cycle. The channel that sends
+  takes that fetch if its buffer still holds a half-word, so its next one
+  is staged two cycles after the send. Only in a cycle without such a fetch
+  does the lowest channel with an empty staging register and a word in its
+  buffer get it. A channel whose staging register is empty therefore waits
+  while every cycle has a sending channel with data left in its buffer.
 - Disabling a channel empties its buffer, stops its NCO and clears its
   context-valid flag in the loop engine.
 

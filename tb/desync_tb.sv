@@ -457,6 +457,10 @@ package desync_tb_pkg;
     bit drain_recording = 1'b0;
     longint drain_edges [QUEUE_CHANNELS][$];   // clk_d4 edge of each half-word in the drain
     longint drain_frequency_words [MAX_CHANNELS];
+    bit order_recording = 1'b0;
+    longint order_cycles [QUEUE_GROUPS][$];    // clk_d4 edge of each half-word of the lane
+    int order_chans [QUEUE_GROUPS][$];
+    int last_sender [MAX_GROUPS];
     real nco_expected [MAX_CHANNELS];
     int nco_count [MAX_CHANNELS];
     longint nco_word [MAX_CHANNELS];      // the word the channel's NCO runs on
@@ -1514,6 +1518,11 @@ package desync_tb_pkg;
       lane_total++;
       nco_count[c]++;
       if (drain_recording && drain_channel[c]) drain_edges[c].push_back((moment - line_a - 7) / 4);
+      last_sender[g] = k;
+      if (order_recording) begin
+        order_cycles[g].push_back((moment - line_a - 7) / 4);
+        order_chans[g].push_back(k);
+      end
       if (moment >= lane_window_from && moment <= lane_window_until) lane_window_words++;
       if (!en_value[c] && moment - en_changed[c] > enable_window) begin
         fail($sformatf("lane %0d sent channel %0d, which is disabled", g, c));
@@ -1637,6 +1646,45 @@ package desync_tb_pkg;
                        label, c, count - 1, fill, lowest, carries_low, carries_high, lead));
       else note($sformatf("CHECK %s drain of channel %0d: %0d half-words after the first, from fill %0d to %0d, against %0d to %0d carries, backlog up to %0d, increment %0d at fill %0d",
                           label, c, count - 1, fill, lowest, carries_low, carries_high, backlog, nco_increment(word, lowest - 1, target, shift), lowest - 1));
+    endfunction
+
+    // LANE ORDER
+    // Channels with full buffers, zero accumulators and an increment that
+    // saturates at every fill they reach become due in one cycle after an
+    // idle lane. From then on one leaves per cycle in round-robin order from
+    // the channel after the last one that sent, as long as each has a fill of
+    // 3 or more when it sends. Every cycle then has a sender that takes the
+    // fetch, so no other channel can be staged, and none may leave.
+    function void check_order(int g, bit full [8], int last, longint from_cycle);
+      int order [$];
+      int sent [8];
+      int first;
+      int expected;
+      int step;
+      int judged;
+      for (int offset = 1; offset <= 8; offset++) if (full[(last + offset) % 8]) order.push_back((last + offset) % 8);
+      first = -1;
+      for (int index = 0; index < order_cycles[g].size() && first < 0; index++) if (order_cycles[g][index] >= from_cycle) first = index;
+      if (first < 0) begin
+        fail($sformatf("lane %0d sent nothing after its increments saturated", g));
+        return;
+      end
+      sent = '{default: 0};
+      judged = 0;
+      for (int index = first; index < order_chans[g].size(); index++) begin
+        step = index - first;
+        expected = order[step % order.size()];
+        if (sent[expected] >= 30) break;
+        if (order_chans[g][index] != expected || order_cycles[g][index] != order_cycles[g][first] + step) begin
+          fail($sformatf("lane %0d, round robin of channels %p after channel %0d: channel %0d sent %0d cycles after the first, expected channel %0d %0d cycles after it",
+                         g, order, last, order_chans[g][index], order_cycles[g][index] - order_cycles[g][first], expected, step));
+          return;
+        end
+        sent[expected]++;
+        judged++;
+      end
+      if (judged < 30 * order.size()) fail($sformatf("lane %0d, round robin of channels %p: only %0d half-words recorded", g, order, judged));
+      else note($sformatf("CHECK lane %0d round robin: %0d half-words of channels %p after channel %0d, one per cycle", g, judged, order, last));
     endfunction
 
     // LINE OUTPUTS
@@ -2952,6 +3000,94 @@ module desync_tb;
     bench.note($sformatf("CHECK errors: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
+  // words of full buffers are dropped, so the streams resume at later words
+  task automatic allow_drops();
+    for (int c = 0; c < bench.channels; c++) begin
+      if (bench.lane_state[c] == LANE_SYNCED || bench.lane_state[c] == LANE_DROPS) begin
+        bench.lane_state[c] = LANE_DROPS;
+        bench.lane_drop_until[c] = NEVER;
+      end
+    end
+  endtask
+
+  // Increment 0 at every fill (TARGET 63, SHIFT 31) stops the lanes, and
+  // channel 4 of each lane then sends alone on saturated increments (TARGET
+  // 0, SHIFT 31), so that it is the last to send. Every channel is disabled,
+  // and all but channel 0 of each lane are enabled again with increment 0,
+  // so their accumulators stay at zero while the buffers fill. Saturated
+  // increments then make every full channel of a lane due in the same cycle.
+  // Channel 0 is enabled once the lanes send again, and its first words
+  // must wait for a fetch until the others run low.
+  task automatic lane_order();
+    logic [MAX_CHANNELS-1:0] enables;
+    int unsigned filled [MAX_CHANNELS];
+    int last [MAX_GROUPS];
+    bit full [8];
+    bit judged;
+    int count;
+    bit started;
+    longint from_cycle;
+    longint deadline;
+    for (int g = 0; g < bench.groups; g++) bench.set_field(F_OVERFLOW + g, 0, UNKNOWN, clk_edges);
+    allow_drops();
+    reg_write(12'h024, 32'h0000_1F3F);
+    wait_edges(bench.enable_window);
+    enables = '0;
+    for (int g = 0; g < bench.groups; g++) enables[8 * g + 4] = 1'b1;
+    write_enables(enables);
+    allow_drops();
+    wait_edges(bench.enable_window);
+    for (int g = 0; g < bench.groups; g++) bench.last_sender[g] = -1;
+    reg_write(12'h024, 32'h0000_1F00);
+    wait_us(1.0);
+    reg_write(12'h024, 32'h0000_1F3F);
+    wait_edges(bench.enable_window + 400);
+
+    // zero accumulators, full buffers
+    write_enables('0);
+    wait_edges(bench.enable_window);
+    enables = '1;
+    for (int g = 0; g < bench.groups; g++) enables[8 * g] = 1'b0;
+    write_enables(enables);
+    allow_drops();
+    wait_edges(bench.enable_window);
+    for (int c = 0; c < bench.channels; c++) filled[c] = bench.stream_position[c];
+    wait_us(4.0);
+
+    // all due at once
+    for (int c = 0; c < bench.channels; c++) filled[c] = bench.stream_position[c] - filled[c];
+    for (int g = 0; g < bench.groups; g++) last[g] = bench.last_sender[g];
+    bench.order_recording = 1'b1;
+    reg_write(12'h024, 32'h0000_1F00);
+    from_cycle = (apb_sample_edge - bench.line_a - 7) / 4;
+    deadline = apb_sample_edge + 2 * bench.enable_window;
+    started = 1'b0;
+    while (!started && clk_edges < deadline) begin
+      @(posedge clk);
+      for (int g = 0; g < bench.groups; g++) if (bench.order_cycles[g].size() > 0 && bench.order_cycles[g][$] >= from_cycle) started = 1'b1;
+    end
+    write_enables('1);
+    allow_drops();
+    wait_us(2.0);
+    bench.order_recording = 1'b0;
+    reg_write(12'h024, LANE_RESET);
+
+    for (int g = 0; g < bench.groups; g++) begin
+      judged = 1'b1;
+      full = '{default: 1'b0};
+      for (int k = 1; k < 8; k++) begin
+        if (filled[8 * g + k] >= 400) full[k] = 1'b1;
+        else if (filled[8 * g + k] > 0) judged = 1'b0;
+      end
+      count = 0;
+      foreach (full[k]) count += int'(full[k]);
+      if (judged && count >= 2 && last[g] >= 0) bench.check_order(g, full, last[g], from_cycle);
+      else bench.note($sformatf("CHECK lane %0d round robin: not judged, last sender %0d, %0d full channels", g, last[g], count));
+    end
+    wait_edges(bench.enable_window);
+    for (int c = 0; c < bench.channels; c++) if (bench.lane_state[c] == LANE_DROPS) bench.lane_drop_until[c] = clk_edges + bench.enable_window;
+  endtask
+
   task automatic test_enables();
     logic [MAX_CHANNELS-1:0] enables;
     int judged;
@@ -3006,6 +3142,7 @@ module desync_tb;
       if (bench.reframe_first[c] < 0) bench.fail($sformatf("channel %0d sent nothing after the multiframe relock", c));
     end
     bench.note($sformatf("CHECK enables: wrong MFAS on group 3 at frame %0d, %0d of its ODU0 due again by now", bench.mfas_error_frame[3], judged));
+    lane_order();
     bench.note($sformatf("CHECK enables: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
