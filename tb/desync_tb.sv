@@ -1662,7 +1662,14 @@ package desync_tb_pkg;
       int expected;
       int step;
       int judged;
-      for (int offset = 1; offset <= 8; offset++) if (full[(last + offset) % 8]) order.push_back((last + offset) % 8);
+      string text;
+      text = "";
+      for (int offset = 1; offset <= 8; offset++) begin
+        if (full[(last + offset) % 8]) begin
+          order.push_back((last + offset) % 8);
+          text = {text, $sformatf("%0d", (last + offset) % 8)};
+        end
+      end
       first = -1;
       for (int index = 0; index < order_cycles[g].size() && first < 0; index++) if (order_cycles[g][index] >= from_cycle) first = index;
       if (first < 0) begin
@@ -1676,15 +1683,15 @@ package desync_tb_pkg;
         expected = order[step % order.size()];
         if (sent[expected] >= 30) break;
         if (order_chans[g][index] != expected || order_cycles[g][index] != order_cycles[g][first] + step) begin
-          fail($sformatf("lane %0d, round robin of channels %p after channel %0d: channel %0d sent %0d cycles after the first, expected channel %0d %0d cycles after it",
-                         g, order, last, order_chans[g][index], order_cycles[g][index] - order_cycles[g][first], expected, step));
+          fail($sformatf("lane %0d, round robin %s after channel %0d: channel %0d sent %0d cycles after the first, expected channel %0d %0d cycles after it",
+                         g, text, last, order_chans[g][index], order_cycles[g][index] - order_cycles[g][first], expected, step));
           return;
         end
         sent[expected]++;
         judged++;
       end
-      if (judged < 30 * order.size()) fail($sformatf("lane %0d, round robin of channels %p: only %0d half-words recorded", g, order, judged));
-      else note($sformatf("CHECK lane %0d round robin: %0d half-words of channels %p after channel %0d, one per cycle", g, judged, order, last));
+      if (judged < 30 * order.size()) fail($sformatf("lane %0d, round robin %s: only %0d half-words recorded", g, text, judged));
+      else note($sformatf("CHECK lane %0d round robin %s after channel %0d: %0d half-words, one per cycle", g, text, last, judged));
     endfunction
 
     // LINE OUTPUTS
