@@ -360,6 +360,10 @@ times two plus a half-word waiting in the gearbox).
   accumulator, and a carry makes the channel due for one 32-bit half-word.
   The increment is given below. The frequency word is ``F0`` until the
   channel's first update.
+- The accumulator is zero after reset and stays zero while the channel is
+  disabled. An enabled channel therefore carries first in the ``n``-th
+  cycle from its enable on, where ``n`` is the smallest number of its
+  increments whose sum reaches 2^32.
 - A channel starts sending when its fill reaches START (LANE_CFG). A due
   channel that has no half-word ready counts one underflow and waits for
   START again.
@@ -367,6 +371,15 @@ times two plus a half-word waiting in the gearbox).
   with data, in round-robin order. ``lane_data`` carries four ODU0 bytes
   (first byte in bits 31 to 24), ``lane_chan`` the ODU0 number ``k`` and
   ``lane_valid`` is high. The upper half of each 64-bit word goes first.
+- The round robin starts after the channel that sent last, however many
+  idle cycles lie between, and at channel 0 after a line reset.
+- A channel has data when its next half-word waits in its staging register.
+  The buffer fills one staging register per cycle. The channel that sends
+  takes that fetch if its buffer still holds a half-word, so its next one
+  is staged two cycles after the send. Only in a cycle without such a fetch
+  does the lowest channel with an empty staging register and a word in its
+  buffer get it. A channel whose staging register is empty therefore waits
+  while every cycle has a sending channel with data left in its buffer.
 - Disabling a channel empties its buffer, stops its NCO and clears its
   context-valid flag in the loop engine.
 
