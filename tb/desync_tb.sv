@@ -337,6 +337,8 @@ package desync_tb_pkg;
     longint multiframe_edges [16];
     bit inject_omfi_error;
     int inject_early_sof;           // cut the frame after this many words, 0 for none
+    int sof_drops;                  // next frames sent without odu4_sof, one word late
+    bit sof_filler_sent;
     logic [7:0] odu4_jc [MAX_GROUPS][3][2];
     int jc4_cm [MAX_GROUPS];
     int jc4_cnd [MAX_GROUPS];
@@ -402,6 +404,8 @@ package desync_tb_pkg;
     int sigma_accumulator [MAX_CHANNELS];
     int jc_error [MAX_CHANNELS];        // next JC: 1 CRC, 2 Cm above range, 3 Cm below range
     bit trace_replay = 1'b0;        // JCs ahead of the certain frame are sent with a CRC error
+    bit prefix_fas_tail = 1'b0;     // every prefix starts with the second half of a frame alignment signal
+    longint fas_head_from = NEVER;  // payload bytes from this clk edge on are F6
     logic [MAX_CHANNELS-1:0] model_chan_en = '0;
     logic [31:0] model_loop = LOOP_RESET;
     logic [31:0] model_lane = LANE_RESET;
@@ -609,6 +613,8 @@ package desync_tb_pkg;
       omfi_edges.delete();
       inject_omfi_error = 1'b0;
       inject_early_sof = 0;
+      sof_drops = 0;
+      sof_filler_sent = 1'b0;
       idle_owed = 0;
       valid_owed = 0;
       extra_remaining = 0;
@@ -862,6 +868,7 @@ package desync_tb_pkg;
       if (source_junk[g] > 0) begin
         value = junk8();
         if (source_junk_index[g] == 6 && value == source_guard[g][7:0]) value = ~value;
+        if (prefix_fas_tail && source_guard[g] < 0 && source_junk_index[g] < 3) value = 8'h28;
         source_junk[g]--;
         source_junk_index[g]++;
         return value;
@@ -895,6 +902,7 @@ package desync_tb_pkg;
         end else begin
           value = junk8();
         end
+        if (moment >= fas_head_from) value = 8'hF6;
       end
 
       column++;
@@ -1129,8 +1137,33 @@ package desync_tb_pkg;
       end
 
       accepted = moment >= accept_edge;
+
+      // Where a dropped SOF is due, a filler word comes first, so that the
+      // frames without SOF run one word late.
+      if (sof_drops > 0 && !sof_filler_sent && frame_row == 0 && frame_word == 0) begin
+        sof_filler_sent = 1'b1;
+        if (accepted) begin
+          words_since_sof++;
+          good_frames = 0;
+          lose_lock(moment);
+        end
+        odu4_valid = 1'b1;
+        odu4_sof = 1'b0;
+        odu4_data = {junk32(), junk32(), junk32()};
+        return;
+      end
+
       sof = frame_row == 0 && frame_word == 0;
       if (sof) odu4_frame_begin(moment, accepted);
+
+      // no frame begins for the line, and the first with SOF is not timed
+      if (sof && sof_drops > 0) begin
+        sof = 1'b0;
+        spacing_ok = 1'b0;
+        words_since_sof = 1524;
+        sof_drops--;
+        if (sof_drops == 0) sof_filler_sent = 1'b0;
+      end
       if (accepted && !sof) words_since_sof++;
       if (accepted && sof) words_since_sof = 1;
       omfi_value = frame_omfi;
@@ -2689,12 +2722,26 @@ module desync_tb;
       @(posedge clk);
       for (int g = 0; g < bench.groups; g++) if (bench.jc_edges[g].size() > jc_seen[g]) jc_group = g;
     end
+
+    // Every ODU2 stream ends in F6 bytes before this reset and starts with
+    // 28 28 28 after it. The two halves make no frame alignment signal,
+    // since the bytes before the reset are gone.
+    bench.fas_head_from = clk_edges;
+    bench.prefix_fas_tail = 1'b1;
+    for (int g = 0; g < bench.groups; g++) if (bench.plan_prefix[g] < 3) bench.plan_prefix[g] += 3;
+
     delay = bench.random_range(30, 60);
     length = bench.random_range(33, 120);
     if (length % 20 == 0) length++;
     start = bench.jc_edges[jc_group][$] + delay;
     line_reset(start, length, 32);
+    bench.fas_head_from = NEVER;
     bench.note($sformatf("CHECK line reset %0d clk cycles after group %0d's JC3, %0d cycles long", delay, jc_group, length));
+
+    // frame lock with the second signal after the reset
+    wait_frame(1);
+    wait_us(2.5);
+    reg_read(12'h038, data);
     wait_frame(4);
     wait_us(3.0);
     check_registers("after the reset in traffic");
@@ -2838,6 +2885,10 @@ module desync_tb;
     bench.jc_error[2 * 8 + 1] = 2;
     bench.jc_error[3 * 8 + 2] = 3;
 
+    // Group 3's range count is already 1 when group 2's range error comes,
+    // so a count that steps from the other stream's value shows.
+    bench.jc_error[3 * 8 + 0] = 2;
+
     // ODU4 level on every group, in the second OPU4 multiframe
     while (bench.multiframes_begun < 1) #(200.0);
     for (int g = 0; g < bench.groups; g++) bench.jc4_error[g] = (bench.groups - 1 - g) % 4 + 1;
@@ -2898,9 +2949,22 @@ module desync_tb;
     while (bench.inject_omfi_error) #(100.0);
     wait_us(1.5);
     reg_read(12'h030, data);
-    wait_until(lom_edge + 8 * bench.cycles_per_us);
+
+    // Then a missing SOF, and the next frame without one too. Their OMFI
+    // words still count on, but no frame is good without its SOF, so lock
+    // must wait for two good frames after the SOF returns.
+    while (!bench.lock4) #(200.0);
+    wait_us(1.5);
+    bench.sof_drops = 2;
+    while (bench.sof_drops > 0) #(100.0);
+    wait_us(1.5);
+    reg_read(12'h030, data);
+    while (!bench.lock4) #(200.0);
+    wait_us(1.5);
+    reg_read(12'h030, data);
+    wait_until(lom_edge + 17 * bench.cycles_per_us);
     check_registers("after losses of multiframe");
-    if (bench.lom_count != 2) bench.fail($sformatf("bench: %0d losses of multiframe instead of two", bench.lom_count));
+    if (bench.lom_count != 3) bench.fail($sformatf("bench: %0d losses of multiframe instead of three", bench.lom_count));
     bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK errors: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
