@@ -219,7 +219,31 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	test ! -e $(BENCH_DIR)/failed || { rm $(BENCH_DIR)/failed; exit 1; }
 	touch $@
 
-bench: $(BENCH_DIR)/passed
+# The long counters' bench, a second bench of the top for the counts that
+# need thousands of frames. Sign-off also runs it, for coverage and mutants.
+LONG_BENCH_DIR := $(BUILD)/bench_long
+LONG_BENCH_TOP := desync_long_tb
+LONG_BENCH_FILES := tb/desync_long_tb.sv
+
+$(LONG_BENCH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SIM_MODELS) $(LONG_BENCH_FILES),$(SIM_VERSION))
+
+$(LONG_BENCH_DIR)/passed: $(LONG_BENCH_DIR)/inputs.sha256
+	rm -f $@
+	log=$(LONG_BENCH_DIR)/run.log; status=0; \
+	$(call run_four_state,$(SIM_MODELS) $(RTL_FILES) $(LONG_BENCH_FILES),$(LONG_BENCH_TOP),--seed 1 +test=counters +period_ns=$(PERIOD_NS)) \
+	  > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "+test=counters (long counters): pass"; \
+	else \
+	  echo "+test=counters (long counters): FAIL, see $$log"; exit 1; \
+	fi
+	touch $@
+
+.PHONY: bench-long
+bench-long: $(LONG_BENCH_DIR)/passed
+
+bench: $(BENCH_DIR)/passed $(LONG_BENCH_DIR)/passed
 
 # REFERENCE MODEL
 model-check:

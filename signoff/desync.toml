@@ -169,6 +169,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and chains are stitched after global placement"
 
+# LONG COUNTERS
+# The counts that need thousands of frames (65 losses of frame, and JC error
+# counts up to saturation) take 4.4 ms of line time, beyond the main bench's
+# budget, so a second bench of the top carries them.
+[[extra_bench]]
+top = "desync_long_tb"
+files = ["tb/desync_long_tb.sv"]
+plusargs = ["+test=counters"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
