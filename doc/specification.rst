@@ -162,8 +162,9 @@ stage is in multiframe lock after two consecutive good frames. A bad frame
 (``odu4_sof`` early or missing at word 1,524, or a wrong OMFI) drops lock
 at once and counts one ODU4 loss of multiframe. Without lock no ODU2 byte
 is extracted and every tributary forgets its Cm, so extraction restarts
-only after a new valid JC. The OPU4 multiframe starts with the frame whose
-OMFI is 0.
+only after a new valid JC. After a missing ``odu4_sof`` the words belong to
+no frame until the next ``odu4_sof``, so none of their OMFI bytes is read.
+The OPU4 multiframe starts with the frame whose OMFI is 0.
 
 GMP of ODU2 into ODU4
 ~~~~~~~~~~~~~~~~~~~~~
@@ -220,7 +221,10 @@ end reframes.
   frame after two signals found 15,296 bytes apart, and out of frame after
   five consecutive frames whose signal is wrong at the expected place; each
   such loss counts one ODU2 loss of frame. Out of frame, it searches again
-  at all offsets.
+  at all offsets, and finds every signal that starts eight bytes or more
+  after the expected place of the fifth wrong one. After a line reset the
+  search starts with the first ODU2 byte extracted after it, so bytes from
+  before the reset never complete a signal.
 - MFAS is column 7 of row 1. Multiframe lock follows two consecutive frames
   in frame whose MFAS is the previous plus one, modulo 256. A wrong MFAS in
   frame drops multiframe lock. The ODU2 multiframe is eight frames, starting
@@ -235,6 +239,9 @@ end reframes.
   ``Cm[7:0]``, JC3 = CRC-8 over JC1 and JC2 (same polynomial). Column 15 of
   rows 1 to 3 and all of row 4's OPU2 overhead are ignored. A Cm is valid
   when JC3 matches and 15,100 <= Cm <= 15,232.
+- A JC is read, and its errors counted, only in frame and multiframe lock.
+  Counting the frame of the first signal found as frame 0, multiframe lock
+  comes with the MFAS of frame 2, whose JC is the first one read.
 - A valid Cm received in ODU2 multiframe ``i`` controls ODU0 ``k``'s bytes
   of multiframe ``i+1``. Errors keep the previous Cm, as at the ODU4 level,
   and count an ODU2 JC CRC error or an ODU2 Cm range error. An ODU0 that
