@@ -253,6 +253,17 @@ mutant-proofs: | $(LIBS)
 mutant-step: | $(LIBS)
 	$(call $(MUTANT_STEP),$(MUTANT_WORK),$(MUTANT_BASE))
 
+# The same survivors proved in the open formal tools, one design unit each,
+# against the unit with its patch (tests/mutants/formal/proofs.toml). Two
+# solver processes run for each proof. A failed, unknown or timed-out proof
+# fails the target. killed_default_5 must fail.
+MUTANT_FORMAL ?= default_7 default_19 default_105 seed2_21 seed2_105
+
+.PHONY: mutant-formal
+mutant-formal:
+	TMPDIR=/tmp $(PYTHON) tests/mutants/formal/prove.py --out $(BUILD)/mutant_formal \
+	  --jobs $(if $(filter 1,$(THREADS)),1,$(shell expr $(THREADS) / 2)) $(MUTANT_FORMAL)
+
 # OWN CHECKS
 # Targets that sign-off does not measure, on the database of one stage.
 CHECK_STAGE ?= final
