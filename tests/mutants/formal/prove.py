@@ -93,10 +93,15 @@ def write_miter(work, proof, ports, registers, held):
     free = set(proof.get("free", []))
     unknown = free - set(registers) - {k for k, v in ports.items() if v[0] == "output"}
     if unknown:
-        raise SystemExit(f"free registers not in the unit: {sorted(unknown)}")
+        raise ValueError(f"free registers not in the unit: {sorted(unknown)}")
+    # Inputs listed as separate reach each copy on their own, and the
+    # invariants say when they are equal.
+    separate = set(proof.get("separate", []))
     lines = ["module miter ("]
-    inputs = [k for k, v in ports.items() if v[0] == "input"]
-    lines.append(",\n".join(f"  input wire [{ports[k][1] - 1}:0] {k}" for k in inputs))
+    inputs = [k for k, v in ports.items() if v[0] == "input" and k not in separate]
+    declared = [f"  input wire [{ports[k][1] - 1}:0] {k}" for k in inputs]
+    declared += [f"  input wire [{ports[k][1] - 1}:0] {side}_{k}" for k in sorted(separate) for side in ("gold", "gate")]
+    lines.append(",\n".join(declared))
     lines.append(");")
     lines.append("")
     for side in ("gold", "gate"):
@@ -106,6 +111,7 @@ def write_miter(work, proof, ports, registers, held):
         for k, width in registers.items():
             lines.append(f"  wire [{width - 1}:0] {wire_name(side, k)};")
         connections = [f".{k}({k})" for k in inputs]
+        connections += [f".{k}({side}_{k})" for k in sorted(separate)]
         connections += [f".{k}({wire_name(side, k)})" for k, v in ports.items() if v[0] == "output"]
         connections += [f".{port_name(k)}({wire_name(side, k)})" for k in registers]
         lines.append(f"  {side} u_{side} (")
@@ -212,12 +218,14 @@ def prove(name, proof, out, timeout):
     shutil.rmtree(work, ignore_errors=True)
     gate_root = work / "mutant"
     copy_sources(gate_root)
-    patch = ROOT / proof["patch"]
-    result = subprocess.run(["patch", "--quiet", "--fuzz=0", "--no-backup-if-mismatch", "-p1",
-                             "-d", str(gate_root), "-i", str(patch)],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        return "ERROR", f"the patch does not apply: {result.stdout}{result.stderr}".strip()
+    # A proof without a patch compares the RTL with itself, and its
+    # invariants state a property that another proof assumes.
+    if "patch" in proof:
+        result = subprocess.run(["patch", "--quiet", "--fuzz=0", "--no-backup-if-mismatch", "-p1",
+                                 "-d", str(gate_root), "-i", str(ROOT / proof["patch"])],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            return "ERROR", f"the patch does not apply: {result.stdout}{result.stderr}".strip()
     gold_files = source_files(ROOT)
     gate_files = source_files(gate_root)
     ports, registers, held = ports_of(work, gold_files, proof["top"], proof.get("parameters", {}))

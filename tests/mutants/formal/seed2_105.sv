@@ -1,14 +1,15 @@
   // JUSTIFICATION BYTES
   // The mutant also writes jc1 and jc2 on words that are not valid or not
   // locked. Such a write for a stream in a locked frame happens only while
-  // its aligner waits for word 1 of row 0 or row 1, whose own write
-  // follows before row 2 reads the bytes.
+  // its aligner holds word 0 of row 0 or row 1, and the frame's own word 1
+  // of that row is written after it and before row 2 reads the bytes. An
+  // aligner that starts a new frame in between goes back to row 0.
   function automatic justification_equal(input [7:0] gold_byte, input [7:0] gate_byte,
                                          input frame_locked, input [1:0] row, input [8:0] column,
                                          input in_flight, input [1:0] word_row, input [8:0] word_column,
                                          input [1:0] byte_row);
     justification_equal = gold_byte == gate_byte || !frame_locked
-                          || (row == byte_row && column == 9'd0)
+                          || row < byte_row || (row == byte_row && column == 9'd0)
                           || (in_flight && word_row == byte_row && word_column == 9'd1);
   endfunction
 
