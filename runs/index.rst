@@ -180,3 +180,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 16,401
      - 014_release.rst
+   * - mutant-formal
+     - sequential proofs of the survivors in the open formal tools (21 of seed 2 open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 015_mutant_proofs.rst
