@@ -89,14 +89,12 @@ inverted), which the apb run catches. Its proof fails at once::
 
 The proofs of the pair engines, the loop engine and the lane take 20 to 40
 minutes each, so the whole target was not run in one go. default_19,
-default_7_bus, default_7_shadow and killed_default_5 ran through ``make
-mutant-formal BUILD=build/proof THREADS=2``. The others ran one at a time
-through ``prove.py`` with the committed tables and invariants. default_105
-ran on an earlier ``prove.py`` that called the start flag ``checking`` in
-place of ``settled``, which is the same signal for a proof without reset
-cycles. For seed2_105 the time is SymbiYosys's own (``Elapsed clock time``),
-because the script's line of that run was overwritten by an earlier
-attempt writing to the same folder.
+default_7_bus, default_7_shadow, seed2_105 and killed_default_5 ran through
+``make mutant-formal BUILD=build/proof THREADS=2``. The others ran one at a
+time through ``prove.py`` with the committed tables and invariants.
+default_105 ran on an earlier ``prove.py`` that called the start flag
+``checking`` in place of ``settled``, which is the same signal for a proof
+without reset cycles.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +122,7 @@ attempt writing to the same folder.
      - ``jc1`` and ``jc2`` equal in a locked frame once its aligner is past
        word 0 of their row, and ``jc_cm`` equal while ``jc_valid``
      - PASS
-     - 1144 s
+     - 1060 s
    * - default_7
      - ``loop_engine``, engine 1
      - ``context_valid`` equal except in the cycle after ``rst_q``, the
@@ -146,8 +144,8 @@ attempt writing to the same folder.
      - ``lane``
      - outputs equal when the update's channel and word differ only while
        ``upd_valid`` is low
-     - VERDICT7L
-     - TIME7L
+     - TIMEOUT (base case passed, induction without answer)
+     - 3604 s
    * - seed2_21
      - ``pair_engine``, pair 1
      - none
@@ -191,8 +189,14 @@ flag from the first ``clk_d4`` edge on. ``default_7_bus`` and
 ``default_7_lane`` prove that the frequency bus and the lanes, the only
 readers of engine 1's updates, ignore the channel and word of an update
 whose valid is low. A lane's own valid is ``upd1_valid`` gated by the
-channel, so it is low in both copies whenever the channels may differ. Together they carry the equality to the ports of the
-block.
+channel, so it is low in both copies whenever the channels may differ.
+
+Three of the four parts pass. The lane proof ran into the one-hour limit
+with its base case passed and the induction still in the solver, so
+survivor 7 stays open. The lane uses ``upd_word`` only in ``frequency[c]
+<= upd_word`` under ``upd_valid``, and its miter has no invariant beyond
+equal registers. The next step is a smaller unit for it, or a longer
+limit. Together they would carry the equality to the ports of the block.
 
 Survivor 21 stays open. ``count_chan`` is a port of the pair engine, and
 the proof fails at once::
@@ -220,7 +224,7 @@ How to rerun
   make mutant-formal BUILD=build/proof MUTANT_FORMAL=killed_default_5
 
 The first runs every table but the killed mutant, two proofs at a time,
-and fails while survivor 21 is open. The second must fail.
+and fails while survivors 7 and 21 are open. The second must fail.
 
 Not checked
 -----------
@@ -231,5 +235,5 @@ Not checked
   macro only as far as the model is right.
 - The checker was not run again on 7, 19 and default 105. Its runs in run
   012 stay undecided.
-- Survivor 21 is neither proved nor caught (see above). Survivor 96 of
+- Survivors 7 and 21 are neither proved nor caught (see above). Survivor 96 of
   seed 3 and the lane survivors of run 013 were not tried.
