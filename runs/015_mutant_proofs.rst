@@ -177,26 +177,27 @@ word 1 then writes the byte again before row 2 reads it, or clears
 ``mframe_lock`` if it is not locked. An aligner that finds a new frame in
 between goes back to row 0.
 
-Survivor 7 is proved in four parts. At the scope of the loop engine the
+The proof of survivor 7 has four parts. At the scope of the loop engine the
 mutant's flags differ in the cycle after ``rst_q``, and the filter values
 that follow from the context read in that cycle reach ``upd_word`` while
 ``upd_valid`` is low. ``default_7`` therefore compares ``upd_word`` only
 while ``upd_valid`` is high, and assumes that ``chan_en`` is zero in every
-cycle after one with ``rst_q``. ``default_7_shadow`` proves that assumption
+cycle after one with ``rst_q``. ``default_7_shadow`` states that assumption
 on the APB registers, whose configuration shadow is cleared by their own
 ``rst_q``. Both ``rst_q`` load ``rst_d4`` on ``clk_d4``, so they are the same
 flag from the first ``clk_d4`` edge on. ``default_7_bus`` and
-``default_7_lane`` prove that the frequency bus and the lanes, the only
+``default_7_lane`` state that the frequency bus and the lanes, the only
 readers of engine 1's updates, ignore the channel and word of an update
 whose valid is low. A lane's own valid is ``upd1_valid`` gated by the
 channel, so it is low in both copies whenever the channels may differ.
+Together the four would carry the equality to the ports of the block.
 
 Three of the four parts pass. The lane proof ran into the one-hour limit
 with its base case passed and the induction still in the solver, so
 survivor 7 stays open. The lane uses ``upd_word`` only in ``frequency[c]
 <= upd_word`` under ``upd_valid``, and its miter has no invariant beyond
 equal registers. The next step is a smaller unit for it, or a longer
-limit. Together they would carry the equality to the ports of the block.
+limit.
 
 Survivor 21 stays open. ``count_chan`` is a port of the pair engine, and
 the proof fails at once::
