@@ -189,3 +189,30 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 015_mutant_proofs.rst
+   * - lane-mutants
+     - lane checks for four survivors of run 013 (all caught)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 016_lane_mutants.rst
+   * - framing-counters
+     - framing checks and the long-counter bench for four survivors of run 013 (all caught)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 017_framing_counters.rst
+   * - mutant-draws-2
+     - mutants of the default seed and seeds 2 and 3 on the new bench (each PASS, five survivors)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 018_mutant_draws_final.rst
