@@ -77,9 +77,10 @@ framing and counter survivors through those of run 017. Seed 3's survivor
 ``+test=counters``), so it counts as a survivor at a release.
 
 Five survivors are left in the draws: 7, 19 and 105 of the default draw and
-21 and 105 of seed 2. Run 015 proves 7, 19 and both 105 equal to the RTL
+21 and 105 of seed 2. Run 015 proves 19 and both 105 equal to the RTL
 with the open formal tools, where the equivalence checker gave no proof.
-Survivor 21 of seed 2 is neither caught nor proved.
+Survivors 7 of the default draw and 21 of seed 2 are neither caught nor
+proved.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +91,8 @@ Survivor 21 of seed 2 is neither caught nor proved.
      - Outcome
    * - default, 7
      - loop engine 1's ``context_valid`` kept through a line reset
-     - proved in four parts (run 015)
+     - open: three of its four proofs pass, and the lane's part had no
+       answer within 3,600 s (run 015)
    * - default, 19
      - ``mf_count`` reset to 1
      - proved (run 015)
