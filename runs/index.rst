@@ -3,7 +3,7 @@ Runs
 
 The RTL was frozen at commit 98d3abc, the RTL of the first signed-off layout
 (run 008), and changed twice since, for review row R14 and for the saturated
-NCO increment. Release 1.0 is run 014. One row per run that decided something. WNS and TNS are setup figures in
+NCO increment. Release 1.0 is run 014 and release 1.1 is run 019. One row per run that decided something. WNS and TNS are setup figures in
 mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
 
 .. list-table::
@@ -216,3 +216,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 018_mutant_draws_final.rst
+   * - release-1.1
+     - whole sign-off with the release bars, clean rebuild, new bench (PASS)
+     - +55.7
+     - 0
+     - +9.7
+     - 0
+     - 0 beyond stock
+     - 16,401
+     - 019_release_1_1.rst
