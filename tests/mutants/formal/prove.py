@@ -27,17 +27,34 @@ def wire_name(prefix, name):
     return prefix + "_" + re.sub(r"[^A-Za-z0-9]", "_", name)
 
 
-def read_command(files, top, parameters):
+def pin_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else port_name(name)
+
+
+def input_name(name):
+    return re.sub(r"[^A-Za-z0-9]", "_", name)
+
+
+def read_command(files, top, parameters, cut=()):
     options = " ".join(f"-G {key}={value}" for key, value in parameters.items())
+    options += "".join(f" --blackboxed-module {module}" for module in cut)
     return f"read_slang --ignore-assertions {' '.join(str(f) for f in files)} --top {top} {options}"
 
 
-def flat_unit(files, top, parameters, name):
+def cut_instances(top, cut):
+    # A module listed as cut stays a black box. Its input pins become outputs
+    # of the unit and its outputs become inputs, which the miter gives both
+    # copies alike.
+    return [f"expose -evert {top}/t:{module}" for module in cut]
+
+
+def flat_unit(files, top, parameters, name, cut=()):
     return [
-        read_command(files, top, parameters),
+        read_command(files, top, parameters, cut),
         f"hierarchy -top {top}",
         "proc",
         "flatten",
+        *cut_instances(top, cut),
         "memory_map",
         f"rename {top} {name}",
         f"expose -dff {name}",
@@ -58,15 +75,16 @@ def copy_sources(folder):
         shutil.copyfile(ROOT / file, target)
 
 
-def ports_of(work, files, top, parameters):
+def ports_of(work, files, top, parameters, cut=()):
     # One pass on the RTL alone gives the unit's ports and the registers that
     # expose -dff turns into ports.
     script = work / "ports.ys"
     script.write_text("\n".join([
-        read_command(files, top, parameters),
+        read_command(files, top, parameters, cut),
         f"hierarchy -top {top}",
         "proc",
         "flatten",
+        *cut_instances(top, cut),
         "memory_map",
         "write_json ports_before.json",
         f"expose -dff {top}",
@@ -99,7 +117,7 @@ def write_miter(work, proof, ports, registers, held):
     separate = set(proof.get("separate", []))
     lines = ["module miter ("]
     inputs = [k for k, v in ports.items() if v[0] == "input" and k not in separate]
-    declared = [f"  input wire [{ports[k][1] - 1}:0] {k}" for k in inputs]
+    declared = [f"  input wire [{ports[k][1] - 1}:0] {input_name(k)}" for k in inputs]
     declared += [f"  input wire [{ports[k][1] - 1}:0] {side}_{k}" for k in sorted(separate) for side in ("gold", "gate")]
     lines.append(",\n".join(declared))
     lines.append(");")
@@ -110,9 +128,9 @@ def write_miter(work, proof, ports, registers, held):
                 lines.append(f"  wire [{width - 1}:0] {wire_name(side, k)};")
         for k, width in registers.items():
             lines.append(f"  wire [{width - 1}:0] {wire_name(side, k)};")
-        connections = [f".{k}({k})" for k in inputs]
+        connections = [f".{pin_name(k)}({input_name(k)})" for k in inputs]
         connections += [f".{k}({side}_{k})" for k in sorted(separate)]
-        connections += [f".{k}({wire_name(side, k)})" for k, v in ports.items() if v[0] == "output"]
+        connections += [f".{pin_name(k)}({wire_name(side, k)})" for k, v in ports.items() if v[0] == "output"]
         connections += [f".{port_name(k)}({wire_name(side, k)})" for k in registers]
         lines.append(f"  {side} u_{side} (")
         lines.append(",\n".join("    " + c for c in connections))
@@ -181,8 +199,9 @@ def write_miter(work, proof, ports, registers, held):
 def write_sby(work, proof, gold_files, gate_files):
     top = proof["top"]
     parameters = proof.get("parameters", {})
-    script = flat_unit(gold_files, top, parameters, "gold") + ["design -stash gold"]
-    script += flat_unit(gate_files, top, parameters, "gate") + ["design -stash gate"]
+    cut = proof.get("cut", [])
+    script = flat_unit(gold_files, top, parameters, "gold", cut) + ["design -stash gold"]
+    script += flat_unit(gate_files, top, parameters, "gate", cut) + ["design -stash gate"]
     script += [
         "design -copy-from gold -as gold gold",
         "design -copy-from gate -as gate gate",
@@ -228,7 +247,8 @@ def prove(name, proof, out, timeout):
             return "ERROR", f"the patch does not apply: {result.stdout}{result.stderr}".strip()
     gold_files = source_files(ROOT)
     gate_files = source_files(gate_root)
-    ports, registers, held = ports_of(work, gold_files, proof["top"], proof.get("parameters", {}))
+    ports, registers, held = ports_of(work, gold_files, proof["top"], proof.get("parameters", {}),
+                                      proof.get("cut", []))
     write_miter(work, proof, ports, registers, held)
     write_sby(work, proof, gold_files, gate_files)
     with open(work / "sby.log", "w") as log:
