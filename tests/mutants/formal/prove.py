@@ -118,7 +118,8 @@ def write_miter(work, proof, ports, registers, held):
     lines = ["module miter ("]
     inputs = [k for k, v in ports.items() if v[0] == "input" and k not in separate]
     declared = [f"  input wire [{ports[k][1] - 1}:0] {input_name(k)}" for k in inputs]
-    declared += [f"  input wire [{ports[k][1] - 1}:0] {side}_{k}" for k in sorted(separate) for side in ("gold", "gate")]
+    declared += [f"  input wire [{ports[k][1] - 1}:0] {side}_{input_name(k)}"
+                 for k in sorted(separate) for side in ("gold", "gate")]
     lines.append(",\n".join(declared))
     lines.append(");")
     lines.append("")
@@ -129,7 +130,7 @@ def write_miter(work, proof, ports, registers, held):
         for k, width in registers.items():
             lines.append(f"  wire [{width - 1}:0] {wire_name(side, k)};")
         connections = [f".{pin_name(k)}({input_name(k)})" for k in inputs]
-        connections += [f".{k}({side}_{k})" for k in sorted(separate)]
+        connections += [f".{pin_name(k)}({side}_{input_name(k)})" for k in sorted(separate)]
         connections += [f".{pin_name(k)}({wire_name(side, k)})" for k, v in ports.items() if v[0] == "output"]
         connections += [f".{port_name(k)}({wire_name(side, k)})" for k in registers]
         lines.append(f"  {side} u_{side} (")
