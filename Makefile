@@ -281,7 +281,7 @@ mutant-step: | $(LIBS)
 # against the unit with its patch (tests/mutants/formal/proofs.toml). Two
 # solver processes run for each proof. A failed, unknown or timed-out proof
 # fails the target. killed_default_5 must fail.
-MUTANT_FORMAL ?= default_7 default_7_shadow default_7_bus default_7_lane default_19 default_105 seed2_21 seed2_105
+MUTANT_FORMAL ?= default_7 default_7_shadow default_7_bus default_7_lane_cut default_19 default_105 seed2_21_pair seed2_21_release seed2_21_loop seed2_105
 
 .PHONY: mutant-formal
 mutant-formal:
