@@ -216,6 +216,128 @@ proof needs both engines on their own clocks with the release sequence of
 ``clock_gen``, and the two consumer proofs of survivor 7 for ``upd_chan``.
 We did not build it.
 
+Survivors 7 and 21 with cut macros
+----------------------------------
+
+Both open survivors were taken up again on the same RTL, with two changes
+to ``prove.py``. A table can now list a macro model as ``cut``. Yosys then
+keeps the macro as a black box and turns it inside out (``expose
+-evert``), so its input pins become outputs of the unit, compared like any
+other output, and its read data becomes an input. The macro registers its
+read data, which depends only on its contents and on the history of its
+pins. Both copies start with the same contents, so as long as their pins
+are equal in every cycle they read the same data, and one read-data input
+shared by both copies is exact. A table whose pins may differ gives each
+copy its own read data (``separate``) and states in its invariants when the
+two are equal. The second change escapes port names that are not plain
+identifiers, such as the pins of a cut macro. The miters and scripts of
+default_7, default_105, default_7_lane, default_19, seed2_21 and seed2_105
+were generated again and are identical to those of the runs above.
+
+``default_7_lane_cut`` states the claim of default_7_lane with the lane's
+buffer cut. Without the 8192 memory bits the induction is quick. This
+closes the fourth part of survivor 7. The uncut table stays in
+``proofs.toml`` but leaves ``MUTANT_FORMAL``.
+
+Survivor 21 is split in three proofs, which meet at the count ports of pair
+engine 1 and at the reset of loop engine 1. A channel is called fresh from
+an edge with reset until the next change of its toggle.
+
+- ``seed2_21_pair`` compares pair engine 1 with its patch, buffer cut.
+  Stream 1's ``count_chan`` differs only while fresh with respect to the
+  pair engine's ``rst_q``, every other output is equal, and
+  ``count_toggle`` is zero after every edge with ``rst_q``.
+- ``seed2_21_release`` takes ``clock_gen`` in multiclock mode with two
+  monitors. One follows the pair engine on ``clk_d2``: its ``rst_q`` loads
+  ``rst_d2``, its toggle is free but zero after a reset edge, and its
+  channel may differ as ``seed2_21_pair`` allows. The other samples at
+  every ``clk_d4`` edge, as loop engine 1 does. The proof shows that a
+  channel that may differ is fresh with respect to ``rst_d4`` at every
+  such edge, and that ``rst_d4`` stays high for at least two ``clk_d4``
+  edges. It starts with ``rst_n`` low, all three resets high and ``clk``
+  low, and holds ``test_mode`` at 0. Engine ``abc pdr``.
+- ``seed2_21_loop`` compares loop engine 1 with itself, context memory cut
+  and ``count_chan`` given to each copy on its own. Slot 0's channel may
+  differ while fresh with respect to ``rst``, the other slots' are equal,
+  and ``rst`` lasts at least two cycles. The read data of the two copies
+  are equal unless the last enabled read used different addresses. The
+  proof shows ``upd_valid`` and the context writes equal, and ``upd_chan``
+  and ``upd_word`` equal while ``upd_valid`` is high. The index and filter
+  values differ only while their valid is low. A slot that loads the
+  mutant's channel during the reset holds it as pending only while
+  ``rst_q`` is high, since ``seen_toggle`` catches up in the second cycle
+  of the reset.
+
+``default_7_bus`` and ``default_7_lane_cut`` carry the loop engine's
+result on to the ports, as for survivor 7. The pair engine's
+``count_chan`` goes to the loop engines only.
+
+We ran::
+
+  make mutant-formal BUILD=build/proof2 THREADS=2 MUTANT_FORMAL="default_7_lane_cut seed2_21_release seed2_21_pair seed2_21_loop"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Unit
+     - Verdict
+     - Time
+   * - default_7_lane_cut
+     - ``lane``, buffer cut
+     - PASS
+     - 64 s
+   * - seed2_21_release
+     - ``clock_gen``
+     - PASS
+     - 2 s
+   * - seed2_21_pair
+     - ``pair_engine``, pair 1, buffer cut
+     - PASS
+     - 158 s
+   * - seed2_21_loop
+     - ``loop_engine``, engine 1, context memory cut
+     - PASS
+     - 1506 s
+
+The same four passed before through ``prove.py`` (70, 2, 162 and 1172 s).
+These variants failed as they should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Result
+   * - lane, buffer cut, without the assumption on ``upd_chan`` and
+       ``upd_word``
+     - FAIL in 8 s, step 1 on ``frequency[7]``
+   * - lane, buffer cut, ``in_word`` inverted in bit 0 in one copy
+     - FAIL in 8 s, step 1 on the buffer's ``wdata`` pin
+   * - pair engine 1 with stream 1's channel inverted in bit 0 at every
+       count, in place of the survivor's patch
+     - FAIL in 35 s, step 1 on stream 1's ``count_chan``
+   * - clock generator, with the loop engine's reset taken one
+       ``clk_d4`` edge late
+     - FAIL in 3 s, step 84 on the fresh channel
+   * - clock generator, with ``rst_d4`` required high at every ``clk_d4``
+       edge at which ``rst_clk`` is high, which is false for the first edge
+       after a reset is asserted
+     - FAIL in 2 s, step 70
+   * - loop engine 1 without the assumption on slot 0's channel
+     - UNKNOWN in 887 s, base case passed to its depth of 2, induction
+       failed
+
+The last variant shows only that the induction needs the assumption. A
+base case deep enough to reach an update with the wrong channel (about ten
+cycles) was not run.
+
+Survivors 7 and 21 are therefore equal to the RTL at the ports, under the
+conditions of all proofs here: both copies start in one state with the
+reset applied, the block runs in mission mode, and the memories behave as
+their model (a cut macro only needs read data that follow from its pins).
+Both failing variants of the clock generator reach a reset asserted again
+after a release, so its monitors are not vacuous.
+
 How to rerun
 ------------
 
@@ -224,8 +346,9 @@ How to rerun
   make mutant-formal BUILD=build/proof
   make mutant-formal BUILD=build/proof MUTANT_FORMAL=killed_default_5
 
-The first runs every table but the killed mutant, two proofs at a time,
-and fails while survivors 7 and 21 are open. The second must fail.
+The first runs the tables that prove the survivors, two proofs at a time.
+default_7_lane and seed2_21 are left out of it, as the cut lane proof and
+the three parts of 21 replace them. The second must fail.
 
 Not checked
 -----------
@@ -236,5 +359,9 @@ Not checked
   macro only as far as the model is right.
 - The checker was not run again on 7, 19 and default 105. Its runs in run
   012 stay undecided.
-- Survivors 7 and 21 are neither proved nor caught (see above). Survivor 96 of
-  seed 3 and the lane survivors of run 013 were not tried.
+- Survivors 7 and 21 are proved only with the cut macros and the split of
+  their last section. Scan mode (``test_mode`` = 1) is outside the release
+  proof. Survivor 96 of seed 3 and the lane survivors of run 013 were not
+  tried.
+- The whole ``make mutant-formal`` list was not run in one go. Tables that
+  this run did not change were not run again.
