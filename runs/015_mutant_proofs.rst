@@ -326,10 +326,13 @@ These variants failed as they should:
    * - loop engine 1 without the assumption on slot 0's channel
      - UNKNOWN in 887 s, base case passed to its depth of 2, induction
        failed
+   * - loop engine 1 without the assumption on the reset length
+     - UNKNOWN in 1277 s, base case passed to its depth of 2, induction
+       failed on the pending and index invariants
 
-The last variant shows only that the induction needs the assumption. A
-base case deep enough to reach an update with the wrong channel (about ten
-cycles) was not run.
+The last two variants show only that the induction needs the assumptions.
+A base case deep enough to reach an update with the wrong channel (about
+ten cycles) was not run.
 
 Survivors 7 and 21 are therefore equal to the RTL at the ports, under the
 conditions of all proofs here: both copies start in one state with the
