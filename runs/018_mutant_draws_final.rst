@@ -77,10 +77,11 @@ framing and counter survivors through those of run 017. Seed 3's survivor
 ``+test=counters``), so it counts as a survivor at a release.
 
 Five survivors are left in the draws: 7, 19 and 105 of the default draw and
-21 and 105 of seed 2. Run 015 proves 19 and both 105 equal to the RTL
-with the open formal tools, where the equivalence checker gave no proof.
-Survivors 7 of the default draw and 21 of seed 2 are neither caught nor
-proved.
+21 and 105 of seed 2. Run 015 proves all five equal to the RTL with
+sequential proofs in the open formal tools, where the equivalence checker
+gave no proof. Survivors 7 and 21 are proved in parts that meet at unit
+ports, and two of those parts cut a register file out of the unit (run
+015 gives the conditions).
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +92,7 @@ proved.
      - Outcome
    * - default, 7
      - loop engine 1's ``context_valid`` kept through a line reset
-     - open: three of its four proofs pass, and the lane's part had no
-       answer within 3,600 s (run 015)
+     - proved in four parts, the lane's with its buffer cut (run 015)
    * - default, 19
      - ``mf_count`` reset to 1
      - proved (run 015)
@@ -104,8 +104,9 @@ proved.
      - proved (run 015)
    * - seed 2, 21
      - reset value of ``count_chan`` in pair engine 1
-     - open: the equivalence checker reports a difference at a memory pin,
-       and the unit proof fails at the pair engine's port (run 015)
+     - proved in three parts: pair engine, reset release and loop engine
+       (run 015); the equivalence checker reports a difference at a memory
+       pin, which the loop engine's proof shows never reaches an update
 
 Not checked
 -----------
