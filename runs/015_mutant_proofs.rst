@@ -353,6 +353,33 @@ The first runs the tables that prove the survivors, two proofs at a time.
 default_7_lane and seed2_21 are left out of it, as the cut lane proof and
 the three parts of 21 replace them. The second must fail.
 
+The whole list in one command
+-----------------------------
+
+After the last tables were committed, the whole list ran in one command
+from committed files, at commit 2e6888e, four proofs at a time::
+
+  make mutant-formal BUILD=build/lead_formal_all THREADS=8
+
+It took 30.6 minutes and passed (exit 0)::
+
+  default_7: PASS in 1833 s (loop_engine, smtbmc yices)
+  default_7_shadow: PASS in 105 s (apb_regs, smtbmc yices)
+  default_7_bus: PASS in 2 s (freq_mux, smtbmc yices)
+  default_7_lane_cut: PASS in 76 s (lane, smtbmc yices)
+  default_19: PASS in 16 s (odu4_stage, smtbmc yices)
+  default_105: PASS in 1482 s (pair_engine, smtbmc yices)
+  seed2_21_pair: PASS in 154 s (pair_engine, smtbmc yices)
+  seed2_21_release: PASS in 2 s (clock_gen, abc pdr)
+  seed2_21_loop: PASS in 1128 s (loop_engine, smtbmc yices)
+  seed2_105: PASS in 972 s (pair_engine, smtbmc yices)
+
+Before it, default_105 had passed once more on its own with the committed
+``prove.py`` (1545 s), since its first pass ran on an earlier version.
+The uncut lane table (default_7_lane) was also given to ``abc pdr`` with a
+limit of 9,000 s. It had no answer after 88 minutes and was stopped once
+the cut table had passed.
+
 Not checked
 -----------
 
@@ -366,5 +393,5 @@ Not checked
   their last section. Scan mode (``test_mode`` = 1) is outside the release
   proof. Survivor 96 of seed 3 and the lane survivors of run 013 were not
   tried.
-- The whole ``make mutant-formal`` list was not run in one go. Tables that
-  this run did not change were not run again.
+- The killed mutant's table and the variants that must fail are run by
+  hand, not by the default list.

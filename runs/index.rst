@@ -181,7 +181,7 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 16,401
      - 014_release.rst
    * - mutant-formal
-     - sequential proofs of the survivors in the open formal tools (19 and both 105 proved, 7 and 21 open)
+     - sequential proofs of the survivors in the open formal tools (all five proved, 7 and 21 in parts; make mutant-formal PASS)
      - n/a
      - n/a
      - n/a
