@@ -359,7 +359,7 @@ The whole list in one command
 After the last tables were committed, the whole list ran in one command
 from committed files, at commit 2e6888e, four proofs at a time::
 
-  make mutant-formal BUILD=build/lead_formal_all THREADS=8
+  make mutant-formal BUILD=build/formal_all THREADS=8
 
 It took 30.6 minutes and passed (exit 0)::
 
