@@ -1,14 +1,19 @@
 // Line clock divider, matched clock gates and reset distribution.
-module clock_gen (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic test_mode,
-  output logic clk_core,
-  output logic clk_d2,
-  output logic clk_d4,
-  output logic rst_clk,
-  output logic rst_d2,
-  output logic rst_d4
+module clock_gen #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+  output logic              clk_core,
+  output logic              clk_d2,
+  output logic              clk_d4,
+  output logic              rst_clk,
+  output logic              rst_d2,
+  output logic              rst_d4,
+  output logic [COPIES-1:0] part_rst_clk,
+  output logic [COPIES-1:0] part_rst_d2,
+  output logic [COPIES-1:0] part_rst_d4
 );
 
   localparam logic [4:0] RELEASE_LAST = 5'd28;  // rst_clk falls at clk edge A+30
@@ -98,6 +103,24 @@ module clock_gen (
 
   always_ff @(posedge clk_d4) begin
     rst_d4 <= rst_clk;
+  end
+
+  // PARTITION RESETS
+  // Each partition gets its own copy of every reset register, loaded exactly
+  // as the original, so its units are as deep behind the synchronizer as the
+  // top's own. Each clk_d2 and clk_d4 copy loads from the top's rst_clk.
+  for (genvar p = 0; p < COPIES; p++) begin : g_copy
+    always_ff @(posedge clk_core) begin
+      part_rst_clk[p] <= !rst_n_sync || (release_count != RELEASE_LAST);
+    end
+
+    always_ff @(posedge clk_d2) begin
+      part_rst_d2[p] <= rst_clk;
+    end
+
+    always_ff @(posedge clk_d4) begin
+      part_rst_d4[p] <= rst_clk;
+    end
   end
 
 endmodule
