@@ -9,12 +9,15 @@
     "rtl/clock_gen.sv",
     "rtl/apb_regs.sv",
     "rtl/byte_crc8.sv",
-    "rtl/odu4_stage.sv",
+    "rtl/odu4_front.sv",
+    "rtl/odu4_tributary.sv",
     "rtl/byte_aligner.sv",
     "rtl/pair_engine.sv",
     "rtl/loop_engine.sv",
     "rtl/lane.sv",
+    "rtl/odu2_pair.sv",
     "rtl/freq_mux.sv",
+    "rtl/desync_odu4.sv",
     "rtl/desync.sv"
   ],
   "inc": [],

@@ -16,6 +16,7 @@ module apb_regs
   output logic                   pslverr,
 
   input  logic                   clk_d4,
+  input  logic                   rst_clk,
   input  logic                   rst_d4,
   output logic [79:0]            cfg_chan_en,
   output logic [2:0]             cfg_kp,
@@ -28,22 +29,16 @@ module apb_regs
 
   input  logic                   odu4_lock,
   input  logic [15:0]            odu4_lom_count,
-  input  logic [8*GROUPS-1:0]    odu4_crc_count,
-  input  logic [8*GROUPS-1:0]    odu4_range_count,
-  input  logic [3*GROUPS-1:0]    r2,
   input  logic [11:0]            r4,
-  input  logic [GROUPS-1:0]      odu2_frame_lock,
-  input  logic [GROUPS-1:0]      odu2_mframe_lock,
-  input  logic [8*GROUPS-1:0]    odu2_lof_count,
-  input  logic [8*GROUPS-1:0]    odu2_crc_count,
-  input  logic [8*GROUPS-1:0]    odu2_range_count,
-  input  logic [112*GROUPS-1:0]  last_cm,
-  input  logic [8*GROUPS-1:0]    cm_seen,
-  input  logic [16*GROUPS-1:0]   overflow_count,
-  input  logic [16*GROUPS-1:0]   underflow_count
+
+  output logic                   stat_capture,
+  output logic                   stat_bank,
+  output logic [5:0]             stat_addr,
+  input  logic [32*((GROUPS+1)/2)-1:0] stat_data
 );
 
   localparam int CHANNELS = 8 * GROUPS;
+  localparam int PAIRS = (GROUPS + 1) / 2;
   localparam logic [31:0] ID_VALUE = 32'h4453_0001;
 
   typedef struct packed {
@@ -58,21 +53,9 @@ module apb_regs
   } config_t;
 
   typedef struct packed {
-    logic                  odu4_lock;
-    logic [15:0]           odu4_lom_count;
-    logic [8*GROUPS-1:0]   odu4_crc_count;
-    logic [8*GROUPS-1:0]   odu4_range_count;
-    logic [3*GROUPS-1:0]   r2;
-    logic [11:0]           r4;
-    logic [GROUPS-1:0]     odu2_frame_lock;
-    logic [GROUPS-1:0]     odu2_mframe_lock;
-    logic [8*GROUPS-1:0]   odu2_lof_count;
-    logic [8*GROUPS-1:0]   odu2_crc_count;
-    logic [8*GROUPS-1:0]   odu2_range_count;
-    logic [112*GROUPS-1:0] last_cm;
-    logic [8*GROUPS-1:0]   cm_seen;
-    logic [16*GROUPS-1:0]  overflow_count;
-    logic [16*GROUPS-1:0]  underflow_count;
+    logic        odu4_lock;
+    logic [15:0] odu4_lom_count;
+    logic [11:0] r4;
   } status_t;
 
   localparam config_t CONFIG_RESET = '{
@@ -172,34 +155,57 @@ module apb_regs
     end
   end
 
-  // STATUS COPY
-  status_t status_copy;  // pclk copy of the last snapshot
-  logic    status_valid; // a snapshot since the line side left reset
+  // STATUS BANKS
+  // Each partition and this unit hold the status in two clk_d4 banks. Reads
+  // go to the bank last completed, read_bank, while the next snapshot is
+  // written into the other.
+  status_t status_bank [2];
+  status_t status_read;
+  logic    read_bank;
+  logic    status_valid;  // a snapshot since the line side left reset
+
+  assign status_read = status_bank[read_bank];
+
+  // STATUS ADDRESS
+  // Every partition sees the same local word, and the read mux picks the
+  // partition. Word 14 takes local word 6 of all of them at once.
+  logic [4:0]  local_word;
+  logic [2:0]  part;
+  logic [31:0] status_word;
+  logic [19:0] lock_read;      // frame locks [9:0], multiframe locks [19:10]
+
+  always_comb begin
+    local_word = 5'd0;
+    part = group[3:1];
+    if (word[9:4] == 6'd1) begin
+      local_word = {4'd0, group[0]};
+    end else if (word[9:4] == 6'd2) begin
+      local_word = {4'd1, group[0]};
+    end else if (word[9:4] == 6'd3) begin
+      local_word = {4'd2, group[0]};
+    end else if (word == 10'd14) begin
+      local_word = 5'd6;
+    end else if (word >= 10'd64) begin
+      local_word = {1'b1, channel[3:0]};
+      part = channel[6:4];
+    end
+  end
+
+  assign stat_addr = {read_bank, local_word};
+
+  always_comb begin
+    status_word = '0;
+    lock_read = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (part == 3'(p)) begin
+        status_word = stat_data[32*p +: 32];
+      end
+      lock_read[2*p +: 2] = stat_data[32*p +: 2];
+      lock_read[10 + 2*p +: 2] = stat_data[32*p + 2 +: 2];
+    end
+  end
 
   // READ MUX
-  // Indexed fields are widened to every index that the address can hold, so
-  // that no read runs past a field whatever GROUPS is.
-  logic [127:0]  odu4_crc_read;
-  logic [127:0]  odu4_range_read;
-  logic [47:0]   r2_read;
-  logic [127:0]  lof_read;
-  logic [127:0]  odu2_crc_read;
-  logic [127:0]  odu2_range_read;
-  logic [255:0]  overflow_read;
-  logic [255:0]  underflow_read;
-  logic [1791:0] last_cm_read;
-  logic [127:0]  cm_seen_read;
-
-  assign odu4_crc_read = 128'(status_copy.odu4_crc_count);
-  assign odu4_range_read = 128'(status_copy.odu4_range_count);
-  assign r2_read = 48'(status_copy.r2);
-  assign lof_read = 128'(status_copy.odu2_lof_count);
-  assign odu2_crc_read = 128'(status_copy.odu2_crc_count);
-  assign odu2_range_read = 128'(status_copy.odu2_range_count);
-  assign overflow_read = 256'(status_copy.overflow_count);
-  assign underflow_read = 256'(status_copy.underflow_count);
-  assign last_cm_read = 1792'(status_copy.last_cm);
-  assign cm_seen_read = 128'(status_copy.cm_seen);
 
   always_comb begin
     is_readable = 1'b1;
@@ -212,36 +218,20 @@ module apb_regs
       10'd6:   read_value = chan_en_read[95:64];
       10'd8:   read_value = {8'd0, loop_w4, loop_w2, loop_ki, 1'b0, loop_kp};
       10'd9:   read_value = {10'd0, lane_start, 3'd0, lane_shift, 2'd0, lane_target};
-      10'd12:  read_value = {status_copy.odu4_lom_count, 14'd0, status_copy.odu4_lock, status_valid};
-      10'd13:  read_value[11:0] = status_copy.r4;
-      10'd14:  read_value = {6'd0, 10'(status_copy.odu2_mframe_lock), 6'd0, 10'(status_copy.odu2_frame_lock)};
+      10'd12:  read_value = {status_read.odu4_lom_count, 14'd0, status_read.odu4_lock, status_valid};
+      10'd13:  read_value[11:0] = status_read.r4;
+      10'd14:  read_value = {6'd0, lock_read[19:10], 6'd0, lock_read[9:0]};
       default: is_readable = 1'b0;
     endcase
 
-    // per group
-    if (word[9:4] == 6'd1 && group < 4'(GROUPS)) begin
+    // per group and per channel, from the addressed partition
+    if (word[9:4] >= 6'd1 && word[9:4] <= 6'd3 && group < 4'(GROUPS)) begin
       is_readable = 1'b1;
-      read_value[7:0] = odu4_crc_read[8*group +: 8];
-      read_value[15:8] = odu4_range_read[8*group +: 8];
-      read_value[18:16] = r2_read[3*group +: 3];
+      read_value = status_word;
     end
-    if (word[9:4] == 6'd2 && group < 4'(GROUPS)) begin
-      is_readable = 1'b1;
-      read_value[7:0] = lof_read[8*group +: 8];
-      read_value[15:8] = odu2_crc_read[8*group +: 8];
-      read_value[23:16] = odu2_range_read[8*group +: 8];
-    end
-    if (word[9:4] == 6'd3 && group < 4'(GROUPS)) begin
-      is_readable = 1'b1;
-      read_value[15:0] = overflow_read[16*group +: 16];
-      read_value[31:16] = underflow_read[16*group +: 16];
-    end
-
-    // per channel
     if (word >= 10'd64 && word < 10'(64 + CHANNELS)) begin
       is_readable = 1'b1;
-      read_value[13:0] = last_cm_read[14*channel +: 14];
-      read_value[31] = cm_seen_read[channel];
+      read_value = status_word;
     end
 
     // Status reads zero until the first snapshot after a line reset.
@@ -275,15 +265,15 @@ module apb_regs
 
   // HANDSHAKE, PCLK SIDE
   // One four-phase handshake runs continuously. The request carries the
-  // held configuration to clk_d4, and the acknowledge brings back a status
-  // snapshot that stays still until the next request arrives there.
+  // held configuration to clk_d4, and the acknowledge reports a status
+  // snapshot in the bank that the request named.
   logic    request;
   logic    acknowledge;
   logic    acknowledge_sync;
   logic    line_ready;
   logic    line_ready_sync;
   config_t config_hold;   // stable while request is high
-  status_t snapshot;
+  logic    bank_hold;     // bank to write, stable while request is high
 
   sync_2ff #(.WIDTH(2)) u_line_to_pclk (
     .clk (pclk),
@@ -311,12 +301,17 @@ module apb_regs
       config_hold.target <= lane_target;
       config_hold.shift <= lane_shift;
       config_hold.start <= lane_start;
+      bank_hold <= !read_bank;
     end
   end
 
+  // The bank number is held data like the banks themselves. It changes only
+  // with a snapshot, which comes before the acknowledge that this edge sees.
   always_ff @(posedge pclk) begin
-    if (request && acknowledge_sync) begin
-      status_copy <= snapshot;
+    if (!presetn_sync) begin
+      read_bank <= 1'b0;
+    end else if (request && acknowledge_sync) begin
+      read_bank <= stat_bank;
     end
   end
 
@@ -335,7 +330,6 @@ module apb_regs
   logic    rst_q;
   logic    request_sync;
   logic    capture;
-  status_t status_now;
   config_t shadow;
 
   always_ff @(posedge clk_d4) begin
@@ -348,13 +342,28 @@ module apb_regs
     .q   (request_sync)
   );
 
-  // No snapshot is taken in reset. The acknowledge rises only with a
-  // capture and falls only after the request, through a line reset too, so
-  // the snapshot never moves while the pclk side may still copy it.
-  assign capture = request_sync && !acknowledge && !rst_q;
+  // The banks are written one cycle after the capture. The first status
+  // registers to clear in a line reset do so two clk edges after rst_clk
+  // rises, so a bank written later holds a mix of values from before and
+  // during the reset. The acknowledge therefore rises one cycle after the
+  // write, and only if rst_clk is still low then. A write that is not
+  // acknowledged went to the bank that is not read, and the next capture
+  // writes it again. The acknowledge falls only after the request, through
+  // a line reset too, so a bank never moves while the pclk side may read it.
+  logic written;
+
+  assign capture = request_sync && !acknowledge && !stat_capture && !written && !rst_q;
 
   always_ff @(posedge clk_d4) begin
-    acknowledge <= request_sync && (acknowledge || capture);
+    stat_capture <= capture;
+    written <= stat_capture;
+    acknowledge <= request_sync && (acknowledge || (written && !rst_clk));
+  end
+
+  always_ff @(posedge clk_d4) begin
+    if (capture) begin
+      stat_bank <= bank_hold;
+    end
   end
 
   always_ff @(posedge clk_d4) begin
@@ -373,29 +382,15 @@ module apb_regs
     end
   end
 
-  // The snapshot takes the counters straight from their own registers in
-  // clk, clk_d2 and clk_d4. Those paths are timed in one clk period.
-  assign status_now = '{
-    odu4_lock:        odu4_lock,
-    odu4_lom_count:   odu4_lom_count,
-    odu4_crc_count:   odu4_crc_count,
-    odu4_range_count: odu4_range_count,
-    r2:               r2,
-    r4:               r4,
-    odu2_frame_lock:  odu2_frame_lock,
-    odu2_mframe_lock: odu2_mframe_lock,
-    odu2_lof_count:   odu2_lof_count,
-    odu2_crc_count:   odu2_crc_count,
-    odu2_range_count: odu2_range_count,
-    last_cm:          last_cm,
-    cm_seen:          cm_seen,
-    overflow_count:   overflow_count,
-    underflow_count:  underflow_count
-  };
-
+  // The own fields come straight from their registers in clk, timed in one
+  // clk period.
   always_ff @(posedge clk_d4) begin
-    if (capture) begin
-      snapshot <= status_now;
+    if (stat_capture) begin
+      status_bank[stat_bank] <= '{
+        odu4_lock:      odu4_lock,
+        odu4_lom_count: odu4_lom_count,
+        r4:             r4
+      };
     end
   end
 
@@ -410,11 +405,21 @@ module apb_regs
   assign cfg_start = shadow.start;
 
   // ASSERTIONS
-  // The copy edge comes two pclk edges after the acknowledge was first
-  // sampled, so the snapshot must hold over those edges. The check is off
-  // while presetn is asserted or unknown, as no copy is made then.
+  // The bank that the copy edge moves to must have held over the two edges
+  // since the acknowledge was first sampled, and the bank being read must
+  // hold while status is valid. A write never goes to the bank being read,
+  // which covers the partitions' banks as well. The checks are off while
+  // presetn is asserted or unknown, as reads return zero then.
   a_snapshot_stable: assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
     request && acknowledge_sync
-    |-> snapshot === $past(snapshot, 1) && snapshot === $past(snapshot, 2));
+    |-> status_bank[stat_bank] === $past(status_bank[stat_bank], 1)
+        && status_bank[stat_bank] === $past(status_bank[stat_bank], 2));
+
+  a_read_bank_stable: assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
+    status_valid && $past(status_valid) && read_bank == $past(read_bank)
+    |-> status_read === $past(status_read));
+
+  a_bank_apart: assert property (@(posedge clk_d4) disable iff (presetn_sync !== 1'b1)
+    stat_capture |-> !(status_valid && stat_bank == read_bank));
 
 endmodule

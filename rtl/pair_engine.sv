@@ -2,7 +2,6 @@
 module pair_engine
   import desync_pkg::*;
 #(
-  parameter int unsigned PAIR = 0,
   parameter int unsigned TWO = 1
 ) (
   input  logic                        clk,
@@ -36,7 +35,7 @@ module pair_engine
   localparam logic [13:0] POSITIONS = 14'(ODU2_POSITIONS);
 
   initial begin
-    assert (PAIR < 5 && TWO < 2);
+    assert (TWO < 2);
   end
 
   // RESET
