@@ -100,20 +100,26 @@ reason = "APB reset, asserted at once and released through the two-stage reset s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request", "u_apb_regs.acknowledge", "u_apb_regs.line_ready"]
+from = ["u_core.u_apb_regs.request", "u_core.u_apb_regs.acknowledge", "u_core.u_apb_regs.line_ready"]
 reason = "four-phase handshake between pclk and clk_d4, two flip-flops each way"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.config_hold"]
-to = ["u_apb_regs.shadow"]
-reason = "configuration held stable while the request is high, loaded in clk_d4 on the synchronized request"
+from = ["u_core.u_apb_regs.config_hold", "u_core.u_apb_regs.bank_hold"]
+to = ["u_core.u_apb_regs.shadow", "u_core.u_apb_regs.stat_bank"]
+reason = "configuration and the number of the status bank to write, held stable while the request is high, loaded in clk_d4 on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.snapshot"]
-to = ["u_apb_regs.status_copy"]
-reason = "snapshot held stable while the acknowledge is high, loaded in pclk on the synchronized acknowledge"
+from = ["u_core.u_apb_regs.stat_bank"]
+to = ["u_core.u_apb_regs.read_bank"]
+reason = "number of the status bank last written, held stable while the acknowledge is high, loaded in pclk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.g_pair[*].u_odu2_pair.bank", "u_core.u_apb_regs.status_bank"]
+to = ["u_core.u_apb_regs.prdata"]
+reason = "status banks in clk_d4 read by an APB read in pclk through the read bank number and paddr; the bank being read is never written while status is valid, as the assertions a_bank_apart, a_read_bank_stable and a_snapshot_stable check in every bench run, so the read samples held data and needs no synchronizer"
 
 # The crossings below run among clk, clk_d2 and clk_d4, which share one root
 # and one phase. Each is a register to register path with at most a 2:1
@@ -122,33 +128,39 @@ reason = "snapshot held stable while the acknowledge is high, loaded in pclk on 
 # related to clk despite related_clocks, so they are listed by name.
 [[crossing]]
 scheme = "other"
-from = ["g_pair[*].u_pair_engine.count_toggle", "g_pair[*].u_pair_engine.count_chan", "g_pair[*].u_pair_engine.count_cm"]
+from = ["u_core.g_pair[*].u_odu2_pair.u_pair_engine.count_toggle", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.count_chan", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.count_cm"]
 reason = "ODU0 counts from clk_d2 into the loop engines' holding registers in clk_d4, held until the next count and taken on the toggle, timed in one clk period"
 
 [[crossing]]
 scheme = "other"
-from = ["g_pair[*].u_pair_engine.odu0_toggle", "g_pair[*].u_pair_engine.odu0_chan", "g_pair[*].u_pair_engine.odu0_word"]
+from = ["u_core.g_pair[*].u_odu2_pair.u_pair_engine.odu0_toggle", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.odu0_chan", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.odu0_word"]
 reason = "ODU0 words from clk_d2 into the lanes in clk_d4, each held two clk_d2 cycles so one clk_d4 edge takes it, timed in one clk period"
 
 [[crossing]]
 scheme = "other"
-from = ["u_odu4_stage.r2", "u_odu4_stage.r4"]
-reason = "residues from clk into clk_d4, changed once per OPU4 multiframe and captured every clk_d4 cycle, timed in one clk period"
+from = ["u_core.g_pair[*].u_odu2_pair.g_tributary[*].u_tributary.r2", "u_core.u_odu4_front.r4"]
+reason = "residues from clk into clk_d4 (the loop engines' residue registers and the status banks), changed once per OPU4 multiframe and captured every clk_d4 cycle, timed in one clk period"
 
 [[crossing]]
 scheme = "other"
-from = ["u_clock_gen.rst_clk"]
-reason = "line reset pipelined from clk into clk_d4, timed in one clk period"
+from = ["u_core.u_clock_gen.rst_clk"]
+reason = "line reset pipelined from clk into the clk_d2 and clk_d4 reset registers and their partition copies, and read by the status acknowledge in clk_d4, timed in one clk period"
 
 [[crossing]]
 scheme = "other"
-from = ["g_pair[*].u_pair_engine.cm_last", "g_pair[*].u_pair_engine.cm_seen", "g_pair[*].u_pair_engine.crc_count", "g_pair[*].u_pair_engine.g_aligner[*].u_aligner.state", "g_pair[*].u_pair_engine.lof_count", "g_pair[*].u_pair_engine.mframe_lock", "g_pair[*].u_pair_engine.range_count", "u_odu4_stage.g_group[*].crc_count", "u_odu4_stage.g_group[*].range_count", "u_odu4_stage.lock", "u_odu4_stage.odu4_lom_count"]
-to = ["u_apb_regs.snapshot"]
-reason = "status from clk and clk_d2 captured straight into the clk_d4 snapshot register under the snapshot enable, timed in one clk period"
+from = ["u_core.g_pair[*].u_odu2_pair.u_pair_engine.cm_last", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.cm_seen", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.crc_count", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.g_aligner[*].u_aligner.state", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.lof_count", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.mframe_lock", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.range_count", "u_core.g_pair[*].u_odu2_pair.g_tributary[*].u_tributary.crc_count", "u_core.g_pair[*].u_odu2_pair.g_tributary[*].u_tributary.range_count"]
+to = ["u_core.g_pair[*].u_odu2_pair.bank"]
+reason = "pair engine and tributary status from clk_d2 and clk captured straight into the partition's clk_d4 status bank under the capture strobe, timed in one clk period"
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane[*].u_lane.lane_valid", "g_lane[*].u_lane.lane_data", "g_lane[*].u_lane.lane_chan", "u_freq_mux.freq_valid", "u_freq_mux.freq_chan", "u_freq_mux.freq_word"]
+from = ["u_core.u_odu4_front.lock", "u_core.u_odu4_front.odu4_lom_count"]
+to = ["u_core.u_apb_regs.status_bank"]
+reason = "ODU4 status from clk captured straight into the clk_d4 status bank of the register unit under the capture strobe, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.g_pair[*].u_odu2_pair.g_lane[*].u_lane.lane_valid", "u_core.g_pair[*].u_odu2_pair.g_lane[*].u_lane.lane_data", "u_core.g_pair[*].u_odu2_pair.g_lane[*].u_lane.lane_chan", "u_core.u_freq_mux.freq_valid", "u_core.u_freq_mux.freq_chan", "u_core.u_freq_mux.freq_word"]
 to = ["lane_valid", "lane_data", "lane_chan", "freq_valid", "freq_chan", "freq_word"]
 reason = "east outputs launched by clk_d4 and timed against the virtual clock vclk_d4 (which the crossing report lists as clk), whose latency is the mean clk_d4 arrival, so the budget counts from the phase of clk_d4 at the boundary; the client mapper divides the same clk, so no synchronizer belongs there"
 
