@@ -36,7 +36,6 @@ module desync_odu4 #(
 );
 
   localparam int PAIRS = (GROUPS + 1) / 2;  // also the groups of loop engine 0
-  localparam int FULL = GROUPS / 2;         // partitions with two groups
   localparam int SLOTS_1 = GROUPS - PAIRS;  // groups of loop engine 1
 
   initial begin
@@ -310,7 +309,7 @@ module desync_odu4 #(
   logic [6*PAIRS-1:0]  part_lane_chan;
   logic [2*PAIRS-1:0]  part_lane_valid;
 
-  for (genvar p = 0; p < FULL; p++) begin : g_pair
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     odu2_pair u_odu2_pair (
       .clk              (clk_core),
       .clk_d2           (clk_d2),
@@ -354,9 +353,10 @@ module desync_odu4 #(
     );
   end
 
-  // With an odd GROUPS the last partition serves one group and its second
-  // half reads zero.
-  if (FULL < PAIRS) begin : g_pair_last
+  // With an odd GROUPS the second group of the last partition idles. Its
+  // inputs are held at zero, so it never locks, and nothing reads its
+  // outputs.
+  if (GROUPS % 2 == 1) begin : g_idle
     localparam int P = PAIRS - 1;
 
     logic [56:0] unused_second;
@@ -366,48 +366,6 @@ module desync_odu4 #(
       part_count_toggle[2*P+1], part_lane_data[64*P+32 +: 32], part_lane_chan[6*P+3 +: 3],
       part_lane_valid[2*P+1]
     };
-
-    odu2_pair #(.TWO(0)) u_odu2_pair (
-      .clk              (clk_core),
-      .clk_d2           (clk_d2),
-      .clk_d4           (clk_d4),
-      .rst_clk          (part_rst_clk[P]),
-      .rst_d2           (part_rst_d2[P]),
-      .rst_d4           (part_rst_d4[P]),
-      .scan_en          (scan_en),
-      .scan_in          (4'd0),
-      .scan_out         (part_scan_out[4*P +: 4]),
-      .opu4_data        (opu4[P].data),
-      .opu4_present     (opu4[P].present),
-      .opu4_index       (opu4[P].index),
-      .opu4_extract     (opu4[P].extract),
-      .opu4_mf_start    (opu4[P].mf_start),
-      .opu4_lock        (opu4[P].lock),
-      .opu4_jc_select   (opu4[P].jc_select),
-      .opu4_cm_good     (opu4[P].cm_good),
-      .opu4_cm_in_range (opu4[P].cm_in_range),
-      .opu4_gap         (opu4[P].gap),
-      .opu4_cnd_good    (opu4[P].cnd_good),
-      .opu4_jc_r2       (opu4[P].jc_r2),
-      .resid_r2         (part_r2[6*P +: 6]),
-      .count_cm         (part_count_cm[28*P +: 28]),
-      .count_chan       (part_count_chan[6*P +: 6]),
-      .count_toggle     (part_count_toggle[2*P +: 2]),
-      .upd_valid        (group_upd_valid[2*P +: 2]),
-      .upd_chan         (group_upd_chan[6*P +: 6]),
-      .upd_word         (group_upd_word[64*P +: 64]),
-      .cfg_chan_en      (cfg_chan_en[16*P +: 16]),
-      .cfg_target       (cfg_target),
-      .cfg_shift        (cfg_shift),
-      .cfg_start        (cfg_start),
-      .stat_capture     (stat_capture),
-      .stat_bank        (stat_bank),
-      .stat_addr        (stat_addr),
-      .stat_data        (stat_data[32*P +: 32]),
-      .lane_data        (part_lane_data[64*P +: 64]),
-      .lane_chan        (part_lane_chan[6*P +: 6]),
-      .lane_valid       (part_lane_valid[2*P +: 2])
-    );
   end
 
   // LANE OUTPUTS

@@ -1,7 +1,5 @@
 // ODU2 pair partition: two tributary slices, one pair engine, two lanes and their status snapshot.
-module odu2_pair #(
-  parameter int unsigned TWO = 1
-) (
+module odu2_pair (
   input  logic        clk,
   input  logic        clk_d2,
   input  logic        clk_d4,
@@ -54,12 +52,6 @@ module odu2_pair #(
   output logic [1:0]  lane_valid
 );
 
-  localparam int unsigned STREAMS = TWO + 1;
-
-  initial begin
-    assert (TWO < 2);
-  end
-
   // SCAN
   // The chains are stitched after the floorplan, which drives scan_out.
   logic [4:0] unused_scan;
@@ -68,12 +60,12 @@ module odu2_pair #(
   assign scan_out = '0;
 
   // TRIBUTARY SLICES
-  logic [64*STREAMS-1:0] odu2_word;
-  logic [STREAMS-1:0]    odu2_toggle;
+  logic [127:0] odu2_word;
+  logic [1:0]   odu2_toggle;
   logic [15:0]  tributary_crc;
   logic [15:0]  tributary_range;
 
-  for (genvar t = 0; t < STREAMS; t++) begin : g_tributary
+  for (genvar t = 0; t < 2; t++) begin : g_tributary
     odu4_tributary u_tributary (
       .clk              (clk),
       .rst              (rst_clk),
@@ -98,9 +90,9 @@ module odu2_pair #(
   end
 
   // PAIR ENGINE
-  logic [64*STREAMS-1:0] odu0_word;
-  logic [3*STREAMS-1:0]  odu0_chan;
-  logic [STREAMS-1:0]    odu0_toggle;
+  logic [127:0] odu0_word;
+  logic [5:0]   odu0_chan;
+  logic [1:0]   odu0_toggle;
   logic [1:0]   frame_lock;
   logic [1:0]   mframe_lock;
   logic [15:0]  lof_count;
@@ -109,7 +101,7 @@ module odu2_pair #(
   logic [223:0] last_cm;
   logic [15:0]  cm_seen;
 
-  pair_engine #(.TWO(TWO)) u_pair_engine (
+  pair_engine u_pair_engine (
     .clk              (clk_d2),
     .rst              (rst_d2),
     .odu2_word        (odu2_word),
@@ -117,23 +109,23 @@ module odu2_pair #(
     .odu0_word        (odu0_word),
     .odu0_chan        (odu0_chan),
     .odu0_toggle      (odu0_toggle),
-    .count_cm         (count_cm[14*STREAMS-1:0]),
-    .count_chan       (count_chan[3*STREAMS-1:0]),
-    .count_toggle     (count_toggle[STREAMS-1:0]),
-    .odu2_frame_lock  (frame_lock[STREAMS-1:0]),
-    .odu2_mframe_lock (mframe_lock[STREAMS-1:0]),
-    .odu2_lof_count   (lof_count[8*STREAMS-1:0]),
-    .odu2_crc_count   (stream_crc[8*STREAMS-1:0]),
-    .odu2_range_count (stream_range[8*STREAMS-1:0]),
-    .last_cm          (last_cm[112*STREAMS-1:0]),
-    .cm_seen          (cm_seen[8*STREAMS-1:0])
+    .count_cm         (count_cm),
+    .count_chan       (count_chan),
+    .count_toggle     (count_toggle),
+    .odu2_frame_lock  (frame_lock),
+    .odu2_mframe_lock (mframe_lock),
+    .odu2_lof_count   (lof_count),
+    .odu2_crc_count   (stream_crc),
+    .odu2_range_count (stream_range),
+    .last_cm          (last_cm),
+    .cm_seen          (cm_seen)
   );
 
   // LANES
   logic [31:0] overflow_count;
   logic [31:0] underflow_count;
 
-  for (genvar l = 0; l < STREAMS; l++) begin : g_lane
+  for (genvar l = 0; l < 2; l++) begin : g_lane
     lane u_lane (
       .clk             (clk_d4),
       .rst             (rst_d4),
@@ -153,32 +145,6 @@ module odu2_pair #(
       .overflow_count  (overflow_count[16*l +: 16]),
       .underflow_count (underflow_count[16*l +: 16])
     );
-  end
-
-  // SECOND GROUP ABSENT
-  // With one group the second half of every output reads zero.
-  if (TWO == 0) begin : g_one
-    logic [52:0] unused_second;
-
-    assign unused_second = {opu4_data[15:8], opu4_jc_select[1], upd_valid[1], upd_chan[5:3], upd_word[63:32], cfg_chan_en[15:8]};
-    assign resid_r2[5:3] = '0;
-    assign tributary_crc[15:8] = '0;
-    assign tributary_range[15:8] = '0;
-    assign count_cm[27:14] = '0;
-    assign count_chan[5:3] = '0;
-    assign count_toggle[1] = 1'b0;
-    assign frame_lock[1] = 1'b0;
-    assign mframe_lock[1] = 1'b0;
-    assign lof_count[15:8] = '0;
-    assign stream_crc[15:8] = '0;
-    assign stream_range[15:8] = '0;
-    assign last_cm[223:112] = '0;
-    assign cm_seen[15:8] = '0;
-    assign lane_data[63:32] = '0;
-    assign lane_chan[5:3] = '0;
-    assign lane_valid[1] = 1'b0;
-    assign overflow_count[31:16] = '0;
-    assign underflow_count[31:16] = '0;
   end
 
   // STATUS SNAPSHOT
