@@ -53,12 +53,14 @@ module clock_gen (
 
   // DIVIDER AND RESETS
   // The gate outputs and the reset flops keep their RTL names through
-  // synthesis and layout. The flops have only QN.
-  assign clk_core = u_desync.\u_clock_gen.u_gate_clk.u_cell .GCLK;
-  assign clk_d2 = u_desync.\u_clock_gen.u_gate_d2.u_cell .GCLK;
-  assign clk_d4 = u_desync.\u_clock_gen.u_gate_d4.u_cell .GCLK;
-  assign rst_clk = !u_desync.\u_clock_gen.rst_clk$_DFF_P_ .QN;
-  assign rst_d2 = !u_desync.\u_clock_gen.rst_d2$_DFF_P_ .QN;
-  assign rst_d4 = !u_desync.\u_clock_gen.rst_d4$_DFF_P_ .QN;
+  // synthesis and layout. The flops have only QN. No unit of the top runs on
+  // clk_d2, so its own rst_d2 flop is removed and the first partition's
+  // copy, loaded the same way, stands for it.
+  assign clk_core = u_desync.\u_core.u_clock_gen.u_gate_clk.u_cell .GCLK;
+  assign clk_d2 = u_desync.\u_core.u_clock_gen.u_gate_d2.u_cell .GCLK;
+  assign clk_d4 = u_desync.\u_core.u_clock_gen.u_gate_d4.u_cell .GCLK;
+  assign rst_clk = !u_desync.\u_core.u_clock_gen.rst_clk$_DFF_P_ .QN;
+  assign rst_d2 = !u_desync.\u_core.u_clock_gen.part_rst_d2[0]$_DFF_P_ .QN;
+  assign rst_d4 = !u_desync.\u_core.u_clock_gen.rst_d4$_DFF_P_ .QN;
 
 endmodule
