@@ -6,12 +6,13 @@ ODU2 and their eighty ODU0, and hands the ODU0 to the client side as ten
 32-bit lanes. A composite loop per ODU0 turns the justification counts of
 both multiplexing levels into a frequency word for the client clock
 synthesizers. The chip carries four instances, one per line port. The block
-is hardened as one flat level ``desync`` on ASAP7.
+is hardened as one flat level ``desync`` on ASAP7 at six groups. The
+derivative ``desync_odu4`` carries all ten groups of the ODU4 in two levels
+and is built from the same units (Derivative ``desync_odu4`` below).
 
 This document is the specification that the RTL, the reference model and
 the testbench are written from. Port and register details are in the
-interface document (``doc/interface.rst``), the floorplan and its sizes in
-the physical plan (``doc/physical.rst``).
+Interface document, the floorplan and its sizes in the Physical plan.
 
 Sizing
 ------
@@ -495,27 +496,72 @@ line reset only.
 Register crossing
 ~~~~~~~~~~~~~~~~~
 
-One handshake carries both directions:
+One handshake carries both directions. The configuration goes to
+``clk_d4`` as a shadow copy, and the status is held on the line side in
+two banks of ``clk_d4`` registers, which ``pclk`` reads in place. Every
+ODU2 pair partition holds the two banks of its own units, and ``apb_regs``
+holds those of the ODU4 front (LINE_STATUS and RESIDUE). One bank number
+``read_bank``, a ``pclk`` register, selects the bank for every read.
 
-- The ``pclk`` side raises the request with the configuration held still.
-- The ``clk_d4`` side takes a snapshot when it sees the request high, its
-  acknowledge low and its own domain out of reset. At that edge it loads
-  the status snapshot and the shadow configuration and raises the
-  acknowledge.
-- The ``pclk`` side copies the snapshot at the edge at which it sees the
-  acknowledge, and drops the request in the same edge. The acknowledge
-  falls once the ``clk_d4`` side sees the request low.
+- The ``pclk`` side raises the request with the configuration held still,
+  and with it the bank to write, which is the one not being read.
+- The ``clk_d4`` side captures when it sees the request high, its
+  acknowledge low, no capture or bank write in progress and its own domain
+  out of reset. At the capture edge it loads the shadow configuration and
+  registers the strobe ``stat_capture`` with the bank number
+  ``stat_bank``.
+- At the next ``clk_d4`` edge every partition and ``apb_regs`` write that
+  bank from their status registers. The strobe reaches all of them from
+  one register, so every bank is written at the same edge.
+- One ``clk_d4`` cycle after the write the acknowledge rises, but only if
+  ``rst_clk`` is still low.
+- The ``pclk`` side copies ``stat_bank`` into ``read_bank`` at the edge at
+  which it sees the acknowledge, and drops the request in the same edge.
+  The acknowledge falls once the ``clk_d4`` side sees the request low.
 
-The snapshot changes only when it is taken, so it stays still from then
-until the ``pclk`` side has copied it and dropped its request. All fields of
-one read therefore come from one snapshot.
+.. list-table::
+   :header-rows: 1
 
-A line reset takes no snapshot and does not drop a raised acknowledge
-before the request falls. A snapshot taken before the reset therefore stays
-still until the ``pclk`` side has copied it, during the reset or after it.
-The first snapshot after the reset is taken at ``clk`` edge ``A+39`` or
-later. An APB reset drops the request, so the acknowledge falls and the
-next snapshot is taken for the first request after the APB reset.
+   * - Edge
+     - Event
+   * - ``clk_d4`` ``E``
+     - capture: shadow configuration loaded, ``stat_capture`` = 1,
+       ``stat_bank`` = the requested bank
+   * - ``clk_d4`` ``E+1``
+     - that bank written in every partition and in ``apb_regs``
+   * - ``clk_d4`` ``E+2``
+     - acknowledge rises if ``rst_clk`` is low
+   * - second ``pclk`` edge after the acknowledge is sampled
+     - ``read_bank`` takes ``stat_bank``, request falls
+   * - next request
+     - names the other bank
+
+A read selects one bank number for all partitions and ``apb_regs``, and
+that number changes only at a copy edge. The bank that it moves to was
+written completely at one edge, at least one ``clk_d4`` cycle and two
+``pclk`` edges earlier, and the next capture writes the other bank. The
+bank being read therefore never changes, and all fields of one read, word
+ODU2_LOCK included, come from one snapshot.
+
+Status registers in ``clk`` start to clear two ``clk`` edges after
+``rst_clk`` rises, and those in the divided clocks later still, so a bank
+written within a few ``clk`` cycles of a line reset could mix values from
+before and during the reset. Requiring ``rst_clk`` low at ``E+2`` means
+that ``rst_clk`` rose no earlier than ``E+2``, so nothing cleared before
+the write at ``E+1``. A bank write that is not acknowledged went to the
+bank not being read, and the next capture writes it again.
+
+No capture is taken in a line reset, and a raised acknowledge does not
+fall before the request. The bank being read therefore stays still during
+the reset and after it, while reads return zero as the Registers section
+states. After the reset the first capture is at ``clk`` edge ``A+39`` or
+later, its bank is written at ``A+43`` and the acknowledge rises at
+``A+47`` at the earliest. An APB reset drops the request and sets
+``read_bank`` to 0, so the acknowledge falls and the next snapshot is
+written into bank 1 for the first request after the APB reset.
+
+The register map and the APB timing are those of the released ``desync``.
+Only the way the status reaches ``prdata`` has changed.
 
 Scan
 ----
@@ -525,3 +571,127 @@ tree, ``pclk`` flops have chains of their own, and no chain ends on the
 first stage of a synchronizer. ``scan_in`` and ``scan_out`` (16 chains) are
 declared in the RTL with the outputs tied low until the chains are
 stitched.
+
+Derivative ``desync_odu4``
+--------------------------
+
+``desync_odu4`` carries all ten ODU2 of the ODU4, 80 ODU0 on ten lanes,
+with five ODU2 pair partitions ``odu2_pair`` under a top that keeps the
+clock generator, the ODU4 front, both loop engines, ``freq_mux`` and
+``apb_regs``. Its ports are those of ``desync`` at ``GROUPS`` = 10, so one
+testbench drives either top. The flat ``desync`` is ``desync_odu4`` at six
+groups with ``PIPE`` = 0, held as the single instance ``u_core``, so both
+are built from the same units and ``desync`` behaves cycle for cycle as
+before the split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - ``desync_odu4``
+     - ``desync``
+     - Meaning
+   * - ``GROUPS``
+     - 10 (4 to 10)
+     - 6 (4 to 10)
+     - ODU2 groups
+   * - ``PIPE``
+     - 4
+     - 0
+     - ``clk`` stages between the ODU4 front and the tributaries
+
+ODU4 stage in two parts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ODU4 stage is split where its work stops being common to all groups.
+``odu4_front`` (one, in the top) holds the input registers, the row and
+column position, the OMFI multiframe lock, the decode of the justification
+control (both CRCs, the Cm range, the gap ``15200 - Cm`` and the select of
+the group whose JC is applied), the entity positions and the ODU4 residue
+``r4``. It keeps the ODU4 status (multiframe lock and losses of
+multiframe). ``odu4_tributary`` (one per group, two in each partition)
+holds the sigma-delta data/stuff decision, the packing into 64-bit words,
+the ODU2 residue ``r2`` and the group's JC CRC and Cm range counts. The
+behaviour in the Data path section is unchanged by the split.
+
+OPU4 pipeline
+~~~~~~~~~~~~~
+
+Every signal that the front sends to the tributaries (data bytes, entity
+strobe and index, extract, multiframe start, lock, JC selects and decoded
+JC) passes ``PIPE`` ``clk`` registers, and so does ``r4`` on its way to
+the loop engines. Stages 1 to ``PIPE``-1 run along the spine and are
+shared, and stage ``PIPE`` is repeated at the input pins of every
+partition and once for ``r4``. Every partition has the same depth.
+
+We derive what the pipeline changes at the ports.
+
+- Only the front stands ahead of the pipeline, and every unit behind it
+  sees the front's outputs ``PIPE`` cycles late, all by the same amount.
+  ``desync_odu4`` is therefore ``desync`` at ten groups whose ODU4 input
+  arrives ``PIPE`` cycles later, except that its front leaves reset
+  ``PIPE`` cycles earlier relative to that input. Both accept words from
+  edge ``A+32``, where the delayed top would accept them from ``A+28``.
+  The front ignores every word until it finds ``odu4_sof``, so the two
+  differ only when ``odu4_sof`` is sampled at one of the edges ``A+28`` to
+  ``A+31``, and then ``desync_odu4`` aligns one ODU4 frame later.
+- ``PIPE`` = 4 is one ``clk_d4`` period. ``clk_d2`` and ``clk_d4`` rise at
+  fixed ``clk`` edges (Divider phase), so a shift of four ``clk`` edges
+  maps each divided edge onto a divided edge of the same clock. Every ODU2
+  word, every ODU0 word into a lane's buffer and every count at its
+  holding register therefore arrive exactly one ``clk_d4`` cycle later
+  than in ``desync`` at ten groups.
+- ``r2`` comes from the tributaries and ``r4`` passes the same number of
+  stages, and both are latched beside the count at capture (Count fusion
+  and composite loop). Every update therefore fuses the same count with
+  the same residues, and each channel's frequency words have the same
+  values in the same order, bit for bit those of the model. A partition
+  one stage deeper than ``r4`` would pair its counts with a different
+  ``r4`` near every residue change, which is why the depth is the same
+  everywhere.
+- The slot rotation of the loop engines and the NCOs of the lanes run
+  from the line reset and do not move with the data. A count that arrives
+  one cycle later meets its slot one step later in the five-cycle
+  rotation, so a wait of ``w`` >= 1 cycles becomes ``w-1`` and a wait of 0
+  becomes 4. Its frequency word leaves in the same cycle as in ``desync``
+  or five cycles later, and where both engines finish close together the
+  FIFO of ``freq_mux`` can move a word by a few further cycles. In a lane,
+  each channel's NCO carries at the same cycles as before while its buffer
+  fills one cycle later, so a half-word can leave some cycles earlier or
+  later.
+
+So every ODU0's byte stream and every channel's sequence of frequency
+words equal those of ``desync`` at ten groups, while the cycle in which a
+given half-word or frequency word leaves is not simply one ``clk_d4``
+cycle later. The testbench compares each channel's bytes and frequency
+words in order, which holds for both tops. The latest cycle at which an
+ODU0 byte reaches its buffer, or a frequency word can leave, grows by one
+``clk_d4`` cycle. The count path keeps its bound of nine ``clk_d4`` cycles
+from capture to context write.
+
+LINE_STATUS and RESIDUE show the front's status and ``r4`` as the front
+holds them, ``PIPE`` cycles before the loop engines see ``r4``.
+
+Status per partition
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition holds the status of its two tributaries, its pair engine
+and its two lanes in its own two banks, and answers one 32-bit word of the
+bank that ``apb_regs`` names. The top decodes the APB word into a
+partition and a local word and selects that partition's word (the
+Microarchitecture document gives the local word map). ODU2_LOCK takes the
+lock word of every partition in the same read. The banks, the capture and
+the read follow the Register crossing section, so every field of one read
+comes from one snapshot in both tops.
+
+Resets in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions add no reset stage in series. ``clock_gen`` holds a copy of
+each of its reset registers (``rst_clk``, ``rst_d2``, ``rst_d4``) per
+partition, loaded exactly as the original, so every unit stands as deep
+behind the reset synchronizer as in ``desync``. The reset lengths and
+bounds of the Resets section and of the Interface document hold unchanged
+for ``desync_odu4``. The pipeline registers have no reset. A line reset
+lasts at least 32 ``clk`` cycles, longer than ``PIPE``, so they hold the
+front's reset outputs when the tributaries leave reset.
