@@ -7,7 +7,9 @@ APB on its north edge. Its one line clock and line reset enter on the west
 edge at the south end, and the test ports sit on the south edge. Every
 output comes straight from a register. Widths follow the parameter
 ``GROUPS`` (4 to 10, default 6), and channel ``c = 8*g + k`` is ODU0 ``k``
-of group ``g``.
+of group ``g``. The derivative ``desync_odu4`` has the ports of ``desync``
+at ``GROUPS`` = 10, and what it does differently is at the end of this
+note.
 
 This note states what is seen at the ports and registers. The data formats,
 the loop arithmetic and the register fields are the specification's, and
@@ -249,9 +251,10 @@ Line reset alone
 - Status reads (addresses ``0x030`` and up) return zero from at most five
   ``pclk`` cycles after ``rst_n`` falls until the first snapshot after the
   release. The status counts restart from zero.
-- A snapshot taken before the reset stays still until the ``pclk`` side
-  has copied it, so no read returns a mix of values from before and during
-  the reset. The specification (Register crossing) gives the handshake.
+- The status bank being read stays still through the reset, and a bank
+  written near the start of the reset is never acknowledged, so no read
+  returns a mix of values from before and during the reset. The
+  specification (Register crossing) gives the handshake.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -374,15 +377,16 @@ accept every order that the row allows.
        settings at one ``clk_d4`` edge, and a later write never takes
        effect before an earlier one.
    * - Status snapshot
-     - an APB read and a snapshot arriving in ``pclk``
-     - A read whose setup phase is sampled at the edge that loads a new
-       snapshot returns the previous one. All fields of one read come from
-       one snapshot, while two reads can come from different snapshots.
-       This holds through a line or APB reset at any point of the
-       handshake.
+     - an APB read and a change of the bank being read
+     - A read whose setup phase is sampled at the ``pclk`` edge that moves
+       the read bank returns the previous snapshot. All fields of one read
+       come from one snapshot, while two reads can come from different
+       snapshots. This holds through a line or APB reset at any point of
+       the handshake.
    * - Status counter
-     - an increment and the snapshot capture
-     - The increment at the capture edge shows in the next snapshot.
+     - an increment and the bank write
+     - The increment at the ``clk_d4`` edge that writes the bank shows in
+       the next snapshot.
 
 Channel enable
 ~~~~~~~~~~~~~~
@@ -412,3 +416,42 @@ and ``clk`` and ``pclk`` run at 100 MHz. ``scan_en`` selects the scan path.
 Chains 0 to 14 hold the line flops and chain 15 the ``pclk`` flops. After
 scan shift the block is started with both resets, and the divider phase
 above holds as after power-up.
+
+Derivative ``desync_odu4``
+--------------------------
+
+``desync_odu4`` has the ports, edges and port budgets of ``desync`` at
+``GROUPS`` = 10 (``lane_data[319:0]``, ``lane_chan[29:0]``,
+``lane_valid[9:0]``, and the same ODU4, frequency-word, APB and test
+ports). PARAM reads 10. The register map, the refusal rules and the APB
+timing are unchanged, and every row of this note holds for it, with these
+additions.
+
+- Resets. The reset lengths and bounds above are unchanged, because every
+  unit stands as deep behind the reset synchronizer as in ``desync``.
+  ``lane_valid`` and ``freq_valid`` are low from at most 13 ``clk`` cycles
+  after ``rst_n`` falls, ODU4 words are accepted from edge ``A+32`` and
+  the first configuration copy comes at ``A+39`` or later.
+- Latency. The ODU4 bytes pass four more ``clk`` registers before the
+  tributaries, and the ODU4 residue four more before the loop engines.
+  Every ODU0 word reaches its lane, and every count its loop engine, one
+  ``clk_d4`` cycle later than in ``desync`` at ten groups, and the latest
+  cycle at which a half-word or frequency word can leave grows by one
+  ``clk_d4`` cycle.
+- Outputs. Each ODU0's bytes and each channel's frequency words are those
+  of ``desync`` at ten groups, in the same order and with the same values.
+  The slot rotation and the NCOs keep their phase from the reset, so a
+  frequency word leaves in the same cycle as in ``desync`` or up to five
+  cycles later, and a lane half-word some cycles earlier or later. The
+  testbench compares each channel's stream in order, and not the cycle of
+  each word.
+- The exception. If ``odu4_sof`` is sampled at one of the edges ``A+28`` to
+  ``A+31``, ``desync`` at ten groups with its input four cycles later would
+  take it, while ``desync_odu4`` ignores it and aligns on the next frame.
+- Status. LINE_STATUS and RESIDUE show the front four ``clk`` cycles ahead
+  of what the loop engines see. Each read still comes from one snapshot,
+  taken at one ``clk_d4`` edge in every partition.
+
+The ports of the partition ``odu2_pair`` are in the Microarchitecture
+document (Partition ports). They are internal to ``desync_odu4`` and not
+seen by the chip.
