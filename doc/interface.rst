@@ -441,8 +441,10 @@ additions.
 - Outputs. Each ODU0's bytes and each channel's frequency words are those
   of ``desync`` at ten groups, in the same order and with the same values.
   The slot rotation and the NCOs keep their phase from the reset, so a
-  frequency word leaves in the same cycle as in ``desync`` or up to five
-  cycles later, and a lane half-word some cycles earlier or later. The
+  loop engine finishes an update in the same cycle as in ``desync`` or
+  five cycles later, the frequency-word FIFO can move a word by a few
+  cycles either way, and a lane half-word can leave some cycles earlier or
+  later. The
   testbench compares each channel's stream in order, and not the cycle of
   each word.
 - The exception. If ``odu4_sof`` is sampled at one of the edges ``A+28`` to

@@ -653,9 +653,10 @@ We derive what the pipeline changes at the ports.
   from the line reset and do not move with the data. A count that arrives
   one cycle later meets its slot one step later in the five-cycle
   rotation, so a wait of ``w`` >= 1 cycles becomes ``w-1`` and a wait of 0
-  becomes 4. Its frequency word leaves in the same cycle as in ``desync``
-  or five cycles later, and where both engines finish close together the
-  FIFO of ``freq_mux`` can move a word by a few further cycles. In a lane,
+  becomes 4. The engine therefore finishes the update in the same cycle as
+  in ``desync`` or five cycles later, and where both engines finish close
+  together the FIFO of ``freq_mux`` can move a word by a few cycles either
+  way. In a lane,
   each channel's NCO carries at the same cycles as before while its buffer
   fills one cycle later, so a half-word can leave some cycles earlier or
   later.
