@@ -4,8 +4,9 @@ Design review
 The block plan was reviewed before design work by readers who had only the
 requirements and the plan, and again after the plan changed its reset and
 count paths. The landed design was read once more after its first passing
-sign-off, which gave rows R13 to R16. Each row is a fault shown with a
-worked case. The last column names the test, assertion or run that covers
+sign-off, which gave rows R13 to R16. The plan of the derivative
+``desync_odu4`` had a review of its own (Derivative plan below). Each row
+is a fault shown with a worked case. The last column names the test, assertion or run that covers
 the case now, and says where the cover is only partial.
 
 .. list-table::
@@ -182,3 +183,84 @@ the case now, and says where the cover is only partial.
      - low
      - Fixed. Each row names what covers it now, or says what is open.
      - this table, read against ``design.json`` and ``runs/``
+
+Derivative plan
+---------------
+
+The plan of ``desync_odu4`` was read against the requirements, the whole
+plan and the released RTL and constraints, and cases were worked through
+its floorplan, boundary timing, resets and floorplan rules. The cells per
+level, the nine-cycle count path, the split of the IR limit and the
+insertion caps held. The plan was changed for each row below before its
+RTL was written. None of the covering checks has run on ``desync_odu4``
+yet, so every row is open until its run or test exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - With three partitions by two, the spine was at most 16.9 um high.
+       About 2,590 signals had to leave the west column (650 ODU2 word
+       bits, 1,780 status bits into ``apb_regs``, 120 configuration bits
+       and 42 residue bits), against about 790 horizontal tracks on M2, M4
+       and M6 in that height, since M7 runs vertically. The east edge left
+       to the top had 352 M4 tracks for 400 east pins.
+     - high
+     - Fixed. The ODU4 stage is split into a front in the top and a
+       tributary module per group in the partition, so the spine carries
+       the OPU4 bytes and the decoded JC (129 bits at ten groups) in place
+       of 650 word bits. Each partition keeps its own status and is read
+       one 32-bit word at a time (40 wires per partition). No partition
+       reaches the east core edge, and a channel owned by the top carries
+       the east pins. The spine and the channels are sized from a count of
+       the signals across each cut before the outline is fixed.
+     - Open. A cut count per channel in the floorplan record, and the
+       top's global-route congestion map with no overflow.
+   * - D2
+     - Pair engine status (146 bits per group, ``clk_d2``) went straight
+       into the snapshot in ``apb_regs`` (``clk_d4``) at the north-west
+       corner, a crossing of at least 150 um held to 709 ps, while the plan
+       listed status as a ``clk_d4`` path with 2,836 ps. A partition budget
+       derived from 2,836 ps passed the partition's sign-off and failed
+       only flat, and the 1,460 crossing pairs lay outside the tree plan.
+     - medium
+     - Fixed. Each partition writes its own two status banks in ``clk_d4``
+       through short crossings inside it, on one strobe that the top sends
+       to every partition in the same cycle. The acknowledge rises one
+       cycle after the bank write, and ``pclk`` reads the last completed
+       bank as held data, as the specification states (Register
+       crossing).
+     - Open. The bench's status reads across all partitions (every field
+       of one read from one snapshot), flat timing of both levels, and the
+       crossing-skew check on the flat netlist. The RTL assertions
+       ``a_snapshot_stable``, ``a_read_bank_stable`` and ``a_bank_apart``
+       will check the banks in those runs.
+   * - D3
+     - A ``clk_d4`` reset stage added in the partition moved the lane's
+       reset from edge ``E0+9`` at the latest to ``E0+13``, so
+       ``lane_valid`` fell at ``E0+17``, past the interface bound of 13
+       ``clk`` cycles after ``rst_n`` falls. The flat design meets the
+       bound with no margin.
+     - medium
+     - Fixed. The partition adds no reset stage in series. ``clock_gen``
+       holds a copy of each reset register per partition, loaded as the
+       original, so every unit keeps its depth behind the synchronizer.
+     - Open. Bench run ``test=reset_line`` on ``desync_odu4`` with its
+       13-cycle check, and the reset lengths checked again.
+   * - D4
+     - A north-row partition placed MX turns its register files to MX and
+       R180, which the floorplan rule (R0 or MY) and its check rejected,
+       and the partition instances failed the same rule.
+     - low
+     - Fixed. The rule is that no macro or partition is turned by 90
+       degrees. Inside an MX partition the register files may stand MX or
+       R180, and the check accepts exactly these. A flipped partition has
+       an even number of rows and starts on a row of matching orientation.
+     - Open. The floorplan check and its self-test, with one turned macro
+       as the bad input.
