@@ -490,3 +490,53 @@ database, one item a line under the names that sign-off uses:
 that misses unless a row of ``signoff/pending`` lists it, for example
 ``desync:routing:rules/Metal*``. CI runs it on every landing after the
 final stage.
+
+Derivative floorplan
+--------------------
+
+``desync_odu4`` is laid out in two levels. The five ``odu2_pair``
+partitions are hardened first as one abstract, and the top places five
+copies of it. The top is a 3:2 rectangle with its long side east-west, at
+63% starting utilization of the cells and macros of both levels. Its
+outline is fixed from the first synthesis of both levels and from the cut
+count below, so this section gives the plan and no sizes yet.
+
+- The partitions stand in two rows, three in the north row (pairs 0 to 2)
+  and two in the south row (pairs 3 and 4) with the loop engines, their
+  context macros and ``freq_mux`` between them. The north row is the same
+  abstract placed MX. A partition's height is therefore a whole even
+  number of rows, and it starts on a row of matching orientation.
+- Each partition faces the spine with its input edge. Its tributaries and
+  its pair engine with the ODU2 buffer lie in its west half, its lanes and
+  ODU0 buffers in its east half, and its macros along its outer edge. No
+  macro or partition is turned by 90 degrees, and inside an MX partition
+  the register files stand MX or R180, which keeps their M4 pins on a
+  vertical edge.
+- The spine runs east-west between the two rows. It carries the OPU4
+  pipeline, the loop engines' holding and residue registers at the
+  partitions' pins, the loop updates and the status read words.
+- The west column holds ``apb_regs`` under the APB pins at its north end,
+  the ODU4 front beside the ``odu4_*`` pins, and ``clock_gen`` at the
+  south-west corner beside ``clk`` and ``rst_n``.
+- No partition reaches the east core edge. A channel along the east edge,
+  owned by the top, carries the 400 east pins and the north-south routing
+  of the lane outputs from the partitions to them.
+- The spine's height and the channels are sized from a count of the
+  signals that cross each cut, before the outline is fixed.
+
+The partition's grid has M1 and M2 rails, M5 and M6 straps, and M8 straps
+as its supply pins. The top's M9 mesh runs over the whole die, lands on the
+partitions' M8 straps and on the top's own M8 between them, and is fed at
+the pitch of the chip's grid. The static IR limit of 3% per rail is shared
+between the levels, since their drops add: 1.5% for the top, from its feed
+points to the partition pins, and 1.5% for each partition, from its pins
+to its cells.
+
+The partition's port budgets follow from the boundary registers. The OPU4
+inputs come from the last pipeline stage placed at the partition's pins,
+so they are short ``clk`` paths. Residues and counts are captured by top
+registers at the pins, each crossing into ``clk_d4`` timed in one ``clk``
+period. Loop updates, configuration, the status strobe and the lanes are
+``clk_d4`` paths, and the status read is held data bounded as the other
+``pclk`` crossings. Flat timing of both levels checks every budget that is
+set wrong.
