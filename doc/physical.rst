@@ -421,7 +421,8 @@ for the early sign-off run.
 - The early sign-off run on ``place/desync.def`` passed lock, placement
   (taps), exceptions, constrained and sdc.
 
-The thinnest paths are all in ``odu4_stage`` on ``clk``: the saturating
+The thinnest paths are all in the ODU4 stage on ``clk``, in the part that
+is now ``odu4_tributary``: the saturating
 error counters of each group (``crc_count``, 63.6 ps) and the GMP
 accumulator (``accumulator``, 69.4 ps). They have
 to keep their margin through the clock tree and extraction, so they are
@@ -538,5 +539,5 @@ so they are short ``clk`` paths. Residues and counts are captured by top
 registers at the pins, each crossing into ``clk_d4`` timed in one ``clk``
 period. Loop updates, configuration, the status strobe and the lanes are
 ``clk_d4`` paths, and the status read is held data bounded as the other
-``pclk`` crossings. Flat timing of both levels checks every budget that is
+``pclk`` crossings. Flat timing of both levels shows any budget that is
 set wrong.

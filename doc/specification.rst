@@ -630,11 +630,12 @@ We derive what the pipeline changes at the ports.
   sees the front's outputs ``PIPE`` cycles late, all by the same amount.
   ``desync_odu4`` is therefore ``desync`` at ten groups whose ODU4 input
   arrives ``PIPE`` cycles later, except that its front leaves reset
-  ``PIPE`` cycles earlier relative to that input. Both accept words from
-  edge ``A+32``, where the delayed top would accept them from ``A+28``.
-  The front ignores every word until it finds ``odu4_sof``, so the two
-  differ only when ``odu4_sof`` is sampled at one of the edges ``A+28`` to
-  ``A+31``, and then ``desync_odu4`` aligns one ODU4 frame later.
+  ``PIPE`` cycles earlier relative to that input. ``desync_odu4`` accepts
+  the words at its ports from edge ``A+32``, while the delayed top would
+  accept them from ``A+32-PIPE``. The front ignores every word until it
+  finds ``odu4_sof``, so the two differ only when ``odu4_sof`` comes in
+  one of those ``PIPE`` words, and ``desync_odu4`` then aligns one ODU4
+  frame later.
 - ``PIPE`` = 4 is one ``clk_d4`` period. ``clk_d2`` and ``clk_d4`` rise at
   fixed ``clk`` edges (Divider phase), so a shift of four ``clk`` edges
   maps each divided edge onto a divided edge of the same clock. Every ODU2
