@@ -1,9 +1,15 @@
 `timescale 1ns/1ps
 
+// The design file of a derivative names its top here.
+`ifndef DESYNC_TOP
+`define DESYNC_TOP desync
+`endif
+
 module desync_long_tb;
 
   // STREAM CONSTANTS
   localparam int GROUPS = 6;
+  localparam int LANES = 10;                   // the widest top; lanes are not judged here
   localparam int ODU2_COLUMNS = 3824;
   localparam int ODU2_FRAME = 15296;
   localparam int ODU4_ENTITIES = 15200;
@@ -20,9 +26,9 @@ module desync_long_tb;
   logic [79:0] odu4_data = '0;
   logic odu4_valid = 1'b0;
   logic odu4_sof = 1'b0;
-  wire [32*GROUPS-1:0] lane_data;
-  wire [3*GROUPS-1:0] lane_chan;
-  wire [GROUPS-1:0] lane_valid;
+  wire [32*LANES-1:0] lane_data;
+  wire [3*LANES-1:0] lane_chan;
+  wire [LANES-1:0] lane_valid;
   wire [6:0] freq_chan;
   wire [31:0] freq_word;
   wire freq_valid;
@@ -38,7 +44,7 @@ module desync_long_tb;
   wire pslverr;
   wire [15:0] scan_out;
 
-  desync dut (
+  `DESYNC_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .odu4_data(odu4_data),

@@ -145,6 +145,7 @@ package desync_tb_pkg;
   localparam int MF_VALID_WORDS = 121920;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam int FAILURE_LIMIT = 8;
+  localparam int LOCK_STAGGER = 24;    // ODU2 bytes between the lock events of two streams
   localparam int ROTATION_PHASE = ((59 - 7) / 4) % 5;   // slot s leaves at clk edge A+59+4*(s+5n)
 
   // REGISTER MODEL
@@ -405,6 +406,7 @@ package desync_tb_pkg;
     int jc_error [MAX_CHANNELS];        // next JC: 1 CRC, 2 Cm above range, 3 Cm below range
     bit trace_replay = 1'b0;        // JCs ahead of the certain frame are sent with a CRC error
     bit prefix_fas_tail = 1'b0;     // every prefix starts with the second half of a frame alignment signal
+    bit lock_exact = 1'b0;          // multiframe lock at frame 2, where no false signal can come first
     longint fas_head_from = NEVER;  // payload bytes from this clk edge on are F6
     logic [MAX_CHANNELS-1:0] model_chan_en = '0;
     logic [31:0] model_loop = LOOP_RESET;
@@ -547,6 +549,120 @@ package desync_tb_pkg;
 
     function void check_field(string name, int id, int value, int maximum, longint now);
       if (!field_accepts(id, value, maximum, now)) fail($sformatf("%s reads %0d, expected %s", name, value, field_text(id)));
+    endfunction
+
+    // STATUS FROM ONE SNAPSHOT
+    // Every field of one read must match the model at one instant of the
+    // window in which the read's snapshot can have been taken. Each field's
+    // history is stamped when its cause entered the block, so the latency to
+    // the status registers differs between streams by the few cycles that
+    // packing and the crossings add (3 clk cycles between the streams of
+    // one run). A field may therefore match up to snapshot_skew clk cycles
+    // away from the common instant.
+    int snapshot_skew = 8;
+    int joint_ids [$];
+    int joint_values [$];
+    int joint_maximums [$];
+    int span_field [$];
+    longint span_start [$];
+    longint span_end [$];
+    longint joint_reads = 0;
+    longint joint_near = 0;         // reads with a field changing in their window
+    int joint_largest = 0;
+
+    function void joint_begin();
+      joint_ids.delete();
+      joint_values.delete();
+      joint_maximums.delete();
+    endfunction
+
+    function void joint_add(int id, int value, int maximum);
+      joint_ids.push_back(id);
+      joint_values.push_back(value);
+      joint_maximums.push_back(maximum);
+    endfunction
+
+    // the spans of [from, now] in which field n of the read matches
+    function bit field_spans(int n, longint from, longint now);
+      field_entry_t entry;
+      longint span_stop;
+      int low;
+      int high;
+      bit found;
+      int id;
+      id = joint_ids[n];
+      span_stop = now + 1;
+      found = 1'b0;
+      for (int index = field_history[id].size() - 1; index >= 0; index--) begin
+        entry = field_history[id][index];
+        if (now >= status_barrier && entry.stamp < status_reset_edge) break;
+        low = entry.low > joint_maximums[n] ? joint_maximums[n] : entry.low;
+        high = entry.high > joint_maximums[n] ? joint_maximums[n] : entry.high;
+        if (joint_values[n] >= low && joint_values[n] <= high) begin
+          span_field.push_back(n);
+          span_start.push_back(entry.stamp > from ? entry.stamp : from);
+          span_end.push_back(span_stop);
+          found = 1'b1;
+        end
+        if (entry.stamp <= from) break;
+        span_stop = entry.stamp;
+      end
+      return found;
+    endfunction
+
+    // whether one instant of [from, now] has every field within skew cycles
+    // of a span in which it matches
+    function bit joint_instant(longint from, longint now, int skew);
+      longint moment;
+      bit every;
+      bit near;
+      for (int candidate = -1; candidate < span_start.size(); candidate++) begin
+        moment = candidate < 0 ? from : span_start[candidate] - skew;
+        if (moment < from) moment = from;
+        if (moment > now) continue;
+        every = 1'b1;
+        for (int n = 0; n < joint_ids.size() && every; n++) begin
+          near = 1'b0;
+          for (int index = 0; index < span_start.size() && !near; index++)
+            if (span_field[index] == n && moment >= span_start[index] - skew && moment < span_end[index] + skew) near = 1'b1;
+          every = near;
+        end
+        if (every) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // judges the fields given since joint_begin as one read
+    function void check_joint(string name, logic [31:0] data, longint now);
+      longint from;
+      int low;
+      int high;
+      int middle;
+      bit changing;
+      from = now - status_age;
+      span_field.delete();
+      span_start.delete();
+      span_end.delete();
+      joint_reads++;
+
+      // a field that matches nowhere has failed on its own already
+      for (int n = 0; n < joint_ids.size(); n++) if (!field_spans(n, from, now)) return;
+      changing = 1'b0;
+      foreach (span_start[index]) if (span_start[index] > from || span_end[index] <= now) changing = 1'b1;
+      if (changing) joint_near++;
+      if (joint_instant(from, now, 0)) return;
+
+      // the smallest skew that explains the read, for the report
+      low = 0;
+      high = 4096;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        if (joint_instant(from, now, middle)) high = middle;
+        else low = middle;
+      end
+      if (high > joint_largest) joint_largest = high;
+      if (high > snapshot_skew)
+        fail($sformatf("%s reads %08h, which no single snapshot gives: its fields match the model only %0d clk cycles apart", name, data, high));
     endfunction
 
     // LINE CONFIGURATION
@@ -763,7 +879,8 @@ package desync_tb_pkg;
 
       // alignment status of the line
       if (frame == 1) set_exact(F_FRAME_LOCK + g, 1, moment);
-      if (frame == 1) set_field(F_MF_LOCK + g, 0, 1, moment);
+      if (frame == 1) set_field(F_MF_LOCK + g, 0, lock_exact ? 0 : 1, moment);
+      if (frame == 2 && lock_exact) set_exact(F_MF_LOCK + g, 1, moment);
       if (frame == 4) set_exact(F_MF_LOCK + g, 1, moment);
       if (reframe_frame[g] >= 0) begin
         if (frame == reframe_frame[g] + 1) set_exact(F_MF_LOCK + g, 0, moment);
@@ -1729,6 +1846,8 @@ package desync_tb_pkg;
 
     // LINE OUTPUTS
 
+    logic [MAX_GROUPS-1:0] reset_busy_lanes = '0;   // lanes seen sending as rst_n fell
+    bit lane_beyond_seen = 1'b0;
     logic [32*MAX_GROUPS-1:0] previous_lane_data;
     logic [3*MAX_GROUPS-1:0] previous_lane_chan;
     logic [MAX_GROUPS-1:0] previous_lane_valid;
@@ -1741,6 +1860,21 @@ package desync_tb_pkg;
       bit changed;
       bit reset_window;
       bit clk_d4_edge;
+      bit lane_high;
+      logic [MAX_GROUPS-1:0] lane_raw;
+
+      // Lanes above the PARAM count are undriven on a smaller top, and must
+      // never send on a top that has them.
+      lane_high = 1'b0;
+      lane_raw = lane_valid;
+      for (int g = 0; g < MAX_GROUPS; g++) begin
+        if (lane_valid[g] === 1'b1 || (g < groups && lane_valid[g] !== 1'b0)) lane_high = 1'b1;
+        if (lane_valid[g] === 1'b1 && moment >= reset_start && moment < reset_start + 13) reset_busy_lanes[g] = 1'b1;
+        if (g >= groups && lane_valid[g] === 1'b1 && !lane_beyond_seen) begin
+          lane_beyond_seen = 1'b1;
+          fail($sformatf("lane %0d sends, though PARAM gives %0d groups", g, groups));
+        end
+      end
       for (int g = groups; g < MAX_GROUPS; g++) begin
         lane_valid[g] = 1'b0;
         lane_data[32 * g +: 32] = '0;
@@ -1756,8 +1890,8 @@ package desync_tb_pkg;
       previous_freq_valid = freq_valid;
       reset_window = moment >= reset_start && moment < reset_start + reset_length + 8;
       if (reset_window) begin
-        if (moment >= reset_start + 13 && (lane_valid !== '0 || freq_valid !== 1'b0))
-          fail($sformatf("lane_valid %b freq_valid %b at %0d clk cycles into the line reset", lane_valid, freq_valid, moment - reset_start));
+        if (moment >= reset_start + 13 && (lane_high || freq_valid !== 1'b0))
+          fail($sformatf("lane_valid %b freq_valid %b at %0d clk cycles into the line reset", lane_raw, freq_valid, moment - reset_start));
         return;
       end
       if (moment < line_a + 8) return;
@@ -1845,31 +1979,53 @@ package desync_tb_pkg;
         end
         R_ODU2_LOCK: begin
           if (data[15:10] != 0 || data[31:26] != 0) fail($sformatf("ODU2_LOCK reserved bits %08h", data));
+          joint_begin();
           for (int g = 0; g < groups; g++) begin
             check_field($sformatf("ODU2_LOCK frame lock %0d", g), F_FRAME_LOCK + g, int'(data[g]), 1, now);
             check_field($sformatf("ODU2_LOCK multiframe lock %0d", g), F_MF_LOCK + g, int'(data[16 + g]), 1, now);
+            joint_add(F_FRAME_LOCK + g, int'(data[g]), 1);
+            joint_add(F_MF_LOCK + g, int'(data[16 + g]), 1);
           end
+          check_joint("ODU2_LOCK", data, now);
         end
         R_ODU4_ERR: begin
           if (data[31:19] != 0) fail($sformatf("ODU4_ERR[%0d] reserved bits %08h", index, data));
           check_field($sformatf("ODU4_ERR[%0d] CRC errors", index), F_ODU4_CRC + index, int'(data[7:0]), 255, now);
           check_field($sformatf("ODU4_ERR[%0d] range errors", index), F_ODU4_RANGE + index, int'(data[15:8]), 255, now);
           check_field($sformatf("ODU4_ERR[%0d] ODU2 residue", index), F_R2 + index, int'(data[18:16]), 7, now);
+          joint_begin();
+          joint_add(F_ODU4_CRC + index, int'(data[7:0]), 255);
+          joint_add(F_ODU4_RANGE + index, int'(data[15:8]), 255);
+          joint_add(F_R2 + index, int'(data[18:16]), 7);
+          check_joint($sformatf("ODU4_ERR[%0d]", index), data, now);
         end
         R_ODU2_ERR: begin
           if (data[31:24] != 0) fail($sformatf("ODU2_ERR[%0d] reserved bits %08h", index, data));
           check_field($sformatf("ODU2_ERR[%0d] losses of frame", index), F_LOF + index, int'(data[7:0]), 255, now);
           check_field($sformatf("ODU2_ERR[%0d] CRC errors", index), F_ODU2_CRC + index, int'(data[15:8]), 255, now);
           check_field($sformatf("ODU2_ERR[%0d] range errors", index), F_ODU2_RANGE + index, int'(data[23:16]), 255, now);
+          joint_begin();
+          joint_add(F_LOF + index, int'(data[7:0]), 255);
+          joint_add(F_ODU2_CRC + index, int'(data[15:8]), 255);
+          joint_add(F_ODU2_RANGE + index, int'(data[23:16]), 255);
+          check_joint($sformatf("ODU2_ERR[%0d]", index), data, now);
         end
         R_LANE_ERR: begin
           check_field($sformatf("LANE_ERR[%0d] overflows", index), F_OVERFLOW + index, int'(data[15:0]), 65535, now);
           check_field($sformatf("LANE_ERR[%0d] underflows", index), F_UNDERFLOW + index, int'(data[31:16]), 65535, now);
+          joint_begin();
+          joint_add(F_OVERFLOW + index, int'(data[15:0]), 65535);
+          joint_add(F_UNDERFLOW + index, int'(data[31:16]), 65535);
+          check_joint($sformatf("LANE_ERR[%0d]", index), data, now);
         end
         R_COUNT: begin
           if (data[30:14] != 0) fail($sformatf("COUNT[%0d] reserved bits %08h", index, data));
           check_field($sformatf("COUNT[%0d] Cm", index), F_COUNT_CM + index, int'(data[13:0]), 16383, now);
           check_field($sformatf("COUNT[%0d] seen", index), F_COUNT_SEEN + index, int'(data[31]), 1, now);
+          joint_begin();
+          joint_add(F_COUNT_CM + index, int'(data[13:0]), 16383);
+          joint_add(F_COUNT_SEEN + index, int'(data[31]), 1);
+          check_joint($sformatf("COUNT[%0d]", index), data, now);
         end
         default: ;
       endcase
@@ -1907,6 +2063,8 @@ package desync_tb_pkg;
       note($sformatf("CHECK totals: %0d lane words on %0d channels, %0d frequency words on %0d channels (%0d from the initial state, %0d with two residue candidates), %0d register accesses",
                      lane_total, channels_with_data, frequency_total, channels_with_words, frequency_initial, frequency_ambiguous, register_accesses));
       note($sformatf("CHECK rotation: %0d frequency words against their engine's slot phase", rotation_words));
+      note($sformatf("CHECK snapshot: %0d status reads judged as one snapshot, %0d with a field changing, largest skew %0d clk cycles (limit %0d)",
+                     joint_reads, joint_near, joint_largest, snapshot_skew));
     endfunction
 
     function void final_sweep(longint clk_edges);
@@ -2076,6 +2234,11 @@ package desync_tb_pkg;
 
 endpackage
 
+// The design file of a derivative names its top here.
+`ifndef DESYNC_TOP
+`define DESYNC_TOP desync
+`endif
+
 module desync_tb;
   import desync_tb_pkg::*;
 
@@ -2108,7 +2271,7 @@ module desync_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  desync dut (
+  `DESYNC_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .odu4_data(odu4_data),
@@ -2784,6 +2947,10 @@ module desync_tb;
     int length;
     int restarted;
     int earlier_failures;
+    int rank;
+    int lock_reads;
+    int earlier_skew;
+    longint last_lock;
     loop_settings_t settings;
     plan_groups(7, 1'b1);
     settings.kp = 2;
@@ -2794,13 +2961,22 @@ module desync_tb;
     reg_write(12'h024, 32'h0012_0F12);
     bench.jc_error[1 * 8 + 1] = 1;
     bench.jc_error[2 * 8 + 2] = 2;
-    wait_frame(7);
+
+    // every channel flows from frame 12, so every lane sends
+    wait_frame(13);
+    wait_us(2.0);
     check_registers("before the line reset");
 
-    // rst_n alone, words from A+31: the frame at A+31 must be ignored
+    // rst_n alone in full traffic, words from A+31: the frame at A+31 must
+    // be ignored, and every lane that sends as rst_n falls must stop within
+    // 13 clk cycles
     earlier_failures = bench.failures;
     start = clk_edges + 50;
+    bench.reset_busy_lanes = '0;
     line_reset(start, 32, 31);
+    for (int g = 0; g < bench.groups; g++)
+      if (!bench.reset_busy_lanes[g]) bench.fail($sformatf("lane %0d sent nothing as rst_n fell in traffic, so its reset bound went unjudged", g));
+    bench.note($sformatf("CHECK reset bound: lanes %b sending as rst_n fell, all low from 13 clk cycles on", bench.reset_busy_lanes));
     reg_read(12'h010, data);
     reg_read(12'h020, data);
     reg_read(12'h024, data);
@@ -2830,7 +3006,21 @@ module desync_tb;
     // since the bytes before the reset are gone.
     bench.fas_head_from = clk_edges;
     bench.prefix_fas_tail = 1'b1;
-    for (int g = 0; g < bench.groups; g++) if (bench.plan_prefix[g] < 3) bench.plan_prefix[g] += 3;
+    bench.lock_exact = 1'b1;
+
+    // After this reset the streams gain frame lock, and later multiframe
+    // lock, one after another and alternating between the pairs. The
+    // prefixes space them LOCK_STAGGER bytes apart, more than twice the
+    // skew that one snapshot allows and less than the time between two
+    // snapshots, so a pair read from an older or newer snapshot than the
+    // rest shows in ODU2_LOCK.
+    rank = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int g = parity; g < bench.groups; g += 2) begin
+        bench.plan_prefix[g] = 3 + LOCK_STAGGER * rank;
+        rank++;
+      end
+    end
 
     delay = bench.random_range(30, 60);
     length = bench.random_range(33, 120);
@@ -2840,12 +3030,25 @@ module desync_tb;
     bench.fas_head_from = NEVER;
     bench.note($sformatf("CHECK line reset %0d clk cycles after group %0d's JC3, %0d cycles long", delay, jc_group, length));
 
-    // frame lock with the second signal after the reset
-    wait_frame(1);
-    wait_us(2.5);
-    reg_read(12'h038, data);
-    wait_frame(4);
-    wait_us(3.0);
+    // ODU2_LOCK back to back from the release until every stream has held
+    // multiframe lock for 2 us, so no frame lock shows before the second
+    // frame alignment signal and every read is judged as one snapshot
+    lock_reads = 0;
+    earlier_skew = bench.joint_largest;
+    bench.joint_largest = 0;
+    last_lock = NEVER;
+    while (last_lock == NEVER || clk_edges < last_lock + 2 * bench.cycles_per_us) begin
+      reg_read(12'h038, data);
+      lock_reads++;
+      if (last_lock == NEVER && bench.slowest_frame(0, bench.groups - 1) >= 4) begin
+        last_lock = 0;
+        for (int g = 0; g < bench.groups; g++) if (bench.frame_edge(g, 4) > last_lock) last_lock = bench.frame_edge(g, 4);
+      end
+    end
+    bench.lock_exact = 1'b0;
+    bench.note($sformatf("CHECK ODU2_LOCK as one snapshot: %0d reads while the streams locked %0d bytes apart, largest skew %0d clk cycles (limit %0d)",
+                         lock_reads, LOCK_STAGGER, bench.joint_largest, bench.snapshot_skew));
+    if (earlier_skew > bench.joint_largest) bench.joint_largest = earlier_skew;
     check_registers("after the reset in traffic");
     bench.final_sweep(clk_edges);
     restarted = 0;
@@ -3607,7 +3810,7 @@ module desync_tb;
     bench.line_reset_end(33);
     bench.preset_fall_pedge = 2;
     bench.preset_rise_pedge = 5;
-    limit_us = bench.test_name == "workload" || bench.test_name == "loop_trace" || bench.test_name == "offsets" || bench.test_name == "reset_line" ? 320.0 : 260.0;
+    limit_us = bench.test_name == "workload" || bench.test_name == "loop_trace" || bench.test_name == "offsets" ? 320.0 : bench.test_name == "reset_line" ? 420.0 : 260.0;
     fork
       begin
         #(limit_us * 1000.0);
