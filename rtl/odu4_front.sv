@@ -1,28 +1,38 @@
-// ODU4 stage: extracts the ODU2 of the OPU4 payload and packs each into 64-bit words.
-module odu4_stage
+// Common front of the ODU4 stage: frame position, multiframe lock, justification control and the ODU4 residue.
+module odu4_front
   import desync_pkg::*;
 #(
   parameter int unsigned GROUPS = 10
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
+  input  logic                 clk,
+  input  logic                 rst,
 
   // ODU4 input
-  input  logic [79:0]           odu4_data,
-  input  logic                  odu4_valid,
-  input  logic                  odu4_sof,
+  input  logic [79:0]          odu4_data,
+  input  logic                 odu4_valid,
+  input  logic                 odu4_sof,
 
-  // ODU2 words and residues
-  output logic [64*GROUPS-1:0]  odu2_word,
-  output logic [GROUPS-1:0]     odu2_toggle,
-  output logic [3*GROUPS-1:0]   r2,
-  output logic [11:0]           r4,
+  // OPU4 bytes and position
+  output logic [8*GROUPS-1:0]  odu2_byte,      // byte lane (g+2) mod 10 for group g
+  output logic                 present_low,    // byte lanes 2 to 9, groups 0 to 7
+  output logic                 present_high,   // byte lanes 0 and 1, groups 8 and 9
+  output logic [2:0]           index_low,
+  output logic [2:0]           index_high,
+  output logic                 extract,
+  output logic                 multiframe_start,
 
-  // status
-  output logic                  odu4_lock,
-  output logic [15:0]           odu4_lom_count,
-  output logic [8*GROUPS-1:0]   odu4_crc_count,
-  output logic [8*GROUPS-1:0]   odu4_range_count
+  // justification control
+  output logic [GROUPS-1:0]    jc_select,
+  output logic                 jc_cm_good,
+  output logic                 jc_cm_in_range,
+  output logic [9:0]           jc_gap,
+  output logic                 jc_cnd_good,
+  output logic [2:0]           jc_r2,
+
+  // residue and status
+  output logic [11:0]          r4,
+  output logic                 odu4_lock,
+  output logic [15:0]          odu4_lom_count
 );
 
   localparam logic [8:0] LAST_COLUMN = 9'(ODU4_ROW_WORDS - 1);
@@ -112,14 +122,11 @@ module odu4_stage
   logic        lock;
   logic [6:0]  omfi_expected;
   logic [15:0] word_head;       // byte lanes 0 and 1
-  logic        present_low;     // byte lanes 2 to 9, groups 0 to 7
-  logic        present_high;    // byte lanes 0 and 1, groups 8 and 9
   logic        overhead;
   logic [1:0]  overhead_row;
   logic        start;
   logic        start_timed;
   logic        bad;
-  logic        multiframe_start;
 
   always_ff @(posedge clk) begin
     word_head <= in_data[79:64];
@@ -155,7 +162,6 @@ module odu4_stage
   logic [7:0] omfi;
   logic       frame_good;
   logic       lock_next;
-  logic       extract;
 
   assign omfi_word = overhead && overhead_row == 2'd3;
   assign omfi = word_head[7:0];
@@ -211,11 +217,7 @@ module odu4_stage
   logic [7:0]  jc_high [3];
   logic [7:0]  cm_crc;
   logic [7:0]  cnd_crc;
-  logic        cm_crc_good;
-  logic        cnd_crc_good;
   logic [13:0] jc_cm;
-  logic [9:0]  jc_gap;
-  logic        jc_cm_in_range;
   logic        jc_apply;
   logic [3:0]  jc_group;
 
@@ -237,8 +239,8 @@ module odu4_stage
   );
 
   always_ff @(posedge clk) begin
-    cm_crc_good <= cm_crc == jc_high[2];
-    cnd_crc_good <= cnd_crc == jc_low[2];
+    jc_cm_good <= cm_crc == jc_high[2];
+    jc_cnd_good <= cnd_crc == jc_low[2];
     jc_cm <= {jc_high[0][5:0], jc_high[1]};
     jc_gap <= 10'(ENTITIES - jc_cm);
     jc_cm_in_range <= jc_cm >= 14'(ODU4_CM_MIN) && jc_cm <= 14'(ODU4_CM_MAX);
@@ -296,8 +298,6 @@ module odu4_stage
   // ENTITY POSITION
   logic [2:0] position_low;
   logic [2:0] position_high;
-  logic [2:0] index_low;
-  logic [2:0] index_high;
 
   assign index_low = multiframe_start ? 3'd0 : position_low;
   assign index_high = position_high;
@@ -321,130 +321,32 @@ module odu4_stage
     end
   end
 
-  // TRIBUTARY SLICES
-  // Each tributary keeps its gap 15200 - Cm (400 to 700) in place of Cm.
-  // Entity j is data when the accumulator (j - 1) * Cm mod 15200 is at least
-  // the gap, which is the wrap of a + Cm past 15200.
+  // BYTES AND SELECTS
+  // Lanes 0 and 1 come from the head register, the others have their own.
+  assign jc_r2 = jc_low[0][2:0];
+
+  if (GROUPS < 8) begin : g_absent
+    logic [63-8*GROUPS:0] unused_lanes;
+
+    assign unused_lanes = in_data[63-8*GROUPS:0];
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int unsigned LANE = (g + 2) % 10;
 
-    logic [7:0]  data_byte;
-    logic        present;
-    logic [2:0]  index;
-    logic        entity_end;
-    logic        take;
-    logic        selected;
-    logic [9:0]  gap_last;
-    logic        gap_last_valid;
-    logic [9:0]  gap;
-    logic        gap_valid;
-    logic [13:0] accumulator;
-    logic        next_data;
-    logic [13:0] next_accumulator;
-    logic        data_current;
-    logic [55:0] assembly;
-    logic [7:0]  crc_count;
-    logic [7:0]  range_count;
-
     if (LANE < 2) begin : g_head
-      assign data_byte = word_head[15 - 8*LANE -: 8];
+      assign odu2_byte[8*g +: 8] = word_head[15 - 8*LANE -: 8];
     end else begin : g_lane
+      logic [7:0] data_byte;
+
       always_ff @(posedge clk) begin
         data_byte <= in_data[79 - 8*LANE -: 8];
       end
+
+      assign odu2_byte[8*g +: 8] = data_byte;
     end
 
-    assign present = g < 8 ? present_low : present_high;
-    assign index = g < 8 ? index_low : index_high;
-    assign entity_end = present && index == 3'd7;
-    assign take = present && extract && gap_valid && data_current && !multiframe_start;
-    assign selected = jc_apply && jc_group == 4'(g);
-
-    // Justification control of this tributary
-    always_ff @(posedge clk) begin
-      if (rst_q) begin
-        gap_last <= 10'd0;
-        gap_last_valid <= 1'b0;
-        crc_count <= 8'd0;
-        range_count <= 8'd0;
-        r2[3*g +: 3] <= 3'd0;
-      end else begin
-        if (!lock) begin
-          gap_last_valid <= 1'b0;
-        end else if (selected && cm_crc_good && jc_cm_in_range) begin
-          gap_last <= jc_gap;
-          gap_last_valid <= 1'b1;
-        end
-        if (selected && !cm_crc_good && crc_count != 8'hFF) begin
-          crc_count <= crc_count + 8'd1;
-        end
-        if (selected && cm_crc_good && !jc_cm_in_range && range_count != 8'hFF) begin
-          range_count <= range_count + 8'd1;
-        end
-        if (selected && cnd_crc_good) begin
-          r2[3*g +: 3] <= jc_low[0][2:0];
-        end
-      end
-    end
-
-    // Sigma-delta
-    assign next_data = accumulator >= {4'd0, gap};
-
-    always_comb begin
-      if (next_data) begin
-        next_accumulator = accumulator - {4'd0, gap};
-      end else begin
-        next_accumulator = ENTITIES - {4'd0, gap - accumulator[9:0]};
-      end
-    end
-
-    // Entity 1 is always stuff and leaves Cm in the accumulator.
-    always_ff @(posedge clk) begin
-      if (rst_q) begin
-        gap_valid <= 1'b0;
-        data_current <= 1'b0;
-      end else begin
-        if (!lock) begin
-          gap_valid <= 1'b0;
-        end else if (multiframe_start) begin
-          gap_valid <= gap_last_valid;
-        end
-        if (multiframe_start) begin
-          data_current <= 1'b0;
-        end else if (entity_end) begin
-          data_current <= next_data;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (multiframe_start) begin
-        gap <= gap_last;
-        accumulator <= ENTITIES - {4'd0, gap_last};
-      end else if (entity_end) begin
-        accumulator <= next_accumulator;
-      end
-    end
-
-    // Packing
-    always_ff @(posedge clk) begin
-      if (take) begin
-        assembly <= {assembly[47:0], data_byte};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst_q) begin
-        odu2_word[64*g +: 64] <= 64'd0;
-        odu2_toggle[g] <= 1'b0;
-      end else if (take && index == 3'd7) begin
-        odu2_word[64*g +: 64] <= {assembly, data_byte};
-        odu2_toggle[g] <= ~odu2_toggle[g];
-      end
-    end
-
-    assign odu4_crc_count[8*g +: 8] = crc_count;
-    assign odu4_range_count[8*g +: 8] = range_count;
+    assign jc_select[g] = jc_apply && jc_group == 4'(g);
   end
 
 endmodule
