@@ -51,7 +51,8 @@
     ],
     "inc": [],
     "defines": [
-      "DESYNC_TOP=desync_odu4"
+      "DESYNC_TOP=desync_odu4",
+      "DESYNC_GROUPS=10"
     ],
     "data": [
       "tests/cases/loop_trace.txt",

@@ -61,7 +61,8 @@
     ],
     "inc": [],
     "defines": [
-      "DESYNC_TOP=desync_odu4"
+      "DESYNC_TOP=desync_odu4",
+      "DESYNC_GROUPS=10"
     ],
     "instance": "dut.g_pair[0].u_odu2_pair",
     "data": [
