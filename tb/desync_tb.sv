@@ -557,8 +557,10 @@ package desync_tb_pkg;
     // history is stamped when its cause entered the block, so the latency to
     // the status registers differs between streams by the few cycles that
     // packing and the crossings add (3 clk cycles between the streams of
-    // one run). A field may therefore match up to snapshot_skew clk cycles
-    // away from the common instant.
+    // one run). A field of ODU2_LOCK may therefore match up to
+    // snapshot_skew clk cycles away from the common instant. The fields of
+    // a per-group word belong to one stream, and those that one event sets
+    // together (Cm and its seen bit) must match at exactly one instant.
     int snapshot_skew = 8;
     int joint_ids [$];
     int joint_values [$];
@@ -632,8 +634,9 @@ package desync_tb_pkg;
       return 1'b0;
     endfunction
 
-    // judges the fields given since joint_begin as one read
-    function void check_joint(string name, logic [31:0] data, longint now);
+    // judges the fields given since joint_begin as one read, whose fields
+    // may match up to limit cycles away from one instant
+    function void check_joint(string name, logic [31:0] data, longint now, int limit);
       longint from;
       int low;
       int high;
@@ -661,7 +664,7 @@ package desync_tb_pkg;
         else low = middle;
       end
       if (high > joint_largest) joint_largest = high;
-      if (high > snapshot_skew)
+      if (high > limit)
         fail($sformatf("%s reads %08h, which no single snapshot gives: its fields match the model only %0d clk cycles apart", name, data, high));
     endfunction
 
@@ -1980,7 +1983,7 @@ package desync_tb_pkg;
             joint_add(F_FRAME_LOCK + g, int'(data[g]), 1);
             joint_add(F_MF_LOCK + g, int'(data[16 + g]), 1);
           end
-          check_joint("ODU2_LOCK", data, now);
+          check_joint("ODU2_LOCK", data, now, snapshot_skew);
         end
         R_ODU4_ERR: begin
           if (data[31:19] != 0) fail($sformatf("ODU4_ERR[%0d] reserved bits %08h", index, data));
@@ -1991,7 +1994,7 @@ package desync_tb_pkg;
           joint_add(F_ODU4_CRC + index, int'(data[7:0]), 255);
           joint_add(F_ODU4_RANGE + index, int'(data[15:8]), 255);
           joint_add(F_R2 + index, int'(data[18:16]), 7);
-          check_joint($sformatf("ODU4_ERR[%0d]", index), data, now);
+          check_joint($sformatf("ODU4_ERR[%0d]", index), data, now, 0);
         end
         R_ODU2_ERR: begin
           if (data[31:24] != 0) fail($sformatf("ODU2_ERR[%0d] reserved bits %08h", index, data));
@@ -2002,7 +2005,7 @@ package desync_tb_pkg;
           joint_add(F_LOF + index, int'(data[7:0]), 255);
           joint_add(F_ODU2_CRC + index, int'(data[15:8]), 255);
           joint_add(F_ODU2_RANGE + index, int'(data[23:16]), 255);
-          check_joint($sformatf("ODU2_ERR[%0d]", index), data, now);
+          check_joint($sformatf("ODU2_ERR[%0d]", index), data, now, 0);
         end
         R_LANE_ERR: begin
           check_field($sformatf("LANE_ERR[%0d] overflows", index), F_OVERFLOW + index, int'(data[15:0]), 65535, now);
@@ -2010,7 +2013,7 @@ package desync_tb_pkg;
           joint_begin();
           joint_add(F_OVERFLOW + index, int'(data[15:0]), 65535);
           joint_add(F_UNDERFLOW + index, int'(data[31:16]), 65535);
-          check_joint($sformatf("LANE_ERR[%0d]", index), data, now);
+          check_joint($sformatf("LANE_ERR[%0d]", index), data, now, 0);
         end
         R_COUNT: begin
           if (data[30:14] != 0) fail($sformatf("COUNT[%0d] reserved bits %08h", index, data));
@@ -2019,7 +2022,7 @@ package desync_tb_pkg;
           joint_begin();
           joint_add(F_COUNT_CM + index, int'(data[13:0]), 16383);
           joint_add(F_COUNT_SEEN + index, int'(data[31]), 1);
-          check_joint($sformatf("COUNT[%0d]", index), data, now);
+          check_joint($sformatf("COUNT[%0d]", index), data, now, 0);
         end
         default: ;
       endcase
@@ -2057,7 +2060,7 @@ package desync_tb_pkg;
       note($sformatf("CHECK totals: %0d lane words on %0d channels, %0d frequency words on %0d channels (%0d from the initial state, %0d with two residue candidates), %0d register accesses",
                      lane_total, channels_with_data, frequency_total, channels_with_words, frequency_initial, frequency_ambiguous, register_accesses));
       note($sformatf("CHECK rotation: %0d frequency words against their engine's slot phase", rotation_words));
-      note($sformatf("CHECK snapshot: %0d status reads judged as one snapshot, %0d with a field changing, largest skew %0d clk cycles (limit %0d)",
+      note($sformatf("CHECK snapshot: %0d status reads judged as one snapshot, %0d with a field changing, largest skew %0d clk cycles (limit %0d across ODU2_LOCK, 0 within a group's word)",
                      joint_reads, joint_near, joint_largest, snapshot_skew));
     endfunction
 
@@ -2947,6 +2950,9 @@ module desync_tb;
     int earlier_failures;
     int rank;
     int lock_reads;
+    int count_reads;
+    int count_group;
+    int next_group;
     int earlier_skew;
     longint last_lock;
     loop_settings_t settings;
@@ -3031,12 +3037,28 @@ module desync_tb;
 
     // ODU2_LOCK back to back from the release until every stream has held
     // multiframe lock for 2 us, so no frame lock shows before the second
-    // frame alignment signal and every read is judged as one snapshot
+    // frame alignment signal and every read is judged as one snapshot. For
+    // 400 clk cycles after a group's JC the COUNT word of its channel is
+    // read in turn instead, because the first count that the line must take
+    // sets Cm and the seen bit together.
     lock_reads = 0;
+    count_reads = 0;
+    next_group = 0;
     earlier_skew = bench.joint_largest;
     bench.joint_largest = 0;
     last_lock = NEVER;
     while (last_lock == NEVER || clk_edges < last_lock + 2 * bench.cycles_per_us) begin
+      count_group = -1;
+      for (int step = 0; step < bench.groups && count_group < 0; step++) begin
+        jc_group = (next_group + step) % bench.groups;
+        if (bench.jc_edges[jc_group].size() > 0 && clk_edges - bench.jc_edges[jc_group][$] < 400) count_group = jc_group;
+      end
+      if (count_group >= 0) begin
+        next_group = (count_group + 1) % bench.groups;
+        reg_read(12'h100 + 12'(4 * bench.source_jc_channel[count_group]), data);
+        count_reads++;
+        continue;
+      end
       reg_read(12'h038, data);
       lock_reads++;
       if (last_lock == NEVER && bench.slowest_frame(0, bench.groups - 1) >= 4) begin
@@ -3045,8 +3067,8 @@ module desync_tb;
       end
     end
     bench.lock_exact = 1'b0;
-    bench.note($sformatf("CHECK ODU2_LOCK as one snapshot: %0d reads while the streams locked %0d bytes apart, largest skew %0d clk cycles (limit %0d)",
-                         lock_reads, LOCK_STAGGER, bench.joint_largest, bench.snapshot_skew));
+    bench.note($sformatf("CHECK ODU2_LOCK and COUNT as one snapshot: %0d and %0d reads while the streams locked %0d bytes apart, largest skew %0d clk cycles (limit %0d across ODU2_LOCK)",
+                         lock_reads, count_reads, LOCK_STAGGER, bench.joint_largest, bench.snapshot_skew));
     if (earlier_skew > bench.joint_largest) bench.joint_largest = earlier_skew;
     check_registers("after the reset in traffic");
     bench.final_sweep(clk_edges);
