@@ -15,10 +15,9 @@
     "rtl/pair_engine.sv",
     "rtl/loop_engine.sv",
     "rtl/lane.sv",
-    "rtl/odu2_pair.sv",
     "rtl/freq_mux.sv",
-    "rtl/desync_odu4.sv",
-    "rtl/desync.sv"
+    "rtl/odu2_pair.sv",
+    "rtl/desync_odu4.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,6 +50,10 @@
       "tb/desync_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "DESYNC_TOP=desync_odu4",
+      "DESYNC_GROUPS=10"
+    ],
     "data": [
       "tests/cases/loop_trace.txt",
       "tests/cases/loop_trace_settings.txt"
@@ -77,7 +80,12 @@
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/desync_odu4_func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_lane_gbps",
     "claimed": null

@@ -57,10 +57,14 @@
       "rtl/loop_engine.sv",
       "rtl/freq_mux.sv",
       "rtl/desync_odu4.sv",
-      "rtl/desync.sv",
       "tb/desync_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "DESYNC_TOP=desync_odu4",
+      "DESYNC_GROUPS=10"
+    ],
+    "instance": "dut.g_pair[0].u_odu2_pair",
     "data": [
       "tests/cases/loop_trace.txt",
       "tests/cases/loop_trace_settings.txt"
@@ -79,8 +83,7 @@
       "+test=offsets",
       "+test=drain",
       "+test=burst"
-    ],
-    "instance": "dut.u_core.g_pair[0].u_odu2_pair"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/loop_model.py",
@@ -88,7 +91,12 @@
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/odu2_pair_func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_lane_gbps",
     "claimed": null
