@@ -307,8 +307,11 @@ module loop_engine #(
           || $past(filter_valid && filter_slot == 3'(s), 4));
 
     // A new count while the slot still holds one would wait in the pair
-    // engine's register and could miss the bound, so it is an error.
-    a_no_overwrite: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+    // engine's register and could miss the bound, so it is an error. The
+    // check is also off from the edge at which rst rises, because a pair
+    // engine enters its reset up to one cycle before this unit does, and
+    // its toggle falling then looks like a new count that the reset clears.
+    a_no_overwrite: assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || rst !== 1'b0)
       !pending[s] || count_toggle[s] == hold_toggle[s]);
   end
 
