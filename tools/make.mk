@@ -15,16 +15,16 @@ define synthesize
 endef
 
 # LAYOUT
-# run_layout,SCRIPT,STAGE runs flow/SCRIPT.tcl with its log in the stage's
-# folder.
-run_layout = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
-	laypnr -threads $(THREADS) -no_splash -log $(BUILD)/$(2)/log.txt -exit flow/$(1).tcl > /dev/null
+# run_layout,SCRIPT,STAGE runs the stage script SCRIPT with its log in the
+# stage's folder.
+run_layout = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
+	laypnr -threads $(THREADS) -no_splash -log $(BUILD)/$(2)/log.txt -exit $(1) > /dev/null
 
 # run_view,CORNER,MODE writes the views of one corner and mode. Mode func,
 # the default, gives the timing view, and with the slow corner the abstract,
 # netlist and constraints; another mode gives its constraints alone.
 # tools/views.tcl holds the router's own timer settings for the views.
-run_view = VIEW_CORNER=$(1) VIEW_MODE=$(or $(2),func) BUILD_DIR=$(BUILD) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
+run_view = VIEW_CORNER=$(1) VIEW_MODE=$(or $(2),func) DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) SDC_FUNC=$(FUNC_SDC) THREADS=$(THREADS) \
 	VIEW_SETTINGS=tools/views.tcl \
 	laypnr -threads $(THREADS) -no_splash -log $(VIEW_DIR)/log_$(1)$(if $(2),_$(2)).txt -exit flow/views.tcl > /dev/null
 
@@ -55,7 +55,7 @@ define check_equivalence
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'pclk']"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach port,$(CLOCK_PORTS),'$(port)'))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \

@@ -38,8 +38,11 @@ set_thread_count 4
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The three clock gates stay, the always-open clk gate included, so that the
-# three trees start with the same cell.
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# three trees start with the same cell. A partition has no gates of its own.
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+}
 
 # SYNTHESIS
 set out $::env(SYNTH_OUT)
@@ -51,7 +54,9 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 4 > $out/paths.txt
 foreach clock {clk clk_d2 clk_d4 pclk} {
-  report_checks -to [get_clocks $clock] > $out/paths_$clock.txt
+  if {[llength [get_clocks -quiet $clock]]} {
+    report_checks -to [get_clocks $clock] > $out/paths_$clock.txt
+  }
 }
 report_check_types > $out/limits.txt
 report_self_check > $out/self_check.txt
