@@ -1,4 +1,8 @@
-DESIGN := desync
+# The flat block desync is described by design.json, and every other
+# design (the partition odu2_pair, the top desync_odu4) by designs/NAME.json.
+# Each has its flow settings in flow/NAME/ and builds in build/NAME/.
+DESIGN ?= desync
+DESIGN_FILE := $(if $(filter desync,$(DESIGN)),design.json,designs/$(DESIGN).json)
 # The RTL's default size unless GROUPS names another
 GROUPS ?=
 THREADS := 4
@@ -19,12 +23,13 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 all: synth
 
 # DESIGN DESCRIPTION
-design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))$(1); print(*value) if isinstance(value, list) else print(value)')
+design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_FILE)"))$(1); print(*value) if isinstance(value, list) else print(value)')
 RTL_FILES := $(call design_field,["files"])
 BENCH_TOP := $(call design_field,["bench"]["top"])
 BENCH_FILES := $(call design_field,["bench"]["files"])
 BENCH_DATA := $(call design_field,["bench"]["data"])
 PERIOD_NS := $(call design_field,["clocks"][0]["period_ns"])
+CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(*[clock["port"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"]])')
 SIM_MODELS := $(wildcard sim/*.sv)
 
 include tools/make.mk
@@ -64,7 +69,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
+	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(LIBS)
 	$(synthesize)
@@ -76,17 +81,20 @@ $(SYNTH_DIR)/%.sdc: constraints/%.sdc FORCE
 synth: $(NETLIST) $(SYNTH_DIR)/$(DESIGN)_func.sdc $(SYNTH_DIR)/$(DESIGN)_shift.sdc
 
 # LAYOUT
-# flow/SCRIPT.tcl opens the database of the stage before it and saves its
-# own as $(BUILD)/STAGE/$(DESIGN).odb. layout_stage,SCRIPT,STAGE,UPSTREAM
-# makes the rules of one stage.
-FLOW_COMMON := flow/config.tcl flow/common.tcl $(FUNC_SDC)
+# A stage script opens the database of the stage before it and saves its
+# own as $(BUILD)/STAGE/$(DESIGN).odb. The design's own script
+# flow/$(DESIGN)/SCRIPT.tcl is taken where there is one, else flow/SCRIPT.tcl.
+# layout_stage,SCRIPT,STAGE,UPSTREAM makes the rules of one stage.
+FLOW_SETTINGS := flow/$(DESIGN)/settings.tcl
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS) $(FUNC_SDC)
+stage_script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/$(1).tcl)
 
 define layout_stage
 $(BUILD)/$(2)/inputs.sha256: FORCE | $(3)
-	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(3),$(LAYOUT_VERSION))
+	$$(call stamp,$(call stage_script,$(1)) $(FLOW_COMMON) $(3),$(LAYOUT_VERSION))
 
 $(BUILD)/$(2)/$(DESIGN).odb: $(BUILD)/$(2)/inputs.sha256
-	$$(call run_layout,$(1),$(2)) || { tail -n 20 $(BUILD)/$(2)/log.txt; exit 1; }
+	$$(call run_layout,$(call stage_script,$(1)),$(2)) || { tail -n 20 $(BUILD)/$(2)/log.txt; exit 1; }
 	test -e $$@
 endef
 
@@ -139,7 +147,7 @@ $(VIEW_DIR)/$(DESIGN).spef: $(call stage_db,final) flow/views.tcl
 	VIEW_MODE=parasitics BUILD_DIR=$(BUILD) THREADS=$(THREADS) openroad -threads $(THREADS) -no_splash \
 	  -log $(VIEW_DIR)/log_parasitics.txt -exit flow/views.tcl > /dev/null || { tail -n 20 $(VIEW_DIR)/log_parasitics.txt; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).spef flow/views.tcl tools/views.tcl $(FUNC_SDC)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).spef flow/views.tcl tools/views.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	$(call run_view,$*) || { tail -n 20 $(VIEW_DIR)/log_$*.txt; exit 1; }
 	$(call view_note,$@,/*,*/)
@@ -183,7 +191,7 @@ picture: doc/layout_routed.png
 # Utilization, keep-outs, pin sides, macro orientation, chains and layers of
 # the placed layout against the flow's settings.
 floorplan-check: place
-	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
+	$(PYTHON) scripts/check_floorplan.py --design $(DESIGN) --build $(BUILD)
 
 # Router markers, wiring faults, unrouted nets and slack of the routed and
 # final layouts, each failure either passing or listed in signoff/pending.
@@ -191,21 +199,23 @@ flow-check: final
 	$(PYTHON) scripts/check_flow_summary.py --design $(DESIGN) --pending signoff/pending \
 	  $(BUILD)/route/summary.tsv $(BUILD)/final/summary.tsv
 
-# Sign-off's power sources against the feed points of the power grid.
+# Sign-off's power sources against the feed points of the power grid, on
+# the layer of the design's supply pins.
+SUPPLY_LAYER = $(lastword $(shell grep '^set supply_pin_layer' $(FLOW_SETTINGS)))
 feed-points: $(call stage_db,pdn)
-	$(PYTHON) scripts/feed_points.py --build $(BUILD) --toml $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/feed_points.py --build $(BUILD) --toml $(SIGNOFF_CONFIG) --layer $(SUPPLY_LAYER)
 
 # BENCH
 BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := $(BENCH_DIR)/runs.txt
 
 $(BENCH_DIR)/inputs.sha256: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_DATA),$(SIM_VERSION))
+	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_DATA),$(SIM_VERSION))
 
 # One line of plusargs for each run of the design description.
 $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	rm -f $@
-	$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(BENCH_RUNS)
+	$(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"], sep="\n")' > $(BENCH_RUNS)
 	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
 	run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
@@ -255,7 +265,7 @@ EQUIV_DIR := $(BUILD)/equiv
 EQUIV_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 
 $(EQUIV_DIR)/inputs.sha256: FORCE | $(EQUIV_NETLIST)
-	$(call stamp,design.json $(RTL_FILES) $(EQUIV_NETLIST),$(EQUIV_VERSION))
+	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(EQUIV_NETLIST),$(EQUIV_VERSION))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 | $(LIBS)
 	rm -f $@
@@ -363,7 +373,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) place
 	$(MAKE) floorplan-check
-	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --self-test
+	$(PYTHON) scripts/check_floorplan.py --design $(DESIGN) --build $(BUILD) --self-test
 	$(MAKE) feed-points
 	$(MAKE) signoff-early
 	$(MAKE) flow-check

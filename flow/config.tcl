@@ -1,8 +1,10 @@
 # DESIGN
-set design desync
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/desync"}]
-set netlist_in [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/desync.v"}]
-set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/desync_func.sdc"}]
+# The design's own settings are in flow/DESIGN/settings.tcl, sourced at the
+# end, and a stage script there takes the place of the common one.
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "desync"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set netlist_in [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.v"}]
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/${design}_func.sdc"}]
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # KIT
@@ -38,15 +40,7 @@ set typical_only_derate 0.10
 set clock_wire_layer M5
 
 # FLOORPLAN
-set target_utilization 0.63
 set utilization_tolerance 0.005
-set placed_utilization_max 0.75  ;# room for the tree, hold buffers and repair
-set aspect_ratio 1.5            ;# core width over height
-# The outline was fixed at RTL freeze (commit 98d3abc) from that netlist's
-# cells and macros at the target utilization. Later RTL changes are placed
-# into the same outline, so its starting utilization is reported, not set.
-set frozen_cell_area 12996.2    ;# um2
-set frozen_macro_area 3089.9    ;# um2, eleven register files
 set core_margin 2.16            ;# die to core, a multiple of the row and M4 track pitches
 set core_step_y 2.16            ;# keeps the core top on a row and an M4 track
 set macro_channel 20.0          ;# least gap between facing pin edges
@@ -56,41 +50,17 @@ set tap_distance 25             ;# each well sees a tap this often, inside the 3
 set tap_rule 30.0
 set min_tapped_row 14.0         ;# shorter row pieces beside a macro get no tap
 
-# Macro kinds in west to east order of the data flow. A macro joins the
-# first kind whose instance pattern it matches, and the first number in its
-# name orders it within the kind.
-set macro_kinds {
-  odu2_buffer    {*pair_engine*}
-  loop_context   {*loop_engine*}
-  odu0_buffer    {*lane*}
-}
-set centre_kind loop_context    ;# each row is centred on this kind
-
-set clock_gen_pattern {u_clock_gen.*}
-set clock_gen_box {16.2 10.8}   ;# width and height from the south-west core corner
-
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set pin_corner_span 12.0        ;# clk and rst_n stay within this of the south-west corner
-set pin_sides {
-  west_corner {clk rst_n}
-  west        {odu4_*}
-  east        {lane_* freq_*}
-  north       {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr}
-  south       {test_mode scan_en scan_in* scan_out*}
-}
 
 # POWER GRID
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_macro_m5 {width 0.12 spacing 0.96 pitch 2.16 offset 0.3}
-set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}  ;# under the M9 straps
 set strap_m8 {width 1.6 spacing 1.1 pitch 5.4 offset 1.4}
-set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 1.0}
 set cut_pitch_m6_m7 0.078
-set cut_pitch_m8_m9 0.114
 set feed_pitch 21.6             ;# where the chip grid lands on each top strap
 set top_rc {M8 8.4e-3 M9 8.9e-3}
 set supply_voltage 0.63         ;# SS
@@ -98,7 +68,6 @@ set macro_extra_power 2.5e-3    ;# W per macro, on top of its Liberty figure
 set ir_input_activity 0.2
 
 # SCAN
-set scan_chain_count 16
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
@@ -113,8 +82,6 @@ set scan_map {
   DFFLQx4  SDFLx4
 }
 set scan_inverter INVx1         ;# restores Q where a swapped flop has only QN
-set scan_unscanned_clocks {clk}     ;# divider registers on the ungated root belong to the clock network
-set scan_apart_clocks {pclk}        ;# asynchronous to the line clocks
 set scan_enable_buffer BUFx4f
 set scan_enable_fanout 32
 set scan_enable_top_buffer BUFx12f  ;# levels above the leaf buffers, and the port
@@ -130,7 +97,6 @@ set port_buffer BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
 set corners {SS FF}             ;# setup at the first, hold at both
-set tree_clocks {clk clk_d2 clk_d4 pclk}
 set macro_clock_pins {wclk rclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set cts_root_buffer BUFx16f_ASAP7_75t_L
@@ -149,3 +115,5 @@ set macro_pin_keepout 0.048     ;# M5 kept this far beyond the register file pin
 
 # FINISH
 set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}  ;# one set per threshold implant
+
+source [file join [file dirname [info script]] $design settings.tcl]

@@ -9,14 +9,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose
-# M9 straps are the block's supply pins. M6 and M8 both run east-west, so
-# M7 straps under the M9 straps join them. A via stack from M6 straight to
-# M9 would leave M7 pads as wide as M9, and the kit allows M7 0.64 um at most.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# Rails on M1 and M2 and straps on M5 and M6, then the upper straps up to
+# the layer of the block's supply pins. M6 and M8 both run east-west, so
+# M7 straps join them. A via stack from M6 straight to a higher strap would
+# leave M7 pads as wide as that strap, and the kit allows M7 0.64 um at most.
+set upper_layers {M5 M6 M7 M8 M9}
+set grid_layers [lrange $upper_layers 0 [lsearch $upper_layers $supply_pin_layer]]
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+foreach layer $grid_layers {
+  set strap [set strap_[string tolower $layer]]
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
     -offset [dict get $strap offset]
@@ -29,7 +32,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # so its cut pitch is set by hand.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+if {"M9" in $grid_layers} {
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+}
 
 # MACRO GRID
 # The macros' supply pins are M4 bars across their width. At the core strap
@@ -50,8 +55,9 @@ foreach net {VDD VSS} {
 }
 
 # FEED POINTS
-# One source on every M9 strap of a net at each feed pitch, for the drop
-# analysis after placement.
+# One source on every supply pin strap of a net at each feed pitch along
+# the strap, for the drop analysis after placement. Each line gives the
+# point, the strap width and the voltage.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach net_name {VDD VSS} {
@@ -59,15 +65,23 @@ foreach net_name {VDD VSS} {
   set voltage [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $supply_pin_layer} {
         continue
       }
-      set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
-      set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+      set x_min [expr {double([$box xMin]) / $dbu}]
+      set x_max [expr {double([$box xMax]) / $dbu}]
       set y_min [expr {double([$box yMin]) / $dbu}]
       set y_max [expr {double([$box yMax]) / $dbu}]
-      for {set y [expr {$y_min + 0.5 * $feed_pitch}]} {$y < $y_max} {set y [expr {$y + $feed_pitch}]} {
-        puts $out [format "%.3f,%.3f,%.3f,%.3f" $x $y $width $voltage]
+      if {$y_max - $y_min > $x_max - $x_min} {
+        set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
+        for {set y [expr {$y_min + 0.5 * $feed_pitch}]} {$y < $y_max} {set y [expr {$y + $feed_pitch}]} {
+          puts $out [format "%.3f,%.3f,%.3f,%.3f" $x $y [expr {$x_max - $x_min}] $voltage]
+        }
+      } else {
+        set y [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]
+        for {set x [expr {$x_min + 0.5 * $feed_pitch}]} {$x < $x_max} {set x [expr {$x + $feed_pitch}]} {
+          puts $out [format "%.3f,%.3f,%.3f,%.3f" $x $y [expr {$y_max - $y_min}] $voltage]
+        }
       }
     }
   }

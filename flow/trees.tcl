@@ -33,11 +33,12 @@ proc pin_arrival {pin scene} {
   return {}
 }
 
-# Registers on the ungated clk root (the divider and the reset synchronizer)
-# belong to the clock network and are reported apart from their domain.
+# Registers on an ungated clock port of the clock network (in desync the
+# divider and the reset synchronizer on clk) are reported apart from their
+# domain.
 proc tree_group {pin clock} {
   set iterm [sta::sta_to_db_pin $pin]
-  if {[clock_root $iterm] eq "port:clk"} {
+  if {[string range [clock_root $iterm] 5 end] in $::clock_network_ports} {
     return clk_root
   }
   return $clock

@@ -208,9 +208,10 @@ write_sdc -map_hpins "$view_dir/${design}_func.sdc"
 
 # ABSTRACT
 # The abstract blocks every layer that the block uses over the whole die,
-# which would also hide the M9 supply pins and close M8 to the top level.
-# Its obstructions are cut back to the signal layers M1 to M7, and the M8
-# straps of the grid are added as they are drawn.
+# which would also hide the supply pins and close the layers above M7 to
+# the top level. Its obstructions are cut back to the signal layers M1 to
+# M7, and the straps of the grid between them and the supply pins (M8 under
+# M9 pins) are added as they are drawn.
 set abstract "$view_dir/$design.lef"
 write_abstract_lef -bloat_occupied_layers $abstract
 set file [open $abstract]
@@ -219,22 +220,25 @@ close $file
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set strap_rects {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
-        continue
+set strap_rects [dict create]
+foreach layer $abstract_strap_layers {
+  set rects {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        lappend rects [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          expr {double($value) / $units}
+        }]
       }
-      lappend strap_rects [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-        expr {double($value) / $units}
-      }]
     }
   }
-}
-set strap_rects [lsort -real -index 1 [lsort -real -index 0 [lsort -unique $strap_rects]]]
-if {![llength $strap_rects]} {
-  error "views: no M8 straps found on VDD or VSS"
+  if {![llength $rects]} {
+    error "views: no $layer straps found on VDD or VSS"
+  }
+  dict set strap_rects $layer [lsort -real -index 1 [lsort -real -index 0 [lsort -unique $rects]]]
 }
 
 set obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
@@ -255,9 +259,11 @@ foreach line [split [string trimright $lef_text \n] \n] {
       set layer [string trimright [lindex $line 1] ";"]
     }
     END {
-      lappend lines "    LAYER M8 ;"
-      foreach rect $strap_rects {
-        lappend lines [format "     RECT  %g %g %g %g ;" {*}$rect]
+      dict for {strap_layer rects} $strap_rects {
+        lappend lines "    LAYER $strap_layer ;"
+        foreach rect $rects {
+          lappend lines [format "     RECT  %g %g %g %g ;" {*}$rect]
+        }
       }
       lappend lines $line
       set in_obstruction 0

@@ -731,13 +731,17 @@ def run_checks(args, placed_path, config_path):
 
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check of the placed layout")
-    parser.add_argument("--build", default="build/desync")
+    parser.add_argument("--design", default="desync")
+    parser.add_argument("--build")
     parser.add_argument("--config", default="flow/config.tcl")
-    parser.add_argument("--limits", default="signoff/desync.limits.toml")
+    parser.add_argument("--limits")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
-    args.floorplan = os.path.join(args.build, "floorplan", "desync.def")
-    args.placed = os.path.join(args.build, "place", "desync.def")
+    os.environ["DESIGN"] = args.design
+    args.build = args.build or os.path.join("build", args.design)
+    args.limits = args.limits or os.path.join("signoff", f"{args.design}.limits.toml")
+    args.floorplan = os.path.join(args.build, "floorplan", f"{args.design}.def")
+    args.placed = os.path.join(args.build, "place", f"{args.design}.def")
     args.chains = os.path.join(args.build, "scan_chains.txt")
     for path in (args.floorplan, args.placed, args.chains, args.config, args.limits):
         if not os.path.exists(path):

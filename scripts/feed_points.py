@@ -8,24 +8,25 @@ import tomllib
 from collections import defaultdict
 
 NETS = ("VDD", "VSS")
-LAYER = "M9"
 
 
-def read_feeds(build, net):
+def read_feeds(build, net, layer):
     with open(os.path.join(build, "pdn", f"feed_{net}.csv")) as handle:
-        return [[LAYER, float(row[0]), float(row[1])] for row in csv.reader(handle) if row]
+        return [[layer, float(row[0]), float(row[1])] for row in csv.reader(handle) if row]
 
 
-# One line a strap, west to east
+# One line a strap, west to east for vertical straps and south to north for
+# horizontal ones. The kit's odd layers run north-south.
 def power_table(feeds):
     lines = ["[power]"]
     for net in NETS:
+        vertical = all(int(layer[1:]) % 2 for layer, _, _ in feeds[net])
         straps = defaultdict(list)
         for layer, x, y in feeds[net]:
-            straps[x].append(f'["{layer}", {x:.3f}, {y:.3f}]')
+            straps[x if vertical else y].append(f'["{layer}", {x:.3f}, {y:.3f}]')
         lines.append(f"sources.{net} = [")
-        for x in sorted(straps):
-            lines.append("  " + ", ".join(straps[x]) + ",")
+        for key in sorted(straps):
+            lines.append("  " + ", ".join(straps[key]) + ",")
         lines.append("]")
     return lines
 
@@ -46,7 +47,7 @@ def write_table(path, feeds):
         lines[start:end] = table
     else:
         lines += ["", "# FEED POINTS",
-                  "# Where the chip grid lands on each M9 strap, at the feed pitch of the",
+                  "# Where the chip grid lands on each supply pin strap, at the feed pitch of the",
                   "# power grid. Written by scripts/feed_points.py from the grid stage.", *table]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -72,9 +73,10 @@ def main():
     parser = argparse.ArgumentParser(description="Feed points of the power grid as sign-off's power sources")
     parser.add_argument("--build", default="build/desync")
     parser.add_argument("--toml", default="signoff/desync.toml")
+    parser.add_argument("--layer", default="M9", help="layer of the supply pin straps")
     parser.add_argument("--write", action="store_true", help="rewrite the [power] table")
     args = parser.parse_args()
-    feeds = {net: read_feeds(args.build, net) for net in NETS}
+    feeds = {net: read_feeds(args.build, net, args.layer) for net in NETS}
     if args.write:
         write_table(args.toml, feeds)
     return 1 if check_table(args.toml, feeds) else 0
