@@ -23,7 +23,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 all: synth
 
 # DESIGN DESCRIPTION
-design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_FILE)"))$(1); print(*value) if isinstance(value, list) else print(value)')
+# A field that the description lacks reads empty.
+design_field = $(shell $(PYTHON) -c 'import json; Table = type("Table", (dict,), {"__missing__": lambda self, key: Table()}); \
+	value = json.load(open("$(DESIGN_FILE)"), object_hook=Table)$(1); print(*value) if isinstance(value, (list, dict)) else print(value)')
 RTL_FILES := $(call design_field,["files"])
 BENCH_TOP := $(call design_field,["bench"]["top"])
 BENCH_FILES := $(call design_field,["bench"]["files"])

@@ -97,6 +97,38 @@ dict for {inst pins} $macro_pins {
     [expr {$distance / 1000.0}]]
 }
 
+# MATCHED INSERTION
+# Trees built from clock pins of their own come out with different
+# insertion. Each faster tree gets buffers at its pin, one at a time, until
+# its mean insertion lies within the tolerance of the slowest tree's.
+if {[llength $matched_trees]} {
+  read_tree_constraints
+  set inserted 0
+  for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics -placement
+    set means [mean_insertions [lindex $corners 0]]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set short {}
+    dict for {clock mean} $means {
+      if {$target - $mean > $tree_match_tolerance} {
+        lappend short $clock
+      }
+    }
+    puts "insertion round $round: [join [lmap {clock mean} $means {format {%s %.1f ps} $clock $mean}] {, }]"
+    if {![llength $short]} {
+      break
+    }
+    foreach clock $short {
+      set net [[[ord::get_db_block] findBTerm $clock] getNet]
+      insert_buffer -net [$net getName] -buffer_cell $tree_match_buffer \
+        -buffer_name ${clock}_match_$round -net_name ${clock}_match_$round
+      incr inserted
+    }
+  }
+  detailed_placement
+  puts "$inserted buffers added at the clock pins to match the trees"
+}
+
 # REPAIR
 read_tree_constraints
 estimate_parasitics -placement

@@ -64,7 +64,8 @@ dict for {clock members} $flops {
 }
 
 # CHAINS PER CLOCK
-# A clock that is asynchronous to the line gets one chain of its own. The
+# Where the settings give each port's clock, chains follow them. Otherwise a
+# clock that is asynchronous to the line gets one chain of its own, and the
 # line clocks share the other chains by flop count, at least one a clock,
 # largest remainders first.
 set chain_counts [dict create]
@@ -97,15 +98,25 @@ foreach item [lsort -real -decreasing -index 1 $remainders] {
   dict incr chain_counts [lindex $item 0]
   incr assigned
 }
-if {$assigned != $line_chains} {
+if {[llength $scan_chain_clocks]} {
+  set chain_counts [dict create]
+  foreach clock $scan_chain_clocks {
+    dict incr chain_counts $clock
+  }
+  dict for {clock members} $flops {
+    if {![dict exists $chain_counts $clock]} {
+      error "[llength $members] scan flops on $clock, which has no chain"
+    }
+  }
+} elseif {$assigned != $line_chains} {
   error "$assigned line chains for [dict size $flops] clocks, $line_chains ports"
 }
 
 # ORDER BY LOCATION
-# Each chain takes a vertical stripe of its clock's flops, runs north along
-# the stripe's west half and back south along its east half, so both ends
-# lie at the south edge beside the scan ports. Within a half, bands about one
-# flop spacing high are crossed in alternate directions.
+# Each chain takes a vertical stripe of its clock's flops, runs along the
+# stripe's west half away from the edge of the scan ports and back along its
+# east half, so both ends lie beside the ports. Within a half, bands about
+# one flop spacing high are crossed in alternate directions.
 proc serpentine {members north} {
   if {[llength $members] == 0} {
     return {}
@@ -135,7 +146,9 @@ dict for {clock members} $flops {
   for {set chain 0} {$chain < $count} {incr chain} {
     set stripe [lrange $by_x [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set half [expr {[llength $stripe] / 2}]
-    set order [concat [serpentine [lrange $stripe 0 $half-1] 1] [serpentine [lrange $stripe $half end] 0]]
+    set outward [expr {$scan_port_edge eq "south"}]
+    set order [concat [serpentine [lrange $stripe 0 $half-1] $outward] \
+      [serpentine [lrange $stripe $half end] [expr {!$outward}]]]
     set insts [lmap member $order {lindex $member 2}]
 
     # The last flop drives scan_out, so it must not be a first stage.
@@ -154,9 +167,10 @@ dict for {clock members} $flops {
 }
 
 # PORTS
-# Line chains take the low scan ports in west to east order of both, and
-# each asynchronous clock's chain one of the top ports, as the constraints
-# expect.
+# Where the settings give each port's clock, a clock's chains take its ports
+# in west to east order of both. Otherwise line chains take the low scan
+# ports in west to east order of both, and each asynchronous clock's chain
+# one of the top ports, as the constraints expect.
 proc port_x {name} {
   set bterm [$::block findBTerm $name]
   set box [$bterm getBBox]
@@ -179,6 +193,17 @@ foreach chain $chains {
   }
 }
 set chains $ordered
+
+if {[llength $scan_chain_clocks]} {
+  set chains [lsort -real -index 0 $chains]
+  set ports {}
+  foreach chain $chains {
+    set clock [lindex $chain 1]
+    set index [lsearch -exact $scan_chain_clocks $clock]
+    lappend ports [list 0 $index]
+    set scan_chain_clocks [lreplace $scan_chain_clocks $index $index ""]
+  }
+}
 
 proc port_net {name} {
   set bterm [$::block findBTerm $name]

@@ -33,6 +33,26 @@ proc pin_arrival {pin scene} {
   return {}
 }
 
+# Mean clock arrival of each matched tree at its registers, derates off
+proc mean_insertions {scene} {
+  unset_timing_derate
+  set sums [dict create]
+  set counts [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set found [pin_arrival $pin $scene]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found clock time
+    if {$clock in $::matched_trees} {
+      dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + $time}]
+      dict incr counts $clock
+    }
+  }
+  read_tree_constraints
+  return [dict map {clock sum} $sums {expr {$sum / [dict get $counts $clock]}}]
+}
+
 # Registers on an ungated clock port of the clock network (in desync the
 # divider and the reset synchronizer on clk) are reported apart from their
 # domain.

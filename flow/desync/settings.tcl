@@ -44,7 +44,10 @@ set abstract_strap_layers {M8}  ;# drawn into the abstract as obstructions below
 set scan_chain_count 16
 set scan_unscanned_clocks {clk}     ;# divider registers on the ungated root belong to the clock network
 set scan_apart_clocks {pclk}        ;# asynchronous to the line clocks
+set scan_chain_clocks {}            ;# shared out by flop count
+set scan_port_edge south
 
 # CLOCK TREE
 set tree_clocks {clk clk_d2 clk_d4 pclk}
 set clock_network_ports {clk}   ;# registers straight on these ports belong to the clock network
+set matched_trees {}            ;# the trees share one root and are balanced as they are built
