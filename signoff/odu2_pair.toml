@@ -1,0 +1,183 @@
+include = "signoff/odu2_pair.limits.toml"
+design = "designs/odu2_pair.json"
+
+# CLOCK RELATIONS
+# The top drives the three clock pins from its clock gates on one clk root,
+# so clk_d2 and clk_d4 rise with clk and every path among them is timed.
+related_clocks = [["clk", "clk_d2"], ["clk", "clk_d4"], ["clk_d2", "clk_d4"]]
+
+[files]
+synth = "build/odu2_pair/synth/odu2_pair.v"
+def = "build/odu2_pair/final/odu2_pair.def"
+gds = "build/odu2_pair/final/odu2_pair.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/odu2_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/odu2_pair_shift.sdc"]
+
+# PORT BUDGETS
+# Each budget is what the top spends outside the partition, counted from
+# the mean clock arrival at the partition's registers. Registers of the top
+# stand at the pins of the clk ports, the resets and the counts and
+# residues, the clk_d4 inputs come from across the top, the lanes go on to
+# the top's east ports, and the status read is a pclk path through the
+# partition.
+[[timing.port]]
+name = ["opu4_*", "rst_clk", "rst_d2", "rst_d4"]
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["resid_r2", "count_cm", "count_chan", "count_toggle"]
+modes = ["func"]
+output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["upd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["cfg_*", "stat_capture", "stat_bank"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["lane_*"]
+modes = ["func"]
+output_ns = [0.0, 2.2]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["stat_addr"]
+modes = ["func"]
+input_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["stat_data"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = ["clk", "clk_d2", "clk_d4"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# CROSSINGS
+# All run among clk, clk_d2 and clk_d4, which share one root and one phase
+# in the top. Each is a register to register path with at most a 2:1
+# select, timed by the constraints in one clk period (709 ps), so no
+# synchronizer belongs there.
+[[crossing]]
+scheme = "other"
+from = ["g_tributary[*].u_tributary.odu2_word", "g_tributary[*].u_tributary.odu2_toggle"]
+reason = "ODU2 words from clk into the pair engine's capture registers in clk_d2, each held until the next word of its tributary (at least eight clk cycles) and taken on the toggle, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pair_engine.odu0_toggle", "u_pair_engine.odu0_chan", "u_pair_engine.odu0_word"]
+reason = "ODU0 words from clk_d2 into the lanes' input registers in clk_d4, each held two clk_d2 cycles so one clk_d4 edge takes it, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["g_tributary[*].u_tributary.crc_count", "g_tributary[*].u_tributary.range_count", "g_tributary[*].u_tributary.r2", "u_pair_engine.cm_last", "u_pair_engine.cm_seen", "u_pair_engine.crc_count", "u_pair_engine.g_aligner[*].u_aligner.state", "u_pair_engine.lof_count", "u_pair_engine.mframe_lock", "u_pair_engine.range_count"]
+to = ["bank"]
+reason = "status from clk and clk_d2 captured straight into the clk_d4 snapshot banks under the capture strobe, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pair_engine.count_toggle", "u_pair_engine.count_chan", "u_pair_engine.count_cm"]
+to = ["count_toggle", "count_chan", "count_cm"]
+reason = "ODU0 counts from clk_d2 to the top's holding registers in clk_d4 at these pins, held until the next count and taken on the toggle, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["g_tributary[*].u_tributary.r2"]
+to = ["resid_r2"]
+reason = "ODU2 residues from clk to the top's residue registers in clk_d4 at these pins, changed once per OPU4 multiframe and captured every clk_d4 cycle, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
+from = ["bank"]
+to = ["stat_data"]
+reason = "the snapshot bank being read is held through the status handshake, since the next capture writes the other bank; the top's APB register takes the word in pclk after its synchronized acknowledge, and the constraints bound the path by one clk_d4 period"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and the four chains are stitched after global placement"
+
+# FEED POINTS
+# Where the chip grid lands on each supply pin strap, at the feed pitch of the
+# power grid. Written by scripts/feed_points.py from the grid stage.
+[power]
+sources.VDD = [
+  ["M8", 12.960, 6.260], ["M8", 34.560, 6.260], ["M8", 56.160, 6.260], ["M8", 77.760, 6.260],
+  ["M8", 12.960, 11.660], ["M8", 34.560, 11.660], ["M8", 56.160, 11.660], ["M8", 77.760, 11.660],
+  ["M8", 12.960, 17.060], ["M8", 34.560, 17.060], ["M8", 56.160, 17.060], ["M8", 77.760, 17.060],
+  ["M8", 12.960, 22.460], ["M8", 34.560, 22.460], ["M8", 56.160, 22.460], ["M8", 77.760, 22.460],
+  ["M8", 12.960, 27.860], ["M8", 34.560, 27.860], ["M8", 56.160, 27.860], ["M8", 77.760, 27.860],
+  ["M8", 12.960, 33.260], ["M8", 34.560, 33.260], ["M8", 56.160, 33.260], ["M8", 77.760, 33.260],
+  ["M8", 12.960, 38.660], ["M8", 34.560, 38.660], ["M8", 56.160, 38.660], ["M8", 77.760, 38.660],
+  ["M8", 12.960, 44.060], ["M8", 34.560, 44.060], ["M8", 56.160, 44.060], ["M8", 77.760, 44.060],
+  ["M8", 12.960, 49.460], ["M8", 34.560, 49.460], ["M8", 56.160, 49.460], ["M8", 77.760, 49.460],
+  ["M8", 12.960, 54.860], ["M8", 34.560, 54.860], ["M8", 56.160, 54.860], ["M8", 77.760, 54.860],
+  ["M8", 12.960, 60.260], ["M8", 34.560, 60.260], ["M8", 56.160, 60.260], ["M8", 77.760, 60.260],
+  ["M8", 12.960, 65.660], ["M8", 34.560, 65.660], ["M8", 56.160, 65.660], ["M8", 77.760, 65.660],
+  ["M8", 12.960, 71.060], ["M8", 34.560, 71.060], ["M8", 56.160, 71.060], ["M8", 77.760, 71.060],
+  ["M8", 12.960, 76.460], ["M8", 34.560, 76.460], ["M8", 56.160, 76.460], ["M8", 77.760, 76.460],
+  ["M8", 12.960, 81.860], ["M8", 34.560, 81.860], ["M8", 56.160, 81.860], ["M8", 77.760, 81.860],
+  ["M8", 12.960, 87.260], ["M8", 34.560, 87.260], ["M8", 56.160, 87.260], ["M8", 77.760, 87.260],
+  ["M8", 12.960, 92.660], ["M8", 34.560, 92.660], ["M8", 56.160, 92.660], ["M8", 77.760, 92.660],
+  ["M8", 12.960, 98.060], ["M8", 34.560, 98.060], ["M8", 56.160, 98.060], ["M8", 77.760, 98.060],
+  ["M8", 12.960, 103.460], ["M8", 34.560, 103.460], ["M8", 56.160, 103.460], ["M8", 77.760, 103.460],
+]
+sources.VSS = [
+  ["M8", 12.960, 3.560], ["M8", 34.560, 3.560], ["M8", 56.160, 3.560], ["M8", 77.760, 3.560],
+  ["M8", 12.960, 8.960], ["M8", 34.560, 8.960], ["M8", 56.160, 8.960], ["M8", 77.760, 8.960],
+  ["M8", 12.960, 14.360], ["M8", 34.560, 14.360], ["M8", 56.160, 14.360], ["M8", 77.760, 14.360],
+  ["M8", 12.960, 19.760], ["M8", 34.560, 19.760], ["M8", 56.160, 19.760], ["M8", 77.760, 19.760],
+  ["M8", 12.960, 25.160], ["M8", 34.560, 25.160], ["M8", 56.160, 25.160], ["M8", 77.760, 25.160],
+  ["M8", 12.960, 30.560], ["M8", 34.560, 30.560], ["M8", 56.160, 30.560], ["M8", 77.760, 30.560],
+  ["M8", 12.960, 35.960], ["M8", 34.560, 35.960], ["M8", 56.160, 35.960], ["M8", 77.760, 35.960],
+  ["M8", 12.960, 41.360], ["M8", 34.560, 41.360], ["M8", 56.160, 41.360], ["M8", 77.760, 41.360],
+  ["M8", 12.960, 46.760], ["M8", 34.560, 46.760], ["M8", 56.160, 46.760], ["M8", 77.760, 46.760],
+  ["M8", 12.960, 52.160], ["M8", 34.560, 52.160], ["M8", 56.160, 52.160], ["M8", 77.760, 52.160],
+  ["M8", 12.960, 57.560], ["M8", 34.560, 57.560], ["M8", 56.160, 57.560], ["M8", 77.760, 57.560],
+  ["M8", 12.960, 62.960], ["M8", 34.560, 62.960], ["M8", 56.160, 62.960], ["M8", 77.760, 62.960],
+  ["M8", 12.960, 68.360], ["M8", 34.560, 68.360], ["M8", 56.160, 68.360], ["M8", 77.760, 68.360],
+  ["M8", 12.960, 73.760], ["M8", 34.560, 73.760], ["M8", 56.160, 73.760], ["M8", 77.760, 73.760],
+  ["M8", 12.960, 79.160], ["M8", 34.560, 79.160], ["M8", 56.160, 79.160], ["M8", 77.760, 79.160],
+  ["M8", 12.960, 84.560], ["M8", 34.560, 84.560], ["M8", 56.160, 84.560], ["M8", 77.760, 84.560],
+  ["M8", 12.960, 89.960], ["M8", 34.560, 89.960], ["M8", 56.160, 89.960], ["M8", 77.760, 89.960],
+  ["M8", 12.960, 95.360], ["M8", 34.560, 95.360], ["M8", 56.160, 95.360], ["M8", 77.760, 95.360],
+  ["M8", 12.960, 100.760], ["M8", 34.560, 100.760], ["M8", 56.160, 100.760], ["M8", 77.760, 100.760],
+]
