@@ -174,8 +174,10 @@ $(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py
 	  --allow-empty 'fakeregfile_.*' --out $@
 
 # The routed picture is cut to 32 colours to keep it small.
-doc/layout_routed.png: $(call stage_db,final) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(FINAL_DIR)/picture.png \
+PICTURE := $(if $(filter desync,$(DESIGN)),doc/layout_routed.png,doc/layout_$(DESIGN).png)
+
+$(PICTURE): $(call stage_db,final) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=$(DESIGN) PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(FINAL_DIR)/picture.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	convert $(FINAL_DIR)/picture.png -colors 32 PNG8:$@
 
@@ -188,7 +190,7 @@ views: gds $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(VIEW_DIR)/$(DESIGN).v \
 views-update: views
 	@mkdir -p views
 	cp $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) views/
-picture: doc/layout_routed.png
+picture: $(PICTURE)
 
 # Utilization, keep-outs, pin sides, macro orientation, chains and layers of
 # the placed layout against the flow's settings.

@@ -99,22 +99,19 @@ dict for {inst pins} $macro_pins {
 
 # MATCHED INSERTION
 # Trees built from clock pins of their own come out with different
-# insertion. Each faster tree gets buffers at its pin, one at a time, until
-# its mean insertion lies within the tolerance of the slowest tree's.
+# insertion. Each tree faster than the slowest gets buffers at its pin, one
+# a round, until it lies within the tolerance of the slowest tree's first
+# insertion. The slowest tree is not chased further, since every buffer also
+# lengthens the clock paths that the derates widen.
 if {[llength $matched_trees]} {
   read_tree_constraints
+  estimate_parasitics -placement
+  set means [mean_insertions [lindex $corners 0]]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
   set inserted 0
   for {set round 0} {$round < 16} {incr round} {
-    estimate_parasitics -placement
-    set means [mean_insertions [lindex $corners 0]]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set short {}
-    dict for {clock mean} $means {
-      if {$target - $mean > $tree_match_tolerance} {
-        lappend short $clock
-      }
-    }
     puts "insertion round $round: [join [lmap {clock mean} $means {format {%s %.1f ps} $clock $mean}] {, }]"
+    set short [dict keys [dict filter $means script {clock mean} {expr {$target - $mean > $tree_match_tolerance}}]]
     if {![llength $short]} {
       break
     }
@@ -124,6 +121,8 @@ if {[llength $matched_trees]} {
         -buffer_name ${clock}_match_$round -net_name ${clock}_match_$round
       incr inserted
     }
+    estimate_parasitics -placement
+    set means [mean_insertions [lindex $corners 0]]
   }
   detailed_placement
   puts "$inserted buffers added at the clock pins to match the trees"

@@ -38,6 +38,13 @@ set pin_groups {
   lanes       {rst_d4 upd_* cfg_* lane_* scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
 }
 
+# REPAIR
+# Repair may pick SLVT here. The ODU4 inputs reach the tributaries'
+# accumulators through about 500 ps of logic after the top's register at
+# the pin has taken its 150 ps, and the partition synthesizes with 2% SLVT,
+# far below the share limit of 28%.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
 # POWER GRID
 # The M8 straps are the supply pins, where the top's M9 mesh lands.
 set supply_pin_layer M8
@@ -60,4 +67,4 @@ set tree_clocks {clk clk_d2 clk_d4}
 set clock_network_ports {}
 set matched_trees {clk clk_d2 clk_d4}
 set tree_match_buffer BUFx4_ASAP7_75t_L
-set tree_match_tolerance 6      ;# ps between the mean insertions of the three trees
+set tree_match_tolerance 12     ;# ps, about half the delay of one match buffer
