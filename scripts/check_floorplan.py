@@ -7,7 +7,6 @@ import json
 import math
 import os
 import re
-import shutil
 import subprocess
 import sys
 import tempfile
@@ -23,7 +22,7 @@ CONFIG_SCALARS = [
     "scan_in_port", "scan_out_port", "scan_enable_port", "scan_enable_fanout",
     "synchronizer_pattern",
 ]
-CONFIG_LISTS = ["cell_lefs", "scan_apart_clocks", "scan_unscanned_clocks"]
+CONFIG_LISTS = ["cell_lefs", "scan_apart_clocks", "scan_unscanned_clocks", "scan_chain_clocks"]
 CONFIG_PAIRS = ["macro_kinds", "pin_sides"]
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
@@ -38,7 +37,9 @@ package require json::write
 source {{{path}}}
 set fields {{}}
 foreach name {{{" ".join(CONFIG_SCALARS)}}} {{
-  lappend fields $name [json::write string [set $name]]
+  if {{[info exists $name]}} {{
+    lappend fields $name [json::write string [set $name]]
+  }}
 }}
 foreach name {{{" ".join(CONFIG_LISTS)}}} {{
   lappend fields $name [json::write array {{*}}[lmap item [set $name] {{json::write string $item}}]]
@@ -60,7 +61,7 @@ puts [json::write object {{*}}$fields]
     for name in CONFIG_SCALARS:
         try:
             config[name] = float(config[name])
-        except ValueError:
+        except (KeyError, ValueError):
             pass
     return config
 
@@ -414,14 +415,15 @@ def check_pins(config, library, layout, core, report):
     units = layout["units"]
     die = layout["die"]
     top_layer = layer_index(library, config["limit_top_layer"])
-    corner_top = core[1] + config["pin_corner_span"] * units
+    corner_top = core[1] + config.get("pin_corner_span", 0.0) * units
     tolerance = 1.0 * units
     for name, pin in layout["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
         side = None
         for rule, patterns in config["pin_sides"]:
-            if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns):
+            # A bus bit is named as it is, brackets and all.
+            if any(plain(name) == pattern or fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns):
                 side = rule
                 break
         if side is None:
@@ -605,6 +607,9 @@ def check_scan(config, library, layout, chain_file, report):
         groups = {group_of(root) for root in roots}
         if len(groups) > 1:
             report.fail("chains", f"chain {index} mixes {' and '.join(sorted(groups))} flops")
+        if config["scan_chain_clocks"] and roots != {f"port:{config['scan_chain_clocks'][index]}"}:
+            report.fail("chains", f"chain {index} is on {', '.join(sorted(roots))}, not "
+                        f"port:{config['scan_chain_clocks'][index]}")
         if first_stage(flops[-1]):
             report.fail("chains", f"chain {index} ends on the synchronizer first stage {plain(flops[-1])}")
         report.note(f"chain {index}: {len(flops)} flops on {', '.join(sorted(roots))}")
@@ -660,8 +665,8 @@ def spoil_macro(text):
 
 
 def spoil_pin(text):
-    return re.sub(r"(- clk \+ NET clk .*?\+ PLACED \( )\d+ (\d+ \) )N ;",
-                  lambda match: f"{match.group(1)}999999 {match.group(2)}N ;", text, count=1, flags=re.S)
+    return re.sub(r"(- clk \+ NET clk .*?\+ PLACED \( )\d+ (\d+ \) )([NSEW]) ;",
+                  lambda match: f"{match.group(1)}999999 {match.group(2)}{match.group(3)} ;", text, count=1, flags=re.S)
 
 
 def spoil_taps(text):
@@ -688,10 +693,11 @@ def self_test(args):
                 with open(args.placed) as source, open(placed, "w") as target:
                     target.write(spoil_def(source.read()))
             if config_tail:
+                # The copy sources the settings in place, since they find the
+                # design's own settings beside them.
                 config = os.path.join(scratch, "config.tcl")
-                shutil.copy(args.config, config)
-                with open(config, "a") as target:
-                    target.write(config_tail)
+                with open(config, "w") as target:
+                    target.write(f"source {{{os.path.abspath(args.config)}}}\n" + config_tail)
             report = run_checks(args, placed, config)
             passed = not report.failures
             verdict = "as expected" if passed == should_pass else "WRONG"

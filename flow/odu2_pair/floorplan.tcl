@@ -70,13 +70,31 @@ set core_uy [expr {$core_margin + $core_height}]
 # width to the east core edge. The macro slot is the macro width plus the
 # M1 to M3 spacing, rounded up to whole sites, so that the abutting backs
 # stand apart by the spacing.
-set macros [lmap name $macro_order {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no register file $name"
+set ordered {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  set inst
-}]
+  set kind_index -1
+  set position 0
+  foreach {kind pattern} $macro_kinds {
+    if {[string match $pattern [$inst getName]]} {
+      set kind_index $position
+      break
+    }
+    incr position
+  }
+  if {$kind_index < 0} {
+    error "macro [$inst getName] matches no macro kind"
+  }
+  set number 0
+  regexp {(\d+)} [$inst getName] -> number
+  lappend ordered [list $kind_index $number $inst]
+}
+set macros [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $item 2}]
+if {[llength $macros] != 3} {
+  error "[llength $macros] register files, three expected"
+}
 set macro_master_db [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
 set macro_slot [expr {ceil(($macro_width + $macro_back_spacing) / $site_width - 1e-9) * $site_width}]

@@ -16,13 +16,14 @@ set frozen_macro_area 842.7     ;# um2, three register files
 set west_units {g_tributary* u_pair_engine*}
 set east_units {g_lane*}
 
-# Register files along the south edge, west to east. The ODU2 buffer and the
-# first ODU0 buffer face each other across one pin channel, and the second
-# ODU0 buffer stands back to back with the first, facing east.
-set macro_order {
-  u_pair_engine.u_buffer.u_macro
-  g_lane[0].u_lane.u_buffer.u_macro
-  g_lane[1].u_lane.u_buffer.u_macro
+# Register file kinds along the south edge, west to east. A macro joins the
+# first kind whose instance pattern it matches, and the first number in its
+# name orders it within the kind. The ODU2 buffer and the first ODU0 buffer
+# face each other across one pin channel, and the second ODU0 buffer stands
+# back to back with the first, facing east.
+set macro_kinds {
+  odu2_buffer    {*pair_engine*}
+  odu0_buffer    {*lane*}
 }
 
 # PINS
@@ -37,6 +38,7 @@ set pin_groups {
   clocks      {clk clk_d2 clk_d4}
   lanes       {rst_d4 upd_* cfg_* lane_* scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
 }
+set pin_sides [list north [concat {*}[dict values $pin_groups]]]
 
 # REPAIR
 # Repair may pick SLVT here. The ODU4 inputs reach the tributaries'
