@@ -23,6 +23,17 @@ foreach port [all_inputs -no_clocks] {
   puts "port buffer on [get_full_name $port]"
 }
 
+# Where the settings keep them, the port nets are closed to repair, which
+# would otherwise move loads of a critical input back onto its port net.
+if {$keep_port_nets} {
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design

@@ -93,12 +93,10 @@ load_ff = 5.0
 # All run among clk, clk_d2 and clk_d4, which share one root and one phase
 # in the top. Each is a register to register path with at most a 2:1
 # select, timed by the constraints in one clk period (709 ps), so no
-# synchronizer belongs there.
-[[crossing]]
-scheme = "other"
-from = ["g_tributary[*].u_tributary.odu2_word", "g_tributary[*].u_tributary.odu2_toggle"]
-reason = "ODU2 words from clk into the pair engine's capture registers in clk_d2, each held until the next word of its tributary (at least eight clk cycles) and taken on the toggle, timed in one clk period"
-
+# synchronizer belongs there. The search takes clk_d2 with clk, so the ODU2
+# words from the tributaries into the pair engine are left to timing, and
+# lists the crossings into clk_d4 below. The status read (snapshot to
+# stat_data) is an output bounded by the constraints, not a crossing here.
 [[crossing]]
 scheme = "other"
 from = ["u_pair_engine.odu0_toggle", "u_pair_engine.odu0_chan", "u_pair_engine.odu0_word"]
@@ -121,12 +119,6 @@ scheme = "other"
 from = ["g_tributary[*].u_tributary.r2"]
 to = ["resid_r2"]
 reason = "ODU2 residues from clk to the top's residue registers in clk_d4 at these pins, changed once per OPU4 multiframe and captured every clk_d4 cycle, timed in one clk period"
-
-[[crossing]]
-scheme = "other"
-from = ["bank"]
-to = ["stat_data"]
-reason = "the snapshot bank being read is held through the status handshake, since the next capture writes the other bank; the top's APB register takes the word in pclk after its synchronized acknowledge, and the constraints bound the path by one clk_d4 period"
 
 # SCAN
 [[inserted]]

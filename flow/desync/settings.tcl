@@ -47,6 +47,9 @@ set scan_apart_clocks {pclk}        ;# asynchronous to the line clocks
 set scan_chain_clocks {}            ;# shared out by flop count
 set scan_port_edge south
 
+# PLACEMENT
+set keep_port_nets 0            ;# repair left every port buffer in place (run 004)
+
 # CLOCK TREE
 set tree_clocks {clk clk_d2 clk_d4 pclk}
 set clock_network_ports {clk}   ;# registers straight on these ports belong to the clock network

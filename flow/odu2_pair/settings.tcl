@@ -47,6 +47,10 @@ set pin_sides [list north [concat {*}[dict values $pin_groups]]]
 # far below the share limit of 28%.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Timing repair rebuffered cfg_target[2] from its port net, past its port
+# buffer, so the port nets are closed to repair once buffered.
+set keep_port_nets 1
+
 # POWER GRID
 # The M8 straps are the supply pins, where the top's M9 mesh lands.
 set supply_pin_layer M8
