@@ -73,4 +73,4 @@ set tree_clocks {clk clk_d2 clk_d4}
 set clock_network_ports {}
 set matched_trees {clk clk_d2 clk_d4}
 set tree_match_buffer BUFx4_ASAP7_75t_L
-set tree_match_tolerance 12     ;# ps, about half the delay of one match buffer
+set tree_match_tolerance 18     ;# ps, about half the delay of one match buffer with its wire
