@@ -18,7 +18,7 @@ set macro_kinds {
 }
 set centre_kind loop_context    ;# each row is centred on this kind
 
-set clock_gen_pattern {u_clock_gen.*}
+set clock_gen_pattern {u_core.u_clock_gen.*}
 set clock_gen_box {16.2 10.8}   ;# width and height from the south-west core corner
 
 # PINS
