@@ -225,3 +225,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 16,401
      - 019_release_1_1.rst
+   * - odu2_pair-1
+     - partition odu2_pair, whole sign-off (FAIL: bench, coverage, mutants, gatesim from the top's loop engine)
+     - +20.0
+     - 0
+     - +10.9
+     - 0
+     - 0 beyond stock
+     - 4,937
+     - 020_odu2_pair_first_layout.rst

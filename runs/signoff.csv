@@ -13,3 +13,17 @@ desync,setup_slack_ns,0.055721
 desync,synth_cells,98754
 desync,timed_endpoints,90134
 desync,wire_length_um,470911
+odu2_pair,bench_lane_gbps,9.9567
+odu2_pair,cell_area_um2,4937.43
+odu2_pair,core_area_um2,8497.22
+odu2_pair,die_area_um2,9316.04
+odu2_pair,excepted_endpoints,820
+odu2_pair,exceptions,5
+odu2_pair,hold_slack_ns,0.01088
+odu2_pair,max_delays_ns,3.545
+odu2_pair,period_ns,0.709
+odu2_pair,power_mw,22.4104
+odu2_pair,setup_slack_ns,0.01998
+odu2_pair,synth_cells,28913
+odu2_pair,timed_endpoints,27248
+odu2_pair,wire_length_um,132192

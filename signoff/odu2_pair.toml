@@ -173,3 +173,15 @@ sources.VSS = [
   ["M8", 12.960, 95.360], ["M8", 34.560, 95.360], ["M8", 56.160, 95.360], ["M8", 77.760, 95.360],
   ["M8", 12.960, 100.760], ["M8", 34.560, 100.760], ["M8", 56.160, 100.760], ["M8", 77.760, 100.760],
 ]
+
+# HAND-OFF VIEWS
+# The committed abstract and timing views, which the top reads, against the
+# ones that make views writes from the final layout (make views-update
+# copies them over).
+[[rebuilt]]
+committed = "views/odu2_pair.lef"
+built = "build/odu2_pair/views/odu2_pair.lef"
+
+[[rebuilt]]
+committed = "views/odu2_pair_*.lib"
+built = "build/odu2_pair/views/odu2_pair_*.lib"
