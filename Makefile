@@ -305,7 +305,7 @@ mutant-formal:
 # OWN CHECKS
 # Targets that sign-off does not measure, on the database of one stage.
 CHECK_STAGE ?= final
-CHECK_ROOT ?= build/checks
+CHECK_ROOT ?= $(if $(filter desync,$(DESIGN)),build/checks,build/checks/$(DESIGN))
 CHECKS := $(CHECK_ROOT)/$(CHECK_STAGE)
 CHECK_PATHS = DESIGN_BUILD=$(CURDIR)/$(BUILD) CHECK_ROOT=$(CURDIR)/$(CHECK_ROOT)
 CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(DESIGN).def)
@@ -324,7 +324,7 @@ cell-share: $(CHECK_DEF)
 	$(PYTHON) scripts/check_cells.py --def $(CHECK_DEF)
 
 scan-shift:
-	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) $(CHECK_PATHS)
+	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) DESIGN=$(DESIGN) $(CHECK_PATHS)
 
 xcheck:
 	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) $(CHECK_PATHS)
@@ -371,9 +371,16 @@ signoff: final gds views
 # netlist.
 # The sub-makes get a folder of their own under $(BUILD), since a BUILD given
 # on the command line reaches them too.
+# ci-level holds the steps of one level, and ci runs them for the flat
+# block and for the partition.
 ci:
 	$(MAKE) -C model check BUILD=$(CURDIR)/$(BUILD)/model
 	$(MAKE) -C tests/divider_phase check WORK=$(CURDIR)/$(BUILD)/divider_phase
+	$(MAKE) ci-level
+	$(MAKE) ci-level DESIGN=odu2_pair
+
+.PHONY: ci-level
+ci-level:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) place
 	$(MAKE) floorplan-check

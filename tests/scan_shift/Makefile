@@ -1,15 +1,23 @@
 ROOT := $(abspath ../..)
 STAGE ?= place
-DESIGN_BUILD ?= $(ROOT)/build/desync
+DESIGN ?= desync
+DESIGN_BUILD ?= $(ROOT)/build/$(DESIGN)
 CHECK_ROOT ?= $(ROOT)/build/checks
-NETLIST ?= $(DESIGN_BUILD)/$(STAGE)/desync.v
+NETLIST ?= $(DESIGN_BUILD)/$(STAGE)/$(DESIGN).v
 CHAINS ?= $(DESIGN_BUILD)/scan_chains.txt
 WORK := $(CHECK_ROOT)/$(STAGE)/scan_shift
 CELL_MODELS := $(CHECK_ROOT)/cells
 THREADS ?= 4
 PYTHON ?= python3
 MODELS := $(ROOT)/sim/fakeregfile_128x64.sv
-BENCH := $(ROOT)/tests/scan_shift/scan_shift_tb.sv
+BENCH := $(ROOT)/tests/scan_shift/$(DESIGN)_dut.sv $(ROOT)/tests/scan_shift/scan_shift_tb.sv
+
+# The chains that the spoiled inputs break: one shortened, one inverted and
+# one tied low.
+SPOILED := $(if $(filter desync,$(DESIGN)),3 7 5,3 1 2)
+SHORT_CHAIN := $(word 1,$(SPOILED))
+INVERTED_CHAIN := $(word 2,$(SPOILED))
+BROKEN_CHAIN := $(word 3,$(SPOILED))
 
 include $(ROOT)/tools/make.mk
 
@@ -32,14 +40,15 @@ check-shift: $(CELL_MODELS)/cells.f
 # with one scan input tied low must each fail.
 check-fails: $(CELL_MODELS)/cells.f
 	@mkdir -p $(WORK)
-	@awk '/^chain 3 /{ $$6 = $$6 - 1; print; cut = 1; next } /^chain/{ cut = 0 } \
+	@awk '/^chain $(SHORT_CHAIN) /{ $$6 = $$6 - 1; print; cut = 1; next } /^chain/{ cut = 0 } \
 	  cut && $$2 !~ /^scan_out/ { cut = 0; next } { print }' $(CHAINS) > $(WORK)/short_chains.txt
-	@awk '/^chain 7 /{ print; flip = 1; next } /^chain/{ flip = 0 } \
+	@awk '/^chain $(INVERTED_CHAIN) /{ print; flip = 1; next } /^chain/{ flip = 0 } \
 	  flip && $$2 !~ /^scan_out/ { $$1 = $$1 + 1; flip = 0; print "  " $$1 " " $$2; next } { print }' \
 	  $(CHAINS) > $(WORK)/inverted_chains.txt
-	@$(PYTHON) break_chain.py $(NETLIST) $(CHAINS) --chain 5 --out $(WORK)/broken.v
+	@$(PYTHON) break_chain.py $(NETLIST) $(CHAINS) --chain $(BROKEN_CHAIN) --out $(WORK)/broken.v
 	@set -e; cd $(ROOT); \
-	for spoiled in "short_chains.txt $(NETLIST) 3" "inverted_chains.txt $(NETLIST) 7" "$(CHAINS) $(WORK)/broken.v 5"; do \
+	for spoiled in "short_chains.txt $(NETLIST) $(SHORT_CHAIN)" "inverted_chains.txt $(NETLIST) $(INVERTED_CHAIN)" \
+	  "$(CHAINS) $(WORK)/broken.v $(BROKEN_CHAIN)"; do \
 	  set -- $$spoiled; \
 	  list=$$1; case $$list in /*) ;; *) list=$(WORK)/$$list;; esac; \
 	  if $(call run_netlist_sim,$(MODELS) $$2 $(BENCH),scan_shift_tb,+chains=$$list) > $(WORK)/spoiled.log 2>&1; then \

@@ -2,13 +2,14 @@
 // Shift of a random pattern through every scan chain of the stitched netlist.
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
-  localparam int PERIOD = 10000;     // 100 MHz on clk and pclk
+  import scan_design::CHAINS;
+
+  localparam int PERIOD = 10000;     // 100 MHz on every shift clock
   localparam int MAX_LENGTH = 8192;
   localparam int EXTRA = 256;        // shifts beyond the longest chain
   localparam int REPORT_LIMIT = 4;   // mismatches printed per chain
 
-  string chain_file = "build/desync/scan_chains.txt";
+  string chain_file = scan_design::CHAIN_FILE;
   int seed = 1;
 
   // CHAIN LIST
@@ -79,37 +80,16 @@ module scan_shift_tb;
   endtask
 
   // DESIGN
+  // scan_dut holds the design with its scan ports and shift clocks, and
+  // scan_design gives its number of chains.
   logic clk = 1'b0;
-  logic pclk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  desync dut (
-    .clk        (clk),
-    .rst_n      (1'b1),
-    .odu4_data  ('0),
-    .odu4_valid (1'b0),
-    .odu4_sof   (1'b0),
-    .lane_data  (),
-    .lane_chan  (),
-    .lane_valid (),
-    .freq_chan  (),
-    .freq_word  (),
-    .freq_valid (),
-    .pclk       (pclk),
-    .presetn    (1'b1),
-    .paddr      ('0),
-    .psel       (1'b0),
-    .penable    (1'b0),
-    .pwrite     (1'b0),
-    .pwdata     ('0),
-    .prdata     (),
-    .pready     (),
-    .pslverr    (),
-    .test_mode  (1'b1),
-    .scan_en    (1'b1),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
+  scan_dut dut (
+    .clk      (clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
   );
 
   // SHIFT
@@ -147,7 +127,6 @@ module scan_shift_tb;
       end
       #(PERIOD / 2);
       clk = 1'b1;
-      pclk = 1'b1;
       #(PERIOD / 4);
       for (int c = 0; c < CHAINS; c++) begin
         if (t < length[c]) begin
@@ -167,7 +146,6 @@ module scan_shift_tb;
       end
       #(PERIOD / 4);
       clk = 1'b0;
-      pclk = 1'b0;
     end
 
     for (int c = 0; c < CHAINS; c++) begin
