@@ -313,11 +313,15 @@ CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(
 $(CHECKS)/$(DESIGN).def: $(call stage_db,$(CHECK_STAGE))
 	$(call write_stage_def,$<,$@)
 
+# The trees that the design builds, from its flow settings
+TREE_CLOCKS = $(shell sed -n 's/^set tree_clocks {\(.*\)}.*/\1/p' $(FLOW_SETTINGS))
+
 crossing-skew: $(CHECK_DEF)
-	$(PYTHON) scripts/check_crossing_skew.py --def $(CHECK_DEF)
+	$(PYTHON) scripts/check_crossing_skew.py --def $(CHECK_DEF) --top $(DESIGN) --sdc $(FUNC_SDC) --out $(CHECKS)
 
 clock-tree: $(CHECK_DEF)
-	$(PYTHON) scripts/check_clock_tree.py --def $(CHECK_DEF)
+	$(PYTHON) scripts/check_clock_tree.py --def $(CHECK_DEF) --top $(DESIGN) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) \
+	  --clocks $(subst $(space),$(comma),$(TREE_CLOCKS)) --out $(CHECKS)
 
 cell-share: $(CHECK_DEF)
 	$(PYTHON) scripts/check_cells.py --netlist $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v

@@ -166,11 +166,20 @@ floorplan-check`` passes (four chains on clk, clk_d2 and twice clk_d4,
 1,436 to 3,389 flops; south row MY R0 MY), its self-test fails on each of
 the six spoiled inputs, ``make DESIGN=odu2_pair flow-check`` passes, and
 ``make DESIGN=odu2_pair equiv`` proves the final netlist equal to the RTL
-(EQUIVALENT in 9 s).
+(EQUIVALENT in 9 s), and ``make DESIGN=odu2_pair scan-shift`` shifts a
+random pattern through all four chains of the final netlist (3,645 shifts,
+no bit wrong) and fails on each of its three spoiled inputs. On the final
+layout with its parasitics::
+
+  CROSSING SKEW PASS: 926 pairs, worst 18.8 ps at SS (0 over), worst 11.2 ps at FF (0 over), limit 60 ps
+  CLOCK TREE PASS: worst skew 15.2 ps (clk_d4 at SS), clk insertion 123.5 ps, clk_d2 insertion 147.2 ps, clk_d4 insertion 143.9 ps
+
+The insertion here is the latest register from the clock pin. At FF it is
+75.6, 87.2 and 86.0 ps. The top's tree adds its own in front of it, within
+the caps of 380 ps (clk) and 450 ps (clk_d2, clk_d4).
 
 Not checked
 -----------
 
 - Flat timing of the partition inside the top, which needs the top's
   layout.
-- The scan shift simulation through the four chains.
