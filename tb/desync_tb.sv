@@ -2333,6 +2333,16 @@ module desync_tb;
   always @(posedge clk) clk_edges <= clk_edges + 1;
   always @(posedge pclk) pclk_edges <= pclk_edges + 1;
 
+  // DESIGN ASSERTIONS
+  // They start once both power-up resets have reached every unit. From a
+  // random start state (gate simulation of one level with the other as RTL)
+  // their invariants do not hold before that, and in reset they are off.
+  initial begin
+    $assertoff;
+    wait (clk_edges >= 16 && pclk_edges >= 2);
+    $asserton;
+  end
+
   // Inputs change midway between the falling and the rising edge, so that
   // none changes at an edge of clk.
   always @(negedge clk) begin
