@@ -279,14 +279,20 @@ mutant-step: | $(LIBS)
 
 # The same survivors proved in the open formal tools, one design unit each,
 # against the unit with its patch (tests/mutants/formal/proofs.toml). Two
-# solver processes run for each proof. A failed, unknown or timed-out proof
-# fails the target. killed_default_5 must fail.
+# solver processes run for each proof, on every engine that its table lists,
+# or on MUTANT_ENGINE alone. A failed, unknown or timed-out proof fails the
+# target. killed_default_5 and the tables of variants.toml must fail.
 MUTANT_FORMAL ?= default_7 default_7_shadow default_7_bus default_7_lane_cut default_19 default_105 seed2_21_pair seed2_21_release seed2_21_loop seed2_105
+MUTANT_PROOFS ?= tests/mutants/formal/proofs.toml
+MUTANT_TIMEOUT ?= 3600
+MUTANT_ENGINE ?=
 
 .PHONY: mutant-formal
 mutant-formal:
 	TMPDIR=/tmp $(PYTHON) tests/mutants/formal/prove.py --out $(BUILD)/mutant_formal \
-	  --jobs $(if $(filter 1,$(THREADS)),1,$(shell expr $(THREADS) / 2)) $(MUTANT_FORMAL)
+	  --jobs $(if $(filter 1,$(THREADS)),1,$(shell expr $(THREADS) / 2)) \
+	  --proofs $(MUTANT_PROOFS) --timeout $(MUTANT_TIMEOUT) \
+	  $(if $(MUTANT_ENGINE),--engine "$(MUTANT_ENGINE)") $(MUTANT_FORMAL)
 
 # OWN CHECKS
 # Targets that sign-off does not measure, on the database of one stage.

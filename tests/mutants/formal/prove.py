@@ -197,7 +197,13 @@ def write_miter(work, proof, ports, registers, held):
     (work / "miter.sv").write_text("\n".join(lines) + "\n")
 
 
-def write_sby(work, proof, gold_files, gate_files):
+def engines_of(proof):
+    if "engines" in proof:
+        return proof["engines"]
+    return [proof.get("engine", "smtbmc yices")]
+
+
+def write_sby(work, proof, engine, gold_files, gate_files):
     top = proof["top"]
     parameters = proof.get("parameters", {})
     cut = proof.get("cut", [])
@@ -216,12 +222,16 @@ def write_sby(work, proof, gold_files, gate_files):
     options = ["mode prove", f"depth {proof.get('depth', 2)}"]
     if proof.get("multiclock"):
         options.append("multiclock on")
+    # The PDR engines prove on the bit level. Their traces are replayed by
+    # z3, because the installed Yices can pass a false property on a wide sum.
+    if engine.startswith("abc"):
+        options.append("aigsmt z3")
     (work / "proof.sby").write_text("\n".join([
         "[options]",
         *options,
         "",
         "[engines]",
-        proof.get("engine", "smtbmc yices"),
+        engine,
         "",
         "[script]",
         "script prep.ys",
@@ -233,8 +243,8 @@ def write_sby(work, proof, gold_files, gate_files):
     ]))
 
 
-def prove(name, proof, out, timeout):
-    work = out / name
+def prove(name, proof, engine, out, timeout):
+    work = out / name / engine.replace(" ", "_")
     shutil.rmtree(work, ignore_errors=True)
     gate_root = work / "mutant"
     copy_sources(gate_root)
@@ -251,7 +261,7 @@ def prove(name, proof, out, timeout):
     ports, registers, held = ports_of(work, gold_files, proof["top"], proof.get("parameters", {}),
                                       proof.get("cut", []))
     write_miter(work, proof, ports, registers, held)
-    write_sby(work, proof, gold_files, gate_files)
+    write_sby(work, proof, engine, gold_files, gate_files)
     with open(work / "sby.log", "w") as log:
         process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=work, stdout=log,
                                    stderr=subprocess.STDOUT, start_new_session=True)
@@ -284,6 +294,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--engine", help="run every named proof on this engine alone")
     parser.add_argument("--proofs", type=Path, default=HERE / "proofs.toml")
     parser.add_argument("names", nargs="+")
     args = parser.parse_args()
@@ -296,19 +307,24 @@ def main():
         print(f"{name}: ERROR, no such proof in {args.proofs.name}")
         failed = 1
 
-    def run(name):
+    def run(job):
+        name, engine = job
         start = time.time()
         try:
-            status, detail = prove(name, proofs[name], args.out, args.timeout)
+            status, detail = prove(name, proofs[name], engine, args.out, args.timeout)
         except Exception as error:
             status, detail = "ERROR", str(error)
-        return name, status, detail, time.time() - start
+        return name, engine, status, detail, time.time() - start
+
+    # A proof runs on every engine of its table, each in its own folder.
+    jobs = [(name, engine) for name in args.names if name in proofs
+            for engine in ([args.engine] if args.engine else engines_of(proofs[name]))]
 
     # Each proof runs two solver processes, base case and induction.
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for name, status, detail, seconds in pool.map(run, [n for n in args.names if n in proofs]):
-            engine = proofs[name].get("engine", "smtbmc yices")
-            print(f"{name}: {status} in {seconds:.0f} s ({proofs[name]['top']}, {engine})")
+        for future in concurrent.futures.as_completed([pool.submit(run, job) for job in jobs]):
+            name, engine, status, detail, seconds = future.result()
+            print(f"{name}: {status} in {seconds:.0f} s ({proofs[name]['top']}, {engine})", flush=True)
             if detail:
                 print(f"  {detail}")
             if status != "PASS":
