@@ -225,3 +225,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 16,401
      - 019_release_1_1.rst
+   * - mutant-formal-z3
+     - the proofs of units with sums of 32 bits or more on z3 as well (survivors 7 and 21 PASS, both 105 TIMEOUT and open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 020_mutant_proofs_z3.rst
