@@ -301,12 +301,15 @@ MUTANT_PROOFS ?= tests/mutants/formal/proofs.toml
 MUTANT_TIMEOUT ?= 3600
 MUTANT_ENGINE ?=
 
+# The survivors are those of release 1.1, so the proofs read its RTL.
+MUTANT_RTL_COMMIT ?= 5283bdf
+
 .PHONY: mutant-formal
 mutant-formal:
 	TMPDIR=/tmp $(PYTHON) tests/mutants/formal/prove.py --out $(BUILD)/mutant_formal \
 	  --jobs $(if $(filter 1,$(THREADS)),1,$(shell expr $(THREADS) / 2)) \
 	  --proofs $(MUTANT_PROOFS) --timeout $(MUTANT_TIMEOUT) \
-	  $(if $(MUTANT_ENGINE),--engine "$(MUTANT_ENGINE)") $(MUTANT_FORMAL)
+	  --commit $(MUTANT_RTL_COMMIT) $(if $(MUTANT_ENGINE),--engine "$(MUTANT_ENGINE)") $(MUTANT_FORMAL)
 
 # OWN CHECKS
 # Targets that sign-off does not measure, on the database of one stage.

@@ -61,18 +61,33 @@ def flat_unit(files, top, parameters, name, cut=()):
     ]
 
 
+# The survivors belong to the RTL of one release, which --commit names. Its
+# design description, RTL and models are taken from that commit into SOURCE.
+SOURCE = ROOT
+
+
+def release_tree(commit, out):
+    tree = out / f"rtl_{commit}"
+    shutil.rmtree(tree, ignore_errors=True)
+    tree.mkdir(parents=True)
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "design.json", "rtl", "sim"],
+                             capture_output=True, check=True)
+    subprocess.run(["tar", "-x", "-C", str(tree)], input=archive.stdout, check=True)
+    return tree
+
+
 def source_files(folder):
-    design = json.loads((ROOT / "design.json").read_text())
-    models = sorted((ROOT / "sim").glob("*.sv"))
+    design = json.loads((SOURCE / "design.json").read_text())
+    models = sorted((SOURCE / "sim").glob("*.sv"))
     return [folder / f for f in design["files"]] + [folder / "sim" / m.name for m in models]
 
 
 def copy_sources(folder):
-    design = json.loads((ROOT / "design.json").read_text())
-    for file in design["files"] + [f"sim/{m.name}" for m in (ROOT / "sim").glob("*.sv")]:
+    design = json.loads((SOURCE / "design.json").read_text())
+    for file in design["files"] + [f"sim/{m.name}" for m in (SOURCE / "sim").glob("*.sv")]:
         target = folder / file
         target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copyfile(ROOT / file, target)
+        shutil.copyfile(SOURCE / file, target)
 
 
 def ports_of(work, files, top, parameters, cut=()):
@@ -256,7 +271,7 @@ def prove(name, proof, engine, out, timeout):
                                 capture_output=True, text=True)
         if result.returncode != 0:
             return "ERROR", f"the patch does not apply: {result.stdout}{result.stderr}".strip()
-    gold_files = source_files(ROOT)
+    gold_files = source_files(SOURCE)
     gate_files = source_files(gate_root)
     ports, registers, held = ports_of(work, gold_files, proof["top"], proof.get("parameters", {}),
                                       proof.get("cut", []))
@@ -296,11 +311,15 @@ def main():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--engine", help="run every named proof on this engine alone")
     parser.add_argument("--proofs", type=Path, default=HERE / "proofs.toml")
+    parser.add_argument("--commit", help="take the RTL from this commit")
     parser.add_argument("names", nargs="+")
     args = parser.parse_args()
     proofs = tomllib.loads(args.proofs.read_text())
     args.out = args.out.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
+    if args.commit:
+        global SOURCE
+        SOURCE = release_tree(args.commit, args.out)
     failed = 0
     missing = [name for name in args.names if name not in proofs]
     for name in missing:
