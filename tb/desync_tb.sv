@@ -2330,7 +2330,10 @@ module desync_tb;
     end
   end
 
+  realtime clk_edge_time;    // time of the last rising clk edge
+
   always @(posedge clk) clk_edges <= clk_edges + 1;
+  always @(posedge clk) clk_edge_time = $realtime;
   always @(posedge pclk) pclk_edges <= pclk_edges + 1;
 
   // Inputs change midway between the falling and the rising edge, so that
@@ -2782,13 +2785,36 @@ module desync_tb;
                          (longest + bench.enable_window) / 4, bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
+  // LINE_STATUS reads around a line reset that starts at edge start. Until
+  // edge A+39, the earliest snapshot after the release, every read returns
+  // the status from before the reset or zero, and zero from five pclk
+  // cycles after rst_n falls. From A+39 a read is zero or the first
+  // snapshot after the reset.
+  task automatic judge_status_reads(longint start, logic [31:0] previous, longint edges [$], logic [31:0] values [$], ref int mixed);
+    longint sampled;
+
+    // the setup phase was sampled half a pclk cycle before the response
+    foreach (edges[index]) begin
+      sampled = edges[index] - longint'(5.0 / bench.clk_period_ns);
+      if (sampled < start) begin
+        if (values[index] != previous) bench.fail($sformatf("LINE_STATUS reads %08h before the line reset, expected %08h", values[index], previous));
+      end else if (sampled < bench.line_a + 39) begin
+        if (values[index] != previous && values[index] != 0) begin
+          mixed++;
+          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles into the line reset, neither the snapshot from before it (%08h) nor zero",
+                               values[index], sampled - start, previous));
+        end else if (values[index] != 0 && sampled - start > 5 * longint'(10.0 / bench.clk_period_ns))
+          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles after rst_n fell, more than five pclk cycles", values[index], sampled - start));
+      end else if (values[index] != 0 && values[index] != 32'h0000_0001) begin
+        bench.fail($sformatf("LINE_STATUS reads %08h at A+%0d, expected zero or the first snapshot after the reset", values[index], sampled - bench.line_a));
+      end
+    end
+  endtask
+
   // LINE_STATUS is read back to back from before a line reset of minimum
   // length until well after its release. A snapshot taken before the reset
-  // stays still until the pclk side has copied it, so until edge A+39, the
-  // earliest snapshot after the release, every read returns either the
-  // locked status from before the reset or zero, and zero from five pclk
-  // cycles after rst_n falls. After A+39 a read is zero or the first
-  // snapshot after the reset, out of reset with no lock and no loss counted.
+  // stays still until the pclk side has copied it, and the first snapshot
+  // after the release is out of reset with no lock and no loss counted.
   // The handshake can't be seen at the ports, so the reset falls at a
   // different point of the pclk cycle and of the handshake on each call.
   task automatic status_around_line_reset(int position, ref int mixed);
@@ -2796,7 +2822,6 @@ module desync_tb;
     logic [31:0] locked;
     bit error;
     longint start;
-    longint sampled;
     longint edges [$];
     logic [31:0] values [$];
     int earlier_failures;
@@ -2815,24 +2840,91 @@ module desync_tb;
       values.push_back(data);
     end
 
-    // the setup phase was sampled half a pclk cycle before the response
-    foreach (edges[index]) begin
-      sampled = edges[index] - longint'(5.0 / bench.clk_period_ns);
-      if (sampled < start) begin
-        if (values[index] != locked) bench.fail($sformatf("LINE_STATUS reads %08h before the line reset, expected %08h", values[index], locked));
-      end else if (sampled < bench.line_a + 39) begin
-        if (values[index] != locked && values[index] != 0) begin
-          mixed++;
-          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles into the line reset, neither the snapshot from before it (%08h) nor zero",
-                               values[index], sampled - start, locked));
-        end else if (values[index] != 0 && sampled - start > 5 * longint'(10.0 / bench.clk_period_ns))
-          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles after rst_n fell, more than five pclk cycles", values[index], sampled - start));
-      end else if (values[index] != 0 && values[index] != 32'h0000_0001) begin
-        bench.fail($sformatf("LINE_STATUS reads %08h at A+%0d, expected zero or the first snapshot after the reset", values[index], sampled - bench.line_a));
-      end
-    end
+    judge_status_reads(start, locked, edges, values, mixed);
     bench.note($sformatf("CHECK status around a line reset at offset %0d: %0d reads from %0d clk cycles before to A+%0d: %0s", position, edges.size(),
                          start - edges[0], edges[$] - bench.line_a, bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  // A line reset that follows another one closely meets the first capture
+  // after the release at edge A+39, whose timing no longer follows the pclk
+  // edge of the request. The second reset starts at edge A+39+offset, so
+  // rst_clk rises in the clk_d4 cycle of that capture (offset -4 to -1), of
+  // its bank write (0 to 3) or of its acknowledge (4 to 7). The first
+  // release is placed so that a pclk edge falls one clk cycle after the
+  // acknowledge would rise at A+47, before line_ready falls, and a read's
+  // setup phase three pclk edges later, where a snapshot taken into the
+  // second reset would first read as valid. None may be acknowledged, so
+  // status reads zero from the first reset until the first snapshot after
+  // the second.
+  task automatic status_around_capture(int offset, ref int mixed);
+    logic [31:0] data;
+    bit error;
+    longint first_start;
+    longint first_release;
+    longint second_start;
+    longint pclk_count;
+    longint ack_pedge;
+    longint read_edge = -1;
+    bit aimed;
+    real phase_ns;
+    real ahead;
+    longint edges [$];
+    logic [31:0] values [$];
+    int earlier_failures;
+    earlier_failures = bench.failures;
+
+    // first reset, held until its release is placed
+    @(posedge pclk);
+    first_start = clk_edges + 20;
+    bench.reset_start = first_start;
+    bench.reset_length = 1000;
+    bench.framer_start_edge = NEVER;
+    wait_until(first_start + 100);
+
+    // release at A so that the first pclk edge after A+47 is the next but one clk edge
+    @(posedge pclk);
+    #1.0;
+    pclk_count = pclk_edges;
+    phase_ns = $realtime - 1.0 - clk_edge_time;
+    for (int m = 8; m < 40; m++) begin
+      ahead = (phase_ns + 10.0 * m) / bench.clk_period_ns;
+      if (ahead - $floor(ahead) < 0.2 || ahead - $floor(ahead) > 0.8) continue;
+      first_release = clk_edges + longint'($floor(ahead)) - 48;
+      if (first_release < first_start + 150) continue;
+      ack_pedge = pclk_count + m;
+      break;
+    end
+    bench.reset_length = int'(first_release - first_start);
+    second_start = first_release + 39 + offset;
+    fork
+      begin
+        wait_until(first_release + 1);
+        bench.reset_start = second_start;
+        bench.reset_length = 32;
+        bench.framer_start_edge = second_start + 32 + 32;
+        bench.framer_start_omfi = 67;
+      end
+    join_none
+
+    // reads two pclk cycles apart, one with its setup phase at ack_pedge + 3
+    wait_until(first_release - 100);
+    do begin
+      @(posedge pclk);
+      #1.0;
+    end while ((ack_pedge + 2 - pclk_edges) % 2 != 0);
+    while (clk_edges < second_start + 32 + 39 + bench.cycles_per_us) begin
+      aimed = pclk_edges + 1 == ack_pedge + 3;
+      apb_transfer(12'h030, 1'b0, 32'h0, data, error);
+      if (aimed) read_edge = apb_sample_edge - longint'(5.0 / bench.clk_period_ns);
+      edges.push_back(apb_sample_edge);
+      values.push_back(data);
+    end
+    if (read_edge < 0) bench.fail($sformatf("status around a capture at offset %0d: no read had its setup phase at the pclk edge after the acknowledge", offset));
+
+    judge_status_reads(second_start, 32'h0, edges, values, mixed);
+    bench.note($sformatf("CHECK status around a capture at offset %0d: second reset at A+%0d, %0d reads from A-%0d of the first reset, aimed read at A+%0d: %0s",
+                         offset, 39 + offset, edges.size(), first_release - edges[0], read_edge - first_release,
+                         bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
   task automatic test_apb();
@@ -2927,6 +3019,7 @@ module desync_tb;
     // status reads across line resets at twelve points of the handshake
     mixed = 0;
     for (int position = 0; position < 12; position++) status_around_line_reset(position, mixed);
+    for (int offset = -4; offset < 8; offset++) status_around_capture(offset, mixed);
     if (mixed > 0) bench.fail($sformatf("%0d status reads mixed a snapshot with the line reset", mixed));
     check_registers("after the line resets");
 
