@@ -337,6 +337,8 @@ package desync_tb_pkg;
     int multiframes_begun;          // OMFI-0 frames begun in lock since the last line reset
     longint multiframe_edges [16];
     bit inject_omfi_error;
+    bit omfi_gaps;                  // a gap ahead of every OMFI word
+    bit omfi_gap_sent;
     int inject_early_sof;           // cut the frame after this many words, 0 for none
     int sof_drops;                  // next frames sent without odu4_sof, one word late
     bit sof_filler_sent;
@@ -1105,6 +1107,7 @@ package desync_tb_pkg;
       logic [7:0] jc1;
       logic [7:0] jc2;
       logic [7:0] jc4;
+      logic [7:0] jc5;
       frames_begun++;
 
       // JC of the tributary that this frame carries
@@ -1121,12 +1124,16 @@ package desync_tb_pkg;
         if (error == 3) cm = 14499;
         jc1 = {2'b00, 6'(cm >> 8)};
         jc2 = cm[7:0];
-        jc4 = {5'b00000, 3'(cnd)};
+
+        // The reserved bits of JC4 and JC5 carry junk under a matching JC6,
+        // which must not change the CnD, so the CRC is judged over all 16 bits.
+        jc4 = {5'(junk8()), 3'(cnd)};
+        jc5 = junk8();
         odu4_jc[g][0][0] = jc4;
         odu4_jc[g][0][1] = jc1;
-        odu4_jc[g][1][0] = 8'h00;
+        odu4_jc[g][1][0] = jc5;
         odu4_jc[g][1][1] = jc2;
-        odu4_jc[g][2][0] = crc8(jc4, 8'h00) ^ (error == 4 ? 8'h04 : 8'h00);
+        odu4_jc[g][2][0] = crc8(jc4, jc5) ^ (error == 4 ? 8'h04 : 8'h00);
         odu4_jc[g][2][1] = crc8(jc1, jc2) ^ (error == 1 ? 8'h10 : 8'h00);
         jc4_cm[g] = cm;
         jc4_cnd[g] = cnd;
@@ -1244,6 +1251,15 @@ package desync_tb_pkg;
       end
       valid = framer_first ? 1'b1 : pace_next();
       framer_first = 1'b0;
+
+      // The gap is paid back at the next idle cycle, within the same row, so
+      // the frame and multiframe timing stays that of the pacing.
+      if (frame_word != 0) omfi_gap_sent = 1'b0;
+      if (valid && omfi_gaps && frame_row == 3 && frame_word == 0 && !omfi_gap_sent) begin
+        omfi_gap_sent = 1'b1;
+        valid_owed++;
+        valid = 1'b0;
+      end
       if (!valid) begin
         odu4_valid = 1'b0;
         odu4_sof = 1'b0;
@@ -2785,6 +2801,56 @@ module desync_tb;
                          (longest + bench.enable_window) / 4, bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
+  // Channel 0 of every lane runs on F0 with an empty buffer for a window of
+  // 3 us between its enable and its disable. Each write takes effect within
+  // 1 us, so the window lasts 2 to 4 us in the line and every lane counts
+  // about 50 to 180 underflows, a count that lies in the low byte and is
+  // judged exactly from two still counts.
+  task automatic underflow_window();
+    logic [31:0] data;
+    bit error;
+    logic [15:0] underflows [MAX_GROUPS];
+    logic [MAX_CHANNELS-1:0] enables;
+    longint enable_first;
+    longint enable_last;
+    longint disable_first;
+    longint disable_last;
+    real per_cycle;
+    real low;
+    real high;
+    int earlier_failures;
+    earlier_failures = bench.failures;
+    reg_write(12'h024, 32'h0000_0010);
+    wait_edges(bench.enable_window + bench.status_age);
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      underflows[g] = data[31:16];
+    end
+
+    enables = '0;
+    for (int g = 0; g < bench.groups; g++) enables[8 * g] = 1'b1;
+    enable_first = clk_edges;
+    write_enables(enables);
+    enable_last = apb_sample_edge;
+    wait_us(3.0);
+    disable_first = clk_edges;
+    write_enables('0);
+    disable_last = apb_sample_edge;
+    wait_edges(bench.enable_window + bench.status_age);
+
+    per_cycle = real'(F0 - 16) / 4294967296.0;
+    low = real'(disable_first - enable_last - bench.enable_window) / 4.0 * per_cycle - 1.0;
+    high = real'(disable_last - enable_first + bench.enable_window) / 4.0 * per_cycle + 1.0;
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      if (real'(16'(data[31:16] - underflows[g])) < low || real'(16'(data[31:16] - underflows[g])) > high)
+        bench.fail($sformatf("lane %0d counted %0d underflows in a window of one channel, expected %0.0f to %0.0f", g, 16'(data[31:16] - underflows[g]), low, high));
+    end
+    reg_write(12'h024, LANE_RESET);
+    bench.note($sformatf("CHECK underflow window: one channel per lane, %0.0f to %0.0f underflows: %0s", low, high,
+                         bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
   // LINE_STATUS reads around a line reset that starts at edge start. Until
   // edge A+39, the earliest snapshot after the release, every read returns
   // the status from before the reset or zero, and zero from five pclk
@@ -3013,6 +3079,7 @@ module desync_tb;
     write_enables('0);
     reg_write(12'h024, LANE_RESET);
     nco_start_windows();
+    underflow_window();
 
     abandoned_setups();
 
@@ -3296,6 +3363,7 @@ module desync_tb;
     longint lom_edge;
     int earlier_failures;
     plan_groups(7, 1'b1);
+    bench.omfi_gaps = 1'b1;
     configure('1);
     earlier_failures = bench.failures;
 
@@ -3384,6 +3452,14 @@ module desync_tb;
     wait_until(lom_edge + 17 * bench.cycles_per_us);
     check_registers("after losses of multiframe");
     if (bench.lom_count != 3) bench.fail($sformatf("bench: %0d losses of multiframe instead of three", bench.lom_count));
+
+    // ODU4 level again in the next multiframe, a JC3 CRC error on every
+    // group that had none and a range error on those that had, so that the
+    // CRC count of every tributary and its range count (JC6 aside) step
+    for (int g = 0; g < bench.groups; g++) bench.jc4_error[g] = (bench.groups - 1 - g) % 4 == 0 ? 3 : 1;
+    for (int g = 0; g < bench.groups; g++) while (bench.jc4_error[g] != 0) #(500.0);
+    wait_us(3.0);
+    check_registers("after the second JC errors");
     bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK errors: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
@@ -3639,6 +3715,16 @@ module desync_tb;
     settings.kp = 0;
     for (int g = 0; g < bench.groups; g++) begin
       if (g != 1 && g != last) bench.cm_force[8 * g + 7] = g % 2 == 0 ? 15232 : 15104;
+    end
+
+    // The other channels of the even groups sit at the ends of the Cm range
+    // too, whose values have bit 7 set, so every channel position of every
+    // pair engine takes a Cm that uses the top bit of its 8-bit gap. The ends
+    // alternate from one such group to the next, so that no two lanes of an
+    // engine get the same frequency words.
+    for (int g = 0; g < bench.groups; g += 2) begin
+      if (g == last) continue;
+      for (int k = 0; k < 7; k++) bench.cm_force[8 * g + k] = (k + g / 2) % 2 == 0 ? 15232 : 15101;
     end
 
     // ODU0 3 and 4 carry data from frame 12: the largest gap on group 0, and
