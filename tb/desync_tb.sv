@@ -2688,6 +2688,36 @@ module desync_tb;
                          bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
+  // LINE_STATUS is polled after a loss of multiframe in traffic until well
+  // after the lock returns. Once the snapshot from before the loss has aged
+  // out, a read shows the lock only from the frame on which the bench model
+  // locks, so a frame that began out of place never counts towards it.
+  task automatic check_relock_timing(string label, longint loss_edge);
+    logic [31:0] data;
+    bit error;
+    longint read_edges [$];
+    bit read_locks [$];
+    longint lock_edge;
+    int earlier_failures;
+    earlier_failures = bench.failures;
+    while ((!bench.lock4 || clk_edges < bench.lock4_edge + 2 * bench.cycles_per_us) && clk_edges < loss_edge + 10 * bench.cycles_per_us) begin
+      apb_transfer(12'h030, 1'b0, 32'h0, data, error);
+      read_edges.push_back(apb_sample_edge);
+      read_locks.push_back(data[1]);
+    end
+    lock_edge = bench.lock4 ? bench.lock4_edge : NEVER;
+    if (lock_edge == NEVER) bench.fail($sformatf("%s: bench model did not lock again", label));
+    foreach (read_edges[index]) begin
+      if (read_edges[index] < loss_edge + bench.status_age) continue;
+      if (read_edges[index] < lock_edge && read_locks[index])
+        bench.fail($sformatf("%s: ODU4 lock shown %0d clk cycles before the frame that gives it", label, lock_edge - read_edges[index]));
+      if (read_edges[index] > lock_edge + bench.cycles_per_us + 70 && !read_locks[index])
+        bench.fail($sformatf("%s: no ODU4 lock %0d clk cycles after the frame that gives it", label, read_edges[index] - lock_edge));
+    end
+    bench.note($sformatf("CHECK %s: ODU4 lock %0d clk cycles after the loss, %0d reads: %0s", label, lock_edge - loss_edge, read_edges.size(),
+                         bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
   // TESTS
 
   task automatic test_workload();
@@ -3427,9 +3457,7 @@ module desync_tb;
     bench.quiet_from = lom_edge + 4 * bench.cycles_per_us;
     bench.quiet_until = NEVER;
     for (int g = 0; g < bench.groups; g++) bench.set_field(F_UNDERFLOW + g, 0, UNKNOWN, clk_edges);
-    wait_us(1.5);
-    reg_read(12'h030, data);
-    while (!bench.lock4) #(200.0);
+    check_relock_timing("relock after an early frame start", lom_edge);
     wait_us(1.5);
     reg_read(12'h030, data);
     bench.inject_omfi_error = 1'b1;
