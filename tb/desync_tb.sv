@@ -3590,10 +3590,10 @@ module desync_tb;
     enables = '1;
 
     // channel 17 off across its first count, whose JC3 leaves about 6 us
-    // into frame 5, and four frames with a wrong FAS on group 0, one fewer
-    // than the loss of frame takes
+    // into frame 5, and four frames with a wrong FAS on every group, one
+    // fewer than the loss of frame takes
     wait_frame(2);
-    bench.fas_error_frames[0] = 4;
+    for (int g = 0; g < bench.groups; g++) bench.fas_error_frames[g] = 4;
     enables[17] = 1'b0;
     write_enables(enables);
     wait_frame(5);
