@@ -225,3 +225,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 16,401
      - 019_release_1_1.rst
+   * - bench-derivative
+     - function checks on both tops and the partition, with the capture-phase line resets (desync and odu2_pair PASS, desync_odu4 24 of 30 mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 021_bench_derivative.rst

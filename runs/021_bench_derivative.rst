@@ -1,0 +1,302 @@
+Bench on the derivative and the new mutant draws
+================================================
+
+The testbench drives either top: ``DESYNC_TOP`` names the module of
+``dut`` and ``DESYNC_GROUPS`` the size that the design file gives, so
+``desync`` (six groups) and ``desync_odu4`` (ten groups, five ``odu2_pair``
+partitions) run the same twelve runs. The RTL is that of the hierarchy
+with the loop engine fix for ``a_no_overwrite``, which did not change in
+this run. The bench commits are 5fe65ef (reset at the capture phase),
+148cfd0, 5123d19 and bf5732a (tests for survivors).
+
+All twelve runs pass on both tops in Verilator at the last bench commit,
+and ``test=apb`` also passes in the four-state simulator on ``desync``.
+
+Checks of review rows D2 and D3
+-------------------------------
+
+The status checks read every per-group word and ODU2_LOCK as one
+snapshot, and the reset check holds every lane's ``lane_valid`` low from 13
+``clk`` cycles after ``rst_n`` falls. Each was seen to fail on a
+hand-edited copy of the RTL in ``build/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 12 34
+
+   * - Copy
+     - Change
+     - Run
+     - First failure
+   * - spoil
+     - ``desync`` before the hierarchy: ODU2_LOCK takes the locks of
+       groups 4 and 5 from the previous status copy
+     - reset_line
+     - ODU2_LOCK reads 000f003f, which no single snapshot gives (27 clk
+       cycles apart)
+   * - spoil4
+     - partition 2 answers local word 6 from the bank not being read
+     - reset_line
+     - ODU2_LOCK frame lock 4 reads 1, expected 0
+   * - spoil4b
+     - as spoil4, with both banks cleared by ``rst_d4``
+     - reset_line
+     - ODU2_LOCK reads 00000010, which no single snapshot gives (27 clk
+       cycles apart)
+   * - spoil7
+     - the last Cm of a channel word from the other bank, its seen bit
+       from the bank being read
+     - reset_line
+     - COUNT[23] reads 00003b40, which no single snapshot gives (1 clk
+       cycle apart); apb and workload pass
+   * - spoil5
+     - the partition's lanes reset one ``clk_d4`` stage later (D3)
+     - reset_line
+     - lane_valid 0000001111 at 13 clk cycles into the line reset
+   * - spoil6
+     - PARAM reads GROUPS - 2
+     - workload
+     - PARAM reads 00000008 on a top with 10 groups
+   * - spoil_ack
+     - the acknowledge rises one cycle after the bank write whatever
+       ``rst_clk`` is
+     - apb
+     - see below
+
+Reset at the capture phase
+--------------------------
+
+A copy of ``apb_regs`` whose acknowledge ignores ``rst_clk`` passed the
+apb run at seeds 1 to 5. The twelve line resets of that run fall at
+different points of the handshake, but none can expose the copy. In
+steady state the capture edge E follows the ``pclk`` edge of the request
+by 8 to 12 ``clk`` cycles. The copy shows a wrong status only if a ``pclk``
+edge samples its acknowledge (rising at E+8) before ``line_ready`` falls
+(E+12 for a reset that starts at E to E+3, E+16 for E+4 to E+7). That
+window lies between 11.3 and 19.9 ns after the request edge, so the
+``pclk`` edges at 10 and 20 ns never fall in it.
+
+The first capture after a line reset, at A+39, does not follow the
+``pclk`` phase. ``status_around_capture`` therefore holds a first reset
+until it can place its release A so that a ``pclk`` edge falls between
+clk edges A+48 and A+49, starts a second reset of minimum length at
+A+39+offset for offsets -4 to 7 (the ``clk_d4`` cycles of the capture,
+the bank write and the acknowledge), and reads LINE_STATUS back to back
+with one setup phase three ``pclk`` edges after that edge, where an
+acknowledged snapshot first reads as valid. The reads are judged by the
+same rules as the other line resets, with zero as the status from
+before, since no snapshot may be acknowledged between the two resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Top
+     - Seeds
+     - Capture offsets failed
+     - Run
+   * - as committed
+     - desync, desync_odu4
+     - 1 to 5
+     - 0 of 12
+     - BENCH PASS
+   * - spoil_ack
+     - desync, desync_odu4
+     - 1 to 5
+     - 8 of 12 (offsets 0 to 7)
+     - BENCH FAIL
+
+The copy fails with ``LINE_STATUS reads 00000001 51 clk cycles into the
+line reset, neither the snapshot from before it (00000000) nor zero``.
+Offsets -4 to -1 can't tell the copy from the RTL: ``line_ready`` then
+falls at the same edge as the copy's acknowledge rises, so ``pclk`` never
+sees the acknowledge alone and status stays invalid.
+
+Coverage and mutants
+--------------------
+
+Each design was run once with the function checks::
+
+  signoff run signoff/desync.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_desync
+  signoff run build/cfg/desync_odu4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_desync_odu4
+  signoff run signoff/odu2_pair.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_pair
+
+The top's configuration is not in this tree yet. The run used a copy of it
+in ``build/cfg/`` and uncommitted copies of its two constraint files,
+which its design check needs. Its first attempt failed the design check,
+since ``designs/desync_odu4.json`` did not list ``odu2_pair`` among the
+macros that the configuration declares. That is fixed in 80c9f24. The
+partition is tested where it stands, as ``dut.g_pair[0].u_odu2_pair`` of
+the ``desync_odu4`` bench with its defines, as its design file says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Bench
+     - Lines
+     - Branches
+     - Mutants, all (bar 26)
+     - Control (bar 14)
+     - Result
+   * - desync
+     - 5fe65ef
+     - 99.2% (922 of 929)
+     - 98.0% (349 of 356)
+     - 26 of 30, 2 proved
+     - 17 of 20
+     - PASS
+   * - desync_odu4
+     - 5fe65ef
+     - 99.0% (928 of 937)
+     - 97.8% (348 of 356)
+     - 24 of 30
+     - 15 of 20
+     - FAIL (all)
+   * - odu2_pair
+     - 148cfd0
+     - 99.8% (484 of 485)
+     - 98.5% (193 of 196)
+     - 26 of 30, 1 proved
+     - 18 of 20, 1 proved
+     - PASS
+
+Survivors
+---------
+
+Every survivor was run again on the draw's own mutated netlist with the
+bench of bf5732a, all twelve runs, next to the netlist with no mutant on,
+which passes. The caught ones fail in the run named.
+
+.. list-table:: ``desync``
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 10
+     - partition 0 answers local words 4 and 5 without the lane count
+       arm, which corrupts the low byte of the underflow count
+     - caught by apb: one channel per lane runs 3 us with an empty buffer
+       and its 55 to 183 underflows are judged from two still counts
+   * - 11
+     - group 0 also takes engine 0's updates for group 2
+     - caught by offsets: the channels of the even groups sit at the two
+       ends of the Cm range, alternating from group to group, so lane 0
+       runs at group 2's rate and overflows
+   * - 25
+     - a CRC-8 constant of the CnD check
+     - caught by every run with traffic: the reserved bits of JC4 and JC5
+       carry junk under a matching JC6
+   * - 29
+     - bit 7 of one stored Cm stuck at 0 in the gap
+     - caught by offsets: the Cm range ends (15,232 and 15,101) have bit 7
+       set, now on every channel position
+   * - 94 (control)
+     - group 2's ODU4 JC CRC count never steps
+     - caught by errors: a second ODU4 multiframe of errors gives every
+       group a JC3 CRC error or a range error, whichever it lacked
+   * - 97 (control)
+     - an ODU4 frame start out of place counts as a multiframe start
+     - open, argued to change no output: the start also raises ``bad``,
+       so the lock falls one cycle later, and everything that the start
+       loads is cleared by the loss of lock or loaded again at the first
+       multiframe start after the relock
+   * - 104 (control)
+     - ``overhead`` set on an idle input cycle
+     - caught by errors: an idle cycle now comes ahead of every OMFI word,
+       paid back at the next idle cycle of the pacing
+
+.. list-table:: ``desync_odu4``
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 6
+     - bit 1 of group 2's bad-frame count inverted
+     - open, argued to change no output: the count is read only at a
+       frame end, and an ODU2 frame is 1,912 words, an even number, so the
+       inverted bit has flipped back to its true value at every frame end
+       (four wrong FAS on every group don't show it either)
+   * - 7
+     - loop engine 1's ``context_valid`` kept through a line reset
+     - proved equal in run 015 (the same change in the ``desync`` draw)
+   * - 9
+     - partition 1 without the lane count arm
+     - caught by apb (the underflow window)
+   * - 15
+     - the test pin of the ``clk`` gate stuck at 0
+     - open, changes no output: that gate's enable is a register that is 1
+       from the first ``clk`` edge, so it passes every edge either way
+   * - 27
+     - a constant write address of one lane's backlog
+     - open
+   * - 29
+     - one channel's fill counts another channel's fetch
+     - open
+   * - 91 (control)
+     - group 4's r2 taken with a wrong JC6
+     - open: a trial with a JC6 error on every group in the second round
+       did not fail, and was not followed further
+   * - 93 (control)
+     - bit 0 of group 7's bad-frame step inverted
+     - caught by enables: four frames with a wrong FAS on every group
+   * - 100 (control)
+     - ``in_toggle`` of a lane inverted
+     - open, changes no output: ``seen_toggle`` copies ``in_toggle``, so an
+       arrival is their difference and only the first cycle after power
+       up differs, when every channel enable is still 0
+   * - 105 (control)
+     - ``frame_timed`` held at 1 between frame starts
+     - caught by errors: LINE_STATUS is polled after the early frame start
+       and shows the lock one frame too early
+   * - 109 (control)
+     - reset value of one ``hold_full`` bit
+     - open: the stale word goes out right after the reset, before the
+       first capture loads the channel enables, so the lane should drop
+       it; not proved
+
+.. list-table:: ``odu2_pair`` (the bench of 148cfd0)
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 27, 30
+     - stream 1's aligner: ``state[1]`` stuck in its frame start, and
+       ``primed`` stuck in its first offset
+     - open
+   * - 28
+     - a constant write address of ``gap_valid``
+     - open
+   * - 29
+     - lane 0's ``need`` with ``fetch_valid`` stuck at 1
+     - open
+   * - 101 (control)
+     - lane 1 takes no loop update for one channel
+     - open
+   * - 109 (control)
+     - the condition of ``count_toggle`` inverted
+     - open, changes no output of the top: the port then toggles in every
+       other ``clk_d2`` cycle, but the top samples it at ``clk_d4`` edges,
+       two ``clk_d2`` cycles apart, where its parity still changes once
+       per count
+
+With the last bench the trials give 30 of 30 and 19 of 20 for the
+``desync`` draw, and 25 of 30 and 17 of 20 for the ``desync_odu4`` draw,
+so the top still misses the bar of all modules by one.
+
+Not checked
+-----------
+
+- ``desync_odu4`` was not run through sign-off again with the last bench.
+  Its figures above are those of bench 5fe65ef, and the later ones come
+  from the trials.
+- The top's sign-off configuration holds no long-counter bench, which
+  ``desync`` has as an extra bench.
+- Gate-level runs of the new checks wait for the next whole sign-off.
+- No proof was run for the survivors argued above to change no output.
