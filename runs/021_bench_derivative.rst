@@ -115,11 +115,13 @@ sees the acknowledge alone and status stays invalid.
 Coverage and mutants
 --------------------
 
-Each design was run once with the function checks::
+Each design was run with the function checks, and ``desync`` once more
+on the last bench::
 
   signoff run signoff/desync.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_desync
   signoff run build/cfg/desync_odu4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_desync_odu4
   signoff run signoff/odu2_pair.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_pair
+  signoff run signoff/desync.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_desync_final
 
 The top's configuration is not in this tree yet. The run used a copy of it
 in ``build/cfg/`` and uncommitted copies of its two constraint files,
@@ -145,6 +147,13 @@ the ``desync_odu4`` bench with its defines, as its design file says.
      - 98.0% (349 of 356)
      - 26 of 30, 2 proved
      - 17 of 20
+     - PASS
+   * - desync
+     - bf5732a
+     - 99.2% (922 of 929)
+     - 98.0% (349 of 356)
+     - 30 of 30, 2 proved
+     - 19 of 20
      - PASS
    * - desync_odu4
      - 5fe65ef
@@ -286,9 +295,11 @@ which passes. The caught ones fail in the run named.
        two ``clk_d2`` cycles apart, where its parity still changes once
        per count
 
-With the last bench the trials give 30 of 30 and 19 of 20 for the
-``desync`` draw, and 25 of 30 and 17 of 20 for the ``desync_odu4`` draw,
-so the top still misses the bar of all modules by one.
+With the last bench the ``desync`` draw gives 30 of 30 and 19 of 20 in
+sign-off, as the trials did (``all: 100.0% by the design's own bench
+alone``, survivor 97 left). The trials give 25 of 30 and 17 of 20 for the
+``desync_odu4`` draw, so the top still misses the bar of all modules by
+one.
 
 Not checked
 -----------
