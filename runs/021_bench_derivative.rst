@@ -9,8 +9,10 @@ with the loop engine fix for ``a_no_overwrite``, which did not change in
 this run. The bench commits are 5fe65ef (reset at the capture phase),
 148cfd0, 5123d19 and bf5732a (tests for survivors).
 
-All twelve runs pass on both tops in Verilator at the last bench commit,
-and ``test=apb`` also passes in the four-state simulator on ``desync``.
+All twelve runs pass on both tops in Verilator at the last bench commit.
+In the four-state simulator on ``desync``, ``test=apb`` passes on the bench
+of 5fe65ef and ``test=errors`` on the last bench. The other runs were not
+repeated there.
 
 Checks of review rows D2 and D3
 -------------------------------
