@@ -117,13 +117,14 @@ sees the acknowledge alone and status stays invalid.
 Coverage and mutants
 --------------------
 
-Each design was run with the function checks, and ``desync`` once more
+Each design was run with the function checks, and both tops once more
 on the last bench::
 
   signoff run signoff/desync.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_desync
   signoff run build/cfg/desync_odu4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_desync_odu4
   signoff run signoff/odu2_pair.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_pair
   signoff run signoff/desync.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_desync_final
+  signoff run build/cfg/desync_odu4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut_desync_odu4_final
 
 The top's configuration is not in this tree yet. The run used a copy of it
 in ``build/cfg/`` and uncommitted copies of its two constraint files,
@@ -163,6 +164,13 @@ the ``desync_odu4`` bench with its defines, as its design file says.
      - 97.8% (348 of 356)
      - 24 of 30
      - 15 of 20
+     - FAIL (all)
+   * - desync_odu4
+     - bf5732a
+     - 99.0% (928 of 937)
+     - 97.8% (348 of 356)
+     - 25 of 30
+     - 17 of 20
      - FAIL (all)
    * - odu2_pair
      - 148cfd0
@@ -297,18 +305,17 @@ which passes. The caught ones fail in the run named.
        two ``clk_d2`` cycles apart, where its parity still changes once
        per count
 
-With the last bench the ``desync`` draw gives 30 of 30 and 19 of 20 in
-sign-off, as the trials did (``all: 100.0% by the design's own bench
-alone``, survivor 97 left). The trials give 25 of 30 and 17 of 20 for the
-``desync_odu4`` draw, so the top still misses the bar of all modules by
-one.
+With the last bench sign-off gives 30 of 30 and 19 of 20 for the
+``desync`` draw (survivor 97 left), and 25 of 30 and 17 of 20 for the
+``desync_odu4`` draw, as the trials did. The top still misses the bar of
+all modules by one (``fail all: 83.333 % (at least 85), 25 of 30
+caught``).
 
 Not checked
 -----------
 
-- ``desync_odu4`` was not run through sign-off again with the last bench.
-  Its figures above are those of bench 5fe65ef, and the later ones come
-  from the trials.
+- ``odu2_pair`` was not run again on the last bench. Its six survivors
+  were tried on it and all live.
 - The top's sign-off configuration holds no long-counter bench, which
   ``desync`` has as an extra bench.
 - Gate-level runs of the new checks wait for the next whole sign-off.

@@ -226,7 +226,7 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 16,401
      - 019_release_1_1.rst
    * - bench-derivative
-     - function checks on both tops and the partition, with the capture-phase line resets (desync 30 of 30 and odu2_pair 26 of 30 mutants, PASS; desync_odu4 24 of 30)
+     - function checks on both tops and the partition, with the capture-phase line resets (desync 30 of 30 and odu2_pair 26 of 30 mutants, PASS; desync_odu4 25 of 30, FAIL)
      - n/a
      - n/a
      - n/a
