@@ -236,10 +236,16 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 020_odu2_pair_first_layout.rst
    * - mutant-formal-z3
      - the proofs of units with sums of 32 bits or more on z3 as well (survivors 7 and 21 PASS, both 105 TIMEOUT and open)
+   * - bench-derivative
+     - function checks on both tops and the partition, with the capture-phase line resets (desync 30 of 30 and odu2_pair 26 of 30 mutants, PASS; desync_odu4 25 of 30, FAIL)
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
+<<<<<<< HEAD
      - 021_mutant_proofs_z3.rst
+=======
+     - 021_bench_derivative.rst
+>>>>>>> wk-bench

@@ -337,6 +337,8 @@ package desync_tb_pkg;
     int multiframes_begun;          // OMFI-0 frames begun in lock since the last line reset
     longint multiframe_edges [16];
     bit inject_omfi_error;
+    bit omfi_gaps;                  // a gap ahead of every OMFI word
+    bit omfi_gap_sent;
     int inject_early_sof;           // cut the frame after this many words, 0 for none
     int sof_drops;                  // next frames sent without odu4_sof, one word late
     bit sof_filler_sent;
@@ -1105,6 +1107,7 @@ package desync_tb_pkg;
       logic [7:0] jc1;
       logic [7:0] jc2;
       logic [7:0] jc4;
+      logic [7:0] jc5;
       frames_begun++;
 
       // JC of the tributary that this frame carries
@@ -1121,12 +1124,16 @@ package desync_tb_pkg;
         if (error == 3) cm = 14499;
         jc1 = {2'b00, 6'(cm >> 8)};
         jc2 = cm[7:0];
-        jc4 = {5'b00000, 3'(cnd)};
+
+        // The reserved bits of JC4 and JC5 carry junk under a matching JC6,
+        // which must not change the CnD, so the CRC is judged over all 16 bits.
+        jc4 = {5'(junk8()), 3'(cnd)};
+        jc5 = junk8();
         odu4_jc[g][0][0] = jc4;
         odu4_jc[g][0][1] = jc1;
-        odu4_jc[g][1][0] = 8'h00;
+        odu4_jc[g][1][0] = jc5;
         odu4_jc[g][1][1] = jc2;
-        odu4_jc[g][2][0] = crc8(jc4, 8'h00) ^ (error == 4 ? 8'h04 : 8'h00);
+        odu4_jc[g][2][0] = crc8(jc4, jc5) ^ (error == 4 ? 8'h04 : 8'h00);
         odu4_jc[g][2][1] = crc8(jc1, jc2) ^ (error == 1 ? 8'h10 : 8'h00);
         jc4_cm[g] = cm;
         jc4_cnd[g] = cnd;
@@ -1244,6 +1251,15 @@ package desync_tb_pkg;
       end
       valid = framer_first ? 1'b1 : pace_next();
       framer_first = 1'b0;
+
+      // The gap is paid back at the next idle cycle, within the same row, so
+      // the frame and multiframe timing stays that of the pacing.
+      if (frame_word != 0) omfi_gap_sent = 1'b0;
+      if (valid && omfi_gaps && frame_row == 3 && frame_word == 0 && !omfi_gap_sent) begin
+        omfi_gap_sent = 1'b1;
+        valid_owed++;
+        valid = 1'b0;
+      end
       if (!valid) begin
         odu4_valid = 1'b0;
         odu4_sof = 1'b0;
@@ -2330,7 +2346,10 @@ module desync_tb;
     end
   end
 
+  realtime clk_edge_time;    // time of the last rising clk edge
+
   always @(posedge clk) clk_edges <= clk_edges + 1;
+  always @(posedge clk) clk_edge_time = $realtime;
   always @(posedge pclk) pclk_edges <= pclk_edges + 1;
 
   // DESIGN ASSERTIONS
@@ -2679,6 +2698,36 @@ module desync_tb;
                          bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
+  // LINE_STATUS is polled after a loss of multiframe in traffic until well
+  // after the lock returns. Once the snapshot from before the loss has aged
+  // out, a read shows the lock only from the frame on which the bench model
+  // locks, so a frame that began out of place never counts towards it.
+  task automatic check_relock_timing(string label, longint loss_edge);
+    logic [31:0] data;
+    bit error;
+    longint read_edges [$];
+    bit read_locks [$];
+    longint lock_edge;
+    int earlier_failures;
+    earlier_failures = bench.failures;
+    while ((!bench.lock4 || clk_edges < bench.lock4_edge + 2 * bench.cycles_per_us) && clk_edges < loss_edge + 10 * bench.cycles_per_us) begin
+      apb_transfer(12'h030, 1'b0, 32'h0, data, error);
+      read_edges.push_back(apb_sample_edge);
+      read_locks.push_back(data[1]);
+    end
+    lock_edge = bench.lock4 ? bench.lock4_edge : NEVER;
+    if (lock_edge == NEVER) bench.fail($sformatf("%s: bench model did not lock again", label));
+    foreach (read_edges[index]) begin
+      if (read_edges[index] < loss_edge + bench.status_age) continue;
+      if (read_edges[index] < lock_edge && read_locks[index])
+        bench.fail($sformatf("%s: ODU4 lock shown %0d clk cycles before the frame that gives it", label, lock_edge - read_edges[index]));
+      if (read_edges[index] > lock_edge + bench.cycles_per_us + 70 && !read_locks[index])
+        bench.fail($sformatf("%s: no ODU4 lock %0d clk cycles after the frame that gives it", label, read_edges[index] - lock_edge));
+    end
+    bench.note($sformatf("CHECK %s: ODU4 lock %0d clk cycles after the loss, %0d reads: %0s", label, lock_edge - loss_edge, read_edges.size(),
+                         bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
   // TESTS
 
   task automatic test_workload();
@@ -2792,13 +2841,86 @@ module desync_tb;
                          (longest + bench.enable_window) / 4, bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
+  // Channel 0 of every lane runs on F0 with an empty buffer for a window of
+  // 3 us between its enable and its disable. Each write takes effect within
+  // 1 us, so the window lasts 2 to 4 us in the line and every lane counts
+  // about 50 to 180 underflows, a count that lies in the low byte and is
+  // judged exactly from two still counts.
+  task automatic underflow_window();
+    logic [31:0] data;
+    bit error;
+    logic [15:0] underflows [MAX_GROUPS];
+    logic [MAX_CHANNELS-1:0] enables;
+    longint enable_first;
+    longint enable_last;
+    longint disable_first;
+    longint disable_last;
+    real per_cycle;
+    real low;
+    real high;
+    int earlier_failures;
+    earlier_failures = bench.failures;
+    reg_write(12'h024, 32'h0000_0010);
+    wait_edges(bench.enable_window + bench.status_age);
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      underflows[g] = data[31:16];
+    end
+
+    enables = '0;
+    for (int g = 0; g < bench.groups; g++) enables[8 * g] = 1'b1;
+    enable_first = clk_edges;
+    write_enables(enables);
+    enable_last = apb_sample_edge;
+    wait_us(3.0);
+    disable_first = clk_edges;
+    write_enables('0);
+    disable_last = apb_sample_edge;
+    wait_edges(bench.enable_window + bench.status_age);
+
+    per_cycle = real'(F0 - 16) / 4294967296.0;
+    low = real'(disable_first - enable_last - bench.enable_window) / 4.0 * per_cycle - 1.0;
+    high = real'(disable_last - enable_first + bench.enable_window) / 4.0 * per_cycle + 1.0;
+    for (int g = 0; g < bench.groups; g++) begin
+      apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+      if (real'(16'(data[31:16] - underflows[g])) < low || real'(16'(data[31:16] - underflows[g])) > high)
+        bench.fail($sformatf("lane %0d counted %0d underflows in a window of one channel, expected %0.0f to %0.0f", g, 16'(data[31:16] - underflows[g]), low, high));
+    end
+    reg_write(12'h024, LANE_RESET);
+    bench.note($sformatf("CHECK underflow window: one channel per lane, %0.0f to %0.0f underflows: %0s", low, high,
+                         bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  // LINE_STATUS reads around a line reset that starts at edge start. Until
+  // edge A+39, the earliest snapshot after the release, every read returns
+  // the status from before the reset or zero, and zero from five pclk
+  // cycles after rst_n falls. From A+39 a read is zero or the first
+  // snapshot after the reset.
+  task automatic judge_status_reads(longint start, logic [31:0] previous, longint edges [$], logic [31:0] values [$], ref int mixed);
+    longint sampled;
+
+    // the setup phase was sampled half a pclk cycle before the response
+    foreach (edges[index]) begin
+      sampled = edges[index] - longint'(5.0 / bench.clk_period_ns);
+      if (sampled < start) begin
+        if (values[index] != previous) bench.fail($sformatf("LINE_STATUS reads %08h before the line reset, expected %08h", values[index], previous));
+      end else if (sampled < bench.line_a + 39) begin
+        if (values[index] != previous && values[index] != 0) begin
+          mixed++;
+          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles into the line reset, neither the snapshot from before it (%08h) nor zero",
+                               values[index], sampled - start, previous));
+        end else if (values[index] != 0 && sampled - start > 5 * longint'(10.0 / bench.clk_period_ns))
+          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles after rst_n fell, more than five pclk cycles", values[index], sampled - start));
+      end else if (values[index] != 0 && values[index] != 32'h0000_0001) begin
+        bench.fail($sformatf("LINE_STATUS reads %08h at A+%0d, expected zero or the first snapshot after the reset", values[index], sampled - bench.line_a));
+      end
+    end
+  endtask
+
   // LINE_STATUS is read back to back from before a line reset of minimum
   // length until well after its release. A snapshot taken before the reset
-  // stays still until the pclk side has copied it, so until edge A+39, the
-  // earliest snapshot after the release, every read returns either the
-  // locked status from before the reset or zero, and zero from five pclk
-  // cycles after rst_n falls. After A+39 a read is zero or the first
-  // snapshot after the reset, out of reset with no lock and no loss counted.
+  // stays still until the pclk side has copied it, and the first snapshot
+  // after the release is out of reset with no lock and no loss counted.
   // The handshake can't be seen at the ports, so the reset falls at a
   // different point of the pclk cycle and of the handshake on each call.
   task automatic status_around_line_reset(int position, ref int mixed);
@@ -2806,7 +2928,6 @@ module desync_tb;
     logic [31:0] locked;
     bit error;
     longint start;
-    longint sampled;
     longint edges [$];
     logic [31:0] values [$];
     int earlier_failures;
@@ -2825,24 +2946,91 @@ module desync_tb;
       values.push_back(data);
     end
 
-    // the setup phase was sampled half a pclk cycle before the response
-    foreach (edges[index]) begin
-      sampled = edges[index] - longint'(5.0 / bench.clk_period_ns);
-      if (sampled < start) begin
-        if (values[index] != locked) bench.fail($sformatf("LINE_STATUS reads %08h before the line reset, expected %08h", values[index], locked));
-      end else if (sampled < bench.line_a + 39) begin
-        if (values[index] != locked && values[index] != 0) begin
-          mixed++;
-          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles into the line reset, neither the snapshot from before it (%08h) nor zero",
-                               values[index], sampled - start, locked));
-        end else if (values[index] != 0 && sampled - start > 5 * longint'(10.0 / bench.clk_period_ns))
-          bench.fail($sformatf("LINE_STATUS reads %08h %0d clk cycles after rst_n fell, more than five pclk cycles", values[index], sampled - start));
-      end else if (values[index] != 0 && values[index] != 32'h0000_0001) begin
-        bench.fail($sformatf("LINE_STATUS reads %08h at A+%0d, expected zero or the first snapshot after the reset", values[index], sampled - bench.line_a));
-      end
-    end
+    judge_status_reads(start, locked, edges, values, mixed);
     bench.note($sformatf("CHECK status around a line reset at offset %0d: %0d reads from %0d clk cycles before to A+%0d: %0s", position, edges.size(),
                          start - edges[0], edges[$] - bench.line_a, bench.failures == earlier_failures ? "pass" : "fail"));
+  endtask
+
+  // A line reset that follows another one closely meets the first capture
+  // after the release at edge A+39, whose timing no longer follows the pclk
+  // edge of the request. The second reset starts at edge A+39+offset, so
+  // rst_clk rises in the clk_d4 cycle of that capture (offset -4 to -1), of
+  // its bank write (0 to 3) or of its acknowledge (4 to 7). The first
+  // release is placed so that a pclk edge falls one clk cycle after the
+  // acknowledge would rise at A+47, before line_ready falls, and a read's
+  // setup phase three pclk edges later, where a snapshot taken into the
+  // second reset would first read as valid. None may be acknowledged, so
+  // status reads zero from the first reset until the first snapshot after
+  // the second.
+  task automatic status_around_capture(int offset, ref int mixed);
+    logic [31:0] data;
+    bit error;
+    longint first_start;
+    longint first_release;
+    longint second_start;
+    longint pclk_count;
+    longint ack_pedge;
+    longint read_edge = -1;
+    bit aimed;
+    real phase_ns;
+    real ahead;
+    longint edges [$];
+    logic [31:0] values [$];
+    int earlier_failures;
+    earlier_failures = bench.failures;
+
+    // first reset, held until its release is placed
+    @(posedge pclk);
+    first_start = clk_edges + 20;
+    bench.reset_start = first_start;
+    bench.reset_length = 1000;
+    bench.framer_start_edge = NEVER;
+    wait_until(first_start + 100);
+
+    // release at A so that the first pclk edge after A+47 is the next but one clk edge
+    @(posedge pclk);
+    #1.0;
+    pclk_count = pclk_edges;
+    phase_ns = $realtime - 1.0 - clk_edge_time;
+    for (int m = 8; m < 40; m++) begin
+      ahead = (phase_ns + 10.0 * m) / bench.clk_period_ns;
+      if (ahead - $floor(ahead) < 0.2 || ahead - $floor(ahead) > 0.8) continue;
+      first_release = clk_edges + longint'($floor(ahead)) - 48;
+      if (first_release < first_start + 150) continue;
+      ack_pedge = pclk_count + m;
+      break;
+    end
+    bench.reset_length = int'(first_release - first_start);
+    second_start = first_release + 39 + offset;
+    fork
+      begin
+        wait_until(first_release + 1);
+        bench.reset_start = second_start;
+        bench.reset_length = 32;
+        bench.framer_start_edge = second_start + 32 + 32;
+        bench.framer_start_omfi = 67;
+      end
+    join_none
+
+    // reads two pclk cycles apart, one with its setup phase at ack_pedge + 3
+    wait_until(first_release - 100);
+    do begin
+      @(posedge pclk);
+      #1.0;
+    end while ((ack_pedge + 2 - pclk_edges) % 2 != 0);
+    while (clk_edges < second_start + 32 + 39 + bench.cycles_per_us) begin
+      aimed = pclk_edges + 1 == ack_pedge + 3;
+      apb_transfer(12'h030, 1'b0, 32'h0, data, error);
+      if (aimed) read_edge = apb_sample_edge - longint'(5.0 / bench.clk_period_ns);
+      edges.push_back(apb_sample_edge);
+      values.push_back(data);
+    end
+    if (read_edge < 0) bench.fail($sformatf("status around a capture at offset %0d: no read had its setup phase at the pclk edge after the acknowledge", offset));
+
+    judge_status_reads(second_start, 32'h0, edges, values, mixed);
+    bench.note($sformatf("CHECK status around a capture at offset %0d: second reset at A+%0d, %0d reads from A-%0d of the first reset, aimed read at A+%0d: %0s",
+                         offset, 39 + offset, edges.size(), first_release - edges[0], read_edge - first_release,
+                         bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
 
   task automatic test_apb();
@@ -2931,12 +3119,14 @@ module desync_tb;
     write_enables('0);
     reg_write(12'h024, LANE_RESET);
     nco_start_windows();
+    underflow_window();
 
     abandoned_setups();
 
     // status reads across line resets at twelve points of the handshake
     mixed = 0;
     for (int position = 0; position < 12; position++) status_around_line_reset(position, mixed);
+    for (int offset = -4; offset < 8; offset++) status_around_capture(offset, mixed);
     if (mixed > 0) bench.fail($sformatf("%0d status reads mixed a snapshot with the line reset", mixed));
     check_registers("after the line resets");
 
@@ -3213,6 +3403,7 @@ module desync_tb;
     longint lom_edge;
     int earlier_failures;
     plan_groups(7, 1'b1);
+    bench.omfi_gaps = 1'b1;
     configure('1);
     earlier_failures = bench.failures;
 
@@ -3276,9 +3467,7 @@ module desync_tb;
     bench.quiet_from = lom_edge + 4 * bench.cycles_per_us;
     bench.quiet_until = NEVER;
     for (int g = 0; g < bench.groups; g++) bench.set_field(F_UNDERFLOW + g, 0, UNKNOWN, clk_edges);
-    wait_us(1.5);
-    reg_read(12'h030, data);
-    while (!bench.lock4) #(200.0);
+    check_relock_timing("relock after an early frame start", lom_edge);
     wait_us(1.5);
     reg_read(12'h030, data);
     bench.inject_omfi_error = 1'b1;
@@ -3301,6 +3490,14 @@ module desync_tb;
     wait_until(lom_edge + 17 * bench.cycles_per_us);
     check_registers("after losses of multiframe");
     if (bench.lom_count != 3) bench.fail($sformatf("bench: %0d losses of multiframe instead of three", bench.lom_count));
+
+    // ODU4 level again in the next multiframe, a JC3 CRC error on every
+    // group that had none and a range error on those that had, so that the
+    // CRC count of every tributary and its range count (JC6 aside) step
+    for (int g = 0; g < bench.groups; g++) bench.jc4_error[g] = (bench.groups - 1 - g) % 4 == 0 ? 3 : 1;
+    for (int g = 0; g < bench.groups; g++) while (bench.jc4_error[g] != 0) #(500.0);
+    wait_us(3.0);
+    check_registers("after the second JC errors");
     bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK errors: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
@@ -3403,10 +3600,10 @@ module desync_tb;
     enables = '1;
 
     // channel 17 off across its first count, whose JC3 leaves about 6 us
-    // into frame 5, and four frames with a wrong FAS on group 0, one fewer
-    // than the loss of frame takes
+    // into frame 5, and four frames with a wrong FAS on every group, one
+    // fewer than the loss of frame takes
     wait_frame(2);
-    bench.fas_error_frames[0] = 4;
+    for (int g = 0; g < bench.groups; g++) bench.fas_error_frames[g] = 4;
     enables[17] = 1'b0;
     write_enables(enables);
     wait_frame(5);
@@ -3556,6 +3753,16 @@ module desync_tb;
     settings.kp = 0;
     for (int g = 0; g < bench.groups; g++) begin
       if (g != 1 && g != last) bench.cm_force[8 * g + 7] = g % 2 == 0 ? 15232 : 15104;
+    end
+
+    // The other channels of the even groups sit at the ends of the Cm range
+    // too, whose values have bit 7 set, so every channel position of every
+    // pair engine takes a Cm that uses the top bit of its 8-bit gap. The ends
+    // alternate from one such group to the next, so that no two lanes of an
+    // engine get the same frequency words.
+    for (int g = 0; g < bench.groups; g += 2) begin
+      if (g == last) continue;
+      for (int k = 0; k < 7; k++) bench.cm_force[8 * g + k] = (k + g / 2) % 2 == 0 ? 15232 : 15101;
     end
 
     // ODU0 3 and 4 carry data from frame 12: the largest gap on group 0, and
