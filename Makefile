@@ -8,6 +8,8 @@ GROUPS ?=
 THREADS := 4
 BUILD := build/$(DESIGN)
 PYTHON ?= python3
+# The kit's platform of the open flow, where this machine installs it
+export FLOW_HOME ?= /opt/orfs/flow
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
