@@ -11,6 +11,17 @@ proc read_timing_libs {} {
     read_liberty $lib
   }
   read_liberty $::macro_lib
+  foreach lib [hardened_libs SS] {
+    read_liberty $lib
+  }
+}
+
+# Timing views of the hardened blocks that a level instantiates, at a corner
+proc hardened_libs {corner} {
+  if {![info exists ::hardened_libs]} {
+    return {}
+  }
+  return [dict get $::hardened_libs $corner]
 }
 
 # Constraints, derates and wire values that every stage times with

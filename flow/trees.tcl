@@ -12,6 +12,11 @@ proc open_corners {stage} {
     read_liberty -corner FF $lib
   }
   read_liberty -corner FF $::macro_lib
+  foreach corner $::corners {
+    foreach lib [hardened_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
   read_constraints
 }
 

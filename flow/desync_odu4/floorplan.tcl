@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. common.tcl]
 
 # DESIGN
 read_lef $tech_lef

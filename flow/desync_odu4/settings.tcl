@@ -1,26 +1,17 @@
-# Kit, timing and grid settings are shared with the flat block, and the top
-# overrides what its hierarchy changes.
-source [file join [file dirname [info script]] .. config.tcl]
-
-# DESIGN
-set design desync_odu4
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/desync_odu4"}]
-set netlist_in [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/desync_odu4.v"}]
-set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/desync_odu4_func.sdc"}]
-
 # PARTITION
-# Five copies of odu2_pair are timed and placed by the views that its own
+# Five copies of odu2_pair are placed and timed by the views that its own
 # flow writes.
 set partition_master odu2_pair
-set partition_pattern {g_pair*u_odu2_pair}
 set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/odu2_pair/views"}]
 set partition_lef $partition_views/odu2_pair.lef
-set partition_libs [dict create SS $partition_views/odu2_pair_SS.lib FF $partition_views/odu2_pair_FF.lib]
-set partition_rows {0 1 2 north 3 south loop south 4 south}
+set hardened_libs [dict create SS $partition_views/odu2_pair_SS.lib FF $partition_views/odu2_pair_FF.lib]
 set partition_cell_area 3600.0   ;# um2, synthesized cells of one copy
 set partition_macros 3           ;# register files in each copy
 
 # FLOORPLAN
+set target_utilization 0.63
+set placed_utilization_max 0.75
+set aspect_ratio 1.5
 # The outline holds the cells and macros of both levels at the target
 # utilization. Spine, west column and east channel are sized in the physical
 # plan of the derivative.
@@ -63,3 +54,21 @@ set pin_sides {
   north       {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr}
   south       {test_mode scan_en scan_in* scan_out*}
 }
+
+# POWER GRID
+# The M9 mesh over the whole die is the top's supply pins, and it lands on
+# the partitions' M8 straps.
+set supply_pin_layer M9
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}  ;# under the M9 straps
+set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 1.0}
+set cut_pitch_m8_m9 0.114
+set abstract_strap_layers {M8}
+
+# SCAN
+set scan_chain_count 16
+set scan_unscanned_clocks {clk}
+set scan_apart_clocks {pclk}
+
+# CLOCK TREE
+set tree_clocks {clk clk_d2 clk_d4 pclk}
+set clock_network_ports {clk}
