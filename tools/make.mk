@@ -9,6 +9,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 define synthesize
 	SYNTH_LIB_DIR=$(LIB_DIR) SYNTH_FLAVOURS="$(FLAVOURS)" SYNTH_TOP=$(DESIGN) \
 	  SYNTH_GROUPS=$(GROUPS) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_BLOCKS="$(HARDENED)" SYNTH_BLOCK_LIBS="$(HARDENED_SLOW_LIBS)" \
 	  SYNTH_OUT=$(SYNTH_DIR) \
 	  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/log.txt 2>&1
 	grep 'FLOW-040' $(SYNTH_DIR)/log.txt

@@ -9,6 +9,14 @@ foreach flavour $::env(SYNTH_FLAVOURS) {
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
+# Hardened blocks that the design instantiates stay black boxes, timed by
+# the slow view of each.
+set blocks [expr {[info exists ::env(SYNTH_BLOCKS)] ? $::env(SYNTH_BLOCKS) : ""}]
+set block_libs [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : ""}]
+foreach lib $block_libs {
+  read_liberty $lib
+}
+
 # Every flop must have a scan twin for the swap after the floorplan. The
 # scan flops have QN only, so the Q flops are barred, and the scan flops
 # themselves wait for that swap.
@@ -23,6 +31,9 @@ set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 set parameters {}
 if {$::env(SYNTH_GROUPS) ne ""} {
   lappend parameters -parameter GROUPS=$::env(SYNTH_GROUPS)
+}
+foreach name $blocks {
+  lappend parameters -blackbox $name
 }
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters $::env(SYNTH_SOURCES)
 
