@@ -194,6 +194,8 @@ proc next_scan_stage {net out_port} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inverters]
+      } elseif {[[$inst getMaster] isBlock] && [block_scan_output $iterm] ne "NULL"} {
+        lappend found [list block $iterm $inverters]
       } elseif {[is_transparent $inst]} {
         lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverters + [is_inverter $inst]}]]
       }
@@ -205,12 +207,23 @@ proc next_scan_stage {net out_port} {
   return [lindex $found 0]
 }
 
+# A hardened block's scan input pin leads to the scan output of the same
+# chain, whose stages the block's own list gives.
+proc block_scan_output {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  if {![regexp [format {^%s\[(\d+)\]$} $::scan_in_port] $pin -> chain]} {
+    return "NULL"
+  }
+  return [[$iterm getInst] findITerm "$::scan_out_port\[$chain\]"]
+}
+
 proc write_scan_chains {file} {
   set block [ord::get_db_block]
   set names [clock_names_by_root]
   set out [open $file w]
   puts $out "# chain scan_in scan_out clock length, then each stage with the inverters"
-  puts $out "# ahead of it, not counting the QN of the flop before"
+  puts $out "# ahead of it, not counting the QN of the flop before; a hardened block's"
+  puts $out "# chain stands as its scan input pin"
   for {set index 0} {$index < $::scan_chain_count} {incr index} {
     set in_name "$::scan_in_port\[$index\]"
     set net [[$block findBTerm $in_name] getNet]
@@ -225,6 +238,12 @@ proc write_scan_chains {file} {
       if {$kind eq "port"} {
         lappend stages [list $inverters $out_name]
         break
+      }
+      if {$kind eq "block"} {
+        set name "[[$stage getInst] getName]/[[$stage getMTerm] getName]"
+        lappend stages [list $inverters [string map {\\ {}} $name]]
+        set net [[block_scan_output $stage] getNet]
+        continue
       }
       lappend stages [list $inverters [string map {\\ {}} [$stage getName]]]
       dict set clocks [clock_name $names [clock_pin $stage]] 1

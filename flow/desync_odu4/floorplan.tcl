@@ -194,7 +194,7 @@ proc region {name box patterns} {
     [expr {round($ux * $::dbu)}] [expr {round($uy * $::dbu)}]
   set members 0
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
       continue
     }
     foreach pattern $patterns {
@@ -207,6 +207,28 @@ proc region {name box patterns} {
   }
   puts [format "region %-16s %4d cells in %.1f %.1f %.1f %.1f" $name $members {*}$box]
   return $members
+}
+
+# Registers that join the top to a partition stand in the spine half beside
+# its pin edge, so that each crossing into or out of it is a short path.
+# They are given their regions first, since their units' own regions would
+# else take them.
+dict for {index box} $partition_boxes {
+  lassign $box lx ly ux uy row
+  if {$row eq "north"} {
+    set half [list $lx $spine_middle $ux [expr {$spine_uy - $partition_halo}]]
+  } else {
+    set half [list $lx [expr {$spine_ly + $partition_halo}] $ux $spine_middle]
+  }
+  set patterns [lmap pattern $boundary_patterns {string map [list %p $index] $pattern}]
+  foreach group [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
+    set engine [expr {$group / $engine_groups}]
+    set slot [expr {$group % $engine_groups}]
+    foreach pattern $group_patterns {
+      lappend patterns [string map [list %e $engine %s $slot] $pattern]
+    }
+  }
+  region boundary_$index $half $patterns
 }
 
 # The divider, its gates and the reset synchronizer stay beside the clk pin
@@ -229,18 +251,6 @@ region apb_regs [list $core_lx [expr {$core_uy - $apb_height}] $west_ux $core_uy
 # The loop engines and the frequency mux fill the south row's middle column.
 region loop_engines [list [expr {$loop_lx - $partition_gap}] $core_ly [expr {$loop_ux + $partition_gap}] $spine_ly] \
   $loop_patterns
-
-# Registers that join the top to a partition stand in the spine half beside
-# its pin edge, so that each crossing into or out of it is a short path.
-dict for {index box} $partition_boxes {
-  lassign $box lx ly ux uy row
-  if {$row eq "north"} {
-    set half [list $lx $spine_middle $ux [expr {$spine_uy - $partition_halo}]]
-  } else {
-    set half [list $lx [expr {$spine_ly + $partition_halo}] $ux $spine_middle]
-  }
-  region boundary_$index $half [lmap pattern $boundary_patterns {string map [list %p $index] $pattern}]
-}
 
 # TAPS AND ENDCAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -38,12 +38,22 @@ set apb_pattern {u_apb_regs.*}
 set loop_patterns {u_loop_engine_* u_freq_mux.*}
 
 # Top registers that belong at a partition's pins: the last OPU4 pipeline
-# stage, the count holding and residue registers, the update decode and
-# the reset replicas. %p is the partition index.
+# stage and the reset copies (%p is the partition index), and each group's
+# count holding and residue registers in its loop engine slot (%e the
+# engine, %s the slot).
 set boundary_patterns {
-  {g_pair\[%p\].*}
+  {g_pin\[%p\].*}
   {u_clock_gen.part_rst_*\[%p\]*}
 }
+set group_patterns {
+  {u_loop_engine_%e.hold_toggle\[%s\]*}
+  {u_loop_engine_%e.hold_cm\[%s\]*}
+  {u_loop_engine_%e.hold_index\[%s\]*}
+  {u_loop_engine_%e.hold_r2\[%s\]*}
+  {u_loop_engine_%e.hold_r4\[%s\]*}
+  {u_loop_engine_%e.r2_q\[%s\]*}
+}
+set engine_groups 5              ;# groups of each loop engine, in order
 
 # PINS
 set pin_corner_span 12.0
@@ -72,3 +82,7 @@ set scan_apart_clocks {pclk}
 # CLOCK TREE
 set tree_clocks {clk clk_d2 clk_d4 pclk}
 set clock_network_ports {clk}
+
+# Chains of the partition by the clock pin of their tree, and their length
+set partition_chains {0 clk 1 clk_d2 2 clk_d2 3 clk_d4}
+set partition_chain_flops 1000

@@ -1,0 +1,119 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. trees.tcl]
+
+open_corners place
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would give the register files a tree of their own, clocked
+# well ahead of their registers. Their clock pins are taken off here and hung
+# on the tree of their own domain once it stands. Each macro gets a buffer of
+# its own for its 50 fF of clock pins, fed from the input of the nearest leaf
+# buffer, so that it is clocked within about 20 ps of its registers. Fed from
+# higher up the tree, the long branches slowed the registers under the same
+# net more than they gave the macros.
+set macro_pins [dict create]
+set macro_roots [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach name $macro_clock_pins {
+    set iterm [$inst findITerm $name]
+    dict set macro_roots $inst [$iterm getNet]
+    dict lappend macro_pins $inst $iterm
+    $iterm disconnect
+  }
+}
+
+# TREES
+# The partitions' clock pins are sinks whose own trees the views carry as
+# insertion delay, so the builder balances the top's registers against the
+# registers inside each copy.
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -max_skew $cts_max_skew \
+  -max_sink_slew $cts_max_sink_slew \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+
+# Leaf nets by the net at the root of their branch
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_transparent $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  return [[$net getFirstOutput] getInst]
+}
+
+set leaves_by_root [dict create]
+set macro_index 0
+dict for {inst pins} $macro_pins {
+  set root [dict get $macro_roots $inst]
+  if {![dict exists $leaves_by_root $root]} {
+    dict set leaves_by_root $root [leaf_nets $root]
+  }
+  set box [[lindex $pins 0] getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set nearest ""
+  set distance 1e30
+  foreach net [dict get $leaves_by_root $root] {
+    lassign [[net_driver $net] getLocation] leaf_x leaf_y
+    set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_distance < $distance} {
+      set nearest $net
+      set distance $leaf_distance
+    }
+  }
+  set feed [[[net_driver $nearest] findITerm A] getNet]
+  set names {}
+  foreach iterm $pins {
+    $iterm connect $feed
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $names] \
+    -buffer_name clkbuf_macro_$macro_index -net_name clknet_macro_$macro_index
+  incr macro_index
+  puts [format "%s fed from %s, %.1f um from the leaf buffer" [$inst getName] [$feed getName] \
+    [expr {$distance / 1000.0}]]
+}
+
+# REPAIR
+read_tree_constraints
+estimate_parasitics -placement
+report_trees cts clock_trees_unrepaired.txt
+
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage cts 1
+
+# REPORTS
+report_stage_timing cts
+report_hold_by_scene [report_file cts hold_by_scene.txt]
+report_trees cts
