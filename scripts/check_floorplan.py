@@ -7,7 +7,6 @@ import json
 import math
 import os
 import re
-import shutil
 import subprocess
 import sys
 import tempfile
@@ -24,6 +23,10 @@ CONFIG_SCALARS = [
     "synchronizer_pattern",
 ]
 CONFIG_LISTS = ["cell_lefs", "scan_apart_clocks", "scan_unscanned_clocks"]
+# Settings of a level that holds hardened partitions, absent elsewhere
+PARTITION_SCALARS = ["partition_master", "partition_lef", "partition_cell_area", "partition_macros",
+                     "partition_halo", "east_channel_min", "row_height"]
+PARTITION_PAIRS = ["partition_chains"]
 CONFIG_PAIRS = ["macro_kinds", "pin_sides"]
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
@@ -39,6 +42,16 @@ source {{{path}}}
 set fields {{}}
 foreach name {{{" ".join(CONFIG_SCALARS)}}} {{
   lappend fields $name [json::write string [set $name]]
+}}
+foreach name {{{" ".join(PARTITION_SCALARS)}}} {{
+  if {{[info exists $name]}} {{
+    lappend fields $name [json::write string [set $name]]
+  }}
+}}
+foreach name {{{" ".join(PARTITION_PAIRS)}}} {{
+  if {{[info exists $name]}} {{
+    lappend fields $name [json::write object {{*}}[concat {{*}}[lmap {{key value}} [set $name] {{list $key [json::write string $value]}}]]]
+  }}
 }}
 foreach name {{{" ".join(CONFIG_LISTS)}}} {{
   lappend fields $name [json::write array {{*}}[lmap item [set $name] {{json::write string $item}}]]
@@ -57,7 +70,9 @@ puts [json::write object {{*}}$fields]
     if result.returncode != 0:
         raise RuntimeError(f"cannot read {path} ({names}): {result.stderr.strip()}")
     config = json.loads(result.stdout)
-    for name in CONFIG_SCALARS:
+    for name in CONFIG_SCALARS + PARTITION_SCALARS:
+        if name not in config:
+            continue
         try:
             config[name] = float(config[name])
         except ValueError:
@@ -113,7 +128,12 @@ def read_lef(path, library):
 
 def read_library(config):
     library = {"grid": 0.001, "layers": {}, "macros": {}}
-    for path in [config["tech_lef"], *config["cell_lefs"], config["macro_lef"]]:
+    paths = [config["tech_lef"], *config["cell_lefs"], config["macro_lef"]]
+    if "partition_lef" in config:
+        paths.append(config["partition_lef"])
+    for path in paths:
+        if not os.path.exists(path):
+            raise RuntimeError(f"{path} is missing")
         read_lef(path, library)
     return library
 
@@ -248,7 +268,9 @@ def check_utilization(config, library, floorplan, placed, core, report):
         utilization = (cells + macros) / core_area
         report.note(f"{label} utilization {100 * utilization:.2f}% "
                     f"(cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2)")
-        if label == "floorplan":
+        if label == "floorplan" and "partition_master" in config:
+            check_hierarchy_utilization(config, library, layout, core_area, report)
+        elif label == "floorplan":
             # The outline follows the netlist of the RTL freeze, and the macros must not have changed since.
             frozen = (config["frozen_cell_area"] + config["frozen_macro_area"]) / core_area
             report.note(f"utilization at RTL freeze {100 * frozen:.2f}%")
@@ -260,6 +282,28 @@ def check_utilization(config, library, floorplan, placed, core, report):
         if label == "placed" and utilization > config["placed_utilization_max"]:
             report.fail("utilization", f"placed at {100 * utilization:.2f}%, above "
                         f"{100 * config['placed_utilization_max']:.0f}%")
+
+
+# A top with partitions counts the cells and macros of both levels: each
+# copy by its synthesized cells and its register files, the top by its own.
+def check_hierarchy_utilization(config, library, layout, core_area, report):
+    copies = sum(1 for component in layout["components"].values()
+                 if component["master"] == config["partition_master"])
+    register_file = library["macros"][config["macro_master"]]["size"]
+    register_file_area = register_file[0] * register_file[1]
+    macros = sum(register_file_area for component in layout["components"].values()
+                 if component["master"] == config["macro_master"])
+    content = (config["frozen_cell_area"] + macros +
+               copies * (config["partition_cell_area"] + config["partition_macros"] * register_file_area))
+    utilization = content / core_area
+    report.note(f"utilization of both levels {100 * utilization:.2f}% ({copies} partitions, {content:.0f} um2)")
+    if abs(utilization - config["target_utilization"]) > config["utilization_tolerance"]:
+        report.fail("utilization", f"outline at {100 * utilization:.2f}% of the cells and macros of both levels, "
+                    f"target {100 * config['target_utilization']:.0f}% within "
+                    f"{100 * config['utilization_tolerance']:.1f} points")
+    if abs(macros - config["frozen_macro_area"]) > 0.5:
+        report.fail("utilization", f"the top's macros cover {macros:.1f} um2, {config['frozen_macro_area']:.1f} um2 "
+                    f"at the outline")
 
 
 def macro_boxes(config, library, layout):
@@ -293,6 +337,8 @@ def check_macros(config, library, layout, core, report):
     kinds = [kind for kind, _ in config["macro_kinds"]]
     rows = defaultdict(list)
     for macro in boxes:
+        if macro["master"] == config.get("partition_master"):
+            continue
         name = macro["name"]
         lx, ly, ux, uy = macro["box"]
         if macro["master"] != config["macro_master"]:
@@ -346,6 +392,75 @@ def check_macros(config, library, layout, core, report):
                                 f"not {back_gap / units:.3f} um")
         report.note(f"{row_name} row: " + " ".join(f"{macro['orient']}" for macro in members))
     return boxes
+
+
+# Orientations as the matrix that each applies to (x, y)
+ORIENT_MATRIX = {"R0": (1, 0, 0, 1), "MX": (1, 0, 0, -1), "MY": (-1, 0, 0, 1), "R180": (-1, 0, 0, -1),
+                 "R90": (0, -1, 1, 0), "R270": (0, 1, -1, 0), "MX90": (0, 1, 1, 0), "MY90": (0, -1, -1, 0)}
+# Register files inside a partition of each orientation, as they stand on the die
+FLAT_REGISTER_FILES = {"R0": ("R0", "MY"), "MX": ("MX", "R180")}
+
+
+def compose(outer, inner):
+    a, b, c, d = ORIENT_MATRIX[outer]
+    e, f, g, h = ORIENT_MATRIX[inner]
+    product = (a * e + b * g, a * f + b * h, c * e + d * g, c * f + d * h)
+    return next(name for name, matrix in ORIENT_MATRIX.items() if matrix == product)
+
+
+def check_partitions(config, library, layout, core, boxes, partition_layout, report):
+    units = layout["units"]
+    grid = round(library["grid"] * units)
+    row = config["row_height"] * units
+    parts = [box for box in boxes if box["master"] == config["partition_master"]]
+    if not parts:
+        report.fail("partitions", f"no copy of {config['partition_master']} in the layout")
+        return
+    height = library["macros"][config["partition_master"]]["size"][1] * units
+    rows = height / row
+    if abs(rows - round(rows)) > 1e-6 or round(rows) % 2:
+        report.fail("partitions", f"{config['partition_master']} is {rows:g} rows high, not an even number")
+    for part in parts:
+        name = plain(part["name"])
+        lx, ly, ux, uy = part["box"]
+        if part["orient"] not in FLAT_REGISTER_FILES:
+            report.fail("partitions", f"{name} stands {part['orient']}, not R0 or MX")
+            continue
+        if part["status"] not in ("FIXED", "FIRM"):
+            report.fail("partitions", f"{name} is not fixed")
+        offset = (ly - core[1]) / row
+        if abs(offset - round(offset)) > 1e-6 or round(offset) % 2:
+            report.fail("partitions", f"{name} starts {offset:g} rows above the core edge, not on an even row")
+        if abs(uy - core[3]) <= grid:
+            if part["orient"] != "MX":
+                report.fail("partitions", f"{name} on the north edge stands {part['orient']}, not MX")
+        elif abs(ly - core[1]) <= grid:
+            if part["orient"] != "R0":
+                report.fail("partitions", f"{name} on the south edge stands {part['orient']}, not R0")
+        else:
+            report.fail("partitions", f"{name} is flush with neither the north nor the south core edge")
+        if core[2] - ux < config["east_channel_min"] * units - grid:
+            report.fail("partitions", f"{name} ends {(core[2] - ux) / units:.3f} um from the east core edge, "
+                        f"inside the {config['east_channel_min']:g} um east channel")
+    report.note("partitions: " + " ".join(f"{plain(part['name'])} {part['orient']}" for part in parts))
+
+    if partition_layout is None:
+        report.fail("partitions", "no layout of the partition, so its register files are unchecked")
+        return
+    inner = [(name, DEF_ORIENT.get(component["orient"])) for name, component in partition_layout["components"].items()
+             if component["master"] == config["macro_master"]]
+    if not inner:
+        report.fail("partitions", "the partition's layout holds no register file")
+    for name, orient in inner:
+        if orient not in FLAT_REGISTER_FILES["R0"]:
+            report.fail("partitions", f"{plain(name)} stands {orient} in the partition, not R0 or MY")
+            continue
+        for part in parts:
+            if part["orient"] not in FLAT_REGISTER_FILES:
+                continue
+            flat = compose(part["orient"], orient)
+            if flat not in FLAT_REGISTER_FILES[part["orient"]]:
+                report.fail("partitions", f"{plain(part['name'])}/{plain(name)} stands {flat} on the die")
 
 
 def check_keepouts(config, library, layout, boxes, report):
@@ -515,6 +630,12 @@ def check_scan(config, library, layout, chain_file, report):
     apart_roots = {f"port:{clock}" for clock in config["scan_apart_clocks"]}
 
     def root_of(instance):
+        if "/" in instance:
+            # a partition's chain runs on the tree of the clock pin that the settings give it
+            instance, pin = instance.split("/")
+            chain = re.search(r"\[(\d+)\]", pin).group(1)
+            clock_pin = config.get("partition_chains", {}).get(chain)
+            return trace_clock(term_nets.get((instance, clock_pin)), layout, library, drivers)
         clock_pin = next((pin for pin, info in library["macros"][layout["components"][instance]["master"]]["pins"].items()
                           if pin in ("CLK", "CLKN")), None)
         return trace_clock(term_nets.get((instance, clock_pin)), layout, library, drivers)
@@ -555,6 +676,9 @@ def check_scan(config, library, layout, chain_file, report):
                         found.append((("PIN", pin), inverters))
                 elif pin == "SI":
                     found.append((instance, inverters))
+                elif layout["components"][instance]["master"] == config.get("partition_master") and \
+                        re.fullmatch(rf"{re.escape(config['scan_in_port'])}\[\d+\]", pin):
+                    found.append((f"{instance}/{pin}", inverters))
                 elif is_transparent(layout["components"][instance]["master"]):
                     flip = "INV" in layout["components"][instance]["master"]
                     pending.append((output_net(instance), inverters + flip))
@@ -591,7 +715,11 @@ def check_scan(config, library, layout, chain_file, report):
                 break
             covered.add(stage)
             stages.append((inverters, stage))
-            net = term_nets.get((stage, "QN"))
+            if "/" in stage:
+                instance, pin = stage.split("/")
+                net = term_nets.get((instance, pin.replace(config["scan_in_port"], config["scan_out_port"])))
+            else:
+                net = term_nets.get((stage, "QN"))
         if stages is None:
             continue
         flops = [stage for _, stage in stages[:-1]]
@@ -605,10 +733,15 @@ def check_scan(config, library, layout, chain_file, report):
         groups = {group_of(root) for root in roots}
         if len(groups) > 1:
             report.fail("chains", f"chain {index} mixes {' and '.join(sorted(groups))} flops")
-        if first_stage(flops[-1]):
+        if "/" not in flops[-1] and first_stage(flops[-1]):
             report.fail("chains", f"chain {index} ends on the synchronizer first stage {plain(flops[-1])}")
-        report.note(f"chain {index}: {len(flops)} flops on {', '.join(sorted(roots))}")
+        report.note(f"chain {index}: {len(flops)} stages on {', '.join(sorted(roots))}")
     missing = scan_flops - covered
+    for name, component in layout["components"].items():
+        if component["master"] == config.get("partition_master"):
+            for chain in config.get("partition_chains", {}):
+                if f"{name}/{config['scan_in_port']}[{chain}]" not in covered:
+                    report.fail("chains", f"chain {chain} of {plain(name)} is in no chain of the top")
     if missing:
         report.fail("chains", f"{len(missing)} scan flops are in no chain, such as {plain(sorted(missing)[0])}")
 
@@ -668,31 +801,63 @@ def spoil_taps(text):
     return re.sub(r"\n\s*- TAP_[^\n]*;", "", text)
 
 
+def spoil_partition(text):
+    return re.sub(r"(odu2_pair \+ FIXED \( \d+ \d+ \) )FS ;", r"\1W ;", text, count=1)
+
+
+def spoil_partition_mirror(text):
+    return re.sub(r"(odu2_pair \+ FIXED \( \d+ \d+ \) )FS ;", r"\1S ;", text, count=1)
+
+
+# The partition that stands furthest east is moved flush with the east core edge.
+def spoil_east_channel(text):
+    core_east = max(int(x) + int(count) * int(step) for x, count, step in
+                    re.findall(r"^ROW \S+ \S+ (\d+) \d+ \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, flags=re.M))
+    found = re.findall(r"(- \S+ odu2_pair \+ FIXED \( )(\d+)( \d+ \) \w+ ;)", text)
+    prefix, x, suffix = max(found, key=lambda item: int(item[1]))
+    width = round(float(re.search(r"SIZE ([\d.]+) BY", open(spoil_east_channel.lef).read()).group(1)) * 1000)
+    return text.replace(prefix + x + suffix, f"{prefix}{core_east - width}{suffix}", 1)
+
+
 def self_test(args):
     failures = 0
     cases = [
-        ("placed design as built", None, None, True),
-        ("one macro turned by 90 degrees", spoil_macro, None, False),
-        ("clk on the east edge", spoil_pin, None, False),
-        ("taps removed", spoil_taps, None, False),
-        ("signal layers up to M8", None, "set signal_layers M2-M8\n", False),
-        ("macro slot without the back spacing", None, "set macro_back_spacing 0\n", False),
-        ("outline from a netlist a tenth larger", None, "set frozen_cell_area [expr {$frozen_cell_area * 1.1}]\n", False),
+        ("placed design as built", None, None, True, None),
+        ("one macro turned by 90 degrees", spoil_macro, None, False, None),
+        ("clk on the east edge", spoil_pin, None, False, None),
+        ("taps removed", spoil_taps, None, False, None),
+        ("signal layers up to M8", None, "set signal_layers M2-M8\n", False, None),
+        ("outline from a netlist a tenth larger", None, "set frozen_cell_area [expr {$frozen_cell_area * 1.1}]\n",
+         False, None),
     ]
+    if not args.partition:
+        cases.append(("macro slot without the back spacing", None, "set macro_back_spacing 0\n", False, None))
+    else:
+        spoil_east_channel.lef = read_config(args.config)["partition_lef"]
+        cases += [
+            ("one partition turned by 90 degrees", spoil_partition, None, False, None),
+            ("one northern partition mirrored the wrong way (R180)", spoil_partition_mirror, None, False, None),
+            ("one register file turned by 90 degrees inside the partition", None, None, False, spoil_macro),
+            ("a partition at the east core edge", spoil_east_channel, None, False, None),
+        ]
     with tempfile.TemporaryDirectory() as scratch:
-        for label, spoil_def, config_tail, should_pass in cases:
+        for label, spoil_def, config_tail, should_pass, spoil_inner in cases:
             placed = args.placed
             config = args.config
+            case_args = argparse.Namespace(**vars(args))
             if spoil_def:
                 placed = os.path.join(scratch, "placed.def")
                 with open(args.placed) as source, open(placed, "w") as target:
                     target.write(spoil_def(source.read()))
+            if spoil_inner:
+                case_args.partition = os.path.join(scratch, "partition.def")
+                with open(args.partition) as source, open(case_args.partition, "w") as target:
+                    target.write(spoil_inner(source.read()))
             if config_tail:
                 config = os.path.join(scratch, "config.tcl")
-                shutil.copy(args.config, config)
-                with open(config, "a") as target:
-                    target.write(config_tail)
-            report = run_checks(args, placed, config)
+                with open(config, "w") as target:
+                    target.write(f"source {{{os.path.abspath(args.config)}}}\n{config_tail}")
+            report = run_checks(case_args, placed, config)
             passed = not report.failures
             verdict = "as expected" if passed == should_pass else "WRONG"
             print(f"{label}: {'passes' if passed else 'fails'} ({verdict})")
@@ -721,6 +886,9 @@ def run_checks(args, placed_path, config_path):
             max(row["y"] for row in rows) + library["macros"][config["tap_master"]]["size"][1] * placed["units"]]
     check_utilization(config, library, floorplan, placed, core, report)
     boxes = check_macros(config, library, placed, core, report)
+    if "partition_master" in config:
+        partition_layout = read_def(args.partition) if args.partition and os.path.exists(args.partition) else None
+        check_partitions(config, library, placed, core, boxes, partition_layout, report)
     check_keepouts(config, library, placed, boxes, report)
     check_taps(config, library, placed, boxes, report)
     check_pins(config, library, placed, core, report)
@@ -735,6 +903,7 @@ def main():
     parser.add_argument("--build")
     parser.add_argument("--config", default="flow/config.tcl")
     parser.add_argument("--limits")
+    parser.add_argument("--partition", help="placed layout of the partition, at a top that holds copies of it")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     os.environ["DESIGN"] = args.design
@@ -743,7 +912,12 @@ def main():
     args.floorplan = os.path.join(args.build, "floorplan", f"{args.design}.def")
     args.placed = os.path.join(args.build, "place", f"{args.design}.def")
     args.chains = os.path.join(args.build, "scan_chains.txt")
-    for path in (args.floorplan, args.placed, args.chains, args.config, args.limits):
+    inputs = [args.floorplan, args.placed, args.chains, args.config, args.limits]
+    partition = read_config(args.config).get("partition_master")
+    if partition:
+        args.partition = args.partition or os.path.join("build", partition, "place", f"{partition}.def")
+        inputs.append(args.partition)
+    for path in inputs:
         if not os.path.exists(path):
             print(f"FAIL input: {path} is missing")
             return 1
