@@ -32,6 +32,17 @@ PERIOD_NS := $(call design_field,["clocks"][0]["period_ns"])
 CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(*[clock["port"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"]])')
 SIM_MODELS := $(wildcard sim/*.sv)
 
+# HARDENED BLOCKS
+# The top instantiates the partition by the views of the partition's own
+# build, which is made first where it is missing.
+HARDENED := $(if $(filter desync_odu4,$(DESIGN)),odu2_pair)
+HARDENED_VIEWS := $(foreach block,$(HARDENED),build/$(block)/views/$(block).lef \
+	$(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
+HARDENED_SLOW_LIBS := $(foreach block,$(HARDENED),build/$(block)/views/$(block)_SS.lib)
+
+$(HARDENED_VIEWS):
+	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) views
+
 include tools/make.mk
 
 # CONTENT STAMPS
@@ -69,7 +80,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
+	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS) $(HARDENED_SLOW_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(LIBS)
 	$(synthesize)
@@ -86,7 +97,7 @@ synth: $(NETLIST) $(SYNTH_DIR)/$(DESIGN)_func.sdc $(SYNTH_DIR)/$(DESIGN)_shift.s
 # flow/$(DESIGN)/SCRIPT.tcl is taken where there is one, else flow/SCRIPT.tcl.
 # layout_stage,SCRIPT,STAGE,UPSTREAM makes the rules of one stage.
 FLOW_SETTINGS := flow/$(DESIGN)/settings.tcl
-FLOW_COMMON := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS) $(FUNC_SDC)
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(HARDENED_VIEWS)
 stage_script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/$(1).tcl)
 
 define layout_stage

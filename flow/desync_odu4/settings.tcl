@@ -5,7 +5,7 @@ set partition_master odu2_pair
 set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/odu2_pair/views"}]
 set partition_lef $partition_views/odu2_pair.lef
 set hardened_libs [dict create SS $partition_views/odu2_pair_SS.lib FF $partition_views/odu2_pair_FF.lib]
-set partition_cell_area 3600.0   ;# um2, synthesized cells of one copy
+set partition_cell_area 4179.0   ;# um2, synthesized cells of one copy, register files aside
 set partition_macros 3           ;# register files in each copy
 
 # FLOORPLAN
@@ -84,5 +84,5 @@ set tree_clocks {clk clk_d2 clk_d4 pclk}
 set clock_network_ports {clk}
 
 # Chains of the partition by the clock pin of their tree, and their length
-set partition_chains {0 clk 1 clk_d2 2 clk_d2 3 clk_d4}
+set partition_chains {0 clk 1 clk_d2 2 clk_d4 3 clk_d4}
 set partition_chain_flops 1000
