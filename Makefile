@@ -359,6 +359,20 @@ view-check: views
 	$(PYTHON) scripts/check_views.py --views $(VIEW_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	  --signoff $(SIGNOFF_OUT) --out $(BUILD)/view_check --threads $(THREADS)
 
+# FLAT TIMING
+# Setup, hold and crossing skew of the top in both modes at SS and FF, with
+# each copy of the hardened block read as the block's own final netlist and
+# parasitics.
+.PHONY: flat-timing
+flat-timing: final $(foreach block,$(HARDENED),build/$(block)/final/$(block).v)
+	$(PYTHON) scripts/flat_timing.py --top $(DESIGN) --top-netlist $(FINAL_DIR)/$(DESIGN).v \
+	  --top-spef $(FINAL_DIR)/$(DESIGN).spef --block $(HARDENED) \
+	  --block-netlist build/$(HARDENED)/final/$(HARDENED).v --block-spef build/$(HARDENED)/final/$(HARDENED).spef \
+	  --out $(BUILD)/flat_timing --jobs $(THREADS)
+
+$(foreach block,$(HARDENED),build/$(block)/final/$(block).v):
+	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) final
+
 # SIGN-OFF
 # Constraints and taps of the placed layout, before routing.
 signoff-early: place
