@@ -175,13 +175,15 @@ $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).sp
 $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).v: $(call stage_db,final)
 
 # The register file has no layout of its own and stays an empty cell.
-$(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py
+$(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py $(foreach block,$(HARDENED),build/$(block)/final/$(block).gds)
 	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) \
 	  --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+	  $(foreach block,$(HARDENED),--lef build/$(block)/views/$(block).lef) \
 	  $(foreach vt,R L SL,--gds $(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(foreach block,$(HARDENED),--gds build/$(block)/final/$(block).gds) \
 	  --allow-empty 'fakeregfile_.*' --out $@
 
 # The routed picture is cut to 32 colours to keep it small.
@@ -370,8 +372,8 @@ flat-timing: final $(foreach block,$(HARDENED),build/$(block)/final/$(block).v)
 	  --block-netlist build/$(HARDENED)/final/$(HARDENED).v --block-spef build/$(HARDENED)/final/$(HARDENED).spef \
 	  --out $(BUILD)/flat_timing --jobs $(THREADS)
 
-$(foreach block,$(HARDENED),build/$(block)/final/$(block).v):
-	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) final
+$(foreach block,$(HARDENED),build/$(block)/final/$(block).v build/$(block)/final/$(block).gds):
+	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) final gds
 
 # SIGN-OFF
 # Constraints and taps of the placed layout, before routing.

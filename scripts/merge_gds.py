@@ -35,9 +35,13 @@ def main():
         sys.exit(f"merge_gds: no cell {args.top} in {args.def_file}")
 
     # CELL LAYOUTS
-    # The DEF reader leaves each cell empty, to be filled from its GDS.
+    # The DEF reader leaves each cell empty, to be filled from its GDS. A
+    # hardened block's GDS brings the standard cells again, so a cell read
+    # twice is replaced rather than drawn twice.
+    gds_options = kdb.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, gds_options)
 
     # CELLS WITHOUT A LAYOUT
     # They stay empty, as black boxes. Drawn from their LEF pins, the
