@@ -366,12 +366,13 @@ view-check: views
 # FLAT TIMING
 # Setup, hold and crossing skew of the top in both modes at SS and FF, with
 # each copy of the hardened block read as the block's own final netlist and
-# parasitics.
+# parasitics. Both levels' parasitics are those of the views, extracted as
+# sign-off extracts.
 .PHONY: flat-timing
-flat-timing: final $(foreach block,$(HARDENED),build/$(block)/final/$(block).v)
+flat-timing: final $(VIEW_DIR)/$(DESIGN).spef $(foreach block,$(HARDENED),build/$(block)/final/$(block).v)
 	$(PYTHON) scripts/flat_timing.py --top $(DESIGN) --top-netlist $(FINAL_DIR)/$(DESIGN).v \
-	  --top-spef $(FINAL_DIR)/$(DESIGN).spef --block $(HARDENED) \
-	  --block-netlist build/$(HARDENED)/final/$(HARDENED).v --block-spef build/$(HARDENED)/final/$(HARDENED).spef \
+	  --top-spef $(VIEW_DIR)/$(DESIGN).spef --block $(HARDENED) \
+	  --block-netlist build/$(HARDENED)/final/$(HARDENED).v --block-spef build/$(HARDENED)/views/$(HARDENED).spef \
 	  --out $(BUILD)/flat_timing --jobs $(THREADS)
 
 $(foreach block,$(HARDENED),build/$(block)/final/$(block).v build/$(block)/final/$(block).gds):

@@ -116,4 +116,7 @@ set macro_pin_keepout 0.048     ;# M5 kept this far beyond the register file pin
 # FINISH
 set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}  ;# one set per threshold implant
 
+# Abstracts of the hardened blocks that the design instantiates
+set hardened_lefs {}
+
 source [file join [file dirname [info script]] $design settings.tcl]

@@ -5,6 +5,9 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
+foreach lef $hardened_lefs {
+  read_lef $lef
+}
 read_def $::env(PICTURE_DEF)
 
 # The supply grid would cover the cells, so it stays hidden.

@@ -16,6 +16,9 @@ if {$mode eq "parasitics"} {
     read_lef $lef
   }
   read_lef $macro_lef
+  foreach lef $hardened_lefs {
+    read_lef $lef
+  }
   read_def "$build_dir/final/$design.def"
 
   # The RC script gives the via resistances in kilohms.

@@ -6,7 +6,9 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
-read_lef $partition_lef
+foreach lef $hardened_lefs {
+  read_lef $lef
+}
 read_timing_libs
 read_verilog $netlist_in
 link_design $design
