@@ -108,17 +108,22 @@ set_input_delay {*}$control -max 5500 [get_ports presetn]
 set_input_delay {*}$control -min 0 [get_ports presetn]
 
 # SCAN PORTS
-# Chain 15 holds the pclk flops, the other chains the line flops.
-set line_chains {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  lappend line_chains $chain
+# Each line chain keeps to one tree, and its ports are timed against that
+# tree's clock with 30% of its period: chains 0 and 1 run on clk, 2 to 6 on
+# clk_d2 and 7 to 14 on clk_d4. Chain 15 holds the pclk flops.
+foreach {clock first last budget} {clk 0 1 213 clk_d2 2 6 426 clk_d4 7 14 851} {
+  set chains {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend chains $chain
+  }
+  set tree [at_mean_arrival $clock]
+  set chain_in [get_ports [lmap chain $chains {format "scan_in\[%d\]" $chain}]]
+  set chain_out [get_ports [lmap chain $chains {format "scan_out\[%d\]" $chain}]]
+  set_input_delay {*}$tree -max $budget $chain_in
+  set_input_delay {*}$tree -min 0 $chain_in
+  set_output_delay {*}$tree -max $budget $chain_out
+  set_output_delay {*}$tree -min 0 $chain_out
 }
-set line_scan_in [get_ports [lmap chain $line_chains {format "scan_in\[%d\]" $chain}]]
-set line_scan_out [get_ports [lmap chain $line_chains {format "scan_out\[%d\]" $chain}]]
-set_input_delay {*}$line -max 213 $line_scan_in
-set_input_delay {*}$line -min 0 $line_scan_in
-set_output_delay {*}$line -max 213 $line_scan_out
-set_output_delay {*}$line -min 0 $line_scan_out
 
 set_input_delay {*}$control -max 3000 [get_ports {scan_in[15]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[15]}]

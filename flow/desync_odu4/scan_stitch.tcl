@@ -42,6 +42,26 @@ proc is_first_stage {inst clock} {
   return 0
 }
 
+# The tree of a clock pin goes by the clock that reaches it, so that the
+# gated clk tree and the partitions' clk pins both count as clk.
+proc pin_clock {iterm} {
+  set clocks [get_property [sta::db_to_sta_pin $iterm] clocks]
+  if {[llength $clocks] != 1} {
+    return none
+  }
+  return [get_name [lindex $clocks 0]]
+}
+
+# Chain lengths of the partition, from its own chain list
+set partition_chain_flops [dict create]
+set file [open $partition_chain_file]
+while {[gets $file line] >= 0} {
+  if {[regexp {^chain (\d+) \S+ \S+ \S+ (\d+)$} $line -> chain length]} {
+    dict set partition_chain_flops $chain $length
+  }
+}
+close $file
+
 # SCAN FLOPS BY CLOCK
 # Each member of a tree is {x y kind object weight}: a top flop, or one
 # chain of a partition, entered at its scan input pin and counted by its
@@ -52,7 +72,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
     continue
   }
-  set clock [clock_name $clock_names [clock_pin $inst]]
+  set clock [pin_clock [clock_pin $inst]]
   set box [$inst getBBox]
   set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
   set y [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]
@@ -70,12 +90,12 @@ foreach inst [$block getInsts] {
     continue
   }
   dict for {chain pin} $partition_chains {
-    set clock [clock_name $clock_names [$inst findITerm $pin]]
+    set clock [pin_clock [$inst findITerm $pin]]
     set iterm [$inst findITerm "$scan_in_port\[$chain\]"]
     set box [$iterm getBBox]
     set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
     set y [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]
-    dict lappend members_by_clock $clock [list $x $y block $iterm $partition_chain_flops]
+    dict lappend members_by_clock $clock [list $x $y block $iterm [dict get $partition_chain_flops $chain]]
   }
 }
 
@@ -84,44 +104,19 @@ proc weight {members} {
 }
 
 # CHAINS PER CLOCK
-# A clock that is asynchronous to the line gets one chain of its own. The
-# line clocks share the other chains by flop count, partitions' flops
-# included, at least one a clock, largest remainders first.
+# The settings give each port pair its tree, which the constraints time it
+# against.
 set chain_counts [dict create]
-set line_flops 0
-set line_chains $scan_chain_count
+foreach clock $scan_chain_clocks {
+  dict incr chain_counts $clock
+}
 dict for {clock members} $members_by_clock {
-  if {$clock in $scan_apart_clocks} {
-    dict set chain_counts $clock 1
-    incr line_chains -1
-  } else {
-    incr line_flops [weight $members]
+  if {![dict exists $chain_counts $clock]} {
+    error "[llength $members] scan stages on $clock, which has no chain"
   }
-}
-set remainders {}
-set assigned 0
-dict for {clock members} $members_by_clock {
-  if {$clock in $scan_apart_clocks} {
-    continue
+  if {[dict get $chain_counts $clock] > [llength $members]} {
+    error "[dict get $chain_counts $clock] chains for the [llength $members] stages on $clock"
   }
-  set share [expr {double($line_chains) * [weight $members] / $line_flops}]
-  set count [expr {min([llength $members], max(1, int(floor($share))))}]
-  dict set chain_counts $clock $count
-  incr assigned $count
-  lappend remainders [list $clock [expr {$share - floor($share)}]]
-}
-foreach item [lsort -real -decreasing -index 1 $remainders] {
-  if {$assigned >= $line_chains} {
-    break
-  }
-  set clock [lindex $item 0]
-  if {[dict get $chain_counts $clock] < [llength [dict get $members_by_clock $clock]]} {
-    dict incr chain_counts $clock
-    incr assigned
-  }
-}
-if {$assigned != $line_chains} {
-  error "$assigned line chains for [dict size $members_by_clock] clocks, $line_chains ports"
 }
 
 # ORDER BY LOCATION
@@ -176,50 +171,76 @@ dict for {clock members} $members_by_clock {
     set half [expr {[llength $stripe] / 2}]
     set order [concat [serpentine [lrange $stripe 0 $half-1] 1] [serpentine [lrange $stripe $half end] 0]]
 
-    # The last stage drives scan_out, so it must not be a first stage.
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-      if {![dict exists $first_stages [lindex $order $last 3]]} {
-        break
-      }
-    }
-    if {$last < 0} {
-      error "chain of $clock holds only synchronizer first stages"
-    }
-    set stages [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     set ends_x [expr {0.5 * ([lindex $order 0 0] + [lindex $order end 0])}]
-    lappend chains [list $ends_x $clock $stages]
+    lappend chains [list $ends_x $clock $order]
   }
 }
 if {[llength $chains] != $scan_chain_count} {
   error "[llength $chains] chains built for $scan_chain_count ports"
 }
 
+
 # PORTS
-# Line chains take the low scan ports in west to east order of both, and
-# each asynchronous clock's chain one of the top ports, as the constraints
-# expect.
-proc port_x {name} {
-  set bterm [$::block findBTerm $name]
-  set box [$bterm getBBox]
-  return [expr {0.5 * ([$box xMin] + [$box xMax]) / $::dbu}]
+# The chains of each tree take its ports in west to east order.
+proc port_location {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [list [expr {0.5 * ([$box xMin] + [$box xMax]) / $::dbu}] [expr {0.5 * ([$box yMin] + [$box yMax]) / $::dbu}]]
 }
-set line_ports {}
-for {set index 0} {$index < $line_chains} {incr index} {
-  lappend line_ports [list [port_x "$scan_in_port\[$index\]"] $index]
-}
-set ordered [lsort -real -index 0 [lmap chain $chains {
-  expr {[lindex $chain 1] in $scan_apart_clocks ? [continue] : $chain}
-}]]
-set ports [lsort -real -index 0 $line_ports]
-set index $line_chains
-foreach chain $chains {
-  if {[lindex $chain 1] in $scan_apart_clocks} {
-    lappend ordered $chain
-    lappend ports [list 0 $index]
-    incr index
+
+set ordered {}
+set ports {}
+foreach clock [dict keys $chain_counts] {
+  set indexes {}
+  foreach port_clock $scan_chain_clocks index [lsearch -all $scan_chain_clocks *] {
+    if {$port_clock eq $clock} {
+      lappend indexes [list [lindex [port_location "$scan_in_port\[$index\]"] 0] $index]
+    }
   }
+  set own [lsort -real -index 0 [lmap chain $chains {expr {[lindex $chain 1] eq $clock ? $chain : [continue]}}]]
+  lappend ordered {*}$own
+  lappend ports {*}[lsort -real -index 0 $indexes]
 }
 set chains $ordered
+
+# CHAIN ENDS
+# The top flop of a chain nearest its scan input comes first and the one
+# nearest its scan output last, so that neither port path crosses the die.
+# The last must not be a synchronizer's first stage.
+proc nearest {stages location skip} {
+  lassign $location px py
+  set best -1
+  set distance 1e30
+  foreach stage $stages position [lsearch -all $stages *] {
+    lassign $stage x y kind object
+    if {$kind ne "flop" || [dict exists $skip $object]} {
+      continue
+    }
+    set here [expr {abs($x - $px) + abs($y - $py)}]
+    if {$here < $distance} {
+      set best $position
+      set distance $here
+    }
+  }
+  return $best
+}
+
+set ended {}
+foreach chain $chains port $ports {
+  lassign $chain ends_x clock stages
+  set index [lindex $port 1]
+  set last [nearest $stages [port_location "$scan_out_port\[$index\]"] $first_stages]
+  if {$last >= 0} {
+    set stage [lindex $stages $last]
+    set stages [concat [lreplace $stages $last $last] [list $stage]]
+  }
+  set first [nearest [lrange $stages 0 end-1] [port_location "$scan_in_port\[$index\]"] {}]
+  if {$first >= 0} {
+    set stage [lindex $stages $first]
+    set stages [concat [list $stage] [lreplace $stages $first $first]]
+  }
+  lappend ended [list $ends_x $clock $stages]
+}
+set chains $ended
 
 proc port_net {name} {
   set bterm [$::block findBTerm $name]

@@ -16,7 +16,7 @@ set aspect_ratio 1.5
 # The outline holds the cells and macros of both levels at the target
 # utilization. Spine, west column and east channel are sized in the physical
 # plan of the derivative.
-set frozen_cell_area 2400.0      ;# um2, the top's own synthesized cells
+set frozen_cell_area 1607.2      ;# um2, the top's own synthesized cells at the first synthesis with the views
 set frozen_macro_area 561.8      ;# um2, two register files
 set spine_height_min 21.6        ;# horizontal tracks for the signals of the widest cut
 set west_column_min 16.2         ;# the clock generator box, and taps in every row
@@ -84,6 +84,13 @@ set scan_apart_clocks {pclk}
 set tree_clocks {clk clk_d2 clk_d4 pclk}
 set clock_network_ports {clk}
 
-# Chains of the partition by the clock pin of their tree, and their length
+# Chains of the partition by the clock pin of their tree, and the
+# partition's own list of them
 set partition_chains {0 clk 1 clk_d2 2 clk_d4 3 clk_d4}
-set partition_chain_flops 1000
+set partition_chain_file [file join [file dirname $partition_views] scan_chains.txt]
+
+# The top's chains by port and tree, in proportion to the flops of both
+# levels on each: the five partitions' clk chains with the top's clk flops,
+# one clk_d2 chain for each partition, the ten clk_d4 partition chains with
+# the top's clk_d4 flops, and the pclk flops alone.
+set scan_chain_clocks {clk clk clk_d2 clk_d2 clk_d2 clk_d2 clk_d2 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 pclk}
