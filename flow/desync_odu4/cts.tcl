@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
 # The partitions' clock pins are sinks whose own trees the views carry as
 # insertion delay, so the builder balances the top's registers against the
 # registers inside each copy.
+# The tree takes SLVT buffers, which repair may not use, to bring the
+# partitions' pins and so the registers behind them under the insertion cap.
+unset_dont_use [concat $cts_buffers $cts_root_buffer]
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
@@ -37,6 +40,7 @@ clock_tree_synthesis \
   -max_sink_slew $cts_max_sink_slew \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter
+set_dont_use [concat $cts_buffers $cts_root_buffer]
 
 # Leaf nets by the net at the root of their branch
 proc leaf_nets {root} {

@@ -94,3 +94,7 @@ set partition_chain_file [file join [file dirname $partition_views] scan_chains.
 # one clk_d2 chain for each partition, the ten clk_d4 partition chains with
 # the top's clk_d4 flops, and the pclk flops alone.
 set scan_chain_clocks {clk clk clk_d2 clk_d2 clk_d2 clk_d2 clk_d2 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 pclk}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_layers M6-M7
+set clock_wire_layer M7
