@@ -8,13 +8,14 @@ read_tree_constraints
 # The register file pins are 24 nm squares on M4 beside the macro's own M4
 # supply bars. Where an M5 track falls inside the squares, the router drops
 # vias onto them whose M4 landing touches the supply bars. M5 is therefore
-# kept off each pin edge, so that every pin is entered on M4.
+# kept off each pin edge, so that every pin is entered on M4. Hardened
+# blocks have their pins on M5 and keep it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m5 [[[ord::get_db] getTech] findLayer M5]
 set keepout [expr {round($macro_pin_keepout * $dbu)}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ne $macro_master} {
     continue
   }
   set x_min 1e12
