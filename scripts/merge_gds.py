@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -21,12 +22,13 @@ def main():
     args = parse_args()
 
     # READ THE DEF
-    # The LEF files are given with their full paths, since the technology
-    # file's own paths count from the DEF's folder and vias would be lost.
+    # The LEF files are given with their full paths, since the reader counts
+    # other paths from the DEF's folder: vias would be lost, and a block
+    # would stand as a dummy of no size, mirrored copies out of place.
     technology = kdb.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = kdb.Layout()
     layout.read(args.def_file, options)
