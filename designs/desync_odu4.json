@@ -77,7 +77,8 @@
   "spec": "doc/specification.rst",
   "model": "model/loop_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "odu2_pair"
   ],
   "platform": "asap7",
   "flow": {

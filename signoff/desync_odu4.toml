@@ -168,6 +168,12 @@ reason = "ODU0 counts from the pair engines in clk_d2 and ODU2 residues from the
 
 [[crossing]]
 scheme = "other"
+from = ["u_odu4_front.lock", "u_odu4_front.odu4_lom_count"]
+to = ["u_apb_regs.status_bank"]
+reason = "the top's own status fields from clk into its two snapshot banks in clk_d4, written on the capture strobe, timed in one clk period"
+
+[[crossing]]
+scheme = "other"
 from = ["r4", "u_odu4_front.r4"]
 reason = "ODU4 residue from clk into clk_d4, changed once per OPU4 multiframe and captured every clk_d4 cycle, timed in one clk period"
 
@@ -182,16 +188,9 @@ from = ["g_pair[*].u_odu2_pair", "u_freq_mux.freq_valid", "u_freq_mux.freq_chan"
 to = ["lane_valid", "lane_data", "lane_chan", "freq_valid", "freq_chan", "freq_word"]
 reason = "east outputs launched by clk_d4 and timed against the virtual clock vclk_d4, whose latency is the mean clk_d4 arrival, so the budget counts from the phase of clk_d4 at the boundary; the client mapper divides the same clk, so no synchronizer belongs there"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "takes the stage that ends each scan chain, a top flop or a partition's chain; the scan outputs are used only in mode shift, where every tree runs on clk, and mode func times the line scan outputs against clk and the pclk chain's against pclk"
-
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "odu2_pair/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan, and the top's chains are stitched through the partitions' chains after global placement"
