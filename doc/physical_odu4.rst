@@ -124,8 +124,8 @@ That leaves 35.2 usable tracks per micrometre.
 - The widest cut, S1, needs 671 / 35.2 = 19.1 um. The spine is at least
   21.6 um high (ten steps of 2.16 um), which gives 760 usable tracks.
 - The east pins stand on M4 at the east edge. At two tracks apart they need
-  38.4 um of edge, and placement puts them around the spine's east end, so
-  that the lanes leave the spine straight to them. Spread over the whole
+  38.4 um of edge, and pin placement puts them around the spine's east end,
+  so that the lanes leave the spine straight to them. Spread over the whole
   edge, 200 of them would run north or south in the channel on M3, M5 and
   M7, which offer about 35 usable tracks per micrometre of width.
 - The east channel is therefore sized by the tap rule rather than by its
@@ -145,14 +145,22 @@ cells and two register files. The floorplan checks that the partitions,
 the spine, the west column and the east channel fit, and grows the core at
 3:2 where they do not.
 
-With the planning figures (26,000 cells a partition, 17,000 at the top, and
-the flat block's 0.139 um2 a cell) the contents are 25,175 um2 and the core
-at 63% is 246.7 x 162.0 um. That core leaves each partition at most
-70.2 x 71.3 um, so a partition would have to be 89% full. A partition at
-75% (about 77.2 um square) needs a core of 265.7 x 177.1 um, where the top
-starts at 53.5%. The loop engines' column costs a whole partition's slot
-in the south row, which the 3:2 outline cannot give back. These figures are
-estimates until the partition's outline and the top's netlist exist.
+The first synthesis with the partition's views gives 1,607 um2 of the
+top's own cells (10,949 cells), and the partition's synthesis 4,179 um2
+of cells, so the contents of both levels are 27,277 um2 and a core at 63%
+would be 270.1 x 180.0 um. The partition's outline is 88.02 x 105.84 um,
+so two rows and the spine need 233.28 um of height, and the north row with
+the west column and east channel needs 297.2 um of width. The core grows
+to 349.920 x 233.280 um (die 354.240 x 237.600 um), where the contents
+fill 33.4%, and the east channel takes the 68.4 um that the 3:2 outline
+adds to the width. Counted by the partitions' outlines, as the placer
+counts them, the top starts at 60.5%.
+
+The rule cannot be met with this arrangement. The loop engines' column
+costs a whole partition slot in the south row, and the spine and the two
+side strips come on top, so at 63% of the contents each partition would
+have to be about 89% full. The floorplan check fails on it and the run
+record gives the figures.
 
 Placement of the top's units
 ----------------------------
@@ -206,3 +214,58 @@ partitions' M8 supply straps and on the top's own M8 between them, and its
 straps are the top's supply pins. The chip grid feeds each M9 strap every
 21.6 um. Of the 3% static drop per rail the top takes 1.5%, from its feed
 points to the partition pins.
+
+Clock trees
+-----------
+
+The top builds its trees from the three clock gates in ``clock_gen`` to its
+own registers and to the clock pins of the five partitions. The partition's
+views carry its own insertion on each clock pin (124 to 147 ps at SS), and
+the tree builder balances the top's registers against the registers behind
+those pins. The register files leave the tree while it is built and hang on
+a buffer of their own at the nearest leaf of their domain.
+
+- With the flat block's LVT buffers on M5 the partitions' clock pins were
+  reached after about 250 ps and the top's clk registers after 397 ps at
+  SS, over the 380 ps cap. The top's trees therefore use SLVT buffers up to
+  BUFx24 and run on M6 and M7, which have about 0.6 of M5's resistance. The
+  partitions' pins are then reached after 199 to 221 ps and the top's
+  registers after 341 ps (clk) and 337 ps (clk_d4) at SS.
+- The trunk is shared by the top's registers and the partitions, so the
+  SLVT cells only shift both sides together. The branches into a partition
+  are LVT inside it and SLVT above it, and the crossing skew at FF is
+  measured on the flat netlist to show that they still track.
+
+Scan
+----
+
+The top has 16 chains. Each partition has four: chain 0 on clk (356 flops),
+chain 1 on clk_d2 (3,389), and chains 2 and 3 on clk_d4 (1,436 each). The
+top stitches every partition chain into one of its own on the tree that
+feeds that chain's clock pin, so no chain changes tree and no lockup latch
+is needed.
+
+.. list-table:: Chains by port
+   :header-rows: 1
+
+   * - Ports
+     - Tree
+     - Stages
+   * - 0, 1
+     - clk
+     - the partitions' clk chains and the top's clk flops
+   * - 2 to 6
+     - clk_d2
+     - one partition's clk_d2 chain each, with the clk_d2 reset copies
+   * - 7 to 14
+     - clk_d4
+     - the ten clk_d4 chains of the partitions and the top's clk_d4 flops
+   * - 15
+     - pclk
+     - the APB registers
+
+Each chain starts with its top flop nearest its scan input and ends with
+its top flop nearest its scan output, never a synchronizer's first stage.
+In mode func each chain's ports are timed against its own tree's clock with
+30% of that clock's period, because a chain that ends in a partition's
+clk_d2 chain missed 30% of the clk period by 39 ps.

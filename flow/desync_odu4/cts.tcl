@@ -121,3 +121,18 @@ save_stage cts 1
 report_stage_timing cts
 report_hold_by_scene [report_file cts hold_by_scene.txt]
 report_trees cts
+
+# SCAN SHIFT HOLD
+# Mode func holds scan_en at 0, so no chain path was timed above, and the
+# path from a scan input to the first flop of its chain missed hold in mode
+# shift by 1 ps at sign-off. Hold is repaired again under the shift
+# constraints, read over the func ones, and the database saved again. The
+# routing stage times mode func afresh.
+read_sdc [string map {_func.sdc _shift.sdc} $sdc_func]
+set_propagated_clock [get_clocks $tree_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+check_placement
+save_stage cts 1
+report_hold_by_scene [report_file cts hold_shift_by_scene.txt]
