@@ -318,7 +318,7 @@ mutant-formal:
 # OWN CHECKS
 # Targets that sign-off does not measure, on the database of one stage.
 CHECK_STAGE ?= final
-CHECK_ROOT ?= build/checks
+CHECK_ROOT ?= $(if $(filter desync,$(DESIGN)),build/checks,build/checks/$(DESIGN))
 CHECKS := $(CHECK_ROOT)/$(CHECK_STAGE)
 CHECK_PATHS = DESIGN_BUILD=$(CURDIR)/$(BUILD) CHECK_ROOT=$(CURDIR)/$(CHECK_ROOT)
 CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(DESIGN).def)
@@ -326,18 +326,22 @@ CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(
 $(CHECKS)/$(DESIGN).def: $(call stage_db,$(CHECK_STAGE))
 	$(call write_stage_def,$<,$@)
 
+# The trees that the design builds, from its flow settings
+TREE_CLOCKS = $(shell sed -n 's/^set tree_clocks {\(.*\)}.*/\1/p' $(FLOW_SETTINGS))
+
 crossing-skew: $(CHECK_DEF)
-	$(PYTHON) scripts/check_crossing_skew.py --def $(CHECK_DEF)
+	$(PYTHON) scripts/check_crossing_skew.py --def $(CHECK_DEF) --top $(DESIGN) --sdc $(FUNC_SDC) --out $(CHECKS)
 
 clock-tree: $(CHECK_DEF)
-	$(PYTHON) scripts/check_clock_tree.py --def $(CHECK_DEF)
+	$(PYTHON) scripts/check_clock_tree.py --def $(CHECK_DEF) --top $(DESIGN) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) \
+	  --clocks $(subst $(space),$(comma),$(TREE_CLOCKS)) --out $(CHECKS)
 
 cell-share: $(CHECK_DEF)
 	$(PYTHON) scripts/check_cells.py --netlist $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
 	$(PYTHON) scripts/check_cells.py --def $(CHECK_DEF)
 
 scan-shift:
-	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) $(CHECK_PATHS)
+	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) DESIGN=$(DESIGN) $(CHECK_PATHS)
 
 xcheck:
 	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) $(CHECK_PATHS)
@@ -399,9 +403,16 @@ signoff: final gds views
 # netlist.
 # The sub-makes get a folder of their own under $(BUILD), since a BUILD given
 # on the command line reaches them too.
+# ci-level holds the steps of one level, and ci runs them for the flat
+# block and for the partition.
 ci:
 	$(MAKE) -C model check BUILD=$(CURDIR)/$(BUILD)/model
 	$(MAKE) -C tests/divider_phase check WORK=$(CURDIR)/$(BUILD)/divider_phase
+	$(MAKE) ci-level
+	$(MAKE) ci-level DESIGN=odu2_pair
+
+.PHONY: ci-level
+ci-level:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) place
 	$(MAKE) floorplan-check

@@ -22,7 +22,7 @@ CONFIG_SCALARS = [
     "scan_in_port", "scan_out_port", "scan_enable_port", "scan_enable_fanout",
     "synchronizer_pattern",
 ]
-CONFIG_LISTS = ["cell_lefs", "scan_apart_clocks", "scan_unscanned_clocks"]
+CONFIG_LISTS = ["cell_lefs", "scan_apart_clocks", "scan_unscanned_clocks", "scan_chain_clocks"]
 # Settings of a level that holds hardened partitions, absent elsewhere
 PARTITION_SCALARS = ["partition_master", "partition_lef", "partition_cell_area", "partition_macros",
                      "partition_halo", "east_channel_min", "row_height"]
@@ -41,7 +41,9 @@ package require json::write
 source {{{path}}}
 set fields {{}}
 foreach name {{{" ".join(CONFIG_SCALARS)}}} {{
-  lappend fields $name [json::write string [set $name]]
+  if {{[info exists $name]}} {{
+    lappend fields $name [json::write string [set $name]]
+  }}
 }}
 foreach name {{{" ".join(PARTITION_SCALARS)}}} {{
   if {{[info exists $name]}} {{
@@ -75,7 +77,7 @@ puts [json::write object {{*}}$fields]
             continue
         try:
             config[name] = float(config[name])
-        except ValueError:
+        except (KeyError, ValueError):
             pass
     return config
 
@@ -529,14 +531,15 @@ def check_pins(config, library, layout, core, report):
     units = layout["units"]
     die = layout["die"]
     top_layer = layer_index(library, config["limit_top_layer"])
-    corner_top = core[1] + config["pin_corner_span"] * units
+    corner_top = core[1] + config.get("pin_corner_span", 0.0) * units
     tolerance = 1.0 * units
     for name, pin in layout["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
         side = None
         for rule, patterns in config["pin_sides"]:
-            if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns):
+            # A bus bit is named as it is, brackets and all.
+            if any(plain(name) == pattern or fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns):
                 side = rule
                 break
         if side is None:
@@ -733,6 +736,11 @@ def check_scan(config, library, layout, chain_file, report):
         groups = {group_of(root) for root in roots}
         if len(groups) > 1:
             report.fail("chains", f"chain {index} mixes {' and '.join(sorted(groups))} flops")
+        # A block's chains start at its clock ports; a top's trees start at its clock gates.
+        if config["scan_chain_clocks"] and "partition_master" not in config and \
+                roots != {f"port:{config['scan_chain_clocks'][index]}"}:
+            report.fail("chains", f"chain {index} is on {', '.join(sorted(roots))}, not "
+                        f"port:{config['scan_chain_clocks'][index]}")
         if "/" not in flops[-1] and first_stage(flops[-1]):
             report.fail("chains", f"chain {index} ends on the synchronizer first stage {plain(flops[-1])}")
         report.note(f"chain {index}: {len(flops)} stages on {', '.join(sorted(roots))}")
@@ -793,8 +801,8 @@ def spoil_macro(text):
 
 
 def spoil_pin(text):
-    return re.sub(r"(- clk \+ NET clk .*?\+ PLACED \( )\d+ (\d+ \) )N ;",
-                  lambda match: f"{match.group(1)}999999 {match.group(2)}N ;", text, count=1, flags=re.S)
+    return re.sub(r"(- clk \+ NET clk .*?\+ PLACED \( )\d+ (\d+ \) )([NSEW]) ;",
+                  lambda match: f"{match.group(1)}999999 {match.group(2)}{match.group(3)} ;", text, count=1, flags=re.S)
 
 
 def spoil_taps(text):
@@ -854,9 +862,11 @@ def self_test(args):
                 with open(args.partition) as source, open(case_args.partition, "w") as target:
                     target.write(spoil_inner(source.read()))
             if config_tail:
+                # The copy sources the settings in place, since they find the
+                # design's own settings beside them.
                 config = os.path.join(scratch, "config.tcl")
                 with open(config, "w") as target:
-                    target.write(f"source {{{os.path.abspath(args.config)}}}\n{config_tail}")
+                    target.write(f"source {{{os.path.abspath(args.config)}}}\n" + config_tail)
             report = run_checks(case_args, placed, config)
             passed = not report.failures
             verdict = "as expected" if passed == should_pass else "WRONG"
