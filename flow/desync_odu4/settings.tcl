@@ -58,6 +58,7 @@ set engine_groups 5              ;# groups of each loop engine, in order
 
 # PINS
 set pin_corner_span 12.0
+set keep_port_nets 0
 set pin_sides {
   west_corner {clk rst_n}
   west        {odu4_*}
