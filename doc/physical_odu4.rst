@@ -228,13 +228,18 @@ a buffer of their own at the nearest leaf of their domain.
 - With the flat block's LVT buffers on M5 the partitions' clock pins were
   reached after about 250 ps and the top's clk registers after 397 ps at
   SS, over the 380 ps cap. The top's trees therefore use SLVT buffers up to
-  BUFx24 and run on M6 and M7, which have about 0.6 of M5's resistance. The
-  partitions' pins are then reached after 199 to 221 ps and the top's
-  registers after 341 ps (clk) and 337 ps (clk_d4) at SS.
+  BUFx24 and run on M6 and M7, which have about 0.6 of M5's resistance. In
+  the final layout the partitions' pins are reached after 191 to 244 ps and
+  the top's registers after 320 ps (clk) and 319 ps (clk_d4) on average at
+  SS, at most 332 ps.
 - The trunk is shared by the top's registers and the partitions, so the
   SLVT cells only shift both sides together. The branches into a partition
-  are LVT inside it and SLVT above it, and the crossing skew at FF is
-  measured on the flat netlist to show that they still track.
+  are LVT inside it and SLVT above it. On the flat netlist the worst
+  launch-to-capture skew of any crossing is 30 ps at SS and 27 ps at FF.
+- clk_d2 and clk_d4 reach a partition from two clock gates, so the 5%
+  derates act on about 150 ps of tree outside their common path. That
+  costs the partition's own clk_d2 to clk_d4 crossings about 20 ps of hold
+  in flat timing, which the partition must hold in reserve.
 
 Scan
 ----
