@@ -36,6 +36,17 @@ PERIOD_NS := $(call design_field,["clocks"][0]["period_ns"])
 CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(*[clock["port"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"]])')
 SIM_MODELS := $(wildcard sim/*.sv)
 
+# HARDENED BLOCKS
+# The top instantiates the partition by the views of the partition's own
+# build, which is made first where it is missing.
+HARDENED := $(if $(filter desync_odu4,$(DESIGN)),odu2_pair)
+HARDENED_VIEWS := $(foreach block,$(HARDENED),build/$(block)/views/$(block).lef \
+	$(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
+HARDENED_SLOW_LIBS := $(foreach block,$(HARDENED),build/$(block)/views/$(block)_SS.lib)
+
+$(HARDENED_VIEWS):
+	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) views
+
 include tools/make.mk
 
 # CONTENT STAMPS
@@ -73,7 +84,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
+	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS) $(HARDENED_SLOW_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(LIBS)
 	$(synthesize)
@@ -90,7 +101,7 @@ synth: $(NETLIST) $(SYNTH_DIR)/$(DESIGN)_func.sdc $(SYNTH_DIR)/$(DESIGN)_shift.s
 # flow/$(DESIGN)/SCRIPT.tcl is taken where there is one, else flow/SCRIPT.tcl.
 # layout_stage,SCRIPT,STAGE,UPSTREAM makes the rules of one stage.
 FLOW_SETTINGS := flow/$(DESIGN)/settings.tcl
-FLOW_COMMON := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS) $(FUNC_SDC)
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(HARDENED_VIEWS)
 stage_script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/$(1).tcl)
 
 define layout_stage
@@ -166,13 +177,15 @@ $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).sp
 $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).v: $(call stage_db,final)
 
 # The register file has no layout of its own and stays an empty cell.
-$(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py
+$(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py $(foreach block,$(HARDENED),build/$(block)/final/$(block).gds)
 	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) \
 	  --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+	  $(foreach block,$(HARDENED),--lef build/$(block)/views/$(block).lef) \
 	  $(foreach vt,R L SL,--gds $(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(foreach block,$(HARDENED),--gds build/$(block)/final/$(block).gds) \
 	  --allow-empty 'fakeregfile_.*' --out $@
 
 # The routed picture is cut to 32 colours to keep it small.
@@ -364,6 +377,21 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 view-check: views
 	$(PYTHON) scripts/check_views.py --views $(VIEW_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	  --signoff $(SIGNOFF_OUT) --out $(BUILD)/view_check --threads $(THREADS)
+
+# FLAT TIMING
+# Setup, hold and crossing skew of the top in both modes at SS and FF, with
+# each copy of the hardened block read as the block's own final netlist and
+# parasitics. Both levels' parasitics are those of the views, extracted as
+# sign-off extracts.
+.PHONY: flat-timing
+flat-timing: final $(VIEW_DIR)/$(DESIGN).spef $(foreach block,$(HARDENED),build/$(block)/final/$(block).v)
+	$(PYTHON) scripts/flat_timing.py --top $(DESIGN) --top-netlist $(FINAL_DIR)/$(DESIGN).v \
+	  --top-spef $(VIEW_DIR)/$(DESIGN).spef --block $(HARDENED) \
+	  --block-netlist build/$(HARDENED)/final/$(HARDENED).v --block-spef build/$(HARDENED)/views/$(HARDENED).spef \
+	  --out $(BUILD)/flat_timing --jobs $(THREADS)
+
+$(foreach block,$(HARDENED),build/$(block)/final/$(block).v build/$(block)/final/$(block).gds):
+	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) final gds
 
 # SIGN-OFF
 # Constraints and taps of the placed layout, before routing.

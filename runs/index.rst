@@ -234,6 +234,7 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 4,937
      - 020_odu2_pair_first_layout.rst
+<<<<<<< HEAD
    * - mutant-formal-z3
      - the proofs of units with sums of 32 bits or more on z3 as well (survivors 7 and 21 PASS, both 105 TIMEOUT and open)
    * - bench-derivative
@@ -249,3 +250,14 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
 =======
      - 021_bench_derivative.rst
 >>>>>>> wk-bench
+=======
+   * - desync_odu4-1
+     - top desync_odu4 to the final layout and GDS on the partition's views; flat timing FAIL (hold -17.8 ps at FF inside the partitions), outline at 33.4% of 63%
+     - +62.7
+     - 0
+     - +0.9
+     - 28 edges at global route, 0 after
+     - 0
+     - 2,260 (top)
+     - 021_desync_odu4_first_layout.rst
+>>>>>>> wk-top

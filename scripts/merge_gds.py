@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -21,12 +22,13 @@ def main():
     args = parse_args()
 
     # READ THE DEF
-    # The LEF files are given with their full paths, since the technology
-    # file's own paths count from the DEF's folder and vias would be lost.
+    # The LEF files are given with their full paths, since the reader counts
+    # other paths from the DEF's folder: vias would be lost, and a block
+    # would stand as a dummy of no size, mirrored copies out of place.
     technology = kdb.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = kdb.Layout()
     layout.read(args.def_file, options)
@@ -35,9 +37,13 @@ def main():
         sys.exit(f"merge_gds: no cell {args.top} in {args.def_file}")
 
     # CELL LAYOUTS
-    # The DEF reader leaves each cell empty, to be filled from its GDS.
+    # The DEF reader leaves each cell empty, to be filled from its GDS. A
+    # hardened block's GDS brings the standard cells again, so a cell read
+    # twice is replaced rather than drawn twice.
+    gds_options = kdb.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, gds_options)
 
     # CELLS WITHOUT A LAYOUT
     # They stay empty, as black boxes. Drawn from their LEF pins, the
