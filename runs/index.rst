@@ -234,9 +234,15 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 4,937
      - 020_odu2_pair_first_layout.rst
-<<<<<<< HEAD
    * - mutant-formal-z3
      - the proofs of units with sums of 32 bits or more on z3 as well (survivors 7 and 21 PASS, both 105 TIMEOUT and open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 021_mutant_proofs_z3.rst
    * - bench-derivative
      - function checks on both tops and the partition, with the capture-phase line resets (desync 30 of 30 and odu2_pair 26 of 30 mutants, PASS; desync_odu4 25 of 30, FAIL)
      - n/a
@@ -245,12 +251,7 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - n/a
-<<<<<<< HEAD
-     - 021_mutant_proofs_z3.rst
-=======
-     - 021_bench_derivative.rst
->>>>>>> wk-bench
-=======
+     - 023_bench_derivative.rst
    * - desync_odu4-1
      - top desync_odu4 to the final layout and GDS on the partition's views; flat timing FAIL (hold -17.8 ps at FF inside the partitions), outline at 33.4% of 63%
      - +62.7
@@ -259,5 +260,4 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 28 edges at global route, 0 after
      - 0
      - 2,260 (top)
-     - 021_desync_odu4_first_layout.rst
->>>>>>> wk-top
+     - 024_desync_odu4_first_layout.rst
