@@ -9,6 +9,14 @@ foreach flavour $::env(SYNTH_FLAVOURS) {
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
+# Hardened blocks that the design instantiates stay black boxes, timed by
+# the slow view of each.
+set blocks [expr {[info exists ::env(SYNTH_BLOCKS)] ? $::env(SYNTH_BLOCKS) : ""}]
+set block_libs [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : ""}]
+foreach lib $block_libs {
+  read_liberty $lib
+}
+
 # Every flop must have a scan twin for the swap after the floorplan. The
 # scan flops have QN only, so the Q flops are barred, and the scan flops
 # themselves wait for that swap.
@@ -24,6 +32,9 @@ set parameters {}
 if {$::env(SYNTH_GROUPS) ne ""} {
   lappend parameters -parameter GROUPS=$::env(SYNTH_GROUPS)
 }
+foreach name $blocks {
+  lappend parameters -blackbox $name
+}
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters $::env(SYNTH_SOURCES)
 
 # SETTINGS
@@ -38,8 +49,11 @@ set_thread_count 4
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The three clock gates stay, the always-open clk gate included, so that the
-# three trees start with the same cell.
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# three trees start with the same cell. A partition has no gates of its own.
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+}
 
 # SYNTHESIS
 set out $::env(SYNTH_OUT)
@@ -51,7 +65,9 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 4 > $out/paths.txt
 foreach clock {clk clk_d2 clk_d4 pclk} {
-  report_checks -to [get_clocks $clock] > $out/paths_$clock.txt
+  if {[llength [get_clocks -quiet $clock]]} {
+    report_checks -to [get_clocks $clock] > $out/paths_$clock.txt
+  }
 }
 report_check_types > $out/limits.txt
 report_self_check > $out/self_check.txt
