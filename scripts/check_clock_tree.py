@@ -26,6 +26,11 @@ def self_test():
         ("slew limit", ["--netlist", str(CASE_DIR / "balanced.v"), "--sdc", str(CASE_DIR / "clock_case_slew.sdc"),
                         "--out", str(out / "slew_limit")] + common, False,
          ["over the clock-path slew limit in mode func", "over the clock-path slew limit in mode shift"]),
+        ("hierarchy with a late copy", ["--netlist", str(CASE_DIR / "hierarchy_late_copy.v"),
+                                        "--block", f"clock_block={CASE_DIR / 'hierarchy_block.v'}",
+                                        "--sdc", str(CASE_DIR / "clock_case.sdc"),
+                                        "--out", str(out / "hierarchy_late_copy")] + common, False,
+         ["clk skew", "u_copy_1/first_clk/CLK"]),
         ("long insertion", ["--netlist", str(CASE_DIR / "balanced.v"), "--sdc", str(CASE_DIR / "clock_case.sdc"),
                             "--out", str(out / "balanced"), "--insertion", "clk_d2=20"] + common, False,
          ["clk_d2 insertion"]),
@@ -60,7 +65,7 @@ def main():
     failures = []
     try:
         design = measure.design_inputs(args)
-        func = {corner: measure.measure(args, design, corner, "func", args.sdc) for corner in measure.CORNERS}
+        func = measure.measure_corners(args, design, "func", args.sdc)
 
         # TREE FIGURES
         print(f"Clock trees of {design['layout']}, latency of the rising edge from the clock port")
@@ -106,8 +111,8 @@ def main():
         # of the others for all its clocks, since the trees are the same.
         sessions = {("func", corner): folder for corner, folder in func.items()}
         if any("set_max_transition" in Path(sdc).read_text() for sdc in [args.sdc, args.shift_sdc]):
-            for corner in measure.CORNERS:
-                sessions[("shift", corner)] = measure.measure(args, design, corner, "shift", args.shift_sdc)
+            for corner, folder in measure.measure_corners(args, design, "shift", args.shift_sdc).items():
+                sessions[("shift", corner)] = folder
         own_limits = {key: {row["clock"]: row["limit_ps"] for row in measure.slew_limits(folder)}
                       for key, folder in sessions.items()}
         strictest = min((value for limits in own_limits.values() for value in limits.values()), default=None)

@@ -37,9 +37,12 @@ foreach lib $libs {
 read_liberty $macro_lib
 
 # DESIGN
-# A layout comes as DEF, which the layout tool and OpenROAD both read. A bare
-# netlist (the test cases) is timed without wires.
+# A layout comes as DEF, which the layout tool and OpenROAD both read. A
+# hierarchy comes as the final netlists of its levels, each hardened block
+# read as a module of its own, so its registers are reached through its
+# clock pins. A bare netlist (the test cases) is timed without wires.
 set parasitics none
+set blocks [expr {[info exists ::env(CHECK_BLOCKS)] ? $::env(CHECK_BLOCKS) : {}}]
 if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -48,8 +51,23 @@ if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
   read_lef $macro_lef
   read_def $::env(CHECK_DEF)
 } else {
+  foreach block $blocks {
+    read_verilog [lindex $block 1]
+  }
   read_verilog [setting CHECK_NETLIST]
   link_design [setting CHECK_TOP]
+}
+
+# Instances of the hardened blocks, by their paths
+set block_copies {}
+foreach block $blocks {
+  set copies [get_cells -quiet -hierarchical -filter "ref_name == [lindex $block 0]" *]
+  if {[llength $copies] == 0} {
+    error "clock_arrivals: no instance of [lindex $block 0] in [setting CHECK_TOP]"
+  }
+  foreach copy $copies {
+    lappend block_copies [list [get_full_name $copy] [lindex $block 2] $copy]
+  }
 }
 
 # CONSTRAINTS
@@ -83,6 +101,16 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "spef $::env(CHECK_SPEF)"
+  foreach copy $block_copies {
+    lassign $copy path spef
+    if {$spef eq ""} {
+      error "clock_arrivals: no parasitics for $path"
+    }
+    read_spef -path $path $spef
+  }
+  if {[llength $block_copies] > 0} {
+    append parasitics " and [lsort -unique [lmap copy $block_copies {lindex $copy 1}]] in [llength $block_copies] copies"
+  }
 } elseif {[info commands ord::get_db_block] ne "" && [ord::get_db_block] ne "NULL"} {
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -171,47 +199,97 @@ proc is_clock_gate {pin} {
   return [expr {$inst ne "NULL" && [string match ICG* [get_property $inst ref_name]]}]
 }
 
+# Hardened block copy that holds a pin, or empty for the level around them
+proc block_of {name} {
+  foreach copy $::block_copies {
+    set path [lindex $copy 0]
+    if {[string first "$path/" $name] == 0} {
+      return $path
+    }
+  }
+  return ""
+}
+
+# Each capture register of a path from launch to capture, and the registers
+# in the fan-in cone of its data pin. With through pins, only paths through
+# them are taken, and only starts in another block than the capture.
+proc register_pairs {launch capture {through {}}} {
+  set options [list -to [get_clocks $capture] -path_delay max \
+                 -group_path_count 10000000 -endpoint_path_count 1 -slack_max 1e30]
+  # A search from a clock through hierarchical pins finds no path, so there
+  # the launch clock is judged at the starts alone, as for every pair.
+  if {[llength $through] > 0} {
+    lappend options -through $through
+  } else {
+    lappend options -from [get_clocks $launch]
+  }
+  # Path ends go stale at the next query, so only their pin names are kept.
+  set data_pins {}
+  foreach end [find_timing_paths {*}$options] {
+    if {![[$end pin] is_top_level_port]} {
+      set clock_path [$end target_clk_path]
+      lappend data_pins [list [get_full_name [$end pin]] \
+                           [expr {$clock_path eq "NULL" ? "" : [get_full_name [$clock_path pin]]}]]
+    }
+  }
+  set found {}
+  foreach item $data_pins {
+    lassign $item data_name target_pin
+    set data_pin [get_pins $data_name]
+    set capture_pins {}
+    foreach pin [get_pins -of_objects [$data_pin instance] -filter "direction == input"] {
+      if {[sta::is_clock $pin] && $capture in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        lappend capture_pins [get_full_name $pin]
+      }
+    }
+    # A macro has a clock pin for each port, and the path names the one.
+    if {[llength $capture_pins] > 1 && $target_pin in $capture_pins} {
+      set capture_pins [list $target_pin]
+    }
+    if {[llength $capture_pins] != 1} {
+      error "clock_arrivals: $data_name has [llength $capture_pins] clock pins of $capture"
+    }
+    set capture_block [block_of $data_name]
+    foreach start [get_fanin -to $data_pin -startpoints_only -flat] {
+      if {[$start is_top_level_port]} {
+        continue
+      }
+      set start_name [get_full_name $start]
+      if {[llength $through] > 0 && [block_of $start_name] eq $capture_block} {
+        continue
+      }
+      lappend found [list $start_name [lindex $capture_pins 0] $launch $capture]
+    }
+  }
+  return $found
+}
+
 # CROSSINGS
-# Each capture register of a path between two line clocks, and the
-# registers in the fan-in cone of its data pin.
+# Every path between two line clocks, in either level and across block pins
 set candidates {}
 set present [lmap clock [all_clocks] {get_name $clock}]
 foreach launch $crossing_clocks {
   foreach capture $crossing_clocks {
-    if {$launch eq $capture || $launch ni $present || $capture ni $present} {
-      continue
+    if {$launch ne $capture && $launch in $present && $capture in $present} {
+      lappend candidates {*}[register_pairs $launch $capture]
     }
-    # Path ends go stale at the next query, so only their pin names are kept.
-    set data_pins {}
-    foreach end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
-                   -group_path_count 10000000 -endpoint_path_count 1 -slack_max 1e30] {
-      if {![[$end pin] is_top_level_port]} {
-        set clock_path [$end target_clk_path]
-        lappend data_pins [list [get_full_name [$end pin]] \
-                             [expr {$clock_path eq "NULL" ? "" : [get_full_name [$clock_path pin]]}]]
-      }
-    }
-    foreach item $data_pins {
-      lassign $item data_name target_pin
-      set data_pin [get_pins $data_name]
-      set capture_pins {}
-      foreach pin [get_pins -of_objects [$data_pin instance] -filter "direction == input"] {
-        if {[sta::is_clock $pin] && $capture in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-          lappend capture_pins [get_full_name $pin]
-        }
-      }
-      # A macro has a clock pin for each port, and the path names the one.
-      if {[llength $capture_pins] > 1 && $target_pin in $capture_pins} {
-        set capture_pins [list $target_pin]
-      }
-      if {[llength $capture_pins] != 1} {
-        error "clock_arrivals: [get_full_name $data_pin] has [llength $capture_pins] clock pins of $capture"
-      }
-      foreach start [get_fanin -to $data_pin -startpoints_only -flat] {
-        if {![$start is_top_level_port]} {
-          lappend candidates [list [get_full_name $start] [lindex $capture_pins 0] $launch $capture]
-        }
-      }
+  }
+}
+
+# BOUNDARY PATHS
+# Paths of one line clock between a hardened block and the level around it,
+# through any pin of a copy. Crossings among them are in the list above.
+set boundary_candidates {}
+set copy_pins {}
+foreach copy $block_copies {
+  lappend copy_pins {*}[get_pins -of_objects [lindex $copy 2]]
+}
+if {[llength $copy_pins] > 0} {
+  foreach clock $crossing_clocks {
+    if {$clock in $present} {
+      set found [register_pairs $clock $clock $copy_pins]
+      puts "clock_arrivals: [llength $found] $clock paths through [llength $copy_pins] pins of [llength $block_copies] block copies"
+      lappend boundary_candidates {*}$found
     }
   }
 }
@@ -283,7 +361,7 @@ set falling_only 0
 set sink_clock [dict create]
 set gated_clocks [dict create]
 set sink_pins [all_registers -clock_pins]
-foreach inst [get_cells -quiet -filter "ref_name == $macro_master" *] {
+foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $macro_master" *] {
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     if {[sta::is_clock $pin]} {
       lappend sink_pins $pin
@@ -384,3 +462,23 @@ foreach candidate $candidates {
 }
 close $pair_file
 puts "clock_arrivals: $pair_count crossing pairs"
+
+set copy_file [open $out_dir/copies.tsv w]
+puts $copy_file "# path module, of each hardened block copy"
+foreach copy $block_copies {
+  puts $copy_file [join [list [lindex $copy 0] [get_property [lindex $copy 2] ref_name]] \t]
+}
+close $copy_file
+
+set boundary_file [open $out_dir/boundary.tsv w]
+puts $boundary_file "# launch_pin capture_pin launch_clock capture_clock, one clock across block pins"
+set boundary_count 0
+foreach candidate [lsort -unique $boundary_candidates] {
+  lassign $candidate start_name capture_pin launch capture
+  if {[dict exists $sink_clock $start_name] && $launch in [dict get $sink_clock $start_name]} {
+    puts $boundary_file [join $candidate \t]
+    incr boundary_count
+  }
+}
+close $boundary_file
+puts "clock_arrivals: $boundary_count boundary pairs of one clock"

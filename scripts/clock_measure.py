@@ -4,6 +4,7 @@ import json
 import os
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -18,9 +19,12 @@ class MeasureError(Exception):
 def add_design_arguments(parser):
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--def", dest="def_file", help="layout of any stage (DEF)")
-    source.add_argument("--netlist", help="bare netlist, timed without wires")
-    parser.add_argument("--top", default="desync", help="top module of a bare netlist")
+    source.add_argument("--netlist", help="netlist, timed without wires unless --spef is given")
+    parser.add_argument("--top", default="desync", help="top module of a netlist")
     parser.add_argument("--spef", help="parasitics of a routed layout (default: the SPEF beside the DEF)")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST[,SPEF]",
+                        help="hardened block instanced in the netlist, read from its own final netlist "
+                             "and parasitics (repeat for each block)")
     parser.add_argument("--sdc", default=str(ROOT / "constraints" / "desync_func.sdc"), help="functional constraints")
     parser.add_argument("--out", help="folder for the measurements (default: build/checks/STAGE)")
     parser.add_argument("--threads", type=int, default=4)
@@ -39,9 +43,21 @@ def design_inputs(args):
         spef = str(beside) if beside.is_file() else None
     if spef and not Path(spef).is_file():
         raise MeasureError(f"missing {spef}")
+    blocks = []
+    for item in args.block:
+        if args.def_file or "=" not in item:
+            raise MeasureError(f"--block {item}: give MODULE=NETLIST[,SPEF] with --netlist")
+        module, files = item.split("=", 1)
+        netlist, _, block_spef = files.partition(",")
+        for path in [netlist, block_spef]:
+            if path and not Path(path).is_file():
+                raise MeasureError(f"missing {path}")
+        if bool(block_spef) != bool(spef):
+            raise MeasureError(f"--block {module}: parasitics must be given for every level or for none")
+        blocks.append((module, str(Path(netlist).absolute()), str(Path(block_spef).absolute()) if block_spef else ""))
     stage = layout.parent.name
     out = Path(args.out) if args.out else ROOT / "build" / "checks" / stage
-    return {"layout": layout, "spef": spef, "stage": stage, "out": out}
+    return {"layout": layout, "spef": spef, "stage": stage, "out": out, "blocks": blocks}
 
 
 def fingerprint(paths):
@@ -61,7 +77,8 @@ def measure(args, design, corner, mode, sdc):
     folder = design["out"] / f"clock_{mode}_{corner.lower()}"
     script_hash = hashlib.sha256(MEASURE_SCRIPT.read_bytes()).hexdigest()
     stamp = {
-        "inputs": fingerprint([design["layout"], design["spef"], sdc, ROOT / "flow" / "config.tcl"]),
+        "inputs": fingerprint([design["layout"], design["spef"], sdc, ROOT / "flow" / "config.tcl"]
+                              + [path or None for block in design["blocks"] for path in block[1:]]),
         "script": script_hash, "top": args.top, "corner": corner, "mode": mode,
     }
     stamp_file = folder / "stamp.json"
@@ -79,21 +96,33 @@ def measure(args, design, corner, mode, sdc):
         "CHECK_DEF": str(design["layout"]) if args.def_file else "",
         "CHECK_NETLIST": str(design["layout"]) if args.netlist else "",
         "CHECK_TOP": args.top,
+        "CHECK_BLOCKS": " ".join("{" + " ".join(block) + "}" for block in design["blocks"]),
     })
     # The layout needs OpenROAD's database; a bare netlist runs in the plain timer.
     timer = ["openroad", "-no_splash", "-threads", str(args.threads)] if args.def_file else \
             ["sta", "-no_splash", "-threads", str(args.threads)]
     log = folder / "log.txt"
-    print(f"timing {design['layout']} at {corner} in mode {mode}", flush=True)
+    # One write, since the corners run side by side.
+    sys.stdout.write(f"timing {design['layout']} at {corner} in mode {mode}\n")
+    sys.stdout.flush()
     with open(log, "w") as handle:
         result = subprocess.run(timer + ["-exit", str(MEASURE_SCRIPT)], cwd=ROOT, env=env,
                                 stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
     text = log.read_text(errors="replace")
-    if result.returncode != 0 or "clock_arrivals: " not in text or "crossing pairs" not in text:
+    if result.returncode != 0 or "clock_arrivals: " not in text or "boundary pairs" not in text:
         tail = "\n".join(line for line in text.splitlines() if "1212" not in line)[-2000:]
         raise MeasureError(f"timer session failed at {corner} in mode {mode} (see {log}):\n{tail}")
     stamp_file.write_text(json.dumps(stamp))
     return folder
+
+
+# Both corners at once, each session with its share of the threads
+def measure_corners(args, design, mode, sdc):
+    share = argparse.Namespace(**vars(args))
+    share.threads = max(1, args.threads // len(CORNERS))
+    with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
+        folders = list(pool.map(lambda corner: measure(share, design, corner, mode, sdc), CORNERS))
+    return dict(zip(CORNERS, folders))
 
 
 def describe(design, folder):
@@ -102,7 +131,7 @@ def describe(design, folder):
         layout = layout.relative_to(ROOT)
     except ValueError:
         pass
-    parasitics = header(folder / "sinks.tsv").split("parasitics ")[-1]
+    parasitics = header(folder / "sinks.tsv").split("parasitics ")[-1].replace(f"{ROOT}/", "")
     if parasitics.startswith("spef "):
         spef = Path(parasitics[5:])
         try:
@@ -110,7 +139,15 @@ def describe(design, folder):
         except ValueError:
             pass
         parasitics = f"SPEF {spef}"
-    return f"{layout} with parasitics {parasitics}"
+    blocks = "".join(f", {block[0]} from {relative(block[1])}" for block in design["blocks"])
+    return f"{layout}{blocks} with parasitics {parasitics}"
+
+
+def relative(path):
+    try:
+        return str(Path(path).relative_to(ROOT))
+    except ValueError:
+        return str(path)
 
 
 def read_table(path, columns):
@@ -145,6 +182,22 @@ def sinks(folder):
 
 def pairs(folder):
     return read_table(folder / "pairs.tsv", ["launch", "capture", "launch_clock", "capture_clock"])
+
+
+def boundary(folder):
+    return read_table(folder / "boundary.tsv", ["launch", "capture", "launch_clock", "capture_clock"])
+
+
+def copies(folder):
+    return [row["path"] for row in read_table(folder / "copies.tsv", ["path", "module"])]
+
+
+# Hardened block copy that holds a pin, or "top"
+def level(pin, paths):
+    for path in paths:
+        if pin.startswith(path + "/"):
+            return path
+    return "top"
 
 
 def tree(folder):
