@@ -21,10 +21,11 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
-def flow_settings():
+def flow_settings(design):
     script = ("source flow/config.tcl\n"
-              "puts [join [concat [list $tech_lef $macro_lef] $cell_lefs] \\n]\n")
-    result = subprocess.run(["tclsh"], input=script, cwd=ROOT, capture_output=True, text=True)
+              "puts [join [concat [list $tech_lef $macro_lef] $cell_lefs $hardened_lefs] \\n]\n")
+    result = subprocess.run(["tclsh"], input=script, cwd=ROOT, capture_output=True, text=True,
+                            env=dict(os.environ, DESIGN=design))
     if result.returncode != 0:
         raise RuntimeError(f"cannot read flow/config.tcl: {result.stderr.strip()}")
     return [line for line in result.stdout.splitlines() if line]
@@ -107,6 +108,19 @@ def site_sizes(lefs):
     return sizes
 
 
+# The cells of a top with every copy of each hardened block replaced by the
+# block's own cells.
+def expand(masters, blocks):
+    total = Counter(masters)
+    for module, block_masters in blocks.items():
+        copies = total.pop(module, 0)
+        if copies == 0:
+            raise RuntimeError(f"no instance of {module}")
+        for master, count in block_masters.items():
+            total[master] += copies * count
+    return total
+
+
 def judge(masters, sizes, core_area, source, limit):
     flavours = Counter()
     logic = 0
@@ -168,6 +182,9 @@ def self_test():
         ("netlist at 20%", ["--netlist", str(CASE_DIR / "share_20.v")], True),
         ("netlist at 30%", ["--netlist", str(CASE_DIR / "share_30.v")], False),
         ("layout at 30%", ["--def", str(CASE_DIR / "share_30.def")], False),
+        ("top at 20% alone", ["--netlist", str(CASE_DIR / "top_20.v")], True),
+        ("top at 20% with two blocks at 40%", ["--netlist", str(CASE_DIR / "top_20.v"),
+                                               "--block", f"share_block={CASE_DIR / 'block_40.v'}"], False),
     ]
     failures = 0
     for name, extra, expect_pass in cases:
@@ -185,6 +202,10 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--netlist", help="gate-level netlist")
     source.add_argument("--def", dest="def_file", help="layout (DEF)")
+    parser.add_argument("--design", default="desync", help="design whose flow settings name the cell views")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=FILE",
+                        help="hardened block and its netlist or layout, counted in every copy for the "
+                             "whole hierarchy (repeat for each block)")
     parser.add_argument("--limit", type=float, default=SLVT_LIMIT, help="largest SLVT share")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
@@ -194,15 +215,26 @@ def main():
         args.def_file = str(ROOT / "build" / "desync" / "place" / "desync.def")
 
     try:
-        lefs = flow_settings()
+        lefs = flow_settings(args.design)
+        blocks = {}
+        for item in args.block:
+            module, _, path = item.partition("=")
+            if not path or not Path(path).is_file():
+                raise RuntimeError(f"--block {item}: missing file")
+            blocks[module] = netlist_masters(path) if args.netlist else def_layout(path)[0]
+        source = args.netlist or args.def_file
+        if blocks:
+            source += " with " + ", ".join(f"{module} from {item.partition('=')[2]}"
+                                          for module, item in zip(blocks, args.block))
         if args.netlist:
             if not Path(args.netlist).is_file():
                 raise RuntimeError(f"missing {args.netlist}")
-            return judge(netlist_masters(args.netlist), {}, None, args.netlist, args.limit)
+            return judge(expand(netlist_masters(args.netlist), blocks), {}, None, source, args.limit)
         if not Path(args.def_file).is_file():
             raise RuntimeError(f"missing {args.def_file}")
         sizes = read_sizes(lefs[1:])
         masters, rows, units = def_layout(args.def_file)
+        masters = expand(masters, blocks)
         sites = site_sizes(lefs)
         # The core is the box of the rows, each ending one site past its last origin.
         xs = []
@@ -214,7 +246,7 @@ def main():
             xs += [x / units, last_x / units + width]
             ys += [y / units, last_y / units + height]
         core_area = (max(xs) - min(xs)) * (max(ys) - min(ys))
-        return judge(masters, sizes, core_area, args.def_file, args.limit)
+        return judge(masters, sizes, core_area, source, args.limit)
     except (RuntimeError, OSError, ValueError) as error:
         print(f"CELL SHARE FAIL: {error}")
         return 1
