@@ -1,8 +1,15 @@
 `timescale 1ps / 1ps
 // Shift of a random pattern through every scan chain of the stitched netlist.
+`ifndef SCAN_TOP
+`define SCAN_TOP desync
+`endif
+`ifndef SCAN_CHAINS
+`define SCAN_CHAINS 16
+`endif
+
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam int PERIOD = 10000;     // 100 MHz on clk and pclk
   localparam int MAX_LENGTH = 8192;
   localparam int EXTRA = 256;        // shifts beyond the longest chain
@@ -84,7 +91,19 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  desync dut (
+  // A hardened block is shifted alone, with every clock pin on the shift
+  // clock as the top's bypassed dividers give it.
+`ifdef SCAN_BLOCK
+  `SCAN_TOP dut (
+    .clk      (clk),
+    .clk_d2   (clk),
+    .clk_d4   (clk),
+    .scan_en  (1'b1),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+`else
+  `SCAN_TOP dut (
     .clk        (clk),
     .rst_n      (1'b1),
     .odu4_data  ('0),
@@ -111,6 +130,7 @@ module scan_shift_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+`endif
 
   // SHIFT
   // Bit t enters every chain at clock edge t. After edge t the chain's end
