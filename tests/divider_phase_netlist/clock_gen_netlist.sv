@@ -1,5 +1,9 @@
 `timescale 1ps / 1ps
 // Stand-in for clock_gen that runs the whole netlist and shows its divider.
+`ifndef DIVIDER_TOP
+`define DIVIDER_TOP desync
+`endif
+
 module clock_gen (
   input  logic clk,
   input  logic rst_n,
@@ -23,7 +27,7 @@ module clock_gen (
     end
   end
 
-  desync u_desync (
+  `DIVIDER_TOP u_desync (
     .clk        (clk),
     .rst_n      (rst_n),
     .odu4_data  ('0),
@@ -56,11 +60,20 @@ module clock_gen (
   // synthesis and layout. The flops have only QN. No unit of the top runs on
   // clk_d2, so its own rst_d2 flop is removed and the first partition's
   // copy, loaded the same way, stands for it.
+`ifdef CLOCK_GEN_AT_TOP
+  assign clk_core = u_desync.\u_clock_gen.u_gate_clk.u_cell .GCLK;
+  assign clk_d2 = u_desync.\u_clock_gen.u_gate_d2.u_cell .GCLK;
+  assign clk_d4 = u_desync.\u_clock_gen.u_gate_d4.u_cell .GCLK;
+  assign rst_clk = !u_desync.\u_clock_gen.rst_clk$_DFF_P_ .QN;
+  assign rst_d2 = !u_desync.\u_clock_gen.part_rst_d2[0]$_DFF_P_ .QN;
+  assign rst_d4 = !u_desync.\u_clock_gen.rst_d4$_DFF_P_ .QN;
+`else
   assign clk_core = u_desync.\u_core.u_clock_gen.u_gate_clk.u_cell .GCLK;
   assign clk_d2 = u_desync.\u_core.u_clock_gen.u_gate_d2.u_cell .GCLK;
   assign clk_d4 = u_desync.\u_core.u_clock_gen.u_gate_d4.u_cell .GCLK;
   assign rst_clk = !u_desync.\u_core.u_clock_gen.rst_clk$_DFF_P_ .QN;
   assign rst_d2 = !u_desync.\u_core.u_clock_gen.part_rst_d2[0]$_DFF_P_ .QN;
   assign rst_d4 = !u_desync.\u_core.u_clock_gen.rst_d4$_DFF_P_ .QN;
+`endif
 
 endmodule

@@ -1,5 +1,9 @@
 `timescale 1ps / 1ps
 // Four-state run that fails on any unknown control output after reset.
+`ifndef XCHECK_TOP
+`define XCHECK_TOP desync
+`endif
+
 module xcheck_tb;
 
   parameter int GROUPS = 6;
@@ -39,7 +43,7 @@ module xcheck_tb;
   logic pready;
   logic pslverr;
 
-  desync dut (
+  `XCHECK_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .odu4_data  (odu4_data),
