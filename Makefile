@@ -316,34 +316,76 @@ mutant-formal:
 	  --jobs $(if $(filter 1,$(THREADS)),1,$(shell expr $(THREADS) / 2)) $(MUTANT_FORMAL)
 
 # OWN CHECKS
-# Targets that sign-off does not measure, on the database of one stage.
+# Targets that sign-off does not measure, on the database of one stage. A
+# top with hardened blocks is checked flat: its own netlist and parasitics,
+# with each block's final netlist and parasitics under every copy.
 CHECK_STAGE ?= final
-CHECK_ROOT ?= build/checks
+CHECK_ROOT ?= $(BUILD)/checks
 CHECKS := $(CHECK_ROOT)/$(CHECK_STAGE)
-CHECK_PATHS = DESIGN_BUILD=$(CURDIR)/$(BUILD) CHECK_ROOT=$(CURDIR)/$(CHECK_ROOT)
+CHECK_PATHS = DESIGN=$(DESIGN) DESIGN_BUILD=$(CURDIR)/$(BUILD) CHECK_ROOT=$(CURDIR)/$(CHECK_ROOT)
 CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(DESIGN).def)
+CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
+block_final = build/$(1)/final/$(1).$(2)
 
 $(CHECKS)/$(DESIGN).def: $(call stage_db,$(CHECK_STAGE))
 	$(call write_stage_def,$<,$@)
 
-crossing-skew: $(CHECK_DEF)
-	$(PYTHON) scripts/check_crossing_skew.py --def $(CHECK_DEF)
+ifeq ($(HARDENED),)
+CLOCK_INPUTS = --def $(CHECK_DEF)
+CLOCK_DEPENDS = $(CHECK_DEF)
+else
+CLOCK_INPUTS = --netlist $(CHECK_NETLIST) --spef $(BUILD)/$(CHECK_STAGE)/$(DESIGN).spef \
+  $(foreach block,$(HARDENED),--block $(block)=$(call block_final,$(block),v)$(comma)$(call block_final,$(block),spef))
+CLOCK_DEPENDS =
+endif
+CLOCK_ARGS = $(CLOCK_INPUTS) --top $(DESIGN) --sdc $(FUNC_SDC) --out $(CURDIR)/$(CHECKS) --threads $(THREADS)
+# The partition has no APB clock.
+CHECK_CLOCKS := clk,clk_d2,clk_d4$(if $(filter odu2_pair,$(DESIGN)),,$(comma)pclk)
 
-clock-tree: $(CHECK_DEF)
-	$(PYTHON) scripts/check_clock_tree.py --def $(CHECK_DEF)
+crossing-skew: $(CLOCK_DEPENDS)
+	$(PYTHON) scripts/check_crossing_skew.py $(CLOCK_ARGS)
 
+clock-tree: $(CLOCK_DEPENDS)
+	$(PYTHON) scripts/check_clock_tree.py $(CLOCK_ARGS) --shift-sdc $(SHIFT_SDC) --clocks $(CHECK_CLOCKS)
+
+# SLVT share of each level, and with hardened blocks of the whole hierarchy
 cell-share: $(CHECK_DEF)
-	$(PYTHON) scripts/check_cells.py --netlist $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
-	$(PYTHON) scripts/check_cells.py --def $(CHECK_DEF)
+	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --netlist $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --def $(CHECK_DEF)
+ifneq ($(HARDENED),)
+	for block in $(HARDENED); do \
+	  $(PYTHON) scripts/check_cells.py --design $$block --netlist build/$$block/final/$$block.v; \
+	  $(PYTHON) scripts/check_cells.py --design $$block --def build/$$block/final/$$block.def; \
+	done
+	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --netlist $(CHECK_NETLIST) \
+	  $(foreach block,$(HARDENED),--block $(block)=$(call block_final,$(block),v))
+	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --def $(CHECK_DEF) \
+	  $(foreach block,$(HARDENED),--block $(block)=$(call block_final,$(block),def))
+endif
+
+# A hardened block shifts alone through its own ports, and the top through
+# every copy's chains.
+SCAN_SETTINGS_odu2_pair := SCAN_BLOCK=1 SCAN_CHAINS=4 SHORT_CHAIN=0 INVERTED_CHAIN=2 BROKEN_CHAIN=1
+SCAN_SETTINGS_desync_odu4 := BLOCK_NETLIST=$(CURDIR)/$(call block_final,odu2_pair,v) \
+  BLOCK_CHAINS=$(CURDIR)/build/odu2_pair/scan_chains.txt
 
 scan-shift:
-	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) $(CHECK_PATHS)
+	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) $(CHECK_PATHS) $(SCAN_SETTINGS_$(DESIGN))
 
+BLOCK_NETLISTS = $(foreach block,$(HARDENED),$(CURDIR)/$(call block_final,$(block),v))
+
+# The four-state run and the divider phase need the top's ports, so a
+# hardened block is checked in place in its top.
+ifeq ($(filter odu2_pair,$(DESIGN)),)
 xcheck:
-	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) $(CHECK_PATHS)
+	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
 
 divider-phase-netlist:
-	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)" $(CHECK_PATHS)
+	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)" $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
+else
+xcheck divider-phase-netlist:
+	@echo "$@ runs on the top that instances $(DESIGN): make DESIGN=desync_odu4 $@"; exit 1
+endif
 
 # The bench's burst and workload runs on the RTL at ten groups, where each
 # loop engine serves five.
@@ -354,7 +396,11 @@ groups10:
 checks-self-test:
 	for check in crossing_skew clock_tree cells views; do $(PYTHON) scripts/check_$$check.py --self-test; done
 
-checks: crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist groups10 checks-self-test
+CHECK_TARGETS_desync := crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist groups10 checks-self-test
+CHECK_TARGETS_odu2_pair := crossing-skew clock-tree cell-share scan-shift checks-self-test
+CHECK_TARGETS_desync_odu4 := crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist checks-self-test
+
+checks: $(CHECK_TARGETS_$(DESIGN))
 
 # Port timing of the slow and fast views and the pins of the abstract,
 # against the routed layout timed with sign-off's parasitics.
