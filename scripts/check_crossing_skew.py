@@ -66,7 +66,8 @@ def main():
 
     # REPORT
     print(f"Crossing skew of {design['layout']}, capture minus launch clock arrival, limit {args.limit:g} ps")
-    print("Pairs of one clock are those that cross the pins of a hardened block.")
+    if any(row["kind"] == "boundary" for _, rows in results.values() for row in rows):
+        print("Pairs of one clock are those that cross the pins of a hardened block.")
     failed = False
     summary = []
     for corner, (setting, rows) in results.items():
