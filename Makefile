@@ -320,9 +320,9 @@ mutant-formal:
 # top with hardened blocks is checked flat: its own netlist and parasitics,
 # with each block's final netlist and parasitics under every copy.
 CHECK_STAGE ?= final
-CHECK_ROOT ?= $(BUILD)/checks
+CHECK_ROOT ?= $(if $(filter desync,$(DESIGN)),build/checks,build/checks/$(DESIGN))
 CHECKS := $(CHECK_ROOT)/$(CHECK_STAGE)
-CHECK_PATHS = DESIGN=$(DESIGN) DESIGN_BUILD=$(CURDIR)/$(BUILD) CHECK_ROOT=$(CURDIR)/$(CHECK_ROOT)
+CHECK_PATHS = DESIGN_BUILD=$(CURDIR)/$(BUILD) CHECK_ROOT=$(CURDIR)/$(CHECK_ROOT)
 CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(DESIGN).def)
 CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
 block_final = build/$(1)/final/$(1).$(2)
@@ -363,14 +363,8 @@ ifneq ($(HARDENED),)
 	  $(foreach block,$(HARDENED),--block $(block)=$(call block_final,$(block),def))
 endif
 
-# A hardened block shifts alone through its own ports, and the top through
-# every copy's chains.
-SCAN_SETTINGS_odu2_pair := SCAN_BLOCK=1 SCAN_CHAINS=4 SHORT_CHAIN=0 INVERTED_CHAIN=2 BROKEN_CHAIN=1
-SCAN_SETTINGS_desync_odu4 := BLOCK_NETLIST=$(CURDIR)/$(call block_final,odu2_pair,v) \
-  BLOCK_CHAINS=$(CURDIR)/build/odu2_pair/scan_chains.txt
-
 scan-shift:
-	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) $(CHECK_PATHS) $(SCAN_SETTINGS_$(DESIGN))
+	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) DESIGN=$(DESIGN) $(CHECK_PATHS)
 
 BLOCK_NETLISTS = $(foreach block,$(HARDENED),$(CURDIR)/$(call block_final,$(block),v))
 
@@ -378,10 +372,10 @@ BLOCK_NETLISTS = $(foreach block,$(HARDENED),$(CURDIR)/$(call block_final,$(bloc
 # hardened block is checked in place in its top.
 ifeq ($(filter odu2_pair,$(DESIGN)),)
 xcheck:
-	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
+	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) DESIGN=$(DESIGN) $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
 
 divider-phase-netlist:
-	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)" $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
+	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)" DESIGN=$(DESIGN) $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
 else
 xcheck divider-phase-netlist:
 	@echo "$@ runs on the top that instances $(DESIGN): make DESIGN=desync_odu4 $@"; exit 1
@@ -445,9 +439,16 @@ signoff: final gds views
 # netlist.
 # The sub-makes get a folder of their own under $(BUILD), since a BUILD given
 # on the command line reaches them too.
+# ci-level holds the steps of one level, and ci runs them for the flat
+# block and for the partition.
 ci:
 	$(MAKE) -C model check BUILD=$(CURDIR)/$(BUILD)/model
 	$(MAKE) -C tests/divider_phase check WORK=$(CURDIR)/$(BUILD)/divider_phase
+	$(MAKE) ci-level
+	$(MAKE) ci-level DESIGN=odu2_pair
+
+.PHONY: ci-level
+ci-level:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) place
 	$(MAKE) floorplan-check

@@ -1,21 +1,15 @@
 `timescale 1ps / 1ps
 // Shift of a random pattern through every scan chain of the stitched netlist.
-`ifndef SCAN_TOP
-`define SCAN_TOP desync
-`endif
-`ifndef SCAN_CHAINS
-`define SCAN_CHAINS 16
-`endif
-
 module scan_shift_tb;
 
-  localparam int CHAINS = `SCAN_CHAINS;
-  localparam int PERIOD = 10000;     // 100 MHz on clk and pclk
+  import scan_design::CHAINS;
+
+  localparam int PERIOD = 10000;     // 100 MHz on every shift clock
   localparam int MAX_LENGTH = 8192;
   localparam int EXTRA = 256;        // shifts beyond the longest chain
   localparam int REPORT_LIMIT = 4;   // mismatches printed per chain
 
-  string chain_file = "build/desync/scan_chains.txt";
+  string chain_file = scan_design::CHAIN_FILE;
   int seed = 1;
 
   // CHAIN LIST
@@ -86,51 +80,17 @@ module scan_shift_tb;
   endtask
 
   // DESIGN
+  // scan_dut holds the design with its scan ports and shift clocks, and
+  // scan_design gives its number of chains.
   logic clk = 1'b0;
-  logic pclk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  // A hardened block is shifted alone, with every clock pin on the shift
-  // clock as the top's bypassed dividers give it.
-`ifdef SCAN_BLOCK
-  `SCAN_TOP dut (
+  scan_dut dut (
     .clk      (clk),
-    .clk_d2   (clk),
-    .clk_d4   (clk),
-    .scan_en  (1'b1),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
-`else
-  `SCAN_TOP dut (
-    .clk        (clk),
-    .rst_n      (1'b1),
-    .odu4_data  ('0),
-    .odu4_valid (1'b0),
-    .odu4_sof   (1'b0),
-    .lane_data  (),
-    .lane_chan  (),
-    .lane_valid (),
-    .freq_chan  (),
-    .freq_word  (),
-    .freq_valid (),
-    .pclk       (pclk),
-    .presetn    (1'b1),
-    .paddr      ('0),
-    .psel       (1'b0),
-    .penable    (1'b0),
-    .pwrite     (1'b0),
-    .pwdata     ('0),
-    .prdata     (),
-    .pready     (),
-    .pslverr    (),
-    .test_mode  (1'b1),
-    .scan_en    (1'b1),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
-`endif
 
   // SHIFT
   // Bit t enters every chain at clock edge t. After edge t the chain's end
@@ -167,7 +127,6 @@ module scan_shift_tb;
       end
       #(PERIOD / 2);
       clk = 1'b1;
-      pclk = 1'b1;
       #(PERIOD / 4);
       for (int c = 0; c < CHAINS; c++) begin
         if (t < length[c]) begin
@@ -187,7 +146,6 @@ module scan_shift_tb;
       end
       #(PERIOD / 4);
       clk = 1'b0;
-      pclk = 1'b0;
     end
 
     for (int c = 0; c < CHAINS; c++) begin
