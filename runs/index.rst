@@ -225,3 +225,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 16,401
      - 019_release_1_1.rst
+   * - hierarchy-checks
+     - own checks of ``desync_odu4`` and ``odu2_pair`` on their final layouts (pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 021_hierarchy_own_checks.rst
