@@ -261,3 +261,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0
      - 2,260 (top)
      - 024_desync_odu4_first_layout.rst
+   * - hierarchy-checks
+     - own checks of ``desync_odu4`` and ``odu2_pair`` on their final layouts (pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 025_hierarchy_own_checks.rst
