@@ -132,6 +132,19 @@ set_output_delay {*}$quarter -min 0 [get_ports {scan_out[2] scan_out[3]}]
 # others. No path runs from clk_d4 back to clk_d2.
 set_max_delay 709 -from [get_clocks clk_d2] -to [get_clocks clk_d4]
 
+# In the top the three clocks leave the clock generator through their own
+# gates and top trees, and about 150 ps of tree at FF lies outside the
+# common path of each crossing. Its 5% derates and the skew of the top's
+# pins cost hold that these clocks do not see here, so each crossing
+# carries that cost as hold uncertainty and repair pads it in the
+# partition. From clk_d2 to clk_d4 the flat timing of both levels showed
+# 33 ps more than the partition alone (35.4 ps of pin skew at FF less
+# 2.3 ps of common path), from clk to clk_d2 and clk_d4 the derates alone
+# take about 20 ps. No path runs from clk_d2 or clk_d4 back to clk.
+set_clock_uncertainty -hold 43 -from [get_clocks clk_d2] -to [get_clocks clk_d4]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks clk_d2]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks clk_d4]
+
 # STATUS SNAPSHOT TO THE READ
 # The bank being read is held through the status handshake, since the next
 # capture writes the other bank, so one clk_d4 period bounds it.
