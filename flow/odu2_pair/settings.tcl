@@ -1,10 +1,12 @@
 # FLOORPLAN
 # The partition is placed five times in the top, flipped (MX) in its north
-# row, so its outline is taller than wide with an even number of rows and
-# its input edge (north as drawn) faces the spine.
-set target_utilization 0.69     ;# leaves the top room for its own cells, spine and channels
+# row, so its height is an even number of rows and its input edge (north
+# as drawn) faces the spine. A square outline lets two rows with the spine
+# and three columns with the west column and the east channel give the
+# top's 3:2 core together.
+set target_utilization 0.66     ;# above the top's 63%, which also spans its spine and channels
 set placed_utilization_max 0.78 ;# room for the tree, hold buffers and repair
-set height_ratio 1.2            ;# core height over width
+set height_ratio 1.0            ;# core height over width
 # The outline is sized from the first synthesis of the partition (28,916
 # cells), whose area counts its estimate of buffering at the ports.
 set frozen_cell_area 5021.7     ;# um2, synthesis estimate of the layout
