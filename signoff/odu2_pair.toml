@@ -149,8 +149,6 @@ sources.VDD = [
   ["M8", 12.960, 81.860], ["M8", 34.560, 81.860], ["M8", 56.160, 81.860], ["M8", 77.760, 81.860],
   ["M8", 12.960, 87.260], ["M8", 34.560, 87.260], ["M8", 56.160, 87.260], ["M8", 77.760, 87.260],
   ["M8", 12.960, 92.660], ["M8", 34.560, 92.660], ["M8", 56.160, 92.660], ["M8", 77.760, 92.660],
-  ["M8", 12.960, 98.060], ["M8", 34.560, 98.060], ["M8", 56.160, 98.060], ["M8", 77.760, 98.060],
-  ["M8", 12.960, 103.460], ["M8", 34.560, 103.460], ["M8", 56.160, 103.460], ["M8", 77.760, 103.460],
 ]
 sources.VSS = [
   ["M8", 12.960, 3.560], ["M8", 34.560, 3.560], ["M8", 56.160, 3.560], ["M8", 77.760, 3.560],
@@ -171,7 +169,6 @@ sources.VSS = [
   ["M8", 12.960, 84.560], ["M8", 34.560, 84.560], ["M8", 56.160, 84.560], ["M8", 77.760, 84.560],
   ["M8", 12.960, 89.960], ["M8", 34.560, 89.960], ["M8", 56.160, 89.960], ["M8", 77.760, 89.960],
   ["M8", 12.960, 95.360], ["M8", 34.560, 95.360], ["M8", 56.160, 95.360], ["M8", 77.760, 95.360],
-  ["M8", 12.960, 100.760], ["M8", 34.560, 100.760], ["M8", 56.160, 100.760], ["M8", 77.760, 100.760],
 ]
 
 # HAND-OFF VIEWS
