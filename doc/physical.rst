@@ -541,3 +541,57 @@ period. Loop updates, configuration, the status strobe and the lanes are
 ``clk_d4`` paths, and the status read is held data bounded as the other
 ``pclk`` crossings. Flat timing of both levels shows any budget that is
 set wrong.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's core is near square, because the top's height is two
+partitions and the 21.6 um spine, and its width three partitions, the
+16.4 um west column and the east channel. With square partitions a 3:2
+top needs no slack in either direction.
+
+- The core is 93.474 x 95.040 um (352 rows, even for the MX copies) inside
+  a die of 97.794 x 99.360 um, sized at 66% of the first synthesis of the
+  partition (5,021.7 um2 of cells with synthesis's port buffers and
+  842.7 um2 of three register files).
+- The register files stand on the south edge (MY, R0, MY) with their
+  20 um pin channels, and all signal and clock pins are on the north edge.
+- Five copies in the 3:2 grid give a top core of about 330.5 x 220.3 um
+  (72,800 um2). The cells and macros of both levels fill about 38% of it.
+  The partitions cover two thirds of that core, and the sixth slot, the
+  spine and the channels hold only the top's own 2,200 um2 of cells and
+  macros, so the 63% rule over both levels would need partitions close to
+  full.
+
+Partition clock budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition tree runs from its own pin, so inside the partition the
+crossings among ``clk``, ``clk_d2`` and ``clk_d4`` have no common clock
+path. In the top the three clocks leave ``clock_gen`` through separate
+gates and top trees. About 150 ps of tree at FF then lies outside the
+common path of each crossing, and its 5% derates and the skew of the
+partition pins cost hold that the partition does not see alone. The
+partition's constraints carry that cost as hold uncertainty on each
+crossing, and its own repair pads the paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Hold uncertainty (ps)
+     - Source of the figure
+   * - ``clk_d2`` to ``clk_d4``
+     - 43
+     - 33 ps lost between the partition alone and the flat timing of both
+       levels (pin skew at FF less the common path), plus the 8 ps of
+       every clock
+   * - ``clk`` to ``clk_d2``, ``clk`` to ``clk_d4``
+     - 28
+     - about 20 ps of derate on the top's tree outside the common path,
+       plus 8 ps
+
+No path runs from ``clk_d2`` or ``clk_d4`` back to ``clk``. The partition's
+own insertion, which its timing views carry to the top, is 137.9 ps
+(``clk``), 151.4 ps (``clk_d2``) and 141.1 ps (``clk_d4``) at SS to the
+latest register, and 83.3, 89.6 and 81.1 ps at FF.
