@@ -14,9 +14,9 @@ desync,synth_cells,98754
 desync,timed_endpoints,90134
 desync,wire_length_um,470911
 odu2_pair,bench_lane_gbps,9.9567
-odu2_pair,cell_area_um2,4937.43
-odu2_pair,core_area_um2,8497.22
-odu2_pair,die_area_um2,9316.04
+odu2_pair,cell_area_um2,4989.09
+odu2_pair,core_area_um2,8883.77
+odu2_pair,die_area_um2,9716.81
 odu2_pair,excepted_endpoints,820
 odu2_pair,exceptions,5
 odu2_pair,hold_slack_ns,0.01088
