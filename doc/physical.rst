@@ -588,8 +588,8 @@ crossing, and its own repair pads the paths.
        every clock
    * - ``clk`` to ``clk_d2``, ``clk`` to ``clk_d4``
      - 28
-     - about 20 ps of derate on the top's tree outside the common path,
-       plus 8 ps
+     - about 20 ps of derate on the whole tree outside the common path
+       (top and partition), plus 8 ps
 
 No path runs from ``clk_d2`` or ``clk_d4`` back to ``clk``. The partition's
 own insertion, which its timing views carry to the top, is 137.9 ps

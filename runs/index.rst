@@ -243,3 +243,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 021_mutant_proofs_z3.rst
+   * - odu2_pair-2
+     - partition odu2_pair, square outline at 66% and crossing hold budget, whole sign-off FAIL (mutants 83.3%; ir on stale feed points, then passed alone)
+     - +22.5
+     - 0
+     - +11.4
+     - 0
+     - 0 beyond stock
+     - 5,036
+     - 022_odu2_pair_hold_outline.rst
