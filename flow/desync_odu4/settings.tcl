@@ -99,3 +99,6 @@ set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_layers M6-M7
 set clock_wire_layer M7
+# Hold at FF came out at +0.9 ps in the flow with the flat block's 15 ps, and
+# sign-off's extraction then missed the ODU4 inputs by 2 ps in mode shift.
+set hold_margin 25
