@@ -14,9 +14,11 @@ and the whole sign-off. Commands::
   make DESIGN=desync_odu4 THREADS=8 flat-timing
   signoff run signoff/desync_odu4.toml --early build/desync_odu4/place/desync_odu4.def --out build/so_early_top
   signoff run signoff/desync_odu4.toml -j 4 --out build/so_top
+  signoff run signoff/desync_odu4.toml --only slack,electrical,clocks --out build/so_top_slack
 
 The flow from synthesis to the final layout, GDS and picture takes about
-1 min 40 s on 8 threads, and flat timing about 4 min 30 s.
+1 min 50 s on 8 threads, flat timing about 4 min 30 s and the whole
+sign-off 52 min, most of it DRC.
 
 Synthesis and outline
 ---------------------
@@ -76,20 +78,20 @@ bring the pins to 191 to 244 ps.
      - FF mean
      - FF max
    * - clk
-     - 320.5
-     - 327.4
-     - 210.0
-     - 212.8
+     - 321.2
+     - 327.1
+     - 210.7
+     - 213.4
    * - clk_d2 (reset copies)
-     - 258.3
-     - 328.1
-     - 169.7
-     - 212.7
+     - 257.4
+     - 326.8
+     - 169.1
+     - 211.8
    * - clk_d4
-     - 318.5
-     - 332.1
-     - 204.2
-     - 212.6
+     - 319.4
+     - 333.2
+     - 204.8
+     - 213.3
 
 Stage figures
 -------------
@@ -108,15 +110,20 @@ Stage figures
      - n/a
      - n/a
    * - clock tree
-     - +62.8 (clk)
-     - +36.1
-     - +15.0
+     - +51.8 (clk)
+     - +55.9
+     - +25.0
      - n/a
    * - route and final
-     - +62.7 (clk)
-     - +31.5
-     - +0.9
+     - +48.4 (clk)
+     - +50.0
+     - +15.7
      - 0
+
+With the flat block's hold margin of 15 ps the final FF hold was +0.9 ps,
+and sign-off then missed hold in mode shift at FF by 2.1 ps on two ODU4
+inputs (and by 1.3 ps from a scan input before the shift repair in the
+tree stage). The top's margin is now 25 ps.
 
 The func scan outputs first missed by 39 ps at placement, from a
 partition's clk_d2 chain to a south pin against 30% of the clk period. The
@@ -139,22 +146,22 @@ path, one timer session per mode and corner.
      - Failing
    * - func, SS
      - +35.4
-     - +10.2
+     - +6.7
      - 0
      - 0
    * - func, FF
-     - +314.0
-     - -17.8
-     - -4,632.4
-     - 614
+     - +302.3
+     - -20.8
+     - -5,357.7
+     - 622
    * - shift, SS
-     - +4,670.3
-     - +52.1
+     - +4,659.3
+     - +62.9
      - 0
      - 0
    * - shift, FF
-     - +5,690.3
-     - +14.3
+     - +5,681.1
+     - +21.7
      - 0
      - 0
 
@@ -164,8 +171,10 @@ ODU0 words. The partition passes that hold by 10.9 ps alone. At the top the
 two clocks come from two clock gates at the south-west corner, so about
 150 ps of tree at FF lies outside their common path, and the 5% derates on
 that path take about 20 ps, which the partition's own timing does not see.
-The worst crossing skews of the flat netlist stay within 60 ps (clk to
-clk_d2 -30.1 ps, clk to clk_d4 -21.6 ps, clk_d2 to clk_d4 +27.2 ps at SS).
+The worst crossing skews of the flat netlist stay within 60 ps: clk to
+clk_d2 -31.3 ps, clk to clk_d4 -22.5 ps and clk_d2 to clk_d4 +29.7 ps at
+SS, and -27.1, -28.6 and +26.5 ps at FF. The clk_d2 to clk_d4 figure is the
+partition's own crossing, capture later than launch.
 
 We tried matching each copy's three clock pins to the latest of its clocks
 (pin arrival plus the view's insertion, at FF) by buffers in front of the
@@ -182,12 +191,28 @@ Sign-off
 --------
 
 The early run passes every check it runs (lock, placement, constrained,
-exceptions, sdc: SIGNOFF PARTIAL). The first whole run, on a GDS whose
+exceptions, sdc: SIGNOFF PARTIAL). A first whole run, on a GDS whose
 mirrored partitions the merge had put 105.84 um too low, also showed a
 design file without ``odu2_pair`` among its macros, an unlisted crossing of
 the top's own status fields into its snapshot banks, an entry for the scan
-outputs that matched nothing, the partitions' scan inputs counted as
-differences by the equivalence checks, and a shift hold miss of 1.3 ps from
-a scan input to its first flop. Each was mended before the second run. The
-bench's ``reset_line`` run fails on an assertion in ``u_loop_engine_1``,
-which also stops coverage; that is outside the layout.
+outputs that matched nothing, and the partitions' scan inputs counted as
+differences by the equivalence checks. Each was mended before the second
+whole run, whose result is::
+
+  SIGNOFF FAIL desync_odu4 (not signed off): 24 passed; failed: bench, coverage, mutants, slack, levels, record
+  fail hold/shift/FF: -0.002058 ns (at least 0), odu4_data[77] to u_odu4_front.in_data[77]$_DFF_P_/D
+  fail run/test=reset_line: %Error: loop_engine.sv:311: Assertion failed in desync_tb.dut.u_loop_engine_1.g_check[2].a_no_overwrite
+  fail all: 80 % (at least 85), 24 of 30 caught
+  fail odu2_pair: no run of its own has judged this GDS
+
+Placement, grid, routing, macros, DRC (2,784 s), LVS, crossings,
+equivalence, RTL, gate simulation, electrical, clocks, power (14.0 mW) and
+IR drop pass; the drop is 1.12% on VDD and 1.49% on VSS against the top's
+1.5%. The slack miss was mended by the 25 ps hold margin, after which
+``signoff run --only slack,electrical,clocks`` passes (setup +56.1 ps, hold
++8.7 ps). The bench's ``reset_line`` run fails on an assertion in
+``u_loop_engine_1``, which also stops coverage and weakens the mutant run;
+that is outside the layout. The partition's own sign-off run lives in its
+own build and fails on the same bench, so levels cannot pass yet, and no
+row has been recorded in ``runs/signoff.csv``. The whole run was not
+repeated on the final layout with the new hold margin.

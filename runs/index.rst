@@ -235,11 +235,11 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 4,937
      - 020_odu2_pair_first_layout.rst
    * - desync_odu4-1
-     - top desync_odu4 to the final layout and GDS on the partition's views; flat timing FAIL (hold -17.8 ps at FF inside the partitions), outline at 33.4% of 63%
-     - +62.7
+     - top desync_odu4, whole sign-off (FAIL: bench, coverage, mutants, levels, record; slack mended after), flat timing FAIL (hold -20.8 ps at FF inside the partitions), outline at 33.4% of 63%
+     - +48.4
      - 0
-     - +0.9
-     - 28 edges at global route, 0 after
+     - +15.7
+     - 30 edges at global route, 0 after
      - 0
-     - 2,260 (top)
+     - 2,361 (top)
      - 021_desync_odu4_first_layout.rst
