@@ -55,8 +55,8 @@ Routing of the spine
 --------------------
 
 The widest cut of the physical plan carries 671 signals across the
-21.6 um spine. Global routing left 28 edges over capacity by one track,
-the tightest at (123.1, 120.8) um in the spine above the loop engines, with
+21.6 um spine. Global routing left 30 edges over capacity by one track,
+the tightest at (120.8, 122.0) um in the spine above the loop engines, with
 no area of the die above 100%. Detailed routing closed with no marker.
 
 Clock trees
