@@ -279,3 +279,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 5,036
      - 022_odu2_pair_hold_outline.rst
+   * - rtl-freeze-odu4
+     - RTL freeze of desync_odu4 (RTL unchanged since d51fa09); 3:2 outline at 63% of both levels' frozen cells and macros is about 45,150 um2 of die
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22,502 (both levels, synthesis)
+     - 027_rtl_freeze_desync_odu4.rst
