@@ -438,10 +438,24 @@ signoff-early: place
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_ARGS ?=
-signoff: final gds views
+# make signoff takes every level in turn, the partition ahead of the top,
+# whose levels check reads the partition's run, and fails at the end if
+# any level failed.
+SIGNOFF_LEVELS := desync odu2_pair desync_odu4
+
+.PHONY: signoff-level
+signoff: FORCE
+	failed=""; for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) signoff-level DESIGN=$$level || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
+
+# One level: its layout, views and sign-off, then the own checks. The view
+# check holds the committed views of the flat block to its layout.
+signoff-level: final gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) checks
-	$(MAKE) view-check
+	$(if $(filter desync,$(DESIGN)),$(MAKE) view-check)
 
 # CONTINUOUS INTEGRATION
 # Sign-off's lock, design and bench checks, then the flow at full size
