@@ -89,9 +89,9 @@ from ``clock_gen`` and registers it once more inside (``rst_q``) before use.
   ``rst`` once, as the released ODU4 stage did for all groups, so its
   reset depth is unchanged.
 
-``pair_engine #(.TWO(1 or 0))`` (``clk_d2``)
+``pair_engine`` (``clk_d2``)
   Serves the two groups of its partition, ``2p`` and ``2p+1`` in partition
-  ``p`` (``TWO`` = 0 when the second is absent).
+  ``p``.
   In: the two groups' ``odu2_word`` and ``odu2_toggle`` (from ``clk``). Holds
   one ``sram_128x64``, addresses 0 to 63 for the first group and 64 to 127
   for the second. Out per group: ``odu0_word[63:0]``, ``odu0_chan[2:0]``,
@@ -137,16 +137,18 @@ from ``clock_gen`` and registers it once more inside (``rst_q``) before use.
   ``odu4_lom_count[15:0]`` and ``r4[11:0]`` from the front, which it keeps
   in two banks of its own.
 
-``odu2_pair #(TWO)``
+``odu2_pair``
   The hardened partition: two ``odu4_tributary``, one ``pair_engine``, two
-  ``lane`` and the status banks of all of them. ``TWO`` = 0 only serves an
-  odd ``GROUPS``. Ports below.
+  ``lane`` and the status banks of all of them. It has no parameter, so
+  every copy is the hardened one. With an odd ``GROUPS`` the last partition
+  gets zero on its second group's inputs, and that group's tributary,
+  stream state, lane and ODU0 buffer stay idle, which costs cells and one
+  register file at odd sizes only. Ports below.
 
 ``desync_odu4 #(GROUPS, PIPE)``
   The structural top: ``u_clock_gen`` (``COPIES`` = ``ceil(GROUPS/2)``),
   ``u_odu4_front``, the OPU4 pipeline, ``g_pair[p].u_odu2_pair`` for every
-  partition with two groups (the one-group partition of an odd ``GROUPS``
-  is ``g_pair_last.u_odu2_pair``), ``u_loop_engine_0``,
+  partition, ``u_loop_engine_0``,
   ``u_loop_engine_1``, ``u_freq_mux`` and ``u_apb_regs``. It decodes the
   engines' updates into the lanes' ``upd_*`` and maps APB words onto the
   partitions' local words.

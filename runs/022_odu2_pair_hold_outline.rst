@@ -1,7 +1,7 @@
 Partition odu2_pair: crossing hold budget and square outline
 ============================================================
 
-Run 021 of the top (``desync_odu4``) laid out five copies of the partition
+Run 024 of the top (``desync_odu4``) laid out five copies of the partition
 of run 020 and timed both levels flat. Hold failed by 17.8 ps at FF on
 614 endpoints, every one a lane register ``g_lane[*].u_lane.in_word`` on
 the ``clk_d2`` to ``clk_d4`` crossing of the ODU0 words, which the
@@ -45,7 +45,7 @@ Fix
   ``clk_d4`` (the 33 ps above, 2 ps of margin and the 8 ps of every clock)
   and 28 ps from ``clk`` to ``clk_d2`` and ``clk_d4`` (8 ps and about
   20 ps, the derates on the whole tree outside the common path, where the
-  top's skew of run 021 happens to help hold). No path runs back into ``clk``. The locked limits ask for at
+  top's skew of run 024 happens to help hold). No path runs back into ``clk``. The locked limits ask for at
   least 8 ps, and setup uncertainty is unchanged.
 - Outline. The core is square at 66% of the synthesized cells and
   macros, with the same pin edge, macro row and even row count. The top's
@@ -110,7 +110,7 @@ margin that the top can spend).
      - 0, 0
 
 The ``clk_d2`` to ``clk_d4`` crossing now keeps 49.6 ps against the plain
-8 ps, where it kept 17.1 ps, so with the top's trees of run 021 the flat
+8 ps, where it kept 17.1 ps, so with the top's trees of run 024 the flat
 ODU0 words should pass by about 15 ps at FF. That is an estimate until
 the top is rebuilt on these views. The worst crossing path is now the
 status snapshot (``bank[0][170]``), not the lanes.
@@ -130,7 +130,7 @@ flow check passes. At FF the insertion to the latest register is 83.3 ps
 ``views/`` carry them to the top.
 
 The five copies in the top's 3:2 grid give a core of about 330.5 x
-220.3 um (72,800 um2 against 81,630 um2 in run 021), about 38% full. The
+220.3 um (72,800 um2 against 81,630 um2 in run 024), about 38% full. The
 top's rule of 63% over both levels stays out of reach with this grid.
 
 Sign-off
