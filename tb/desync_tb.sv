@@ -348,6 +348,8 @@ package desync_tb_pkg;
     int jc4_error_now [MAX_GROUPS];
     int jc4_error [MAX_GROUPS];         // next JC: 1 JC3 CRC, 2 Cm above range, 3 Cm below range, 4 JC6 CRC
     int jc4_cnd_force [MAX_GROUPS];     // CnD sent instead of the sigma-delta's, -1 for none
+    bit jc6_error [MAX_GROUPS];         // next JC also with a JC6 CRC error, under a CnD other than the last
+    bit jc6_error_now [MAX_GROUPS];
     int group_target [MAX_GROUPS];      // ODU2 bytes per OPU4 multiframe
     int group_remainder [MAX_GROUPS];
     int cm4_current [MAX_GROUPS];
@@ -1115,11 +1117,14 @@ package desync_tb_pkg;
       if (g >= 0 && g < groups) begin
         error = jc4_error[g];
         jc4_error[g] = 0;
+        jc6_error_now[g] = jc6_error[g];
+        jc6_error[g] = 1'b0;
         total = group_remainder[g] + group_target[g];
         cm = total / 8;
         cnd = total % 8;
         if (error == 0) group_remainder[g] = cnd;
         if (jc4_cnd_force[g] >= 0) cnd = jc4_cnd_force[g];
+        if (jc6_error_now[g]) cnd = (jc4_cnd[g] + 4) % 8;
         if (error == 2) cm = 14801;
         if (error == 3) cm = 14499;
         jc1 = {2'b00, 6'(cm >> 8)};
@@ -1133,7 +1138,7 @@ package desync_tb_pkg;
         odu4_jc[g][0][1] = jc1;
         odu4_jc[g][1][0] = jc5;
         odu4_jc[g][1][1] = jc2;
-        odu4_jc[g][2][0] = crc8(jc4, jc5) ^ (error == 4 ? 8'h04 : 8'h00);
+        odu4_jc[g][2][0] = crc8(jc4, jc5) ^ (error == 4 || jc6_error_now[g] ? 8'h04 : 8'h00);
         odu4_jc[g][2][1] = crc8(jc1, jc2) ^ (error == 1 ? 8'h10 : 8'h00);
         jc4_cm[g] = cm;
         jc4_cnd[g] = cnd;
@@ -1199,7 +1204,7 @@ package desync_tb_pkg;
         cm4_pending[g] = jc4_cm[g];
         cm4_pending_valid[g] = 1'b1;
       end
-      if (jc4_error_now[g] == 4) begin
+      if (jc4_error_now[g] == 4 || jc6_error_now[g]) begin
         add_field(F_ODU4_CRC + g, 0, 1, moment);
       end else begin
         residue_change(g, jc4_cnd[g], moment);
@@ -3493,8 +3498,11 @@ module desync_tb;
 
     // ODU4 level again in the next multiframe, a JC3 CRC error on every
     // group that had none and a range error on those that had, so that the
-    // CRC count of every tributary and its range count (JC6 aside) step
+    // CRC count of every tributary and its range count (JC6 aside) step.
+    // JC6 is wrong as well and JC4 carries a CnD four from the last, so
+    // every r2 must hold its value.
     for (int g = 0; g < bench.groups; g++) bench.jc4_error[g] = (bench.groups - 1 - g) % 4 == 0 ? 3 : 1;
+    for (int g = 0; g < bench.groups; g++) bench.jc6_error[g] = 1'b1;
     for (int g = 0; g < bench.groups; g++) while (bench.jc4_error[g] != 0) #(500.0);
     wait_us(3.0);
     check_registers("after the second JC errors");
@@ -3740,6 +3748,10 @@ module desync_tb;
   // group reframes before any of its data flows.
   task automatic test_offsets();
     int earlier_failures;
+    bit other_sending;
+    logic [15:0] underflows [MAX_GROUPS];
+    logic [31:0] data;
+    bit error;
     int last;
     int junk;
     int judged;
@@ -3808,6 +3820,33 @@ module desync_tb;
     wait_us(2.0);
     check_registers("after the reframe");
 
+    // START 1 for 4 us once group 1 sends again on some ODU0 but not yet on
+    // ODU0 0: a channel with no data must not start while its lane fetches
+    // for another, so no lane counts an underflow
+    other_sending = 1'b0;
+    while (!other_sending && bench.reframe_first[8 * 1] < 0) begin
+      #(200.0);
+      for (int k = 1; k < 8; k++) if (bench.reframe_first[8 * 1 + k] >= 0) other_sending = 1'b1;
+    end
+    if (bench.reframe_first[8 * 1] < 0) begin
+      for (int g = 0; g < bench.groups; g++) begin
+        apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+        underflows[g] = data[31:16];
+      end
+      reg_write(12'h024, 32'h0001_1018);
+      wait_us(4.0);
+      reg_write(12'h024, 32'h0018_0018);
+      wait_edges(bench.enable_window + bench.status_age);
+      for (int g = 0; g < bench.groups; g++) begin
+        apb_transfer(12'h0C0 + 12'(4 * g), 1'b0, 32'h0, data, error);
+        if (data[31:16] != underflows[g])
+          bench.fail($sformatf("lane %0d counted %0d underflows under START 1 with a channel that has no data", g, 16'(data[31:16] - underflows[g])));
+      end
+      bench.note("CHECK offsets: START 1 judged with ODU0 0 of group 1 still empty");
+    end else begin
+      bench.note("CHECK offsets: START 1 not judged, ODU0 0 of group 1 sent first");
+    end
+
     // every ODU0 whose relock multiframe was sent at least 4 us ago
     wait_frame(bench.reframe_deadline[8 * 1 + 7], 1, 1);
     wait_us(4.0);
@@ -3833,6 +3872,7 @@ module desync_tb;
                              bench.lane_words[c] - words_before[c], bench.lane_state[c]));
     end
     for (int g = 0; g < bench.groups; g++) if (bench.lane_resyncs[g] != 0) bench.fail($sformatf("lane %0d resumed at a later word", g));
+
     bench.final_sweep(clk_edges);
     bench.note($sformatf("CHECK offsets: %0s", bench.failures == earlier_failures ? "pass" : "fail"));
   endtask
