@@ -120,6 +120,16 @@ from = ["g_tributary[*].u_tributary.r2"]
 to = ["resid_r2"]
 reason = "ODU2 residues from clk to the top's residue registers in clk_d4 at these pins, changed once per OPU4 multiframe and captured every clk_d4 cycle, timed in one clk period"
 
+# LONG COUNTERS
+# The loss-of-frame and JC error counts of groups 0 and 1 take thousands of
+# frames, beyond the main bench's budget, so the long bench of the top
+# carries them for the partition too.
+[[extra_bench]]
+top = "desync_long_tb"
+files = ["rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/clock_gen.sv", "rtl/apb_regs.sv", "rtl/odu4_front.sv", "rtl/loop_engine.sv", "rtl/freq_mux.sv", "rtl/desync_odu4.sv", "tb/desync_long_tb.sv"]
+defines = ["DESYNC_TOP=desync_odu4"]
+plusargs = ["+test=counters"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
