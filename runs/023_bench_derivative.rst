@@ -320,3 +320,137 @@ Not checked
   ``desync`` has as an extra bench.
 - Gate-level runs of the new checks wait for the next whole sign-off.
 - No proof was run for the survivors argued above to change no output.
+
+Second pass on the survivors of ``desync_odu4``
+-----------------------------------------------
+
+Each of the open survivors 27, 29 and 91 was applied to a copy of the RTL
+in ``build/``, switched on in the one instance that the draw names, and
+all twelve runs were compared with the unmutated copy through probes on
+the mutated register, its neighbours and the outputs behind them.
+
+- 91 (group 4's r2 taken with a wrong JC6). Group 4 never had a JC6 error:
+  its first-round error is a range error and its second a JC3 CRC error,
+  so its r2 was equal in every run. A JC6 error alone in the second round
+  does not show it either, because the source keeps its remainder through
+  an errored multiframe, so the CnD of the second round repeats the one
+  that r2 already holds. The errors run now adds a JC6 CRC error on every
+  group in the second round, under a CnD four from the last one sent, and
+  every r2 must hold. The mutated copy fails with ``ODU4_ERR[4] ODU2
+  residue reads 6, expected 2``.
+- 29 (lane 1's channel 0 adds any channel's fetch to its fill). The fill
+  differs only while channel 0 has no word buffered or staged and another
+  channel's fetch is in flight. The NCO then adds 2^SHIFT more. The fill
+  differs in ten of the twelve runs, and lane 1 sends in other cycles in
+  the workload and enables runs, but no word, count or rate that the bench
+  judges moves. Under START 1 the false fill
+  lets the empty channel start, and each carry then counts an underflow.
+  The offsets run now sets START 1 for 4 us once group 1 sends again on
+  ODU0 7 after its reframe but not yet on ODU0 0, and no lane may count an
+  underflow. The mutated copy fails with ``lane 1 counted 149 underflows
+  under START 1 with a channel that has no data``.
+- 27 (a write of lane 3's ``backlog`` lands on the wrong channel). The
+  mutated port is the write of channel 4's branch for a channel that does
+  not run, which now clears channel 5's backlog. Channel 4 loses nothing,
+  since its backlog is already zero whenever it does not run. Channel 5
+  loses a due in every cycle where channel 4 is enabled and idle and
+  channel 5 writes no backlog of its own, which happens when a due waits
+  for its turn or for staging, or when a carry meets a send. Only the
+  enables run reaches this, after group 3's wrong MFAS: channel 4 of group
+  3 waits for its relock while channel 5 runs, and from clk edge 228,492 on
+  lane 3 sends channels 5, 6, 7 where the RTL sends 6, 7, 5. No word is
+  lost and the fill feedback makes up the lost dues, so only the send
+  cycles differ. The round-robin check does not judge lane 3 there,
+  because its channel 4 had no data when it was to send alone. A trial in
+  offsets held channel 4 of every lane idle under START 63 for 30 us and
+  judged the rates of the other channels, and it did not fail: the carries
+  of a lane came in bursts that ended before channel 5, so none of its dues
+  waited. Catching it needs a due of channel 5 that waits behind another
+  channel's send while channel 4 is idle, judged by its send cycles or by
+  its rate to a few half-words, which takes a cycle model of the scheduler
+  or frequency words that the bench cannot set. It stays open, and it does
+  change an output.
+
+The long-counter bench (``tb/desync_long_tb.sv`` with ``DESYNC_TOP``)
+passes on ``desync_odu4`` in 23 s (``CHECK counters: 65 losses of frame on
+groups 0 and 1, 390 and 384 JCs out of range on groups 2 and 3, 390 and
+384 with a CRC error on groups 4 and 5: pass``). It is an extra bench of
+``odu2_pair``, whose pair 0 carries groups 0 and 1, and of the top in the
+copy of its configuration used below. The three rows of ``odu2_pair``
+under bench, coverage and mutants in ``signoff/pending`` are removed,
+because nothing has failed under them since the loop engine fix.
+
+::
+
+  signoff run signoff/desync.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_fin_desync
+  signoff run build/cfg/desync_odu4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_fin_odu4
+  signoff run signoff/odu2_pair.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_fin_pair
+
+All three pass. In the draws of sign-off's own netlists survivor 29 fails
+offsets and 91 fails errors with the messages above, and 27 lives. The
+long bench raises the top's coverage and changes no figure of
+``odu2_pair``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Bench
+     - Lines
+     - Branches
+     - Mutants, all (bar 26)
+     - Control (bar 14)
+     - Result
+   * - desync
+     - bf5732a
+     - 99.2% (922 of 929)
+     - 98.0% (349 of 356)
+     - 30 of 30, 2 proved
+     - 19 of 20
+     - PASS
+   * - desync
+     - bb53e43
+     - 99.2%
+     - 98.0%
+     - 30 of 30, 2 proved
+     - 19 of 20
+     - PASS
+   * - desync_odu4
+     - bf5732a
+     - 99.0% (928 of 937)
+     - 97.8% (348 of 356)
+     - 25 of 30
+     - 17 of 20
+     - FAIL (all)
+   * - desync_odu4, with the long bench
+     - bb53e43
+     - 99.3%
+     - 98.0%
+     - 26 of 30
+     - 18 of 20
+     - PASS
+   * - odu2_pair
+     - 148cfd0
+     - 99.8% (484 of 485)
+     - 98.5% (193 of 196)
+     - 26 of 30, 1 proved
+     - 18 of 20, 1 proved
+     - PASS
+   * - odu2_pair, with the long bench
+     - bb53e43
+     - 99.8%
+     - 98.5%
+     - 26 of 30, 1 proved
+     - 18 of 20, 1 proved
+     - PASS
+
+The top's survivors are now 6, 7, 15 and 27 of all modules and 100 and
+109 of control logic, with the reasons given in the first table and above
+(7 was proved equal in run 015, but sign-off's own proof ran out of time
+in this run). The ``desync`` draw keeps survivor 97, and ``odu2_pair``
+keeps 27, 28, 29, 30, 101 and 109, which were not looked at again.
+
+The top's configuration is still not in this tree. Its run used a copy
+in ``build/cfg/`` with the extra bench added, and the two constraint
+files of the top copied in for the run and removed after. No gate-level
+run of the new checks was made.
