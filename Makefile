@@ -8,6 +8,8 @@ GROUPS ?=
 THREADS := 4
 BUILD := build/$(DESIGN)
 PYTHON ?= python3
+# The kit's platform of the open flow, where this machine installs it
+export FLOW_HOME ?= /opt/orfs/flow
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -33,6 +35,17 @@ BENCH_DATA := $(call design_field,["bench"]["data"])
 PERIOD_NS := $(call design_field,["clocks"][0]["period_ns"])
 CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(*[clock["port"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"]])')
 SIM_MODELS := $(wildcard sim/*.sv)
+
+# HARDENED BLOCKS
+# The top instantiates the partition by the views of the partition's own
+# build, which is made first where it is missing.
+HARDENED := $(if $(filter desync_odu4,$(DESIGN)),odu2_pair)
+HARDENED_VIEWS := $(foreach block,$(HARDENED),build/$(block)/views/$(block).lef \
+	$(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
+HARDENED_SLOW_LIBS := $(foreach block,$(HARDENED),build/$(block)/views/$(block)_SS.lib)
+
+$(HARDENED_VIEWS):
+	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) views
 
 include tools/make.mk
 
@@ -71,7 +84,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
+	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS) $(HARDENED_SLOW_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(LIBS)
 	$(synthesize)
@@ -88,7 +101,7 @@ synth: $(NETLIST) $(SYNTH_DIR)/$(DESIGN)_func.sdc $(SYNTH_DIR)/$(DESIGN)_shift.s
 # flow/$(DESIGN)/SCRIPT.tcl is taken where there is one, else flow/SCRIPT.tcl.
 # layout_stage,SCRIPT,STAGE,UPSTREAM makes the rules of one stage.
 FLOW_SETTINGS := flow/$(DESIGN)/settings.tcl
-FLOW_COMMON := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS) $(FUNC_SDC)
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(HARDENED_VIEWS)
 stage_script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/$(1).tcl)
 
 define layout_stage
@@ -164,13 +177,15 @@ $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).sp
 $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).v: $(call stage_db,final)
 
 # The register file has no layout of its own and stays an empty cell.
-$(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py
+$(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py $(foreach block,$(HARDENED),build/$(block)/final/$(block).gds)
 	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) \
 	  --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+	  $(foreach block,$(HARDENED),--lef build/$(block)/views/$(block).lef) \
 	  $(foreach vt,R L SL,--gds $(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(foreach block,$(HARDENED),--gds build/$(block)/final/$(block).gds) \
 	  --allow-empty 'fakeregfile_.*' --out $@
 
 # The routed picture is cut to 32 colours to keep it small.
@@ -312,38 +327,70 @@ mutant-formal:
 	  --commit $(MUTANT_RTL_COMMIT) $(if $(MUTANT_ENGINE),--engine "$(MUTANT_ENGINE)") $(MUTANT_FORMAL)
 
 # OWN CHECKS
-# Targets that sign-off does not measure, on the database of one stage.
+# Targets that sign-off does not measure, on the database of one stage. A
+# top with hardened blocks is checked flat: its own netlist and parasitics,
+# with each block's final netlist and parasitics under every copy.
 CHECK_STAGE ?= final
 CHECK_ROOT ?= $(if $(filter desync,$(DESIGN)),build/checks,build/checks/$(DESIGN))
 CHECKS := $(CHECK_ROOT)/$(CHECK_STAGE)
 CHECK_PATHS = DESIGN_BUILD=$(CURDIR)/$(BUILD) CHECK_ROOT=$(CURDIR)/$(CHECK_ROOT)
 CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(DESIGN).def)
+CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
+block_final = build/$(1)/final/$(1).$(2)
 
 $(CHECKS)/$(DESIGN).def: $(call stage_db,$(CHECK_STAGE))
 	$(call write_stage_def,$<,$@)
 
-# The trees that the design builds, from its flow settings
-TREE_CLOCKS = $(shell sed -n 's/^set tree_clocks {\(.*\)}.*/\1/p' $(FLOW_SETTINGS))
+ifeq ($(HARDENED),)
+CLOCK_INPUTS = --def $(CHECK_DEF)
+CLOCK_DEPENDS = $(CHECK_DEF)
+else
+CLOCK_INPUTS = --netlist $(CHECK_NETLIST) --spef $(BUILD)/$(CHECK_STAGE)/$(DESIGN).spef \
+  $(foreach block,$(HARDENED),--block $(block)=$(call block_final,$(block),v)$(comma)$(call block_final,$(block),spef))
+CLOCK_DEPENDS =
+endif
+CLOCK_ARGS = $(CLOCK_INPUTS) --top $(DESIGN) --sdc $(FUNC_SDC) --out $(CURDIR)/$(CHECKS) --threads $(THREADS)
+# The partition has no APB clock.
+CHECK_CLOCKS := clk,clk_d2,clk_d4$(if $(filter odu2_pair,$(DESIGN)),,$(comma)pclk)
 
-crossing-skew: $(CHECK_DEF)
-	$(PYTHON) scripts/check_crossing_skew.py --def $(CHECK_DEF) --top $(DESIGN) --sdc $(FUNC_SDC) --out $(CHECKS)
+crossing-skew: $(CLOCK_DEPENDS)
+	$(PYTHON) scripts/check_crossing_skew.py $(CLOCK_ARGS)
 
-clock-tree: $(CHECK_DEF)
-	$(PYTHON) scripts/check_clock_tree.py --def $(CHECK_DEF) --top $(DESIGN) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) \
-	  --clocks $(subst $(space),$(comma),$(TREE_CLOCKS)) --out $(CHECKS)
+clock-tree: $(CLOCK_DEPENDS)
+	$(PYTHON) scripts/check_clock_tree.py $(CLOCK_ARGS) --shift-sdc $(SHIFT_SDC) --clocks $(CHECK_CLOCKS)
 
+# SLVT share of each level, and with hardened blocks of the whole hierarchy
 cell-share: $(CHECK_DEF)
-	$(PYTHON) scripts/check_cells.py --netlist $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
-	$(PYTHON) scripts/check_cells.py --def $(CHECK_DEF)
+	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --netlist $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --def $(CHECK_DEF)
+ifneq ($(HARDENED),)
+	for block in $(HARDENED); do \
+	  $(PYTHON) scripts/check_cells.py --design $$block --netlist build/$$block/final/$$block.v; \
+	  $(PYTHON) scripts/check_cells.py --design $$block --def build/$$block/final/$$block.def; \
+	done
+	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --netlist $(CHECK_NETLIST) \
+	  $(foreach block,$(HARDENED),--block $(block)=$(call block_final,$(block),v))
+	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --def $(CHECK_DEF) \
+	  $(foreach block,$(HARDENED),--block $(block)=$(call block_final,$(block),def))
+endif
 
 scan-shift:
 	$(MAKE) -C tests/scan_shift check STAGE=$(CHECK_STAGE) DESIGN=$(DESIGN) $(CHECK_PATHS)
 
+BLOCK_NETLISTS = $(foreach block,$(HARDENED),$(CURDIR)/$(call block_final,$(block),v))
+
+# The four-state run and the divider phase need the top's ports, so a
+# hardened block is checked in place in its top.
+ifeq ($(filter odu2_pair,$(DESIGN)),)
 xcheck:
-	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) $(CHECK_PATHS)
+	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) DESIGN=$(DESIGN) $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
 
 divider-phase-netlist:
-	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)" $(CHECK_PATHS)
+	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)" DESIGN=$(DESIGN) $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
+else
+xcheck divider-phase-netlist:
+	@echo "$@ runs on the top that instances $(DESIGN): make DESIGN=desync_odu4 $@"; exit 1
+endif
 
 # The bench's burst and workload runs on the RTL at ten groups, where each
 # loop engine serves five.
@@ -354,7 +401,11 @@ groups10:
 checks-self-test:
 	for check in crossing_skew clock_tree cells views; do $(PYTHON) scripts/check_$$check.py --self-test; done
 
-checks: crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist groups10 checks-self-test
+CHECK_TARGETS_desync := crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist groups10 checks-self-test
+CHECK_TARGETS_odu2_pair := crossing-skew clock-tree cell-share scan-shift checks-self-test
+CHECK_TARGETS_desync_odu4 := crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist checks-self-test
+
+checks: $(CHECK_TARGETS_$(DESIGN))
 
 # Port timing of the slow and fast views and the pins of the abstract,
 # against the routed layout timed with sign-off's parasitics.
@@ -362,6 +413,21 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 view-check: views
 	$(PYTHON) scripts/check_views.py --views $(VIEW_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	  --signoff $(SIGNOFF_OUT) --out $(BUILD)/view_check --threads $(THREADS)
+
+# FLAT TIMING
+# Setup, hold and crossing skew of the top in both modes at SS and FF, with
+# each copy of the hardened block read as the block's own final netlist and
+# parasitics. Both levels' parasitics are those of the views, extracted as
+# sign-off extracts.
+.PHONY: flat-timing
+flat-timing: final $(VIEW_DIR)/$(DESIGN).spef $(foreach block,$(HARDENED),build/$(block)/final/$(block).v)
+	$(PYTHON) scripts/flat_timing.py --top $(DESIGN) --top-netlist $(FINAL_DIR)/$(DESIGN).v \
+	  --top-spef $(VIEW_DIR)/$(DESIGN).spef --block $(HARDENED) \
+	  --block-netlist build/$(HARDENED)/final/$(HARDENED).v --block-spef build/$(HARDENED)/views/$(HARDENED).spef \
+	  --out $(BUILD)/flat_timing --jobs $(THREADS)
+
+$(foreach block,$(HARDENED),build/$(block)/final/$(block).v build/$(block)/final/$(block).gds):
+	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) final gds
 
 # SIGN-OFF
 # Constraints and taps of the placed layout, before routing.
@@ -372,10 +438,24 @@ signoff-early: place
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS := 4
 SIGNOFF_ARGS ?=
-signoff: final gds views
+# make signoff takes every level in turn, the partition ahead of the top,
+# whose levels check reads the partition's run, and fails at the end if
+# any level failed.
+SIGNOFF_LEVELS := desync odu2_pair desync_odu4
+
+.PHONY: signoff-level
+signoff: FORCE
+	failed=""; for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) signoff-level DESIGN=$$level || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
+
+# One level: its layout, views and sign-off, then the own checks. The view
+# check holds the committed views of the flat block to its layout.
+signoff-level: final gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) checks
-	$(MAKE) view-check
+	$(if $(filter desync,$(DESIGN)),$(MAKE) view-check)
 
 # CONTINUOUS INTEGRATION
 # Sign-off's lock, design and bench checks, then the flow at full size

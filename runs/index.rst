@@ -236,6 +236,13 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 020_odu2_pair_first_layout.rst
    * - mutant-formal-z3
      - the proofs of units with sums of 32 bits or more on z3 as well (survivors 7 and 21 PASS, both 105 TIMEOUT and open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 021_mutant_proofs_z3.rst
    * - bench-derivative
      - function checks on both tops and the partition, with the capture-phase line resets (desync 30 of 30 and odu2_pair 26 of 30 mutants, PASS; desync_odu4 25 of 30, FAIL)
      - n/a
@@ -244,8 +251,40 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - n/a
-<<<<<<< HEAD
-     - 021_mutant_proofs_z3.rst
-=======
-     - 021_bench_derivative.rst
->>>>>>> wk-bench
+     - 023_bench_derivative.rst
+   * - desync_odu4-1
+     - top desync_odu4, whole sign-off (FAIL: bench, coverage, mutants, levels, record; slack mended after), flat timing FAIL (hold -20.8 ps at FF inside the partitions), outline at 33.4% of 63%
+     - +48.4
+     - 0
+     - +15.7
+     - 30 edges at global route, 0 after
+     - 0
+     - 2,361 (top)
+     - 024_desync_odu4_first_layout.rst
+   * - hierarchy-checks
+     - own checks of ``desync_odu4`` and ``odu2_pair`` on their final layouts (pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 025_hierarchy_own_checks.rst
+   * - odu2_pair-2
+     - partition odu2_pair, square outline at 66% and crossing hold budget, whole sign-off FAIL (mutants 83.3%; ir on stale feed points, then passed alone)
+     - +22.5
+     - 0
+     - +11.4
+     - 0
+     - 0 beyond stock
+     - 5,036
+     - 022_odu2_pair_hold_outline.rst
+   * - rtl-freeze-odu4
+     - RTL freeze of desync_odu4 (RTL unchanged since d51fa09); 3:2 outline at 63% of both levels' frozen cells and macros is about 45,150 um2 of die
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22,502 (both levels, synthesis)
+     - 027_rtl_freeze_desync_odu4.rst

@@ -1,0 +1,104 @@
+# PARTITION
+# Five copies of odu2_pair are placed and timed by the views that its own
+# flow writes.
+set partition_master odu2_pair
+set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/odu2_pair/views"}]
+set partition_lef $partition_views/odu2_pair.lef
+set hardened_lefs [list $partition_lef]
+set hardened_libs [dict create SS $partition_views/odu2_pair_SS.lib FF $partition_views/odu2_pair_FF.lib]
+set partition_cell_area 4179.0   ;# um2, synthesized cells of one copy, register files aside
+set partition_macros 3           ;# register files in each copy
+
+# FLOORPLAN
+set target_utilization 0.63
+set placed_utilization_max 0.75
+set aspect_ratio 1.5
+# The outline holds the cells and macros of both levels at the target
+# utilization. Spine, west column and east channel are sized in the physical
+# plan of the derivative.
+set frozen_cell_area 1607.2      ;# um2, the top's own synthesized cells at the first synthesis with the views
+set frozen_macro_area 561.8      ;# um2, two register files
+set spine_height_min 21.6        ;# horizontal tracks for the signals of the widest cut
+set west_column_min 16.2         ;# the clock generator box, and taps in every row
+set east_channel_min 15.12       ;# taps in the channel rows beside the partitions
+set west_density 0.5             ;# cell density that sizes the west column
+set origin_step 0.432            ;# sites and M5 tracks both
+set partition_gap 0.432          ;# between the obstructions of neighbouring copies
+set partition_halo 1.08          ;# rows kept clear of partition edges
+
+set macro_kinds {
+  loop_context {*loop_engine*}
+}
+
+# Units of the west column, south-west corner first, and their share of the
+# column's height is taken from their cell area.
+set clock_gen_pattern {u_clock_gen.*}
+set clock_gen_box {16.2 10.8}
+set front_pattern {u_odu4_front.*}
+set apb_pattern {u_apb_regs.*}
+set loop_patterns {u_loop_engine_* u_freq_mux.*}
+
+# Top registers that belong at a partition's pins: the last OPU4 pipeline
+# stage and the reset copies (%p is the partition index), and each group's
+# count holding and residue registers in its loop engine slot (%e the
+# engine, %s the slot).
+set boundary_patterns {
+  {g_pin\[%p\].*}
+  {u_clock_gen.part_rst_*\[%p\]*}
+}
+set group_patterns {
+  {u_loop_engine_%e.hold_toggle\[%s\]*}
+  {u_loop_engine_%e.hold_cm\[%s\]*}
+  {u_loop_engine_%e.hold_index\[%s\]*}
+  {u_loop_engine_%e.hold_r2\[%s\]*}
+  {u_loop_engine_%e.hold_r4\[%s\]*}
+  {u_loop_engine_%e.r2_q\[%s\]*}
+}
+set engine_groups 5              ;# groups of each loop engine, in order
+
+# PINS
+set pin_corner_span 12.0
+set keep_port_nets 0
+set pin_sides {
+  west_corner {clk rst_n}
+  west        {odu4_*}
+  east        {lane_* freq_*}
+  north       {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr}
+  south       {test_mode scan_en scan_in* scan_out*}
+}
+
+# POWER GRID
+# The M9 mesh over the whole die is the top's supply pins, and it lands on
+# the partitions' M8 straps.
+set supply_pin_layer M9
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}  ;# under the M9 straps
+set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 1.0}
+set cut_pitch_m8_m9 0.114
+set abstract_strap_layers {M8}
+
+# SCAN
+set scan_chain_count 16
+set scan_unscanned_clocks {clk}
+set scan_apart_clocks {pclk}
+
+# CLOCK TREE
+set tree_clocks {clk clk_d2 clk_d4 pclk}
+set clock_network_ports {clk}
+
+# Chains of the partition by the clock pin of their tree, and the
+# partition's own list of them
+set partition_chains {0 clk 1 clk_d2 2 clk_d4 3 clk_d4}
+set partition_chain_file [file join [file dirname $partition_views] scan_chains.txt]
+
+# The top's chains by port and tree, in proportion to the flops of both
+# levels on each: the five partitions' clk chains with the top's clk flops,
+# one clk_d2 chain for each partition, the ten clk_d4 partition chains with
+# the top's clk_d4 flops, and the pclk flops alone.
+set scan_chain_clocks {clk clk clk_d2 clk_d2 clk_d2 clk_d2 clk_d2 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 pclk}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_layers M6-M7
+set clock_wire_layer M7
+# Hold at FF came out at +0.9 ps in the flow with the flat block's 15 ps, and
+# sign-off's extraction then missed the ODU4 inputs by 2 ps in mode shift.
+set hold_margin 25
