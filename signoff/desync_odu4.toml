@@ -195,6 +195,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan, and the top's chains are stitched through the partitions' chains after global placement"
 
+# LONG COUNTERS
+# The counts that need thousands of frames (65 losses of frame, and JC error
+# counts up to saturation) take 4.4 ms of line time, beyond the main bench's
+# budget, so the long bench of desync carries them on this top too.
+[[extra_bench]]
+top = "desync_long_tb"
+files = ["tb/desync_long_tb.sv"]
+defines = ["DESYNC_TOP=desync_odu4"]
+plusargs = ["+test=counters"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
