@@ -374,17 +374,17 @@ the mutated register, its neighbours and the outputs behind them.
 The long-counter bench (``tb/desync_long_tb.sv`` with ``DESYNC_TOP``)
 passes on ``desync_odu4`` in 23 s (``CHECK counters: 65 losses of frame on
 groups 0 and 1, 390 and 384 JCs out of range on groups 2 and 3, 390 and
-384 with a CRC error on groups 4 and 5: pass``). It is an extra bench of
-``odu2_pair``, whose pair 0 carries groups 0 and 1, and of the top in the
-copy of its configuration used below. The three rows of ``odu2_pair``
-under bench, coverage and mutants in ``signoff/pending`` are removed,
-because nothing has failed under them since the loop engine fix.
+384 with a CRC error on groups 4 and 5: pass``). It is now an extra bench of the
+top and of ``odu2_pair``, whose pair 0 carries groups 0 and 1.
+``signoff/pending`` is empty: nothing has failed under the rows of
+``odu2_pair`` for bench, coverage and mutants since the loop engine fix,
+and the partition now catches 26 of 30.
 
 ::
 
-  signoff run signoff/desync.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_fin_desync
-  signoff run build/cfg/desync_odu4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_fin_odu4
-  signoff run signoff/odu2_pair.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_fin_pair
+  signoff run signoff/desync.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_top_desync
+  signoff run signoff/desync_odu4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_top_odu4
+  signoff run signoff/odu2_pair.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_top_pair
 
 All three pass. In the draws of sign-off's own netlists survivor 29 fails
 offsets and 91 fails errors with the messages above, and 27 lives. The
@@ -450,7 +450,8 @@ The top's survivors are now 6, 7, 15 and 27 of all modules and 100 and
 in this run). The ``desync`` draw keeps survivor 97, and ``odu2_pair``
 keeps 27, 28, 29, 30, 101 and 109, which were not looked at again.
 
-The top's configuration is still not in this tree. Its run used a copy
-in ``build/cfg/`` with the extra bench added, and the two constraint
-files of the top copied in for the run and removed after. No gate-level
-run of the new checks was made.
+The top's configuration came into this tree from main during the work.
+A first round of the three runs, with the top on a copy of it in
+``build/cfg/``, gave the figures above, and the runs were repeated on the
+merged tree with the committed configurations, with the same figures
+and survivors. No gate-level run of the new checks was made.
