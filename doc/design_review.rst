@@ -264,3 +264,74 @@ yet, so every row is open until its run or test exists.
        an even number of rows and starts on a row of matching orientation.
      - Open. The floorplan check and its self-test, with one turned macro
        as the bad input.
+
+Review of the implemented derivative
+------------------------------------
+
+The decisions taken while the derivative was built (one OPU4 pipeline depth
+for every partition, two status banks per partition, reset copies in
+``clock_gen``, no parameter on ``odu2_pair``, the partition's hold budget and
+square outline) were read again against the requirements, the plan and the
+RTL, constraints and run records, by a reader who had no part in them.
+Nothing was run. The status banks, the acknowledge rule, the reset depth
+and the pipeline depth held when worked cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D5
+     - The outline at 63% of the cells and macros of both levels (a core of
+       255 x 170 um) cannot hold five partitions at any utilization that
+       routes. With the spine, the west column and the east channel, each
+       partition would have a core of about 70 x 70 um, less than its own
+       5,039 um2 of cells and register files. The sixth slot of the 3:2
+       grid also goes to the loop engines, whose cells fill little of it.
+     - high
+     - None within the plan's arrangement. The miss is recorded with its
+       figure, and the partition was made square so that the top's 3:2
+       outline is as small as the grid allows.
+     - Open. RTL freeze record ``runs/027_rtl_freeze_desync_odu4.rst``
+       (the outline at 63%, about 45,150 um2), the top's floorplan check
+       and its pending row.
+   * - D6
+     - The partition's hold budget on the crossings from ``clk`` (28 ps)
+       covers the derates outside the common tree path but not a capture
+       pin that arrives later than the launch pin at the top. A top whose
+       ``clk_d2`` pin comes 19 ps after its ``clk`` pin would miss hold in
+       flat timing by about 1 ps.
+     - medium
+     - Not changed in the partition. Flat timing of both levels on every
+       rebuilt top decides, and the own crossing-skew check bounds the
+       launch and capture skew at 60 ps.
+     - Flat timing of run 026 (``make DESIGN=desync_odu4 flat-timing``).
+   * - D7
+     - The partition's lane outputs leave the top 920 ps, but the top times
+       its east ports against the smallest mean ``clk_d4`` arrival of the
+       loaded corners, so at SS the top keeps about 805 ps.
+     - low
+     - None. The difference is pessimism in the top's own timing, not a
+       path that passes and fails later.
+     - Sign-off timing of the top.
+   * - D8
+     - Without a parameter on ``odu2_pair``, an odd ``GROUPS`` leaves the
+       last partition's second group idle, with its tributary, stream
+       state, lane and ODU0 buffer. At nine groups that is ten ODU0
+       buffers.
+     - low
+     - Accepted. The partition is hardened once and every copy is
+       identical, and sign-off's design check refuses a parameter override
+       of a hardened block. Six and ten groups, the built sizes, are not
+       affected. The microarchitecture document states it.
+     - ``make groups10`` with ``GROUPS`` 5 and 7 (burst and workload runs)
+   * - D9
+     - The partition's record of its hold budget cited the top's layout
+       under the wrong run number.
+     - low
+     - Fixed. It cites run 024.
+     - ``runs/022_odu2_pair_hold_outline.rst``
