@@ -38,13 +38,16 @@ run_bench = poppy sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed 1 $(1) +
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs one level below. Scan is held
 # off, and scan_out, which the chains drive only in the layout, is taken off
-# both designs.
+# both designs. Hardened blocks are black boxes on both sides, compared at
+# their pins, and their scan inputs are tied low in the netlist's copy as
+# the RTL ties them, since the chains through them act only in shift.
 define check_equivalence
 	rm -rf $(EQUIV_DIR)/in
 	mkdir -p $(EQUIV_DIR)/in
-	$(PYTHON) -c "$$without_scan_out" $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	$(PYTHON) -c "$$without_scan_out" $(EQUIV_NETLIST) $(HARDENED) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	gatesyn ref --top $(DESIGN) $(if $(GROUPS),-G GROUPS=$(GROUPS)) $(addprefix --lib ,$(LIBS)) --remove-port scan_out \
+	  $(addprefix --blackbox ,$(HARDENED)) \
 	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
 	  > $(EQUIV_DIR)/reference.log 2>&1
 	{ echo "input_paths:"; \
@@ -66,7 +69,8 @@ define check_equivalence
 	cd $(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > log.txt 2>&1
 endef
 
-# A copy of the netlist in which scan_out is an inner wire.
+# A copy of the netlist in which scan_out is an inner wire, and the scan_in
+# pins of the blocks named after the netlist are tied low.
 define without_scan_out
 import re, sys
 text = open(sys.argv[1]).read()
@@ -74,6 +78,15 @@ head, body = text.split(");", 1)
 module, ports = head.split("(", 1)
 ports = [port.strip() for port in ports.split(",") if port.strip() != "scan_out"]
 body = re.sub(r"\boutput (\[[^]]*\] )?scan_out;", r"wire \1scan_out;", body, count=1)
+def tie(match):
+    bits = len(match.group(1).split(",")) if match.group(1).startswith("{") else 1
+    return ".scan_in(" + str(bits) + "'b" + "0" * bits + ")"
+def tie_block(match):
+    return match.group(1) + re.sub(r"\.scan_in\(\s*(\{[^}]*\}|[^()]*?)\s*\)", tie, match.group(2)) + match.group(3)
+for block in sys.argv[2:]:
+    body, count = re.subn(r"(\n\s*" + re.escape(block) + r"\s+\S+\s*\()(.*?)(\);)", tie_block, body, flags=re.S)
+    if not count:
+        sys.exit("no instance of " + block)
 sys.stdout.write(module + "(" + ",\n    ".join(ports) + ");" + body)
 endef
 export without_scan_out
