@@ -37,15 +37,23 @@ CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(*[clock["port"] for cloc
 SIM_MODELS := $(wildcard sim/*.sv)
 
 # HARDENED BLOCKS
-# The top instantiates the partition by the views of the partition's own
-# build, which is made first where it is missing.
+# The top instantiates the partition by the views, netlist, parasitics,
+# scan chains and GDS of the partition's own build, never by the committed
+# views. The partition's make runs first on every call and rebuilds only
+# what its stamps find changed, so the top always reads the partition of
+# the same checkout.
 HARDENED := $(if $(filter desync_odu4,$(DESIGN)),odu2_pair)
 HARDENED_VIEWS := $(foreach block,$(HARDENED),build/$(block)/views/$(block).lef \
 	$(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
 HARDENED_SLOW_LIBS := $(foreach block,$(HARDENED),build/$(block)/views/$(block)_SS.lib)
+HARDENED_RESULTS := $(HARDENED_VIEWS) $(foreach block,$(HARDENED),build/$(block)/views/$(block).spef \
+	build/$(block)/scan_chains.txt $(foreach kind,v spef def gds,build/$(block)/final/$(block).$(kind)))
 
-$(HARDENED_VIEWS):
-	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) views
+.PHONY: hardened
+hardened:
+	$(foreach block,$(HARDENED),$(MAKE) DESIGN=$(block) final gds views &&) true
+
+$(HARDENED_RESULTS): hardened ;
 
 include tools/make.mk
 
@@ -83,7 +91,7 @@ $(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(HARDENED_VIEWS)
 	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS) $(HARDENED_SLOW_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(LIBS)
@@ -101,7 +109,8 @@ synth: $(NETLIST) $(SYNTH_DIR)/$(DESIGN)_func.sdc $(SYNTH_DIR)/$(DESIGN)_shift.s
 # flow/$(DESIGN)/SCRIPT.tcl is taken where there is one, else flow/SCRIPT.tcl.
 # layout_stage,SCRIPT,STAGE,UPSTREAM makes the rules of one stage.
 FLOW_SETTINGS := flow/$(DESIGN)/settings.tcl
-FLOW_COMMON := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(HARDENED_VIEWS)
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(HARDENED_VIEWS) \
+	$(foreach block,$(HARDENED),build/$(block)/scan_chains.txt)
 stage_script = $(firstword $(wildcard flow/$(DESIGN)/$(1).tcl) flow/$(1).tcl)
 
 define layout_stage
@@ -347,7 +356,7 @@ CLOCK_DEPENDS = $(CHECK_DEF)
 else
 CLOCK_INPUTS = --netlist $(CHECK_NETLIST) --spef $(BUILD)/$(CHECK_STAGE)/$(DESIGN).spef \
   $(foreach block,$(HARDENED),--block $(block)=$(call block_final,$(block),v)$(comma)$(call block_final,$(block),spef))
-CLOCK_DEPENDS =
+CLOCK_DEPENDS = $(foreach block,$(HARDENED),$(call block_final,$(block),v) $(call block_final,$(block),spef))
 endif
 CLOCK_ARGS = $(CLOCK_INPUTS) --top $(DESIGN) --sdc $(FUNC_SDC) --out $(CURDIR)/$(CHECKS) --threads $(THREADS)
 # The partition has no APB clock.
@@ -360,7 +369,7 @@ clock-tree: $(CLOCK_DEPENDS)
 	$(PYTHON) scripts/check_clock_tree.py $(CLOCK_ARGS) --shift-sdc $(SHIFT_SDC) --clocks $(CHECK_CLOCKS)
 
 # SLVT share of each level, and with hardened blocks of the whole hierarchy
-cell-share: $(CHECK_DEF)
+cell-share: $(CHECK_DEF) $(foreach block,$(HARDENED),$(call block_final,$(block),v) $(call block_final,$(block),def))
 	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --netlist $(CHECK_NETLIST)
 	$(PYTHON) scripts/check_cells.py --design $(DESIGN) --def $(CHECK_DEF)
 ifneq ($(HARDENED),)
@@ -420,14 +429,11 @@ view-check: views
 # parasitics. Both levels' parasitics are those of the views, extracted as
 # sign-off extracts.
 .PHONY: flat-timing
-flat-timing: final $(VIEW_DIR)/$(DESIGN).spef $(foreach block,$(HARDENED),build/$(block)/final/$(block).v)
+flat-timing: final $(VIEW_DIR)/$(DESIGN).spef $(foreach block,$(HARDENED),build/$(block)/final/$(block).v build/$(block)/views/$(block).spef)
 	$(PYTHON) scripts/flat_timing.py --top $(DESIGN) --top-netlist $(FINAL_DIR)/$(DESIGN).v \
 	  --top-spef $(VIEW_DIR)/$(DESIGN).spef --block $(HARDENED) \
 	  --block-netlist build/$(HARDENED)/final/$(HARDENED).v --block-spef build/$(HARDENED)/views/$(HARDENED).spef \
 	  --out $(BUILD)/flat_timing --jobs $(THREADS)
-
-$(foreach block,$(HARDENED),build/$(block)/final/$(block).v build/$(block)/final/$(block).gds):
-	$(MAKE) DESIGN=$(word 2,$(subst /, ,$@)) final gds
 
 # SIGN-OFF
 # Constraints and taps of the placed layout, before routing.
@@ -451,12 +457,14 @@ signoff: final gds views
 # The sub-makes get a folder of their own under $(BUILD), since a BUILD given
 # on the command line reaches them too.
 # ci-level holds the steps of one level, and ci runs them for the flat
-# block and for the partition.
+# block, the partition and the top, the partition first, since the top is
+# built on its views.
 ci:
 	$(MAKE) -C model check BUILD=$(CURDIR)/$(BUILD)/model
 	$(MAKE) -C tests/divider_phase check WORK=$(CURDIR)/$(BUILD)/divider_phase
 	$(MAKE) ci-level
 	$(MAKE) ci-level DESIGN=odu2_pair
+	$(MAKE) ci-level DESIGN=desync_odu4
 
 .PHONY: ci-level
 ci-level:
