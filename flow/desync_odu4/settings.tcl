@@ -6,7 +6,7 @@ set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITI
 set partition_lef $partition_views/odu2_pair.lef
 set hardened_lefs [list $partition_lef]
 set hardened_libs [dict create SS $partition_views/odu2_pair_SS.lib FF $partition_views/odu2_pair_FF.lib]
-set partition_cell_area 4179.0   ;# um2, synthesized cells of one copy, register files aside
+set partition_cell_area 4196.1   ;# um2, synthesized cells of one copy, register files aside
 set partition_macros 3           ;# register files in each copy
 
 # FLOORPLAN
