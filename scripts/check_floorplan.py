@@ -236,12 +236,53 @@ class Report:
     def __init__(self):
         self.failures = []
         self.notes = []
+        self.outline_misses = []
 
     def fail(self, rule, text):
         self.failures.append(f"FAIL {rule}: {text}")
 
     def note(self, text):
         self.notes.append(text)
+
+    # An outline off its target utilization, which a pending row may accept
+    def outline_miss(self, utilization, text):
+        self.outline_misses.append((utilization, text))
+
+
+# PENDING
+# The outline's utilization miss may stand in signoff/pending under the key
+# DESIGN-floorplan-utilization. The row must give the measured figure as the
+# first percentage of its reason, and is taken only while the layout keeps
+# that figure within 0.05 points, so that a moved outline shows up here.
+PENDING_TOLERANCE = 0.05
+
+
+def read_pending(path):
+    rows = {}
+    if not path or not os.path.exists(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#") or ":" in words[0]:
+                continue
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
+def settle_outline(design, pending, report):
+    key = f"{design}-floorplan-utilization"
+    for utilization, text in report.outline_misses:
+        reason = pending.get(key)
+        listed = re.search(r"(\d+(?:\.\d+)?)%", reason) if reason is not None else None
+        if reason is None:
+            report.fail("utilization", text)
+        elif listed is None:
+            report.fail("utilization", f"{text}; the row {key} in the pending list gives no figure")
+        elif abs(float(listed.group(1)) - 100 * utilization) > PENDING_TOLERANCE:
+            report.fail("utilization", f"{text}; the row {key} in the pending list gives {listed.group(1)}%")
+        else:
+            report.note(f"pending utilization: {text} ({key}: {reason})")
 
 
 def plain(name):
@@ -277,7 +318,7 @@ def check_utilization(config, library, floorplan, placed, core, report):
             frozen = (config["frozen_cell_area"] + config["frozen_macro_area"]) / core_area
             report.note(f"utilization at RTL freeze {100 * frozen:.2f}%")
             if abs(frozen - config["target_utilization"]) > config["utilization_tolerance"]:
-                report.fail("utilization", f"outline at {100 * frozen:.2f}% of the cells and macros of the RTL freeze, target "
+                report.outline_miss(frozen, f"outline at {100 * frozen:.2f}% of the cells and macros of the RTL freeze, target "
                             f"{100 * config['target_utilization']:.0f}% within {100 * config['utilization_tolerance']:.1f} points")
             if abs(macros - config["frozen_macro_area"]) > 0.5:
                 report.fail("utilization", f"macros cover {macros:.1f} um2, {config['frozen_macro_area']:.1f} um2 at RTL freeze")
@@ -300,7 +341,7 @@ def check_hierarchy_utilization(config, library, layout, core_area, report):
     utilization = content / core_area
     report.note(f"utilization of both levels {100 * utilization:.2f}% ({copies} partitions, {content:.0f} um2)")
     if abs(utilization - config["target_utilization"]) > config["utilization_tolerance"]:
-        report.fail("utilization", f"outline at {100 * utilization:.2f}% of the cells and macros of both levels, "
+        report.outline_miss(utilization, f"outline at {100 * utilization:.2f}% of the cells and macros of both levels, "
                     f"target {100 * config['target_utilization']:.0f}% within "
                     f"{100 * config['utilization_tolerance']:.1f} points")
     if abs(macros - config["frozen_macro_area"]) > 0.5:
@@ -838,6 +879,16 @@ def self_test(args):
         ("outline from a netlist a tenth larger", None, "set frozen_cell_area [expr {$frozen_cell_area * 1.1}]\n",
          False, None),
     ]
+    # Without its pending row, or with a row of another figure, a listed
+    # outline miss fails again.
+    pending = read_pending(args.pending)
+    key = f"{args.design}-floorplan-utilization"
+    unlisted = {name: reason for name, reason in pending.items() if name != key}
+    cases += [
+        ("placed design as built, without its pending row", None, None, key not in pending, None, unlisted),
+        ("placed design as built, pending row with another figure", None, None, key not in pending, None,
+         dict(unlisted, **{key: "1.00% of the cells and macros"})),
+    ]
     if not args.partition:
         cases.append(("macro slot without the back spacing", None, "set macro_back_spacing 0\n", False, None))
     else:
@@ -849,7 +900,7 @@ def self_test(args):
             ("a partition at the east core edge", spoil_east_channel, None, False, None),
         ]
     with tempfile.TemporaryDirectory() as scratch:
-        for label, spoil_def, config_tail, should_pass, spoil_inner in cases:
+        for label, spoil_def, config_tail, should_pass, spoil_inner, *case_pending in cases:
             placed = args.placed
             config = args.config
             case_args = argparse.Namespace(**vars(args))
@@ -867,7 +918,7 @@ def self_test(args):
                 config = os.path.join(scratch, "config.tcl")
                 with open(config, "w") as target:
                     target.write(f"source {{{os.path.abspath(args.config)}}}\n" + config_tail)
-            report = run_checks(case_args, placed, config)
+            report = run_checks(case_args, placed, config, *case_pending)
             passed = not report.failures
             verdict = "as expected" if passed == should_pass else "WRONG"
             print(f"{label}: {'passes' if passed else 'fails'} ({verdict})")
@@ -879,7 +930,7 @@ def self_test(args):
 
 # MAIN
 
-def run_checks(args, placed_path, config_path):
+def run_checks(args, placed_path, config_path, pending=None):
     report = Report()
     config = read_config(config_path)
     with open(args.limits, "rb") as handle:
@@ -904,6 +955,7 @@ def run_checks(args, placed_path, config_path):
     check_pins(config, library, placed, core, report)
     check_layers(config, library, placed, report)
     check_scan(config, library, placed, args.chains, report)
+    settle_outline(args.design, read_pending(args.pending) if pending is None else pending, report)
     return report
 
 
@@ -914,6 +966,7 @@ def main():
     parser.add_argument("--config", default="flow/config.tcl")
     parser.add_argument("--limits")
     parser.add_argument("--partition", help="placed layout of the partition, at a top that holds copies of it")
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     os.environ["DESIGN"] = args.design
