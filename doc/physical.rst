@@ -556,8 +556,8 @@ top needs no slack in either direction.
   842.7 um2 of three register files).
 - The register files stand on the south edge (MY, R0, MY) with their
   20 um pin channels, and all signal and clock pins are on the north edge.
-- Five copies in the 3:2 grid give a top core of about 330.5 x 220.3 um
-  (72,800 um2). The cells and macros of both levels fill about 38% of it.
+- Five copies in the 3:2 grid give a top core of 330.480 x 220.320 um
+  (72,811 um2). The cells and macros of both levels fill 37.6% of it.
   The partitions cover two thirds of that core, and the sixth slot, the
   spine and the channels hold only the top's own 2,200 um2 of cells and
   macros, so the 63% rule over both levels would need partitions close to

@@ -146,21 +146,21 @@ the spine, the west column and the east channel fit, and grows the core at
 3:2 where they do not.
 
 The first synthesis with the partition's views gives 1,607 um2 of the
-top's own cells (10,949 cells), and the partition's synthesis 4,179 um2
-of cells, so the contents of both levels are 27,277 um2 and a core at 63%
-would be 270.1 x 180.0 um. The partition's outline is 88.02 x 105.84 um,
-so two rows and the spine need 233.28 um of height, and the north row with
-the west column and east channel needs 297.2 um of width. The core grows
-to 349.920 x 233.280 um (die 354.240 x 237.600 um), where the contents
-fill 33.4%, and the east channel takes the 68.4 um that the 3:2 outline
-adds to the width. Counted by the partitions' outlines, as the placer
-counts them, the top starts at 60.5%.
+top's own cells (10,949 cells), and the partition's square build 4,196 um2
+of cells, so the contents of both levels are 27,363 um2 and a core at 63%
+would be 270.1 x 180.0 um. The partition's outline is 97.794 x 99.360 um,
+so two rows and the spine need 220.32 um of height, and the north row with
+the west column and the least east channel needs 327.0 um of width. The
+core grows to 330.480 x 220.320 um (die 334.800 x 224.640 um), where the
+contents fill 37.6%, and the east channel is 19.3 um wide. Counted by the
+partitions' outlines, as the placer counts them, the top is placed at
+70.5%.
 
 The rule cannot be met with this arrangement. The loop engines' column
 costs a whole partition slot in the south row, and the spine and the two
 side strips come on top, so at 63% of the contents each partition would
-have to be about 89% full. The floorplan check fails on it and the run
-record gives the figures.
+have to be about 89% full. The floorplan check accepts the miss only while
+the pending list gives its figure, and the run record gives the figures.
 
 Placement of the top's units
 ----------------------------
