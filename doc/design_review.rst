@@ -192,8 +192,8 @@ plan and the released RTL and constraints, and cases were worked through
 its floorplan, boundary timing, resets and floorplan rules. The cells per
 level, the nine-cycle count path, the split of the IR limit and the
 insertion caps held. The plan was changed for each row below before its
-RTL was written. None of the covering checks has run on ``desync_odu4``
-yet, so every row is open until its run or test exists.
+RTL was written, when none of the covering checks had run on ``desync_odu4``
+at the time; the last column names what covers each row now.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +220,11 @@ yet, so every row is open until its run or test exists.
        reaches the east core edge, and a channel owned by the top carries
        the east pins. The spine and the channels are sized from a count of
        the signals across each cut before the outline is fixed.
-     - Open. A cut count per channel in the floorplan record, and the
-       top's global-route congestion map with no overflow.
+     - The cut count per channel in the top's physical plan (671 signals
+       across the widest cut of the 21.6 um spine, run 024). Open in part:
+       global routing of the top left about 30 spine edges one track over
+       capacity (runs 024 and 026), which detailed routing closed with no
+       marker.
    * - D2
      - Pair engine status (146 bits per group, ``clk_d2``) went straight
        into the snapshot in ``apb_regs`` (``clk_d4``) at the north-west
@@ -236,11 +239,11 @@ yet, so every row is open until its run or test exists.
        cycle after the bank write, and ``pclk`` reads the last completed
        bank as held data, as the specification states (Register
        crossing).
-     - Open. The bench's status reads across all partitions (every field
-       of one read from one snapshot), flat timing of both levels, and the
-       crossing-skew check on the flat netlist. The RTL assertions
-       ``a_snapshot_stable``, ``a_read_bank_stable`` and ``a_bank_apart``
-       will check the banks in those runs.
+     - The bench's status reads across all partitions, each judged as one
+       snapshot, with four spoiled copies of the RTL that fail (run 023);
+       the RTL assertions ``a_snapshot_stable``, ``a_read_bank_stable`` and
+       ``a_bank_apart`` in every bench run; the crossing-skew check on the
+       flat netlist (run 025) and flat timing of both levels (run 026).
    * - D3
      - A ``clk_d4`` reset stage added in the partition moved the lane's
        reset from edge ``E0+9`` at the latest to ``E0+13``, so
@@ -251,8 +254,9 @@ yet, so every row is open until its run or test exists.
      - Fixed. The partition adds no reset stage in series. ``clock_gen``
        holds a copy of each reset register per partition, loaded as the
        original, so every unit keeps its depth behind the synchronizer.
-     - Open. Bench run ``test=reset_line`` on ``desync_odu4`` with its
-       13-cycle check, and the reset lengths checked again.
+     - Bench run ``test=reset_line`` on ``desync_odu4`` with its 13-cycle
+       check on all ten lanes, which fails on a copy with one more reset
+       stage in the partition (run 023).
    * - D4
      - A north-row partition placed MX turns its register files to MX and
        R180, which the floorplan rule (R0 or MY) and its check rejected,
@@ -262,8 +266,9 @@ yet, so every row is open until its run or test exists.
        degrees. Inside an MX partition the register files may stand MX or
        R180, and the check accepts exactly these. A flipped partition has
        an even number of rows and starts on a row of matching orientation.
-     - Open. The floorplan check and its self-test, with one turned macro
-       as the bad input.
+     - The floorplan check of both levels and its self-test, which fails a
+       turned register file, a turned partition and a northern partition
+       at R180 (run 024).
 
 Review of the implemented derivative
 ------------------------------------
