@@ -192,8 +192,8 @@ plan and the released RTL and constraints, and cases were worked through
 its floorplan, boundary timing, resets and floorplan rules. The cells per
 level, the nine-cycle count path, the split of the IR limit and the
 insertion caps held. The plan was changed for each row below before its
-RTL was written, when none of the covering checks had run on ``desync_odu4``
-at the time; the last column names what covers each row now.
+RTL was written, when none of its covering checks had run on
+``desync_odu4``. The last column names what covers each row now.
 
 .. list-table::
    :header-rows: 1
