@@ -6,8 +6,11 @@ flat hard block with one supply domain, a line clock pin at its south-west
 corner, the ODU4 input on its west edge, the lanes and frequency words on
 its east edge, APB on its north edge and the test ports on its south edge.
 What the ports carry and how the resets behave are in the interface
-document. Measured figures name the run that gave them, and the next
-sign-off replaces them.
+document. The block is built from the units that it shares with the
+derivative ``desync_odu4`` (RTL freeze of run 027), and its layout was
+rebuilt on them. Measured figures name the run that gave them, and the next
+sign-off replaces them. Figures of ``desync`` come from run 028 (release
+1.2).
 
 Capacity at six groups
 ----------------------
@@ -36,14 +39,15 @@ Supply layers  M8 straps (blocked), M9 straps (supply pins)
 Orientation    R0, the only one checked (the abstract has no symmetry)
 =============  ======================================================
 
-The outline was fixed at RTL freeze from that netlist's cells and macros
-and is the size in ``views/desync.lef``. Sign-off measured the die at
-26,960 um2 in the release run (run 014).
+The outline was fixed at the first RTL freeze from that netlist's cells and
+macros and is the size in ``views/desync.lef``. The rebuilt layout keeps
+it. Sign-off measured the die at 26,960 um2 and the placement at 76.8% of
+the core with taps in run 028.
 
 =============  =========================================  =====  =============
 Edge           Ports                                      Layer  Faces
 =============  =========================================  =====  =============
-west, corner   ``clk`` (12.3 um up), ``rst_n`` (12.8 um)  M4     line PLL
+west, corner   ``clk`` (9.9 um up), ``rst_n`` (10.4 um)   M4     line PLL
 west           ``odu4_*`` (82 pins)                       M4     OTU4 framer
 east           ``lane_*``, ``freq_*`` (256 pins)          M4     client mapper
 north          ``pclk``, ``presetn``, APB (83 pins)       M5     APB fabric
@@ -97,14 +101,14 @@ next edge. In mode ``shift`` the east outputs are timed against ``clk`` at
 timed, so they must settle before the clocks run in the new mode.
 
 The mean register arrival after the clock pin, from the sign-off timing of
-the release run (run 014, the same layout as run 011), in ps:
+run 028, in ps:
 
 ==========  ====  ====  ====
 Clock       SS    TT    FF
 ==========  ====  ====  ====
-``clk``     242   182   147
-``clk_d4``  245   185   151
-``pclk``    126   93    76
+``clk``     261   191   151
+``clk_d4``  255   188   151
+``pclk``    100   74    60
 ==========  ====  ====  ====
 
 Resets
@@ -137,9 +141,9 @@ timing.
      - recovery and removal at the reset synchronizer for any arrival in
        the window, checked by block sign-off
      - the same
-   * - Slack, release layout (run 014)
-     - removal +18.1 ps at FF, recovery +284.1 ps at SS
-     - removal +53.8 ps at SS, +16.7 ps at FF
+   * - Slack (run 028)
+     - removal +21.7 ps at FF, recovery +255.9 ps at SS
+     - removal +51.0 ps at SS, +18.1 ps at FF
    * - Low pulse, at least
      - 32 ``clk`` cycles
      - 4 ``pclk`` cycles
@@ -148,9 +152,10 @@ timing.
      - the APB master leaves reset at edge ``P`` of the interface document
        or later
 
-Hold repair put four buffers on each reset path inside the block, so that
-removal is met for a release at 0 ps. The chip times its side of both
-releases as it times the ODU4 and APB inputs.
+Hold repair put five buffers on the ``rst_n`` path and three on the
+``presetn`` path inside the block (run 028), so that removal is met for a
+release at 0 ps. The chip times its side of both releases as it times the
+ODU4 and APB inputs.
 
 Client mapper clock phase
 -------------------------
@@ -177,21 +182,21 @@ Hold margin at the ports
 The budgets allow 0 ps of hold outside the block. The slack below is what
 the chip may add on top, for example as skew between its launch clock and
 our register arrival, or as hold time of the client mapper. The figures
-come from the sign-off timing of the release run (run 014), mode
-``func``, port by port. The view check of that run finds the same figures
-for each group through the Liberty views, within 1.7 ps.
+come from the sign-off timing of run 028, mode ``func``, port by port.
+The view check has not yet been run on this layout, so the Liberty views'
+figures for each group are not compared with these.
 
 ======================  =================================  =======  =======
 Ports                   Check                              FF (ps)  SS (ps)
 ======================  =================================  =======  =======
-``odu4_*``              hold at the input registers        +14.3    +51.1
-``rst_n``               removal at the reset synchronizer  +18.1    +41.5
-APB inputs              hold at the APB registers          +21.3    +61.5
-``presetn``             removal at the reset synchronizer  +16.7    +53.8
-``scan_in``             hold at the first flop of a chain  +9.7     +52.8
-``lane_*``, ``freq_*``  hold against ``vclk_d4``           +47.2    +111.3
-APB outputs             hold against ``pclk``              +80.2    +175.3
-``scan_out``            hold against ``clk``               +55.7    +123.1
+``odu4_*``              hold at the input registers        +16.2    +53.1
+``rst_n``               removal at the reset synchronizer  +21.7    +62.4
+APB inputs              hold at the APB registers          +24.2    +58.0
+``presetn``             removal at the reset synchronizer  +18.1    +51.0
+``scan_in``             hold at the first flop of a chain  +11.8    +51.4
+``lane_*``, ``freq_*``  hold against ``vclk_d4``           +48.0    +112.3
+APB outputs             hold against ``pclk``              +77.3    +168.9
+``scan_out``            hold against ``clk``               +62.3    +129.4
 ======================  =================================  =======  =======
 
 The ``scan_in`` path at FF is also the worst hold path of the whole block.
@@ -205,32 +210,34 @@ holds the ``pclk`` flops. In mode ``shift`` the chip holds ``test_mode``
 and ``scan_en`` high and runs ``clk`` and ``pclk`` at 100 MHz. All three
 clock gates then pass every ``clk`` pulse, so the dividers are bypassed.
 
-=============  ========================  ===============
-Ports ``n``    Tree                      Flops per chain
-=============  ========================  ===============
-0, 1, 11       ``clk_d2``                1,452
-3, 4, 10, 14   ``clk_d2``                1,453
-2, 6, 8, 9     ``clk_d4``                1,281
-5, 7, 13       ``clk_d4``                1,280
-12             ``clk`` behind its gate   1,371
-15             ``pclk``                  1,431
-=============  ========================  ===============
+==================  ========================  ===============
+Ports ``n``         Tree                      Flops per chain
+==================  ========================  ===============
+0                   ``clk_d2``                1,452
+1, 2, 4, 5, 12, 13  ``clk_d2``                1,453
+6, 8, 10, 14        ``clk_d4``                1,454
+3, 7, 9             ``clk_d4``                1,455
+11                  ``clk`` behind its gate   1,380
+15                  ``pclk``                  222
+==================  ========================  ===============
 
-The table is the chain list of the release layout (run 014), 21,934 flops on
-``scan_in[n]`` to ``scan_out[n]``. Chains are stitched by location, so the
-tree behind each port can change with the layout while the lengths stay.
+The table is the chain list of the layout of run 028, 21,953 flops on
+``scan_in[n]`` to ``scan_out[n]``. Chain 15 is short because the status
+snapshot banks now run on ``clk_d4`` and sit in the line chains. Chains are
+stitched by location, so the tree behind each port can change with the
+layout while the lengths stay.
 The chain list of the final layout (``scan_chains.txt`` in the build
 folder) gives every stage from ``scan_in`` to ``scan_out``. Each scan flop
 shifts through its inverting output, so the pattern generator takes each
-chain's inversion from that list. The longest chain fills in 1,453 shifts
-(14.5 us). The scan shift test ran 1,709 shifts through all 16 chains with
-no wrong bit on the release layout (run 014).
+chain's inversion from that list. The longest chain fills in 1,455 shifts
+(14.6 us). The scan shift test ran 1,711 shifts through all 16 chains with
+no wrong bit on the layout of run 028.
 
 The four reset synchronizer flops and the ten divider registers on the
 ungated ``clk`` root are in no chain. After shift the chip therefore
 applies both resets, each at its full length, before the block is used
-again. The divider phase test passed after scan shift on the netlists of
-runs 010 and 011.
+again. The divider phase test passed after scan shift on the synthesized
+and the final netlist of run 028.
 
 Supplies and IR drop
 --------------------
@@ -254,20 +261,20 @@ and 120.951 um (the power sources of the sign-off configuration). The
 chip's grid must land on every strap at these points or more densely,
 since fewer landings give more drop than the figures below.
 
-One instance at SS (0.63 V, 100 C) on the workload run, run 014:
+One instance at SS (0.63 V, 100 C) on the workload run, run 028:
 
 ===========================  ============  ==============  ==============
 Quantity                     Limit         ``VDD``         ``VSS``
 ===========================  ============  ==============  ==============
-Static IR drop in the block  3%, 18.9 mV   1.21%, 7.62 mV  1.00%, 6.29 mV
-Power                                      77.7 mW
+Static IR drop in the block  3%, 18.9 mV   1.20%, 7.59 mV  0.99%, 6.25 mV
+Power                                      78.3 mW
 Of which the register files                55.6 mW
 ===========================  ============  ==============  ==============
 
 The specification's limit at this level is 3% per rail, and the chip's own
 drop up to the feed points adds to the block's. If the chip holds the sum
-to the same 3%, its grid may drop 11.3 mV on ``VDD`` and 12.6 mV on
-``VSS`` at the feed points of each instance. Four instances take 311 mW at
+to the same 3%, its grid may drop 11.3 mV on ``VDD`` and 12.7 mV on
+``VSS`` at the feed points of each instance. Four instances take 313 mW at
 SS. The worst points are the pin edges of two ODU2 buffers in the north
 row.
 
@@ -318,3 +325,75 @@ Every path that touches a register file rests on the register file's
 typical-only view, with twice the block's derate. Those paths in the
 Liberty views and the netlist timing are estimates, as are power and IR
 drop.
+
+Derivative ``desync_odu4``
+--------------------------
+
+``desync_odu4`` takes the whole ODU4 of one line port, all ten ODU2, and
+sends its 80 ODU0 on ten lanes. It is a top with five hardened copies of
+the partition ``odu2_pair``, and the chip places it as one hard block in
+place of ``desync``. Its ports, port budgets and register map are those of
+``desync`` at ten groups (``lane_data[319:0]``, ``lane_chan[29:0]``,
+``lane_valid[9:0]``), so PARAM reads 10 and no register of groups 0 to 9
+or channels 0 to 79 refuses an access. Resets and the client mapper's clock
+phase are as for ``desync`` above, with the same release window and
+``clk_d4`` rising at the edges ``A+7+4n``. Every ODU0 word reaches its lane,
+and every count its loop engine, one ``clk_d4`` cycle later than in
+``desync`` at ten groups, as the interface document states (Derivative
+``desync_odu4``).
+
+The current layout is the build on the square partition (commit a01f137).
+Its outline is derived in the physical plan of ``desync_odu4`` (Outline),
+and the pin positions below are from its final layout.
+
+=============  ======================================================
+Outline (die)  334.800 x 224.640 um, 75,209 um2
+Core           330.480 x 220.320 um, 2.16 um inside every edge
+Partitions     97.794 x 99.360 um each, three MX in the north row
+Supply pins    M9 straps of the top's mesh
+=============  ======================================================
+
+=============  =========================================  =====  ===============================
+Edge           Ports                                      Layer  Span
+=============  =========================================  =====  ===============================
+west, corner   ``clk`` (12.7 um up), ``rst_n`` (12.8 um)  M4     line PLL
+west           ``odu4_*`` (82 pins)                       M4     109.5 to 118.6 um up, the spine
+east           ``lane_*``, ``freq_*`` (400 pins)          M4     92.7 to 133.5 um up
+north          ``pclk``, ``presetn``, APB (83 pins)       M5     2.2 to 18.4 um, the west column
+south          ``test_mode``, ``scan_*`` (34 pins)        M5     117.1 to 214.8 um, loop engines
+=============  =========================================  =====  ===============================
+
+The pins face the same neighbours as those of ``desync``. Each edge holds
+them on one stretch, beside the units of the top that serve them.
+
+The 3% static drop per rail is shared as 1.5% for the top, from its feed
+points to the partitions' pins, and 1.5% for each partition. The drops of
+the two levels add. The top's own sign-off counts a partition only as its
+views state, so its power covers the top's own cells and its two register
+files. All figures are at SS on the workload run.
+
+=========================================  =====  ===========  ===============  ===============
+Level and layout                           Run    Power        ``VDD``          ``VSS``
+=========================================  =====  ===========  ===============  ===============
+Top, first layout, 354.24 x 237.60 um      024    14.0 mW      1.12%, 7.04 mV   1.49%, 9.38 mV
+``odu2_pair``, 88.02 x 105.84 um           020    22.4 mW      1.01%, 6.39 mV   0.73%, 4.59 mV
+``odu2_pair``, square                      022    22.5 mW      0.98%, 6.18 mV   0.76%, 4.76 mV
+=========================================  =====  ===========  ===============  ===============
+
+One instance of the first layout takes about 126 mW (14.0 mW and five
+partitions at 22.4 mW). Taken as if the worst points of both levels
+coincided, it drops 13.4 mV on ``VDD`` and 14.0 mV on ``VSS``, which leaves
+the chip 5.5 mV and 4.9 mV at the feed points if it holds the sum to 3%.
+Power and IR drop of the square build's top have not been measured yet.
+
+The derivative is not signed off. Open for it are:
+
+- a whole sign-off of the square build, which has not been run. The
+  first layout's whole run failed on bench, coverage, mutants, slack,
+  levels and record (run 024).
+- the outline, whose contents fill 37.6% of the core against the 63% of
+  the floorplan rule. The miss is listed in ``signoff/pending``.
+- the partition's whole sign-off, which fails on mutants alone (83.3%,
+  25 of 30 caught, against 85%, run 022).
+- the hand-off views of the top. ``views/`` holds no abstract or Liberty
+  view of ``desync_odu4`` yet.
