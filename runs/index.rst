@@ -279,3 +279,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 5,036
      - 022_odu2_pair_hold_outline.rst
+   * - desync_odu4-2
+     - top desync_odu4 on the square partition, rebuilt from committed files, partition first; flat timing PASS (hold +4.4 ps at FF), own checks and CI level pass on pending rows, outline at 37.6% of 63%
+     - +67.4
+     - 0
+     - +15.0
+     - 15 edges at global route, 0 after
+     - 0
+     - 2,602 (top)
+     - 026_desync_odu4_square.rst
