@@ -297,3 +297,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - n/a
      - 22,502 (both levels, synthesis)
      - 027_rtl_freeze_desync_odu4.rst
+   * - release-1.2
+     - desync rebuilt on the shared units, whole sign-off with --record at 310fc1c (SIGNOFF PASS), own checks and view check pass
+     - +41.0
+     - 0
+     - +11.8
+     - 0
+     - 0 beyond stock
+     - 16,410
+     - 028_release_1_2.rst

@@ -1,18 +1,18 @@
 name,figure,value
-desync,bench_lane_gbps,9.9567
-desync,cell_area_um2,16401
+desync,bench_lane_gbps,9.9566
+desync,cell_area_um2,16410
 desync,core_area_um2,25530.2
 desync,die_area_um2,26959.7
-desync,excepted_endpoints,6600
+desync,excepted_endpoints,2768
 desync,exceptions,13
-desync,hold_slack_ns,0.009661
+desync,hold_slack_ns,0.011844
 desync,max_delays_ns,3.545
 desync,period_ns,0.709
-desync,power_mw,77.7282
-desync,setup_slack_ns,0.055721
-desync,synth_cells,98754
-desync,timed_endpoints,90134
-desync,wire_length_um,470911
+desync,power_mw,78.2902
+desync,setup_slack_ns,0.040993
+desync,synth_cells,95896
+desync,timed_endpoints,90210
+desync,wire_length_um,492235
 odu2_pair,bench_lane_gbps,9.9567
 odu2_pair,cell_area_um2,4989.09
 odu2_pair,core_area_um2,8883.77
