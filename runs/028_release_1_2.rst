@@ -14,7 +14,9 @@ with the derivative's RTL (run 027). The whole sign-off ran at commit
   make view-check SIGNOFF_OUT=build/so_desync3 THREADS=4
 
 The flow took 6 minutes and gave the same final DEF, byte for byte, as an
-earlier build of the same inputs (md5 73c6226c). The committed views equal
+earlier build of the same inputs (md5 73c6226c). A clean clone at the later
+commit a01f137, built by ``.ci/run`` with an empty build folder, gave that
+DEF again. The committed views equal
 the built ones. The sign-off run took about 58 minutes.
 
 The RTL changed since release 1.1, so the recorded figures of
