@@ -80,6 +80,7 @@ set abstract_strap_layers {M8}
 set scan_chain_count 16
 set scan_unscanned_clocks {clk}
 set scan_apart_clocks {pclk}
+set scan_enable_fanout 16       ;# the top's flops lie far apart, and 32 a leaf net left 355 ps of slew at SS
 
 # CLOCK TREE
 set tree_clocks {clk clk_d2 clk_d4 pclk}
