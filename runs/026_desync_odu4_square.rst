@@ -212,4 +212,13 @@ level and the own checks) passed 28 checks and failed on one item::
 Its mutant run now catches enough (four survivors in the main draw, where
 run 022 had five), so the row was removed and the partition's whole run
 repeated, because the top's ``levels`` check needs that run to say PASS on
-the same GDS. The top's whole run follows it.
+the same GDS. The repeated run took 36 min 12 s and gave::
+
+  PASS  mutants      2 of 2 items passed, 2164 s
+  SIGNOFF PASS odu2_pair: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+
+Its figures lie within 2% of the partition's rows in ``runs/signoff.csv``
+(setup +22.5 ps, hold +11.4 ps, 22.5 mW). The four survivors are the
+byte aligner's ``state[1]`` at the end and ``primed`` stuck at 1, the lane's
+``fetch_valid`` stuck at 1 in ``need``, and the pair engine's
+``gap_valid`` write address.
