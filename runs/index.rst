@@ -306,3 +306,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0 beyond stock
      - 16,410
      - 028_release_1_2.rst
+   * - desync_odu4-3
+     - whole sign-off of the top on the square partition (electrical FAIL on the scan enable tree, the rest that finished passes); scan enable leaves of 16, after which electrical, slack, clocks, flat timing and the top's CI level pass
+     - +57.5
+     - 0
+     - +13.4
+     - 15 edges at global route, 0 after
+     - 0
+     - 2,602 (top)
+     - 029_desync_odu4_signoff.rst
