@@ -313,5 +313,5 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - +13.4
      - 15 edges at global route, 0 after
      - 0
-     - 2,602 (top)
+     - 51,756 (with the partitions' outlines)
      - 029_desync_odu4_signoff.rst
