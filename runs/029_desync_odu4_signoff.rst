@@ -90,7 +90,9 @@ The whole run ended::
 The levels check found no passing run of the partition in this build
 folder; the partition's own passing run of the same GDS (run 026) was made
 in another one. ``make signoff`` takes the partition first in the same
-folder. The top has no recorded figures yet, so its next whole run needs
+folder. A second whole run of the same layout in the folder where the
+partition's run had passed (40 min 54 s) passed the levels check, with
+setup +68.2 ps, hold +15.4 ps and the same slew miss. The top has no recorded figures yet, so its next whole run needs
 ``--record`` once.
 
 The own checks on the changed layout (``make DESIGN=desync_odu4 checks``)
