@@ -89,3 +89,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_gbps"         # lowest of the ten lanes' delivered rates; eight ODU0 at 1,244.16 Mb/s need 9.953 Gb/s
 min = 9.95
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 3:2 core at 63% of both levels' cells and macros frozen at RTL freeze (27,277 um2), with the pin ring
+max = 45150
