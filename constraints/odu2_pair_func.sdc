@@ -71,8 +71,8 @@ set_output_delay {*}$quarter -max 150 $count_ports
 set_output_delay {*}$quarter -min 0 $count_ports
 
 # LOOP UPDATES
-# Launched in clk_d4 by the loop engines in the middle of the top's south
-# row, up to two partitions away.
+# Launched in clk_d4 by the loop engines in the top's west column, up to
+# five partitions away along the spine.
 set_input_delay {*}$quarter -max 600 [get_ports {upd_*}]
 set_input_delay {*}$quarter -min 0 [get_ports {upd_*}]
 
@@ -133,17 +133,19 @@ set_output_delay {*}$quarter -min 0 [get_ports {scan_out[2] scan_out[3]}]
 set_max_delay 709 -from [get_clocks clk_d2] -to [get_clocks clk_d4]
 
 # In the top the three clocks leave the clock generator through their own
-# gates and top trees, and about 150 ps of tree at FF lies outside the
-# common path of each crossing. Its 5% derates and the skew of the top's
-# pins cost hold that these clocks do not see here, so each crossing
-# carries that cost as hold uncertainty and repair pads it in the
-# partition. From clk_d2 to clk_d4 the flat timing of both levels showed
-# 33 ps more than the partition alone (35.4 ps of pin skew at FF less
-# 2.3 ps of common path), from clk to clk_d2 and clk_d4 the derates alone
-# take about 20 ps. No path runs from clk_d2 or clk_d4 back to clk.
-set_clock_uncertainty -hold 43 -from [get_clocks clk_d2] -to [get_clocks clk_d4]
-set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks clk_d2]
-set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks clk_d4]
+# gates and top trees, which reach every copy's pins after about 90 to
+# 105 ps at FF outside the common path of a crossing. Inside the copy each
+# crossing then sees the 5% derates on both top trees (about 11 ps) and the
+# difference of their arrivals at the pins, which the top holds within its
+# matching tolerance (at most 10.5 ps at FF from clk, 5.9 ps from clk_d2 in
+# the single row's first routed layout). With the 8 ps of every clock and
+# 5 ps for the flat analysis, which read hold inside blocks a few ps worse
+# than alone, each crossing carries that cost as hold uncertainty, and
+# repair pads it in the partition. The physical plan of the derivative
+# gives the derivation. No path runs from clk_d2 or clk_d4 back to clk.
+set_clock_uncertainty -hold 30 -from [get_clocks clk_d2] -to [get_clocks clk_d4]
+set_clock_uncertainty -hold 35 -from [get_clocks clk] -to [get_clocks clk_d2]
+set_clock_uncertainty -hold 35 -from [get_clocks clk] -to [get_clocks clk_d4]
 
 # STATUS SNAPSHOT TO THE READ
 # The bank being read is held through the status handshake, since the next

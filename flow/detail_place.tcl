@@ -35,8 +35,14 @@ if {$keep_port_nets} {
 }
 
 # REPAIR AND LEGALIZE
+# Where the settings give a slew margin, repair works to that much below
+# the limits, because routing lengthens the wires that it sizes here.
 estimate_parasitics -placement
-repair_design
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+} else {
+  repair_design
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

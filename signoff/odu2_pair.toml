@@ -142,43 +142,62 @@ reason = "scan flops replace plain ones after the floorplan and the four chains 
 # power grid. Written by scripts/feed_points.py from the grid stage.
 [power]
 sources.VDD = [
-  ["M8", 12.960, 6.260], ["M8", 34.560, 6.260], ["M8", 56.160, 6.260], ["M8", 77.760, 6.260],
-  ["M8", 12.960, 11.660], ["M8", 34.560, 11.660], ["M8", 56.160, 11.660], ["M8", 77.760, 11.660],
-  ["M8", 12.960, 17.060], ["M8", 34.560, 17.060], ["M8", 56.160, 17.060], ["M8", 77.760, 17.060],
-  ["M8", 12.960, 22.460], ["M8", 34.560, 22.460], ["M8", 56.160, 22.460], ["M8", 77.760, 22.460],
-  ["M8", 12.960, 27.860], ["M8", 34.560, 27.860], ["M8", 56.160, 27.860], ["M8", 77.760, 27.860],
-  ["M8", 12.960, 33.260], ["M8", 34.560, 33.260], ["M8", 56.160, 33.260], ["M8", 77.760, 33.260],
-  ["M8", 12.960, 38.660], ["M8", 34.560, 38.660], ["M8", 56.160, 38.660], ["M8", 77.760, 38.660],
-  ["M8", 12.960, 44.060], ["M8", 34.560, 44.060], ["M8", 56.160, 44.060], ["M8", 77.760, 44.060],
-  ["M8", 12.960, 49.460], ["M8", 34.560, 49.460], ["M8", 56.160, 49.460], ["M8", 77.760, 49.460],
-  ["M8", 12.960, 54.860], ["M8", 34.560, 54.860], ["M8", 56.160, 54.860], ["M8", 77.760, 54.860],
-  ["M8", 12.960, 60.260], ["M8", 34.560, 60.260], ["M8", 56.160, 60.260], ["M8", 77.760, 60.260],
-  ["M8", 12.960, 65.660], ["M8", 34.560, 65.660], ["M8", 56.160, 65.660], ["M8", 77.760, 65.660],
-  ["M8", 12.960, 71.060], ["M8", 34.560, 71.060], ["M8", 56.160, 71.060], ["M8", 77.760, 71.060],
-  ["M8", 12.960, 76.460], ["M8", 34.560, 76.460], ["M8", 56.160, 76.460], ["M8", 77.760, 76.460],
-  ["M8", 12.960, 81.860], ["M8", 34.560, 81.860], ["M8", 56.160, 81.860], ["M8", 77.760, 81.860],
-  ["M8", 12.960, 87.260], ["M8", 34.560, 87.260], ["M8", 56.160, 87.260], ["M8", 77.760, 87.260],
-  ["M8", 12.960, 92.660], ["M8", 34.560, 92.660], ["M8", 56.160, 92.660], ["M8", 77.760, 92.660],
+  ["M8", 11.340, 4.640], ["M8", 32.940, 4.640],
+  ["M8", 11.340, 10.040], ["M8", 32.940, 10.040],
+  ["M8", 11.340, 15.440], ["M8", 32.940, 15.440],
+  ["M8", 11.340, 20.840], ["M8", 32.940, 20.840],
+  ["M8", 11.340, 26.240], ["M8", 32.940, 26.240],
+  ["M8", 11.340, 31.640], ["M8", 32.940, 31.640],
+  ["M8", 11.340, 37.040], ["M8", 32.940, 37.040],
+  ["M8", 11.340, 42.440], ["M8", 32.940, 42.440],
+  ["M8", 11.340, 47.840], ["M8", 32.940, 47.840],
+  ["M8", 11.340, 53.240], ["M8", 32.940, 53.240],
+  ["M8", 11.340, 58.640], ["M8", 32.940, 58.640],
+  ["M8", 11.340, 64.040], ["M8", 32.940, 64.040],
+  ["M8", 11.340, 69.440], ["M8", 32.940, 69.440],
+  ["M8", 11.340, 74.840], ["M8", 32.940, 74.840],
+  ["M8", 11.340, 80.240], ["M8", 32.940, 80.240],
+  ["M8", 11.340, 85.640], ["M8", 32.940, 85.640],
+  ["M8", 11.340, 91.040], ["M8", 32.940, 91.040],
+  ["M8", 11.340, 96.440], ["M8", 32.940, 96.440],
+  ["M8", 11.340, 101.840], ["M8", 32.940, 101.840],
+  ["M8", 11.340, 107.240], ["M8", 32.940, 107.240],
+  ["M8", 11.340, 112.640], ["M8", 32.940, 112.640],
+  ["M8", 11.340, 118.040], ["M8", 32.940, 118.040],
+  ["M8", 11.340, 123.440], ["M8", 32.940, 123.440],
+  ["M8", 11.340, 128.840], ["M8", 32.940, 128.840],
+  ["M8", 11.340, 134.240], ["M8", 32.940, 134.240],
+  ["M8", 11.340, 139.640], ["M8", 32.940, 139.640],
+  ["M8", 11.340, 145.040], ["M8", 32.940, 145.040],
 ]
 sources.VSS = [
-  ["M8", 12.960, 3.560], ["M8", 34.560, 3.560], ["M8", 56.160, 3.560], ["M8", 77.760, 3.560],
-  ["M8", 12.960, 8.960], ["M8", 34.560, 8.960], ["M8", 56.160, 8.960], ["M8", 77.760, 8.960],
-  ["M8", 12.960, 14.360], ["M8", 34.560, 14.360], ["M8", 56.160, 14.360], ["M8", 77.760, 14.360],
-  ["M8", 12.960, 19.760], ["M8", 34.560, 19.760], ["M8", 56.160, 19.760], ["M8", 77.760, 19.760],
-  ["M8", 12.960, 25.160], ["M8", 34.560, 25.160], ["M8", 56.160, 25.160], ["M8", 77.760, 25.160],
-  ["M8", 12.960, 30.560], ["M8", 34.560, 30.560], ["M8", 56.160, 30.560], ["M8", 77.760, 30.560],
-  ["M8", 12.960, 35.960], ["M8", 34.560, 35.960], ["M8", 56.160, 35.960], ["M8", 77.760, 35.960],
-  ["M8", 12.960, 41.360], ["M8", 34.560, 41.360], ["M8", 56.160, 41.360], ["M8", 77.760, 41.360],
-  ["M8", 12.960, 46.760], ["M8", 34.560, 46.760], ["M8", 56.160, 46.760], ["M8", 77.760, 46.760],
-  ["M8", 12.960, 52.160], ["M8", 34.560, 52.160], ["M8", 56.160, 52.160], ["M8", 77.760, 52.160],
-  ["M8", 12.960, 57.560], ["M8", 34.560, 57.560], ["M8", 56.160, 57.560], ["M8", 77.760, 57.560],
-  ["M8", 12.960, 62.960], ["M8", 34.560, 62.960], ["M8", 56.160, 62.960], ["M8", 77.760, 62.960],
-  ["M8", 12.960, 68.360], ["M8", 34.560, 68.360], ["M8", 56.160, 68.360], ["M8", 77.760, 68.360],
-  ["M8", 12.960, 73.760], ["M8", 34.560, 73.760], ["M8", 56.160, 73.760], ["M8", 77.760, 73.760],
-  ["M8", 12.960, 79.160], ["M8", 34.560, 79.160], ["M8", 56.160, 79.160], ["M8", 77.760, 79.160],
-  ["M8", 12.960, 84.560], ["M8", 34.560, 84.560], ["M8", 56.160, 84.560], ["M8", 77.760, 84.560],
-  ["M8", 12.960, 89.960], ["M8", 34.560, 89.960], ["M8", 56.160, 89.960], ["M8", 77.760, 89.960],
-  ["M8", 12.960, 95.360], ["M8", 34.560, 95.360], ["M8", 56.160, 95.360], ["M8", 77.760, 95.360],
+  ["M8", 11.340, 1.940], ["M8", 32.940, 1.940],
+  ["M8", 11.340, 7.340], ["M8", 32.940, 7.340],
+  ["M8", 11.340, 12.740], ["M8", 32.940, 12.740],
+  ["M8", 11.340, 18.140], ["M8", 32.940, 18.140],
+  ["M8", 11.340, 23.540], ["M8", 32.940, 23.540],
+  ["M8", 11.340, 28.940], ["M8", 32.940, 28.940],
+  ["M8", 11.340, 34.340], ["M8", 32.940, 34.340],
+  ["M8", 11.340, 39.740], ["M8", 32.940, 39.740],
+  ["M8", 11.340, 45.140], ["M8", 32.940, 45.140],
+  ["M8", 11.340, 50.540], ["M8", 32.940, 50.540],
+  ["M8", 11.340, 55.940], ["M8", 32.940, 55.940],
+  ["M8", 11.340, 61.340], ["M8", 32.940, 61.340],
+  ["M8", 11.340, 66.740], ["M8", 32.940, 66.740],
+  ["M8", 11.340, 72.140], ["M8", 32.940, 72.140],
+  ["M8", 11.340, 77.540], ["M8", 32.940, 77.540],
+  ["M8", 11.340, 82.940], ["M8", 32.940, 82.940],
+  ["M8", 11.340, 88.340], ["M8", 32.940, 88.340],
+  ["M8", 11.340, 93.740], ["M8", 32.940, 93.740],
+  ["M8", 11.340, 99.140], ["M8", 32.940, 99.140],
+  ["M8", 11.340, 104.540], ["M8", 32.940, 104.540],
+  ["M8", 11.340, 109.940], ["M8", 32.940, 109.940],
+  ["M8", 11.340, 115.340], ["M8", 32.940, 115.340],
+  ["M8", 11.340, 120.740], ["M8", 32.940, 120.740],
+  ["M8", 11.340, 126.140], ["M8", 32.940, 126.140],
+  ["M8", 11.340, 131.540], ["M8", 32.940, 131.540],
+  ["M8", 11.340, 136.940], ["M8", 32.940, 136.940],
+  ["M8", 11.340, 142.340], ["M8", 32.940, 142.340],
 ]
 
 # HAND-OFF VIEWS

@@ -27,9 +27,6 @@ proc area_of {inst} {
 }
 
 # CORE SIZE
-# The core height is a whole number of M4 track steps, each an even number
-# of rows, so the flipped copies in the top start on rows of the same
-# orientation.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,15 +36,25 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [area_of $inst]}]
   }
 }
+# With w and h the core's width and height and m the core margin, the top's
+# row is n (w + 2 m + gap) + west + east wide and h + 2 m + spine high, and
+# 3:2 with w h equal to the core area A gives n w^2 + k w - r A = 0, where
+# r is the top's aspect and k = n (2 m + gap) + west + east - r (2 m +
+# spine).
 set core_area [expr {($frozen_cell_area + $frozen_macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area * $height_ratio)}] $core_step_y]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+set k [expr {$top_copies * (2 * $core_margin + $top_partition_gap) + $top_west_column + $top_east_channel \
+  - $top_aspect_ratio * (2 * $core_margin + $top_spine_height)}]
+set width [expr {(-$k + sqrt($k * $k + 4 * $top_copies * $top_aspect_ratio * $core_area)) / (2 * $top_copies)}]
+# The height is an even number of rows, and the die's width a whole number
+# of the top's origin steps, so the copies stand one gap apart.
+set core_height [snap [expr {$core_area / $width}] [expr {2 * $row_height}]]
+set core_width [expr {[snap [expr {$core_area / $core_height + 2 * $core_margin}] $top_origin_step] - 2 * $core_margin}]
 if {int(round($core_height / $row_height)) % 2} {
   error "core height $core_height um is an odd number of rows"
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%% (%.2f%% at first synthesis)" \
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%% (%.2f%% of the outline's netlist)" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
   [expr {100.0 * ($frozen_cell_area + $frozen_macro_area) / ($core_width * $core_height)}]]
@@ -64,12 +71,12 @@ set core_ux [expr {$core_margin + $core_width}]
 set core_uy [expr {$core_margin + $core_height}]
 
 # REGISTER FILES
-# They stand upright on the south edge, away from the pins. The ODU2 buffer
-# (MY) and the first ODU0 buffer (R0) share one pin channel, and the second
-# ODU0 buffer (MY) backs onto the first, with its own channel of the same
-# width to the east core edge. The macro slot is the macro width plus the
-# M1 to M3 spacing, rounded up to whole sites, so that the abutting backs
-# stand apart by the spacing.
+# One column along the east core edge, every register file R0 with its pin
+# edge facing west. The first kind starts at the south core edge and the
+# rest stack down from the north core edge, each on a whole row, so the
+# logic between them keeps the full width of the core. The pins of a
+# register file are M4 stripes, so each stands on a multiple of the core
+# step from the die origin, where rows and M4 tracks meet.
 set ordered {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -97,29 +104,29 @@ if {[llength $macros] != 3} {
 }
 set macro_master_db [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
-set macro_slot [expr {ceil(($macro_width + $macro_back_spacing) / $site_width - 1e-9) * $site_width}]
-set channel_slot [expr {ceil($macro_channel / $site_width - 1e-9) * $site_width}]
-
-set row_width [expr {3 * $macro_slot + $channel_slot}]
-set x [expr {$core_ux - $channel_slot - $row_width}]
-set x [expr {$core_lx + [snap_down [expr {$x - $core_lx}] $site_width]}]
-if {$x - $core_lx < $min_tapped_row} {
-  error "the register files leave [format %.2f [expr {$x - $core_lx}]] um at the west edge"
+set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
+set macro_x [expr {$core_lx + [snap_down [expr {$core_ux - $macro_width - $core_lx}] $site_width]}]
+if {$macro_x - $core_lx < $macro_channel} {
+  error "the register files leave [format %.2f [expr {$macro_x - $core_lx}]] um of pin channel"
 }
-set offsets [list 0.0 [expr {$macro_slot + $channel_slot}] [expr {2 * $macro_slot + $channel_slot}]]
-foreach inst $macros offset $offsets orient {MY R0 MY} {
-  set location [list [expr {$x + $offset}] $core_ly]
-  place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
+set macro_pitch [expr {ceil(($macro_height + $macro_back_spacing) / $core_step_y - 1e-9) * $core_step_y}]
+set stack_top [snap_down [expr {$core_uy - $macro_height}] $core_step_y]
+set locations [list [expr {ceil($core_ly / $core_step_y - 1e-9) * $core_step_y}] $stack_top [expr {$stack_top - $macro_pitch}]]
+if {[lindex $locations 2] - $macro_height - [lindex $locations 0] < 2 * $macro_halo + $min_tapped_row} {
+  error "the register file column leaves too little room between the ODU2 and ODU0 buffers"
+}
+foreach inst $macros y $locations {
+  place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  puts [format "macro %-40s %s at %.3f %.3f" [$inst getName] $orient {*}$location]
+  puts [format "macro %-40s R0 at %.3f %.3f" [$inst getName] $macro_x $y]
 }
 
-# WEST AND EAST HALVES
-# The tributary slices and the pair engine keep their registers west of the
-# split, the lanes theirs east of it. The split divides the core in
+# SOUTH AND NORTH HALVES
+# The tributary slices and the pair engine keep their registers south of
+# the split, the lanes theirs north of it. The split divides the core in
 # proportion to the register and macro area of each side.
 proc unit_side {name} {
-  foreach side {west east} {
+  foreach side {south north} {
     foreach pattern [set ::${side}_units] {
       if {[string match $pattern $name]} {
         return $side
@@ -129,8 +136,8 @@ proc unit_side {name} {
   return ""
 }
 
-set side_area [dict create west 0.0 east 0.0]
-set side_members [dict create west {} east {}]
+set side_area [dict create south 0.0 north 0.0]
+set side_members [dict create south {} north {}]
 foreach inst [$block getInsts] {
   set side [unit_side [$inst getName]]
   if {$side eq ""} {
@@ -144,15 +151,15 @@ foreach inst [$block getInsts] {
     dict lappend side_members $side $inst
   }
 }
-set west_share [expr {[dict get $side_area west] / ([dict get $side_area west] + [dict get $side_area east])}]
-set split [expr {$core_lx + [snap [expr {$west_share * $core_width}] $site_width]}]
-puts [format "split at %.3f um, %.1f%% of the core width to the west" $split [expr {100.0 * $west_share}]]
+set south_share [expr {[dict get $side_area south] / ([dict get $side_area south] + [dict get $side_area north])}]
+set split [expr {$core_ly + [snap [expr {$south_share * $core_height}] $row_height]}]
+puts [format "split at %.3f um, %.1f%% of the core height to the south" $split [expr {100.0 * $south_share}]]
 
-foreach {side lx ux} [list west $core_lx $split east $split $core_ux] {
+foreach {side ly uy} [list south $core_ly $split north $split $core_uy] {
   set region [odb::dbRegion_create $block $side]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
-    [expr {round($ux * $dbu)}] [expr {round($core_uy * $dbu)}]
+  odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($ly * $dbu)}] \
+    [expr {round($core_ux * $dbu)}] [expr {round($uy * $dbu)}]
   foreach inst [dict get $side_members $side] {
     $region addInst $inst
   }
@@ -164,7 +171,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Each group takes a stretch of the north edge in proportion to its pins.
+# Each group takes a stretch of the south edge west of the register file
+# column in proportion to its pins.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -175,8 +183,8 @@ proc port_names {patterns} {
   return $names
 }
 
-set edge_start [expr {$core_lx + $core_margin}]
-set edge_span [expr {$core_width - 2 * $core_margin}]
+set edge_start [expr {$core_lx + $macro_halo}]
+set edge_span [expr {$macro_x - $macro_halo - $edge_start}]
 set total 0
 set group_names {}
 foreach {group patterns} $pin_groups {
@@ -193,7 +201,7 @@ if {$total != [llength [get_ports *]]} {
 set start $edge_start
 dict for {group names} $group_names {
   set end [expr {$start + $edge_span * [llength $names] / $total}]
-  set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $start $end]
+  set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $start $end]
   puts [format "pins %-12s %3d from %.2f to %.2f um" $group [llength $names] $start $end]
   set start $end
 }

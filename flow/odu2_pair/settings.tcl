@@ -1,38 +1,59 @@
 # FLOORPLAN
-# The partition is placed five times in the top, flipped (MX) in its north
-# row, so its height is an even number of rows and its input edge (north
-# as drawn) faces the spine. A square outline lets two rows with the spine
-# and three columns with the west column and the east channel give the
-# top's 3:2 core together.
-set target_utilization 0.66     ;# above the top's 63%, which also spans its spine and channels
-set placed_utilization_max 0.78 ;# room for the tree, hold buffers and repair
-set height_ratio 1.0            ;# core height over width
-# The outline is sized from the first synthesis of the partition (28,916
-# cells), whose area counts its estimate of buffering at the ports.
-set frozen_cell_area 5021.7     ;# um2, synthesis estimate of the layout
+# The partition stands five times in one row of the top, upright (R0), over
+# the top's spine along the south core edge. Its pin edge is therefore the
+# south edge. It has no pin ring: its core reaches its boundary less two
+# rows, which keep its rails and straps clear of the top's wires. The
+# height is an even number of rows, so every copy starts on a row of the
+# same orientation as the top's.
+# The starting density is the highest at which the partition alone routed
+# with no overflow and no router marker and met setup at SS and hold at FF
+# through hold repair and detailed routing (the physical plan of the
+# derivative gives each density tried).
+set target_utilization 0.80     ;# cells and register files of the netlist over the core
+set placed_utilization_max 0.93 ;# repair at placement took the partition from 81% to 91%
+set core_margin 0.54            ;# two rows, a multiple of the site
+# The outline is sized from the synthesized cells and register files, the
+# same figures by which the top counts each copy.
+set frozen_cell_area 4196.1     ;# um2, synthesized cells
 set frozen_macro_area 842.7     ;# um2, three register files
 
-# Units in west to east order of the data flow. The registers of each unit
-# are kept in its half, split in proportion to the register and macro area
-# of each side. The status snapshot is left to follow its sources and pins.
-set west_units {g_tributary* u_pair_engine*}
-set east_units {g_lane*}
+# The aspect is the one at which the west column, five copies and the east
+# channel across, and a copy over the spine, make the top's core 3:2. These
+# are the top's own widths, as its settings give them.
+set top_aspect_ratio 1.5
+set top_copies 5
+set top_west_column 24.624      ;# register file, its halo and a tapped row
+set top_east_channel 8.64
+set top_spine_height 25.92
+set top_partition_gap 0.432
+set top_origin_step 0.432
 
-# Register file kinds along the south edge, west to east. A macro joins the
-# first kind whose instance pattern it matches, and the first number in its
-# name orders it within the kind. The ODU2 buffer and the first ODU0 buffer
-# face each other across one pin channel, and the second ODU0 buffer stands
-# back to back with the first, facing east.
+# Units in south to north order of the data flow. The tributaries and the
+# pair engine work on clk and clk_d2 and talk to the top most often, so they
+# stand next to the pin edge, and the lanes with their ODU0 buffers above
+# them. The registers of each unit are kept in its half, split in proportion
+# to the register and macro area of each side. The status snapshot is left
+# to follow its sources and pins.
+set south_units {g_tributary* u_pair_engine*}
+set north_units {g_lane*}
+
+# Register file kinds in one column along the east core edge, south to
+# north, all R0 with their pin edges facing west into the logic. A macro
+# joins the first kind whose instance pattern it matches, and the first
+# number in its name orders it within the kind. The ODU2 buffer stands at
+# the south core edge beside the pair engine, and the two ODU0 buffers
+# stack at the north core edge beside the lanes.
+set macro_column east
 set macro_kinds {
   odu2_buffer    {*pair_engine*}
   odu0_buffer    {*lane*}
 }
 
 # PINS
-# Every signal and clock pin is on the north edge, in groups from west to
-# east, each over a share of the edge that follows its pin count. The clock
-# pins sit together near the middle, so that the three trees start at one
-# place.
+# Every signal and clock pin is on the south edge west of the register file
+# column, in groups from west to east, each over a share of the edge that
+# follows its pin count. The clock pins sit together near the middle, so
+# that the three trees start at one place.
 set pin_groups {
   tributaries {rst_clk opu4_* resid_r2* scan_in[0] scan_out[0]}
   pair_engine {rst_d2 count_* scan_in[1] scan_out[1]}
@@ -40,7 +61,7 @@ set pin_groups {
   clocks      {clk clk_d2 clk_d4}
   lanes       {rst_d4 upd_* cfg_* lane_* scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
 }
-set pin_sides [list north [concat {*}[dict values $pin_groups]]]
+set pin_sides [list south [concat {*}[dict values $pin_groups]]]
 
 # REPAIR
 # Repair may pick SLVT here. The ODU4 inputs reach the tributaries'
@@ -56,7 +77,12 @@ set keep_port_nets 1
 # POWER GRID
 # The M8 straps are the supply pins, where the top's M9 mesh lands.
 set supply_pin_layer M8
-set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}  ;# joins M6 to M8
+# The M7 straps join M6 to M8. Their offset puts a VSS strap (37.0 um) and
+# a VDD strap (42.4 um) over the register file column, which starts 35.6 um
+# from the die's west edge. With the column's VSS fed only from the strap
+# west of it, the ODU2 buffer's VSS pins dropped 1.68% against the 1.5%
+# share of the partition.
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 4.06}
 set abstract_strap_layers {}
 
 # SCAN
@@ -66,7 +92,7 @@ set scan_chain_count 4
 set scan_chain_clocks {clk clk_d2 clk_d4 clk_d4}
 set scan_unscanned_clocks {}
 set scan_apart_clocks {}
-set scan_port_edge north
+set scan_port_edge south
 
 # CLOCK TREE
 # The three trees are built from their pins to one matched insertion, which
