@@ -20,12 +20,12 @@ CONFIG_SCALARS = [
     "macro_master", "pin_layer_horizontal", "pin_layer_vertical", "pin_corner_span",
     "signal_layers", "clock_layers", "tech_lef", "macro_lef", "scan_chain_count",
     "scan_in_port", "scan_out_port", "scan_enable_port", "scan_enable_fanout",
-    "synchronizer_pattern",
+    "synchronizer_pattern", "macro_column", "min_tapped_row",
 ]
 CONFIG_LISTS = ["cell_lefs", "scan_apart_clocks", "scan_unscanned_clocks", "scan_chain_clocks"]
 # Settings of a level that holds hardened partitions, absent elsewhere
 PARTITION_SCALARS = ["partition_master", "partition_lef", "partition_cell_area", "partition_macros",
-                     "partition_halo", "east_channel_min", "row_height"]
+                     "partition_halo", "east_channel_min", "spine_height_min", "west_row_min", "row_height"]
 PARTITION_PAIRS = ["partition_chains"]
 CONFIG_PAIRS = ["macro_kinds", "pin_sides"]
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
@@ -395,7 +395,9 @@ def check_macros(config, library, layout, core, report):
             report.fail("macros", f"{plain(name)} is off the manufacturing grid")
         if round(lx - core[0]) % site:
             report.fail("macros", f"{plain(name)} is off the site grid")
-        if abs(ly - core[1]) <= grid:
+        if "macro_column" in config:
+            rows["column"].append(macro)
+        elif abs(ly - core[1]) <= grid:
             rows["south"].append(macro)
         elif abs(uy - core[3]) <= grid:
             rows["north"].append(macro)
@@ -407,6 +409,8 @@ def check_macros(config, library, layout, core, report):
             report.fail("macros", f"{plain(name)} belongs to no macro kind")
         macro["kind"] = kind
 
+    if "column" in rows:
+        check_macro_column(config, rows.pop("column"), core, units, grid, report)
     for row_name, members in rows.items():
         members.sort(key=lambda macro: macro["box"][0])
         order = [macro.get("kind") for macro in members if macro.get("kind") is not None]
@@ -437,18 +441,45 @@ def check_macros(config, library, layout, core, report):
     return boxes
 
 
-# Orientations as the matrix that each applies to (x, y)
-ORIENT_MATRIX = {"R0": (1, 0, 0, 1), "MX": (1, 0, 0, -1), "MY": (-1, 0, 0, 1), "R180": (-1, 0, 0, -1),
-                 "R90": (0, -1, 1, 0), "R270": (0, 1, -1, 0), "MX90": (0, 1, 1, 0), "MY90": (0, -1, -1, 0)}
-# Register files inside a partition of each orientation, as they stand on the die
-FLAT_REGISTER_FILES = {"R0": ("R0", "MY"), "MX": ("MX", "R180")}
+# Register files in one column along the east or west core edge, each with
+# its pin edge facing the logic across the core: R0 on the east edge, MY on
+# the west edge. They stack in the order of their kinds from south to north
+# without overlap, and the logic in front of their pin edges has at least a
+# tapped row beside the halo.
+def check_macro_column(config, members, core, units, grid, report):
+    side = config["macro_column"]
+    wanted = {"east": "R0", "west": "MY"}.get(side)
+    if wanted is None:
+        report.fail("macros", f"macro column on the {side} edge, not east or west")
+        return
+    front = (config["min_tapped_row"] + config["macro_halo"]) * units
+    for macro in members:
+        lx, ly, ux, uy = macro["box"]
+        name = plain(macro["name"])
+        if macro["orient"] != wanted:
+            report.fail("macros", f"{name} stands {macro['orient']} in the {side} column, not {wanted}")
+        # A macro stands on the site grid, so flush means less than one site off.
+        edge_gap = core[2] - ux if side == "east" else lx - core[0]
+        if edge_gap < -grid or edge_gap >= config["site_width"] * units:
+            report.fail("macros", f"{name} stands {edge_gap / units:.3f} um from the {side} core edge, not flush")
+        free = lx - core[0] if side == "east" else core[2] - ux
+        if free < front - grid:
+            report.fail("channels", f"{name} leaves {free / units:.3f} um in front of its pin edge, under "
+                        f"{front / units:.2f} um")
+    members.sort(key=lambda macro: macro["box"][1])
+    order = [macro.get("kind") for macro in members if macro.get("kind") is not None]
+    if order != sorted(order):
+        report.fail("macros", f"{side} column is not in the order {', '.join(kind for kind, _ in config['macro_kinds'])} "
+                    f"from south to north")
+    for lower, upper in zip(members, members[1:]):
+        if upper["box"][1] < lower["box"][3] + config["macro_back_spacing"] * units - grid:
+            report.fail("macros", f"{plain(upper['name'])} stands on {plain(lower['name'])} with "
+                        f"{(upper['box'][1] - lower['box'][3]) / units:.3f} um between them")
+    report.note(f"{side} column: " + " ".join(macro["orient"] for macro in members) + " from south to north")
 
 
-def compose(outer, inner):
-    a, b, c, d = ORIENT_MATRIX[outer]
-    e, f, g, h = ORIENT_MATRIX[inner]
-    product = (a * e + b * g, a * f + b * h, c * e + d * g, c * f + d * h)
-    return next(name for name, matrix in ORIENT_MATRIX.items() if matrix == product)
+# Register files inside the partition, which stands upright at the top
+PARTITION_REGISTER_FILES = ("R0", "MY")
 
 
 def check_partitions(config, library, layout, core, boxes, partition_layout, report):
@@ -463,28 +494,41 @@ def check_partitions(config, library, layout, core, boxes, partition_layout, rep
     rows = height / row
     if abs(rows - round(rows)) > 1e-6 or round(rows) % 2:
         report.fail("partitions", f"{config['partition_master']} is {rows:g} rows high, not an even number")
+    # One row, upright, flush with the north core edge over the spine, in
+    # index order from west to east.
+    def index_of(part):
+        found = re.search(r"g_pair\\?\[(\d+)\\?\]", part["name"])
+        return int(found.group(1)) if found else -1
+    parts.sort(key=lambda part: part["box"][0])
+    indices = [index_of(part) for part in parts]
+    if indices != sorted(indices):
+        report.fail("partitions", "the partitions are not in index order from west to east: "
+                    + " ".join(str(index) for index in indices))
     for part in parts:
         name = plain(part["name"])
         lx, ly, ux, uy = part["box"]
-        if part["orient"] not in FLAT_REGISTER_FILES:
-            report.fail("partitions", f"{name} stands {part['orient']}, not R0 or MX")
+        if part["orient"] != "R0":
+            report.fail("partitions", f"{name} stands {part['orient']}, not R0 with its pin edge south")
             continue
         if part["status"] not in ("FIXED", "FIRM"):
             report.fail("partitions", f"{name} is not fixed")
         offset = (ly - core[1]) / row
         if abs(offset - round(offset)) > 1e-6 or round(offset) % 2:
             report.fail("partitions", f"{name} starts {offset:g} rows above the core edge, not on an even row")
-        if abs(uy - core[3]) <= grid:
-            if part["orient"] != "MX":
-                report.fail("partitions", f"{name} on the north edge stands {part['orient']}, not MX")
-        elif abs(ly - core[1]) <= grid:
-            if part["orient"] != "R0":
-                report.fail("partitions", f"{name} on the south edge stands {part['orient']}, not R0")
-        else:
-            report.fail("partitions", f"{name} is flush with neither the north nor the south core edge")
+        if abs(uy - core[3]) > grid:
+            report.fail("partitions", f"{name} is not flush with the north core edge")
+        if ly - core[1] < config["spine_height_min"] * units - grid:
+            report.fail("partitions", f"{name} leaves a spine of {(ly - core[1]) / units:.3f} um, under "
+                        f"{config['spine_height_min']:g} um")
         if core[2] - ux < config["east_channel_min"] * units - grid:
             report.fail("partitions", f"{name} ends {(core[2] - ux) / units:.3f} um from the east core edge, "
                         f"inside the {config['east_channel_min']:g} um east channel")
+    west = min(part["box"][0] for part in parts) - core[0]
+    register_file = library["macros"][config["macro_master"]]["size"][0] * units
+    west_min = register_file + (config["macro_halo"] + config["west_row_min"]) * units
+    if west < west_min - grid:
+        report.fail("partitions", f"the west column is {west / units:.3f} um, under {west_min / units:.3f} um "
+                    f"for a register file, its halo and a tapped row")
     report.note("partitions: " + " ".join(f"{plain(part['name'])} {part['orient']}" for part in parts))
 
     if partition_layout is None:
@@ -495,15 +539,8 @@ def check_partitions(config, library, layout, core, boxes, partition_layout, rep
     if not inner:
         report.fail("partitions", "the partition's layout holds no register file")
     for name, orient in inner:
-        if orient not in FLAT_REGISTER_FILES["R0"]:
+        if orient not in PARTITION_REGISTER_FILES:
             report.fail("partitions", f"{plain(name)} stands {orient} in the partition, not R0 or MY")
-            continue
-        for part in parts:
-            if part["orient"] not in FLAT_REGISTER_FILES:
-                continue
-            flat = compose(part["orient"], orient)
-            if flat not in FLAT_REGISTER_FILES[part["orient"]]:
-                report.fail("partitions", f"{plain(part['name'])}/{plain(name)} stands {flat} on the die")
 
 
 def check_keepouts(config, library, layout, boxes, report):
@@ -847,15 +884,30 @@ def spoil_pin(text):
 
 
 def spoil_taps(text):
-    return re.sub(r"\n\s*- TAP_[^\n]*;", "", text)
+    return re.sub(r"\n\s*- \S+ TAPCELL_\S+ [^\n]*;", "", text)
+
+
+# The first register file moves 1 um west, off its column's core edge.
+def spoil_column(text):
+    return re.sub(r"(fakeregfile_128x64 \+ FIXED \( )(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) - 1000}",
+                  text, count=1)
 
 
 def spoil_partition(text):
-    return re.sub(r"(odu2_pair \+ FIXED \( \d+ \d+ \) )FS ;", r"\1W ;", text, count=1)
+    return re.sub(r"(odu2_pair \+ FIXED \( \d+ \d+ \) )N ;", r"\1W ;", text, count=1)
 
 
 def spoil_partition_mirror(text):
-    return re.sub(r"(odu2_pair \+ FIXED \( \d+ \d+ \) )FS ;", r"\1S ;", text, count=1)
+    return re.sub(r"(odu2_pair \+ FIXED \( \d+ \d+ \) )N ;", r"\1FS ;", text, count=1)
+
+
+# The first two partitions swap places.
+def spoil_partition_order(text):
+    found = re.findall(r"(- \S+ odu2_pair \+ FIXED \( )(\d+ \d+)( \) \w+ ;)", text)
+    first, second = sorted(found, key=lambda item: int(item[1].split()[0]))[:2]
+    text = text.replace("".join(first), first[0] + "SWAP" + first[2], 1)
+    text = text.replace("".join(second), second[0] + first[1] + second[2], 1)
+    return text.replace(first[0] + "SWAP" + first[2], first[0] + second[1] + first[2], 1)
 
 
 # The partition that stands furthest east is moved flush with the east core edge.
@@ -889,13 +941,16 @@ def self_test(args):
         ("placed design as built, pending row with another figure", None, None, key not in pending, None,
          dict(unlisted, **{key: "1.00% of the cells and macros"})),
     ]
-    if not args.partition:
+    if "macro_column" in read_config(args.config):
+        cases.append(("a register file 1 um off its column's core edge", spoil_column, None, False, None))
+    elif not args.partition:
         cases.append(("macro slot without the back spacing", None, "set macro_back_spacing 0\n", False, None))
-    else:
+    if args.partition:
         spoil_east_channel.lef = read_config(args.config)["partition_lef"]
         cases += [
             ("one partition turned by 90 degrees", spoil_partition, None, False, None),
-            ("one northern partition mirrored the wrong way (R180)", spoil_partition_mirror, None, False, None),
+            ("one partition mirrored (MX)", spoil_partition_mirror, None, False, None),
+            ("two partitions out of index order", spoil_partition_order, None, False, None),
             ("one register file turned by 90 degrees inside the partition", None, None, False, spoil_macro),
             ("a partition at the east core edge", spoil_east_channel, None, False, None),
         ]

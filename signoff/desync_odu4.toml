@@ -51,70 +51,57 @@ input_ns = [0.0, 5.5]
 # power grid. Written by scripts/feed_points.py from the grid stage.
 [power]
 sources.VDD = [
-  ["M9", 8.560, 12.951], ["M9", 8.560, 34.551], ["M9", 8.560, 56.151], ["M9", 8.560, 77.751], ["M9", 8.560, 99.351], ["M9", 8.560, 120.951], ["M9", 8.560, 142.551], ["M9", 8.560, 164.151], ["M9", 8.560, 185.751], ["M9", 8.560, 207.351],
-  ["M9", 19.360, 12.951], ["M9", 19.360, 34.551], ["M9", 19.360, 56.151], ["M9", 19.360, 77.751], ["M9", 19.360, 99.351], ["M9", 19.360, 120.951], ["M9", 19.360, 142.551], ["M9", 19.360, 164.151], ["M9", 19.360, 185.751], ["M9", 19.360, 207.351],
-  ["M9", 30.160, 12.951], ["M9", 30.160, 34.551], ["M9", 30.160, 56.151], ["M9", 30.160, 77.751], ["M9", 30.160, 99.351], ["M9", 30.160, 120.951], ["M9", 30.160, 142.551], ["M9", 30.160, 164.151], ["M9", 30.160, 185.751], ["M9", 30.160, 207.351],
-  ["M9", 40.960, 12.951], ["M9", 40.960, 34.551], ["M9", 40.960, 56.151], ["M9", 40.960, 77.751], ["M9", 40.960, 99.351], ["M9", 40.960, 120.951], ["M9", 40.960, 142.551], ["M9", 40.960, 164.151], ["M9", 40.960, 185.751], ["M9", 40.960, 207.351],
-  ["M9", 51.760, 12.951], ["M9", 51.760, 34.551], ["M9", 51.760, 56.151], ["M9", 51.760, 77.751], ["M9", 51.760, 99.351], ["M9", 51.760, 120.951], ["M9", 51.760, 142.551], ["M9", 51.760, 164.151], ["M9", 51.760, 185.751], ["M9", 51.760, 207.351],
-  ["M9", 62.560, 12.951], ["M9", 62.560, 34.551], ["M9", 62.560, 56.151], ["M9", 62.560, 77.751], ["M9", 62.560, 99.351], ["M9", 62.560, 120.951], ["M9", 62.560, 142.551], ["M9", 62.560, 164.151], ["M9", 62.560, 185.751], ["M9", 62.560, 207.351],
-  ["M9", 73.360, 12.951], ["M9", 73.360, 34.551], ["M9", 73.360, 56.151], ["M9", 73.360, 77.751], ["M9", 73.360, 99.351], ["M9", 73.360, 120.951], ["M9", 73.360, 142.551], ["M9", 73.360, 164.151], ["M9", 73.360, 185.751], ["M9", 73.360, 207.351],
-  ["M9", 84.160, 12.951], ["M9", 84.160, 34.551], ["M9", 84.160, 56.151], ["M9", 84.160, 77.751], ["M9", 84.160, 99.351], ["M9", 84.160, 120.951], ["M9", 84.160, 142.551], ["M9", 84.160, 164.151], ["M9", 84.160, 185.751], ["M9", 84.160, 207.351],
-  ["M9", 94.960, 12.951], ["M9", 94.960, 34.551], ["M9", 94.960, 56.151], ["M9", 94.960, 77.751], ["M9", 94.960, 99.351], ["M9", 94.960, 120.951], ["M9", 94.960, 142.551], ["M9", 94.960, 164.151], ["M9", 94.960, 185.751], ["M9", 94.960, 207.351],
-  ["M9", 105.760, 12.951], ["M9", 105.760, 34.551], ["M9", 105.760, 56.151], ["M9", 105.760, 77.751], ["M9", 105.760, 99.351], ["M9", 105.760, 120.951], ["M9", 105.760, 142.551], ["M9", 105.760, 164.151], ["M9", 105.760, 185.751], ["M9", 105.760, 207.351],
-  ["M9", 116.560, 12.951], ["M9", 116.560, 34.551], ["M9", 116.560, 56.151], ["M9", 116.560, 77.751], ["M9", 116.560, 99.351], ["M9", 116.560, 120.951], ["M9", 116.560, 142.551], ["M9", 116.560, 164.151], ["M9", 116.560, 185.751], ["M9", 116.560, 207.351],
-  ["M9", 127.360, 12.951], ["M9", 127.360, 34.551], ["M9", 127.360, 56.151], ["M9", 127.360, 77.751], ["M9", 127.360, 99.351], ["M9", 127.360, 120.951], ["M9", 127.360, 142.551], ["M9", 127.360, 164.151], ["M9", 127.360, 185.751], ["M9", 127.360, 207.351],
-  ["M9", 138.160, 12.951], ["M9", 138.160, 34.551], ["M9", 138.160, 56.151], ["M9", 138.160, 77.751], ["M9", 138.160, 99.351], ["M9", 138.160, 120.951], ["M9", 138.160, 142.551], ["M9", 138.160, 164.151], ["M9", 138.160, 185.751], ["M9", 138.160, 207.351],
-  ["M9", 148.960, 12.951], ["M9", 148.960, 34.551], ["M9", 148.960, 56.151], ["M9", 148.960, 77.751], ["M9", 148.960, 99.351], ["M9", 148.960, 120.951], ["M9", 148.960, 142.551], ["M9", 148.960, 164.151], ["M9", 148.960, 185.751], ["M9", 148.960, 207.351],
-  ["M9", 159.760, 12.951], ["M9", 159.760, 34.551], ["M9", 159.760, 56.151], ["M9", 159.760, 77.751], ["M9", 159.760, 99.351], ["M9", 159.760, 120.951], ["M9", 159.760, 142.551], ["M9", 159.760, 164.151], ["M9", 159.760, 185.751], ["M9", 159.760, 207.351],
-  ["M9", 170.560, 12.951], ["M9", 170.560, 34.551], ["M9", 170.560, 56.151], ["M9", 170.560, 77.751], ["M9", 170.560, 99.351], ["M9", 170.560, 120.951], ["M9", 170.560, 142.551], ["M9", 170.560, 164.151], ["M9", 170.560, 185.751], ["M9", 170.560, 207.351],
-  ["M9", 181.360, 12.951], ["M9", 181.360, 34.551], ["M9", 181.360, 56.151], ["M9", 181.360, 77.751], ["M9", 181.360, 99.351], ["M9", 181.360, 120.951], ["M9", 181.360, 142.551], ["M9", 181.360, 164.151], ["M9", 181.360, 185.751], ["M9", 181.360, 207.351],
-  ["M9", 192.160, 12.951], ["M9", 192.160, 34.551], ["M9", 192.160, 56.151], ["M9", 192.160, 77.751], ["M9", 192.160, 99.351], ["M9", 192.160, 120.951], ["M9", 192.160, 142.551], ["M9", 192.160, 164.151], ["M9", 192.160, 185.751], ["M9", 192.160, 207.351],
-  ["M9", 202.960, 12.951], ["M9", 202.960, 34.551], ["M9", 202.960, 56.151], ["M9", 202.960, 77.751], ["M9", 202.960, 99.351], ["M9", 202.960, 120.951], ["M9", 202.960, 142.551], ["M9", 202.960, 164.151], ["M9", 202.960, 185.751], ["M9", 202.960, 207.351],
-  ["M9", 213.760, 12.951], ["M9", 213.760, 34.551], ["M9", 213.760, 56.151], ["M9", 213.760, 77.751], ["M9", 213.760, 99.351], ["M9", 213.760, 120.951], ["M9", 213.760, 142.551], ["M9", 213.760, 164.151], ["M9", 213.760, 185.751], ["M9", 213.760, 207.351],
-  ["M9", 224.560, 12.951], ["M9", 224.560, 34.551], ["M9", 224.560, 56.151], ["M9", 224.560, 77.751], ["M9", 224.560, 99.351], ["M9", 224.560, 120.951], ["M9", 224.560, 142.551], ["M9", 224.560, 164.151], ["M9", 224.560, 185.751], ["M9", 224.560, 207.351],
-  ["M9", 235.360, 12.951], ["M9", 235.360, 34.551], ["M9", 235.360, 56.151], ["M9", 235.360, 77.751], ["M9", 235.360, 99.351], ["M9", 235.360, 120.951], ["M9", 235.360, 142.551], ["M9", 235.360, 164.151], ["M9", 235.360, 185.751], ["M9", 235.360, 207.351],
-  ["M9", 246.160, 12.951], ["M9", 246.160, 34.551], ["M9", 246.160, 56.151], ["M9", 246.160, 77.751], ["M9", 246.160, 99.351], ["M9", 246.160, 120.951], ["M9", 246.160, 142.551], ["M9", 246.160, 164.151], ["M9", 246.160, 185.751], ["M9", 246.160, 207.351],
-  ["M9", 256.960, 12.951], ["M9", 256.960, 34.551], ["M9", 256.960, 56.151], ["M9", 256.960, 77.751], ["M9", 256.960, 99.351], ["M9", 256.960, 120.951], ["M9", 256.960, 142.551], ["M9", 256.960, 164.151], ["M9", 256.960, 185.751], ["M9", 256.960, 207.351],
-  ["M9", 267.760, 12.951], ["M9", 267.760, 34.551], ["M9", 267.760, 56.151], ["M9", 267.760, 77.751], ["M9", 267.760, 99.351], ["M9", 267.760, 120.951], ["M9", 267.760, 142.551], ["M9", 267.760, 164.151], ["M9", 267.760, 185.751], ["M9", 267.760, 207.351],
-  ["M9", 278.560, 12.951], ["M9", 278.560, 34.551], ["M9", 278.560, 56.151], ["M9", 278.560, 77.751], ["M9", 278.560, 99.351], ["M9", 278.560, 120.951], ["M9", 278.560, 142.551], ["M9", 278.560, 164.151], ["M9", 278.560, 185.751], ["M9", 278.560, 207.351],
-  ["M9", 289.360, 12.951], ["M9", 289.360, 34.551], ["M9", 289.360, 56.151], ["M9", 289.360, 77.751], ["M9", 289.360, 99.351], ["M9", 289.360, 120.951], ["M9", 289.360, 142.551], ["M9", 289.360, 164.151], ["M9", 289.360, 185.751], ["M9", 289.360, 207.351],
-  ["M9", 300.160, 12.951], ["M9", 300.160, 34.551], ["M9", 300.160, 56.151], ["M9", 300.160, 77.751], ["M9", 300.160, 99.351], ["M9", 300.160, 120.951], ["M9", 300.160, 142.551], ["M9", 300.160, 164.151], ["M9", 300.160, 185.751], ["M9", 300.160, 207.351],
-  ["M9", 310.960, 12.951], ["M9", 310.960, 34.551], ["M9", 310.960, 56.151], ["M9", 310.960, 77.751], ["M9", 310.960, 99.351], ["M9", 310.960, 120.951], ["M9", 310.960, 142.551], ["M9", 310.960, 164.151], ["M9", 310.960, 185.751], ["M9", 310.960, 207.351],
-  ["M9", 321.760, 12.951], ["M9", 321.760, 34.551], ["M9", 321.760, 56.151], ["M9", 321.760, 77.751], ["M9", 321.760, 99.351], ["M9", 321.760, 120.951], ["M9", 321.760, 142.551], ["M9", 321.760, 164.151], ["M9", 321.760, 185.751], ["M9", 321.760, 207.351],
-  ["M9", 332.560, 12.951], ["M9", 332.560, 34.551], ["M9", 332.560, 56.151], ["M9", 332.560, 77.751], ["M9", 332.560, 99.351], ["M9", 332.560, 120.951], ["M9", 332.560, 142.551], ["M9", 332.560, 164.151], ["M9", 332.560, 185.751], ["M9", 332.560, 207.351],
+  ["M9", 8.560, 12.951], ["M9", 8.560, 34.551], ["M9", 8.560, 56.151], ["M9", 8.560, 77.751], ["M9", 8.560, 99.351], ["M9", 8.560, 120.951], ["M9", 8.560, 142.551], ["M9", 8.560, 164.151],
+  ["M9", 19.360, 12.951], ["M9", 19.360, 34.551], ["M9", 19.360, 56.151], ["M9", 19.360, 77.751], ["M9", 19.360, 99.351], ["M9", 19.360, 120.951], ["M9", 19.360, 142.551], ["M9", 19.360, 164.151],
+  ["M9", 30.160, 12.951], ["M9", 30.160, 34.551], ["M9", 30.160, 56.151], ["M9", 30.160, 77.751], ["M9", 30.160, 99.351], ["M9", 30.160, 120.951], ["M9", 30.160, 142.551], ["M9", 30.160, 164.151],
+  ["M9", 40.960, 12.951], ["M9", 40.960, 34.551], ["M9", 40.960, 56.151], ["M9", 40.960, 77.751], ["M9", 40.960, 99.351], ["M9", 40.960, 120.951], ["M9", 40.960, 142.551], ["M9", 40.960, 164.151],
+  ["M9", 51.760, 12.951], ["M9", 51.760, 34.551], ["M9", 51.760, 56.151], ["M9", 51.760, 77.751], ["M9", 51.760, 99.351], ["M9", 51.760, 120.951], ["M9", 51.760, 142.551], ["M9", 51.760, 164.151],
+  ["M9", 62.560, 12.951], ["M9", 62.560, 34.551], ["M9", 62.560, 56.151], ["M9", 62.560, 77.751], ["M9", 62.560, 99.351], ["M9", 62.560, 120.951], ["M9", 62.560, 142.551], ["M9", 62.560, 164.151],
+  ["M9", 73.360, 12.951], ["M9", 73.360, 34.551], ["M9", 73.360, 56.151], ["M9", 73.360, 77.751], ["M9", 73.360, 99.351], ["M9", 73.360, 120.951], ["M9", 73.360, 142.551], ["M9", 73.360, 164.151],
+  ["M9", 84.160, 12.951], ["M9", 84.160, 34.551], ["M9", 84.160, 56.151], ["M9", 84.160, 77.751], ["M9", 84.160, 99.351], ["M9", 84.160, 120.951], ["M9", 84.160, 142.551], ["M9", 84.160, 164.151],
+  ["M9", 94.960, 12.951], ["M9", 94.960, 34.551], ["M9", 94.960, 56.151], ["M9", 94.960, 77.751], ["M9", 94.960, 99.351], ["M9", 94.960, 120.951], ["M9", 94.960, 142.551], ["M9", 94.960, 164.151],
+  ["M9", 105.760, 12.951], ["M9", 105.760, 34.551], ["M9", 105.760, 56.151], ["M9", 105.760, 77.751], ["M9", 105.760, 99.351], ["M9", 105.760, 120.951], ["M9", 105.760, 142.551], ["M9", 105.760, 164.151],
+  ["M9", 116.560, 12.951], ["M9", 116.560, 34.551], ["M9", 116.560, 56.151], ["M9", 116.560, 77.751], ["M9", 116.560, 99.351], ["M9", 116.560, 120.951], ["M9", 116.560, 142.551], ["M9", 116.560, 164.151],
+  ["M9", 127.360, 12.951], ["M9", 127.360, 34.551], ["M9", 127.360, 56.151], ["M9", 127.360, 77.751], ["M9", 127.360, 99.351], ["M9", 127.360, 120.951], ["M9", 127.360, 142.551], ["M9", 127.360, 164.151],
+  ["M9", 138.160, 12.951], ["M9", 138.160, 34.551], ["M9", 138.160, 56.151], ["M9", 138.160, 77.751], ["M9", 138.160, 99.351], ["M9", 138.160, 120.951], ["M9", 138.160, 142.551], ["M9", 138.160, 164.151],
+  ["M9", 148.960, 12.951], ["M9", 148.960, 34.551], ["M9", 148.960, 56.151], ["M9", 148.960, 77.751], ["M9", 148.960, 99.351], ["M9", 148.960, 120.951], ["M9", 148.960, 142.551], ["M9", 148.960, 164.151],
+  ["M9", 159.760, 12.951], ["M9", 159.760, 34.551], ["M9", 159.760, 56.151], ["M9", 159.760, 77.751], ["M9", 159.760, 99.351], ["M9", 159.760, 120.951], ["M9", 159.760, 142.551], ["M9", 159.760, 164.151],
+  ["M9", 170.560, 12.951], ["M9", 170.560, 34.551], ["M9", 170.560, 56.151], ["M9", 170.560, 77.751], ["M9", 170.560, 99.351], ["M9", 170.560, 120.951], ["M9", 170.560, 142.551], ["M9", 170.560, 164.151],
+  ["M9", 181.360, 12.951], ["M9", 181.360, 34.551], ["M9", 181.360, 56.151], ["M9", 181.360, 77.751], ["M9", 181.360, 99.351], ["M9", 181.360, 120.951], ["M9", 181.360, 142.551], ["M9", 181.360, 164.151],
+  ["M9", 192.160, 12.951], ["M9", 192.160, 34.551], ["M9", 192.160, 56.151], ["M9", 192.160, 77.751], ["M9", 192.160, 99.351], ["M9", 192.160, 120.951], ["M9", 192.160, 142.551], ["M9", 192.160, 164.151],
+  ["M9", 202.960, 12.951], ["M9", 202.960, 34.551], ["M9", 202.960, 56.151], ["M9", 202.960, 77.751], ["M9", 202.960, 99.351], ["M9", 202.960, 120.951], ["M9", 202.960, 142.551], ["M9", 202.960, 164.151],
+  ["M9", 213.760, 12.951], ["M9", 213.760, 34.551], ["M9", 213.760, 56.151], ["M9", 213.760, 77.751], ["M9", 213.760, 99.351], ["M9", 213.760, 120.951], ["M9", 213.760, 142.551], ["M9", 213.760, 164.151],
+  ["M9", 224.560, 12.951], ["M9", 224.560, 34.551], ["M9", 224.560, 56.151], ["M9", 224.560, 77.751], ["M9", 224.560, 99.351], ["M9", 224.560, 120.951], ["M9", 224.560, 142.551], ["M9", 224.560, 164.151],
+  ["M9", 235.360, 12.951], ["M9", 235.360, 34.551], ["M9", 235.360, 56.151], ["M9", 235.360, 77.751], ["M9", 235.360, 99.351], ["M9", 235.360, 120.951], ["M9", 235.360, 142.551], ["M9", 235.360, 164.151],
+  ["M9", 246.160, 12.951], ["M9", 246.160, 34.551], ["M9", 246.160, 56.151], ["M9", 246.160, 77.751], ["M9", 246.160, 99.351], ["M9", 246.160, 120.951], ["M9", 246.160, 142.551], ["M9", 246.160, 164.151],
+  ["M9", 256.960, 12.951], ["M9", 256.960, 34.551], ["M9", 256.960, 56.151], ["M9", 256.960, 77.751], ["M9", 256.960, 99.351], ["M9", 256.960, 120.951], ["M9", 256.960, 142.551], ["M9", 256.960, 164.151],
 ]
 sources.VSS = [
-  ["M9", 3.160, 12.951], ["M9", 3.160, 34.551], ["M9", 3.160, 56.151], ["M9", 3.160, 77.751], ["M9", 3.160, 99.351], ["M9", 3.160, 120.951], ["M9", 3.160, 142.551], ["M9", 3.160, 164.151], ["M9", 3.160, 185.751], ["M9", 3.160, 207.351],
-  ["M9", 13.960, 12.951], ["M9", 13.960, 34.551], ["M9", 13.960, 56.151], ["M9", 13.960, 77.751], ["M9", 13.960, 99.351], ["M9", 13.960, 120.951], ["M9", 13.960, 142.551], ["M9", 13.960, 164.151], ["M9", 13.960, 185.751], ["M9", 13.960, 207.351],
-  ["M9", 24.760, 12.951], ["M9", 24.760, 34.551], ["M9", 24.760, 56.151], ["M9", 24.760, 77.751], ["M9", 24.760, 99.351], ["M9", 24.760, 120.951], ["M9", 24.760, 142.551], ["M9", 24.760, 164.151], ["M9", 24.760, 185.751], ["M9", 24.760, 207.351],
-  ["M9", 35.560, 12.951], ["M9", 35.560, 34.551], ["M9", 35.560, 56.151], ["M9", 35.560, 77.751], ["M9", 35.560, 99.351], ["M9", 35.560, 120.951], ["M9", 35.560, 142.551], ["M9", 35.560, 164.151], ["M9", 35.560, 185.751], ["M9", 35.560, 207.351],
-  ["M9", 46.360, 12.951], ["M9", 46.360, 34.551], ["M9", 46.360, 56.151], ["M9", 46.360, 77.751], ["M9", 46.360, 99.351], ["M9", 46.360, 120.951], ["M9", 46.360, 142.551], ["M9", 46.360, 164.151], ["M9", 46.360, 185.751], ["M9", 46.360, 207.351],
-  ["M9", 57.160, 12.951], ["M9", 57.160, 34.551], ["M9", 57.160, 56.151], ["M9", 57.160, 77.751], ["M9", 57.160, 99.351], ["M9", 57.160, 120.951], ["M9", 57.160, 142.551], ["M9", 57.160, 164.151], ["M9", 57.160, 185.751], ["M9", 57.160, 207.351],
-  ["M9", 67.960, 12.951], ["M9", 67.960, 34.551], ["M9", 67.960, 56.151], ["M9", 67.960, 77.751], ["M9", 67.960, 99.351], ["M9", 67.960, 120.951], ["M9", 67.960, 142.551], ["M9", 67.960, 164.151], ["M9", 67.960, 185.751], ["M9", 67.960, 207.351],
-  ["M9", 78.760, 12.951], ["M9", 78.760, 34.551], ["M9", 78.760, 56.151], ["M9", 78.760, 77.751], ["M9", 78.760, 99.351], ["M9", 78.760, 120.951], ["M9", 78.760, 142.551], ["M9", 78.760, 164.151], ["M9", 78.760, 185.751], ["M9", 78.760, 207.351],
-  ["M9", 89.560, 12.951], ["M9", 89.560, 34.551], ["M9", 89.560, 56.151], ["M9", 89.560, 77.751], ["M9", 89.560, 99.351], ["M9", 89.560, 120.951], ["M9", 89.560, 142.551], ["M9", 89.560, 164.151], ["M9", 89.560, 185.751], ["M9", 89.560, 207.351],
-  ["M9", 100.360, 12.951], ["M9", 100.360, 34.551], ["M9", 100.360, 56.151], ["M9", 100.360, 77.751], ["M9", 100.360, 99.351], ["M9", 100.360, 120.951], ["M9", 100.360, 142.551], ["M9", 100.360, 164.151], ["M9", 100.360, 185.751], ["M9", 100.360, 207.351],
-  ["M9", 111.160, 12.951], ["M9", 111.160, 34.551], ["M9", 111.160, 56.151], ["M9", 111.160, 77.751], ["M9", 111.160, 99.351], ["M9", 111.160, 120.951], ["M9", 111.160, 142.551], ["M9", 111.160, 164.151], ["M9", 111.160, 185.751], ["M9", 111.160, 207.351],
-  ["M9", 121.960, 12.951], ["M9", 121.960, 34.551], ["M9", 121.960, 56.151], ["M9", 121.960, 77.751], ["M9", 121.960, 99.351], ["M9", 121.960, 120.951], ["M9", 121.960, 142.551], ["M9", 121.960, 164.151], ["M9", 121.960, 185.751], ["M9", 121.960, 207.351],
-  ["M9", 132.760, 12.951], ["M9", 132.760, 34.551], ["M9", 132.760, 56.151], ["M9", 132.760, 77.751], ["M9", 132.760, 99.351], ["M9", 132.760, 120.951], ["M9", 132.760, 142.551], ["M9", 132.760, 164.151], ["M9", 132.760, 185.751], ["M9", 132.760, 207.351],
-  ["M9", 143.560, 12.951], ["M9", 143.560, 34.551], ["M9", 143.560, 56.151], ["M9", 143.560, 77.751], ["M9", 143.560, 99.351], ["M9", 143.560, 120.951], ["M9", 143.560, 142.551], ["M9", 143.560, 164.151], ["M9", 143.560, 185.751], ["M9", 143.560, 207.351],
-  ["M9", 154.360, 12.951], ["M9", 154.360, 34.551], ["M9", 154.360, 56.151], ["M9", 154.360, 77.751], ["M9", 154.360, 99.351], ["M9", 154.360, 120.951], ["M9", 154.360, 142.551], ["M9", 154.360, 164.151], ["M9", 154.360, 185.751], ["M9", 154.360, 207.351],
-  ["M9", 165.160, 12.951], ["M9", 165.160, 34.551], ["M9", 165.160, 56.151], ["M9", 165.160, 77.751], ["M9", 165.160, 99.351], ["M9", 165.160, 120.951], ["M9", 165.160, 142.551], ["M9", 165.160, 164.151], ["M9", 165.160, 185.751], ["M9", 165.160, 207.351],
-  ["M9", 175.960, 12.951], ["M9", 175.960, 34.551], ["M9", 175.960, 56.151], ["M9", 175.960, 77.751], ["M9", 175.960, 99.351], ["M9", 175.960, 120.951], ["M9", 175.960, 142.551], ["M9", 175.960, 164.151], ["M9", 175.960, 185.751], ["M9", 175.960, 207.351],
-  ["M9", 186.760, 12.951], ["M9", 186.760, 34.551], ["M9", 186.760, 56.151], ["M9", 186.760, 77.751], ["M9", 186.760, 99.351], ["M9", 186.760, 120.951], ["M9", 186.760, 142.551], ["M9", 186.760, 164.151], ["M9", 186.760, 185.751], ["M9", 186.760, 207.351],
-  ["M9", 197.560, 12.951], ["M9", 197.560, 34.551], ["M9", 197.560, 56.151], ["M9", 197.560, 77.751], ["M9", 197.560, 99.351], ["M9", 197.560, 120.951], ["M9", 197.560, 142.551], ["M9", 197.560, 164.151], ["M9", 197.560, 185.751], ["M9", 197.560, 207.351],
-  ["M9", 208.360, 12.951], ["M9", 208.360, 34.551], ["M9", 208.360, 56.151], ["M9", 208.360, 77.751], ["M9", 208.360, 99.351], ["M9", 208.360, 120.951], ["M9", 208.360, 142.551], ["M9", 208.360, 164.151], ["M9", 208.360, 185.751], ["M9", 208.360, 207.351],
-  ["M9", 219.160, 12.951], ["M9", 219.160, 34.551], ["M9", 219.160, 56.151], ["M9", 219.160, 77.751], ["M9", 219.160, 99.351], ["M9", 219.160, 120.951], ["M9", 219.160, 142.551], ["M9", 219.160, 164.151], ["M9", 219.160, 185.751], ["M9", 219.160, 207.351],
-  ["M9", 229.960, 12.951], ["M9", 229.960, 34.551], ["M9", 229.960, 56.151], ["M9", 229.960, 77.751], ["M9", 229.960, 99.351], ["M9", 229.960, 120.951], ["M9", 229.960, 142.551], ["M9", 229.960, 164.151], ["M9", 229.960, 185.751], ["M9", 229.960, 207.351],
-  ["M9", 240.760, 12.951], ["M9", 240.760, 34.551], ["M9", 240.760, 56.151], ["M9", 240.760, 77.751], ["M9", 240.760, 99.351], ["M9", 240.760, 120.951], ["M9", 240.760, 142.551], ["M9", 240.760, 164.151], ["M9", 240.760, 185.751], ["M9", 240.760, 207.351],
-  ["M9", 251.560, 12.951], ["M9", 251.560, 34.551], ["M9", 251.560, 56.151], ["M9", 251.560, 77.751], ["M9", 251.560, 99.351], ["M9", 251.560, 120.951], ["M9", 251.560, 142.551], ["M9", 251.560, 164.151], ["M9", 251.560, 185.751], ["M9", 251.560, 207.351],
-  ["M9", 262.360, 12.951], ["M9", 262.360, 34.551], ["M9", 262.360, 56.151], ["M9", 262.360, 77.751], ["M9", 262.360, 99.351], ["M9", 262.360, 120.951], ["M9", 262.360, 142.551], ["M9", 262.360, 164.151], ["M9", 262.360, 185.751], ["M9", 262.360, 207.351],
-  ["M9", 273.160, 12.951], ["M9", 273.160, 34.551], ["M9", 273.160, 56.151], ["M9", 273.160, 77.751], ["M9", 273.160, 99.351], ["M9", 273.160, 120.951], ["M9", 273.160, 142.551], ["M9", 273.160, 164.151], ["M9", 273.160, 185.751], ["M9", 273.160, 207.351],
-  ["M9", 283.960, 12.951], ["M9", 283.960, 34.551], ["M9", 283.960, 56.151], ["M9", 283.960, 77.751], ["M9", 283.960, 99.351], ["M9", 283.960, 120.951], ["M9", 283.960, 142.551], ["M9", 283.960, 164.151], ["M9", 283.960, 185.751], ["M9", 283.960, 207.351],
-  ["M9", 294.760, 12.951], ["M9", 294.760, 34.551], ["M9", 294.760, 56.151], ["M9", 294.760, 77.751], ["M9", 294.760, 99.351], ["M9", 294.760, 120.951], ["M9", 294.760, 142.551], ["M9", 294.760, 164.151], ["M9", 294.760, 185.751], ["M9", 294.760, 207.351],
-  ["M9", 305.560, 12.951], ["M9", 305.560, 34.551], ["M9", 305.560, 56.151], ["M9", 305.560, 77.751], ["M9", 305.560, 99.351], ["M9", 305.560, 120.951], ["M9", 305.560, 142.551], ["M9", 305.560, 164.151], ["M9", 305.560, 185.751], ["M9", 305.560, 207.351],
-  ["M9", 316.360, 12.951], ["M9", 316.360, 34.551], ["M9", 316.360, 56.151], ["M9", 316.360, 77.751], ["M9", 316.360, 99.351], ["M9", 316.360, 120.951], ["M9", 316.360, 142.551], ["M9", 316.360, 164.151], ["M9", 316.360, 185.751], ["M9", 316.360, 207.351],
-  ["M9", 327.160, 12.951], ["M9", 327.160, 34.551], ["M9", 327.160, 56.151], ["M9", 327.160, 77.751], ["M9", 327.160, 99.351], ["M9", 327.160, 120.951], ["M9", 327.160, 142.551], ["M9", 327.160, 164.151], ["M9", 327.160, 185.751], ["M9", 327.160, 207.351],
+  ["M9", 3.160, 12.951], ["M9", 3.160, 34.551], ["M9", 3.160, 56.151], ["M9", 3.160, 77.751], ["M9", 3.160, 99.351], ["M9", 3.160, 120.951], ["M9", 3.160, 142.551], ["M9", 3.160, 164.151],
+  ["M9", 13.960, 12.951], ["M9", 13.960, 34.551], ["M9", 13.960, 56.151], ["M9", 13.960, 77.751], ["M9", 13.960, 99.351], ["M9", 13.960, 120.951], ["M9", 13.960, 142.551], ["M9", 13.960, 164.151],
+  ["M9", 24.760, 12.951], ["M9", 24.760, 34.551], ["M9", 24.760, 56.151], ["M9", 24.760, 77.751], ["M9", 24.760, 99.351], ["M9", 24.760, 120.951], ["M9", 24.760, 142.551], ["M9", 24.760, 164.151],
+  ["M9", 35.560, 12.951], ["M9", 35.560, 34.551], ["M9", 35.560, 56.151], ["M9", 35.560, 77.751], ["M9", 35.560, 99.351], ["M9", 35.560, 120.951], ["M9", 35.560, 142.551], ["M9", 35.560, 164.151],
+  ["M9", 46.360, 12.951], ["M9", 46.360, 34.551], ["M9", 46.360, 56.151], ["M9", 46.360, 77.751], ["M9", 46.360, 99.351], ["M9", 46.360, 120.951], ["M9", 46.360, 142.551], ["M9", 46.360, 164.151],
+  ["M9", 57.160, 12.951], ["M9", 57.160, 34.551], ["M9", 57.160, 56.151], ["M9", 57.160, 77.751], ["M9", 57.160, 99.351], ["M9", 57.160, 120.951], ["M9", 57.160, 142.551], ["M9", 57.160, 164.151],
+  ["M9", 67.960, 12.951], ["M9", 67.960, 34.551], ["M9", 67.960, 56.151], ["M9", 67.960, 77.751], ["M9", 67.960, 99.351], ["M9", 67.960, 120.951], ["M9", 67.960, 142.551], ["M9", 67.960, 164.151],
+  ["M9", 78.760, 12.951], ["M9", 78.760, 34.551], ["M9", 78.760, 56.151], ["M9", 78.760, 77.751], ["M9", 78.760, 99.351], ["M9", 78.760, 120.951], ["M9", 78.760, 142.551], ["M9", 78.760, 164.151],
+  ["M9", 89.560, 12.951], ["M9", 89.560, 34.551], ["M9", 89.560, 56.151], ["M9", 89.560, 77.751], ["M9", 89.560, 99.351], ["M9", 89.560, 120.951], ["M9", 89.560, 142.551], ["M9", 89.560, 164.151],
+  ["M9", 100.360, 12.951], ["M9", 100.360, 34.551], ["M9", 100.360, 56.151], ["M9", 100.360, 77.751], ["M9", 100.360, 99.351], ["M9", 100.360, 120.951], ["M9", 100.360, 142.551], ["M9", 100.360, 164.151],
+  ["M9", 111.160, 12.951], ["M9", 111.160, 34.551], ["M9", 111.160, 56.151], ["M9", 111.160, 77.751], ["M9", 111.160, 99.351], ["M9", 111.160, 120.951], ["M9", 111.160, 142.551], ["M9", 111.160, 164.151],
+  ["M9", 121.960, 12.951], ["M9", 121.960, 34.551], ["M9", 121.960, 56.151], ["M9", 121.960, 77.751], ["M9", 121.960, 99.351], ["M9", 121.960, 120.951], ["M9", 121.960, 142.551], ["M9", 121.960, 164.151],
+  ["M9", 132.760, 12.951], ["M9", 132.760, 34.551], ["M9", 132.760, 56.151], ["M9", 132.760, 77.751], ["M9", 132.760, 99.351], ["M9", 132.760, 120.951], ["M9", 132.760, 142.551], ["M9", 132.760, 164.151],
+  ["M9", 143.560, 12.951], ["M9", 143.560, 34.551], ["M9", 143.560, 56.151], ["M9", 143.560, 77.751], ["M9", 143.560, 99.351], ["M9", 143.560, 120.951], ["M9", 143.560, 142.551], ["M9", 143.560, 164.151],
+  ["M9", 154.360, 12.951], ["M9", 154.360, 34.551], ["M9", 154.360, 56.151], ["M9", 154.360, 77.751], ["M9", 154.360, 99.351], ["M9", 154.360, 120.951], ["M9", 154.360, 142.551], ["M9", 154.360, 164.151],
+  ["M9", 165.160, 12.951], ["M9", 165.160, 34.551], ["M9", 165.160, 56.151], ["M9", 165.160, 77.751], ["M9", 165.160, 99.351], ["M9", 165.160, 120.951], ["M9", 165.160, 142.551], ["M9", 165.160, 164.151],
+  ["M9", 175.960, 12.951], ["M9", 175.960, 34.551], ["M9", 175.960, 56.151], ["M9", 175.960, 77.751], ["M9", 175.960, 99.351], ["M9", 175.960, 120.951], ["M9", 175.960, 142.551], ["M9", 175.960, 164.151],
+  ["M9", 186.760, 12.951], ["M9", 186.760, 34.551], ["M9", 186.760, 56.151], ["M9", 186.760, 77.751], ["M9", 186.760, 99.351], ["M9", 186.760, 120.951], ["M9", 186.760, 142.551], ["M9", 186.760, 164.151],
+  ["M9", 197.560, 12.951], ["M9", 197.560, 34.551], ["M9", 197.560, 56.151], ["M9", 197.560, 77.751], ["M9", 197.560, 99.351], ["M9", 197.560, 120.951], ["M9", 197.560, 142.551], ["M9", 197.560, 164.151],
+  ["M9", 208.360, 12.951], ["M9", 208.360, 34.551], ["M9", 208.360, 56.151], ["M9", 208.360, 77.751], ["M9", 208.360, 99.351], ["M9", 208.360, 120.951], ["M9", 208.360, 142.551], ["M9", 208.360, 164.151],
+  ["M9", 219.160, 12.951], ["M9", 219.160, 34.551], ["M9", 219.160, 56.151], ["M9", 219.160, 77.751], ["M9", 219.160, 99.351], ["M9", 219.160, 120.951], ["M9", 219.160, 142.551], ["M9", 219.160, 164.151],
+  ["M9", 229.960, 12.951], ["M9", 229.960, 34.551], ["M9", 229.960, 56.151], ["M9", 229.960, 77.751], ["M9", 229.960, 99.351], ["M9", 229.960, 120.951], ["M9", 229.960, 142.551], ["M9", 229.960, 164.151],
+  ["M9", 240.760, 12.951], ["M9", 240.760, 34.551], ["M9", 240.760, 56.151], ["M9", 240.760, 77.751], ["M9", 240.760, 99.351], ["M9", 240.760, 120.951], ["M9", 240.760, 142.551], ["M9", 240.760, 164.151],
+  ["M9", 251.560, 12.951], ["M9", 251.560, 34.551], ["M9", 251.560, 56.151], ["M9", 251.560, 77.751], ["M9", 251.560, 99.351], ["M9", 251.560, 120.951], ["M9", 251.560, 142.551], ["M9", 251.560, 164.151],
+  ["M9", 259.396, 35.160], ["M9", 259.396, 56.760], ["M9", 259.396, 78.360], ["M9", 259.396, 99.960], ["M9", 259.396, 121.560], ["M9", 259.396, 143.160], ["M9", 259.396, 164.760],
 ]
 
 # CROSSINGS
@@ -202,8 +189,30 @@ files = ["tb/desync_long_tb.sv"]
 defines = ["DESYNC_TOP=desync_odu4"]
 plusargs = ["+test=counters"]
 
+# LANES
+# Every NCO of a lane on F0 from one start, so all running channels are due
+# in one cycle and the round robin holds channel 5 behind four others, with
+# channel 4 enabled and idle; and a line reset without traffic, after which
+# no lane may send though every channel is enabled under START 1.
+[[extra_bench]]
+top = "desync_lane_tb"
+files = ["tb/desync_lane_tb.sv"]
+defines = ["DESYNC_TOP=desync_odu4", "DESYNC_GROUPS=10"]
+plusargs = ["+test=aligned_dues", "+test=reset_idle"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "APB addresses are word aligned"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing views against the ones that make views
+# writes from the final layout (make views-update copies them over).
+[[rebuilt]]
+committed = "views/desync_odu4.lef"
+built = "build/desync_odu4/views/desync_odu4.lef"
+
+[[rebuilt]]
+committed = "views/desync_odu4_*.lib"
+built = "build/desync_odu4/views/desync_odu4_*.lib"

@@ -30,9 +30,6 @@ foreach inst [$block getInsts] {
 # The partitions' clock pins are sinks whose own trees the views carry as
 # insertion delay, so the builder balances the top's registers against the
 # registers inside each copy.
-# The tree takes SLVT buffers, which repair may not use, to bring the
-# partitions' pins and so the registers behind them under the insertion cap.
-unset_dont_use [concat $cts_buffers $cts_root_buffer]
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
@@ -40,7 +37,6 @@ clock_tree_synthesis \
   -max_sink_slew $cts_max_sink_slew \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter
-set_dont_use [concat $cts_buffers $cts_root_buffer]
 
 # Leaf nets by the net at the root of their branch
 proc leaf_nets {root} {
@@ -103,6 +99,62 @@ dict for {inst pins} $macro_pins {
   puts [format "%s fed from %s, %.1f um from the leaf buffer" [$inst getName] [$feed getName] \
     [expr {$distance / 1000.0}]]
 }
+
+# MATCHED ARRIVAL AT THE PARTITIONS
+# The builder balances each clock on its own, so the three clocks reach a
+# partition's pins at different times. Each crossing inside a partition
+# then sees that difference as skew, which its hold budget would have to
+# carry. Each clock that reaches the pins earlier than the latest one, on
+# the mean over the copies, gets a buffer at its gate's output, one a
+# round, until it lies within the tolerance. A buffer there delays the
+# top's own registers of that clock equally, so each domain's skew stays.
+read_tree_constraints
+estimate_parasitics -placement
+
+proc partition_means {scene} {
+  unset_timing_derate
+  set means [dict create]
+  foreach clock $::matched_trees {
+    set sum 0.0
+    set count 0
+    foreach inst [get_cells -quiet -filter "ref_name == $::partition_master" *] {
+      set pin [get_pins "[get_full_name $inst]/$clock"]
+      set found [pin_arrival $pin $scene]
+      if {$found eq "" || [lindex $found 0] ne $clock} {
+        error "no arrival of $clock at [get_full_name $pin]"
+      }
+      set sum [expr {$sum + [lindex $found 1]}]
+      incr count
+    }
+    if {$count != 5} {
+      error "$clock reaches $count partition pins, not five"
+    }
+    dict set means $clock [expr {$sum / $count}]
+  }
+  read_tree_constraints
+  return $means
+}
+
+set means [partition_means [lindex $corners 0]]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set inserted 0
+for {set round 0} {$round < 8} {incr round} {
+  puts "partition pins, round $round: [join [lmap {clock mean} $means {format {%s %.1f ps} $clock $mean}] {, }]"
+  set short [dict keys [dict filter $means script {clock mean} {expr {$target - $mean > $tree_match_tolerance}}]]
+  if {![llength $short]} {
+    break
+  }
+  foreach clock $short {
+    set root [[$block findInst [dict get $tree_roots $clock]] findITerm GCLK]
+    insert_buffer -net [[$root getNet] getName] -buffer_cell $tree_match_buffer \
+      -buffer_name ${clock}_match_$round -net_name ${clock}_match_$round
+    incr inserted
+  }
+  estimate_parasitics -placement
+  set means [partition_means [lindex $corners 0]]
+}
+detailed_placement
+puts "$inserted buffers added at the clock gates to match the arrival at the partitions"
 
 # REPAIR
 read_tree_constraints

@@ -85,31 +85,27 @@ puts [format "partition %.3f x %.3f um, its cells and macros %.1f um2 (%.1f%% of
   [expr {100.0 * $partition_content / ($partition_width * $partition_height)}]]
 
 # CORE SIZE
-# The core holds all cells and macros of both levels at the target
-# utilization, as a 3:2 rectangle. The height then leaves the spine between
-# the rows, and the width the west column and the east channel. Where the
-# partitions leave less than the least spine or channel, the core grows
-# at 3:2 until they fit, and the utilization below says by how much.
-set core_area [expr {$content / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $core_step_y]
-set core_width [snap [expr {$core_area / $core_height}] $origin_step]
-
-set west_area [pattern_area [list $clock_gen_pattern $front_pattern $apb_pattern]]
-set west_width [expr {max($west_column_min, $west_area / ($core_height * $west_density))}]
-set west_width [snap_up $west_width $origin_step]
-
-set needed_width [expr {$west_width + 3 * [snap_up [expr {$partition_width + $partition_gap}] $origin_step] + $east_channel_min}]
-set needed_height [expr {2 * $partition_height + $spine_height_min}]
-if {$needed_width > $core_width || $needed_height > $core_height} {
-  set core_height [snap_up [expr {max($needed_height, $needed_width / $aspect_ratio)}] $core_step_y]
-  set core_width [snap_up [expr {$core_height * $aspect_ratio}] $origin_step]
-  puts [format "partitions need %.2f x %.2f um, so the core grows" $needed_width $needed_height]
-}
+# The row of partitions with the west column and the east channel sets the
+# width, a partition over the spine the height. The west column holds a
+# register file with its halo and a tapped row beside it. The core is then
+# widened or raised to 3:2: height goes to the spine and width to the west
+# column, and the utilization below says how far the outline is from the
+# target.
+set partition_pitch [snap_up [expr {$partition_width + $partition_gap}] $origin_step]
+set west_width [snap_up [expr {$macro_width + $macro_halo + $west_row_min}] $origin_step]
+set row_width [expr {4 * $partition_pitch + $partition_width}]
+set needed_width [expr {$west_width + $row_width + $east_channel_min}]
+set needed_height [expr {$partition_height + $spine_height_min}]
+set core_height [snap_up [expr {max($needed_height, $needed_width / $aspect_ratio)}] [expr {2 * $row_height}]]
+set core_width [snap_up [expr {max($needed_width, $core_height * $aspect_ratio)}] $origin_step]
+set west_width [expr {$core_width - $row_width - $east_channel_min}]
+set west_width [snap_down $west_width $origin_step]
 set utilization [expr {$content / ($core_width * $core_height)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells and macros of both levels %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
-  $content $core_width $core_height [expr {100.0 * $utilization}]]
+puts [format "row of partitions %.3f um, needs a core of %.3f x %.3f um" $row_width $needed_width $needed_height]
+puts [format "cells and macros of both levels %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.0f um2), utilization %.2f%%" \
+  $content $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] [expr {100.0 * $utilization}]]
 puts [format "this netlist's own cells %.1f um2 (%.1f um2 at the outline)" $cell_area $frozen_cell_area]
 
 initialize_floorplan -site $site \
@@ -122,67 +118,94 @@ set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_margin + $core_width}]
 set core_uy [expr {$core_margin + $core_height}]
-set spine_ly [expr {$core_ly + $partition_height}]
+set spine_ly $core_ly
 set spine_uy [expr {$core_uy - $partition_height}]
-set spine_middle [expr {0.5 * ($spine_ly + $spine_uy)}]
+set west_ux [expr {$core_lx + $west_width}]
+
+# ROWS
+# Above the spine the top keeps rows in the west column alone. The
+# partitions and the gaps between them take no cells, and the east channel
+# carries only the wires that turn north to the east pins, so it has no
+# rows either, and no row piece there goes without a tap.
+set band_ly [expr {$spine_uy - $partition_halo}]
+set west_sites [expr {int(round($west_width / $site_width))}]
+set cut 0
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  if {$y < round($band_ly * $dbu)} {
+    continue
+  }
+  set name [$row getName]
+  set site_db [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site_db $x $y $orient HORIZONTAL $west_sites $spacing
+  incr cut
+}
+puts [format "%d rows above %.2f um cut back to the west column" $cut $band_ly]
 
 # PARTITIONS
-# Three copies flipped (MX) along the north edge and two upright along the
-# south edge face the spine with their pin edges. Columns start after the
-# west column on the common grid of sites and M5 tracks. Heights are whole
-# even rows, so that a copy starts on a row of its own row's orientation.
+# Upright, west to east in index order, flush with the north core edge, so
+# every pin edge faces the spine. A copy's height is an even number of rows
+# and so is the core's, so each starts on a row of its own orientation.
 if {abs($partition_height / (2 * $row_height) - round($partition_height / (2 * $row_height))) > 1e-6} {
   error "partition height $partition_height um is not an even number of rows"
 }
-set column_x {}
-set x [expr {$core_lx + $west_width}]
-for {set column 0} {$column < 3} {incr column} {
-  lappend column_x $x
-  set x [snap_up [expr {$x + $partition_width + $partition_gap}] $origin_step]
-}
-set east_channel [expr {$core_ux - ([lindex $column_x 2] + $partition_width)}]
-puts [format "west column %.3f um, spine %.3f um, east channel %.3f um" \
-  $west_width [expr {$spine_uy - $spine_ly}] $east_channel]
-
 set partition_boxes [dict create]
 foreach inst $partitions {
   if {![regexp {g_pair\[(\d+)\]} [plain_name $inst] -> index]} {
     error "no partition index in [$inst getName]"
   }
-  set slots [dict create 0 {0 north} 1 {1 north} 2 {2 north} 3 {0 south} 4 {2 south}]
-  lassign [dict get $slots $index] column row
-  set x [lindex $column_x $column]
-  if {$row eq "north"} {
-    set y [expr {$core_uy - $partition_height}]
-    set orient MX
-  } else {
-    set y $core_ly
-    set orient R0
-  }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set x [expr {$west_ux + $index * $partition_pitch}]
+  set y $spine_uy
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  dict set partition_boxes $index [list $x $y [expr {$x + $partition_width}] [expr {$y + $partition_height}] $row]
-  puts [format "partition %-24s %s at %.3f %.3f" [$inst getName] $orient $x $y]
+  dict set partition_boxes $index [list $x $y [expr {$x + $partition_width}] [expr {$y + $partition_height}]]
+  puts [format "partition %-24s R0 at %.3f %.3f" [$inst getName] $x $y]
 }
+set east_lx [lindex [dict get $partition_boxes 4] 2]
+puts [format "west column %.3f um, spine %.3f um, east channel %.3f um" \
+  $west_width [expr {$spine_uy - $spine_ly}] [expr {$core_ux - $east_lx}]]
+
+# WEST COLUMN
+# From south to north: the clock generator's box at the corner, the ODU4
+# front beside its pins at the spine's west end, the loop engines with
+# their context memories and the frequency mux, and the APB registers under
+# their pins at the north edge. Each unit takes the column's height in
+# proportion to its cell area, the front at least the spine's height.
+set front_area [pattern_area [list $front_pattern]]
+set loop_area [pattern_area $loop_patterns]
+set apb_area [pattern_area [list $apb_pattern]]
+set clock_gen_top [expr {$core_ly + [lindex $clock_gen_box 1]}]
+set free_height [expr {$core_uy - $clock_gen_top}]
+set west_cells [expr {$front_area + $loop_area + $apb_area}]
+set front_uy [expr {max($spine_uy, $clock_gen_top + $free_height * $front_area / $west_cells)}]
+set front_uy [expr {$core_ly + [snap_up [expr {$front_uy - $core_ly}] $core_step_y]}]
+set apb_ly [expr {$core_uy - ($core_uy - $front_uy) * $apb_area / ($loop_area + $apb_area)}]
+set apb_ly [expr {$core_ly + [snap_down [expr {$apb_ly - $core_ly}] $core_step_y]}]
+puts [format "west column: front %.1f um2 to %.2f um, loop engines %.1f um2, APB %.1f um2 from %.2f um" \
+  $front_area $front_uy $loop_area $apb_area $apb_ly]
 
 # CONTEXT MACROS
-# The loop engines take the south row's middle column. Their two context
-# memories stand as a facing pair (MY then R0) flush with the south core
-# edge and centred in the column, so that both pin edges share one channel.
-set macro_slot [expr {ceil(($macro_width + $macro_back_spacing) / $site_width - 1e-9) * $site_width}]
-set channel_slot [expr {ceil($macro_channel / $site_width - 1e-9) * $site_width}]
-set loop_lx [expr {[lindex $column_x 1]}]
-set loop_ux [expr {$loop_lx + $partition_width}]
-set pair_width [expr {2 * $macro_slot + $channel_slot}]
-set x [expr {$core_lx + [snap_down [expr {0.5 * ($loop_lx + $loop_ux - $pair_width) - $core_lx}] $site_width]}]
+# Both stand MY flush with the west core edge, their pin edges facing east
+# into the loop engines, stacked and centred on the loop engines' stretch.
+# Each stands on a multiple of the core step, where rows and M4 tracks
+# meet.
 set contexts [lsort -dictionary [lmap inst $macros {$inst getName}]]
 if {[llength $contexts] != 2} {
   error "found [llength $contexts] register files at the top, not two"
 }
-foreach name $contexts orient {MY R0} offset [list 0.0 [expr {$macro_slot + $channel_slot}]] {
-  place_macro -macro_name $name -location [list [expr {$x + $offset}] $core_ly] -orientation $orient -exact
+set macro_pitch [expr {ceil(($macro_height + $macro_back_spacing) / $core_step_y - 1e-9) * $core_step_y}]
+set stack_ly [expr {0.5 * ($front_uy + $apb_ly) - 0.5 * ($macro_pitch + $macro_height)}]
+set stack_ly [expr {$core_ly + [snap $stack_ly $core_step_y] - $core_ly}]
+if {$stack_ly < $front_uy + $macro_halo || $stack_ly + $macro_pitch + $macro_height > $apb_ly - $macro_halo} {
+  error "the context memories do not fit between the ODU4 front and the APB registers"
+}
+foreach name $contexts y [list [expr {$stack_ly + $macro_pitch}] $stack_ly] {
+  place_macro -macro_name $name -location [list $core_lx $y] -orientation MY -exact
   [$block findInst $name] setPlacementStatus FIRM
-  puts [format "macro %-40s %s at %.3f %.3f" $name $orient [expr {$x + $offset}] $core_ly]
+  puts [format "macro %-40s MY at %.3f %.3f" $name $core_lx $y]
 }
 
 # REGIONS
@@ -211,17 +234,12 @@ proc region {name box patterns} {
   return $members
 }
 
-# Registers that join the top to a partition stand in the spine half beside
-# its pin edge, so that each crossing into or out of it is a short path.
-# They are given their regions first, since their units' own regions would
-# else take them.
+# Registers that join the top to a partition stand in the spine under its
+# pin edge, so that each crossing into or out of it is a short path. They
+# are given their regions first, since their units' own regions would else
+# take them.
 dict for {index box} $partition_boxes {
-  lassign $box lx ly ux uy row
-  if {$row eq "north"} {
-    set half [list $lx $spine_middle $ux [expr {$spine_uy - $partition_halo}]]
-  } else {
-    set half [list $lx [expr {$spine_ly + $partition_halo}] $ux $spine_middle]
-  }
+  lassign $box lx ly ux uy
   set patterns [lmap pattern $boundary_patterns {string map [list %p $index] $pattern}]
   foreach group [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
     set engine [expr {$group / $engine_groups}]
@@ -230,7 +248,7 @@ dict for {index box} $partition_boxes {
       lappend patterns [string map [list %e $engine %s $slot] $pattern]
     }
   }
-  region boundary_$index $half $patterns
+  region boundary_$index [list $lx $spine_ly $ux [expr {$spine_uy - $partition_halo}]] $patterns
 }
 
 # The divider, its gates and the reset synchronizer stay beside the clk pin
@@ -239,20 +257,11 @@ lassign $clock_gen_box width height
 region clock_gen [list $core_lx $core_ly [expr {$core_lx + $width}] [expr {$core_ly + $height}]] \
   [list $clock_gen_pattern]
 
-# The ODU4 front stands at the west edge around the spine, beside its input
-# pins, because the input budget leaves under 450 ps to its registers. The
-# APB registers stand in the north-west corner under their pins. Each box
-# spans the column and is as high as its cells need at the column density.
-set west_ux [expr {$core_lx + $west_width}]
-set front_height [expr {[pattern_area [list $front_pattern]] / ($west_width * $west_density)}]
-set front_ly [expr {max($core_ly + [lindex $clock_gen_box 1], $spine_middle - 0.5 * $front_height)}]
-region odu4_front [list $core_lx $front_ly $west_ux [expr {$front_ly + $front_height}]] [list $front_pattern]
-set apb_height [expr {[pattern_area [list $apb_pattern]] / ($west_width * $west_density)}]
-region apb_regs [list $core_lx [expr {$core_uy - $apb_height}] $west_ux $core_uy] [list $apb_pattern]
-
-# The loop engines and the frequency mux fill the south row's middle column.
-region loop_engines [list [expr {$loop_lx - $partition_gap}] $core_ly [expr {$loop_ux + $partition_gap}] $spine_ly] \
-  $loop_patterns
+# The ODU4 front stands at the spine's west end beside its input pins,
+# because the input budget leaves under 450 ps to its registers.
+region odu4_front [list $core_lx $clock_gen_top $west_ux $front_uy] [list $front_pattern]
+region loop_engines [list $core_lx $front_uy $west_ux $apb_ly] $loop_patterns
+region apb_regs [list $core_lx $apb_ly $west_ux $core_uy] [list $apb_pattern]
 
 # TAPS AND ENDCAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -269,16 +278,18 @@ proc port_names {patterns} {
   return $names
 }
 
-# West and north pins keep to the west column and south pins to the middle
-# column, the edges that the top owns. The partitions stand flush with the
-# north and south core edges and block every signal layer there.
+# West, north and south pins keep to the west column, the edges that the
+# top owns. The east pins take the east edge from the spine up, so that
+# their wires turn north in the channel only for the stretch above the
+# spine.
 set corner_top [expr {$core_ly + $pin_corner_span}]
+set east_top [expr {min($core_uy, $core_ly + $east_pin_span)}]
 set edge_regions [dict create \
   west_corner "left:0-$corner_top" \
-  west "left:$corner_top-$die_height" \
-  east "right:*" \
+  west [format "left:%.3f-%.3f" $corner_top $front_uy] \
+  east [format "right:%.3f-%.3f" $core_ly $east_top] \
   north [format "top:%.3f-%.3f" $core_lx $west_ux] \
-  south [format "bottom:%.3f-%.3f" $loop_lx $loop_ux]]
+  south [format "bottom:%.3f-%.3f" [expr {$core_lx + [lindex $clock_gen_box 0]}] $east_lx]]
 foreach {side patterns} $pin_sides {
   set names [port_names $patterns]
   if {[llength $names] == 0} {

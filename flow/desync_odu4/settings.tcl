@@ -5,33 +5,40 @@ set partition_master odu2_pair
 set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/odu2_pair/views"}]
 set partition_lef $partition_views/odu2_pair.lef
 set hardened_lefs [list $partition_lef]
-set hardened_libs [dict create SS $partition_views/odu2_pair_SS.lib FF $partition_views/odu2_pair_FF.lib]
+set hardened_libs [dict create SS $partition_views/odu2_pair_SS.lib TT $partition_views/odu2_pair_TT.lib FF $partition_views/odu2_pair_FF.lib]
 set partition_cell_area 4196.1   ;# um2, synthesized cells of one copy, register files aside
 set partition_macros 3           ;# register files in each copy
 
 # FLOORPLAN
+# One row of five partitions, upright, flush with the north core edge, over
+# a spine along the south core edge. The top's own logic stands in a west
+# column, and an east channel carries the east pins. The widths of both and
+# the spine's height are derived in the physical plan of the derivative.
+# The core is the 3:2 rectangle that holds them: where the row is wider
+# than 3:2 the spine grows, else the west column.
 set target_utilization 0.63
-set placed_utilization_max 0.75
+set placed_utilization_max 0.82  ;# the partitions fill most of the core, and the spine takes repeaters and hold buffers
 set aspect_ratio 1.5
-# The outline holds the cells and macros of both levels at the target
-# utilization. Spine, west column and east channel are sized in the physical
-# plan of the derivative.
 set frozen_cell_area 1607.2      ;# um2, the top's own synthesized cells at the first synthesis with the views
 set frozen_macro_area 561.8      ;# um2, two register files
-set spine_height_min 21.6        ;# horizontal tracks for the signals of the widest cut
-set west_column_min 16.2         ;# the clock generator box, and taps in every row
-set east_channel_min 15.12       ;# taps in the channel rows beside the partitions
-set west_density 0.5             ;# cell density that sizes the west column
+set spine_height_min 25.92       ;# M4 and M6 tracks, less the reserve, for the 691 nets of the widest cut
+set west_row_min 15.12           ;# tapped row beside a register file and its halo
+set east_channel_min 8.64        ;# vertical tracks for the east pins above the spine
 set origin_step 0.432            ;# sites and M5 tracks both
 set partition_gap 0.432          ;# between the obstructions of neighbouring copies
 set partition_halo 1.08          ;# rows kept clear of partition edges
+set east_pin_span 60.0           ;# um of the east edge from the south core edge that holds the east pins
 
+# The two context memories stand in the west column, flush with the west
+# core edge and facing east.
+set macro_column west
 set macro_kinds {
   loop_context {*loop_engine*}
 }
 
-# Units of the west column, south-west corner first, and their share of the
-# column's height is taken from their cell area.
+# Units of the west column, south to north. The clock generator has a box
+# of its own at the south-west corner, and the others take the column's
+# height in proportion to their cell area.
 set clock_gen_pattern {u_clock_gen.*}
 set clock_gen_box {16.2 10.8}
 set front_pattern {u_odu4_front.*}
@@ -55,6 +62,11 @@ set group_patterns {
   {u_loop_engine_%e.r2_q\[%s\]*}
 }
 set engine_groups 5              ;# groups of each loop engine, in order
+
+# REPAIR
+# The spine's long nets left 12 pins at up to 348 ps of slew at SS after
+# routing, against the 320 ps limit, where repair at placement had met it.
+set repair_slew_margin 20       ;# percent below the slew limits
 
 # PINS
 set pin_corner_span 12.0
@@ -96,8 +108,18 @@ set partition_chain_file [file join [file dirname $partition_views] scan_chains.
 # one clk_d2 chain for each partition, the ten clk_d4 partition chains with
 # the top's clk_d4 flops, and the pclk flops alone.
 set scan_chain_clocks {clk clk clk_d2 clk_d2 clk_d2 clk_d2 clk_d2 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 clk_d4 pclk}
-set cts_root_buffer BUFx24_ASAP7_75t_SL
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# The trees take the partition's LVT buffer set, so that both levels' parts
+# of every tree track each other across corners.
+# The three line clocks reach the partitions' pins together, within about
+# half the delay of one match buffer, from the clock gate of each tree.
+set matched_trees {clk clk_d2 clk_d4}
+set tree_roots {
+  clk    u_clock_gen.u_gate_clk.u_cell
+  clk_d2 u_clock_gen.u_gate_d2.u_cell
+  clk_d4 u_clock_gen.u_gate_d4.u_cell
+}
+set tree_match_buffer BUFx4_ASAP7_75t_L
+set tree_match_tolerance 10     ;# ps at SS
 set clock_layers M6-M7
 set clock_wire_layer M7
 # Hold at FF came out at +0.9 ps in the flow with the flat block's 15 ps, and
