@@ -46,7 +46,7 @@ HARDENED := $(if $(filter desync_odu4,$(DESIGN)),odu2_pair)
 HARDENED_VIEWS := $(foreach block,$(HARDENED),build/$(block)/views/$(block).lef \
 	$(foreach corner,SS TT FF,build/$(block)/views/$(block)_$(corner).lib))
 HARDENED_SLOW_LIBS := $(foreach block,$(HARDENED),build/$(block)/views/$(block)_SS.lib)
-HARDENED_RESULTS := $(HARDENED_VIEWS) $(foreach block,$(HARDENED),build/$(block)/views/$(block).spef \
+HARDENED_RESULTS := $(HARDENED_VIEWS) $(foreach block,$(HARDENED),build/$(block)/views/$(block).spef build/$(block)/views/$(block).v \
 	build/$(block)/scan_chains.txt $(foreach kind,v spef def gds,build/$(block)/final/$(block).$(kind)))
 
 .PHONY: hardened
@@ -166,12 +166,13 @@ view_note = sed -i -e '1{/^[[:space:]]*\(\#\|\/\*\)/d}' $(1) && sed -i -e '1i $(
 # The views' parasitics come from OpenROAD's extraction. The router's own
 # extraction ignores via resistances set on the cut layers, and with them set
 # it still gave the flow's SPEF, which sign-off's extraction does not match.
-$(VIEW_DIR)/$(DESIGN).spef: $(call stage_db,final) flow/views.tcl
+$(VIEW_DIR)/$(DESIGN).spef: $(call stage_db,final) flow/views.tcl $(HARDENED_VIEWS)
 	@mkdir -p $(@D)
 	VIEW_MODE=parasitics BUILD_DIR=$(BUILD) THREADS=$(THREADS) openroad -threads $(THREADS) -no_splash \
 	  -log $(VIEW_DIR)/log_parasitics.txt -exit flow/views.tcl > /dev/null || { tail -n 20 $(VIEW_DIR)/log_parasitics.txt; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).spef flow/views.tcl tools/views.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).spef flow/views.tcl tools/views.tcl $(FUNC_SDC) $(FLOW_SETTINGS) \
+  $(HARDENED_VIEWS)
 	@mkdir -p $(@D)
 	$(call run_view,$*) || { tail -n 20 $(VIEW_DIR)/log_$*.txt; exit 1; }
 	$(call view_note,$@,/*,*/)
@@ -184,6 +185,17 @@ $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(call stage_db,final) $(VIEW_DIR)/$(DESIGN).sp
 	$(call run_view,SS,shift) || { tail -n 20 $(VIEW_DIR)/log_SS_shift.txt; exit 1; }
 
 $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).v: $(call stage_db,final)
+
+# A top hands off each hardened block's netlist and parasitics beside its
+# own, as the block's views wrote them.
+BLOCK_VIEW_FILES := $(foreach block,$(HARDENED),$(VIEW_DIR)/$(block).v $(VIEW_DIR)/$(block).spef)
+
+define block_view
+$(VIEW_DIR)/$(1): build/$(basename $(1))/views/$(1)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach file,$(notdir $(BLOCK_VIEW_FILES)),$(eval $(call block_view,$(file))))
 
 # The register file has no layout of its own and stays an empty cell.
 $(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py $(foreach block,$(HARDENED),build/$(block)/final/$(block).gds)
@@ -207,7 +219,7 @@ $(PICTURE): $(call stage_db,final) flow/picture.tcl
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 views: gds $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(VIEW_DIR)/$(DESIGN).v \
-  $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc $(VIEW_DIR)/$(DESIGN).spef
+  $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc $(VIEW_DIR)/$(DESIGN).spef $(BLOCK_VIEW_FILES)
 
 # The committed abstract and timing views, which sign-off holds equal to the
 # ones just built.
@@ -320,7 +332,7 @@ mutant-step: | $(LIBS)
 # solver processes run for each proof, on every engine that its table lists,
 # or on MUTANT_ENGINE alone. A failed, unknown or timed-out proof fails the
 # target. killed_default_5 and the tables of variants.toml must fail.
-MUTANT_FORMAL ?= default_7 default_7_shadow default_7_bus default_7_lane_cut default_19 default_105 seed2_21_pair seed2_21_release seed2_21_loop seed2_105
+MUTANT_FORMAL ?= default_7 default_7_shadow default_7_bus default_7_lane_cut default_19 default_105_cut seed2_21_pair seed2_21_release seed2_21_loop seed2_105_cut
 MUTANT_PROOFS ?= tests/mutants/formal/proofs.toml
 MUTANT_TIMEOUT ?= 3600
 MUTANT_ENGINE ?=
@@ -334,6 +346,20 @@ mutant-formal:
 	  --jobs $(if $(filter 1,$(THREADS)),1,$(shell expr $(THREADS) / 2)) \
 	  --proofs $(MUTANT_PROOFS) --timeout $(MUTANT_TIMEOUT) \
 	  --commit $(MUTANT_RTL_COMMIT) $(if $(MUTANT_ENGINE),--engine "$(MUTANT_ENGINE)") $(MUTANT_FORMAL)
+
+# Survivors of desync_odu4's draw, proved on the RTL that the draw read
+# (tests/mutants/formal/odu4.toml). tests/mutants/formal/odu4_variants.toml
+# holds tables that must fail.
+MUTANT_ODU4_FORMAL ?= odu4_6 odu4_100 odu4_15
+MUTANT_ODU4_PROOFS ?= tests/mutants/formal/odu4.toml
+MUTANT_ODU4_COMMIT ?= d51fa09
+
+.PHONY: mutant-formal-odu4
+mutant-formal-odu4:
+	TMPDIR=/tmp $(PYTHON) tests/mutants/formal/prove.py --out $(BUILD)/mutant_formal_odu4 \
+	  --jobs $(if $(filter 1,$(THREADS)),1,$(shell expr $(THREADS) / 2)) \
+	  --proofs $(MUTANT_ODU4_PROOFS) --timeout $(MUTANT_TIMEOUT) \
+	  --commit $(MUTANT_ODU4_COMMIT) $(if $(MUTANT_ENGINE),--engine "$(MUTANT_ENGINE)") $(MUTANT_ODU4_FORMAL)
 
 # OWN CHECKS
 # Targets that sign-off does not measure, on the database of one stage. A
@@ -420,7 +446,7 @@ checks: $(CHECK_TARGETS_$(DESIGN))
 # against the routed layout timed with sign-off's parasitics.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 view-check: views
-	$(PYTHON) scripts/check_views.py --views $(VIEW_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
+	$(PYTHON) scripts/check_views.py --design $(DESIGN) --views $(VIEW_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	  --signoff $(SIGNOFF_OUT) --out $(BUILD)/view_check --threads $(THREADS)
 
 # FLAT TIMING
@@ -457,11 +483,12 @@ signoff: FORCE
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
 # One level: its layout, views and sign-off, then the own checks. The view
-# check holds the committed views of the flat block to its layout.
+# check holds the views of the flat block and of the top to their layouts;
+# the partition's ports fall in none of its port groups.
 signoff-level: final gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) checks
-	$(if $(filter desync,$(DESIGN)),$(MAKE) view-check)
+	$(if $(filter desync desync_odu4,$(DESIGN)),$(MAKE) view-check)
 
 # CONTINUOUS INTEGRATION
 # Sign-off's lock, design and bench checks, then the flow at full size

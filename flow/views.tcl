@@ -49,6 +49,13 @@ foreach lib $slow_libs {
 }
 read_liberty $macro_lib
 
+# Hardened blocks by their own view of the same corner. Without it their
+# instances stay unlinked and every port path through them drops out of the
+# model.
+foreach lib [hardened_libs $corner] {
+  read_liberty $lib
+}
+
 # TIMER SETTINGS
 # The router's own settings that keep its timing of the views to sign-off's
 # come from the tool's folder. Gates whose inputs share a net are the case

@@ -228,6 +228,34 @@ def option(words, name):
     return words[words.index(name) + 1]
 
 
+# A clock that a port budget names and the view has no pin for: the virtual
+# clocks, and clocks generated inside the block, which the view folds into
+# their master's port. {clock: {"pin"}}, and for a generated clock also its
+# period, waveform and master's period in ps.
+def folded_clocks(rows, facts):
+    masters = {}
+    folded = {name: {"pin": pin} for name, pin in VIRTUAL_CLOCK_PIN.items()}
+    for number, fields in rows["sdc"]:
+        command, words = fields[0], fields[1:]
+        if command == "create_clock" and words[-1].startswith("ports:"):
+            period = float(option(words, "-period")) * 1000
+            waveform = option(words, "-waveform")
+            edges = [float(edge) * 1000 for edge in waveform.split()] if waveform else [0.0, period / 2]
+            masters[option(words, "-name")] = {"pin": strip_kind(words[-1]), "period": period, "edges": edges}
+        elif command == "create_generated_clock":
+            master = strip_kind(option(words, "-master_clock") or "")
+            edges = option(words, "-edges")
+            if master not in masters or not edges or len(edges.split()) != 3:
+                raise CheckError(f"{facts}:{number}: generated clock {option(words, '-name')} needs a master "
+                                 f"clock on a port and three -edges")
+            source = masters[master]
+            first, fall, next_rise = ((edge - 1) // 2 * source["period"] + source["edges"][(edge - 1) % 2]
+                                      for edge in map(int, edges.split()))
+            folded[option(words, "-name")] = {"pin": source["pin"], "period": next_rise - first,
+                                              "waveform": [first, fall], "master_period": source["period"]}
+    return folded
+
+
 def strip_kind(word):
     return word.split(":", 1)[1] if ":" in word else word
 
@@ -295,12 +323,19 @@ def ps(value_ns):
     return f"{float(value_ns) * 1000:.4f}"
 
 
-def write_view_sdc(rows, facts, budgets, references, path):
+def write_view_sdc(rows, facts, budgets, references, folded, path):
     lines = []
     clocks = set()
+    budget_clocks = {budget["clock"] for budget in budgets.values()}
     for number, fields in rows["sdc"]:
         command, words = fields[0], fields[1:]
-        if command == "create_clock":
+        if command == "create_generated_clock" and option(words, "-name") in budget_clocks:
+            name = option(words, "-name")
+            clock = folded[name]
+            lines.append(f"create_clock -name {name} -period {clock['period']:.4f} "
+                         f"-waveform {{{clock['waveform'][0]:.4f} {clock['waveform'][1]:.4f}}}")
+            clocks.add(name)
+        elif command == "create_clock":
             name = option(words, "-name")
             source = words[-1] if words[-1].startswith("ports:") else None
             waveform = option(words, "-waveform")
@@ -355,6 +390,26 @@ def write_view_sdc(rows, facts, budgets, references, path):
             pin = VIRTUAL_CLOCK_PIN[virtual]
             lines.append(f"set_multicycle_path -setup -start 4 -from [get_clocks {pin}] -to [get_clocks {virtual}]")
             lines.append(f"set_multicycle_path -hold -start 3 -from [get_clocks {pin}] -to [get_clocks {virtual}]")
+
+    # A port on a clock generated inside the block stands as a virtual clock
+    # against the master's pin, whose arcs the view gives. Its registers take
+    # one edge of the generated clock, so each path gets that clock's period.
+    for name in sorted(clocks - set(VIRTUAL_CLOCK_PIN)):
+        clock = folded.get(name, {})
+        if "period" not in clock:
+            continue
+        ratio = clock["period"] / clock["master_period"]
+        if abs(ratio - round(ratio)) > 1e-6 or round(ratio) < 2:
+            raise CheckError(f"{facts}: generated clock {name} is not a multiple of its master's period")
+        ratio = round(ratio)
+        pin = clock["pin"]
+        directions = {budget["direction"] for budget in budgets.values() if budget["clock"] == name}
+        if "input" in directions:
+            lines.append(f"set_multicycle_path -setup -end {ratio} -from [get_clocks {name}] -to [get_clocks {pin}]")
+            lines.append(f"set_multicycle_path -hold -end {ratio - 1} -from [get_clocks {name}] -to [get_clocks {pin}]")
+        if "output" in directions:
+            lines.append(f"set_multicycle_path -setup -start {ratio} -from [get_clocks {pin}] -to [get_clocks {name}]")
+            lines.append(f"set_multicycle_path -hold -start {ratio - 1} -from [get_clocks {pin}] -to [get_clocks {name}]")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -450,10 +505,10 @@ def port_slacks(text, log):
     return found
 
 
-def time_views(model, rows, facts, budgets, references, libraries, folder, threads):
+def time_views(model, rows, facts, budgets, references, folded, libraries, folder, threads):
     folder.mkdir(parents=True, exist_ok=True)
     write_view_top(model, folder / "view_top.v")
-    write_view_sdc(rows, facts, budgets, references, folder / "view.sdc")
+    write_view_sdc(rows, facts, budgets, references, folded, folder / "view.sdc")
     script = [f"read_liberty {{{library}}}" for library in libraries]
     script += [f"read_liberty {{{model['path'].resolve()}}}",
                f"read_verilog {{{folder / 'view_top.v'}}}", "link_design view_top",
@@ -550,11 +605,11 @@ def write_figures(found, path):
 # ARCS
 # Every port that the layout times needs its checks or delays in the view,
 # against the clock pin that its budget follows.
-def missing_arcs(model, budgets, layout):
+def missing_arcs(model, budgets, layout, folded):
     missing = []
     for port, sides in sorted(layout.items()):
         budget = budgets[port]
-        clock = VIRTUAL_CLOCK_PIN.get(budget["clock"], budget["clock"])
+        clock = folded[budget["clock"]]["pin"] if budget["clock"] in folded else budget["clock"]
         pin = model["pins"].get(port)
         if pin is None:
             missing.append(f"{port}: not in the view")
@@ -754,9 +809,11 @@ def check(args):
         facts = Path(args.signoff) / "timing" / "func" / corner / "sta.tsv"
         rows = signoff_constraints(args.signoff, corner)
         budgets = port_budgets(rows, facts)
+        folded = folded_clocks(rows, facts)
         insertions = {}
-        for clock in sorted({budget["clock"] for budget in budgets.values()} | set(VIRTUAL_CLOCK_PIN.values())):
-            if clock in VIRTUAL_CLOCK_PIN:
+        for clock in sorted({budget["clock"] for budget in budgets.values()} |
+                            {entry["pin"] for entry in folded.values()}):
+            if clock in folded:
                 continue
             insertions[clock] = insertion(model, clock)
             print(f"{corner} {clock}: clock tree paths {insertions[clock]['min']:.1f} to "
@@ -776,11 +833,11 @@ def check(args):
             write_figures(layout_slacks, out / f"layout_{corner}.tsv")
         references = reference_arrivals(rows, budgets, layout_slacks.pop(REFERENCE, {}), facts, corner)
         libraries = [] if args.layout_figures else signoff_libraries(args.signoff, corner)
-        view_slacks = time_views(model, rows, facts, budgets, references, libraries, out / f"views_{corner}",
-                                 args.threads)
+        view_slacks = time_views(model, rows, facts, budgets, references, folded, libraries,
+                                 out / f"views_{corner}", args.threads)
         write_figures(view_slacks, out / f"views_{corner}.tsv")
 
-        for fault in missing_arcs(model, budgets, layout_slacks):
+        for fault in missing_arcs(model, budgets, layout_slacks, folded):
             faults.append(f"{corner} Liberty {fault}")
         from_layout = group_worst(layout_slacks, budgets)
         from_views = group_worst(view_slacks, budgets)

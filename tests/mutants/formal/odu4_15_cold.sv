@@ -1,0 +1,6 @@
+  // START
+  always @* begin
+    if (!checking) begin
+      assume (!clk);
+    end
+  end
