@@ -340,3 +340,72 @@ and the pipeline depth held when worked cycle by cycle.
      - low
      - Fixed. It cites run 024.
      - ``runs/022_odu2_pair_hold_outline.rst``
+
+Review of the derivative's second floorplan
+-------------------------------------------
+
+The 3 x 2 grid of the first layout was replaced by one row of five tall
+partitions over a spine along the south edge, with the top's logic in a
+west column. The new floorplan was reviewed by a reader who had no part in
+it, against the requirements, the plan and the figures of the first layout.
+Nothing was run. The outline arithmetic, the spine's cut count at its west
+end, the pin counts of the east edge and of the partition's pin edge, the
+OPU4 taps, the lane outputs' budget from partition 0 and the reset copies
+held. The rows continue the numbering of the project's own rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D10
+     - The 63% outline needs the partition at about 80% of its core at
+       synthesis. Cells grew about 15% from synthesis to the routed
+       partition of the first layout (repair, tree and 1,413 hold buffers),
+       so that is about 90% routed, and a density judged at placement
+       would look routable while the tree and the hold buffers arrive
+       later.
+     - high
+     - The partition's density was judged on the partition alone through
+       the tree, hold repair and detailed routing, after its crossing hold
+       budget was derived from the single-row top's trees (30 ps from
+       ``clk_d2`` to ``clk_d4``, 35 ps from ``clk``). 80% routes clean at
+       93% and meets setup and hold; 82% misses setup by 3.6 ps and 84%
+       overflows. The outline stays 2.9% over its goal.
+     - Run 032 (each density tried), run 033 (the top on it), the
+       floorplan check of both levels, and the pending rows of the outline.
+   * - D11
+     - A west column sized only by its cells is about 20.3 um. Beside an
+       8.36 um register file that leaves rows of 11.9 um, under the 14 um
+       tap limit, and the column must also carry about 625 nets north from
+       the spine's west end.
+     - medium
+     - The column is at least a register file, its halo and a 15.12 um
+       tapped row (24.624 um) and takes the width left by the 3:2 core
+       (25.92 um on the final layout). Its register files stand MY at the
+       west core edge with their pin edges east.
+     - The floorplan check (the column's front of at least 15.08 um and
+       its taps) and early sign-off's tap rule. The congestion report of
+       run 033 puts 3 of its 107 edges over capacity in the column, at its
+       corner with the spine, so the column's share of the overflow is open
+       with the spine's.
+   * - D12
+     - The plan said counts return to the pin edge on ``clk_d4`` paths,
+       while the interface launches ``count_*`` on ``clk_d2``. Brought
+       into ``clk_d4`` inside the partition, the count path would take ten
+       ``clk_d4`` cycles against nine; budgeted as a ``clk_d4`` port, a
+       crossing held to 709 ps would get 2,836 ps.
+     - low
+     - Counts leave pair engine registers in ``clk_d2`` and residues
+       tributary registers in ``clk``, and the top's holding register is
+       their crossing capture. The partition bounds both as crossings of
+       one ``clk`` period (``set_max_delay 709`` from ``clk_d2`` to
+       ``clk_d4``, and the ``clk`` to ``clk_d4`` relation of 709 ps for the
+       residues) into that register.
+     - The partition's constraints (COUNTS, RESIDUES and CROSSINGS AMONG THE
+       LINE CLOCKS), the bench's nine-cycle bound in its burst run on
+       ``desync_odu4`` (run 023), and flat timing of both levels (run 034).

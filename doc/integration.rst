@@ -332,68 +332,104 @@ Derivative ``desync_odu4``
 ``desync_odu4`` takes the whole ODU4 of one line port, all ten ODU2, and
 sends its 80 ODU0 on ten lanes. It is a top with five hardened copies of
 the partition ``odu2_pair``, and the chip places it as one hard block in
-place of ``desync``. Its ports, port budgets and register map are those of
-``desync`` at ten groups (``lane_data[319:0]``, ``lane_chan[29:0]``,
-``lane_valid[9:0]``), so PARAM reads 10 and no register of groups 0 to 9
-or channels 0 to 79 refuses an access. Resets and the client mapper's clock
-phase are as for ``desync`` above, with the same release window and
-``clk_d4`` rising at the edges ``A+7+4n``. Every ODU0 word reaches its lane,
-and every count its loop engine, one ``clk_d4`` cycle later than in
-``desync`` at ten groups, as the interface document states (Derivative
-``desync_odu4``).
+place of ``desync``. Its ports, port budgets in both modes and register map
+are those of ``desync`` at ten groups (``lane_data[319:0]``,
+``lane_chan[29:0]``, ``lane_valid[9:0]``), so PARAM reads 10 and no
+register of groups 0 to 9 or channels 0 to 79 refuses an access. Resets,
+their lengths and order, and the client mapper's clock phase are as for
+``desync`` above, with the same release window and ``clk_d4`` rising at the
+edges ``A+7+4n``. The OPU4 pipeline along the spine takes four ``clk``
+cycles for every partition, so every ODU0 word reaches its lane, and every
+count its loop engine, one ``clk_d4`` cycle later than in ``desync`` at ten
+groups, as the interface document states (Derivative ``desync_odu4``).
 
-The current layout is the build on the square partition (commit a01f137).
-Its outline is derived in the physical plan of ``desync_odu4`` (Outline),
-and the pin positions below are from its final layout.
+The figures below come from the final layout at the commit named in the
+README (runs 033 and 034). The outline is derived in the physical plan of
+``desync_odu4`` (Outline).
 
 =============  ======================================================
-Outline (die)  334.800 x 224.640 um, 75,209 um2
-Core           330.480 x 220.320 um, 2.16 um inside every edge
-Partitions     97.794 x 99.360 um each, three MX in the north row
+Outline (die)  263.088 x 176.580 um, 46,456 um2
+Core           258.768 x 172.260 um, 2.16 um inside every edge
+Partitions     five of 44.496 x 146.340 um, all R0, in one row at the north edge
 Supply pins    M9 straps of the top's mesh
 =============  ======================================================
 
 =============  =========================================  =====  ===============================
 Edge           Ports                                      Layer  Span
 =============  =========================================  =====  ===============================
-west, corner   ``clk`` (12.7 um up), ``rst_n`` (12.8 um)  M4     line PLL
-west           ``odu4_*`` (82 pins)                       M4     109.5 to 118.6 um up, the spine
-east           ``lane_*``, ``freq_*`` (400 pins)          M4     92.7 to 133.5 um up
-north          ``pclk``, ``presetn``, APB (83 pins)       M5     2.2 to 18.4 um, the west column
-south          ``test_mode``, ``scan_*`` (34 pins)        M5     117.1 to 214.8 um, loop engines
+west, corner   ``clk`` (14.1 um up), ``rst_n`` (14.0 um)  M4     line PLL
+west           ``odu4_*`` (82 pins)                       M4     28.9 to 36.7 um up, the spine
+east           ``lane_*``, ``freq_*`` (400 pins)          M4     10.9 to 62.1 um up
+north          ``pclk``, ``presetn``, APB (83 pins)       M5     2.2 to 28.0 um, the west column
+south          ``test_mode``, ``scan_*`` (34 pins)        M5     18.4 to 251.8 um
 =============  =========================================  =====  ===============================
 
-The pins face the same neighbours as those of ``desync``. Each edge holds
-them on one stretch, beside the units of the top that serve them.
+The pins face the same neighbours as those of ``desync``. The chip's
+``clk`` tree must balance to the block's insertion, counted from the
+``clk`` pin to the registers of both levels on the flat netlist:
+
+=========  ==================  ==================
+Clock      SS (ps)             FF (ps)
+=========  ==================  ==================
+``clk``    329.2 to 346.2      199.2 to 210.3
+``clk_d2`` 323.3 to 343.3      196.2 to 212.9
+``clk_d4`` 308.6 to 365.4      189.2 to 223.4
+``pclk``   155.7 to 171.3      91.9 to 110.1
+=========  ==================  ==================
 
 The 3% static drop per rail is shared as 1.5% for the top, from its feed
-points to the partitions' pins, and 1.5% for each partition. The drops of
-the two levels add. The top's own sign-off counts a partition only as its
-views state, so its power covers the top's own cells and its two register
-files. All figures are at SS on the workload run.
+points to the partitions' pins, and 1.5% for each partition. The chip grid
+must feed every M9 strap of the top every 21.6 um, as the sign-off
+configuration lists (192 points on ``VDD``, 199 on ``VSS``). The drops of
+the two levels add. All figures are at SS on the workload run, and rest on
+the register file's typical view.
 
 =========================================  =====  ===========  ===============  ===============
-Level and layout                           Run    Power        ``VDD``          ``VSS``
+Level                                      Run    Power        ``VDD``          ``VSS``
 =========================================  =====  ===========  ===============  ===============
-Top, first layout, 354.24 x 237.60 um      024    14.0 mW      1.12%, 7.04 mV   1.49%, 9.38 mV
-``odu2_pair``, 88.02 x 105.84 um           020    22.4 mW      1.01%, 6.39 mV   0.73%, 4.59 mV
-``odu2_pair``, square                      022    22.5 mW      0.98%, 6.18 mV   0.76%, 4.76 mV
+Top, own cells and register files          034    14.0 mW      0.74%, 4.67 mV   0.60%, 3.80 mV
+``odu2_pair``, each copy                   034    22.4 mW      1.11%, 7.00 mV   1.06%, 6.71 mV
+Both levels                                034    126.2 mW
 =========================================  =====  ===========  ===============  ===============
 
-One instance of the first layout takes about 126 mW (14.0 mW and five
-partitions at 22.4 mW). Taken as if the worst points of both levels
-coincided, it drops 13.4 mV on ``VDD`` and 14.0 mV on ``VSS``, which leaves
-the chip 5.5 mV and 4.9 mV at the feed points if it holds the sum to 3%.
-Power and IR drop of the square build's top have not been measured yet.
+Taken as if the worst points of both levels coincided, one instance drops
+11.7 mV on ``VDD`` and 10.5 mV on ``VSS`` (1.85% and 1.67%), which leaves
+the chip 7.2 mV and 8.4 mV of the 3% at the feed points. The top's own
+figure is that of its sign-off run with the partitions' power counted by
+their own run; the top alone came to 14.0 mW in a run that counted only
+its own cells (run 034).
 
-The derivative is not signed off. Open for it are:
+The top has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+each on one tree, stitched through the partitions' own chains:
 
-- a whole sign-off of the square build, which has not been run. The
-  first layout's whole run failed on bench, coverage, mutants, slack,
-  levels and record (run 024).
-- the outline, whose contents fill 37.6% of the core against the 63% of
-  the floorplan rule. The miss is listed in ``signoff/pending``.
-- the partition's whole sign-off, which fails on mutants alone (83.3%,
-  25 of 30 caught, against 85%, run 022).
-- the hand-off views of the top. ``views/`` holds no abstract or Liberty
-  view of ``desync_odu4`` yet.
+=========  ==========  =====================================
+Ports      Tree        Stages, both levels
+=========  ==========  =====================================
+0, 1       ``clk``     1,705 and 1,029
+2 to 6     ``clk_d2``  3,390 each (one partition's chain each)
+7 to 14    ``clk_d4``  2,985, 1,438, 1,436, 2,431, 1,603, 3,191, 1,619 and 1,436
+15         ``pclk``    287
+=========  ==========  =====================================
+
+The views of the top are ``views/desync_odu4.lef`` and
+``views/desync_odu4_SS.lib``, ``_TT.lib`` and ``_FF.lib``, written from the
+final layout with the partition's views of the same corner. The build
+folder ``views`` holds the top's netlist, parasitics and the constraints of
+both modes, with the partition's netlist and parasitics beside them for a
+flat run that reads them under each of the five copies.
+
+What stays open for the derivative:
+
+- Its outline: 46,456 um2 of die against the goal of 45,150 um2, and 61.39%
+  of the core against 63% (runs 032 and 033), listed in ``signoff/pending``.
+  Its sign-off is therefore SIGNOFF OPEN, and every other check passes
+  (run 034).
+- The view check of the top fails at SS on 5 of 24 port groups by up to
+  7.8 ps against its 5 ps (run 034). Until that is understood, the chip
+  should time the derivative's ports flat, from the netlists and
+  parasitics in the build folder ``views``, rather than by the Liberty
+  view alone.
+- Global routing of the spine leaves edges one track over the capacity
+  that the flow holds back, which detailed routing closes with no marker.
+- Hold at FF keeps +1.9 ps in mode shift and +13.3 ps in mode func in
+  sign-off; flat timing of both levels keeps +8.2 ps and +9.9 ps.

@@ -495,35 +495,15 @@ final stage.
 Derivative floorplan
 --------------------
 
-``desync_odu4`` is laid out in two levels. The five ``odu2_pair``
-partitions are hardened first as one abstract, and the top places five
-copies of it. The top is a 3:2 rectangle with its long side east-west, at
-63% starting utilization of the cells and macros of both levels. Its
-outline is fixed from the first synthesis of both levels and from the cut
-count below, so this section gives the plan and no sizes yet.
-
-- The partitions stand in two rows, three in the north row (pairs 0 to 2)
-  and two in the south row (pairs 3 and 4) with the loop engines, their
-  context macros and ``freq_mux`` between them. The north row is the same
-  abstract placed MX. A partition's height is therefore a whole even
-  number of rows, and it starts on a row of matching orientation.
-- Each partition faces the spine with its input edge. Its tributaries and
-  its pair engine with the ODU2 buffer lie in its west half, its lanes and
-  ODU0 buffers in its east half, and its macros along its outer edge. No
-  macro or partition is turned by 90 degrees, and inside an MX partition
-  the register files stand MX or R180, which keeps their M4 pins on a
-  vertical edge.
-- The spine runs east-west between the two rows. It carries the OPU4
-  pipeline, the loop engines' holding and residue registers at the
-  partitions' pins, the loop updates and the status read words.
-- The west column holds ``apb_regs`` under the APB pins at its north end,
-  the ODU4 front beside the ``odu4_*`` pins, and ``clock_gen`` at the
-  south-west corner beside ``clk`` and ``rst_n``.
-- No partition reaches the east core edge. A channel along the east edge,
-  owned by the top, carries the 400 east pins and the north-south routing
-  of the lane outputs from the partitions to them.
-- The spine's height and the channels are sized from a count of the
-  signals that cross each cut, before the outline is fixed.
+``desync_odu4`` is laid out in two levels. The partition ``odu2_pair`` is
+hardened first as one abstract, and the top places five copies of it in
+one row, upright and in index order, over a spine along the south core
+edge, with the top's own logic in a west column and the east pins in a
+narrow east channel. The physical plan of ``desync_odu4`` gives the
+floorplan of both levels: the partition's tall outline, its register file
+column and pin edge, its starting density and crossing hold budget, the cut
+counts that size the spine, the west column and the east channel, the
+outline against its goal, the trees and the scan chains.
 
 The partition's grid has M1 and M2 rails, M5 and M6 straps, and M8 straps
 as its supply pins. The top's M9 mesh runs over the whole die, lands on the
@@ -541,57 +521,3 @@ period. Loop updates, configuration, the status strobe and the lanes are
 ``clk_d4`` paths, and the status read is held data bounded as the other
 ``pclk`` crossings. Flat timing of both levels shows any budget that is
 set wrong.
-
-Partition outline
-~~~~~~~~~~~~~~~~~
-
-The partition's core is near square, because the top's height is two
-partitions and the 21.6 um spine, and its width three partitions, the
-16.4 um west column and the east channel. With square partitions a 3:2
-top needs no slack in either direction.
-
-- The core is 93.474 x 95.040 um (352 rows, even for the MX copies) inside
-  a die of 97.794 x 99.360 um, sized at 66% of the first synthesis of the
-  partition (5,021.7 um2 of cells with synthesis's port buffers and
-  842.7 um2 of three register files).
-- The register files stand on the south edge (MY, R0, MY) with their
-  20 um pin channels, and all signal and clock pins are on the north edge.
-- Five copies in the 3:2 grid give a top core of 330.480 x 220.320 um
-  (72,811 um2). The cells and macros of both levels fill 37.6% of it.
-  The partitions cover two thirds of that core, and the sixth slot, the
-  spine and the channels hold only the top's own 2,200 um2 of cells and
-  macros, so the 63% rule over both levels would need partitions close to
-  full.
-
-Partition clock budget
-~~~~~~~~~~~~~~~~~~~~~~
-
-Each partition tree runs from its own pin, so inside the partition the
-crossings among ``clk``, ``clk_d2`` and ``clk_d4`` have no common clock
-path. In the top the three clocks leave ``clock_gen`` through separate
-gates and top trees. About 150 ps of tree at FF then lies outside the
-common path of each crossing, and its 5% derates and the skew of the
-partition pins cost hold that the partition does not see alone. The
-partition's constraints carry that cost as hold uncertainty on each
-crossing, and its own repair pads the paths.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Crossing
-     - Hold uncertainty (ps)
-     - Source of the figure
-   * - ``clk_d2`` to ``clk_d4``
-     - 43
-     - 33 ps lost between the partition alone and the flat timing of both
-       levels (pin skew at FF less the common path), plus the 8 ps of
-       every clock
-   * - ``clk`` to ``clk_d2``, ``clk`` to ``clk_d4``
-     - 28
-     - about 20 ps of derate on the whole tree outside the common path
-       (top and partition), plus 8 ps
-
-No path runs from ``clk_d2`` or ``clk_d4`` back to ``clk``. The partition's
-own insertion, which its timing views carry to the top, is 137.9 ps
-(``clk``), 151.4 ps (``clk_d2``) and 141.1 ps (``clk_d4``) at SS to the
-latest register, and 83.3, 89.6 and 81.1 ps at FF.

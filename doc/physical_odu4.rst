@@ -2,174 +2,179 @@ Physical plan of desync_odu4
 ============================
 
 The top of the derivative holds five hardened copies of ``odu2_pair`` in
-two rows, three flipped (MX) along the north edge and two upright along the
-south edge, with the two loop engines and their context memories between the
-two southern copies. Every partition faces the spine between the rows with
-its pin edge. The west column holds ``clock_gen``, the ODU4 front and
-``apb_regs``, and a channel along the east edge carries the lane and
-frequency pins. The layout scripts of the top are in ``flow/desync_odu4/``
-and find every object by query.
+one row, upright (R0) and in index order from west to east, flush with the
+north core edge. Their pin edges face a spine along the south core edge,
+which carries every signal between the top's logic, the partitions and the
+east pins. The top's own logic stands in a west column, and a narrow east
+channel carries the lane and frequency pins. The layout scripts of the top
+are in ``flow/desync_odu4/``, those of the partition in ``flow/odu2_pair/``,
+and both find every object by query.
 
 ::
 
-             north: pclk, presetn, APB
-   +-------+------------+------------+------------+-------+
-   | apb   | odu2_pair 0| odu2_pair 1| odu2_pair 2| east  |
-   |       | MX         | MX         | MX         | chan- |
-   | ODU4  |==== spine: OPU4 pipeline, holding and  | nel   |  east: lane_*, freq_*
-   | front |==== update registers, status, lanes ===|       |
-   |       | odu2_pair 3| loop 0, 1  | odu2_pair 4|       |
-   | clock | R0         | C0 C1 fmux | R0         |       |
-   +-------+------------+------------+------------+-------+
-   clk, rst_n at the south-west corner; south: test ports under the loop column
+                 north: pclk, presetn, APB
+   +--------+--------+--------+--------+--------+--------+---+
+   | apb    |        |        |        |        |        |   |
+   | loop   | odu2   | odu2   | odu2   | odu2   | odu2   | e |
+   | engines| pair 0 | pair 1 | pair 2 | pair 3 | pair 4 | a |
+   | C0 C1  |        |        |        |        |        | s |
+   | fmux   |   R0, pin edges south                      | t |
+   | ODU4   |== spine: OPU4 pipeline, holding and reset registers ==|  east: lane_*, freq_*
+   | clock  |== updates, configuration, status, lanes ==============|
+   +--------+----------------------------------------------------+
+   clk, rst_n at the south-west corner; west: odu4_* beside the spine;
+   south: test ports
 
-Signals across the cuts
------------------------
+The final layout (run 033, arrangement 3) has a die of 263.088 x 176.580 um
+(46,456 um2) with a core of 258.768 x 172.260 um: a west column of 25.92 um,
+five partitions of 44.496 x 146.340 um at a pitch of 44.928 um, an east
+channel of 8.64 um and a spine of 25.92 um.
 
-The top owns the west column, the spine, the loop engines' column and the
-east channel. The partitions obstruct M1 to M7, so every signal between the
-west column, the loop engines, the partitions and the east pins runs along
-the spine. We count the signals that cross four cuts: the west column's
-edge (W), the spine at the east edge of the first column of partitions
-(S1) and of the second (S2), and the east channel's edge (E). Buses that
-the top shares among partitions (the OPU4 bytes of the pipeline, the loop
-engines' update buses, the lane settings) cross once, and their per-copy
-registers stand at each partition's pins.
+Partition
+---------
 
-.. list-table:: Signals across each cut
+The partition's die is its core and two rows (0.54 um) on every side; it
+has no pin ring. Every pin is on its south edge, west of its register
+files, in groups from west to east: tributaries (OPU4 inputs, residues),
+pair engine (counts), status, the three clock pins together, and lanes
+(updates, configuration, lane outputs). Its three register files stand R0
+in one column along the east core edge with their pin edges facing west:
+the ODU2 buffer at the south edge beside the pair engine, the two ODU0
+buffers stacked at the north edge beside the lanes. Each stands on a
+multiple of 2.16 um from the die origin, where rows and M4 tracks meet.
+The tributaries and the pair engine keep their registers in the south 54%
+of the core and the lanes theirs in the north part.
+
+The aspect follows from the top. With w and h the partition's core width
+and height, m its margin, n = 5 copies and a 0.432 um gap between them, the
+top's row is n (w + 2m + gap) plus the west column and the east channel
+wide, and h + 2m plus the spine high. Setting that to 3:2 with w h equal to
+the core area gives a quadratic in w, which the floorplan script solves.
+
+The starting density is 80% of the core for the partition's synthesized
+cells and register files (5,039 um2). Each density from 66% to 86% was laid
+out through the tree, hold repair and detailed routing (run 032). 80% is
+the highest that routes with no overflow and no router marker and meets
+setup at SS and hold at FF: it is 93% full when routed. At 82% an OPU4
+input path missed setup by 3.6 ps, and at 84% global routing overflowed
+and hold repair found no room.
+
+Crossing hold budget
+--------------------
+
+Inside a copy each line crossing sees, in the flat design, the 5% derates
+on the top's two trees outside their common path (about 10 ps at FF for
+the 90 to 110 ps of top tree) and the difference of their arrivals at the
+copy's pins. The top matches the three clocks at the pins (see Clock
+trees), which left at most 10.5 ps from ``clk`` and 5.9 ps from ``clk_d2``
+on the first routed single-row top. With 8 ps for every clock and 5 ps for
+the flat analysis, the partition's constraints carry 30 ps of hold
+uncertainty from ``clk_d2`` to ``clk_d4`` and 35 ps from ``clk`` to
+``clk_d2`` and ``clk_d4`` (run 032 gives the table). Flat timing of both
+levels is the check that the budget holds.
+
+Counts and residues leave pair engine and tributary registers near the pin
+edge in their own clocks (``clk_d2`` and ``clk``), and the top's holding
+registers in the spine are their crossing captures. The partition bounds
+both as crossings of one ``clk`` period into those registers, so the count
+path keeps its nine ``clk_d4`` cycles.
+
+Signals across the spine
+------------------------
+
+The partitions obstruct M1 to M7, so everything between the west column,
+the partitions and the east pins runs along the spine, east-west on M2, M4
+and M6. We counted the nets whose pins lie on both sides of vertical cuts
+through the routed top:
+
+.. list-table:: Nets across vertical cuts of the final layout
    :header-rows: 1
 
-   * - Group
-     - W
-     - S1
-     - S2
-     - E
-   * - OPU4 bytes, 8 per ODU2
-     - 80
-     - 48
-     - 32
-     - 0
-   * - OPU4 strobes of each pair (present, index, JC select)
-     - 30
-     - 18
-     - 12
-     - 0
-   * - OPU4 decoded JC and positions, shared
-     - 19
-     - 19
-     - 19
-     - 0
-   * - ODU4 residue ``r4``
-     - 12
-     - 12
-     - 0
-     - 0
-   * - Configuration (channel enables, loop and lane settings)
-     - 120
-     - 120
-     - 49
-     - 0
-   * - Status read (strobe, bank, address, 32 data bits a partition)
-     - 168
-     - 104
-     - 72
-     - 0
-   * - Counts and residues, holding registers to the loop engines (21 a group)
-     - 0
-     - 84
-     - 84
-     - 0
-   * - Loop updates, 40 bits an engine
-     - 0
-     - 80
-     - 80
-     - 0
-   * - Lanes, 72 bits a partition
-     - 0
-     - 144
-     - 216
-     - 360
-   * - Frequency words
-     - 0
-     - 0
-     - 40
-     - 40
-   * - Resets, clock trunks, scan chains and enable
-     - 42
-     - 42
-     - 42
-     - 0
-   * - Total
-     - 471
-     - 671
-     - 646
-     - 400
+   * - Cut at x (um)
+     - Where
+     - Nets
+   * - 26
+     - west column's east edge
+     - 420
+   * - 50
+     - middle of partition 0
+     - 615
+   * - 72
+     - partitions 0 and 1
+     - 661
+   * - 93
+     - middle of partition 1
+     - 697
+   * - 137
+     - middle of partition 2
+     - 591
+   * - 181
+     - middle of partition 3
+     - 497
+   * - 245
+     - east channel
+     - 403
 
-The loop engines need every channel enable and the loop settings, so all
-configuration crosses S1. Beyond the loop engines only the enables and
-lane settings of partitions 2 and 4 go on. The status count assumes the
-five 32-bit read words are selected in ``apb_regs``; selecting them along
-the spine would take 128 signals off W and S1.
+The widest cut is not the west end but the stretch under partitions 0 and
+1, which both loop engines' update buses, the status words, counts and
+residues of partitions 1 to 4, the configuration and the lanes of
+partition 0 all pass. 388 nets leave the spine's west end northward in the
+west column, to the loop engines and the APB registers.
 
-Spine and channels
-------------------
+Spine, west column and east channel
+-----------------------------------
 
-The spine carries its signals east-west on M2, M4 and M6, since M1, M3, M5
-and M7 run north-south. Per micrometre of spine height these give 25.9 M2
-tracks (seven a row), 20.8 M4 tracks and 15.6 M6 tracks. We count half of
-M2 as taken by the spine's own cells, 15% of M6 by the supply straps, and
-keep back the quarter of every layer that global routing holds in reserve.
-That leaves 35.2 usable tracks per micrometre.
-
-- The widest cut, S1, needs 671 / 35.2 = 19.1 um. The spine is at least
-  21.6 um high (ten steps of 2.16 um), which gives 760 usable tracks.
-- The east pins stand on M4 at the east edge. At two tracks apart they need
-  38.4 um of edge, and pin placement puts them around the spine's east end,
-  so that the lanes leave the spine straight to them. Spread over the whole
-  edge, 200 of them would run north or south in the channel on M3, M5 and
-  M7, which offer about 35 usable tracks per micrometre of width.
-- The east channel is therefore sized by the tap rule rather than by its
-  tracks: rows shorter than 14 um beside a partition get no tap cell, and
-  the 400 output port buffers need them. With the 1.08 um partition halo the
-  channel is at least 15.12 um wide.
-- The west column is at least 16.2 um wide, the width of the clock
-  generator's box, and wider where its units need it at half density.
+- Spine. Per micrometre of height M4 gives 20.8 tracks and M6 15.6. With
+  a quarter held back for detailed routing and M2 left to the spine's own
+  cells, 691 nets (the widest cut of the second arrangement) need 25.3 um,
+  so the spine is at least 25.92 um. Global routing still leaves 115 edges
+  one track over the held-back capacity, in the upper spine under the pin
+  edges, and a taller spine did not remove it (run 033).
+- West column. At least one register file (8.36 um), its 1.08 um halo and
+  a tapped row of 15.12 um, which is 24.624 um, and the width that the 3:2
+  core leaves (25.92 um). Over its register files only M5 and M7 are free
+  for the 388 north-going nets, which need about 14 um of the column at
+  those two layers' 27 tracks a micrometre.
+- East channel. The 400 east pins stand on M4 in the lowest 60 um of the
+  east edge. About 250 of them lie above the spine, and their wires turn
+  north in the channel on M3, M5 and M7, which give 48 tracks a micrometre
+  with a quarter held back, so 8.64 um serves. Above the spine the top
+  keeps rows in the west column alone, so the channel has no row piece
+  without a tap and its port buffers stand in the spine.
 
 Outline
 -------
 
-The core is a 3:2 rectangle, long side east-west, sized so that the cells
-and macros of both levels fill 63% of it: five partitions by their
-synthesized cell area and three register files each, and the top's own
-cells and two register files. The floorplan checks that the partitions,
-the spine, the west column and the east channel fit, and grows the core at
-3:2 where they do not.
+The outline goal is a die of at most 45,150 um2, the 3:2 core at 63% of the
+cells and macros of both levels at the RTL freeze (27,277 um2), with the
+2.16 um pin ring. Three arrangements were laid out (run 033):
 
-The first synthesis with the partition's views gives 1,607 um2 of the
-top's own cells (10,949 cells), and the partition's square build 4,196 um2
-of cells, so the contents of both levels are 27,363 um2 and a core at 63%
-would be 270.1 x 180.0 um. The partition's outline is 97.794 x 99.360 um,
-so two rows and the spine need 220.32 um of height, and the north row with
-the west column and the least east channel needs 327.0 um of width. The
-core grows to 330.480 x 220.320 um (die 334.800 x 224.640 um), where the
-contents fill 37.6%, and the east channel is 19.3 um wide. Counted by the
-partitions' outlines, as the placer counts them, the top is placed at
-70.5%.
+.. list-table::
+   :header-rows: 1
 
-The rule cannot be met with this arrangement. The loop engines' column
-costs a whole partition slot in the south row, and the spine and the two
-side strips come on top, so at 63% of the contents each partition would
-have to be about 89% full. The floorplan check accepts the miss only while
-the pending list gives its figure, and the run record gives the figures.
+   * - Arrangement
+     - Die (um2)
+     - Both levels in the core
+   * - 3 x 2 grid of square partitions
+     - 75,209
+     - 37.58%
+   * - single row, partition at 80%
+     - 47,863
+     - 59.54%
+   * - single row, spine from the cut count, east channel without rows
+     - 46,456
+     - 61.39%
+
+The third is the layout, 2.9% over the goal. Reaching the goal would take
+the partition at about 84%, where it does not route. The floorplan check
+accepts the miss only while the pending list gives its figure.
 
 Placement of the top's units
 ----------------------------
 
-Partitions stand on the common grid of sites and M5 tracks (0.432 um) and
-on even rows, flush with the north and south core edges, with 0.432 um
-between neighbours. Their height must be an even number of rows, so that a
-flipped copy starts on a row of the orientation that its own first row has.
-They are never turned by 90 degrees.
+Partitions stand on the common grid of sites and M5 tracks (0.432 um), one
+gap apart, on even rows from the core edge. They are never turned or
+mirrored.
 
 .. list-table:: Placement regions
    :header-rows: 1
@@ -181,74 +186,79 @@ They are never turned by 90 degrees.
      - 16.2 x 10.8 um at the south-west core corner
      - ``u_clock_gen.*``
    * - ``odu4_front``
-     - west column, centred on the spine
+     - west column, from the clock generator's box to 36.72 um
      - ``u_odu4_front.*``
+   * - ``loop_engines``
+     - west column, between the front and the APB registers
+     - ``u_loop_engine_*``, ``u_freq_mux.*``
    * - ``apb_regs``
      - west column, at the north edge
      - ``u_apb_regs.*``
-   * - ``loop_engines``
-     - south row, middle column
-     - ``u_loop_engine_*``, ``u_freq_mux.*``
    * - ``boundary_P``
-     - the spine half beside partition P's pin edge
+     - the spine under partition P, less the 1.08 um halo
      - the top's registers at partition P's pins
-   
-The context memories stand as a facing pair (MY then R0) flush with the
-south core edge, centred in the loop engines' column, with one 20 um pin
-channel between them.
+
+The two context memories stand MY, flush with the west core edge and
+stacked, centred on the loop engines' stretch, with their pin edges facing
+east.
 
 Pins
 ----
 
-West pins keep to the west column, north pins to the west column's top
-edge and south pins to the loop engines' column, the only stretches of
-those edges that the top owns. East pins take the whole east edge.
+``clk`` and ``rst_n`` stand in the lowest 12 um of the west edge, beside
+the clock generator, and ``odu4_*`` above them up to the front's top. APB
+pins take the north edge over the west column, and the test ports the
+south edge east of the clock generator's box. The east pins take the lowest
+60 um of the east edge.
 
 Power grid
 ----------
 
 The top's own areas get the flat block's grid: M1 and M2 rails, M5 and M6
-straps, M7 straps under the M9 straps and M8 straps, with the same widths
-and pitches. The M9 mesh runs over the whole die and lands on the
-partitions' M8 supply straps and on the top's own M8 between them, and its
-straps are the top's supply pins. The chip grid feeds each M9 strap every
-21.6 um. Of the 3% static drop per rail the top takes 1.5%, from its feed
-points to the partition pins.
+straps, M7 straps under the M9 straps and M8 straps. The partition's grid
+is M1 and M2 rails, M5 and M6 straps and M7 straps, with M8 straps as its
+supply pins, which run east-west across its short side. Its M7 straps are
+offset so that one of each net stands over the register file column: with
+the VSS current of the ODU2 buffer drawn from one strap west of the column
+along the M6 straps, the partition dropped 1.68% on VSS against its 1.5%
+(run 034). The top's M9 mesh
+runs over the whole die and lands on the partitions' M8 straps and on the
+top's own M8 between them, and its straps are the top's supply pins. The
+chip grid feeds each M9 strap every 21.6 um. Of the 3% static drop per rail
+the top takes 1.5%, from its feed points to the partition pins, and each
+partition 1.5%, from its pins to its cells. Run 034 gives both levels'
+drops.
 
 Clock trees
 -----------
 
 The top builds its trees from the three clock gates in ``clock_gen`` to its
-own registers and to the clock pins of the five partitions. The partition's
-views carry its own insertion on each clock pin (124 to 147 ps at SS), and
-the tree builder balances the top's registers against the registers behind
-those pins. The register files leave the tree while it is built and hang on
-a buffer of their own at the nearest leaf of their domain.
+own registers and to the clock pins of the five partitions, whose views
+carry the partition's own matched insertion on each clock pin. Both levels
+use the same LVT buffers (BUFx4 to BUFx16f), so that the two parts of every
+tree track across corners; the trees run on M6 and M7. The register files
+leave the tree while it is built and hang on a buffer of their own at the
+nearest leaf of their domain.
 
-- With the flat block's LVT buffers on M5 the partitions' clock pins were
-  reached after about 250 ps and the top's clk registers after 397 ps at
-  SS, over the 380 ps cap. The top's trees therefore use SLVT buffers up to
-  BUFx24 and run on M6 and M7, which have about 0.6 of M5's resistance. In
-  the final layout the partitions' pins are reached after 191 to 244 ps and
-  the top's registers after 320 ps (clk) and 319 ps (clk_d4) on average at
-  SS, at most 332 ps.
-- The trunk is shared by the top's registers and the partitions, so the
-  SLVT cells only shift both sides together. The branches into a partition
-  are LVT inside it and SLVT above it. On the flat netlist the worst
-  launch-to-capture skew of any crossing is 30 ps at SS and 27 ps at FF.
-- clk_d2 and clk_d4 reach a partition from two clock gates, so the 5%
-  derates act on about 150 ps of tree outside their common path. That
-  costs the partition's own clk_d2 to clk_d4 crossings about 20 ps of hold
-  in flat timing, which the partition must hold in reserve.
+The tree builder balances each clock on its own, so the three clocks can
+reach a partition at different times: the first tree brought ``clk_d2`` 14
+to 19 ps after the other two at every copy. After the tree the CTS stage
+reads the mean arrival of each line clock at the five copies' pins and adds
+a BUFx4 at the gate output of each clock that is more than 10 ps early, one
+a round. A buffer there delays the top's own registers of that clock with
+the partitions, so each domain's skew stays. On the final layout the
+estimate after the tree had ``clk`` 13.3 ps early, and one buffer on its
+gate's output brought it 9.4 ps after ``clk_d2``. That buffer also takes
+the top's ``clk`` registers to at most 370.6 ps at SS, against the 380 ps
+cap (run 034).
 
 Scan
 ----
 
-The top has 16 chains. Each partition has four: chain 0 on clk (356 flops),
-chain 1 on clk_d2 (3,389), and chains 2 and 3 on clk_d4 (1,436 each). The
-top stitches every partition chain into one of its own on the tree that
-feeds that chain's clock pin, so no chain changes tree and no lockup latch
-is needed.
+The top has 16 chains. Each partition has four: chain 0 on clk, chain 1 on
+clk_d2, and chains 2 and 3 on clk_d4. The top stitches every partition
+chain into one of its own on the tree that feeds that chain's clock pin, so
+no chain changes tree and no lockup latch is needed.
 
 .. list-table:: Chains by port
    :header-rows: 1
@@ -271,6 +281,3 @@ is needed.
 
 Each chain starts with its top flop nearest its scan input and ends with
 its top flop nearest its scan output, never a synchronizer's first stage.
-In mode func each chain's ports are timed against its own tree's clock with
-30% of that clock's period, because a chain that ends in a partition's
-clk_d2 chain missed 30% of the clk period by 39 ps.

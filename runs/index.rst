@@ -315,3 +315,48 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0
      - 51,756 (with the partitions' outlines)
      - 029_desync_odu4_signoff.rst
+   * - mutants-odu4
+     - desync_odu4's draw: survivors 27 and 109 caught by the new lane bench (27 of 30 and 19 of 20 with it), 6, 100 and 15 proved; survivor 105 of release 1.1 (both draws) proved on z3 with the ODU2 buffer cut
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 030_mutant_survivors.rst
+   * - desync_odu4-views
+     - hand-off views of the top on the layout of run 029 (timing views now with the partition's Liberty), committed for the machinery and to be rewritten on the final floorplan; view check PASS (24 of 24 groups), FAIL on a spoiled arc and on a moved pin; rebuilt passes
+     - +57.5
+     - 0
+     - +13.4
+     - 26 edges at global route, 0 after
+     - 0
+     - 51,756 (with the partitions' outlines)
+     - 031_desync_odu4_views.rst
+   * - odu2_pair-tall
+     - partition on its tall outline for the single row, crossing hold budget derived from the single-row top's trees (30 / 35 ps), densities 66% to 86% laid out through detailed routing; 80% taken (93% routed)
+     - +14.7
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 5,883 (final, with register files)
+     - 032_odu2_pair_single_row_density.rst
+   * - desync_odu4-row
+     - top on one row of five partitions over a south spine, LVT trees matched at the partitions' pins; three arrangements (75,209, 47,863 and 46,456 um2 of die against 45,150), global route of the spine one track over the held-back capacity on 115 edges
+     - +37.3
+     - 0
+     - +19.9
+     - 309 edges at the first global route, 115 after repair
+     - 0
+     - 35,433 (with the partitions' outlines)
+     - 033_desync_odu4_single_row.rst
+   * - single-row-signoff
+     - whole sign-off of both levels on the single row: odu2_pair SIGNOFF PASS (28) after its M7 straps moved over the register file column (VSS drop 1.68% to 1.06%); desync_odu4 SIGNOFF OPEN (29 passed, open on its outline goal) after placement repair with a 20% slew margin; flat timing and own checks pass; the top's view check fails at SS on 5 of 24 groups
+     - +26.0 (top), +13.1 (partition)
+     - 0
+     - +1.9 (top, shift), +12.7 (partition)
+     - 368 edges at the first global route, 178 after repair
+     - 0
+     - 2,254 (top's own cells)
+     - 034_single_row_signoff.rst
