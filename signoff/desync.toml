@@ -204,5 +204,5 @@ committed = "views/desync.lef"
 built = "build/desync/views/desync.lef"
 
 [[rebuilt]]
-committed = "views/desync_*.lib"
-built = "build/desync/views/desync_*.lib"
+committed = "views/desync_[SFT][SFT].lib"
+built = "build/desync/views/desync_[SFT][SFT].lib"
