@@ -23,6 +23,44 @@ foreach port [all_inputs -no_clocks] {
   puts "port buffer on [get_full_name $port]"
 }
 
+# Where the settings ask for it, each port buffer stands at its pin, so that
+# the port net is a stub and the long wire lies behind the buffer. A view's
+# pin then shows the chip a load that a lumped capacitance models, and the
+# view's arcs carry the wire. Placed by its loads, an ODU4 input buffer left
+# 19 fF of wire on its port net, whose driver the chip times slower than the
+# view's pin capacitance suggests (run 035).
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+  set core [$block getCoreArea]
+  set moved 0
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+    if {[llength $buffers] != 1} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+      error "port [get_full_name $port] has no placed pin"
+    }
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[[lindex $buffers 0] getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[[lindex $buffers 0] getMaster] getHeight])}]
+    [lindex $buffers 0] setLocation $x $y
+    [lindex $buffers 0] setPlacementStatus PLACED
+    incr moved
+  }
+  puts "$moved port buffers placed at their pins"
+}
+
 # Where the settings keep them, the port nets are closed to repair, which
 # would otherwise move loads of a critical input back onto its port net.
 if {$keep_port_nets} {

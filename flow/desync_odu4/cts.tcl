@@ -153,8 +153,33 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set means [partition_means [lindex $corners 0]]
 }
-detailed_placement
 puts "$inserted buffers added at the clock gates to match the arrival at the partitions"
+
+# CLOCK PIN BUFFERS
+# The APB registers lie in the spine, so the tree's root for pclk stands far
+# from its pin on the north edge. The long port net is timed slower from the
+# chip's driver than the view's lumped pin capacitance shows (run 035), so a
+# clock port whose root lies further than the reach gets a buffer at its pin.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach clock_port [get_ports $clock_ports] {
+  set bterm [$block findBTerm [get_full_name $clock_port]]
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set root [[lindex [$net getITerms] 0] getInst]
+  lassign [$root getLocation] root_x root_y
+  set reach [expr {(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / double($dbu)}]
+  if {!$found || [llength [$net getITerms]] != 1 || $reach <= $clock_pin_reach} {
+    continue
+  }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set name [get_full_name $clock_port]
+  insert_buffer -net [$net getName] -buffer_cell $cts_root_buffer -location [list $x $y] \
+    -buffer_name ${name}_pin -net_name ${name}_pin
+  puts [format "%s gets a buffer at its pin, %.1f um from the root of its tree" $name $reach]
+}
+detailed_placement
 
 # REPAIR
 read_tree_constraints

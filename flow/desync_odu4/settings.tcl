@@ -70,7 +70,8 @@ set repair_slew_margin 20       ;# percent below the slew limits
 
 # PINS
 set pin_corner_span 12.0
-set keep_port_nets 0
+set keep_port_nets 1
+set port_buffers_at_pins 1
 set pin_sides {
   west_corner {clk rst_n}
   west        {odu4_*}
@@ -120,6 +121,8 @@ set tree_roots {
 }
 set tree_match_buffer BUFx4_ASAP7_75t_L
 set tree_match_tolerance 10     ;# ps at SS
+set clock_ports {clk pclk}
+set clock_pin_reach 20.0        ;# um from a clock pin to its tree's root, beyond which the pin gets a buffer
 set clock_layers M6-M7
 set clock_wire_layer M7
 # Hold at FF came out at +0.9 ps in the flow with the flat block's 15 ps, and
