@@ -119,7 +119,7 @@ set tree_roots {
   clk_d2 u_clock_gen.u_gate_d2.u_cell
   clk_d4 u_clock_gen.u_gate_d4.u_cell
 }
-set tree_match_buffer BUFx4_ASAP7_75t_L
+set tree_match_buffer BUFx12f_ASAP7_75t_L  ;# fastest of the set; a BUFx4 took clk 22.6 ps later, past clk_d2 and to 381 ps of insertion (run 035)
 set tree_match_tolerance 10     ;# ps at SS
 set clock_ports {clk pclk}
 set clock_pin_reach 20.0        ;# um from a clock pin to its tree's root, beyond which the pin gets a buffer
