@@ -485,10 +485,14 @@ signoff: FORCE
 # One level: its layout, views and sign-off, then the own checks. The view
 # check holds the views of the flat block and of the top to their layouts;
 # the partition's ports fall in none of its port groups.
+# A level whose sign-off fails still gets its own checks, and fails after
+# them.
 signoff-level: final gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) checks
-	$(if $(filter desync desync_odu4,$(DESIGN)),$(MAKE) view-check)
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(if $(filter desync desync_odu4,$(DESIGN)),$(MAKE) view-check || failed="$$failed view-check";) \
+	test -z "$$failed" || { echo "$(DESIGN) failed:$$failed"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # Sign-off's lock, design and bench checks, then the flow at full size
