@@ -127,9 +127,14 @@ Spine, west column and east channel
 - Spine. Per micrometre of height M4 gives 20.8 tracks and M6 15.6. With
   a quarter held back for detailed routing and M2 left to the spine's own
   cells, 691 nets (the widest cut of the second arrangement) need 25.3 um,
-  so the spine is at least 25.92 um. Global routing still leaves 115 edges
-  one track over the held-back capacity, in the upper spine under the pin
-  edges, and a taller spine did not remove it (run 033).
+  so the spine is at least 25.92 um. Global routing still leaves edges one
+  track over the held-back capacity in the spine, all with free tracks,
+  which detailed routing closes with no marker. A taller spine did not
+  remove them (run 033). With the port buffers at their pins the first
+  route had 20 such edges and the route after repair 24; with the faster
+  match buffer of the final layout, hold repair cost setup on the OPU4
+  pipeline, the repair's last pass added 2,152 buffers and the count after
+  repair is 1,591 (run 035).
 - West column. At least one register file (8.36 um), its 1.08 um halo and
   a tapped row of 15.12 um, which is 24.624 um, and the width that the 3:2
   core leaves (25.92 um). Over its register files only M5 and M7 are free
@@ -141,6 +146,17 @@ Spine, west column and east channel
   with a quarter held back, so 8.64 um serves. Above the spine the top
   keeps rows in the west column alone, so the channel has no row piece
   without a tap and its port buffers stand in the spine.
+
+Pins and port buffers
+---------------------
+
+Every switching port has a buffer of its own, placed at its pin before
+legalization, and repair leaves the port nets alone. The long wires from
+the edges to the spine and the west column then lie behind the buffers.
+Where repair had replaced a port buffer near its loads, an ODU4 input left
+19 fF of wire on its port net, which the chip's timer drives slower than
+the lumped pin capacitance of the Liberty view suggests, and the view check
+failed at SS by up to 7.8 ps (run 035).
 
 Outline
 -------
@@ -244,13 +260,20 @@ The tree builder balances each clock on its own, so the three clocks can
 reach a partition at different times: the first tree brought ``clk_d2`` 14
 to 19 ps after the other two at every copy. After the tree the CTS stage
 reads the mean arrival of each line clock at the five copies' pins and adds
-a BUFx4 at the gate output of each clock that is more than 10 ps early, one
+a BUFx12f at the gate output of each clock that is more than 10 ps early, one
 a round. A buffer there delays the top's own registers of that clock with
-the partitions, so each domain's skew stays. On the final layout the
-estimate after the tree had ``clk`` 13.3 ps early, and one buffer on its
-gate's output brought it 9.4 ps after ``clk_d2``. That buffer also takes
-the top's ``clk`` registers to at most 370.6 ps at SS, against the 380 ps
-cap (run 034).
+the partitions, so each domain's skew stays. BUFx12f is the fastest buffer
+of the set (about 16 ps), so one step lands within the tolerance. On the
+final layout the estimate after the tree had ``clk`` 19.9 ps early, and one
+buffer on its gate's output brought it 4.1 ps ahead of ``clk_d2``. With a
+BUFx4 (22.6 ps) the same step took ``clk`` past ``clk_d2`` and its last
+register to 380.9 ps at SS, over the 380 ps cap; with the BUFx12f it is
+367.2 ps (run 035).
+
+The tree's root for ``pclk`` stands by the APB registers in the spine, 131
+um from the ``pclk`` pin on the north edge. The pin gets a BUFx16f of its
+own after the tree is built, so the port net is a stub, as for every other
+port (Pins and port buffers).
 
 Scan
 ----

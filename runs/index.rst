@@ -360,3 +360,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0
      - 2,254 (top's own cells)
      - 034_single_row_signoff.rst
+   * - port-buffers
+     - top's port buffers at their pins with the port nets closed to repair, a buffer at the ``pclk`` pin, BUFx12f as the match buffer at the clock gates; view check of the top from 5 faults to 1 (scan hold at SS, reconvergence credit), clk insertion 367.2 ps
+     - +21.4 (top)
+     - 0
+     - +15.1 (top)
+     - 54 edges at the first global route, 1,591 after repair
+     - 0
+     - 2,281 (top's own cells)
+     - 035_port_buffers_view_check.rst

@@ -14,19 +14,19 @@ desync,synth_cells,95896
 desync,timed_endpoints,90210
 desync,wire_length_um,492235
 desync_odu4,bench_lane_gbps,9.9567
-desync_odu4,cell_area_um2,2254.4
+desync_odu4,cell_area_um2,2446.93
 desync_odu4,core_area_um2,44575.4
 desync_odu4,die_area_um2,46456.1
 desync_odu4,excepted_endpoints,808
 desync_odu4,exceptions,13
-desync_odu4,hold_slack_ns,0.001929
+desync_odu4,hold_slack_ns,0.015053
 desync_odu4,max_delays_ns,3.545
 desync_odu4,period_ns,0.709
 desync_odu4,power_mw,126.211
-desync_odu4,setup_slack_ns,0.025974
+desync_odu4,setup_slack_ns,0.021402
 desync_odu4,synth_cells,10967
 desync_odu4,timed_endpoints,14896
-desync_odu4,wire_length_um,223193
+desync_odu4,wire_length_um,229502
 odu2_pair,bench_lane_gbps,9.9567
 odu2_pair,cell_area_um2,4976.77
 odu2_pair,core_area_um2,6306.61
