@@ -350,7 +350,7 @@ mutant-formal:
 # Survivors of desync_odu4's draw, proved on the RTL that the draw read
 # (tests/mutants/formal/odu4.toml). tests/mutants/formal/odu4_variants.toml
 # holds tables that must fail.
-MUTANT_ODU4_FORMAL ?= odu4_6 odu4_100 odu4_15
+MUTANT_ODU4_FORMAL ?= odu4_6 odu4_100 odu4_15 odu4_7 odu4_7_shadow odu4_7_bus odu4_7_lane
 MUTANT_ODU4_PROOFS ?= tests/mutants/formal/odu4.toml
 MUTANT_ODU4_COMMIT ?= d51fa09
 
