@@ -110,8 +110,9 @@ mutant's flag is still set two cycles after the reset::
     engine_0 (smtbmc z3) returned FAIL for basecase
     step 3: assert (gold_context_valid == gate_context_valid || reset_seen);
 
-The apb proof took 3 s against 95 s on release 1.1, because the status
-path that it carried then has moved into the partitions.
+The apb proof took 3 s on z3, against 95 s on Yices for release 1.1. The
+unit has lost its status copy to the partitions since then, which we take
+to be most of the difference, but the two runs differ in solver as well.
 
 Whole target
 ------------
