@@ -343,8 +343,9 @@ cycles for every partition, so every ODU0 word reaches its lane, and every
 count its loop engine, one ``clk_d4`` cycle later than in ``desync`` at ten
 groups, as the interface document states (Derivative ``desync_odu4``).
 
-The figures below come from the final layout at the commit named in the
-README (runs 033 and 034). The outline is derived in the physical plan of
+The figures below come from the final layout of release 2.0, the release
+run 037 (the floorplan of run 033, the port buffers and clock match of run
+035). The outline is derived in the physical plan of
 ``desync_odu4`` (Outline).
 
 =============  ======================================================
@@ -364,6 +365,11 @@ north          ``pclk``, ``presetn``, APB (83 pins)       M5     2.2 to 28.0 um,
 south          ``test_mode``, ``scan_*`` (34 pins)        M5     18.4 to 251.8 um
 =============  =========================================  =====  ===============================
 
+Every switching port has a buffer of its own placed at its pin, so the
+chip drives a stub and its buffer: up to 8.1 fF on an input in the slow
+view, 4.3 fF on ``clk`` and 6.9 fF on ``pclk``, whose pin has a BUFx16f
+of its own (run 035).
+
 The pins face the same neighbours as those of ``desync``. The chip's
 ``clk`` tree must balance to the block's insertion, counted from the
 ``clk`` pin to the registers of both levels on the flat netlist:
@@ -371,10 +377,10 @@ The pins face the same neighbours as those of ``desync``. The chip's
 =========  ==================  ==================
 Clock      SS (ps)             FF (ps)
 =========  ==================  ==================
-``clk``    329.2 to 346.2      199.2 to 210.3
-``clk_d2`` 323.3 to 343.3      196.2 to 212.9
-``clk_d4`` 308.6 to 365.4      189.2 to 223.4
-``pclk``   155.7 to 171.3      91.9 to 110.1
+``clk``    337.0 to 367.2      204.5 to 226.2
+``clk_d2`` 325.1 to 352.9      197.0 to 208.1
+``clk_d4`` 318.6 to 360.7      193.0 to 221.0
+``pclk``   172.9 to 184.9      104.7 to 119.6
 =========  ==================  ==================
 
 The 3% static drop per rail is shared as 1.5% for the top, from its feed
@@ -422,14 +428,16 @@ What stays open for the derivative:
 
 - Its outline: 46,456 um2 of die against the goal of 45,150 um2, and 61.39%
   of the core against 63% (runs 032 and 033), listed in ``signoff/pending``.
-  Its sign-off is therefore SIGNOFF OPEN, and every other check passes
-  (run 034).
-- The view check of the top fails at SS on 5 of 24 port groups by up to
-  7.8 ps against its 5 ps (run 034). Until that is understood, the chip
-  should time the derivative's ports flat, from the netlists and
-  parasitics in the build folder ``views``, rather than by the Liberty
-  view alone.
+  Its sign-off is therefore not passed: SIGNOFF OPEN on that goal alone in
+  a working run, and a release run fails it, since a release allows nothing
+  open (run 037).
+- The view check of the top fails at SS on one of 24 port groups: hold of
+  the scan inputs of chains 2 to 14 reads 10 to 12 ps less slack in the
+  slow view than in the layout (75.7 against 86.0 ps at the worst port).
+  Sign-off's timer credits reconvergence pessimism on the tree path that
+  the budget's reference register shares with the capturing flop, which
+  no view can carry. The view errs on the safe side. Every other group
+  lies within 3.5 ps (run 035).
 - Global routing of the spine leaves edges one track over the capacity
-  that the flow holds back, which detailed routing closes with no marker.
-- Hold at FF keeps +1.9 ps in mode shift and +13.3 ps in mode func in
-  sign-off; flat timing of both levels keeps +8.2 ps and +9.9 ps.
+  that the flow holds back, all with free tracks, which detailed routing
+  closes with no marker (run 035).

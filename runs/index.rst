@@ -3,8 +3,10 @@ Runs
 
 The RTL was frozen at commit 98d3abc, the RTL of the first signed-off layout
 (run 008), and changed twice since, for review row R14 and for the saturated
-NCO increment. Release 1.0 is run 014 and release 1.1 is run 019. One row per run that decided something. WNS and TNS are setup figures in
-mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
+NCO increment. Release 1.0 is run 014, release 1.1 is run 019, release 1.2
+of ``desync`` is run 028 and release 2.0 is run 037. One row per run that
+decided something. WNS and TNS are setup figures in mode func at SS, hold at
+FF; figures before the clock tree use ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +371,12 @@ mode func at SS, hold at FF; figures before the clock tree use ideal clocks.
      - 0
      - 2,281 (top's own cells)
      - 035_port_buffers_view_check.rst
+   * - survivor-7-g10
+     - survivor 7 of ``desync_odu4``'s draw proved at ten groups on the frozen RTL, four parts on z3, each failing on its weakened variant
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 036_survivor_7_ten_groups.rst
