@@ -393,17 +393,17 @@ the register file's typical view.
 =========================================  =====  ===========  ===============  ===============
 Level                                      Run    Power        ``VDD``          ``VSS``
 =========================================  =====  ===========  ===============  ===============
-Top, own cells and register files          034    14.0 mW      0.74%, 4.67 mV   0.60%, 3.80 mV
-``odu2_pair``, each copy                   034    22.4 mW      1.11%, 7.00 mV   1.06%, 6.71 mV
-Both levels                                034    126.2 mW
+Top, own cells and register files          035    14.2 mW      0.74%, 4.67 mV   0.60%, 3.80 mV
+``odu2_pair``, each copy                   037    22.4 mW      1.11%, 7.00 mV   1.06%, 6.71 mV
+Both levels                                037    126.4 mW
 =========================================  =====  ===========  ===============  ===============
 
 Taken as if the worst points of both levels coincided, one instance drops
 11.7 mV on ``VDD`` and 10.5 mV on ``VSS`` (1.85% and 1.67%), which leaves
 the chip 7.2 mV and 8.4 mV of the 3% at the feed points. The top's own
 figure is that of its sign-off run with the partitions' power counted by
-their own run; the top alone came to 14.0 mW in a run that counted only
-its own cells (run 034).
+their own run; the top alone came to 14.2 mW in a run that counted only
+its own cells (run 035). The IR figures of the top are those of run 037.
 
 The top has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 each on one tree, stitched through the partitions' own chains:

@@ -242,8 +242,8 @@ runs over the whole die and lands on the partitions' M8 straps and on the
 top's own M8 between them, and its straps are the top's supply pins. The
 chip grid feeds each M9 strap every 21.6 um. Of the 3% static drop per rail
 the top takes 1.5%, from its feed points to the partition pins, and each
-partition 1.5%, from its pins to its cells. Run 034 gives both levels'
-drops.
+partition 1.5%, from its pins to its cells. The release run 037 gives
+both levels' drops on the final layout.
 
 Clock trees
 -----------

@@ -380,3 +380,12 @@ FF; figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 036_survivor_7_ten_groups.rst
+   * - release-2.0
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone at 608f49d, 129.9 min: ``desync`` SIGNOFF PASS (30), ``odu2_pair`` SIGNOFF PASS (29), ``desync_odu4`` SIGNOFF FAIL on its outline goal alone (30 passed); own checks pass on every level, the top's view check fails one group
+     - +21.4 (top), +13.1 (partition), +41.0 (``desync``)
+     - 0
+     - +15.1 (top), +12.7 (partition), +11.8 (``desync``)
+     - as run 035
+     - 0
+     - 2,447 (top's own cells)
+     - 037_release_2_0.rst
