@@ -374,14 +374,14 @@ The pins face the same neighbours as those of ``desync``. The chip's
 ``clk`` tree must balance to the block's insertion, counted from the
 ``clk`` pin to the registers of both levels on the flat netlist:
 
-==========  ==================  ==================
-Clock       SS (ps)             FF (ps)
-==========  ==================  ==================
-``clk``     337.0 to 367.2      204.5 to 226.2
-``clk_d2` ` 325.1 to 352.9      197.0 to 208.1
-``clk_d4` ` 318.6 to 360.7      193.0 to 221.0
-``pclk``    172.9 to 184.9      104.7 to 119.6
-==========  ==================  ==================
+============  ==================  ==================
+Clock         SS (ps)             FF (ps)
+============  ==================  ==================
+``clk``       337.0 to 367.2      204.5 to 226.2
+``clk_d2``    325.1 to 352.9      197.0 to 208.1
+``clk_d4``    318.6 to 360.7      193.0 to 221.0
+``pclk``      172.9 to 184.9      104.7 to 119.6
+============  ==================  ==================
 
 The 3% static drop per rail is shared as 1.5% for the top, from its feed
 points to the partitions' pins, and 1.5% for each partition. The chip grid
