@@ -1,5 +1,5 @@
 Partition odu2_pair: tall outline, crossing hold budget and starting density
-===========================================================================
+============================================================================
 
 The top of the derivative moved from a 3 x 2 grid of square partitions to
 one row of five tall partitions over a spine along the south core edge

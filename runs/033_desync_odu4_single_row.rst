@@ -1,5 +1,5 @@
 Top desync_odu4: single row of partitions, three arrangements on the outline
-===========================================================================
+============================================================================
 
 The first layout of the derivative (runs 024, 026 and 029) placed five
 square partitions in a 3 x 2 grid and came out at 37.58% of both levels'
