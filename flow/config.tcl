@@ -109,6 +109,7 @@ set hold_margin 15              ;# ps on top of the 8 ps hold uncertainty, for e
 
 # ROUTING
 set route_adjustment 0.25       ;# global route capacity held back on every signal layer
+set route_setup_buffering 1     ;# setup repair at global route may add buffers
 set route_gate_wns -20          ;# ps of setup at global route below which detailed routing is not started
 set rcx_rules $platform_dir/rcx_patterns.rules
 set macro_pin_keepout 0.048     ;# M5 kept this far beyond the register file pin squares

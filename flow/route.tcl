@@ -45,7 +45,7 @@ estimate_parasitics -global_routing
 report_slack_by_clock [report_file global_route slack_before_repair.txt]
 
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}[expr {$route_setup_buffering ? {} : {-skip_buffering}}]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 global_route -end_incremental

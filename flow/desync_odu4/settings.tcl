@@ -64,6 +64,12 @@ set group_patterns {
 set engine_groups 5              ;# groups of each loop engine, in order
 
 # REPAIR
+# Setup repair at global route sizes cells but adds no buffers. Its buffering
+# pass put 2,152 buffers into the spine without moving the worst setup slack
+# (+18.5 ps either way), and the spine then had 1,591 global route edges over
+# the held-back capacity against 42 without them (run 038).
+set route_setup_buffering 0
+
 # The spine's long nets left 12 pins at up to 348 ps of slew at SS after
 # routing, against the 320 ps limit, where repair at placement had met it.
 set repair_slew_margin 20       ;# percent below the slew limits
