@@ -610,6 +610,9 @@ def check_pins(config, library, layout, core, report):
     die = layout["die"]
     top_layer = layer_index(library, config["limit_top_layer"])
     corner_top = core[1] + config.get("pin_corner_span", 0.0) * units
+    # A top's east pins stand beside its spine, below the partitions.
+    spine_top = min((component["y"] for component in layout["components"].values()
+                     if component["master"] == config.get("partition_master")), default=None)
     tolerance = 1.0 * units
     for name, pin in layout["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -637,6 +640,9 @@ def check_pins(config, library, layout, core, report):
         elif side == "west_corner" and pin["y"] > corner_top:
             report.fail("pins", f"{plain(name)} is {(pin['y'] - core[1]) / units:.1f} um up the west edge, "
                         f"over {config['pin_corner_span']:.0f} um from the south-west corner")
+        elif side == "east" and spine_top is not None and pin["y"] > spine_top:
+            report.fail("pins", f"{plain(name)} is {(pin['y'] - spine_top) / units:.1f} um above the spine "
+                        f"on the east edge")
         layer = library["layers"].get(pin["layer"], {})
         direction = "HORIZONTAL" if wanted in ("west", "east") else "VERTICAL"
         if layer.get("direction") != direction:
@@ -651,9 +657,10 @@ def check_layers(config, library, layout, report):
         low, high = config[setting].split("-")
         if layer_index(library, high) is None or layer_index(library, high) > top:
             report.fail("layers", f"{setting} {config[setting]} reaches above {config['limit_top_layer']}")
-    for layer in ("pin_layer_horizontal", "pin_layer_vertical"):
-        if layer_index(library, config[layer]) > top:
-            report.fail("layers", f"{layer} {config[layer]} is above {config['limit_top_layer']}")
+    for setting in ("pin_layer_horizontal", "pin_layer_vertical"):
+        for layer in config[setting].split():
+            if layer_index(library, layer) is None or layer_index(library, layer) > top:
+                report.fail("layers", f"{setting} {layer} is above {config['limit_top_layer']}")
     for layer in layout["wire_layers"]:
         if layer in library["layers"] and layer_index(library, layer) > top:
             report.fail("layers", f"a signal wire runs on {layer}")
@@ -910,14 +917,12 @@ def spoil_partition_order(text):
     return text.replace(first[0] + "SWAP" + first[2], first[0] + second[1] + first[2], 1)
 
 
-# The partition that stands furthest east is moved flush with the east core edge.
-def spoil_east_channel(text):
-    core_east = max(int(x) + int(count) * int(step) for x, count, step in
-                    re.findall(r"^ROW \S+ \S+ (\d+) \d+ \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, flags=re.M))
-    found = re.findall(r"(- \S+ odu2_pair \+ FIXED \( )(\d+)( \d+ \) \w+ ;)", text)
-    prefix, x, suffix = max(found, key=lambda item: int(item[1]))
-    width = round(float(re.search(r"SIZE ([\d.]+) BY", open(spoil_east_channel.lef).read()).group(1)) * 1000)
-    return text.replace(prefix + x + suffix, f"{prefix}{core_east - width}{suffix}", 1)
+# The first lane data pin moves up the east edge, 10 um below the die's
+# north edge, beside partition 4.
+def spoil_east_pin(text):
+    die_top = int(re.search(r"^DIEAREA \( \d+ \d+ \) \( \d+ (\d+) \) ;", text, flags=re.M).group(1))
+    return re.sub(r"(- lane_data\[0\] \+ NET lane_data\[0\] .*?\+ PLACED \( \d+ )\d+( \) [NSEW] ;)",
+                  lambda match: f"{match.group(1)}{die_top - 10000}{match.group(2)}", text, count=1, flags=re.S)
 
 
 def self_test(args):
@@ -946,13 +951,12 @@ def self_test(args):
     elif not args.partition:
         cases.append(("macro slot without the back spacing", None, "set macro_back_spacing 0\n", False, None))
     if args.partition:
-        spoil_east_channel.lef = read_config(args.config)["partition_lef"]
         cases += [
             ("one partition turned by 90 degrees", spoil_partition, None, False, None),
             ("one partition mirrored (MX)", spoil_partition_mirror, None, False, None),
             ("two partitions out of index order", spoil_partition_order, None, False, None),
             ("one register file turned by 90 degrees inside the partition", None, None, False, spoil_macro),
-            ("a partition at the east core edge", spoil_east_channel, None, False, None),
+            ("a lane pin on the east edge above the spine", spoil_east_pin, None, False, None),
         ]
     with tempfile.TemporaryDirectory() as scratch:
         for label, spoil_def, config_tail, should_pass, spoil_inner, *case_pending in cases:

@@ -208,60 +208,26 @@ foreach name $contexts y [list [expr {$stack_ly + $macro_pitch}] $stack_ly] {
   puts [format "macro %-40s MY at %.3f %.3f" $name $core_lx $y]
 }
 
-# REGIONS
-# region,NAME,BOX,PATTERNS keeps the matching cells inside the box, given
-# in um.
-proc region {name box patterns} {
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType INCLUSIVE
-  lassign $box lx ly ux uy
-  odb::dbBox_create $region [expr {round($lx * $::dbu)}] [expr {round($ly * $::dbu)}] \
-    [expr {round($ux * $::dbu)}] [expr {round($uy * $::dbu)}]
-  set members 0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [plain_name $inst]]} {
-        $region addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts [format "region %-16s %4d cells in %.1f %.1f %.1f %.1f" $name $members {*}$box]
-  return $members
-}
-
-# Registers that join the top to a partition stand in the spine under its
-# pin edge, so that each crossing into or out of it is a short path. They
-# are given their regions first, since their units' own regions would else
-# take them.
-dict for {index box} $partition_boxes {
-  lassign $box lx ly ux uy
-  set patterns [lmap pattern $boundary_patterns {string map [list %p $index] $pattern}]
-  foreach group [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
-    set engine [expr {$group / $engine_groups}]
-    set slot [expr {$group % $engine_groups}]
-    foreach pattern $group_patterns {
-      lappend patterns [string map [list %e $engine %s $slot] $pattern]
-    }
-  }
-  region boundary_$index [list $lx $spine_ly $ux [expr {$spine_uy - $partition_halo}]] $patterns
-}
-
+# CLOCK GENERATOR
 # The divider, its gates and the reset synchronizer stay beside the clk pin
-# at the south-west corner, so that the three trees start there.
+# at the south-west corner, so that the three trees start there. The scan
+# swap replaces every other flop by a new instance outside any region, so
+# the box keeps the cells that stay plain. The placer closes a region that
+# holds cells to all others, so the top's other registers are placed by
+# timing, not held in boxes.
+set region [odb::dbRegion_create $block clock_gen]
+$region setRegionType INCLUSIVE
 lassign $clock_gen_box width height
-region clock_gen [list $core_lx $core_ly [expr {$core_lx + $width}] [expr {$core_ly + $height}]] \
-  [list $clock_gen_pattern]
-
-# The ODU4 front stands at the spine's west end beside its input pins,
-# because the input budget leaves under 450 ps to its registers.
-region odu4_front [list $core_lx $clock_gen_top $west_ux $front_uy] [list $front_pattern]
-region loop_engines [list $core_lx $front_uy $west_ux $apb_ly] $loop_patterns
-region apb_regs [list $core_lx $apb_ly $west_ux $core_uy] [list $apb_pattern]
+odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+  [expr {round(($core_lx + $width) * $dbu)}] [expr {round(($core_ly + $height) * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match $clock_gen_pattern [plain_name $inst]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts "clock generator: $members cells kept in the south-west corner"
 
 # TAPS AND ENDCAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -279,11 +245,10 @@ proc port_names {patterns} {
 }
 
 # West, north and south pins keep to the west column, the edges that the
-# top owns. The east pins take the east edge from the spine up, so that
-# their wires turn north in the channel only for the stretch above the
-# spine.
+# top owns. The east pins stand beside the spine, whose wires reach them
+# without turning north.
 set corner_top [expr {$core_ly + $pin_corner_span}]
-set east_top [expr {min($core_uy, $core_ly + $east_pin_span)}]
+set east_top $spine_uy
 set edge_regions [dict create \
   west_corner "left:0-$corner_top" \
   west [format "left:%.3f-%.3f" $corner_top $front_uy] \

@@ -21,13 +21,12 @@ set placed_utilization_max 0.82  ;# the partitions fill most of the core, and th
 set aspect_ratio 1.5
 set frozen_cell_area 1607.2      ;# um2, the top's own synthesized cells at the first synthesis with the views
 set frozen_macro_area 561.8      ;# um2, two register files
-set spine_height_min 25.92       ;# M4 and M6 tracks, less the reserve, for the 691 nets of the widest cut
+set spine_height_min 26.46       ;# 691 nets of the widest cut on M4 and M6 less the reserve (25.92), and the row pair that the 3:2 core leaves
 set west_row_min 15.12           ;# tapped row beside a register file and its halo
-set east_channel_min 8.64        ;# vertical tracks for the east pins above the spine
+set east_channel_min 0.0         ;# the east pins stand beside the spine, so partition 4 may reach the east core edge
 set origin_step 0.432            ;# sites and M5 tracks both
 set partition_gap 0.432          ;# between the obstructions of neighbouring copies
 set partition_halo 1.08          ;# rows kept clear of partition edges
-set east_pin_span 60.0           ;# um of the east edge from the south core edge that holds the east pins
 
 # The two context memories stand in the west column, flush with the west
 # core edge and facing east.
@@ -37,31 +36,14 @@ set macro_kinds {
 }
 
 # Units of the west column, south to north. The clock generator has a box
-# of its own at the south-west corner, and the others take the column's
-# height in proportion to their cell area.
+# of its own at the south-west corner. The context memories are centred on
+# the loop engines' share of the column, which follows the registers' area
+# of each unit.
 set clock_gen_pattern {u_clock_gen.*}
 set clock_gen_box {16.2 10.8}
 set front_pattern {u_odu4_front.*}
 set apb_pattern {u_apb_regs.*}
 set loop_patterns {u_loop_engine_* u_freq_mux.*}
-
-# Top registers that belong at a partition's pins: the last OPU4 pipeline
-# stage and the reset copies (%p is the partition index), and each group's
-# count holding and residue registers in its loop engine slot (%e the
-# engine, %s the slot).
-set boundary_patterns {
-  {g_pin\[%p\].*}
-  {u_clock_gen.part_rst_*\[%p\]*}
-}
-set group_patterns {
-  {u_loop_engine_%e.hold_toggle\[%s\]*}
-  {u_loop_engine_%e.hold_cm\[%s\]*}
-  {u_loop_engine_%e.hold_index\[%s\]*}
-  {u_loop_engine_%e.hold_r2\[%s\]*}
-  {u_loop_engine_%e.hold_r4\[%s\]*}
-  {u_loop_engine_%e.r2_q\[%s\]*}
-}
-set engine_groups 5              ;# groups of each loop engine, in order
 
 # REPAIR
 # Setup repair at global route sizes cells but adds no buffers. Its buffering
@@ -76,6 +58,7 @@ set repair_slew_margin 20       ;# percent below the slew limits
 
 # PINS
 set pin_corner_span 12.0
+set pin_layer_horizontal {M4 M6}  ;# 400 east pins beside the spine take two tracks each on both layers
 set keep_port_nets 1
 set port_buffers_at_pins 1
 set pin_sides {

@@ -121,51 +121,6 @@ foreach inst $macros y $locations {
   puts [format "macro %-40s R0 at %.3f %.3f" [$inst getName] $macro_x $y]
 }
 
-# SOUTH AND NORTH HALVES
-# The tributary slices and the pair engine keep their registers south of
-# the split, the lanes theirs north of it. The split divides the core in
-# proportion to the register and macro area of each side.
-proc unit_side {name} {
-  foreach side {south north} {
-    foreach pattern [set ::${side}_units] {
-      if {[string match $pattern $name]} {
-        return $side
-      }
-    }
-  }
-  return ""
-}
-
-set side_area [dict create south 0.0 north 0.0]
-set side_members [dict create south {} north {}]
-foreach inst [$block getInsts] {
-  set side [unit_side [$inst getName]]
-  if {$side eq ""} {
-    continue
-  }
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    dict set side_area $side [expr {[dict get $side_area $side] + [area_of $inst]}]
-  } elseif {[$master isSequential]} {
-    dict set side_area $side [expr {[dict get $side_area $side] + [area_of $inst]}]
-    dict lappend side_members $side $inst
-  }
-}
-set south_share [expr {[dict get $side_area south] / ([dict get $side_area south] + [dict get $side_area north])}]
-set split [expr {$core_ly + [snap [expr {$south_share * $core_height}] $row_height]}]
-puts [format "split at %.3f um, %.1f%% of the core height to the south" $split [expr {100.0 * $south_share}]]
-
-foreach {side ly uy} [list south $core_ly $split north $split $core_uy] {
-  set region [odb::dbRegion_create $block $side]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($ly * $dbu)}] \
-    [expr {round($core_ux * $dbu)}] [expr {round($uy * $dbu)}]
-  foreach inst [dict get $side_members $side] {
-    $region addInst $inst
-  }
-  puts "$side half: [llength [dict get $side_members $side]] registers"
-}
-
 # TAPS AND ENDCAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

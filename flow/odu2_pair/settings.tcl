@@ -23,19 +23,10 @@ set frozen_macro_area 842.7     ;# um2, three register files
 set top_aspect_ratio 1.5
 set top_copies 5
 set top_west_column 24.624      ;# register file, its halo and a tapped row
-set top_east_channel 8.64
-set top_spine_height 25.92
+set top_east_channel 0.0
+set top_spine_height 26.46
 set top_partition_gap 0.432
 set top_origin_step 0.432
-
-# Units in south to north order of the data flow. The tributaries and the
-# pair engine work on clk and clk_d2 and talk to the top most often, so they
-# stand next to the pin edge, and the lanes with their ODU0 buffers above
-# them. The registers of each unit are kept in its half, split in proportion
-# to the register and macro area of each side. The status snapshot is left
-# to follow its sources and pins.
-set south_units {g_tributary* u_pair_engine*}
-set north_units {g_lane*}
 
 # Register file kinds in one column along the east core edge, south to
 # north, all R0 with their pin edges facing west into the logic. A macro
