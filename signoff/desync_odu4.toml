@@ -74,7 +74,6 @@ sources.VDD = [
   ["M9", 224.560, 12.951], ["M9", 224.560, 34.551], ["M9", 224.560, 56.151], ["M9", 224.560, 77.751], ["M9", 224.560, 99.351], ["M9", 224.560, 120.951], ["M9", 224.560, 142.551], ["M9", 224.560, 164.151],
   ["M9", 235.360, 12.951], ["M9", 235.360, 34.551], ["M9", 235.360, 56.151], ["M9", 235.360, 77.751], ["M9", 235.360, 99.351], ["M9", 235.360, 120.951], ["M9", 235.360, 142.551], ["M9", 235.360, 164.151],
   ["M9", 246.160, 12.951], ["M9", 246.160, 34.551], ["M9", 246.160, 56.151], ["M9", 246.160, 77.751], ["M9", 246.160, 99.351], ["M9", 246.160, 120.951], ["M9", 246.160, 142.551], ["M9", 246.160, 164.151],
-  ["M9", 256.960, 12.951], ["M9", 256.960, 34.551], ["M9", 256.960, 56.151], ["M9", 256.960, 77.751], ["M9", 256.960, 99.351], ["M9", 256.960, 120.951], ["M9", 256.960, 142.551], ["M9", 256.960, 164.151],
 ]
 sources.VSS = [
   ["M9", 3.160, 12.951], ["M9", 3.160, 34.551], ["M9", 3.160, 56.151], ["M9", 3.160, 77.751], ["M9", 3.160, 99.351], ["M9", 3.160, 120.951], ["M9", 3.160, 142.551], ["M9", 3.160, 164.151],
@@ -101,7 +100,6 @@ sources.VSS = [
   ["M9", 229.960, 12.951], ["M9", 229.960, 34.551], ["M9", 229.960, 56.151], ["M9", 229.960, 77.751], ["M9", 229.960, 99.351], ["M9", 229.960, 120.951], ["M9", 229.960, 142.551], ["M9", 229.960, 164.151],
   ["M9", 240.760, 12.951], ["M9", 240.760, 34.551], ["M9", 240.760, 56.151], ["M9", 240.760, 77.751], ["M9", 240.760, 99.351], ["M9", 240.760, 120.951], ["M9", 240.760, 142.551], ["M9", 240.760, 164.151],
   ["M9", 251.560, 12.951], ["M9", 251.560, 34.551], ["M9", 251.560, 56.151], ["M9", 251.560, 77.751], ["M9", 251.560, 99.351], ["M9", 251.560, 120.951], ["M9", 251.560, 142.551], ["M9", 251.560, 164.151],
-  ["M9", 259.396, 35.160], ["M9", 259.396, 56.760], ["M9", 259.396, 78.360], ["M9", 259.396, 99.960], ["M9", 259.396, 121.560], ["M9", 259.396, 143.160], ["M9", 259.396, 164.760],
 ]
 
 # CROSSINGS

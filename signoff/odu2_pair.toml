@@ -168,7 +168,6 @@ sources.VDD = [
   ["M8", 11.340, 128.840], ["M8", 32.940, 128.840],
   ["M8", 11.340, 134.240], ["M8", 32.940, 134.240],
   ["M8", 11.340, 139.640], ["M8", 32.940, 139.640],
-  ["M8", 11.340, 145.040], ["M8", 32.940, 145.040],
 ]
 sources.VSS = [
   ["M8", 11.340, 1.940], ["M8", 32.940, 1.940],
@@ -197,7 +196,6 @@ sources.VSS = [
   ["M8", 11.340, 126.140], ["M8", 32.940, 126.140],
   ["M8", 11.340, 131.540], ["M8", 32.940, 131.540],
   ["M8", 11.340, 136.940], ["M8", 32.940, 136.940],
-  ["M8", 11.340, 142.340], ["M8", 32.940, 142.340],
 ]
 
 # HAND-OFF VIEWS

@@ -85,8 +85,8 @@ puts [format "partition %.3f x %.3f um, its cells and macros %.1f um2 (%.1f%% of
   [expr {100.0 * $partition_content / ($partition_width * $partition_height)}]]
 
 # CORE SIZE
-# The row of partitions with the west column and the east channel sets the
-# width, a partition over the spine the height. The west column holds a
+# The row of partitions with the west column (and an east channel, where
+# one is set) sets the width, a partition over the spine the height. The west column holds a
 # register file with its halo and a tapped row beside it. The core is then
 # widened or raised to 3:2: height goes to the spine and width to the west
 # column, and the utilization below says how far the outline is from the
@@ -124,9 +124,8 @@ set west_ux [expr {$core_lx + $west_width}]
 
 # ROWS
 # Above the spine the top keeps rows in the west column alone. The
-# partitions and the gaps between them take no cells, and the east channel
-# carries only the wires that turn north to the east pins, so it has no
-# rows either, and no row piece there goes without a tap.
+# partitions and the gaps between them take no cells, so no row piece there
+# goes without a tap.
 set band_ly [expr {$spine_uy - $partition_halo}]
 set west_sites [expr {int(round($west_width / $site_width))}]
 set cut 0

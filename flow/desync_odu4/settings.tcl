@@ -12,8 +12,9 @@ set partition_macros 3           ;# register files in each copy
 # FLOORPLAN
 # One row of five partitions, upright, flush with the north core edge, over
 # a spine along the south core edge. The top's own logic stands in a west
-# column, and an east channel carries the east pins. The widths of both and
-# the spine's height are derived in the physical plan of the derivative.
+# column and in the spine, and the east pins stand beside the spine. The
+# column's width and the spine's height are derived in the physical plan
+# of the derivative.
 # The core is the 3:2 rectangle that holds them: where the row is wider
 # than 3:2 the spine grows, else the west column.
 set target_utilization 0.63

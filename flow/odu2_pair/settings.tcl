@@ -69,7 +69,7 @@ set keep_port_nets 1
 # The M8 straps are the supply pins, where the top's M9 mesh lands.
 set supply_pin_layer M8
 # The M7 straps join M6 to M8. Their offset puts a VSS strap (37.0 um) and
-# a VDD strap (42.4 um) over the register file column, which starts 35.6 um
+# a VDD strap (42.4 um) over the register file column, which starts 36.45 um
 # from the die's west edge. With the column's VSS fed only from the strap
 # west of it, the ODU2 buffer's VSS pins dropped 1.68% against the 1.5%
 # share of the partition.
