@@ -375,9 +375,11 @@ held. The rows continue the numbering of the project's own rows.
        budget was derived from the single-row top's trees (30 ps from
        ``clk_d2`` to ``clk_d4``, 35 ps from ``clk``). 80% routes clean at
        93% and meets setup and hold; 82% misses setup by 3.6 ps and 84%
-       overflows. The outline stays 2.9% over its goal.
-     - Run 032 (each density tried), run 033 (the top on it), the
-       floorplan check of both levels, and the pending rows of the outline.
+       overflows. The third arrangement stayed 2.9% over the outline goal;
+       the fourth, with the east pins beside the spine and no east channel,
+       meets it with the partition at 80.1% on a new aspect.
+     - Run 032 (each density tried), runs 033 and 038 (the top on it), and
+       the floorplan check of both levels.
    * - D11
      - A west column sized only by its cells is about 20.3 um. Beside an
        8.36 um register file that leaves rows of 11.9 um, under the 14 um
@@ -409,3 +411,71 @@ held. The rows continue the numbering of the project's own rows.
      - The partition's constraints (COUNTS, RESIDUES and CROSSINGS AMONG THE
        LINE CLOCKS), the bench's nine-cycle bound in its burst run on
        ``desync_odu4`` (run 023), and flat timing of both levels (run 034).
+
+Review of the fourth arrangement
+--------------------------------
+
+The fourth arrangement took out the east channel, put the 400 east pins
+beside the spine on M4 and M6, raised the spine to 26.46 um, reshaped the
+partition to 45.36 x 143.10 um, and dropped the placement regions that the
+scan swap had left empty. A reader who had no part in it read the physical
+plan, the floorplan scripts and settings, the constraints and the routed
+layout's reports, and reworked the outline, the east pin places, the spine
+tracks, the east outputs' budget, the west column and the partition's pin
+edge. Nothing was run. Those held, except for the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D13
+     - The top's registers at the partition pins are placed by timing. The
+       16 OPU4 data taps of partition 3 stand at x = 51 to 57 um against
+       pins at 170 to 172 um, so a tap reaches its pin through 122 to 127
+       um of wire, about 200 ps after its clock edge against the 150 ps that
+       the partition's input budget assumes. The holding registers of group
+       4 stand about 70 um from their count pins.
+     - medium
+     - Not fixed. Boxes under each partition's pin groups, made after the
+       scan swap, were laid out in three bands: the band under the pin
+       edge overflowed at 310 edges, the lowest cost 20 ps of setup, and
+       the middle band took the ``clk_d4`` tree to 65.6 ps of skew, over
+       the 60 ps limit. The top's own timing through the partition's views
+       and flat timing of both levels time the real paths, and both meet.
+     - Run 038 (the boxes tried), sign-off timing and flat timing of the
+       final layout (run 039).
+   * - D14
+     - Setup repair at global route no longer adds buffers, and one spine
+       net of about 80 um (into ``g_pair[4]/cfg_chan_en[6]``) reaches
+       314.7 ps of slew after global routing against the 320 ps limit. In
+       an earlier layout, spine nets that met the limit at placement
+       reached up to 348 ps after routing.
+     - medium
+     - None in the flow. Sign-off's electrical check on the final layout
+       judges every pin at every corner.
+     - Sign-off electrical of the final layout (run 039).
+   * - D15
+     - The spine's sizing leaves out the top's M6 straps, ten pairs that
+       take about 60 of the spine's 413 M6 tracks. With them the 697 nets
+       of the widest cut need about 27.2 um by the plan's own rule, against
+       26.46 um.
+     - low
+     - The derivation in the physical plan counts the straps and the pin
+       ring below the core (about 78 tracks on M4 and M6), which global
+       routing also uses. The spine's edges one track over the held-back
+       capacity stay open.
+     - Global routing of run 038 (60 edges over at the first route, 52
+       after repair, detailed routing clean).
+   * - D16
+     - Comments and documents still described the east channel, the
+       partition's M7 straps over a column at 35.6 um (now 36.45 um), and
+       the picture and run record of the third arrangement.
+     - low
+     - Comments, the physical plan, the layout picture and the run records
+       follow the fourth arrangement.
+     - Run 038 record and this commit's documents.

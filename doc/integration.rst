@@ -343,27 +343,26 @@ cycles for every partition, so every ODU0 word reaches its lane, and every
 count its loop engine, one ``clk_d4`` cycle later than in ``desync`` at ten
 groups, as the interface document states (Derivative ``desync_odu4``).
 
-The figures below come from the final layout of release 2.0, the release
-run 037 (the floorplan of run 033, the port buffers and clock match of run
-035). The outline is derived in the physical plan of
-``desync_odu4`` (Outline).
+The figures below come from the final layout of release 2.1, the release
+run 039 (the fourth arrangement of run 038). The outline is derived in the
+physical plan of ``desync_odu4`` (Outline).
 
 =============  ======================================================
-Outline (die)  263.088 x 176.580 um, 46,456 um2
-Core           258.768 x 172.260 um, 2.16 um inside every edge
-Partitions     five of 44.496 x 146.340 um, all R0, in one row at the north edge
+Outline (die)  258.768 x 173.880 um, 44,995 um2
+Core           254.448 x 169.560 um, 2.16 um inside every edge
+Partitions     five of 45.360 x 143.100 um, all R0, in one row at the north edge
 Supply pins    M9 straps of the top's mesh
 =============  ======================================================
 
-=============  =========================================  =====  ===============================
-Edge           Ports                                      Layer  Span
-=============  =========================================  =====  ===============================
-west, corner   ``clk`` (14.1 um up), ``rst_n`` (14.0 um)  M4     line PLL
-west           ``odu4_*`` (82 pins)                       M4     28.9 to 36.7 um up, the spine
-east           ``lane_*``, ``freq_*`` (400 pins)          M4     10.9 to 62.1 um up
-north          ``pclk``, ``presetn``, APB (83 pins)       M5     2.2 to 28.0 um, the west column
-south          ``test_mode``, ``scan_*`` (34 pins)        M5     18.4 to 251.8 um
-=============  =========================================  =====  ===============================
+=============  =========================================  =======  ===============================
+Edge           Ports                                      Layer    Span
+=============  =========================================  =======  ===============================
+west, corner   ``clk`` (11.0 um up), ``rst_n`` (11.3 um)  M4, M6   line PLL
+west           ``odu4_*`` (82 pins)                       M4, M6   14.2 to 29.6 um up
+east           ``lane_*``, ``freq_*`` (400 pins)          M4, M6   6.5 to 28.6 um up, beside the spine
+north          ``pclk``, ``presetn``, APB (83 pins)       M5       2.2 to 28.0 um, the west column
+south          ``test_mode``, ``scan_*`` (34 pins)        M5       18.4 to 256.5 um
+=============  =========================================  =======  ===============================
 
 Every switching port has a buffer of its own placed at its pin, so the
 chip drives a stub and its buffer: up to 8.1 fF on an input in the slow

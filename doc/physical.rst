@@ -128,7 +128,15 @@ Clock generator
 
 ``clock_gen`` is held in a 16.2 x 10.8 um region at the south-west core
 corner, beside the ``clk`` pin, so that the three line trees start there.
-Without it placement drew the divider 80 um east along the south edge.
+Without it placement drew the divider 80 um east along the south edge. The
+region holds the cells that the scan swap leaves as they are: the
+divider's counter and enables, the release counter, the clock gates and
+the reset synchronizer, 15 of the 26 cells that the floorplan gives it.
+The swap replaces every other flop by a new instance outside any region,
+so the 11 scanned flops of ``clock_gen`` (the domain reset registers and
+their copies) are placed by timing. This was found in run 038 and
+left as it is, because carrying the region over would move cells of the
+signed-off layout.
 
 Pins
 ----
@@ -498,12 +506,12 @@ Derivative floorplan
 ``desync_odu4`` is laid out in two levels. The partition ``odu2_pair`` is
 hardened first as one abstract, and the top places five copies of it in
 one row, upright and in index order, over a spine along the south core
-edge, with the top's own logic in a west column and the east pins in a
-narrow east channel. The physical plan of ``desync_odu4`` gives the
+edge, with the top's own logic in a west column and in the spine and the
+east pins beside the spine. The physical plan of ``desync_odu4`` gives the
 floorplan of both levels: the partition's tall outline, its register file
 column and pin edge, its starting density and crossing hold budget, the cut
-counts that size the spine, the west column and the east channel, the
-outline against its goal, the trees and the scan chains.
+counts that size the spine and the west column, the outline against its
+goal, the trees and the scan chains.
 
 The partition's grid has M1 and M2 rails, M5 and M6 straps, and M8 straps
 as its supply pins. The top's M9 mesh runs over the whole die, lands on the

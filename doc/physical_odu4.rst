@@ -5,30 +5,30 @@ The top of the derivative holds five hardened copies of ``odu2_pair`` in
 one row, upright (R0) and in index order from west to east, flush with the
 north core edge. Their pin edges face a spine along the south core edge,
 which carries every signal between the top's logic, the partitions and the
-east pins. The top's own logic stands in a west column, and a narrow east
-channel carries the lane and frequency pins. The layout scripts of the top
+east pins. The top's own logic stands in a west column and in the spine,
+and the lane and frequency pins stand on the east edge beside the spine. The layout scripts of the top
 are in ``flow/desync_odu4/``, those of the partition in ``flow/odu2_pair/``,
 and both find every object by query.
 
 ::
 
                  north: pclk, presetn, APB
-   +--------+--------+--------+--------+--------+--------+---+
-   | apb    |        |        |        |        |        |   |
-   | loop   | odu2   | odu2   | odu2   | odu2   | odu2   | e |
-   | engines| pair 0 | pair 1 | pair 2 | pair 3 | pair 4 | a |
-   | C0 C1  |        |        |        |        |        | s |
-   | fmux   |   R0, pin edges south                      | t |
-   | ODU4   |== spine: OPU4 pipeline, holding and reset registers ==|  east: lane_*, freq_*
-   | clock  |== updates, configuration, status, lanes ==============|
-   +--------+----------------------------------------------------+
+   +--------+--------+--------+--------+--------+--------+
+   |        |        |        |        |        |        |
+   | west   | odu2   | odu2   | odu2   | odu2   | odu2   |
+   | column | pair 0 | pair 1 | pair 2 | pair 3 | pair 4 |
+   | C0 C1  |        |        |        |        |        |
+   |        |   R0, pin edges south                      |
+   | ODU4   |== spine: OPU4 pipeline, holding, loop and APB registers ==|  east: lane_*, freq_*
+   | clock  |== updates, configuration, status, lanes ===================|  beside the spine
+   +--------+--------------------------------------------------------+
    clk, rst_n at the south-west corner; west: odu4_* beside the spine;
    south: test ports
 
-The final layout (run 033, arrangement 3) has a die of 263.088 x 176.580 um
-(46,456 um2) with a core of 258.768 x 172.260 um: a west column of 25.92 um,
-five partitions of 44.496 x 146.340 um at a pitch of 44.928 um, an east
-channel of 8.64 um and a spine of 25.92 um.
+The final layout (run 038, arrangement 4) has a die of 258.768 x 173.880 um
+(44,995 um2) with a core of 254.448 x 169.560 um: a west column of 25.92 um,
+five partitions of 45.360 x 143.100 um at a pitch of 45.792 um, the last
+flush with the east core edge, and a spine of 26.46 um.
 
 Partition
 ---------
@@ -42,22 +42,31 @@ in one column along the east core edge with their pin edges facing west:
 the ODU2 buffer at the south edge beside the pair engine, the two ODU0
 buffers stacked at the north edge beside the lanes. Each stands on a
 multiple of 2.16 um from the die origin, where rows and M4 tracks meet.
-The tributaries and the pair engine keep their registers in the south 54%
-of the core and the lanes theirs in the north part.
+The registers are placed by timing. Up to run 037 the floorplan also made
+the south and north halves of the core placement regions for the
+registers of the tributaries and pair engine and of the lanes. The scan
+swap replaces every flop by a new instance, which leaves the region, so
+both halves were empty in every layout. Carried over to the scan flops,
+they stopped global placement, because the placer closes a region that
+holds cells to all other cells and the halves covered the core. They were
+taken out in run 038.
 
 The aspect follows from the top. With w and h the partition's core width
 and height, m its margin, n = 5 copies and a 0.432 um gap between them, the
-top's row is n (w + 2m + gap) plus the west column and the east channel
-wide, and h + 2m plus the spine high. Setting that to 3:2 with w h equal to
-the core area gives a quadratic in w, which the floorplan script solves.
+top's row is n (w + 2m + gap) plus the west column wide, and h + 2m plus
+the spine high. Setting that to 3:2 with w h equal to the core area gives
+a quadratic in w, which the floorplan script solves.
 
 The starting density is 80% of the core for the partition's synthesized
 cells and register files (5,039 um2). Each density from 66% to 86% was laid
-out through the tree, hold repair and detailed routing (run 032). 80% is
-the highest that routes with no overflow and no router marker and meets
-setup at SS and hold at FF: it is 93% full when routed. At 82% an OPU4
-input path missed setup by 3.6 ps, and at 84% global routing overflowed
-and hold repair found no room.
+out through the tree, hold repair and detailed routing on the aspect of
+arrangement 3 (run 032). 80% is the highest that routes with no overflow
+and no router marker and meets setup at SS and hold at FF: it is 93% full
+when routed. At 82% an OPU4 input path missed setup by 3.6 ps, and at 84%
+global routing overflowed and hold repair found no room. On the aspect of
+arrangement 4 (a core of 44.28 x 142.02 um, 80.13%) the partition routes
+with no overflow and meets setup by 5.4 ps and hold at FF by 14.5 ps in the
+flow (run 038).
 
 Crossing hold budget
 --------------------
@@ -85,67 +94,77 @@ Signals across the spine
 The partitions obstruct M1 to M7, so everything between the west column,
 the partitions and the east pins runs along the spine, east-west on M2, M4
 and M6. We counted the nets whose pins lie on both sides of vertical cuts
-through the routed top:
+through the final layout (clock nets included):
 
-.. list-table:: Nets across vertical cuts of the final layout
+.. list-table:: Nets across vertical cuts of the final layout (run 038)
    :header-rows: 1
 
    * - Cut at x (um)
      - Where
      - Nets
-   * - 26
+   * - 27
      - west column's east edge
-     - 420
-   * - 50
+     - 395
+   * - 51
      - middle of partition 0
-     - 615
-   * - 72
+     - 570
+   * - 74
      - partitions 0 and 1
-     - 661
-   * - 93
-     - middle of partition 1
      - 697
-   * - 137
+   * - 97
+     - middle of partition 1
+     - 630
+   * - 142
      - middle of partition 2
-     - 591
-   * - 181
+     - 599
+   * - 188
      - middle of partition 3
-     - 497
-   * - 245
-     - east channel
-     - 403
+     - 498
+   * - 234
+     - middle of partition 4
+     - 382
+   * - 255
+     - beside the east pins
+     - 398
 
-The widest cut is not the west end but the stretch under partitions 0 and
-1, which both loop engines' update buses, the status words, counts and
-residues of partitions 1 to 4, the configuration and the lanes of
-partition 0 all pass. 388 nets leave the spine's west end northward in the
-west column, to the loop engines and the APB registers.
+The widest cut is the stretch under partitions 0 and 1, which both loop
+engines' update buses, the status words, counts and residues of partitions
+1 to 4, the configuration and the lanes of partition 0 all pass. 272 nets
+join pins in the spine to pins in the west column above it.
 
-Spine, west column and east channel
------------------------------------
+Spine, west column and east pins
+--------------------------------
 
 - Spine. Per micrometre of height M4 gives 20.8 tracks and M6 15.6. With
   a quarter held back for detailed routing and M2 left to the spine's own
-  cells, 691 nets (the widest cut of the second arrangement) need 25.3 um,
-  so the spine is at least 25.92 um. Global routing still leaves edges one
-  track over the held-back capacity in the spine, all with free tracks,
-  which detailed routing closes with no marker. A taller spine did not
-  remove them (run 033). With the port buffers at their pins the first
-  route had 20 such edges and the route after repair 24; with the faster
-  match buffer of the final layout, hold repair cost setup on the OPU4
-  pipeline, the repair's last pass added 2,152 buffers and the count after
-  repair is 1,591 (run 035).
+  cells, 691 nets (the widest cut of arrangement 2) need 25.3 um, so the
+  spine is at least 25.92 um. Arrangement 4 gives it one more row pair
+  (26.46 um), which the 3:2 core leaves over the partition (Outline). That
+  count leaves out the top's M6 straps, ten pairs in the spine that take
+  about 60 of its 413 M6 tracks. With them, the 697 nets of the final
+  layout's widest cut need about 27.2 um by the same rule, and the pin
+  ring below the core, about 78 tracks on M4 and M6 that global routing
+  also uses, makes up the difference.
 - West column. At least one register file (8.36 um), its 1.08 um halo and
   a tapped row of 15.12 um, which is 24.624 um, and the width that the 3:2
   core leaves (25.92 um). Over its register files only M5 and M7 are free
-  for the 388 north-going nets, which need about 14 um of the column at
-  those two layers' 27 tracks a micrometre.
-- East channel. The 400 east pins stand on M4 in the lowest 60 um of the
-  east edge. About 250 of them lie above the spine, and their wires turn
-  north in the channel on M3, M5 and M7, which give 48 tracks a micrometre
-  with a quarter held back, so 8.64 um serves. Above the spine the top
-  keeps rows in the west column alone, so the channel has no row piece
-  without a tap and its port buffers stand in the spine.
+  for the nets that go north, at those two layers' 27 tracks a micrometre.
+- East pins. The 400 lane and frequency pins stand on the east edge beside
+  the spine, on M4 and M6, two tracks apart. The spine's 26.46 um give 551
+  M4 and 413 M6 tracks, so 482 places. Their wires reach them along the
+  spine, so the east channel of arrangement 3, which carried the wires of
+  the pins above the spine north, is gone and partition 4 is flush with
+  the east core edge.
+
+Global routing leaves 60 edges of the spine one track over the held-back
+capacity at the first route and 52 after repair, all with free tracks, and
+detailed routing ends with no marker (run 038). They lie in the spine's
+upper band under partitions 0 to 2, where the nets that end at partition
+pins (status reads, updates, lane bits) and the top's repeaters crowd in,
+while the band's lower part carries few wires (run 033). Up to run 037
+setup repair at global route also buffered paths that met, and put 2,152
+buffers into the spine without moving the worst slack: 1,591 edges were
+over after repair. That repair now only sizes cells (run 038).
 
 Pins and port buffers
 ---------------------
@@ -163,7 +182,10 @@ Outline
 
 The outline goal is a die of at most 45,150 um2, the 3:2 core at 63% of the
 cells and macros of both levels at the RTL freeze (27,277 um2), with the
-2.16 um pin ring. Three arrangements were laid out (run 033):
+2.16 um pin ring. The core's height moves in row pairs (0.54 um) and its
+width in the 0.432 um origin step, and the partition's outline in the same
+steps, so only a few arrangements land both within 0.5 points of 63% and
+under the goal. Four were laid out:
 
 .. list-table::
    :header-rows: 1
@@ -171,19 +193,28 @@ cells and macros of both levels at the RTL freeze (27,277 um2), with the
    * - Arrangement
      - Die (um2)
      - Both levels in the core
-   * - 3 x 2 grid of square partitions
+     - Run
+   * - 1: 3 x 2 grid of square partitions
      - 75,209
      - 37.58%
-   * - single row, partition at 80%
+     - 026
+   * - 2: single row, partition at 80%
      - 47,863
      - 59.54%
-   * - single row, spine from the cut count, east channel without rows
+     - 033
+   * - 3: single row, spine from the cut count, east channel without rows
      - 46,456
      - 61.39%
+     - 033
+   * - 4: east pins beside the spine, no east channel, spine 26.46 um
+     - 44,995
+     - 63.42%
+     - 038
 
-The third is the layout, 2.9% over the goal. Reaching the goal would take
-the partition at about 84%, where it does not route. The floorplan check
-accepts the miss only while the pending list gives its figure.
+The fourth is the layout. The same die follows from the 25.92 um spine
+with the partition at 79.8%, which overflowed at 1,142 edges at the first
+global route against 748 for the taller spine, and met setup by 7.4 ps
+against 22.0 ps (both before the regions were taken out, run 038).
 
 Placement of the top's units
 ----------------------------
@@ -192,40 +223,68 @@ Partitions stand on the common grid of sites and M5 tracks (0.432 um), one
 gap apart, on even rows from the core edge. They are never turned or
 mirrored.
 
-.. list-table:: Placement regions
+The divider, its clock gates and the reset synchronizers stand in a 16.2 x
+10.8 um box at the south-west core corner, a placement region that holds
+the cells that the scan swap leaves as they are.
+
+The top's registers at each partition's pins (the last OPU4 pipeline
+stage, the reset copies, and the count holding and residue registers of
+the partition's two groups, 116 a partition) are placed by timing, like
+every other register of the top. Up to run 037 the floorplan made regions
+for them and for the units of the west column before the scan swap, which
+left the regions empty in every layout. Boxes made after the swap, one a
+partition under its pin groups, were tried in run 038. The placer closes a
+region that holds cells to all other cells, so each box can take only a
+band of the spine:
+
+.. list-table:: Boxes for the registers at the partition pins (run 038)
    :header-rows: 1
 
-   * - Region
-     - Box
-     - Cells
-   * - ``clock_gen``
-     - 16.2 x 10.8 um at the south-west core corner
-     - ``u_clock_gen.*``
-   * - ``odu4_front``
-     - west column, from the clock generator's box to 36.72 um
-     - ``u_odu4_front.*``
-   * - ``loop_engines``
-     - west column, between the front and the APB registers
-     - ``u_loop_engine_*``, ``u_freq_mux.*``
-   * - ``apb_regs``
-     - west column, at the north edge
-     - ``u_apb_regs.*``
-   * - ``boundary_P``
-     - the spine under partition P, less the 1.08 um halo
-     - the top's registers at partition P's pins
+   * - Boxes
+     - Setup at SS (flow)
+     - Global route edges over (first / after repair)
+     - Own clock tree check
+   * - none (kept)
+     - +32.7 ps
+     - 60 / 52
+     - pass, worst skew 46.2 ps
+   * - lower band, 1.08 to 7.56 um above the core edge
+     - +12.1 ps
+     - 62 / 75
+     - not run
+   * - under the pin edge
+     - +29.0 ps
+     - 310 / 279
+     - not run
+   * - middle band, 8.64 to 15.12 um
+     - +14.7 ps
+     - 51 / 51
+     - fails, ``clk_d4`` skew 65.6 ps at SS
+
+In the middle band the tree reached a context memory's clock pin 384 ps
+after the clock port and a partition register 319 ps after it, over the
+60 ps limit, so the layout keeps no boxes. Without them the OPU4 taps of
+partition 3 stand about 120 um west of its pins, so the top gives that
+partition's ``opu4_*`` inputs about 200 ps where the partition's budget
+assumes 150 ps. The top's own timing through the partition's views and
+flat timing of both levels time the real paths, and both meet (run 038).
+The ODU4 front stands at the spine's west end, the loop engines'
+registers about half in the west column and half in the spine, and the
+frequency mux and the APB registers in the spine's west half. The west
+column above the spine is about a fifth full (601 um2 of cells).
 
 The two context memories stand MY, flush with the west core edge and
-stacked, centred on the loop engines' stretch, with their pin edges facing
-east.
+stacked, centred on the loop engines' share of the column, with their pin
+edges facing east.
 
 Pins
 ----
 
 ``clk`` and ``rst_n`` stand in the lowest 12 um of the west edge, beside
-the clock generator, and ``odu4_*`` above them up to the front's top. APB
-pins take the north edge over the west column, and the test ports the
-south edge east of the clock generator's box. The east pins take the lowest
-60 um of the east edge.
+the clock generator, and ``odu4_*`` above them up to 36.72 um. APB pins
+take the north edge over the west column, and the test ports the south
+edge east of the clock generator's box. The east pins take the east edge
+beside the spine, its lowest 26.46 um above the pin ring, on M4 and M6.
 
 Power grid
 ----------
@@ -234,15 +293,15 @@ The top's own areas get the flat block's grid: M1 and M2 rails, M5 and M6
 straps, M7 straps under the M9 straps and M8 straps. The partition's grid
 is M1 and M2 rails, M5 and M6 straps and M7 straps, with M8 straps as its
 supply pins, which run east-west across its short side. Its M7 straps are
-offset so that one of each net stands over the register file column: with
-the VSS current of the ODU2 buffer drawn from one strap west of the column
-along the M6 straps, the partition dropped 1.68% on VSS against its 1.5%
-(run 034). The top's M9 mesh
-runs over the whole die and lands on the partitions' M8 straps and on the
+offset so that one of each net stands over the register file column,
+which starts 36.45 um from the partition's west edge: with the VSS current
+of the ODU2 buffer drawn from one strap west of the column along the M6
+straps, the partition dropped 1.68% on VSS against its 1.5% (run 034).
+The top's M9 mesh runs over the whole die and lands on the partitions' M8 straps and on the
 top's own M8 between them, and its straps are the top's supply pins. The
 chip grid feeds each M9 strap every 21.6 um. Of the 3% static drop per rail
 the top takes 1.5%, from its feed points to the partition pins, and each
-partition 1.5%, from its pins to its cells. The release run 037 gives
+partition 1.5%, from its pins to its cells. The release run 039 gives
 both levels' drops on the final layout.
 
 Clock trees
@@ -264,16 +323,16 @@ a BUFx12f at the gate output of each clock that is more than 10 ps early, one
 a round. A buffer there delays the top's own registers of that clock with
 the partitions, so each domain's skew stays. BUFx12f is the fastest buffer
 of the set (about 16 ps), so one step lands within the tolerance. On the
-final layout the estimate after the tree had ``clk`` 19.9 ps early, and one
-buffer on its gate's output brought it 4.1 ps ahead of ``clk_d2``. With a
-BUFx4 (22.6 ps) the same step took ``clk`` past ``clk_d2`` and its last
-register to 380.9 ps at SS, over the 380 ps cap; with the BUFx12f it is
-367.2 ps (run 035).
+final layout the estimate after the tree had ``clk`` 19.3 ps early, and one
+buffer on its gate's output brought it 3.4 ps ahead of ``clk_d2``; its last
+register is 372.2 ps from the clock port at SS, under the 380 ps cap (run
+038). With a BUFx4 (22.6 ps) the same step had taken ``clk`` to 380.9 ps on
+arrangement 3 (run 035).
 
-The tree's root for ``pclk`` stands by the APB registers in the spine, 131
-um from the ``pclk`` pin on the north edge. The pin gets a BUFx16f of its
-own after the tree is built, so the port net is a stub, as for every other
-port (Pins and port buffers).
+The tree's root for ``pclk`` stands by the APB registers in the spine, 58
+um from the ``pclk`` pin on the north edge (131 um on arrangement 3). The
+pin gets a BUFx16f of its own after the tree is built, so the port net is a
+stub, as for every other port (Pins and port buffers).
 
 Scan
 ----

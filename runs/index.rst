@@ -4,7 +4,8 @@ Runs
 The RTL was frozen at commit 98d3abc, the RTL of the first signed-off layout
 (run 008), and changed twice since, for review row R14 and for the saturated
 NCO increment. Release 1.0 is run 014, release 1.1 is run 019, release 1.2
-of ``desync`` is run 028 and release 2.0 is run 037. One row per run that
+of ``desync`` is run 028, release 2.0 is run 037 and release 2.1 is run
+039. One row per run that
 decided something. WNS and TNS are setup figures in mode func at SS, hold at
 FF; figures before the clock tree use ideal clocks.
 
@@ -389,3 +390,12 @@ FF; figures before the clock tree use ideal clocks.
      - 0
      - 2,447 (top's own cells)
      - 037_release_2_0.rst
+   * - fourth-arrangement
+     - ``desync_odu4`` with the east pins beside the spine and no east channel, spine 26.46 um, partition 45.36 x 143.10 um: die 44,995 um2 under the 45,150 um2 goal; setup repair at global route without buffers; empty placement regions taken out; sign-off of both levels on the final layout (top: goals pass, levels failed on a partition GDS written after the partition's run)
+     - +33.9 (top), +12.8 (partition)
+     - 0
+     - +18.8 (top), +5.9 (partition)
+     - 60 edges at the first global route, 52 after repair
+     - 0
+     - 2,317 (top's own cells)
+     - 038_fourth_arrangement.rst
