@@ -365,9 +365,9 @@ south          ``test_mode``, ``scan_*`` (34 pins)        M5       18.4 to 256.5
 =============  =========================================  =======  ===============================
 
 Every switching port has a buffer of its own placed at its pin, so the
-chip drives a stub and its buffer: up to 8.1 fF on an input in the slow
-view, 4.3 fF on ``clk`` and 6.9 fF on ``pclk``, whose pin has a BUFx16f
-of its own (run 035).
+chip drives a stub and its buffer: up to 7.0 fF on an input in the slow
+view, 4.3 fF on ``clk`` and 2.5 fF on ``pclk``, whose pin has a BUFx16f
+of its own (run 038).
 
 The pins face the same neighbours as those of ``desync``. The chip's
 ``clk`` tree must balance to the block's insertion, counted from the
@@ -376,33 +376,32 @@ The pins face the same neighbours as those of ``desync``. The chip's
 ============  ==================  ==================
 Clock         SS (ps)             FF (ps)
 ============  ==================  ==================
-``clk``       337.0 to 367.2      204.5 to 226.2
-``clk_d2``    325.1 to 352.9      197.0 to 208.1
-``clk_d4``    318.6 to 360.7      193.0 to 221.0
-``pclk``      172.9 to 184.9      104.7 to 119.6
+``clk``       354.9 to 372.2      213.3 to 225.4
+``clk_d2``    330.2 to 357.4      198.9 to 227.5
+``clk_d4``    324.1 to 370.2      197.4 to 235.7
+``pclk``      175.9 to 180.4      112.0 to 116.8
 ============  ==================  ==================
 
 The 3% static drop per rail is shared as 1.5% for the top, from its feed
 points to the partitions' pins, and 1.5% for each partition. The chip grid
 must feed every M9 strap of the top every 21.6 um, as the sign-off
-configuration lists (192 points on ``VDD``, 199 on ``VSS``). The drops of
+configuration lists (184 points on ``VDD``, 192 on ``VSS``). The drops of
 the two levels add. All figures are at SS on the workload run, and rest on
 the register file's typical view.
 
 =========================================  =====  ===========  ===============  ===============
 Level                                      Run    Power        ``VDD``          ``VSS``
 =========================================  =====  ===========  ===============  ===============
-Top, own cells and register files          035    14.2 mW      0.74%, 4.67 mV   0.60%, 3.80 mV
-``odu2_pair``, each copy                   037    22.4 mW      1.11%, 7.00 mV   1.06%, 6.71 mV
-Both levels                                037    126.4 mW
+Top, own cells and register files          039    13.9 mW      0.76%, 4.82 mV   0.61%, 3.85 mV
+``odu2_pair``, each copy                   039    22.5 mW      1.06%, 6.65 mV   1.17%, 7.39 mV
+Both levels                                039    126.4 mW
 =========================================  =====  ===========  ===============  ===============
 
 Taken as if the worst points of both levels coincided, one instance drops
-11.7 mV on ``VDD`` and 10.5 mV on ``VSS`` (1.85% and 1.67%), which leaves
-the chip 7.2 mV and 8.4 mV of the 3% at the feed points. The top's own
-figure is that of its sign-off run with the partitions' power counted by
-their own run; the top alone came to 14.2 mW in a run that counted only
-its own cells (run 035). The IR figures of the top are those of run 037.
+11.5 mV on ``VDD`` and 11.2 mV on ``VSS`` (1.82% and 1.78%), which leaves
+the chip 7.4 mV and 7.7 mV of the 3% at the feed points. The top's own
+power counts its own cells and register files; sign-off adds each copy's
+power from the partition's own run for both levels.
 
 The top has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 each on one tree, stitched through the partitions' own chains:
@@ -410,9 +409,9 @@ each on one tree, stitched through the partitions' own chains:
 =========  ==========  =====================================
 Ports      Tree        Stages, both levels
 =========  ==========  =====================================
-0, 1       ``clk``     1,705 and 1,029
+0, 1       ``clk``     1,367 each
 2 to 6     ``clk_d2``  3,390 each (one partition's chain each)
-7 to 14    ``clk_d4``  2,985, 1,438, 1,436, 2,431, 1,603, 3,191, 1,619 and 1,436
+7 to 14    ``clk_d4``  3,064, 1,488, 1,436, 2,074, 3,339, 1,437, 1,863 and 1,438
 15         ``pclk``    287
 =========  ==========  =====================================
 
@@ -425,18 +424,20 @@ flat run that reads them under each of the five copies.
 
 What stays open for the derivative:
 
-- Its outline: 46,456 um2 of die against the goal of 45,150 um2, and 61.39%
-  of the core against 63% (runs 032 and 033), listed in ``signoff/pending``.
-  Its sign-off is therefore not passed: SIGNOFF OPEN on that goal alone in
-  a working run, and a release run fails it, since a release allows nothing
-  open (run 037).
-- The view check of the top fails at SS on one of 24 port groups: hold of
-  the scan inputs of chains 2 to 14 reads 10 to 12 ps less slack in the
-  slow view than in the layout (75.7 against 86.0 ps at the worst port).
-  Sign-off's timer credits reconvergence pessimism on the tree path that
-  the budget's reference register shares with the capturing flop, which
-  no view can carry. The view errs on the safe side. Every other group
-  lies within 3.5 ps (run 035).
-- Global routing of the spine leaves edges one track over the capacity
-  that the flow holds back, all with free tracks, which detailed routing
-  closes with no marker (run 035).
+- The top's registers at the partitions' pins are placed by timing. The
+  OPU4 taps of partition 3 stand about 120 um west of its pins, so the top
+  gives that partition's ``opu4_*`` inputs more than the 150 ps that the
+  partition's budget assumes. The top's own timing through the views and
+  flat timing of both levels time the real paths and meet (run 038, design
+  review row D13).
+- The view check passes all 24 port groups, but the scan inputs of chains
+  2 to 14 read 11 to 12 ps less hold slack at SS in the slow view than in
+  the layout. Sign-off's timer credits these inputs of the divided clocks
+  with the derate spread of the clock path from the ``clk`` pin to their
+  clock gate, which the budget's reference register shares with the
+  capturing flop, and a view cannot carry that credit, so it errs on the
+  safe side. The group passes because its worst port is now a ``clk``
+  chain's, where view and layout agree within 0.6 ps (run 038).
+- Global routing of the spine leaves 60 edges one track over the capacity
+  that the flow holds back at the first route and 52 after repair, all
+  with free tracks, which detailed routing closes with no marker (run 038).

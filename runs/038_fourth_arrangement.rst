@@ -129,7 +129,39 @@ the old outline, and one lay on no strap::
           error drop/VDD: power.sources: ['M8', 11.34, 145.04] lies on no wire of VDD
 
 Both levels' feed points were written again from their grids
-(``scripts/feed_points.py --write``).
+(``scripts/feed_points.py --write``). The partition's IR check then passed
+(1.06% on ``VDD``, 1.17% on ``VSS``, against 1.5%), and a second whole run
+of the partition on the same layout gave SIGNOFF PASS (29 checks).
+
+The top's whole run (``make DESIGN=desync_odu4 signoff-level
+SIGNOFF_ARGS=--record``) passed 29 checks, the outline goal among them,
+and failed only the levels check, because the partition's GDS had been
+written again by a rebuild after the partition's first run::
+
+  PASS  goals        2 of 2 items passed, 0 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail odu2_pair: no run of its own has judged this GDS; see 'signoff help levels'
+
+Without the partition's run the top's power counted its own cells alone
+(13.9 mW). After the partition's passing run, a run of the top's power and
+levels checks with ``--record`` passed both and wrote the power of both
+levels (126.4 mW). The own checks and the view check passed on this
+layout::
+
+  CLOCK TREE PASS: worst skew 46.2 ps (clk_d4 at SS), clk insertion 372.2 ps, clk_d2 insertion 357.4 ps, clk_d4 insertion 370.2 ps
+  CROSSING SKEW PASS: 4934 crossing pairs and 84293 boundary pairs of one clock, worst 37.0 ps at SS (0 over), worst 26.6 ps at FF (0 over)
+  SCAN SHIFT PASS, 16 chains, 3646 shifts
+  FLAT TIMING PASS (func SS setup +34.0 ps, func FF hold +12.9 ps, shift FF hold +17.0 ps)
+  VIEW CHECK PASS: 24 group checks at SS and FF, 0 faults, limit 5 ps
+
+The view check's scan group at SS agrees within 0.6 ps, because its worst
+port is now ``scan_in[1]`` on ``clk``. The scan inputs of the divided clocks
+still read 11 to 12 ps less in the view than in the layout
+(``scan_in[7]`` 82.0 against 93.7 ps), the reconvergence credit that run
+035 described. Timing the layout of run 037 without that credit brought
+``scan_in[11]`` to 75.72 ps against the view's 75.75 ps, and the scan
+outputs of the divided clocks 11 ps below the view, so the view's scan
+outputs match the layout with the credit and its scan inputs without it.
 
 Results
 -------
@@ -155,3 +187,37 @@ Results
    * - Top flow setup / hold FF
      - +19.8 / +14.7 ps
      - +32.7 / +20.7 ps
+   * - Top sign-off setup / hold (FF)
+     - +21.4 / +15.1 ps
+     - +33.9 / +18.8 ps
+   * - Partition sign-off setup / hold (FF)
+     - +13.1 / +12.7 ps
+     - +12.8 / +5.9 ps
+   * - Partition IR drop ``VDD`` / ``VSS``
+     - 1.11% / 1.06%
+     - 1.06% / 1.17%
+   * - Top own IR drop ``VDD`` / ``VSS``
+     - 0.74% / 0.60%
+     - 0.76% / 0.61%
+   * - Power, both levels
+     - 126.4 mW
+     - 126.4 mW
+   * - clk insertion, worst domain skew (flat)
+     - 367.2 ps, 42.1 ps
+     - 372.2 ps, 46.2 ps
+   * - View check of the top
+     - 23 of 24 groups
+     - 24 of 24 groups
+   * - Final DEF md5, partition / top
+     - e6ff1429 / cbb7548c
+     - 4197f310 / dee71369
+
+Open
+----
+
+- The top's registers at the partition pins are placed by timing (review
+  row D13).
+- Global routing leaves 60 edges of the spine over the held-back capacity
+  at the first route and 52 after repair.
+- The partition's hold margin fell from +12.7 to +5.9 ps at FF; flat
+  timing of both levels holds +12.9 ps.

@@ -399,3 +399,12 @@ FF; figures before the clock tree use ideal clocks.
      - 0
      - 2,317 (top's own cells)
      - 038_fourth_arrangement.rst
+   * - release-2.1
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone at b071741, 181.0 min: ``desync`` SIGNOFF PASS (30), ``odu2_pair`` SIGNOFF PASS (29), ``desync_odu4`` SIGNOFF PASS (31); own checks and view checks pass on every level
+     - +33.9 (top), +12.8 (partition), +41.0 (``desync``)
+     - 0
+     - +18.8 (top), +5.9 (partition), +11.8 (``desync``)
+     - as run 038
+     - 0
+     - 2,317 (top's own cells)
+     - 039_release_2_1.rst
