@@ -1,5 +1,5 @@
 Fourth arrangement of desync_odu4: the outline goal met
-======================================================
+=======================================================
 
 Arrangement 3 (runs 033 to 037) left the derivative's die at 46,456 um2
 against the outline goal of 45,150 um2, and the spine with 1,591 global
