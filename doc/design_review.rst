@@ -5,7 +5,8 @@ The block plan was reviewed before design work by readers who had only the
 requirements and the plan, and again after the plan changed its reset and
 count paths. The landed design was read once more after its first passing
 sign-off, which gave rows R13 to R16. The plan of the derivative
-``desync_odu4`` had a review of its own (Derivative plan below). Each row
+``desync_odu4`` had a review of its own (Derivative plan below), and so
+had the loop hold change of its release 2.2 (Loop hold ECO plan). Each row
 is a fault shown with a worked case. The last column names the test, assertion or run that covers
 the case now, and says where the cover is only partial.
 
@@ -479,3 +480,95 @@ edge. Nothing was run. Those held, except for the rows below.
      - Comments, the physical plan, the layout picture and the run records
        follow the fourth arrangement.
      - Run 038 record and this commit's documents.
+
+Loop hold ECO plan
+------------------
+
+Release 2.2 adds loop hold to ``desync_odu4`` as a functional ECO on the
+routed layout of release 2.1. Its plan was read by a reader who had no part
+in it, with the requirements, the whole plan and the released RTL,
+testbench, constraints and sign-off configuration of ``desync_odu4``, and
+cases were worked through the ECO. Nothing was run. The hold bit taken at
+the context write with a count in the pipeline, a held channel disabled
+and enabled, line and APB resets across the handshake, filler
+cells under the frozen placement check, equivalence with the shadow bits
+renumbered, and the check across both levels held. The plan was changed for
+each row below. No run covers them yet, so the last column names the
+planned cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The plan gave loop hold a bench run of its own. The sign-off
+       configuration of ``desync_odu4`` already lists twelve runs, the most
+       that sign-off takes, so a thirteenth fails the ECO's bench check
+       before anything is judged. A separate bench would leave the hold
+       logic to mutants, which a release counts by the main bench alone,
+       and ``desync_odu4`` catches 26 of 30 there against the required 26.
+     - high
+     - Fixed. The hold cases go into an existing run of the main bench,
+       the one that disables and enables channels in traffic, and all
+       runs together stay under 40 s.
+     - Planned, run to be named. Sign-off bench, coverage and mutants of
+       the ECO configuration ``desync_odu4_hold``, with the hold cases in
+       the main bench's run ``test=enables``.
+   * - E2
+     - PARAM reads ``0x0000010A`` after the change, and the released bench
+       fails any run whose first PARAM read has a bit above bit 3 set, so
+       all twelve runs fail at that read. Its address decode also takes
+       ``0x070`` to ``0x078``, where the plan first put the new words, as
+       ODU4_ERR of groups 12 to 14, so the random APB run expects
+       ``pslverr`` there and fails on about half of its seeds.
+     - high
+     - Fixed. The bench change is a patch in ``eco/`` applied to a copy of
+       the bench, as for the RTL. The copy knows PARAM bit 8 and the three
+       words, and the released bench stays locked as it is.
+     - Planned, run to be named. Sign-off bench of the patched copy on the
+       patched RTL and on the ECO netlist, and the released bench passing
+       on release 2.1.
+   * - E3
+     - Status words at ``0x030`` and above read zero from a line reset
+       until the first snapshot after it. At ``0x070`` LOOP_HOLD would have
+       read zero then too. With channels 3 and 17 held, software that adds
+       channel 5 by a read, modify and write during a line reset writes
+       ``0x20`` and releases both in the middle of their switch.
+     - medium
+     - Fixed. The words move to ``0x300`` to ``0x308``, above the group
+       and channel windows, and read back what was written at all times.
+       The specification and the interface note say so.
+     - Planned, run to be named. A bench case that reads LOOP_HOLD during
+       a line reset and before the first snapshot after it.
+   * - E4
+     - The plan estimated the change at 600 cells. That leaves out the
+       gates in front of every new flop (the kit has no flop with an
+       enable or a synchronous reset), the read and hold selects and the
+       leaf buffers, which bring it to about 760 cells before hold
+       buffers, so ECO targets set from 600 fail.
+     - low
+     - Fixed. The ECO's targets come from a resynthesis of the patched
+       top, with an allowance for the clock tree and hold repair.
+     - Planned, run to be named. The ECO's targets (cells added, cells
+       removed, nets rerouted) set from a resynthesis of the patched top
+       in the ECO's sign-off configuration.
+   * - E5
+     - ``apb_regs``, ``freq_mux`` and about half of the loop engines'
+       registers are placed by timing in the west half of the spine, and
+       so are the ``pclk`` root and its leaves. An ECO that puts the new
+       cells in the west column and hangs them on leaves there finds
+       neither the cells that they connect to nor a ``pclk`` leaf. The
+       spine's upper band already has 52 global route edges at capacity.
+     - low
+     - Fixed. New cells go into free sites beside the cells that they
+       connect to, in the spine's west half and the column, with a new
+       ``pclk`` leaf from the root beside ``apb_regs``, and the new nets
+       are routed clear of the upper band.
+     - Planned, run to be named. The ECO's placement and routing records
+       (cells added by area, overflow, router markers) and the own clock
+       tree check (``make clock-tree``) on the ECO layout.

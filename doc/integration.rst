@@ -441,3 +441,49 @@ What stays open for the derivative:
 - Global routing of the spine leaves 60 edges one track over the capacity
   that the flow holds back at the first route and 52 after repair, all
   with free tracks, which detailed routing closes with no marker (run 038).
+
+Release 2.2 of ``desync_odu4``
+------------------------------
+
+Release 2.2 adds loop hold to ``desync_odu4``, with which software holds
+the loop of each ODU0 during a protection switch (specification, Loop
+hold). It is made as a functional ECO on the routed layout of release 2.1.
+No cell of that layout moves, and the new cells go into free sites in the
+top. ``desync`` stays at release 1.2.
+
+What changes for the chip:
+
+- Registers. LOOP_HOLD0 to LOOP_HOLD2 at ``0x300``, ``0x304`` and
+  ``0x308`` hold one bit per channel, and PARAM bit 8 reads 1 (PARAM reads
+  ``0x10A``). Software checks bit 8 before it uses the three words, since
+  ``desync`` and earlier releases refuse them with ``pslverr``.
+- Views. ``views/desync_odu4_hold/`` holds the abstract and the Liberty
+  views of release 2.2 under the same cell name ``desync_odu4``, so the
+  chip reads either these or the views of release 2.1, never both.
+- Timing at the ports. The budgets above hold, and the chip times the
+  ports from the new views. The figures that follow from the ECO's layout
+  replace those of release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Release 2.2
+   * - Insertion of each clock, SS and FF
+     - (figure from run NNN)
+   * - Stages of chain 15 and of the ``clk_d4`` chain that takes the new
+       flops
+     - (figure from run NNN)
+   * - Power and static drop of the top
+     - (figure from run NNN)
+
+What stays as in release 2.1:
+
+- the outline, the ports, the pins, their order, layers and places, and
+  the supply pins and feed points;
+- the port budgets in both modes, the resets with their release window,
+  and the client mapper's clock phase;
+- the 16 scan chains on the same ports;
+- the partition ``odu2_pair``, whose netlist, layout, views and GDS are
+  those of release 2.1.

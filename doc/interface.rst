@@ -248,9 +248,10 @@ Line reset alone
   LANE_CFG with every channel disabled. The first configuration copy after
   the release comes at ``clk`` edge ``A+39`` or later. A write made during
   the line reset is in effect within 1 us after the release.
-- Status reads (addresses ``0x030`` and up) return zero from at most five
-  ``pclk`` cycles after ``rst_n`` falls until the first snapshot after the
-  release. The status counts restart from zero.
+- Status reads (addresses ``0x030`` to ``0x2FC``) return zero from at
+  most five ``pclk`` cycles after ``rst_n`` falls until the first snapshot
+  after the release. The status counts restart from zero. LOOP_HOLD0 to
+  LOOP_HOLD2 are configuration and read back what was written throughout.
 - The status bank being read stays still through the reset, and a bank
   written near the start of the reset is never acknowledged, so no read
   returns a mix of values from before and during the reset. The
@@ -268,7 +269,9 @@ APB reset alone
 - The line side keeps running on its last configuration copy until the
   first copy after the APB reset, which carries the reset values within
   1 us after ``presetn`` rises. Every channel is then disabled, with the
-  effects listed under Channel enable below.
+  effects listed under Channel enable below. On ``desync_odu4`` from
+  release 2.2 a held channel stays held until that copy, which clears
+  every hold bit.
 - Status reads return zero until the first snapshot after the APB reset.
 
 Registers
@@ -281,7 +284,10 @@ loaded in the setup phase, so they are valid in the access phase and
 ``prdata`` holds its value until the next setup phase of a read. A refused
 transfer (address outside the map, group or channel index at ``GROUPS`` or
 above, write to a read-only register) sets ``pslverr``, changes nothing and
-reads zero.
+reads zero. LOOP_HOLD0 to LOOP_HOLD2 (``0x300`` to ``0x308``) are in the
+map only on ``desync_odu4`` from release 2.2, where they can be written
+and read and never set ``pslverr``. On ``desync`` they are addresses
+outside the map.
 
 A transfer takes effect only in its access phase, as the specification
 states (Registers). A setup phase that is not followed by its access phase
@@ -311,6 +317,9 @@ phase is the cycle right after the abandoned one.
      - read back at once from the ``pclk`` register. In effect in the line
        logic within 1 us after the access phase, or within 1 us after the
        end of a line reset, whichever is later
+   * - LOOP_HOLD0 to LOOP_HOLD2 (``desync_odu4`` from release 2.2)
+     - RW
+     - as CHAN_EN0 to CHAN_EN2
    * - LINE_STATUS, RESIDUE, ODU2_LOCK, ODU4_ERR, ODU2_ERR, LANE_ERR, COUNT
      - RO
      - taken from the last status snapshot, at most 1 us old. Zero from a
@@ -370,6 +379,12 @@ accept every order that the row allows.
      - several channels due at once
      - One half-word leaves per cycle, in round-robin order starting after
        the last channel that sent.
+   * - Context write of a loop engine (``desync_odu4`` from release 2.2)
+     - a count and a change of its channel's hold bit
+     - The count is applied if its channel is enabled and not held in the
+       cycle of its context write, and dropped otherwise. The
+       specification (Loop hold) gives the outcome for a count in each
+       pipeline stage.
    * - Configuration copy
      - an APB write and a copy in progress
      - The copy carries the registers as they were when it started, and the
@@ -423,9 +438,9 @@ Derivative ``desync_odu4``
 ``desync_odu4`` has the ports, edges and port budgets of ``desync`` at
 ``GROUPS`` = 10 (``lane_data[319:0]``, ``lane_chan[29:0]``,
 ``lane_valid[9:0]``, and the same ODU4, frequency-word, APB and test
-ports). PARAM reads 10. The register map, the refusal rules and the APB
-timing are unchanged, and every row of this note holds for it, with these
-additions.
+ports). PARAM reads 10 up to release 2.1. The register map, the refusal
+rules and the APB timing are unchanged apart from loop hold (below), and
+every row of this note holds for it, with these additions.
 
 - Resets. The reset lengths and bounds above are unchanged, because every
   unit stands as deep behind the reset synchronizer as in ``desync``.
@@ -457,3 +472,44 @@ additions.
 The ports of the partition ``odu2_pair`` are in the Microarchitecture
 document (Partition ports). They are internal to ``desync_odu4`` and not
 seen by the chip.
+
+Loop hold from release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 of ``desync_odu4`` adds loop hold, which the specification
+describes (Loop hold). No port, width, edge, pin or port budget changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Address
+     - Name
+     - Access
+     - Seen at the ports
+   * - ``0x004``
+     - PARAM
+     - RO
+     - reads ``0x0000010A`` (bit 8, loop hold present, and GROUPS = 10)
+   * - ``0x300``, ``0x304``, ``0x308``
+     - LOOP_HOLD0 to LOOP_HOLD2
+     - RW
+     - one hold bit per channel, channels 0 to 31, 32 to 63 and 64 to 79,
+       reset 0. Bits 31 to 16 of LOOP_HOLD2 read zero and ignore writes.
+       No access sets ``pslverr``.
+
+- A write to LOOP_HOLD0 to LOOP_HOLD2 reaches the loop engines at one
+  ``clk_d4`` edge within 1 us after its access phase, like a CHAN_EN write
+  (Configuration copy above). The testbench can't tell that edge from the
+  ports, so it accepts either outcome for a count of the channel captured
+  by its loop engine from nine ``clk_d4`` cycles before the access phase
+  to the end of that window.
+- A held channel sends no word on the frequency bus. Its lane keeps
+  sending the channel's bytes, with the NCO on its last frequency word and
+  the fill term. After the bit clears, the channel's next count updates
+  the kept context and gives its next frequency word.
+- The words read back what was written also during a line reset (Line
+  reset alone), so a read, modify and write of LOOP_HOLD then keeps the
+  other channels' bits.
+- A line reset leaves the hold bits set, and an APB reset clears them, as
+  the specification states (Resets).

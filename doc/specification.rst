@@ -9,6 +9,8 @@ synthesizers. The chip carries four instances, one per line port. The block
 is hardened as one flat level ``desync`` on ASAP7 at six groups. The
 derivative ``desync_odu4`` carries all ten groups of the ODU4 in two levels
 and is built from the same units (Derivative ``desync_odu4`` below).
+From release 2.2 ``desync_odu4`` also lets software hold the loop of each
+ODU0 (Loop hold). ``desync`` stays at release 1.2 without it.
 
 This document is the specification that the RTL, the reference model and
 the testbench are written from. Port and register details are in the
@@ -111,6 +113,18 @@ never see the shortened period outside reset.
   brings the defaults across (within 1 us after ``presetn`` rises).
 - While the ``pclk`` side is in reset, including two ``pclk`` cycles after
   ``presetn`` rises, ``pready`` is low and no transfer completes.
+
+On ``desync_odu4`` from release 2.2 the two resets treat the hold bits
+differently:
+
+- A line reset clears the contexts' valid flags as before and leaves the
+  hold bits, both the APB registers and their ``clk_d4`` copy. A channel
+  held through a line reset is still held after the first configuration
+  copy that follows it, and its first update after the bit clears starts
+  from ``p = 0`` and ``i = Y0 << 8``.
+- An APB reset clears the hold bits with the other APB registers. Held
+  channels stay held until the next copy carries the cleared bits to
+  ``clk_d4``, together with every channel disabled.
 
 Data path
 ---------
@@ -291,7 +305,8 @@ Intermediate values are wide enough that nothing wraps before ``sat``.
   ``i = Y0 << 8``, whatever the context memory holds.
 - Every update writes ``{i', p'}`` back and sends the word ``f`` with
   channel number ``c`` on the frequency bus and to the channel's NCO.
-- Counts of a disabled channel are dropped.
+- Counts of a disabled channel are dropped, and so are those of a held
+  channel on ``desync_odu4`` from release 2.2 (Loop hold).
 - The reference model (``model/``) is the arithmetic's definition, bit for
   bit, and shows that the loop's jitter-transfer peaking stays under
   0.1 dB with the default settings.
@@ -342,6 +357,74 @@ at cycle ``t0`` and taken at ``t1 <= t0 + 4``:
 Each port serves at most one update a cycle. A read and a write of one
 address in the same cycle return the old word. The design relies on that
 nowhere, because the same channel never sits in two stages at once.
+
+Loop hold
+~~~~~~~~~
+
+This applies to ``desync_odu4`` from release 2.2 only. ``desync`` and
+earlier releases of ``desync_odu4`` have no loop hold.
+
+A protection switch on the line card moves an ODU0 from one source to
+another, and the counts of the first multiframes after the switch belong
+to neither source. The loop must not follow them. Software therefore sets
+the channel's bit in LOOP_HOLD0 to LOOP_HOLD2 (Registers) for the length
+of the switch and clears it afterwards.
+
+While a channel is held:
+
+- Its counts are captured and pass the loop engine in their slots as
+  usual, but are dropped at the context write stage. The context is not
+  written, no word goes on the frequency bus and the lane's NCO gets no new
+  word.
+- Its context and its context-valid flag stay as they are.
+- Its NCO keeps adding its last frequency word, or ``F0`` if the channel
+  has had no update since the line reset or its enable. The lane's fill
+  term still acts on the increment (Lanes).
+- COUNT[c] still shows every valid Cm received.
+
+When the bit clears, the channel's next count updates from the kept
+context, as if the held counts had not arrived. A count dropped during the
+hold is never applied later.
+
+The hold bit is sampled together with the channel enable, in the context
+write stage (cycle ``t1+4`` of the memory port table above). A count is
+applied only if its channel is enabled and not held in that cycle. The
+bits change at the ``clk_d4`` edge ``E`` at which a configuration copy
+loads the shadow (Register crossing). The outcome of a count depends on
+the stage that it occupies in the cycle ending at ``E``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Stage of the count before ``E``
+     - Outcome
+   * - Holding register, waiting for its slot
+     - The new bit decides. The count is dropped if the bit is set when it
+       reaches the context write stage, and applied otherwise.
+   * - Context read, read data and residue select, fusion sum, loop filter
+     - The same. The count reaches the context write stage at ``E`` or
+       later, so it sees the new bit. A dropped count discards the context
+       that it read.
+   * - Context write
+     - The old bit decides. A count that the old bit let through writes its
+       context at ``E`` and sends its word, as if the bit had not changed.
+   * - Past the context write (engine output register, ``freq_mux`` FIFO)
+     - The word leaves on the frequency bus and reaches the NCO whatever
+       the new bit is.
+
+A held count takes its slot and its pipeline stages like any other, so
+the rotation and the timing of every other count stay as they are.
+
+A held channel can be disabled and enabled like any other, and its hold
+bit stays set meanwhile. Disabling it clears its context-valid flag and
+returns its frequency word to ``F0`` as usual. After it is enabled its NCO
+runs on ``F0`` and the fill term while the bit is set, and its first
+update, which can only come after the bit clears, starts from ``p = 0``
+and ``i = Y0 << 8``.
+
+The reference model drops a held channel's counts and keeps its state by
+the same rule.
 
 Frequency bus
 ~~~~~~~~~~~~~
@@ -443,7 +526,8 @@ complete transfer behaves normally.
    * - ``0x004``
      - PARAM
      - RO
-     - [3:0] GROUPS
+     - [3:0] GROUPS, [8] loop hold present (1 on ``desync_odu4`` from
+       release 2.2, 0 before and on ``desync``)
    * - ``0x010``, ``0x014``, ``0x018``
      - CHAN_EN0 to CHAN_EN2
      - RW
@@ -488,10 +572,21 @@ complete transfer behaves normally.
      - COUNT[c]
      - RO
      - [13:0] last valid Cm of channel ``c``, [31] a Cm has been received
+   * - ``0x300``, ``0x304``, ``0x308``
+     - LOOP_HOLD0 to LOOP_HOLD2 (``desync_odu4`` from release 2.2)
+     - RW
+     - one hold bit per channel, channels 0 to 31, 32 to 63 and 64 to 79
+       (0); bits of absent channels read zero
 
 Status reads zero while the line side is in reset and until its first
 snapshot after it. The counts of the status registers are cleared by the
 line reset only.
+
+LOOP_HOLD0 to LOOP_HOLD2 lie above the group and channel windows
+(``0x040`` to ``0x2FC``), so no group or channel index decodes them. They
+are configuration and read back what was written at all times, also while
+the line side is in reset and before its first snapshot. On ``desync`` and
+on ``desync_odu4`` before release 2.2 their addresses are outside the map.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -560,8 +655,17 @@ later, its bank is written at ``A+43`` and the acknowledge rises at
 ``read_bank`` to 0, so the acknowledge falls and the next snapshot is
 written into bank 1 for the first request after the APB reset.
 
-The register map and the APB timing are those of the released ``desync``.
-Only the way the status reaches ``prdata`` has changed.
+The hold bits of ``desync_odu4`` from release 2.2 travel in the shadow
+copy under the same handshake, like CHAN_EN, so one copy changes enables
+and hold bits at one ``clk_d4`` edge. A line reset returns the rest of the
+shadow to its reset values, with every channel disabled, but does not clear
+the ``clk_d4`` copy of the hold bits. This can't be seen at the ports,
+because no channel is enabled in the shadow before the first copy after the
+reset, and that copy brings the hold bits across again.
+
+Apart from loop hold on ``desync_odu4`` from release 2.2, the register map
+and the APB timing are those of the released ``desync``, and only the way
+the status reaches ``prdata`` has changed.
 
 Scan
 ----
@@ -697,3 +801,13 @@ bounds of the Resets section and of the Interface document hold unchanged
 for ``desync_odu4``. The pipeline registers have no reset. A line reset
 lasts at least 32 ``clk`` cycles, longer than ``PIPE``, so they hold the
 front's reset outputs when the tributaries leave reset.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 of ``desync_odu4`` adds loop hold (Loop hold) as a functional
+ECO on the routed layout of release 2.1. The change lies in ``apb_regs``
+(the three registers, their decode and read, the shadow bits and PARAM) and
+in the context write stage of both loop engines, all in the top. No port of
+the top or of ``odu2_pair`` changes, and the partition keeps the netlist,
+layout and views of release 2.1. ``desync`` stays at release 1.2.
