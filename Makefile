@@ -2,11 +2,15 @@
 # design (the partition odu2_pair, the top desync_odu4) by designs/NAME.json.
 # Each has its flow settings in flow/NAME/ and builds in build/NAME/.
 DESIGN ?= desync
-DESIGN_FILE := $(if $(filter desync,$(DESIGN)),design.json,designs/$(DESIGN).json)
+# ECO=NAME builds the functional change NAME on the routed database of the
+# design's release, in build/DESIGN_NAME/ by designs/DESIGN_NAME.json.
+ECO ?=
+VARIANT := $(DESIGN)$(if $(ECO),_$(ECO))
+DESIGN_FILE := $(if $(filter desync,$(VARIANT)),design.json,designs/$(VARIANT).json)
 # The RTL's default size unless GROUPS names another
 GROUPS ?=
 THREADS := 4
-BUILD := build/$(DESIGN)
+BUILD := build/$(VARIANT)
 PYTHON ?= python3
 # The kit's platform of the open flow, where this machine installs it
 export FLOW_HOME ?= /opt/orfs/flow
@@ -17,7 +21,7 @@ SHELL := /bin/bash
 
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(VARIANT).toml
 
 .PHONY: all synth place cts route final gds views views-update view-check picture floorplan-check flow-check feed-points bench model-check equiv \
   signoff-early signoff ci clean FORCE \
@@ -36,6 +40,24 @@ PERIOD_NS := $(call design_field,["clocks"][0]["period_ns"])
 CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(*[clock["port"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"]])')
 SIM_MODELS := $(wildcard sim/*.sv)
 
+# ECO SOURCES
+# An ECO's RTL, benches and model are the released files with the patches of
+# eco/ applied, in a copy under the ECO's build folder. The released files
+# stay as they are.
+ECO_SRC := $(BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(if $(ECO),$(ECO_SRC)/patched)
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv sim/*.sv model/*.py model/Makefile tests/cases/*.txt)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb sim model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(ECO_SRC)/%: $(ECO_SOURCES) ;
+
 # HARDENED BLOCKS
 # The top instantiates the partition by the views, netlist, parasitics,
 # scan chains and GDS of the partition's own build, never by the committed
@@ -51,7 +73,7 @@ HARDENED_RESULTS := $(HARDENED_VIEWS) $(foreach block,$(HARDENED),build/$(block)
 
 .PHONY: hardened
 hardened:
-	$(foreach block,$(HARDENED),$(MAKE) DESIGN=$(block) final gds views &&) true
+	$(foreach block,$(HARDENED),$(MAKE) DESIGN=$(block) ECO= final gds views &&) true
 
 $(HARDENED_RESULTS): hardened ;
 
@@ -91,7 +113,7 @@ $(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-$(SYNTH_DIR)/inputs.sha256: FORCE | $(HARDENED_VIEWS)
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(HARDENED_VIEWS) $(ECO_SOURCES)
 	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_LIBS) $(HARDENED_SLOW_LIBS),GROUPS=$(GROUPS) FLAVOURS=$(FLAVOURS) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(LIBS)
@@ -124,6 +146,7 @@ endef
 
 stage_db = $(BUILD)/$(1)/$(DESIGN).odb
 
+ifeq ($(ECO),)
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,pdn,pdn,$(call stage_db,floorplan)))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(call stage_db,pdn)))
@@ -142,6 +165,38 @@ $(eval $(call layout_stage,route,route,$(call stage_db,cts) flow/trees.tcl))
 route: $(call stage_db,route)
 
 $(eval $(call layout_stage,finish,final,$(call stage_db,route) flow/trees.tcl))
+
+else
+# ECO STAGE
+# The start is the release's final database, rebuilt by its own make. The
+# patch holds the new registers and the cones of every register, macro pin
+# and output whose function changed, cut where the release's netlist already
+# has the same function, and the release's gates that go dead.
+ECO_START := build/$(DESIGN)/final/$(DESIGN)
+ECO_DIR := $(BUILD)/eco
+ECO_LIBS := $(LIBS) $(HARDENED_SLOW_LIBS)
+
+.PHONY: eco-start
+eco-start:
+	$(MAKE) DESIGN=$(DESIGN) ECO= final
+
+$(ECO_START).odb $(ECO_START).v: eco-start ;
+
+$(ECO_DIR)/inputs.sha256: FORCE | $(ECO_START).v $(NETLIST) $(LIBS)
+	$(call stamp,$(ECO_START).v $(NETLIST) scripts/eco_netlist.py,)
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/inputs.sha256
+	$(PYTHON) scripts/eco_netlist.py --old $(ECO_START).v --new $(NETLIST) $(addprefix --lib ,$(ECO_LIBS)) \
+	  --tcl $@ --json $(ECO_DIR)/patch.json > $(ECO_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
+
+$(BUILD)/final/inputs.sha256: FORCE | $(ECO_START).odb $(ECO_DIR)/patch.tcl
+	$(call stamp,$(ECO_START).odb $(ECO_DIR)/patch.tcl $(call stage_script,eco_$(ECO)) $(FLOW_COMMON) flow/trees.tcl,$(LAYOUT_VERSION))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
+	ECO_START=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_REPORT=$(ECO_DIR)/patch.json START_CHAINS=build/$(DESIGN)/scan_chains.txt \
+	  $(call run_layout,$(call stage_script,eco_$(ECO)),final) || { tail -n 20 $(BUILD)/final/log.txt; exit 1; }
+	test -e $@
+endif
 
 final: $(call stage_db,final)
 
@@ -210,12 +265,21 @@ $(FINAL_DIR)/$(DESIGN).gds: $(call stage_db,final) scripts/merge_gds.py $(foreac
 	  --allow-empty 'fakeregfile_.*' --out $@
 
 # The routed picture is cut to 32 colours to keep it small.
-PICTURE := $(if $(filter desync,$(DESIGN)),doc/layout_routed.png,doc/layout_$(DESIGN).png)
+PICTURE := $(if $(filter desync,$(DESIGN)),doc/layout_routed.png,doc/layout_$(VARIANT).png)
 
+ifeq ($(ECO),)
 $(PICTURE): $(call stage_db,final) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN=$(DESIGN) PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(FINAL_DIR)/picture.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	convert $(FINAL_DIR)/picture.png -colors 32 PNG8:$@
+else
+# An ECO's picture marks the cells that it added, on the whole die and on
+# the spine's west half below it.
+$(PICTURE): $(call stage_db,final) scripts/layout_marks.py
+	$(PYTHON) scripts/layout_marks.py --def $(FINAL_DIR)/$(DESIGN).def --marks $(FINAL_DIR)/reports/eco_cells.txt \
+	  $(foreach vt,R L SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+	  $(foreach block,$(HARDENED),--lef build/$(block)/views/$(block).lef) --zoom 0,0,135,36 --out $@
+endif
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 views: gds $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(VIEW_DIR)/$(DESIGN).v \
@@ -223,9 +287,12 @@ views: gds $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(VIEW_DIR)/$(DESIGN).v \
 
 # The committed abstract and timing views, which sign-off holds equal to the
 # ones just built.
+# An ECO's views keep the cell's name, in a folder of the ECO's own.
+COMMITTED_VIEWS := views$(if $(ECO),/$(VARIANT))
+
 views-update: views
-	@mkdir -p views
-	cp $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) views/
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(COMMITTED_VIEWS)/
 picture: $(PICTURE)
 
 # Utilization, keep-outs, pin sides, macro orientation, chains and layers of
@@ -249,7 +316,7 @@ feed-points: $(call stage_db,pdn)
 BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := $(BENCH_DIR)/runs.txt
 
-$(BENCH_DIR)/inputs.sha256: FORCE
+$(BENCH_DIR)/inputs.sha256: FORCE | $(ECO_SOURCES)
 	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_DATA),$(SIM_VERSION))
 
 # One line of plusargs for each run of the design description.
@@ -273,9 +340,9 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 # need thousands of frames. Sign-off also runs it, for coverage and mutants.
 LONG_BENCH_DIR := $(BUILD)/bench_long
 LONG_BENCH_TOP := desync_long_tb
-LONG_BENCH_FILES := tb/desync_long_tb.sv
+LONG_BENCH_FILES := $(if $(ECO),$(ECO_SRC)/)tb/desync_long_tb.sv
 
-$(LONG_BENCH_DIR)/inputs.sha256: FORCE
+$(LONG_BENCH_DIR)/inputs.sha256: FORCE | $(ECO_SOURCES)
 	$(call stamp,$(RTL_FILES) $(SIM_MODELS) $(LONG_BENCH_FILES),$(SIM_VERSION))
 
 $(LONG_BENCH_DIR)/passed: $(LONG_BENCH_DIR)/inputs.sha256
@@ -366,7 +433,7 @@ mutant-formal-odu4:
 # top with hardened blocks is checked flat: its own netlist and parasitics,
 # with each block's final netlist and parasitics under every copy.
 CHECK_STAGE ?= final
-CHECK_ROOT ?= $(if $(filter desync,$(DESIGN)),build/checks,build/checks/$(DESIGN))
+CHECK_ROOT ?= $(if $(filter desync,$(VARIANT)),build/checks,build/checks/$(VARIANT))
 CHECKS := $(CHECK_ROOT)/$(CHECK_STAGE)
 CHECK_PATHS = DESIGN_BUILD=$(CURDIR)/$(BUILD) CHECK_ROOT=$(CURDIR)/$(CHECK_ROOT)
 CHECK_DEF := $(or $(wildcard $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def),$(CHECKS)/$(DESIGN).def)
@@ -418,7 +485,7 @@ BLOCK_NETLISTS = $(foreach block,$(HARDENED),$(CURDIR)/$(call block_final,$(bloc
 # hardened block is checked in place in its top.
 ifeq ($(filter odu2_pair,$(DESIGN)),)
 xcheck:
-	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) DESIGN=$(DESIGN) $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
+	$(MAKE) -C tests/xcheck check check-netlist STAGE=$(CHECK_STAGE) DESIGN=$(DESIGN) DESIGN_FILE=$(DESIGN_FILE) $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
 
 divider-phase-netlist:
 	$(MAKE) -C tests/divider_phase_netlist check STAGES="synth $(CHECK_STAGE)" DESIGN=$(DESIGN) $(CHECK_PATHS) BLOCK_NETLISTS="$(BLOCK_NETLISTS)"
@@ -444,7 +511,7 @@ checks: $(CHECK_TARGETS_$(DESIGN))
 
 # Port timing of the slow and fast views and the pins of the abstract,
 # against the routed layout timed with sign-off's parasitics.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(VARIANT)
 view-check: views
 	$(PYTHON) scripts/check_views.py --design $(DESIGN) --views $(VIEW_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	  --signoff $(SIGNOFF_OUT) --out $(BUILD)/view_check --threads $(THREADS)
@@ -473,12 +540,13 @@ SIGNOFF_ARGS ?=
 # make signoff takes every level in turn, the partition ahead of the top,
 # whose levels check reads the partition's run, and fails at the end if
 # any level failed.
-SIGNOFF_LEVELS := desync odu2_pair desync_odu4
+# An ECO follows the level that it changes, as LEVEL:ECO.
+SIGNOFF_LEVELS := desync odu2_pair desync_odu4 desync_odu4:hold
 
 .PHONY: signoff-level
 signoff: FORCE
 	failed=""; for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) signoff-level DESIGN=$$level || failed="$$failed $$level"; \
+	  $(MAKE) signoff-level DESIGN=$${level%%:*} ECO=$$(echo $$level | sed -n 's/.*://p') || failed="$$failed $$level"; \
 	done; \
 	test -z "$$failed" || { echo "sign-off failed:$$failed"; exit 1; }
 
