@@ -111,6 +111,8 @@ from ``clock_gen`` and registers it once more inside (``rst_q``) before use.
   beside it. Config in: ``chan_en[8*n-1:0]``, ``kp[2:0]``, ``ki[3:0]``,
   ``w2[7:0]``, ``w4[7:0]``. Holds one ``sram_128x64``. Out: ``upd_valid``,
   ``upd_chan[6:0]`` (global channel ``c``), ``upd_word[31:0]``, registered.
+  From release 2.2 of ``desync_odu4`` it also takes ``hold[8*n-1:0]`` beside
+  ``chan_en``, read at the context write stage.
 
 ``lane`` (``clk_d4``)
   In: ``odu0_word``, ``odu0_chan``, ``odu0_toggle`` of its group (from
@@ -135,7 +137,9 @@ from ``clock_gen`` and registers it once more inside (``rst_q``) before use.
   bits 4 to 0. In: ``stat_data[32*ceil(GROUPS/2)-1:0]``, one word per
   partition, and its own status fields ``odu4_lock``,
   ``odu4_lom_count[15:0]`` and ``r4[11:0]`` from the front, which it keeps
-  in two banks of its own.
+  in two banks of its own. From release 2.2 of ``desync_odu4`` it also
+  drives ``cfg_hold[79:0]`` (``clk_d4``), the shadow of LOOP_HOLD0 to
+  LOOP_HOLD2, which a line reset leaves as it is.
 
 ``odu2_pair``
   The hardened partition: two ``odu4_tributary``, one ``pair_engine``, two
