@@ -303,8 +303,8 @@ floorplan-check: place
 # Router markers, wiring faults, unrouted nets and slack of the routed and
 # final layouts, each failure either passing or listed in signoff/pending.
 flow-check: final
-	$(PYTHON) scripts/check_flow_summary.py --design $(DESIGN) --pending signoff/pending \
-	  $(BUILD)/route/summary.tsv $(BUILD)/final/summary.tsv
+	$(PYTHON) scripts/check_flow_summary.py --design $(VARIANT) --pending signoff/pending \
+	  $(if $(ECO),,$(BUILD)/route/summary.tsv) $(BUILD)/final/summary.tsv
 
 # Sign-off's power sources against the feed points of the power grid, on
 # the layer of the design's supply pins.
@@ -578,6 +578,7 @@ ci:
 	$(MAKE) ci-level
 	$(MAKE) ci-level DESIGN=odu2_pair
 	$(MAKE) ci-level DESIGN=desync_odu4
+	$(MAKE) ci-eco DESIGN=desync_odu4 ECO=hold
 
 .PHONY: ci-level
 ci-level:
@@ -588,6 +589,18 @@ ci-level:
 	$(MAKE) feed-points
 	$(MAKE) signoff-early
 	$(MAKE) flow-check
+	$(MAKE) equiv
+
+# An ECO: its bench, coverage and mutants on the patched RTL, the stage on
+# the release's rebuilt database, the layout held to its start and the
+# netlist to the patched RTL, by sign-off and by the flow's own equivalence
+# check.
+.PHONY: ci-eco
+ci-eco:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	$(MAKE) final
+	$(MAKE) flow-check
+	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv,goals --out $(BUILD)/signoff_frozen
 	$(MAKE) equiv
 
 clean:

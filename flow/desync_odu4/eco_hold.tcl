@@ -219,9 +219,13 @@ proc place_at {inst x y} {
 # SPREADING
 # The cells that the new logic connects to stand where the spine is already
 # 60 to 80% full, so each new cell takes the nearest bin of the allowed
-# area that stays below a density cap, and its target moves there.
+# area that stays below a density cap, and its target moves there. Within
+# a short reach of its target a cell may fill a bin further, so that a cone
+# is not torn apart: a 70 um net of the first layout left 420 ps of slew.
 set bin_size 5.4
 set bin_density_max 0.60
+set bin_density_near 0.85
+set near_reach 12.0
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
@@ -265,7 +269,7 @@ for {set c 0} {$c < $columns} {incr c} {
     if {[dict exists $blocked "$c $r"] || [clamp $x $y] ne [list $x $y]} {
       continue
     }
-    set free [expr {$bin_size * $bin_size * $bin_density_max - ([dict exists $used "$c $r"] ? [dict get $used "$c $r"] : 0.0)}]
+    set free [expr {$bin_size * $bin_size * $bin_density_near - ([dict exists $used "$c $r"] ? [dict get $used "$c $r"] : 0.0)}]
     if {$free > 0} {
       lappend bins [list $c $r $x $y]
       dict set capacity "$c $r" $free
@@ -279,9 +283,14 @@ foreach inst $new_cells {
   lassign [dict get $targets $inst] tx ty
   set ranked [lsort -real -index 0 [lmap bin $bins {list [expr {abs([lindex $bin 2] - $tx) + abs([lindex $bin 3] - $ty)}] $bin}]]
   set placed 0
+  set reserve [expr {$bin_size * $bin_size * ($bin_density_near - $bin_density_max)}]
   foreach item $ranked {
     lassign [lindex $item 1] c r x y
-    if {[dict get $capacity "$c $r"] >= $area} {
+    set room [dict get $capacity "$c $r"]
+    if {[lindex $item 0] > $near_reach} {
+      set room [expr {$room - $reserve}]
+    }
+    if {$room >= $area} {
       dict set capacity "$c $r" [expr {[dict get $capacity "$c $r"] - $area}]
       dict set targets $inst [list $x $y]
       set placed 1
@@ -593,62 +602,124 @@ check_unmoved "legalization"
 # REPAIR
 # Only the change is repaired: every start cell and start net that the patch
 # left alone is untouchable for the repair commands.
-set held {}
-foreach inst [$block getInsts] {
-  if {![is_new $inst] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
+# Only the change is repaired: every start cell and start net that the patch
+# left alone is untouchable for the repair commands, and start cells are
+# locked in place.
+proc repair_change {commands {free_nets {}}} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![is_new $inst]} {
+      $inst setPlacementStatus LOCKED
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
   }
-}
-foreach net [$block getNets] {
-  if {[dict exists $start_nets [$net getName]] && ![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    set untouched [expr {[dict exists $::start_nets $name] && ![dict exists $::touched_nets $name]}]
+    set kept [expr {[llength $free_nets] && ![dict exists $free_nets $name]}]
+    if {($untouched || $kept) && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
   }
-}
-set before_repair [dict create]
-foreach inst [$block getInsts] {
-  dict set before_repair [$inst getName] 1
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  dict set before_nets [$net getName] 1
+  set cells_before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
+  set nets_before [dict create]
+  foreach net [$::block getNets] {
+    dict set nets_before [$net getName] 1
+  }
+
+  uplevel #0 $commands
+
+  foreach inst [$::block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      lappend ::new_cells $inst
+      dict set ::origin [$inst getName] repair
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![dict exists $nets_before [$net getName]]} {
+      dict set ::touched_nets [$net getName] 1
+    }
+  }
+  detailed_placement
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name]} {
+      $inst setPlacementStatus [lindex [dict get $::start_cells $name] 2]
+    }
+  }
+  check_unmoved "repair and legalization"
 }
 
-estimate_parasitics -placement
-repair_design
-check_unmoved "design repair"
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-foreach inst [$block getInsts] {
-  if {![dict exists $before_repair [$inst getName]]} {
-    lappend new_cells $inst
-    dict set origin [$inst getName] repair
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $before_nets [$net getName]]} {
-    dict set touched_nets [$net getName] 1
-  }
-}
-detailed_placement
-foreach object $held {
-  $object setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+proc clear_wires {} {
+  foreach name [dict keys $::touched_nets] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 
-check_unmoved "repair and legalization"
+# Repair works below the slew limit by the settings' margin, because routing
+# lengthens the wires that it sizes here. The placement's estimate still
+# read 248 ps where the route gave 331 ps, so a second round repairs on the
+# global route.
+repair_change {
+  estimate_parasitics -placement
+  repair_design -slew_margin $repair_slew_margin
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+}
+clear_wires
+global_route -end_incremental
+estimate_parasitics -global_routing
 
-# New cells in the spine's upper band
+# The second round takes only the touched nets whose slew on the global
+# route is within the margin of the limit. Left free, the repair also
+# buffered 234 nets that merely pass near the partitions.
+proc slew_nets {threshold} {
+  set result [dict create]
+  foreach name [dict keys $::touched_nets] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [sta::db_to_sta_pin $iterm]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $threshold} {
+        dict set result $name 1
+        break
+      }
+    }
+  }
+  return $result
+}
+set slew_limit 320.0
+set free [slew_nets [expr {$slew_limit * (1.0 - $repair_slew_margin / 100.0)}]]
+puts "second repair round: [dict size $free] nets within the slew margin"
+if {[dict size $free]} {
+  global_route -start_incremental
+  repair_change {
+    repair_design -slew_margin $repair_slew_margin
+  } $free
+}
+
+# New cells in the spine's upper band, where the start's global route
+# overflowed
+set upper_band_y 21.6
 set in_band 0
 foreach inst $new_cells {
   lassign [inst_center $inst] x y
-  if {$x > $allowed_column_x && $y > $allowed_spine_y} {
+  if {$x > $allowed_column_x && $y > $upper_band_y} {
     incr in_band
   }
 }
@@ -657,23 +728,34 @@ puts "new cells in the spine's upper band: $in_band"
 # ROUTING
 # Touched nets lose their wires and are routed again, globally and then in
 # detail, on the start database's routing.
-set rerouted 0
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
+clear_wires
+set rerouted [llength [lmap name [dict keys $touched_nets] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]]
 global_route -end_incremental -congestion_report_file [report_file final congestion.rpt]
 estimate_parasitics -global_routing
 report_slack_by_clock [report_file final slack_global_route.txt]
 
 detailed_route -output_drc [report_file final route_drc.rpt] -verbose 1
+
+# A net that the router leaves with a wiring fault (a loop, seen on a scan
+# enable net beside the change) is wired again.
+with_output_to_variable faults {check_wiring}
+set faulty {}
+foreach line [split $faults "\n"] {
+  if {[regexp {^[A-Z][a-z]+ (\S+) } $line -> name] && [$block findNet $name] ne "NULL"} {
+    lappend faulty $name
+  }
+}
+if {[llength $faulty]} {
+  puts "wiring faults on [llength $faulty] nets, routed again: $faulty"
+  foreach name $faulty {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched_nets $name 1
+  }
+  detailed_route -output_drc [report_file final route_drc.rpt] -verbose 1
+}
 
 # FILL
 filler_placement $fill_cells
@@ -699,6 +781,7 @@ report_stage_timing final
 report_hold_by_scene [report_file final hold_by_scene.txt]
 report_trees final
 write_summary final [report_file final drc.rpt] $wiring_faults
+report_check_types -max_slew -max_capacitance -violators > [report_file final electrical.txt]
 
 # Cells added by kind and area, cells removed and nets routed again
 set names [open [report_file final eco_cells.txt] w]
