@@ -27,6 +27,20 @@ desync_odu4,setup_slack_ns,0.033921
 desync_odu4,synth_cells,10973
 desync_odu4,timed_endpoints,14896
 desync_odu4,wire_length_um,210406
+desync_odu4_hold,bench_lane_gbps,9.9567
+desync_odu4_hold,cell_area_um2,2486.46
+desync_odu4_hold,core_area_um2,43144.2
+desync_odu4_hold,die_area_um2,44994.6
+desync_odu4_hold,excepted_endpoints,1128
+desync_odu4_hold,exceptions,13
+desync_odu4_hold,hold_slack_ns,0.019574
+desync_odu4_hold,max_delays_ns,3.545
+desync_odu4_hold,period_ns,0.709
+desync_odu4_hold,power_mw,14.0183
+desync_odu4_hold,setup_slack_ns,0.033731
+desync_odu4_hold,synth_cells,11710
+desync_odu4_hold,timed_endpoints,15868
+desync_odu4_hold,wire_length_um,241964
 odu2_pair,bench_lane_gbps,9.9567
 odu2_pair,cell_area_um2,5004.47
 odu2_pair,core_area_um2,6288.65
