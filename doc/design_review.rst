@@ -493,8 +493,7 @@ the context write with a count in the pipeline, a held channel disabled
 and enabled, line and APB resets across the handshake, filler
 cells under the frozen placement check, equivalence with the shadow bits
 renumbered, and the check across both levels held. The plan was changed for
-each row below. No run covers them yet, so the last column names the
-planned cover.
+each row below. The last column names the run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -516,9 +515,10 @@ planned cover.
      - Fixed. The hold cases go into an existing run of the main bench,
        the one that disables and enables channels in traffic, and all
        runs together stay under 40 s.
-     - Planned, run to be named. Sign-off bench, coverage and mutants of
-       the ECO configuration ``desync_odu4_hold``, with the hold cases in
-       the main bench's run ``test=enables``.
+     - Run 040: sign-off bench of ``desync_odu4_hold`` 16 of 16 with the
+       hold cases in the main bench's run ``test=enables`` (twelve runs in
+       17.3 s of Verilator time), coverage 99.1% of lines and 97.8% of
+       branches, mutants 27 of 30 and 19 of 20 by the main bench alone.
    * - E2
      - PARAM reads ``0x0000010A`` after the change, and the released bench
        fails any run whose first PARAM read has a bit above bit 3 set, so
@@ -530,9 +530,12 @@ planned cover.
      - Fixed. The bench change is a patch in ``eco/`` applied to a copy of
        the bench, as for the RTL. The copy knows PARAM bit 8 and the three
        words, and the released bench stays locked as it is.
-     - Planned, run to be named. Sign-off bench of the patched copy on the
-       patched RTL and on the ECO netlist, and the released bench passing
-       on release 2.1.
+     - Run 040: sign-off bench of the patched copy on the patched RTL, and
+       its gate simulation on the netlist of the ECO's first layout (24 of
+       24; the final netlist is simulated in the release run). The released
+       bench passes on
+       release 2.1 (runs 039 and 040) and fails every run on the patched
+       RTL at its PARAM read.
    * - E3
      - Status words at ``0x030`` and above read zero from a line reset
        until the first snapshot after it. At ``0x070`` LOOP_HOLD would have
@@ -543,8 +546,10 @@ planned cover.
      - Fixed. The words move to ``0x300`` to ``0x308``, above the group
        and channel windows, and read back what was written at all times.
        The specification and the interface note say so.
-     - Planned, run to be named. A bench case that reads LOOP_HOLD during
-       a line reset and before the first snapshot after it.
+     - Run 040: the ``test=enables`` run reads LOOP_HOLD 24 times while
+       status reads zero in a line reset, adds a channel there by a read,
+       modify and write, and fails on an RTL copy whose LOOP_HOLD reads
+       zero in a line reset.
    * - E4
      - The plan estimated the change at 600 cells. That leaves out the
        gates in front of every new flop (the kit has no flop with an
@@ -554,9 +559,9 @@ planned cover.
      - low
      - Fixed. The ECO's targets come from a resynthesis of the patched
        top, with an allowance for the clock tree and hold repair.
-     - Planned, run to be named. The ECO's targets (cells added, cells
-       removed, nets rerouted) set from a resynthesis of the patched top
-       in the ECO's sign-off configuration.
+     - Run 040: goals of ``signoff/desync_odu4_hold.toml`` from the
+       resynthesis (+737 cells): cells added 1,118 of at most 1,250, cells
+       removed 13 of at most 40, nets rerouted 2,724 of at most 3,000.
    * - E5
      - ``apb_regs``, ``freq_mux`` and about half of the loop engines'
        registers are placed by timing in the west half of the spine, and
@@ -569,6 +574,9 @@ planned cover.
        connect to, in the spine's west half and the column, with a new
        ``pclk`` leaf from the root beside ``apb_regs``, and the new nets
        are routed clear of the upper band.
-     - Planned, run to be named. The ECO's placement and routing records
-       (cells added by area, overflow, router markers) and the own clock
-       tree check (``make clock-tree``) on the ECO layout.
+     - Run 040: new cells in the spine's west half and the column, 4 of
+       1,118 above the upper band's edge; a new ``pclk`` branch of eight
+       leaves from the net that feeds the ``apb_regs`` leaves; 6 of the
+       final route's 120 congested places in the upper band against 34 of
+       50 before; no router marker; own clock tree check passes (domain
+       skew 53.4 ps).

@@ -470,13 +470,16 @@ What changes for the chip:
 
    * - Item
      - Release 2.2
-   * - Insertion of each clock, SS and FF
-     - (figure from run NNN)
-   * - Stages of chain 15 and of the ``clk_d4`` chain that takes the new
-       flops
-     - (figure from run NNN)
-   * - Power and static drop of the top
-     - (figure from run NNN)
+   * - Insertion at SS, flat (own clock tree check, run 040)
+     - ``clk`` 375.4 ps, ``clk_d2`` 360.7 ps, ``clk_d4`` 377.9 ps,
+       ``pclk`` 191.2 ps (release 2.1: 372.2, 357.4 and 370.2 ps)
+   * - Mean insertion at FF, the top's own timer (run 040)
+     - ``clk`` 219.8 ps, ``clk_d4`` 218.3 ps, ``pclk`` 117.1 ps
+   * - Stages of the chains that take the new flops (run 040)
+     - chain 15 (``pclk``) 450 flops, chain 11 (``clk_d4``) 549 flops and
+       partition chains (release 2.1: 287 and 469)
+   * - Power of the top alone, workload run at SS, estimate (run 040)
+     - 14.0 mW (release 2.1: 13.9 mW)
 
 What stays as in release 2.1:
 

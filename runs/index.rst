@@ -5,7 +5,8 @@ The RTL was frozen at commit 98d3abc, the RTL of the first signed-off layout
 (run 008), and changed twice since, for review row R14 and for the saturated
 NCO increment. Release 1.0 is run 014, release 1.1 is run 019, release 1.2
 of ``desync`` is run 028, release 2.0 is run 037 and release 2.1 is run
-039. One row per run that
+039. Loop hold, an ECO of ``desync_odu4`` on release 2.1, is run 040. One
+row per run that
 decided something. WNS and TNS are setup figures in mode func at SS, hold at
 FF; figures before the clock tree use ideal clocks.
 
@@ -408,3 +409,12 @@ FF; figures before the clock tree use ideal clocks.
      - 0
      - 2,317 (top's own cells)
      - 039_release_2_1.rst
+   * - loop-hold-eco
+     - ``desync_odu4`` with loop hold as an ECO on release 2.1's final layout: 1,118 cells added, 13 removed, none moved, 2,724 nets rerouted; sign-off groups in the working build pass but levels (partition GDS written after its run) and the locked goals (judged only in a whole run); own checks and flat timing pass
+     - +33.7 (top), +33.8 flat
+     - 0
+     - +19.6 (top), +13.7 flat
+     - 138 edges after the ECO's route (52 before)
+     - 0
+     - 2,486 (top's own cells)
+     - 040_loop_hold_eco.rst
