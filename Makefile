@@ -36,6 +36,7 @@ RTL_FILES := $(call design_field,["files"])
 BENCH_TOP := $(call design_field,["bench"]["top"])
 BENCH_FILES := $(call design_field,["bench"]["files"])
 BENCH_DATA := $(call design_field,["bench"]["data"])
+BENCH_DEFINES := $(call design_field,["bench"]["defines"])
 PERIOD_NS := $(call design_field,["clocks"][0]["period_ns"])
 CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(*[clock["port"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"]])')
 SIM_MODELS := $(wildcard sim/*.sv)
@@ -323,7 +324,7 @@ $(BENCH_DIR)/inputs.sha256: FORCE | $(ECO_SOURCES)
 $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	rm -f $@
 	$(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"], sep="\n")' > $(BENCH_RUNS)
-	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	printf '%s\n' $(addprefix +define+,$(BENCH_DEFINES)) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
 	run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
 	  status=0; $(call run_bench,$$plusargs) > $$log 2>&1 || status=$$?; \
@@ -341,6 +342,7 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 LONG_BENCH_DIR := $(BUILD)/bench_long
 LONG_BENCH_TOP := desync_long_tb
 LONG_BENCH_FILES := $(if $(ECO),$(ECO_SRC)/)tb/desync_long_tb.sv
+LONG_BENCH_DEFINES := $(if $(filter desync,$(DESIGN)),,+define+DESYNC_TOP=$(DESIGN))
 
 $(LONG_BENCH_DIR)/inputs.sha256: FORCE | $(ECO_SOURCES)
 	$(call stamp,$(RTL_FILES) $(SIM_MODELS) $(LONG_BENCH_FILES),$(SIM_VERSION))
@@ -348,7 +350,7 @@ $(LONG_BENCH_DIR)/inputs.sha256: FORCE | $(ECO_SOURCES)
 $(LONG_BENCH_DIR)/passed: $(LONG_BENCH_DIR)/inputs.sha256
 	rm -f $@
 	log=$(LONG_BENCH_DIR)/run.log; status=0; \
-	$(call run_four_state,$(SIM_MODELS) $(RTL_FILES) $(LONG_BENCH_FILES),$(LONG_BENCH_TOP),--seed 1 +test=counters +period_ns=$(PERIOD_NS)) \
+	$(call run_four_state,$(LONG_BENCH_DEFINES) $(SIM_MODELS) $(RTL_FILES) $(LONG_BENCH_FILES),$(LONG_BENCH_TOP),--seed 1 +test=counters +period_ns=$(PERIOD_NS)) \
 	  > $$log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  echo "+test=counters (long counters): pass"; \
