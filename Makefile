@@ -598,7 +598,7 @@ ci-level:
 # netlist to the patched RTL, by sign-off and by the flow's own equivalence
 # check.
 .PHONY: ci-eco
-ci-eco:
+ci-eco: $(ECO_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) final
 	$(MAKE) flow-check
