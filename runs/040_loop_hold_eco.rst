@@ -134,6 +134,15 @@ Flat timing of both levels on the final layout
   shift  SS     hold        54.1
   shift  FF     hold        17.0     17.0
 
+The view check of the ECO's views (``make DESIGN=desync_odu4 ECO=hold
+view-check SIGNOFF_OUT=build/signoff_try/record``, on the timing of the
+record run above) passes 24 of 24 port groups at SS and FF within 5 ps;
+the scan group reads 0.8 ps apart in hold at both corners::
+
+  SS     scan       hold        73.3       72.5     +0.8  ok
+  FF     scan       hold        24.6       23.8     +0.8  ok
+  VIEW CHECK PASS: 24 group checks at SS and FF, 0 faults, limit 5 ps, views build/desync_odu4_hold/views
+
 Own checks on the final layout (``make DESIGN=desync_odu4 ECO=hold checks``)
 all pass: crossing skew 50.6 ps at SS and 30.2 ps at FF over 4,934 pairs,
 domain skew 53.4 ps (``clk_d4`` at SS), insertion 375.4 / 360.7 / 377.9 ps
