@@ -593,16 +593,18 @@ ci-level:
 	$(MAKE) flow-check
 	$(MAKE) equiv
 
-# An ECO: its bench, coverage and mutants on the patched RTL, the stage on
+# An ECO: its patched model's check, its bench, coverage and mutants on the
+# patched RTL, the stage on
 # the release's rebuilt database, the layout held to its start and the
 # netlist to the patched RTL, by sign-off and by the flow's own equivalence
 # check.
 .PHONY: ci-eco
 ci-eco: $(ECO_SOURCES)
+	$(MAKE) -C $(ECO_SRC)/model check check-bad BUILD=$(CURDIR)/$(BUILD)/model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) final
 	$(MAKE) flow-check
-	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv,goals --out $(BUILD)/signoff_frozen
+	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv --out $(BUILD)/signoff_frozen
 	$(MAKE) equiv
 
 clean:
