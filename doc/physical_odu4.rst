@@ -363,3 +363,38 @@ no chain changes tree and no lockup latch is needed.
 
 Each chain starts with its top flop nearest its scan input and ends with
 its top flop nearest its scan output, never a synchronizer's first stage.
+
+Loop hold ECO
+-------------
+
+Release 2.2 adds loop hold to this layout as an ECO (run 040). The stage
+``flow/desync_odu4/eco_hold.tcl`` opens the final database of release 2.1,
+locks every cell in it and adds the netlist patch. Pins, pin order,
+outline, the partitions and every start cell stay where they are, and
+only the patch's cells, the buffers that it needs and its nets are placed,
+repaired and routed.
+
+- Placement. A new cell's target is the mean place of the cells on its
+  nets (nets of more than 24 pins left out), over 20 rounds, clamped to
+  the spine's west half below y = 18.9 um or to the west column. The spine
+  there is 57 to 78% full, so each cell then takes the nearest 5.4 um bin
+  that stays below 60% density, or below 85% within 12 um of its target,
+  which keeps a cone together. Legalization moves new cells only.
+- Clocks. The 80 ``clk_d4`` shadow flops hang on the nearest leaves of the
+  ``clk_d4`` tree that have fewer than 24 sinks, the largest fanout that
+  the tree builder gave a leaf. The 163 ``pclk`` flops get a new branch
+  buffer (BUFx16f) from the net that feeds the ``apb_regs`` leaves, with
+  eight leaves (BUFx12f, at most 22 flops each), so they sit as deep in
+  the tree as the other ``pclk`` flops.
+- Scan. The new flops are scan flops from the start. They take the scan
+  enable from 16 new leaf buffers fed from the enable tree's second level,
+  and join chain 15 (``pclk``) and chain 11 (``clk_d4``) ahead of the flop
+  of that chain that lies nearest them, in a path that ends beside it.
+- Repair. Only the change is repaired: the start's cells and untouched
+  nets are held. The first round runs on the placement's estimate with
+  the 20% slew margin, then setup and hold repair; the second runs on the
+  global route's estimate for the touched nets within that margin.
+- Routing. Every touched net loses its wires and is routed again by the
+  incremental global route and the detailed router on the start's
+  routing. A net that the router leaves with a wiring fault is routed
+  again.
