@@ -36,7 +36,7 @@ desync_odu4_hold,exceptions,13
 desync_odu4_hold,hold_slack_ns,0.019574
 desync_odu4_hold,max_delays_ns,3.545
 desync_odu4_hold,period_ns,0.709
-desync_odu4_hold,power_mw,14.0183
+desync_odu4_hold,power_mw,126.543
 desync_odu4_hold,setup_slack_ns,0.033731
 desync_odu4_hold,synth_cells,11710
 desync_odu4_hold,timed_endpoints,15868
