@@ -562,7 +562,7 @@ signoff-level: final gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) checks || failed="$$failed checks"; \
 	$(if $(filter desync desync_odu4,$(DESIGN)),$(MAKE) view-check || failed="$$failed view-check";) \
-	test -z "$$failed" || { echo "$(DESIGN) failed:$$failed"; exit 1; }
+	test -z "$$failed" || { echo "$(VARIANT) failed:$$failed"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # Sign-off's lock, design and bench checks, then the flow at full size
