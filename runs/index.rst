@@ -5,8 +5,9 @@ The RTL was frozen at commit 98d3abc, the RTL of the first signed-off layout
 (run 008), and changed twice since, for review row R14 and for the saturated
 NCO increment. Release 1.0 is run 014, release 1.1 is run 019, release 1.2
 of ``desync`` is run 028, release 2.0 is run 037 and release 2.1 is run
-039. Loop hold, an ECO of ``desync_odu4`` on release 2.1, is run 040. One
-row per run that
+039. Loop hold, an ECO of ``desync_odu4`` on release 2.1, is run 040, and its
+first release run (failed on the record check) is run 041. One row per run
+that
 decided something. WNS and TNS are setup figures in mode func at SS, hold at
 FF; figures before the clock tree use ideal clocks.
 
@@ -418,3 +419,12 @@ FF; figures before the clock tree use ideal clocks.
      - 0
      - 2,486 (top's own cells)
      - 040_loop_hold_eco.rst
+   * - release-2.2-attempt
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone at 04bafb0, 194.2 min: ``desync`` SIGNOFF PASS (30), ``odu2_pair`` SIGNOFF PASS (29), ``desync_odu4`` SIGNOFF PASS (31), ``desync_odu4_hold`` SIGNOFF FAIL on its record check alone (31 passed; power recorded for the top alone); own checks and view checks pass on every level
+     - +33.7 (ECO), +33.9 (top), +12.8 (partition), +41.0 (``desync``)
+     - 0
+     - +19.6 (ECO), +18.8 (top), +5.9 (partition), +11.8 (``desync``)
+     - as run 040
+     - 0
+     - 2,486 (ECO's own cells)
+     - 041_release_2_2_attempt.rst
