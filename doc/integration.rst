@@ -449,7 +449,9 @@ Release 2.2 adds loop hold to ``desync_odu4``, with which software holds
 the loop of each ODU0 during a protection switch (specification, Loop
 hold). It is made as a functional ECO on the routed layout of release 2.1.
 No cell of that layout moves, and the new cells go into free sites in the
-top. ``desync`` stays at release 1.2.
+top. ``desync`` stays at release 1.2. The ECO's layout and figures below
+are those of runs 040 and 041; release 2.2 is named when a release run
+signs off all four configurations at one commit.
 
 What changes for the chip:
 
