@@ -286,6 +286,12 @@ inside the partition. ``apb_regs`` writes ``odu4_lock``,
 Per-group fields are listed at their width in ``desync``; in a partition
 each is two groups wide.
 
+The pair engine reports frame lock from a register one ``clk_d2`` cycle
+behind its aligner's state. Multiframe lock and the loss-of-frame count
+follow from the aligned-word stage, one cycle after the aligner, so the
+three fields of a group change at the same edge at a loss of frame, and
+every snapshot holds them consistent.
+
 .. list-table::
    :header-rows: 1
 

@@ -580,7 +580,9 @@ complete transfer behaves normally.
 
 Status reads zero while the line side is in reset and until its first
 snapshot after it. The counts of the status registers are cleared by the
-line reset only.
+line reset only. A loss of ODU2 frame clears the group's frame lock and
+multiframe lock and adds to its loss count in the same snapshot, so no read
+shows multiframe lock without frame lock.
 
 LOOP_HOLD0 to LOOP_HOLD2 lie above the group and channel windows
 (``0x040`` to ``0x2FC``), so no group or channel index decodes them. They

@@ -499,9 +499,24 @@ module pair_engine
   end
 
   // STATUS
+  // Frame lock is reported one cycle after the aligner's state, so that a
+  // loss of frame clears it at the same edge as the multiframe lock and the
+  // loss count, which follow from the aligned-word stage. A snapshot taken
+  // between the two edges would otherwise hold multiframe lock without frame
+  // lock, or a loss of frame not yet counted.
+  logic [STREAMS-1:0] status_frame_lock;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      status_frame_lock <= '0;
+    end else begin
+      status_frame_lock <= frame_lock;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      odu2_frame_lock[s] = frame_lock[s];
+      odu2_frame_lock[s] = status_frame_lock[s];
       odu2_mframe_lock[s] = mframe_lock[s];
       odu2_lof_count[8*s +: 8] = lof_count[s];
       odu2_crc_count[8*s +: 8] = crc_count[s];
