@@ -362,7 +362,38 @@ $(LONG_BENCH_DIR)/passed: $(LONG_BENCH_DIR)/inputs.sha256
 .PHONY: bench-long
 bench-long: $(LONG_BENCH_DIR)/passed
 
-bench: $(BENCH_DIR)/passed $(LONG_BENCH_DIR)/passed
+# The lane bench of the tops: the lane tests on the widest top, and on both
+# tops the lock reads, repeated losses of ODU2 frame under back-to-back
+# reads of ODU2_LOCK. Sign-off counts these runs for coverage and mutants
+# but runs none of them at a release, so the own checks run them too.
+LANE_BENCH_DIR := $(BUILD)/bench_lane
+LANE_BENCH_TOP := desync_lane_tb
+LANE_BENCH_FILES := $(if $(ECO),$(ECO_SRC)/)tb/desync_lane_tb.sv
+LANE_BENCH_DEFINES := $(if $(filter desync,$(DESIGN)),,+define+DESYNC_TOP=$(DESIGN) +define+DESYNC_GROUPS=10)
+LANE_BENCH_TESTS := $(if $(filter desync,$(DESIGN)),,aligned_dues reset_idle) lock_reads
+
+$(LANE_BENCH_DIR)/inputs.sha256: FORCE | $(ECO_SOURCES)
+	$(call stamp,$(RTL_FILES) $(SIM_MODELS) $(LANE_BENCH_FILES),$(SIM_VERSION) $(LANE_BENCH_TESTS))
+
+$(LANE_BENCH_DIR)/passed: $(LANE_BENCH_DIR)/inputs.sha256
+	rm -f $@
+	failed=""; for test in $(LANE_BENCH_TESTS); do \
+	  log=$(LANE_BENCH_DIR)/$$test.log; status=0; \
+	  $(call run_four_state,$(LANE_BENCH_DEFINES) $(SIM_MODELS) $(RTL_FILES) $(LANE_BENCH_FILES),$(LANE_BENCH_TOP),--seed 1 +test=$$test +period_ns=$(PERIOD_NS)) \
+	    > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "+test=$$test (lane bench): pass"; \
+	  else \
+	    echo "+test=$$test (lane bench): FAIL, see $$log"; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	test -z "$$failed"
+	touch $@
+
+.PHONY: bench-lane
+bench-lane: $(LANE_BENCH_DIR)/passed
+
+bench: $(BENCH_DIR)/passed $(LONG_BENCH_DIR)/passed $(LANE_BENCH_DIR)/passed
 
 # REFERENCE MODEL
 model-check:
@@ -505,9 +536,9 @@ groups10:
 checks-self-test:
 	for check in crossing_skew clock_tree cells views; do $(PYTHON) scripts/check_$$check.py --self-test; done
 
-CHECK_TARGETS_desync := crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist groups10 checks-self-test
+CHECK_TARGETS_desync := bench-lane crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist groups10 checks-self-test
 CHECK_TARGETS_odu2_pair := crossing-skew clock-tree cell-share scan-shift checks-self-test
-CHECK_TARGETS_desync_odu4 := crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist checks-self-test
+CHECK_TARGETS_desync_odu4 := bench-lane crossing-skew clock-tree cell-share scan-shift xcheck divider-phase-netlist checks-self-test
 
 checks: $(CHECK_TARGETS_$(DESIGN))
 

@@ -148,7 +148,7 @@ reason = "line reset pipelined from clk into the clk_d2 and clk_d4 reset registe
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.g_pair[*].u_odu2_pair.u_pair_engine.cm_last", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.cm_seen", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.crc_count", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.g_aligner[*].u_aligner.state", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.lof_count", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.mframe_lock", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.range_count", "u_core.g_pair[*].u_odu2_pair.g_tributary[*].u_tributary.crc_count", "u_core.g_pair[*].u_odu2_pair.g_tributary[*].u_tributary.range_count"]
+from = ["u_core.g_pair[*].u_odu2_pair.u_pair_engine.cm_last", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.cm_seen", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.crc_count", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.status_frame_lock", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.lof_count", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.mframe_lock", "u_core.g_pair[*].u_odu2_pair.u_pair_engine.range_count", "u_core.g_pair[*].u_odu2_pair.g_tributary[*].u_tributary.crc_count", "u_core.g_pair[*].u_odu2_pair.g_tributary[*].u_tributary.range_count"]
 to = ["u_core.g_pair[*].u_odu2_pair.bank"]
 reason = "pair engine and tributary status from clk_d2 and clk captured straight into the partition's clk_d4 status bank under the capture strobe, timed in one clk period"
 
@@ -189,6 +189,15 @@ reason = "scan flops replace plain ones after the floorplan and chains are stitc
 top = "desync_long_tb"
 files = ["tb/desync_long_tb.sv"]
 plusargs = ["+test=counters"]
+
+# LOCK READS
+# Repeated losses of ODU2 frame on every group while ODU2_LOCK is read back
+# to back, each read checked for multiframe lock without frame lock and for
+# a loss count behind the losses already read.
+[[extra_bench]]
+top = "desync_lane_tb"
+files = ["tb/desync_lane_tb.sv"]
+plusargs = ["+test=lock_reads"]
 
 # STRUCTURE
 [[allow]]

@@ -196,7 +196,7 @@ plusargs = ["+test=counters"]
 top = "desync_lane_tb"
 files = ["tb/desync_lane_tb.sv"]
 defines = ["DESYNC_TOP=desync_odu4", "DESYNC_GROUPS=10"]
-plusargs = ["+test=aligned_dues", "+test=reset_idle"]
+plusargs = ["+test=aligned_dues", "+test=reset_idle", "+test=lock_reads"]
 
 # STRUCTURE
 [[allow]]

@@ -205,7 +205,7 @@ plusargs = ["+test=counters"]
 top = "desync_lane_tb"
 files = ["build/desync_odu4_hold/src/tb/desync_lane_tb.sv"]
 defines = ["DESYNC_TOP=desync_odu4", "DESYNC_GROUPS=10"]
-plusargs = ["+test=aligned_dues", "+test=reset_idle"]
+plusargs = ["+test=aligned_dues", "+test=reset_idle", "+test=lock_reads"]
 
 # STRUCTURE
 [[allow]]

@@ -104,7 +104,7 @@ reason = "ODU0 words from clk_d2 into the lanes' input registers in clk_d4, each
 
 [[crossing]]
 scheme = "other"
-from = ["g_tributary[*].u_tributary.crc_count", "g_tributary[*].u_tributary.range_count", "g_tributary[*].u_tributary.r2", "u_pair_engine.cm_last", "u_pair_engine.cm_seen", "u_pair_engine.crc_count", "u_pair_engine.g_aligner[*].u_aligner.state", "u_pair_engine.lof_count", "u_pair_engine.mframe_lock", "u_pair_engine.range_count"]
+from = ["g_tributary[*].u_tributary.crc_count", "g_tributary[*].u_tributary.range_count", "g_tributary[*].u_tributary.r2", "u_pair_engine.cm_last", "u_pair_engine.cm_seen", "u_pair_engine.crc_count", "u_pair_engine.status_frame_lock", "u_pair_engine.lof_count", "u_pair_engine.mframe_lock", "u_pair_engine.range_count"]
 to = ["bank"]
 reason = "status from clk and clk_d2 captured straight into the clk_d4 snapshot banks under the capture strobe, timed in one clk period"
 
@@ -129,6 +129,16 @@ top = "desync_long_tb"
 files = ["rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/clock_gen.sv", "rtl/apb_regs.sv", "rtl/odu4_front.sv", "rtl/loop_engine.sv", "rtl/freq_mux.sv", "rtl/desync_odu4.sv", "tb/desync_long_tb.sv"]
 defines = ["DESYNC_TOP=desync_odu4"]
 plusargs = ["+test=counters"]
+
+# LOCK READS
+# Repeated losses of ODU2 frame on all ten groups of the top while ODU2_LOCK
+# is read back to back, each read checked for multiframe lock without frame
+# lock and for a loss count behind the losses already read.
+[[extra_bench]]
+top = "desync_lane_tb"
+files = ["rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/clock_gen.sv", "rtl/apb_regs.sv", "rtl/odu4_front.sv", "rtl/loop_engine.sv", "rtl/freq_mux.sv", "rtl/desync_odu4.sv", "tb/desync_lane_tb.sv"]
+defines = ["DESYNC_TOP=desync_odu4", "DESYNC_GROUPS=10"]
+plusargs = ["+test=lock_reads"]
 
 # SCAN
 [[inserted]]

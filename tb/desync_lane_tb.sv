@@ -152,12 +152,37 @@ module desync_lane_tb;
   int source_frame [GROUPS];
   int cm_errors [GROUPS];
 
+  // WRONG FRAME ALIGNMENT SIGNALS
+  // A loss asked for starts at a frame start a few frames on, most often
+  // the next, and takes five frames in a row that each have one bit of one
+  // FAS byte inverted.
+  bit loss_request [GROUPS];
+  int wrong_left [GROUPS];             // wrong frames still to send
+  int wrong_column [GROUPS];           // FAS byte inverted in this frame, -1 for none
+  logic [7:0] wrong_mask [GROUPS];
+  int losses_sent [GROUPS];            // fifth wrong signals sent
+  int loss_sent_frame [GROUPS];
+
+  function automatic void next_frame(int g);
+    wrong_column[g] = -1;
+    if (wrong_left[g] == 0 && loss_request[g] && $urandom_range(3, 0) != 0) begin
+      loss_request[g] = 1'b0;
+      wrong_left[g] = 5;
+    end
+    if (wrong_left[g] > 0) begin
+      wrong_column[g] = int'($urandom_range(5, 0));
+      wrong_mask[g] = 8'h01 << $urandom_range(7, 0);
+      wrong_left[g]--;
+    end
+  endfunction
+
   function automatic logic [7:0] odu2_byte(int g);
     int unsigned row;
     int unsigned column;
     int mfas;
     logic [7:0] jc [3];
     logic [7:0] value;
+    if (source_index[g] == 0) next_frame(g);
     row = source_index[g] / ODU2_COLUMNS;
     column = source_index[g] % ODU2_COLUMNS;
     mfas = (FIRST_MFAS + source_frame[g]) % 256;
@@ -169,6 +194,11 @@ module desync_lane_tb;
     else if (row == 0 && column < 6) value = 8'h28;
     else if (row == 0 && column == 6) value = 8'(mfas);
     else if (column == 15 && row < 3) value = jc[row];
+    if (row == 0 && int'(column) == wrong_column[g]) value ^= wrong_mask[g];
+    if (row == 0 && column == 5 && wrong_column[g] >= 0 && wrong_left[g] == 0) begin
+      losses_sent[g]++;
+      loss_sent_frame[g] = source_frame[g];
+    end
     if (column == 15 && row == 2 && mfas % 8 == IDLE) cm_errors[g]++;
     source_index[g]++;
     if (source_index[g] == ODU2_FRAME) begin
@@ -408,9 +438,133 @@ module desync_lane_tb;
              failures == 0 ? "pass" : "fail");
   endtask
 
+  // LOCK READS
+  // Every group loses frame and relocks again and again, while ODU2_LOCK is
+  // read back to back. Each loss comes from five wrong signals, so the group
+  // must stay in frame until the fifth and relock within four frames of it.
+  // No read may show multiframe lock without frame lock, and once a read has
+  // shown a group out of frame after its k-th loss, ODU2_ERR of that group
+  // must count at least k losses from then on. Each group starts a fraction
+  // of a frame after the one before, so the losses of different groups fall
+  // in different snapshots.
+  localparam int LOCK_LOSSES = (320 + GROUPS - 1) / GROUPS;   // per group
+
+  typedef enum {LOCKING, BURST, DONE} loss_state_t;
+
+  task automatic test_lock_reads();
+    logic [31:0] data;
+    int lock_reads = 0;
+    int error_reads = 0;
+    int lock_errors = 0;
+    int count_errors = 0;
+    int faulty_losses = 0;             // losses that showed either fault
+    loss_state_t state [GROUPS];
+    int losses_seen [GROUPS];
+    int lock_due [GROUPS];             // source frame by which the group must be locked
+    bit flagged [GROUPS];              // this loss has shown a fault
+    int pending [$];                   // groups whose count is read next
+    int round = 0;
+    int counted;
+    bit running;
+    bit frame;
+    bit multiframe;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      source_index[g] = g * (ODU2_FRAME / GROUPS);
+      state[g] = LOCKING;
+      losses_seen[g] = 0;
+      lock_due[g] = 8;
+      flagged[g] = 1'b0;
+    end
+    framer_on = 1'b1;
+
+    running = 1'b1;
+    while (running) begin
+      // an idle cycle now and then moves the reads against the snapshots
+      if ($urandom_range(15, 0) == 0) @(negedge pclk);
+      reg_read(12'h038, data);
+      lock_reads++;
+
+      running = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        frame = data[g];
+        multiframe = data[16 + g];
+        if (multiframe && !frame) begin
+          lock_errors++;
+          if (!flagged[g]) faulty_losses++;
+          flagged[g] = 1'b1;
+          fail($sformatf("ODU2_LOCK reads %08h, multiframe lock of group %0d without frame lock", data, g));
+        end
+
+        case (state[g])
+          LOCKING: begin
+            if (frame && multiframe) begin
+              if (losses_seen[g] == LOCK_LOSSES) begin
+                state[g] = DONE;
+              end else begin
+                state[g] = BURST;
+                flagged[g] = 1'b0;
+                loss_request[g] = 1'b1;
+              end
+            end else if (source_frame[g] > lock_due[g]) begin
+              fail($sformatf("group %0d not in frame and multiframe lock by frame %0d after %0d losses", g, lock_due[g], losses_seen[g]));
+              state[g] = DONE;
+            end
+          end
+          BURST: begin
+            if (!frame) begin
+              losses_seen[g]++;
+              if (losses_seen[g] > losses_sent[g]) fail($sformatf("group %0d out of frame before its fifth wrong signal", g));
+              lock_due[g] = source_frame[g] + 4;
+              state[g] = LOCKING;
+              pending.push_back(g);
+            end else if (losses_sent[g] > losses_seen[g] && source_frame[g] > loss_sent_frame[g] + 1) begin
+              fail($sformatf("group %0d still in frame a frame after its fifth wrong signal", g));
+              state[g] = DONE;
+            end
+          end
+          default: ;
+        endcase
+        if (state[g] != DONE) running = 1'b1;
+      end
+
+      // the count of a new loss at once, else each group's in turn
+      counted = -1;
+      if (pending.size() != 0) begin
+        counted = pending.pop_front();
+      end else if (lock_reads % 4 == 0) begin
+        counted = round;
+        round = (round + 1) % GROUPS;
+      end
+      if (counted >= 0) begin
+        reg_read(12'h080 + 12'(4 * counted), data);
+        error_reads++;
+        if (data[7:0] < 8'(losses_seen[counted])) begin
+          count_errors++;
+          if (!flagged[counted]) faulty_losses++;
+          flagged[counted] = 1'b1;
+          fail($sformatf("ODU2_ERR[%0d] counts %0d losses of frame after ODU2_LOCK showed loss %0d", counted, data[7:0], losses_seen[counted]));
+        end
+        if (data[7:0] > 8'(losses_sent[counted]))
+          fail($sformatf("ODU2_ERR[%0d] counts %0d losses of frame, %0d sent", counted, data[7:0], losses_sent[counted]));
+      end
+    end
+
+    // every loss counted once, after a snapshot taken since the last one
+    #(3.0 * 1000.0);
+    for (int g = 0; g < GROUPS; g++) begin
+      reg_read(12'h080 + 12'(4 * g), data);
+      if (losses_sent[g] != LOCK_LOSSES || losses_seen[g] != LOCK_LOSSES || data[7:0] != 8'(LOCK_LOSSES))
+        fail($sformatf("group %0d: %0d losses sent, %0d seen in ODU2_LOCK, %0d counted, %0d expected", g, losses_sent[g], losses_seen[g], data[7:0], LOCK_LOSSES));
+    end
+    $display("CHECK lock reads: %0d losses of frame in %0d groups, %0d ODU2_LOCK and %0d ODU2_ERR reads, %0d reads of multiframe lock without frame lock and %0d counts behind the losses read, in %0d losses: %0s",
+             LOCK_LOSSES * GROUPS, GROUPS, lock_reads, error_reads, lock_errors, count_errors, faulty_losses, failures == 0 ? "pass" : "fail");
+  endtask
+
   // MAIN
   initial begin
     string test_name;
+    real watchdog_us;
     test_name = "aligned_dues";
     void'($value$plusargs("test=%s", test_name));
     for (int g = 0; g < GROUPS; g++) begin
@@ -419,12 +573,19 @@ module desync_lane_tb;
       cm_errors[g] = 0;
       lane_byte[g] = 0;
       entity_data[g] = 1'b0;
+      loss_request[g] = 1'b0;
+      wrong_left[g] = 0;
+      wrong_column[g] = -1;
+      wrong_mask[g] = 8'h00;
+      losses_sent[g] = 0;
+      loss_sent_frame[g] = 0;
     end
     for (int c = 0; c < 8 * GROUPS; c++) frequency[c] = F0;
+    watchdog_us = test_name == "lock_reads" ? 200.0 + 150.0 * LOCK_LOSSES : 400.0;
     fork
       begin
-        #(400.0 * 1000.0);
-        fail("watchdog: still running after 400 us");
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: still running after %0.0f us", watchdog_us));
         $display("BENCH FAIL");
         $finish;
       end
@@ -435,6 +596,7 @@ module desync_lane_tb;
     @(negedge pclk);
     if (test_name == "aligned_dues") test_aligned_dues();
     else if (test_name == "reset_idle") test_reset_idle();
+    else if (test_name == "lock_reads") test_lock_reads();
     else fail($sformatf("unknown test %s", test_name));
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
