@@ -173,11 +173,16 @@ ODU4 frame and multiframe
 
 A frame is good when its ``odu4_sof`` comes exactly 1,524 valid words after
 the previous one and its OMFI is the previous OMFI plus one, modulo 80. The
-stage is in multiframe lock after two consecutive good frames. A bad frame
-(``odu4_sof`` early or missing at word 1,524, or a wrong OMFI) drops lock
-at once and counts one ODU4 loss of multiframe. Without lock no ODU2 byte
-is extracted and every tributary forgets its Cm, so extraction restarts
-only after a new valid JC. After a missing ``odu4_sof`` the words belong to
+stage is in multiframe lock after two consecutive good frames. A frame is
+bad when ``odu4_sof`` comes early or is missing at word 1,524, or when its
+OMFI is wrong. A bad frame in lock drops it at once and counts one ODU4
+loss of multiframe. Out of lock a bad frame counts nothing. The word that
+carries an early ``odu4_sof``, and the word at which ``odu4_sof`` is
+missing, extract nothing. The OMFI word of a frame with a wrong OMFI is
+still extracted, and lock drops after it. At a loss of lock each tributary
+drops the bytes of its partly packed 64-bit ODU2 word. Without lock no
+ODU2 byte is extracted and every tributary forgets its Cm, so extraction
+restarts only after a new valid JC. After a missing ``odu4_sof`` the words belong to
 no frame until the next ``odu4_sof``, so none of their OMFI bytes is read.
 The OPU4 multiframe starts with the frame whose OMFI is 0.
 
@@ -186,6 +191,10 @@ GMP of ODU2 into ODU4
 
 The JC bytes of ODU2 ``g`` travel in the frame with OMFI ``70 + g`` (the
 overhead of its last tributary slot). In other frames they are ignored.
+A frame's JC is applied at its OMFI word when that OMFI is ``70 + g`` and
+the stage is still in lock after it. The JC of the frame that completes
+the lock is therefore applied, that of a bad frame is not, and a valid CnD
+changes ``r2`` at that word.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +219,9 @@ first, initial value zero, no final inversion. A Cm is valid when JC3
 matches and 14,500 <= Cm <= 14,800. A CnD is valid when JC6 matches.
 
 - A valid Cm received in OPU4 multiframe ``i`` controls the ODU2 bytes of
-  multiframe ``i+1``. A CRC error counts a JC CRC error and a Cm out of
-  range counts a Cm range error; in both cases the previous Cm stays in
-  use. A tributary that holds no valid Cm extracts nothing.
+  multiframe ``i+1``. A CRC error counts a JC CRC error, and a Cm out of
+  range with a good CRC counts a Cm range error. In both cases the previous
+  Cm stays in use. A tributary that holds no valid Cm extracts nothing.
 - Within one multiframe the lane of ODU2 ``g`` carries 380 x 4 x 80 =
   121,600 bytes, which form 15,200 entities of eight bytes in order. Entity
   ``j`` (1 to 15,200) carries ODU2 data when ``(j * Cm) mod 15200 < Cm``,
@@ -239,7 +248,10 @@ end reframes.
   at all offsets, and finds every signal that starts eight bytes or more
   after the expected place of the fifth wrong one. After a line reset the
   search starts with the first ODU2 byte extracted after it, so bytes from
-  before the reset never complete a signal.
+  before the reset never complete a signal. A signal that is not found
+  again 15,296 bytes later is dropped, and the search resumes with the
+  signals that start eight bytes or more after the place where it was
+  expected.
 - MFAS is column 7 of row 1. Multiframe lock follows two consecutive frames
   in frame whose MFAS is the previous plus one, modulo 256. A wrong MFAS in
   frame drops multiframe lock. The ODU2 multiframe is eight frames, starting
@@ -266,8 +278,9 @@ end reframes.
   ``(j * Cm) mod 15232 < Cm``.
 - Every valid Cm is also the ODU0's count, sent to its loop engine. It
   arrives once per ODU2 multiframe (about 97.5 us) for every ODU0.
-- Without frame or multiframe lock the group extracts nothing and forgets
-  its ODU0 Cm values.
+- Without frame or multiframe lock the group extracts nothing, forgets its
+  ODU0 Cm values and drops their partly packed 64-bit words, so each ODU0
+  resumes on a word boundary of its own packing.
 - The data bytes of each ODU0 are packed in order into 64-bit words, first
   byte in bits 63 to 56, and sent to the group's lane.
 
@@ -280,7 +293,11 @@ count when the count is captured into the loop engine's clock, and the
 update uses only those copies. A residue that changes at the same
 ``clk_d4`` edge as the capture is not applied to that count; it applies to
 later counts. The settings ``kp`` (0 to 7), ``ki`` (0 to 15), ``w2`` and
-``w4`` (8-bit signed) come from register LOOP_CFG.
+``w4`` (8-bit signed) come from register LOOP_CFG. Each stage reads
+LOOP_CFG as it stands in its cycle: ``w2``, ``w4`` and the ``kp`` of
+``yprev`` in the fusion sum, ``ki`` in the loop filter and the ``kp`` of
+``y`` at the context write. An update that a configuration copy overtakes
+can therefore mix old and new settings.
 
 The context of a channel holds ``p`` (28-bit signed, bits 27 to 0) and
 ``i`` (36-bit signed, bits 63 to 28). All shifts of signed values are
@@ -455,9 +472,12 @@ times two plus a half-word waiting in the gearbox).
   disabled. An enabled channel therefore carries first in the ``n``-th
   cycle from its enable on, where ``n`` is the smallest number of its
   increments whose sum reaches 2^32.
-- A channel starts sending when its fill reaches START (LANE_CFG). A due
-  channel that has no half-word ready counts one underflow and waits for
-  START again.
+- A channel starts sending when its fill reaches START (LANE_CFG). Until a
+  channel first sends, and again after an underflow, its fill is at most
+  32, so a START of 33 to 63 keeps it from starting and its later words
+  count as overflows. A due channel that has no half-word ready counts one
+  underflow and waits for START again, counting no further underflow while
+  it waits.
 - Each cycle the lane sends at most one half-word, from the due channels
   with data, in round-robin order. ``lane_data`` carries four ODU0 bytes
   (first byte in bits 31 to 24), ``lane_chan`` the ODU0 number ``k`` and
@@ -475,7 +495,8 @@ times two plus a half-word waiting in the gearbox).
   context-valid flag in the loop engine.
 
 Every byte that leaves a lane is the next byte of that ODU0's stream, except
-after a dropped word, after which the stream resumes at a later word.
+after a dropped word or a loss of lock, after which the stream resumes at
+a later byte.
 
 The increment of channel ``c`` is its last frequency word ``F`` plus the
 fill term, with TARGET and SHIFT from LANE_CFG::
@@ -579,10 +600,10 @@ complete transfer behaves normally.
        (0); bits of absent channels read zero
 
 Status reads zero while the line side is in reset and until its first
-snapshot after it. The counts of the status registers are cleared by the
-line reset only. A loss of ODU2 frame clears the group's frame lock and
-multiframe lock and adds to its loss count in the same snapshot, so no read
-shows multiframe lock without frame lock.
+snapshot after it. The counts, COUNT[c] and the ODU2 residues are cleared
+by the line reset only, and not by a loss of lock. A loss of ODU2 frame clears
+the group's frame lock and multiframe lock and adds to its loss count in
+the same snapshot, so no read shows multiframe lock without frame lock.
 
 LOOP_HOLD0 to LOOP_HOLD2 lie above the group and channel windows
 (``0x040`` to ``0x2FC``), so no group or channel index decodes them. They
