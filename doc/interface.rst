@@ -325,6 +325,70 @@ phase is the cycle right after the abandoned one.
      - taken from the last status snapshot, at most 1 us old. Zero from a
        line or APB reset until the first snapshot after it
 
+Latency
+-------
+
+Bytes and counts wait for later input words in three places: the entity
+packing of an ODU4 tributary, the byte aligner of a pair engine, which
+releases a word when the next ODU2 word is read, and the ODU0 packing.
+While ``odu4_valid`` stays low they wait there, also across a disable and
+enable of their channel, and leave with the next words. Every other stage
+moves on its clock whatever ``odu4_valid`` is. So does a CnD, which changes
+``r2`` 3 ``clk`` cycles after its OMFI word in ``desync`` and 7 in
+``desync_odu4``.
+
+The largest latencies below count only the ``clk`` cycles in which
+``odu4_valid`` is high, from the ODU4 word named to its effect. Cycles with
+``odu4_valid`` low can only shorten them, since the clocked stages go on
+meanwhile. They are derived stage by stage from the RTL, and the bench's
+runs on both tops stayed within them (run 042).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - From the ODU4 word that carries
+     - To
+     - ``desync``
+     - ``desync_odu4``
+   * - the last byte of an ODU0 word
+     - the word's write into its lane buffer
+     - 73
+     - 77
+   * - the JC3 byte of an ODU0 count
+     - its word on ``freq_*``, with the FIFO empty
+     - 79
+     - 83
+   * - the JC3 byte of an ODU2-level JC with an error
+     - the error count in the status registers
+     - 35
+     - 39
+   * - the sixth FAS byte of the fifth wrong ODU2 frame
+     - loss of frame, its count and the multiframe lock in the status
+       registers
+     - 35
+     - 39
+   * - the MFAS byte of a wrong MFAS in frame
+     - multiframe lock cleared in the status registers
+     - 34
+     - 38
+   * - the word at which an ODU4 frame turns bad
+     - ODU4 lock and loss count in the status registers
+     - 2
+     - 2
+   * - the OMFI word ``70 + g`` of a JC with an error or a valid CnD
+     - the ODU4-level error count or the ODU2 residue
+     - 3
+     - 7
+   * - the OMFI word of the OMFI-0 frame
+     - the ODU4 residue in the status registers
+     - 2
+     - 2
+
+A read shows the status registers from the next snapshot (Registers). An
+engine 1 frequency word can also wait in the FIFO behind engine 0's words
+(Where requests meet).
+
 Where requests meet
 -------------------
 
@@ -363,7 +427,14 @@ accept every order that the row allows.
      - a count and a change of ``r2`` or ``r4``
      - A count captured at ``clk_d4`` edge ``E`` is fused with the residues
        that the engine's inputs held at edge ``E-1``. A residue that
-       arrives at ``E`` applies from the next count on.
+       arrives at ``E`` applies from the next count on. At the ports, a
+       count is fused with the ``r2`` of an OMFI word ``70 + g`` that comes
+       before its JC3 word or at most 10 valid ``clk`` cycles after it,
+       and never with one that comes more than 31 after it. For ``r4``,
+       from the OMFI word of the OMFI-0 frame, the bounds are 11 and 32.
+       Between them the outcome depends on the ODU2's byte offset and the
+       clock phases. The first bound holds with ``odu4_valid`` high from
+       the JC3 word on, and the second at any input rate.
    * - Lane input
      - two words for one lane
      - Can't happen. A lane has one producer, which holds each word for at
@@ -421,7 +492,10 @@ edge from the ports, so it accepts either state for events in that window.
   The lane sends once the fill reaches START, and the first count applied
   starts from ``p = 0`` and ``i = Y0 << 8``, as after a reset.
 - Re-enabling a channel therefore resumes its byte stream at a later word,
-  and no byte older than the disable leaves after the enable.
+  and no byte that reached the lane before the disable leaves after the
+  enable. A word whose bytes came in before the disable can still wait in
+  the pipeline (Latency) and then leaves after the enable, as the stream's
+  own next data.
 
 Scan shift
 ----------
