@@ -311,23 +311,33 @@ The top builds its trees from the three clock gates in ``clock_gen`` to its
 own registers and to the clock pins of the five partitions, whose views
 carry the partition's own matched insertion on each clock pin. Both levels
 use the same LVT buffers (BUFx4 to BUFx16f), so that the two parts of every
-tree track across corners; the trees run on M6 and M7. The register files
-leave the tree while it is built and hang on a buffer of their own at the
-nearest leaf of their domain.
+tree track across corners; the trees run on M6 and M7. The trunk, which
+runs up to 100 um between branch points toward the east partitions, takes
+only BUFx12f and BUFx16f, and the sink clusters take the whole set. With
+BUFx8 in the trunk, sized on the placement's wire estimate, the routed
+trunk stages came out up to 25% more loaded, and ``clk`` reached 387.9 ps
+at SS (run 042). The register files leave the tree while it is built and
+hang on a buffer of their own at the nearest leaf of their domain.
 
 The tree builder balances each clock on its own, so the three clocks can
-reach a partition at different times: the first tree brought ``clk_d2`` 14
-to 19 ps after the other two at every copy. After the tree the CTS stage
-reads the mean arrival of each line clock at the five copies' pins and adds
-a BUFx12f at the gate output of each clock that is more than 10 ps early, one
-a round. A buffer there delays the top's own registers of that clock with
-the partitions, so each domain's skew stays. BUFx12f is the fastest buffer
-of the set (about 16 ps), so one step lands within the tolerance. On the
-final layout the estimate after the tree had ``clk`` 19.3 ps early, and one
-buffer on its gate's output brought it 3.4 ps ahead of ``clk_d2``; its last
-register is 372.2 ps from the clock port at SS, under the 380 ps cap (run
-038). With a BUFx4 (22.6 ps) the same step had taken ``clk`` to 380.9 ps on
-arrangement 3 (run 035).
+reach a partition at different times. After the tree the CTS stage reads
+the mean arrival of each line clock at the five copies' pins and adds a
+BUFx12f (about 16 ps, the fastest buffer of the set) at the gate output of
+each clock that is more than 15 ps early, one a round. A buffer there
+delays the top's own registers of that clock with the partitions, so each
+domain's skew stays. The tolerance comes from the partition's hold budget:
+its constraints carry up to 10.5 ps of ``clk`` ahead of ``clk_d2`` at the
+pins at FF, about 16 ps at SS, on every crossing. ``clk`` comes out earliest,
+since ``clk_d2`` and ``clk_d4`` start behind the divider.
+
+On the final layout the estimate after the tree had ``clk`` 27.2 ps ahead
+of ``clk_d2``, and one buffer brought it 11.9 ps ahead. The last ``clk``
+register is 361.7 ps from the clock port at SS, under the 380 ps cap, and
+the loop hold ECO on that layout leaves it at 365.0 ps (run 042). With a
+tolerance of 10 ps a second buffer had taken ``clk`` 3.3 ps past
+``clk_d2``, its last register to 378.7 ps, and the ECO to 381.6 ps. Flat
+timing, which times the crossings inside the copies with the top's real
+arrivals, has 14.2 ps of hold slack at FF on the final layout.
 
 The tree's root for ``pclk`` stands by the APB registers in the spine, 58
 um from the ``pclk`` pin on the north edge (131 um on arrangement 3). The

@@ -33,6 +33,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
+  -tree_buf $cts_tree_buffers \
+  -sink_clustering_buffer $cts_buffers \
   -max_skew $cts_max_skew \
   -max_sink_slew $cts_max_sink_slew \
   -sink_clustering_size $cts_cluster_size \

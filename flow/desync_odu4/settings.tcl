@@ -109,8 +109,19 @@ set tree_roots {
   clk_d2 u_clock_gen.u_gate_d2.u_cell
   clk_d4 u_clock_gen.u_gate_d4.u_cell
 }
+# The trunk runs up to 100 um between branch points toward the east
+# partitions. Built with BUFx8 there from the placement's wire estimate, its
+# routed stages came out up to 25% more loaded and took clk to 388 ps (run
+# 042), so the trunk takes the two strong buffers and only the sink
+# clusters take the whole set.
+set cts_tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_match_buffer BUFx12f_ASAP7_75t_L  ;# fastest of the set; a BUFx4 took clk 22.6 ps later, past clk_d2 and to 381 ps of insertion (run 035)
-set tree_match_tolerance 10     ;# ps at SS
+# A clock that reaches the pins early moves hold inside the copies, which
+# the partition's constraints budget for at up to 10.5 ps of clk ahead of
+# clk_d2 at FF, about 16 ps at SS. A match buffer adds about 16 ps, so with
+# 10 ps the loop overshot the slowest tree by 3.3 ps and took clk insertion
+# past 380 ps at the ECO (run 042); 15 ps stays inside the budget.
+set tree_match_tolerance 15     ;# ps at SS
 set clock_ports {clk pclk}
 set clock_pin_reach 20.0        ;# um from a clock pin to its tree's root, beyond which the pin gets a buffer
 set clock_layers M6-M7
