@@ -7,8 +7,8 @@ design = "designs/desync_odu4_hold.json"
 # also into and out of the partitions.
 related_clocks = [["clk", "clk_d2"], ["clk", "clk_d4"], ["clk_d2", "clk_d4"], ["clk", "vclk_d4"], ["clk_d4", "vclk_d4"], ["clk_d2", "vclk_d4"]]
 
-# The loop hold change, made as an ECO on the routed database of release
-# 2.1. The netlist is held to the synthesis of the patched RTL, and the
+# The loop hold change, made as an ECO on the routed database of
+# desync_odu4. The netlist is held to the synthesis of the patched RTL, and the
 # layout to its start.
 [files]
 synth = "build/desync_odu4_hold/synth/desync_odu4.v"
@@ -18,7 +18,7 @@ gds = "build/desync_odu4_hold/final/desync_odu4.gds"
 [frozen]
 start = "build/desync_odu4/final/desync_odu4.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_18822_", "_18831_", "_18836_", "_18840_", "_18842_", "_18843_", "_18845_", "_18846_", "_19404_", "_19522_", "_19658_", "rebuffer1501", "rebuffer1515"]
+except = ["_18794_", "_18795_", "_18804_", "_18809_", "_18813_", "_18815_", "_18816_", "_18818_", "_18819_", "_19374_", "_19492_", "_19493_", "_19634_", "load_slew2596", "rebuffer1500"]
 reason = "release gates that the patch leaves without loads, where it replaces a changed register's cone in place of correcting it, are removed"
 
 # MACROS
