@@ -6,7 +6,9 @@ The RTL was frozen at commit 98d3abc, the RTL of the first signed-off layout
 NCO increment. Release 1.0 is run 014, release 1.1 is run 019, release 1.2
 of ``desync`` is run 028, release 2.0 is run 037 and release 2.1 is run
 039. Loop hold, an ECO of ``desync_odu4`` on release 2.1, is run 040, and its
-first release run (failed on the record check) is run 041. One row per run
+first release run (failed on the record check) is run 041. The pair
+engine's frame lock mend, with new layouts of every level and their whole
+sign-off, is run 042. One row per run
 that
 decided something. WNS and TNS are setup figures in mode func at SS, hold at
 FF; figures before the clock tree use ideal clocks.
@@ -428,3 +430,12 @@ FF; figures before the clock tree use ideal clocks.
      - 0
      - 2,486 (ECO's own cells)
      - 041_release_2_2_attempt.rst
+   * - frame-lock-mend
+     - pair engine's frame lock mend; every level laid out again, the top's trunk on BUFx12f and BUFx16f and its arrival match at 15 ps (``clk`` insertion 387.9 ps, then 378.7, then 361.7 ps); whole sign-off by ``make signoff-level`` with ``--record`` from a clean clone at 37509e4: SIGNOFF PASS on all four levels (28, 27, 29, 30 checks); own checks pass; view checks of the top and the ECO fail their scan group (views pessimistic)
+     - +23.2 (top), +21.4 (ECO), +14.7 (partition), +52.5 (``desync``)
+     - 0
+     - +16.0 (top), +19.2 (ECO), +7.0 (partition), +8.3 (``desync``)
+     - top 56 / 50 edges, ECO 86, partition 2, ``desync`` 2
+     - 0
+     - 2,291 (top's own cells)
+     - 042_frame_lock_mend.rst
