@@ -9,8 +9,8 @@ What the ports carry and how the resets behave are in the interface
 document. The block is built from the units that it shares with the
 derivative ``desync_odu4`` (RTL freeze of run 027), and its layout was
 rebuilt on them. Measured figures name the run that gave them, and the next
-sign-off replaces them. Figures of ``desync`` come from run 028 (release
-1.2).
+sign-off replaces them. Figures of ``desync`` come from run 042, the whole
+sign-off of the layout with the pair engine's frame lock mend.
 
 Capacity at six groups
 ----------------------
@@ -42,7 +42,7 @@ Orientation    R0, the only one checked (the abstract has no symmetry)
 The outline was fixed at the first RTL freeze from that netlist's cells and
 macros and is the size in ``views/desync.lef``. The rebuilt layout keeps
 it. Sign-off measured the die at 26,960 um2 and the placement at 76.8% of
-the core with taps in run 028.
+the core with taps in run 042.
 
 =============  =========================================  =====  =============
 Edge           Ports                                      Layer  Faces
@@ -101,14 +101,14 @@ next edge. In mode ``shift`` the east outputs are timed against ``clk`` at
 timed, so they must settle before the clocks run in the new mode.
 
 The mean register arrival after the clock pin, from the sign-off timing of
-run 028, in ps:
+run 042, in ps:
 
 ==========  ====  ====  ====
 Clock       SS    TT    FF
 ==========  ====  ====  ====
-``clk``     261   191   151
-``clk_d4``  255   188   151
-``pclk``    100   74    60
+``clk``     249   185   149
+``clk_d4``  248   183   147
+``pclk``    102   75    61
 ==========  ====  ====  ====
 
 Resets
@@ -141,9 +141,9 @@ timing.
      - recovery and removal at the reset synchronizer for any arrival in
        the window, checked by block sign-off
      - the same
-   * - Slack (run 028)
-     - removal +21.7 ps at FF, recovery +255.9 ps at SS
-     - removal +51.0 ps at SS, +18.1 ps at FF
+   * - Slack (run 042)
+     - removal +19.2 ps at FF, recovery +276.5 ps at SS
+     - removal +47.4 ps at SS, +13.1 ps at FF
    * - Low pulse, at least
      - 32 ``clk`` cycles
      - 4 ``pclk`` cycles
@@ -152,9 +152,8 @@ timing.
      - the APB master leaves reset at edge ``P`` of the interface document
        or later
 
-Hold repair put five buffers on the ``rst_n`` path and three on the
-``presetn`` path inside the block (run 028), so that removal is met for a
-release at 0 ps. The chip times its side of both releases as it times the
+Hold repair buffers the ``rst_n`` and ``presetn`` paths inside the block,
+so that removal is met for a release at 0 ps. The chip times its side of both releases as it times the
 ODU4 and APB inputs.
 
 Client mapper clock phase
@@ -182,21 +181,21 @@ Hold margin at the ports
 The budgets allow 0 ps of hold outside the block. The slack below is what
 the chip may add on top, for example as skew between its launch clock and
 our register arrival, or as hold time of the client mapper. The figures
-come from the sign-off timing of run 028, mode ``func``, port by port.
-The view check has not yet been run on this layout, so the Liberty views'
-figures for each group are not compared with these.
+are the layout's port by port, as the view check of run 042 times them
+with the sign-off settings, and the Liberty views agree with them within
+the check's 5 ps in all 24 port groups.
 
 ======================  =================================  =======  =======
 Ports                   Check                              FF (ps)  SS (ps)
 ======================  =================================  =======  =======
-``odu4_*``              hold at the input registers        +16.2    +53.1
-``rst_n``               removal at the reset synchronizer  +21.7    +62.4
-APB inputs              hold at the APB registers          +24.2    +58.0
-``presetn``             removal at the reset synchronizer  +18.1    +51.0
-``scan_in``             hold at the first flop of a chain  +11.8    +51.4
-``lane_*``, ``freq_*``  hold against ``vclk_d4``           +48.0    +112.3
-APB outputs             hold against ``pclk``              +77.3    +168.9
-``scan_out``            hold against ``clk``               +62.3    +129.4
+``odu4_*``              hold at the input registers        +11.7    +41.4
+``rst_n``               removal at the reset synchronizer  +19.2    +49.2
+APB inputs              hold at the APB registers          +25.9    +65.5
+``presetn``             removal at the reset synchronizer  +13.1    +47.4
+``scan_in``             hold at the first flop of a chain  +8.3     +44.1
+``lane_*``, ``freq_*``  hold against ``vclk_d4``           +50.9    +112.3
+APB outputs             hold against ``pclk``              +79.7    +170.8
+``scan_out``            hold against ``clk``               +71.7    +153.8
 ======================  =================================  =======  =======
 
 The ``scan_in`` path at FF is also the worst hold path of the whole block.
@@ -213,15 +212,15 @@ clock gates then pass every ``clk`` pulse, so the dividers are bypassed.
 ==================  ========================  ===============
 Ports ``n``         Tree                      Flops per chain
 ==================  ========================  ===============
-0                   ``clk_d2``                1,452
-1, 2, 4, 5, 12, 13  ``clk_d2``                1,453
-6, 8, 10, 14        ``clk_d4``                1,454
+0, 1                ``clk_d2``                1,453
+2, 4, 5, 10, 12     ``clk_d2``                1,454
+6, 8, 11, 14        ``clk_d4``                1,454
 3, 7, 9             ``clk_d4``                1,455
-11                  ``clk`` behind its gate   1,380
+13                  ``clk`` behind its gate   1,380
 15                  ``pclk``                  222
 ==================  ========================  ===============
 
-The table is the chain list of the layout of run 028, 21,953 flops on
+The table is the chain list of the layout of run 042, 21,959 flops on
 ``scan_in[n]`` to ``scan_out[n]``. Chain 15 is short because the status
 snapshot banks now run on ``clk_d4`` and sit in the line chains. Chains are
 stitched by location, so the tree behind each port can change with the
@@ -231,13 +230,13 @@ folder) gives every stage from ``scan_in`` to ``scan_out``. Each scan flop
 shifts through its inverting output, so the pattern generator takes each
 chain's inversion from that list. The longest chain fills in 1,455 shifts
 (14.6 us). The scan shift test ran 1,711 shifts through all 16 chains with
-no wrong bit on the layout of run 028.
+no wrong bit on the layout of run 042.
 
 The four reset synchronizer flops and the ten divider registers on the
 ungated ``clk`` root are in no chain. After shift the chip therefore
 applies both resets, each at its full length, before the block is used
 again. The divider phase test passed after scan shift on the synthesized
-and the final netlist of run 028.
+and the final netlist of run 042.
 
 Supplies and IR drop
 --------------------
@@ -261,20 +260,20 @@ and 120.951 um (the power sources of the sign-off configuration). The
 chip's grid must land on every strap at these points or more densely,
 since fewer landings give more drop than the figures below.
 
-One instance at SS (0.63 V, 100 C) on the workload run, run 028:
+One instance at SS (0.63 V, 100 C) on the workload run, run 042:
 
 ===========================  ============  ==============  ==============
 Quantity                     Limit         ``VDD``         ``VSS``
 ===========================  ============  ==============  ==============
-Static IR drop in the block  3%, 18.9 mV   1.20%, 7.59 mV  0.99%, 6.25 mV
-Power                                      78.3 mW
+Static IR drop in the block  3%, 18.9 mV   1.21%, 7.63 mV  1.00%, 6.30 mV
+Power                                      78.0 mW
 Of which the register files                55.6 mW
 ===========================  ============  ==============  ==============
 
 The specification's limit at this level is 3% per rail, and the chip's own
 drop up to the feed points adds to the block's. If the chip holds the sum
-to the same 3%, its grid may drop 11.3 mV on ``VDD`` and 12.7 mV on
-``VSS`` at the feed points of each instance. Four instances take 313 mW at
+to the same 3%, its grid may drop 11.3 mV on ``VDD`` and 12.6 mV on
+``VSS`` at the feed points of each instance. Four instances take 312 mW at
 SS. The worst points are the pin edges of two ODU2 buffers in the north
 row.
 
@@ -343,8 +342,8 @@ cycles for every partition, so every ODU0 word reaches its lane, and every
 count its loop engine, one ``clk_d4`` cycle later than in ``desync`` at ten
 groups, as the interface document states (Derivative ``desync_odu4``).
 
-The figures below come from the final layout of release 2.1, the release
-run 039 (the fourth arrangement of run 038). The outline is derived in the
+The figures below come from the final layout of run 042, on the fourth
+arrangement of run 038. The outline is derived in the
 physical plan of ``desync_odu4`` (Outline).
 
 =============  ======================================================
@@ -365,9 +364,9 @@ south          ``test_mode``, ``scan_*`` (34 pins)        M5       18.4 to 256.5
 =============  =========================================  =======  ===============================
 
 Every switching port has a buffer of its own placed at its pin, so the
-chip drives a stub and its buffer: up to 7.0 fF on an input in the slow
-view, 4.3 fF on ``clk`` and 2.5 fF on ``pclk``, whose pin has a BUFx16f
-of its own (run 038).
+chip drives a stub and its buffer: up to 8.0 fF on an input in the slow
+view, 4.2 fF on ``clk`` and 2.4 fF on ``pclk``, whose pin has a BUFx16f
+of its own (run 042).
 
 The pins face the same neighbours as those of ``desync``. The chip's
 ``clk`` tree must balance to the block's insertion, counted from the
@@ -376,10 +375,10 @@ The pins face the same neighbours as those of ``desync``. The chip's
 ============  ==================  ==================
 Clock         SS (ps)             FF (ps)
 ============  ==================  ==================
-``clk``       354.9 to 372.2      213.3 to 225.4
-``clk_d2``    330.2 to 357.4      198.9 to 227.5
-``clk_d4``    324.1 to 370.2      197.4 to 235.7
-``pclk``      175.9 to 180.4      112.0 to 116.8
+``clk``       332.1 to 361.7      199.7 to 221.1
+``clk_d2``    328.8 to 352.2      199.6 to 216.0
+``clk_d4``    311.0 to 348.8      187.4 to 223.1
+``pclk``      184.6 to 189.2      119.3 to 121.7
 ============  ==================  ==================
 
 The 3% static drop per rail is shared as 1.5% for the top, from its feed
@@ -392,9 +391,9 @@ the register file's typical view.
 =========================================  =====  ===========  ===============  ===============
 Level                                      Run    Power        ``VDD``          ``VSS``
 =========================================  =====  ===========  ===============  ===============
-Top, own cells and register files          039    13.9 mW      0.76%, 4.82 mV   0.61%, 3.85 mV
-``odu2_pair``, each copy                   039    22.5 mW      1.06%, 6.65 mV   1.17%, 7.39 mV
-Both levels                                039    126.4 mW
+Top, own cells and register files          042    14.0 mW      0.76%, 4.82 mV   0.61%, 3.85 mV
+``odu2_pair``, each copy                   042    22.5 mW      1.06%, 6.66 mV   1.17%, 7.39 mV
+Both levels                                042    126.6 mW
 =========================================  =====  ===========  ===============  ===============
 
 Taken as if the worst points of both levels coincided, one instance drops
@@ -410,8 +409,8 @@ each on one tree, stitched through the partitions' own chains:
 Ports      Tree        Stages, both levels
 =========  ==========  =====================================
 0, 1       ``clk``     1,367 each
-2 to 6     ``clk_d2``  3,390 each (one partition's chain each)
-7 to 14    ``clk_d4``  3,064, 1,488, 1,436, 2,074, 3,339, 1,437, 1,863 and 1,438
+2 to 6     ``clk_d2``  3,392 each (one partition's chain each)
+7 to 14    ``clk_d4``  2,996, 1,440, 1,436, 2,105, 1,929, 3,044, 1,752 and 1,437
 15         ``pclk``    287
 =========  ==========  =====================================
 
@@ -424,34 +423,35 @@ flat run that reads them under each of the five copies.
 
 What stays open for the derivative:
 
-- The top's registers at the partitions' pins are placed by timing. The
-  OPU4 taps of partition 3 stand about 120 um west of its pins, so the top
-  gives that partition's ``opu4_*`` inputs more than the 150 ps that the
-  partition's budget assumes. The top's own timing through the views and
-  flat timing of both levels time the real paths and meet (run 038, design
-  review row D13).
-- The view check passes all 24 port groups, but the scan inputs of chains
-  2 to 14 read 11 to 12 ps less hold slack at SS in the slow view than in
-  the layout. Sign-off's timer credits these inputs of the divided clocks
-  with the derate spread of the clock path from the ``clk`` pin to their
-  clock gate, which the budget's reference register shares with the
+- The top's registers at the partitions' pins are placed by timing. In
+  run 038 the OPU4 taps of partition 3 stood about 120 um west of its
+  pins, so the top gives that partition's ``opu4_*`` inputs more than the
+  150 ps that the partition's budget assumes. The top's own timing through
+  the views and flat timing of both levels time the real paths and meet
+  (run 042, design review row D13).
+- The views read the scan inputs of the divided-clock chains (2 to 14)
+  with less hold slack than the layout has: ``scan_in[12]`` 19.5 ps in the
+  fast view against 25.8 ps in the layout. Sign-off's timer credits these
+  inputs with the derate spread of the clock path from the ``clk`` pin to
+  their clock gate, which the budget's reference register shares with the
   capturing flop, and a view cannot carry that credit, so it errs on the
-  safe side. The group passes because its worst port is now a ``clk``
-  chain's, where view and layout agree within 0.6 ps (run 038).
-- Global routing of the spine leaves 60 edges one track over the capacity
-  that the flow holds back at the first route and 52 after repair, all
-  with free tracks, which detailed routing closes with no marker (run 038).
+  safe side. The view check therefore fails the scan group at FF, 5.3 ps
+  apart where it allows 5 ps (run 042). The chip sees less hold margin on
+  these inputs than the block has.
+- Global routing of the spine leaves 56 edges one track over the capacity
+  that the flow holds back at the first route and 50 after repair, all
+  with free tracks, which detailed routing closes with no marker (run 042).
 
 Release 2.2 of ``desync_odu4``
 ------------------------------
 
 Release 2.2 adds loop hold to ``desync_odu4``, with which software holds
 the loop of each ODU0 during a protection switch (specification, Loop
-hold). It is made as a functional ECO on the routed layout of release 2.1.
-No cell of that layout moves, and the new cells go into free sites in the
-top. ``desync`` stays at release 1.2. The ECO's layout and figures below
-are those of runs 040 and 041; release 2.2 is named when a release run
-signs off all four configurations at one commit.
+hold). It is made as a functional ECO on the routed layout of
+``desync_odu4``. No cell of that layout moves, and the new cells go into
+free sites in the top. ``desync`` has no loop hold. The ECO's layout and
+figures below are those of run 042, which signed it off; release 2.2 is
+named when a release run signs off all four configurations at one commit.
 
 What changes for the chip:
 
@@ -461,10 +461,10 @@ What changes for the chip:
   ``desync`` and earlier releases refuse them with ``pslverr``.
 - Views. ``views/desync_odu4_hold/`` holds the abstract and the Liberty
   views of release 2.2 under the same cell name ``desync_odu4``, so the
-  chip reads either these or the views of release 2.1, never both.
+  chip reads either these or the views of ``views/``, never both.
 - Timing at the ports. The budgets above hold, and the chip times the
   ports from the new views. The figures that follow from the ECO's layout
-  replace those of release 2.1:
+  replace those above (run 042):
 
 .. list-table::
    :header-rows: 1
@@ -472,18 +472,20 @@ What changes for the chip:
 
    * - Item
      - Release 2.2
-   * - Insertion at SS, flat (own clock tree check, run 040)
-     - ``clk`` 375.4 ps, ``clk_d2`` 360.7 ps, ``clk_d4`` 377.9 ps,
-       ``pclk`` 191.2 ps (release 2.1: 372.2, 357.4 and 370.2 ps)
-   * - Mean insertion at FF, the top's own timer (run 040)
-     - ``clk`` 219.8 ps, ``clk_d4`` 218.3 ps, ``pclk`` 117.1 ps
-   * - Stages of the chains that take the new flops (run 040)
-     - chain 15 (``pclk``) 450 flops, chain 11 (``clk_d4``) 549 flops and
-       partition chains (release 2.1: 287 and 469)
-   * - Power of the top alone, workload run at SS, estimate (run 040)
-     - 14.0 mW (release 2.1: 13.9 mW)
+   * - Insertion at SS, flat (own clock tree check)
+     - ``clk`` 365.0 ps, ``clk_d2`` 353.9 ps, ``clk_d4`` 354.9 ps,
+       ``pclk`` 221.9 ps (without the ECO: 361.7, 352.2, 348.8 and 189.2
+       ps)
+   * - Mean insertion at FF, the top's own timer
+     - ``clk`` 218.2 ps, ``clk_d4`` 208.4 ps, ``pclk`` 129.6 ps (without
+       the ECO: 216.6, 205.5 and 121.7 ps)
+   * - Stages of the chains that take the new flops
+     - chain 15 (``pclk``) 450 flops, chain 12 (``clk_d4``) 3,124 stages
+       with the partition chains (without the ECO: 287 and 3,044)
+   * - Power of the top alone, workload run at SS, estimate
+     - 14.1 mW (without the ECO: 14.0 mW)
 
-What stays as in release 2.1:
+What stays as without the ECO:
 
 - the outline, the ports, the pins, their order, layers and places, and
   the supply pins and feed points;
@@ -491,4 +493,4 @@ What stays as in release 2.1:
   and the client mapper's clock phase;
 - the 16 scan chains on the same ports;
 - the partition ``odu2_pair``, whose netlist, layout, views and GDS are
-  those of release 2.1.
+  those of ``desync_odu4``.

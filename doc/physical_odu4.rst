@@ -301,8 +301,9 @@ The top's M9 mesh runs over the whole die and lands on the partitions' M8 straps
 top's own M8 between them, and its straps are the top's supply pins. The
 chip grid feeds each M9 strap every 21.6 um. Of the 3% static drop per rail
 the top takes 1.5%, from its feed points to the partition pins, and each
-partition 1.5%, from its pins to its cells. The release run 039 gives
-both levels' drops on the final layout.
+partition 1.5%, from its pins to its cells. Run 042 gives both levels'
+drops on the final layout: 0.76% and 0.61% of the top, 1.06% and 1.17% of
+the partition.
 
 Clock trees
 -----------
@@ -377,8 +378,8 @@ its top flop nearest its scan output, never a synchronizer's first stage.
 Loop hold ECO
 -------------
 
-Release 2.2 adds loop hold to this layout as an ECO (run 040). The stage
-``flow/desync_odu4/eco_hold.tcl`` opens the final database of release 2.1,
+Release 2.2 adds loop hold to this layout as an ECO (runs 040 and 042).
+The stage ``flow/desync_odu4/eco_hold.tcl`` opens the top's final database,
 locks every cell in it and adds the netlist patch. Pins, pin order,
 outline, the partitions and every start cell stay where they are, and
 only the patch's cells, the buffers that it needs and its nets are placed,
@@ -387,7 +388,7 @@ repaired and routed.
 - Placement. A new cell's target is the mean place of the cells on its
   nets (nets of more than 24 pins left out), over 20 rounds, clamped to
   the spine's west half below y = 18.9 um or to the west column. The spine
-  there is 57 to 78% full, so each cell then takes the nearest 5.4 um bin
+  there was 57 to 78% full in run 040, so each cell then takes the nearest 5.4 um bin
   that stays below 60% density, or below 85% within 12 um of its target,
   which keeps a cone together. Legalization moves new cells only.
 - Clocks. The 80 ``clk_d4`` shadow flops hang on the nearest leaves of the
@@ -398,8 +399,9 @@ repaired and routed.
   the tree as the other ``pclk`` flops.
 - Scan. The new flops are scan flops from the start. They take the scan
   enable from 16 new leaf buffers fed from the enable tree's second level,
-  and join chain 15 (``pclk``) and chain 11 (``clk_d4``) ahead of the flop
-  of that chain that lies nearest them, in a path that ends beside it.
+  and join chain 15 (``pclk``) and the ``clk_d4`` chain with a flop nearest
+  them (chain 12 on the layout of run 042), ahead of that flop, in a path
+  that ends beside it.
 - Repair. Only the change is repaired: the start's cells and untouched
   nets are held. The first round runs on the placement's estimate with
   the 20% slew margin, then setup and hold repair; the second runs on the
