@@ -241,7 +241,8 @@ release 2.1; ``desync``'s is 97 (control).
 
 A CI rehearsal (``.ci/run`` on another clean clone of 37509e4 with an empty
 ``HOME``) ran beside the sign-off and passed in 43 min 23 s, with the same
-final DEFs.
+final DEFs. A second rehearsal at 9ca76eb (this record and the documents
+added) passed in 31 min 49 s, again with the same final DEFs.
 
 Latency at the ports
 --------------------
