@@ -364,13 +364,15 @@ bench-long: $(LONG_BENCH_DIR)/passed
 
 # The lane bench of the tops: the lane tests on the widest top, and on both
 # tops the lock reads, repeated losses of ODU2 frame under back-to-back
-# reads of ODU2_LOCK. Sign-off counts these runs for coverage and mutants
-# but runs none of them at a release, so the own checks run them too.
+# reads of ODU2_LOCK, and the scan ports, scan_out low at every edge in the
+# RTL. Sign-off counts these runs for coverage and mutants but runs none of
+# them at a release, so the own checks run them too. The simulator here is
+# four-state, so an undriven scan_out reads unknown without a random start.
 LANE_BENCH_DIR := $(BUILD)/bench_lane
 LANE_BENCH_TOP := desync_lane_tb
 LANE_BENCH_FILES := $(if $(ECO),$(ECO_SRC)/)tb/desync_lane_tb.sv
 LANE_BENCH_DEFINES := $(if $(filter desync,$(DESIGN)),,+define+DESYNC_TOP=$(DESIGN) +define+DESYNC_GROUPS=10)
-LANE_BENCH_TESTS := $(if $(filter desync,$(DESIGN)),,aligned_dues reset_idle) lock_reads
+LANE_BENCH_TESTS := $(if $(filter desync,$(DESIGN)),,aligned_dues reset_idle) lock_reads scan_ports
 
 $(LANE_BENCH_DIR)/inputs.sha256: FORCE | $(ECO_SOURCES)
 	$(call stamp,$(RTL_FILES) $(SIM_MODELS) $(LANE_BENCH_FILES),$(SIM_VERSION) $(LANE_BENCH_TESTS))

@@ -190,14 +190,18 @@ top = "desync_long_tb"
 files = ["tb/desync_long_tb.sv"]
 plusargs = ["+test=counters"]
 
-# LOCK READS
+# LOCK READS AND SCAN PORTS
 # Repeated losses of ODU2 frame on every group while ODU2_LOCK is read back
 # to back, each read checked for multiframe lock without frame lock and for
 # a loss count behind the losses already read.
+# Last, scan_out, tied low in the RTL until the chains are stitched, must
+# read 0 in function, with scan_en and with test_mode high. Sign-off's
+# simulator is two-state and reads an undriven port as zero, so that run
+# starts every variable at random, from a pinned seed.
 [[extra_bench]]
 top = "desync_lane_tb"
 files = ["tb/desync_lane_tb.sv"]
-plusargs = ["+test=lock_reads"]
+plusargs = ["+test=lock_reads", "+test=scan_ports +verilator+rand+reset+2 +verilator+seed+1"]
 
 # STRUCTURE
 [[allow]]

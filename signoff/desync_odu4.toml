@@ -192,11 +192,17 @@ plusargs = ["+test=counters"]
 # in one cycle and the round robin holds channel 5 behind four others, with
 # channel 4 enabled and idle; and a line reset without traffic, after which
 # no lane may send though every channel is enabled under START 1.
+# The lock reads as on desync (repeated losses of ODU2 frame under back to
+# back reads of ODU2_LOCK) follow.
+# Last, scan_out, tied low in the RTL until the chains are stitched, must
+# read 0 in function, with scan_en and with test_mode high. Sign-off's
+# simulator is two-state and reads an undriven port as zero, so that run
+# starts every variable at random, from a pinned seed.
 [[extra_bench]]
 top = "desync_lane_tb"
 files = ["tb/desync_lane_tb.sv"]
 defines = ["DESYNC_TOP=desync_odu4", "DESYNC_GROUPS=10"]
-plusargs = ["+test=aligned_dues", "+test=reset_idle", "+test=lock_reads"]
+plusargs = ["+test=aligned_dues", "+test=reset_idle", "+test=lock_reads", "+test=scan_ports +verilator+rand+reset+2 +verilator+seed+1"]
 
 # STRUCTURE
 [[allow]]

@@ -50,6 +50,9 @@ module desync_lane_tb;
   wire [31:0] prdata;
   wire pready;
   wire pslverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
   `DESYNC_TOP dut (
@@ -74,9 +77,9 @@ module desync_lane_tb;
     .prdata(prdata),
     .pready(pready),
     .pslverr(pslverr),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(16'h0000),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -561,6 +564,72 @@ module desync_lane_tb;
              LOCK_LOSSES * GROUPS, GROUPS, lock_reads, error_reads, lock_errors, count_errors, faulty_losses, failures == 0 ? "pass" : "fail");
   endtask
 
+  // SCAN PORTS
+  // The chains are stitched in the layout, so in the RTL every scan_out bit
+  // is tied low (the specification's Scan section and the Interface's port
+  // table). scan_out must read 0, neither high nor unknown, at every falling
+  // edge of clk and pclk from the end of the first line reset on: in
+  // function with the lanes sending and scan_in changing, with scan_en high,
+  // and with test_mode high and every clock gate open. A four-state
+  // simulator reads a port without a driver as unknown. A two-state one
+  // starts it at zero, so there the run must start every variable at random
+  // (the sign-off configurations ask for that, with a pinned seed).
+  bit scan_watch = 1'b0;
+  int scan_samples = 0;
+  int scan_faults = 0;
+  int scan_lane_words = 0;             // lane words sent while scan_out is watched in function
+
+  task automatic scan_sample();
+    if (!scan_watch) return;
+    scan_samples++;
+    if (scan_out !== 16'h0000) begin
+      scan_faults++;
+      fail($sformatf("scan_out reads %b (test_mode %b, scan_en %b)", scan_out, test_mode, scan_en));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    scan_sample();
+    if (scan_watch && !scan_en && !test_mode)
+      for (int l = 0; l < GROUPS; l++) if (lane_valid[l] === 1'b1) scan_lane_words++;
+  end
+  always @(negedge pclk) scan_sample();
+
+  task automatic test_scan_ports();
+    enable_all();
+    reg_write(12'h024, 32'h0010_0010);
+    framer_on = 1'b1;
+    wait (clk_edges >= LINE_A + 32);
+    scan_watch = 1'b1;
+
+    // function: lanes run from frame 10, scan_in changes at every clk edge
+    fork
+      begin
+        while (scan_watch) begin
+          @(negedge clk);
+          #(lead_ns);
+          scan_in = 16'($urandom);
+        end
+      end
+    join_none
+    wait_frame(11);
+    #(2.0 * 1000.0);
+    if (scan_lane_words == 0) fail("bench: no lane sent in function, so scan_out was watched without traffic");
+
+    // scan_en high in function clocking, then test_mode high as in shift
+    @(negedge clk);
+    #(lead_ns);
+    scan_en = 1'b1;
+    #(1.0 * 1000.0);
+    @(negedge clk);
+    #(lead_ns);
+    test_mode = 1'b1;
+    #(1.0 * 1000.0);
+    scan_watch = 1'b0;
+    $display("CHECK scan ports: scan_out read %0d times over function (%0d lane words), scan_en high and test_mode high, %0d reads not 0: %0s",
+             scan_samples, scan_lane_words, scan_faults, failures == 0 ? "pass" : "fail");
+  endtask
+
   // MAIN
   initial begin
     string test_name;
@@ -597,6 +666,7 @@ module desync_lane_tb;
     if (test_name == "aligned_dues") test_aligned_dues();
     else if (test_name == "reset_idle") test_reset_idle();
     else if (test_name == "lock_reads") test_lock_reads();
+    else if (test_name == "scan_ports") test_scan_ports();
     else fail($sformatf("unknown test %s", test_name));
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
