@@ -8,7 +8,8 @@ of ``desync`` is run 028, release 2.0 is run 037 and release 2.1 is run
 039. Loop hold, an ECO of ``desync_odu4`` on release 2.1, is run 040, and its
 first release run (failed on the record check) is run 041. The pair
 engine's frame lock mend, with new layouts of every level and their whole
-sign-off, is run 042. One row per run
+sign-off, is run 042, and the scan ports test of the lane bench, with its
+CI rehearsal, is run 043. One row per run
 that
 decided something. WNS and TNS are setup figures in mode func at SS, hold at
 FF; figures before the clock tree use ideal clocks.
@@ -439,3 +440,12 @@ FF; figures before the clock tree use ideal clocks.
      - 0
      - 2,291 (top's own cells)
      - 042_frame_lock_mend.rst
+   * - scan-ports
+     - lane bench's scan ports test at c3dd456 (no RTL or layout input changed); fails in sign-off's coverage check and in ``make bench-lane`` on both tops with the top's ``scan_out`` tie removed, passes with it; CI rehearsal on a clean clone passed in 89 min 55 s with run 042's final DEFs
+     - as run 042
+     - 0
+     - as run 042
+     - as run 042
+     - 0
+     - as run 042
+     - 043_scan_ports.rst
